@@ -1,0 +1,74 @@
+// =============================================================================
+// fakeram7_64x256.sv       Model of the 64x256 single-port RAM
+// =============================================================================
+
+module fakeram7_64x256 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [5:0]   addr_in,
+  input  wire [255:0] wd_in,
+  output reg  [255:0] rd_out
+);
+
+  reg [255:0] memory [0:63];
+
+  // Injected fault
+  reg     fault_active;
+  integer fault_row;
+  integer fault_bit;
+  integer fault_value;
+  string  fault_instance;
+  string  fault_cell;
+
+  initial begin
+    fault_active = 1'b0;
+    fault_row    = 0;
+    fault_bit    = 0;
+    fault_value  = 0;
+    if ($value$plusargs("sram_fault=%s", fault_instance)) begin
+      if (fault_instance == $sformatf("%m")) begin
+        if (!$value$plusargs("sram_fault_bit=%s", fault_cell)) begin
+          $fatal(1, "%m: +sram_fault names this instance but +sram_fault_bit is missing");
+        end
+        if ($sscanf(fault_cell, "%d,%d,%d", fault_row, fault_bit, fault_value) != 3) begin
+          $fatal(1, "%m: cannot parse +sram_fault_bit=%s", fault_cell);
+        end
+        if (fault_row < 0 || fault_row > 63 || fault_bit < 0 || fault_bit > 255 || fault_value < 0 || fault_value > 1) begin
+          $fatal(1, "%m: +sram_fault_bit=%s is outside 0..63,0..255,0..1", fault_cell);
+        end
+        fault_active = 1'b1;
+        $display("%m: row %0d bit %0d stuck at %0d", fault_row, fault_bit, fault_value);
+      end
+    end
+  end
+
+  // The stuck cell is applied where the row is read out
+  function [255:0] read_row(input [5:0] row);
+    read_row = memory[row];
+    if (fault_active && row == fault_row[5:0]) begin
+      read_row[fault_bit] = fault_value[0];
+    end
+  endfunction
+
+  // Every enabled cycle reads, so a write cycle returns the old row content.
+  // An unknown control or address corrupts the output, and on a possible
+  // write every row.
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && (^{we_in, addr_in} !== 1'bx)) begin
+      rd_out <= read_row(addr_in);
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+    else if (ce_in !== 1'b0) begin
+      rd_out <= {256{1'bx}};
+      if (we_in !== 1'b0) begin
+        for (int row = 0; row < 64; row++) begin
+          memory[row] <= {256{1'bx}};
+        end
+      end
+    end
+  end
+
+endmodule

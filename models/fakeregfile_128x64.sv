@@ -1,0 +1,81 @@
+// =============================================================================
+// fakeregfile_128x64.sv    Model of the 128x64 1R1W register file
+// =============================================================================
+
+module fakeregfile_128x64 (
+  input  wire        rclk,
+  input  wire        wclk,
+  input  wire        ren_in,
+  input  wire        wen_in,
+  input  wire [6:0]  raddr_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] memory [0:127];
+
+  // Injected fault
+  reg     fault_active;
+  integer fault_row;
+  integer fault_bit;
+  integer fault_value;
+  string  fault_instance;
+  string  fault_cell;
+
+  initial begin
+    fault_active = 1'b0;
+    fault_row    = 0;
+    fault_bit    = 0;
+    fault_value  = 0;
+    if ($value$plusargs("sram_fault=%s", fault_instance)) begin
+      if (fault_instance == $sformatf("%m")) begin
+        if (!$value$plusargs("sram_fault_bit=%s", fault_cell)) begin
+          $fatal(1, "%m: +sram_fault names this instance but +sram_fault_bit is missing");
+        end
+        if ($sscanf(fault_cell, "%d,%d,%d", fault_row, fault_bit, fault_value) != 3) begin
+          $fatal(1, "%m: cannot parse +sram_fault_bit=%s", fault_cell);
+        end
+        if (fault_row < 0 || fault_row > 127 || fault_bit < 0 || fault_bit > 63 || fault_value < 0 || fault_value > 1) begin
+          $fatal(1, "%m: +sram_fault_bit=%s is outside 0..127,0..63,0..1", fault_cell);
+        end
+        fault_active = 1'b1;
+        $display("%m: row %0d bit %0d stuck at %0d", fault_row, fault_bit, fault_value);
+      end
+    end
+  end
+
+  // The stuck cell is applied where the row is read out
+  function [63:0] read_row(input [6:0] row);
+    read_row = memory[row];
+    if (fault_active && row == fault_row[6:0]) begin
+      read_row[fault_bit] = fault_value[0];
+    end
+  endfunction
+
+  // Read port
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1 && (^raddr_in !== 1'bx)) begin
+      rdata_out <= read_row(raddr_in);
+    end
+    else if (ren_in !== 1'b0) begin
+      rdata_out <= {64{1'bx}};
+    end
+  end
+
+  // Write port
+  // Both ports sample on the same edge, so a read of the row being written
+  // returns the old data. An unknown enable or address corrupts every row.
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1 && (^waddr_in !== 1'bx)) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+    else if (wen_in !== 1'b0) begin
+      for (int row = 0; row < 128; row++) begin
+        memory[row] <= {64{1'bx}};
+      end
+    end
+  end
+
+endmodule
