@@ -1,0 +1,895 @@
+.. =============================================================================
+.. spec.rst                 Specification of the rce copy engine
+.. =============================================================================
+
+###########################################################
+rce Reduction-on-Store Copy Engine: Specification
+###########################################################
+
+=========
+1. Design
+=========
+
+1.1 Function
+============
+
+The engine ``rce`` copies a tensor tile into four L2 slices and reduces it
+into the data already held there. The host writes a 256-bit tile descriptor
+through the register port. The descriptor names a base address, three strides
+and three extents, the element format (FP32 or BF16) and the operation (add
+or max). The engine walks the tile as 128-byte lines, takes the store data
+for each line from a 512-bit NoC stream, and sends the four 32-byte sectors
+of the line to the slice that owns it. Every slice runs a read-modify-write
+on each sector. It fetches the old sector from its L2 slice, combines it with
+the update element by element, and writes the result back.
+
+The GPU carries 16 engines, each serving four L2 slices. One engine is built
+in ASAP7 for 900 MHz at the SS corner (0.63 V, 100 C), with hold also met at
+FF. The register and port level behaviour is fixed by the rce Interface
+Specification, and the arithmetic by section 5 of this document.
+
+1.2 Levels
+==========
+
+The engine is built as two levels. The partition ``rce_slice`` is hardened
+once and placed four times as ``u_slice0`` to ``u_slice3``. The top level
+``rce`` holds everything else. The following table gives the planned sizes,
+which the first synthesis refines.
+
+=========== ========= =========== =========================================
+Level       Instances Own cells   Macros
+=========== ========= =========== =========================================
+rce_slice   4         24,000      4 fakeregfile_128x64
+rce         1         16,000      8 fakeregfile_128x64, 1 fakeram7_64x256
+Total                 112,000     25
+=========== ========= =========== =========================================
+
+The parameter ``LANES`` sets the ALU lanes per slice. The accepted range is
+4 to 8, and 8 is implemented. At 8 lanes a slice retires one sector per
+cycle.
+
+1.3 Top-level data flow
+=======================
+
+Data flows from the north edge (NoC) and the west edge (register port) to the
+four slices on the south edge. The following table lists the top-level units
+in that order.
+
+============= ================================================================
+Unit          Function
+============= ================================================================
+rce_regport   Register port on ``clk_reg``. Holds the eight descriptor words,
+              STATUS and the register side of the two clock-crossing
+              handshakes (descriptor push and counter snapshot).
+rce_descq     Descriptor queue of 64 x 256 bits in one fakeram7_64x256.
+              Pushes have priority over pops. Keeps the occupancy and the
+              PUSHED counter, and answers the snapshot handshake.
+rce_addrgen   Pops a descriptor when it is idle and fewer than eight
+              descriptors are open. Three nested counters produce one line
+              address per cycle into an 8-entry line FIFO of
+              {line address[40:0], tag[2:0], fmt, op, last}.
+rce_stage     NoC input register and ``noc_ready``. Staging buffer of eight
+              fakeregfile_128x64 in two banks, 64 line slots with a valid bit
+              each. Pairs every complete line with its line FIFO entry and
+              checks ``noc_last``.
+rce_dist      Owner hash, two staging read engines, credits per slice, the
+              link output registers, outstanding counters per tag, and
+              completion in tag order (COMPLETED count and last id).
+rce_tap       IEEE 1149.1 TAP on ``tck``. Drives test_mode and the BIST
+              controls and reads the BIST results.
+rce_mbist     March C- engine on ``clk_core``. Two instances at the top (the
+              eight staging macros, the queue macro) and one in each slice.
+============= ================================================================
+
+The address generator takes the queue head when its walk is idle, or in the
+cycle that pushes the last line of the current walk, provided fewer than
+eight descriptors are open. A descriptor is open from that cycle until its
+completion. Tags are assigned in descriptor order modulo 8, and the 16-bit
+id is kept per tag. The queue presents its head from a 256-bit output
+register and, with the address generator always ready, gives one descriptor
+every two cycles. A descriptor pushed into an empty queue is at the head two
+core edges after its write.
+
+The walk uses 41-bit line addresses. The low 21 bits step in the walk cycle
+and the high 20 bits one cycle later from the registered carry, so the
+longest carry chain is 21 bits and no multiplier is needed.
+
+The staging buffer is 512 bits x 128 rows. Row {slot[5:0], beat} holds one
+beat, so 64 lines can be staged. Bank 0 (macros 0 to 3) holds beat bits
+255:0, which are sectors 0 and 2 of each line. Bank 1 (macros 4 to 7) holds
+bits 511:256, sectors 1 and 3. Staging macro m holds NoC bits 64m+63 to 64m.
+Each bank reads one sector per cycle. The NoC input register takes
+``noc_data`` at the pins, and beat b of slot s is written to row {s, b} one
+cycle after it is accepted. Slots are claimed in order when their beat 0 is
+written and freed, possibly out of order, when the distributor issues the
+line's last read. ``noc_ready`` falls only when the next beat would start a
+slot that is still occupied. A written line pairs in order with the head of
+the line FIFO, and may be written before its descriptor is taken.
+
+The distributor looks at a window of the eight oldest paired lines not yet
+started, ordered by an age matrix. It has two read engines. Each reads one
+sector per cycle for four consecutive cycles, and engine e reads bank
+(p xor e), where p toggles every cycle, so the engines never meet on a bank.
+A slice is open when it holds at least four credits (counting the credit
+returned in this cycle) and no engine will read for it in the next cycle. In
+each cycle the oldest window line whose slice is open starts on a free
+engine, at most one line per cycle. All lines of one slice are open or closed
+together, so line order is kept per slice but not across slices. Starting
+out of order is needed because the read bandwidth equals the NoC rate
+exactly (section 3), so a read slot lost to two consecutive lines of one
+slice is never made up.
+
+A line that starts in cycle t is read in cycles t+1 to t+4 and its sectors
+are on the link in cycles t+3 to t+6. A line whose first read falls on bank
+0 leaves as sectors 0, 1, 2, 3, and one whose first read falls on bank 1 as
+1, 0, 3, 2. Sectors of different lines never interleave on one link.
+
+Each slice link carries one sector per cycle (sector address, op, fmt, tag
+and 256 data bits). Every link signal is registered at the top just before it
+leaves the distributor, and again inside the slice just after the pin. The
+credit loop runs from the top link register through the slice input register
+and the update FIFO, then back through the slice credit register and the top
+credit register to the counter. It takes at least six cycles, so the update
+FIFO has eight entries and the top starts with eight credits per slice.
+
+A descriptor completes when its last line has been sent and every sector sent
+under its tag has retired. A sector retires when L2 accepts its writeback.
+A 10-bit counter per tag adds four for every line of the tag that enters the
+window and subtracts every retire of the tag (up to four per cycle), and a
+flag per tag marks that the last line has entered. A slice holds at most
+about 151 updates (update FIFO 8, input register 1, parked 128, ALU 5,
+result buffer 8, output 1) and the distributor at most 40 sectors, so the
+counter never overflows. Completion is reported strictly in tag order, at
+most one per cycle, so a later descriptor that finishes first waits for the
+earlier ones. On each completion the COMPLETED count increments, its id
+becomes that of the oldest open tag and the open count falls by one.
+
+1.4 Slice
+=========
+
+A slice receives sector updates and keeps at most 16 lines in flight. The
+following table lists its units.
+
+=============== ==============================================================
+Unit            Function
+=============== ==============================================================
+rce_slice       Port registers for reset and BIST, operand select, the
+                eight ALU lanes and the slice BIST engine.
+rce_slice_in    Link input register, the 8-entry update FIFO and the credit
+                register.
+rce_slice_table 16-entry in-flight address table with a state per sector,
+                issue control, forwarding select and replay scheduling. Each
+                sector records which result buffer entry holds its newest
+                result.
+rce_linebuf     Line buffer of four fakeregfile_128x64 (256 bits x 128
+                rows). Row {entry[3:0], sector[1:0], slot} gives two parking
+                slots per sector. The operation, format and tag of each
+                parked update are kept in flops.
+rce_alu_lane    One lane adds, or takes the maximum of, one FP32 or two BF16
+                values. Eight lanes cover a sector per cycle.
+rce_l2port      Read queue of eight entries and the read output register,
+                fill holding register of two entries, result buffer of eight
+                entries (sector address, tag, 256 bits), writeback output
+                register and retire.
+=============== ==============================================================
+
+Every slice port is registered inside the slice, with input flops right
+after the pin and output flops right before it. The L2 ports of the top are
+wired straight to the slice ports, and the top adds only port buffers.
+
+=============================
+2. Clocks, resets and modes
+=============================
+
+2.1 Clocks
+==========
+
+The three clocks are mutually asynchronous. The following table lists them.
+
+========== ========== ========= ============================================
+Clock      Period     Frequency Domain
+========== ========== ========= ============================================
+clk_core   1.111 ns   900 MHz   NoC, queue, address walk, staging,
+                                distributor, slices, BIST
+clk_reg    5 ns       200 MHz   register port
+tck        20 ns      50 MHz    TAP
+========== ========== ========= ============================================
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps on every clock. Every
+signal between domains goes through ``rce_sync`` (two flops) or is a
+qualified crossing whose data are held stable while a synchronized request
+or acknowledge is high. The following table lists the crossings.
+
+======================= ============== ============================================
+Signal                  Direction      Crossing
+======================= ============== ============================================
+rst_core_n              pin to clk_reg ``rce_sync``, gives STATUS.core_in_reset
+desc_req, snap_req      clk_reg to     ``rce_sync`` in the queue
+                        clk_core
+desc_ack, snap_ack      clk_core to    ``rce_sync`` in the register port
+                        clk_reg
+desc_words (256)        clk_reg to     qualified by desc_req, written at least one
+                        clk_core       clk_reg cycle before it rises, with a
+                                       max-delay of about two core cycles to the
+                                       queue macro's data pins
+snap_data (64)          clk_core to    qualified by snap_ack, held until the
+                        clk_reg        request falls
+bist_mode, bist_start   tck to         ``rce_sync``, one instance each
+                        clk_core
+bist_status (32)        clk_core to    ``rce_sync``, read when the done bits are
+                        tck            1, which rise one cycle after the last
+                                       fail update
+test_mode               tck            static during test, set by case analysis
+======================= ============== ============================================
+
+2.2 Resets
+==========
+
+Each clock has its own active-low reset pin (``rst_core_n``, ``rst_reg_n``,
+``trst_n``), asynchronous at the pin. The core and register resets pass
+through ``rce_rst_sync``, a two-flop synchronizer of plain flops, because no
+ASAP7 scan flop has an asynchronous reset. Control flops in those domains
+take a synchronous reset from the synchronizer output, so the clock must run
+during reset. Wide data registers (data paths, FIFO payloads, result buffers
+and descriptor words) are not reset.
+
+The slices take ``rst_core``, an active-high synchronous reset driven by a
+top flop that is a registered copy of the synchronized core reset. In test
+mode the synchronizers are bypassed and each domain reset equals its pin, so
+scan controls it.
+
+The TAP controller state and instruction register are DFFASRHQNx1 flops
+(``rce_tap_flop``) cleared directly by ``trst_n``. IEEE 1149.1 requires this
+because TCK may stand still during reset. These flops are not on a scan
+chain.
+
+What each reset clears, what the other domains see and the minimum length of
+each reset are given in the rce Interface Specification, section 8.
+
+2.3 Modes
+=========
+
+The block has five timing modes, fixed by name. The following table gives
+their clocks and the case analysis of each.
+
+========= =============================================== =====================
+Mode      Clocks                                          Case analysis
+========= =============================================== =====================
+func      clk_core 1.111 ns, clk_reg 5 ns, tck 20 ns      test_mode 0,
+                                                          scan_en 0
+shift     clk_core and clk_reg 10 ns in phase from the    test_mode 1,
+          tester, tck 20 ns                               scan_en 1
+capture   clk_core 1.111 ns, clk_reg 5 ns, tck 20 ns      test_mode 1,
+                                                          scan_en 0
+bist      clk_core 1.111 ns, clk_reg 5 ns, tck 20 ns      MBIST selected,
+                                                          memories driven by
+                                                          BIST
+tap       tck 20 ns, core clocks defined and idle         TAP and its data
+                                                          registers
+========= =============================================== =====================
+
+The slice has the modes func, shift, capture and bist. In shift mode the core
+and register clocks form one timing group, so a chain that changes domain
+does so through a lockup latch.
+
+=============
+3. Throughput
+=============
+
+The throughput figure is ``lines_per_kcycle``, the number of lines accepted
+from the NoC per 1,000 core cycles in the steady state of the sustained
+workload. The workload keeps the NoC source valid in every cycle, spreads
+its line addresses over the four slices and updates distinct sectors. The
+figure must be at least 500.
+
+The figure can never exceed 500. The NoC delivers at most one 512-bit beat
+per core cycle and a line is two beats, so at most one line enters every two
+cycles. A figure of 500 therefore means that ``noc_ready`` stays high in
+every cycle of the steady state.
+
+The following table compares every stage on the path with the NoC rate.
+
+=================== =========================== ===================== =======
+Stage               Capacity                    Sectors per cycle     Margin
+=================== =========================== ===================== =======
+NoC                 1 beat per cycle            2                     none
+Staging reads       2 banks, 1 sector each      2                     none
+Links               4 links, 1 sector each      4                     2x
+Slices, LANES = 8   1 sector per cycle each     4                     2x
+Slices, LANES = 4   1 sector per 2 cycles each  2                     none
+=================== =========================== ===================== =======
+
+The staging reads have no margin, which is why the distributor starts lines
+out of order within its window of eight. With in-order starts, every pair of
+consecutive lines with one owner would idle a bank for two cycles, and a
+random owner pattern would give about 444 lines per 1,000 cycles.
+
+A slice link takes a line in four cycles, and a slice needs four credits per
+line. The eight credits per slice cover the credit loop of at least six
+cycles, so one slice can take a sector in every cycle without waiting for
+credits.
+
+The register port limits how often descriptors arrive. Eight writes and the
+push handshake take about 100 ns, the time in which the NoC delivers about 45
+lines. Descriptors in the workload must be longer than that, or be queued
+ahead (the queue holds 64).
+
+The limit of eight open descriptors also bounds short descriptors. A
+descriptor of n lines is open for its own 2n cycles on the NoC plus roughly
+L + 40 cycles of lead and drain, with L the L2 fill latency (the line FIFO
+and staging run ahead, and a miss takes L + 13 cycles in the slice). Eight
+open descriptors keep the NoC busy only when 14n is at least L + 40, which
+is about six lines at L = 40.
+
+==================
+4. Slice pipeline
+==================
+
+4.1 Sector state
+================
+
+Updates enter the 8-entry update FIFO behind the link input register. The
+FIFO head is matched against the 16-entry table of lines in flight. Each
+entry holds a valid bit and the 41-bit line address, and each of its four
+sectors holds the state that the following table gives.
+
+================ ==============================================================
+Field            Meaning
+================ ==============================================================
+parked0          an update waits in slot 0, and its fill is queued,
+                 outstanding or held. Cleared by the slot-0 replay.
+parked1          an update waits in slot 1. Cleared by the slot-1 replay.
+readable         the newest result of the sector is in result buffer entry
+                 sequence[2:0] and not yet overwritten
+writeback_busy   L2 has not yet accepted the newest result of the sector
+sequence[3:0]    allocation number of the newest result (entry index and a
+                 wrap bit)
+================ ==============================================================
+
+A sector is in the ALU while the issue pipeline holds it in stages 1 to 4.
+It is due when stage 5 holds it, exactly five cycles after its last issue.
+The stage-5 record carries a follows bit when the issue was a slot-0 replay
+with slot 1 parked.
+
+4.2 Issue
+=========
+
+The issue stage has two ports in every cycle. The ALU port issues one update
+into the eight lanes. It takes the first of the following that can go.
+
+#. Slot-1 replay, when stage 5 holds a record with follows set. It always
+   issues, because its result entry was reserved, and takes the forwarded
+   result as its old value.
+#. Dependent, when the FIFO head matches the stage-5 sector without follows
+   and the result buffer has a free entry, or three while a fill is held. It
+   takes the forwarded result.
+#. Slot-0 replay of the oldest held fill, when the result buffer has room for
+   every update parked on that sector. It reserves one entry when slot 1 is
+   parked, and takes the fill data as its old value.
+#. Live issue, when the head sector is readable, not in stages 1 to 5, no
+   fill is held and the result buffer has a free entry. It takes the result
+   buffer entry as its old value.
+
+The park port takes the FIFO head when the ALU port does not, as the
+following table gives.
+
+=================================================== ===========================
+State of the head's sector                          Action
+=================================================== ===========================
+No matching entry, a free entry and room in the     Allocate the entry, park in
+read queue                                          slot 0, queue a fill read
+Matching, not in stages 1 to 5, not readable, slot  Park in slot 0, queue a
+0 empty, room in the read queue                     fill read
+Slot 0 parked, slot 1 empty, unless the sector's    Park in slot 1
+fill is the oldest held fill and no slot-1 replay
+is due
+Any other state                                     Stall
+=================================================== ===========================
+
+The head therefore stalls while its sector is in stages 1 to 4, while it is
+due but a slot-1 replay goes first or the result buffer has no room, while
+both slots are parked, while the table or the read queue is full, and while
+it asks for slot 1 of a sector whose fill is the oldest held fill. Slot 1 is
+closed then because that fill may be accepted in the same cycle, and the
+update issues as a dependent of the slot-0 replay instead.
+
+Fills are accepted oldest first. While a fill is held, a dependent keeps two
+entries free for it and live issues wait, so a fill that needs two entries
+is never starved by single-entry issues. A fill that cannot be accepted waits in the
+fill holding register, and ``l2_fill_ready`` falls while both of its entries
+would be full.
+
+4.3 Forwarding
+==============
+
+In cycle I (issue) the update is matched and its old-value source selected.
+In cycle I+1 the operand is taken from the fill, the line buffer, the result
+buffer or the ALU result register into the first lane stage. The lane has
+exactly five register stages, and the fifth is the result register.
+
+A dependent update issues exactly five cycles after the previous update to
+its sector, so its operand cycle sees the previous result in the result
+register. The path from the result register through the forwarding mux into
+the first stage register is a one-cycle loop that cannot be pipelined
+further. A slot-1 replay always meets this slot. A dependent from the FIFO
+head meets it unless the result buffer is full, which happens only while L2
+holds ``wb_ready`` low. It then waits and issues later as a live issue with
+the old value from the result buffer, or with a fresh fill.
+
+4.4 Result buffer
+=================
+
+Every update produces exactly one result. Each result goes to the result
+buffer and to the forwarding path, and is never written back into the line
+buffer. The line buffer is written once per update (the park, in the cycle
+after issue) and read once per replay, so the 1R1W macros carry one sector
+per cycle.
+
+Every issue allocates one of the eight result buffer entries. Results go to
+L2 in allocation order through the writeback output register. An entry is
+free once its result has moved into that register, and stays readable as an
+old value until it is allocated again. The newest result of a sector can
+therefore be overwritten before L2 accepts it. The fill read for that sector
+then waits at the head of the read queue while writeback_busy is set, and
+the reads behind it wait too. The slice pulses ``lnk_retire`` with the
+update's tag in the cycle after L2 accepts the writeback.
+
+Room in the result buffer is counted so that a parked update can never be
+stranded:
+
+* The count of occupied entries covers every entry allocated and not yet
+  moved to the writeback output register, and the reservations for slot-1
+  replays.
+* When a fill is accepted, one entry is taken for its slot-0 replay and one
+  reserved for every further update parked on that sector. Reservations
+  count as occupied in every later check.
+* A live or replay issue that holds no reservation needs a free unreserved
+  entry, counting the results still in the ALU.
+* An update may not park into slot 1 of a sector in the cycle in which that
+  sector's fill is accepted.
+
+4.5 Entry retirement and L2 reads
+=================================
+
+An entry retires when none of its sectors has parked0, parked1 or
+writeback_busy set and the FIFO head does not match it. A later update to
+that line misses and fetches the sector again. The read queue holds eight
+{entry, sector} pairs, and the address is looked up in the table when the
+read is sent. The slice never has two reads outstanding for one L2 tag,
+since the tag is {entry[3:0], sector[1:0]}.
+
+4.6 Latency
+===========
+
+The following table gives the slice latencies, counted from the cycle c in
+which an update is on the link pins.
+
+================================================ ==================
+Event                                            Cycle
+================================================ ==================
+Update issued or parked                          c + 2
+``lnk_credit``                                   c + 3
+``l2_rd_valid`` for a miss                       c + 4
+Slot-0 replay after the fill transfer in cycle f f + 1
+Result register                                  issue + 6
+``l2_wb_valid``                                  issue + 7
+``lnk_retire``                                   writeback acceptance + 1
+Dependent issue                                  previous issue + 5
+================================================ ==================
+
+A miss takes L + 13 cycles from the link pins to ``lnk_retire``, where L
+counts from read acceptance to fill acceptance. A hit in the result buffer
+takes 10 cycles.
+
+=============
+5. Arithmetic
+=============
+
+5.1 Elements
+============
+
+A sector is eight 32-bit words, word i in bits 32i+31 to 32i. In FP32 each
+word is one value. In BF16 each word holds two independent values, in bits
+15:0 and 31:16. With old the value in L2 (or the newest result of the
+sector) and u the update, the result is r = old op u.
+
+5.2 Add
+=======
+
+Add in both formats is IEEE 754 binary addition in the format itself, rounded
+to nearest with ties to even, under the following rules.
+
+* A subnormal input is taken as a zero of the same sign.
+* Any NaN input gives the canonical NaN (FP32 0x7FC00000, BF16 0x7FC0).
+* The sum of two infinities of opposite sign is the canonical NaN. An
+  infinity plus a finite value, or plus an infinity of the same sign, is
+  that infinity.
+* An exact zero sum of two nonzero operands (x + -x) is +0. The sum of two
+  zeros is -0 only when both are -0.
+* A sum that overflows after rounding is the infinity of the sum's sign.
+* A result whose magnitude is below the smallest normal (2^-126 in both
+  formats) is flushed to zero with the sign of the exact sum.
+
+Because subnormal inputs count as zero, a sum below the smallest normal is a
+multiple of the smallest normal's ulp and is exact. Rounding therefore never
+interacts with the flush. A nonzero exact sum can still flush to -0, for
+example 0x80800001 + 0x00800000 gives 0x80000000 in FP32.
+
+The following table gives examples that fix the rules at their edges.
+
+========== ============ ============ ============ ==============================
+Format     old          u            r            Rule
+========== ============ ============ ============ ==============================
+FP32       0x3F800000   0x33800000   0x3F800000   tie, rounds to even
+FP32       0x3F800001   0x33800000   0x3F800002   tie, rounds to even
+FP32       0x7F7FFFFF   0x73000000   0x7F800000   tie at the largest normal
+FP32       0x7F7FFFFF   0x72FFFFFF   0x7F7FFFFF   below half an ulp
+FP32       0x3F800000   0xBF800000   0x00000000   x + -x
+FP32       0x80000000   0x80000000   0x80000000   -0 + -0
+FP32       0x80000001   0x00000000   0x00000000   subnormal taken as -0
+FP32       0x00800001   0x80800000   0x00000000   flushed, positive sum
+FP32       0x01000001   0x80800000   0x00800002   smallest normal range, kept
+FP32       0x7F800000   0xFF800000   0x7FC00000   +Inf + -Inf
+FP32       0x7F800001   0x3F800000   0x7FC00000   signalling NaN in
+BF16       0x3F80       0x3B80       0x3F80       tie, rounds to even
+BF16       0x7F7F       0x7B00       0x7F80       tie at the largest normal
+BF16       0x8081       0x0080       0x8000       flushed, negative sum
+========== ============ ============ ============ ==============================
+
+5.3 Max
+=======
+
+Max in both formats gives the canonical NaN when either input is a NaN.
+Otherwise it gives the larger value, with -0 below +0. Subnormals are
+compared as they are, without a flush, and the result is one of the inputs
+bit for bit.
+
+5.4 Order of same-sector updates
+================================
+
+Updates to one sector apply in their arrival order at the slice, so the
+sector ends as r = ((old op u1) op u2) ... op un. The arrival order is the
+tile walk order. Descriptors arrive in push order and the lines of a
+descriptor in walk order, because the distributor keeps line order per slice
+and a sector always belongs to one slice. Add is not associative under
+rounding, so any other order can give a different result.
+
+Between different sectors the order is free, including the four sectors of
+one line.
+
+5.5 Reference model
+===================
+
+The model in ``model/rce_fp.py`` implements these rules with a guard, round
+and sticky datapath, and checks itself against exact rational arithmetic
+(``python3 model/rce_fp.py --self-test``). The model of the whole engine in
+``model/rce_model.py`` decodes descriptors, walks lines, pairs NoC beats,
+applies the owner hash, reduces sectors in walk order and gives the register
+values at quiescence. It writes ``tests/cases/arith_vectors.hex``, 2,048 lane
+vectors of {ctl, old, update, expected} with ctl[0] the op (1 max) and ctl[1]
+the format (1 BF16), 512 for each combination.
+
+===========
+6. Memories
+===========
+
+All 25 macros sit behind wrappers that hold the BIST input mux, a registered
+comparator and a sticky fail flop. The read data feed the function and the
+comparator, so no mux follows the read port. The following table lists them.
+
+===================== ================== ===== =========== ==================
+Wrapper               Macro              Count Ports       Use
+===================== ================== ===== =========== ==================
+rce_sram_1r1w_128x64  fakeregfile_128x64 8     1 read,     staging buffer
+                                                1 write
+rce_sram_1r1w_128x64  fakeregfile_128x64 4 per 1 read,     line buffer
+                                         slice 1 write
+rce_sram_1rw_64x256   fakeram7_64x256    1     1 read or   descriptor queue
+                                               write
+===================== ================== ===== =========== ==================
+
+Both macros have active-high enables and registered read data, valid after
+the clock edge that follows the address. A write keeps every bit whose mask
+bit is 0, and a read during a write to the same row returns the old data.
+The clock-to-data time is 218 ps in the typical view, derated by 10%.
+
+The kit ships no usable simulation model of either macro, so the project
+writes its own in ``models/``. The following table gives the behaviour of the
+models, which the testbench relies on.
+
+============================= ======================== ========================
+Behaviour                     fakeregfile_128x64       fakeram7_64x256
+============================= ======================== ========================
+Read                          ``ren_in`` at ``rclk``,  ``ce_in`` 1 and
+                              data after that edge     ``we_in`` 0 at ``clk``,
+                                                       data after that edge
+Output when not reading       held                     held
+Write                         ``wen_in`` at ``wclk``,  ``ce_in`` and ``we_in``
+                              bit-wise ``wmask_in``    at ``clk``, whole row
+Read of the row being written old data                 the write cycle also
+                                                       reads, old row
+Initial content               X until written          X until written
+Unknown enable or address     a read gives X, a        as for the 128x64
+                              possible write corrupts
+                              every row
+============================= ======================== ========================
+
+A fault is injected with two plusargs:
+
+    +sram_fault=<instance path> +sram_fault_bit=<row>,<bit>,<value>
+
+The path is the macro instance as the simulator prints it with ``%m`` (for
+example ``tb.u_dut.u_stage.u_bank0_0.u_macro``), and row, bit and value are
+decimal. That one cell of that one instance then reads as the value,
+whatever is written. The model prints ``<path>: row R bit B stuck at V`` at
+time 0 when it takes the fault, and stops with a fatal error when
+``+sram_fault_bit`` is missing, malformed or out of range. A path that
+matches no instance injects nothing and prints nothing, so a testbench must
+check for the message.
+
+The Liberty views are typical only, so every timing figure that rests on
+them is an estimate.
+
+=======
+7. Test
+=======
+
+7.1 Scan
+========
+
+Full scan uses SDFH flops swapped in after synthesis and ICG clock gates
+(``rce_clock_gate``) whose test enable is ``scan_en``. The functional gate
+enables are therefore captured at speed, which a test enable tied to
+test_mode would prevent. Each level has eight chains, ordered by placement
+and balanced within 5% of one another at that level. Shift runs at 100 MHz.
+
+Top chain i enters at ``scan_in[i]``, runs through the segments of slices 0
+to 3 in row order (slice scan in on the west edge of the slice, scan out on
+its east edge) and then back west through the top's own segment to
+``scan_out[i]``. A lockup latch (DLLx1) ends every slice segment and every
+point where a chain changes clock. The stitch script adds the latches. TAP
+flops and the first stage of every synchronizer are not on a chain. In the
+RTL the slice ``scan_out`` is tied low and the chains are stitched after
+synthesis.
+
+7.2 TAP
+=======
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and IDCODE as
+the reset instruction. The instructions, their data registers and the
+MBIST_STATUS bits are given in the rce Interface Specification, section 6.
+``test_mode`` is 1 while SCAN is the current instruction, ``bist_mode`` while
+MBIST or MBIST_STATUS is current, and ``bist_start`` while MBIST is current.
+All three come from TAP flops that change at the rising edge of ``tck``
+leaving Update-IR and are cleared by ``trst_n``, also with ``tck`` stopped.
+``bist_mode`` and ``bist_start`` are synchronized into ``clk_core``, and the
+32-bit BIST status is synchronized into ``tck``. ``test_mode`` is static
+during test and is used directly for the reset bypass, and timing sets it by
+case analysis.
+
+IDCODE and MBIST_STATUS share one 32-bit shift stage, because neither has an
+update stage. ``tdo`` comes from a flop on the inverted ``tck`` that
+``trst_n`` clears, so it reads 0 after reset even with ``tck`` stopped.
+
+7.3 Memory BIST
+===============
+
+Memory BIST runs March C- at 900 MHz on all 25 macros at once, with one
+operation per ``clk_core`` cycle:
+
+    up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0)
+
+The background bit (w0 or w1) is written to every data bit of the row. The
+1R1W macros are written through the write port and read through the read
+port, so both ports are tested. There is one engine for the eight staging
+macros, one for the queue macro and one in each slice. Each wrapper keeps one
+fail bit, and each engine reports done. An engine with N rows issues 10N
+operations, as the following table gives.
+
+========== ====== ============ ============================ ==========
+Engine     Rows   Operations   Start to done (clk_core)     Time
+========== ====== ============ ============================ ==========
+128x64     128    1,280        1,283 cycles                 1.43 us
+64x256     64     640          643 cycles                   0.71 us
+========== ====== ============ ============================ ==========
+
+The count runs from the first ``clk_core`` edge that samples the
+synchronized ``bist_start`` high to the edge after which done is 1. Two
+cycles of the synchronizer and one ``tck`` edge come before it. Done rises
+one cycle after the last update of the fail flops, so a status word that
+shows an engine done also shows its final fail bits.
+
+An engine starts on a rising edge of its synchronized ``bist_start`` while
+its synchronized ``bist_mode`` is 1. A core reset or ``bist_mode`` at 0 stops
+a run. Done stays 1 after a run until the next start or a core reset, and a
+fall of ``bist_mode`` clears neither done nor the fail bits. The engines
+hold ``bist_clear`` high during a core reset, so the status reads 0 after
+it.
+
+While ``bist_mode`` is 1 each wrapper drives its macro from the ``bist_*``
+inputs and ignores the function inputs. The following table gives the
+compare timing of a BIST read.
+
+====== ========================================= ==============================
+Cycle  Engine                                    Wrapper
+====== ========================================= ==============================
+t      ``bist_read``, ``bist_address``,          macro samples the address,
+       ``bist_expect``                           compare enable and expected
+                                                 value are registered
+t+1                                              read data at the macro
+                                                 output, compared
+t+2                                              fail flop holds the result
+====== ========================================= ==============================
+
+``bist_clear`` is registered in the engine, is 1 in the cycle after the
+start edge and clears every fail flop at the end of that cycle. Only the
+comparator follows the macro read port.
+
+On the final routed netlist one simulation shows every macro passing, and a
+second with one injected fault shows that macro failing and no other.
+
+=============
+8. Floorplan
+=============
+
+8.1 Partition size
+==================
+
+Each slice is a 2:1 rectangle standing on its short side, 65 um wide and 130
+um tall (8,450 um2). The size follows from 56% utilization, the figure that
+die cost sets, as the following table derives.
+
+=============================================== ============
+Item                                            Value
+=============================================== ============
+fakeregfile_128x64 (8.36 x 33.60 um), 4         1,124 um2
+Area left for rows                              7,326 um2
+Standard-cell area at 56%                       4,103 um2
+Average cell area for 24,000 cells              0.171 um2
+=============================================== ============
+
+The average of 0.171 um2 matches a mix of about one quarter scan flops
+(SDFHx1, 0.36 um2) and three quarters logic at about 0.11 um2. The first
+synthesis fixes the outline.
+
+A pre-layout synthesis of the slice (ASAP7 SS mapping, before scan
+insertion) has about 41,500 cells, of which about 10,200 are flops, with an
+average of 0.147 um2, or 0.165 um2 once the flops are scan flops. The
+storage that the partition's sizes fix is alone about 5,700 flops, and four
+lanes instead of eight would save only about 7,000 cells. At 41,500 cells,
+56% needs 12,200 um2 of rows and 13,300 um2 with the macros, a 2:1 outline
+of about 82 x 163 um, and the die of section 8.2 grows to about 358 x 223
+um. These figures are estimates until the first synthesis of the flow.
+
+Two line buffer macros stand in a column against the west edge (mirrored,
+pins facing east) and two against the east edge, at mid-height. A column of
+two is 67.2 um, or about 71 um with its halos, which is taller than the 65 um
+lower half of the slice. The ALU lanes for data bits 127:0 sit on the west
+side and those for bits 255:128 on the east side, below and beside the macro
+columns and above the L2 pins. The update FIFO sits beside the lanes and the
+table fills the upper middle. The split of area between the halves is set
+from the first synthesis so that neither half runs far above the average
+utilization.
+
+8.2 Die and channels
+====================
+
+The four slices stand in a row along the south edge with plain channels of
+5 um between them, under the 10 um limit. A strip across the north holds the
+top's own logic and macros. The following table derives the die.
+
+=============================================== ==============
+Item                                            Value
+=============================================== ==============
+Slice row, 4 x 65 um + 3 x 5 um                 275 um
+Die width, with 7.5 um at each end              290 um
+Slice height                                    130 um
+Top strip                                       55 um
+Die height, with 5 um along the south edge      190 um
+Die area                                        55,100 um2
+=============================================== ==============
+
+The top strip is 55 um high so that the descriptor queue macro (33.25 x
+46.80 um) fits with its halo. The strip holds 3,803 um2 of macros (eight
+staging macros and the queue) and about 2,700 um2 of the top's own cells.
+The cells therefore fill about a quarter of the strip's free area, which
+leaves room for the buffers of the 512-bit stream and the link repeaters.
+
+8.3 Pins and layers
+===================
+
+The NoC pins are on the north edge and ``clk_core`` at its centre. The
+``noc_data`` bits are ordered along the edge to match the 64-bit slice of
+each staging macro. Each slice's L2 port is on the south edge beneath its
+partition, on M5 and M3, with data bits 127:0 in the west half and 255:128
+in the east half. The register port, TAP, scan ports, ``clk_reg`` and the
+resets are on the west edge. Each slice has its L2 pins on its south edge and
+its link pins on its north edge.
+
+The slices route on M1 to M6 with their supply pins on M6. The top routes
+signals on M1 to M7, and over the slices on M7 only. M8 and M9 carry only
+the top's power mesh.
+
+8.4 Top placement
+=================
+
+The eight staging macros stand in a row under the NoC pins, centred over
+slices 1 and 2, in about 100 x 34 um. The distributor sits under them and
+drops each link onto its slice's north edge. The queue macro, the register
+port, the TAP and the top BIST engines sit at the west end beside their
+pins.
+
+==============
+9. Power plan
+==============
+
+Bumps lie on a 50 um grid on M9 in a checkerboard of VDD and VSS, so each
+rail has one bump per 5,000 um2, or about eleven over the die. Each bump is
+modelled as source points on every M9 strap under its pad, not as one point,
+because a single point per bump overstates the drop several times.
+
+The IR analysis counts 3 mW for each fakeregfile_128x64 and 5 mW for the
+fakeram7_64x256. The following table gives the macro power density, which
+sets the grid.
+
+============================== ========= =========== ===============
+Region                         Macros    Power       Density
+============================== ========= =========== ===============
+Slice (8,450 um2)              4 x 3 mW  12 mW       1.4 W/mm2
+Staging row (100 x 34 um)      8 x 3 mW  24 mW       7.1 W/mm2
+Die (55,100 um2)               25        77 mW       1.4 W/mm2
+============================== ========= =========== ===============
+
+The peak workload has all four slices updating distinct sectors at full
+rate. The limit is 3% static drop per rail at 1.25 times the peak-workload
+power, which is 2.4% at the peak power itself. The drops of the two levels
+add, so the 2.4% is shared as section 10 gives. The top's M8 and M9 carry
+only power and can be wide and dense, and denser still over the staging
+row. The slice's M5 and M6 straps share tracks with signals, so the slice
+takes the smaller share.
+
+===========
+10. Budgets
+===========
+
+The following table gives the budgets across boundaries and levels.
+
+============================== ======================= =======================
+Budget                         Value                   Derivation
+============================== ======================= =======================
+Static IR, top                 1.8% per rail           share of 2.4% at peak
+                                                       power, dense M8 and M9
+Static IR, slice               0.6% per rail           the rest of 2.4%
+Link, top side                 667 ps (60%)            distributor register to
+                                                       slice pin on M7
+Link, slice side               444 ps (40%)            slice pin to input
+                                                       register
+L2 ports at the slice          445 ps plus the top's   the top feeds through
+                               port buffer and wire,
+                               as outside delay
+NoC ports                      500 ps                  outside delay
+Register port                  2.5 ns                  outside delay
+TAP                            10 ns                   TMS and TDI on the
+                                                       rising edge, TDO on the
+                                                       falling edge
+Clock skew at port registers   30 ps                   ASAP7 sign-off rule
+Issue cycle                    about 0.75 ns at SS     table match, state
+                                                       decode, SRAM address,
+                                                       BIST mux
+Forwarding loop                one cycle               result register,
+                                                       forward mux, first ALU
+                                                       stage
+SLVT cells                     at most 32% per level   requirement
+On-chip variation              5%                      every mode and corner
+============================== ======================= =======================
+
+The issue cycle budget leaves about 40 ps of margin at SS, so the SRAM clock
+pins are placed on the register clock tree and not on a separate macro
+tree. The
+slice matches the next FIFO head one cycle ahead and starts the issue cycle
+from a registered 16-bit match vector. Before layout, with ideal clocks, the
+issue path from that vector is about 283 ps, the paths from the ready pins
+about 279 ps and the forwarding loop about 930 ps, because the lane
+registers its operands first. The link
+split gives the top the long M7 route from the distributor to the slice pin.
+Every slice logic path stays within about 20 gate levels per cycle.
