@@ -86,26 +86,34 @@ module rce (
   logic bist_start_core;
   logic core_rst_n;
   logic reg_rst_n;
+  logic core_rst_early_n;
+  logic reg_rst_early_n;
   logic core_rst;
   logic reg_rst;
+  logic core_rst_early;
+  logic reg_rst_early;
   logic slice_rst;
 
   rce_rst_sync u_rst_sync_core (
-    .clk       (clk_core),
-    .rst_n_in  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk         (clk_core),
+    .rst_n_in    (rst_core_n),
+    .test_mode   (test_mode),
+    .rst_n_early (core_rst_early_n),
+    .rst_n_out   (core_rst_n)
   );
 
   rce_rst_sync u_rst_sync_reg (
-    .clk       (clk_reg),
-    .rst_n_in  (rst_reg_n),
-    .test_mode (test_mode),
-    .rst_n_out (reg_rst_n)
+    .clk         (clk_reg),
+    .rst_n_in    (rst_reg_n),
+    .test_mode   (test_mode),
+    .rst_n_early (reg_rst_early_n),
+    .rst_n_out   (reg_rst_n)
   );
 
-  assign core_rst = ~core_rst_n;
-  assign reg_rst  = ~reg_rst_n;
+  assign core_rst       = ~core_rst_n;
+  assign reg_rst        = ~reg_rst_n;
+  assign core_rst_early = ~core_rst_early_n;
+  assign reg_rst_early  = ~reg_rst_early_n;
 
   // The slices take a registered copy, since the reset crosses the die
   always_ff @(posedge clk_core) begin
@@ -142,6 +150,7 @@ module rce (
   rce_regport u_regport (
     .clk        (clk_reg),
     .rst        (reg_rst),
+    .rst_early  (reg_rst_early),
     .rst_core_n (rst_core_n),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
@@ -247,6 +256,7 @@ module rce (
   rce_stage u_stage (
     .clk               (clk_core),
     .rst               (core_rst),
+    .rst_early         (core_rst_early),
     .scan_en           (scan_en),
     .noc_valid         (noc_valid),
     .noc_ready         (noc_ready),

@@ -5,6 +5,7 @@
 module rce_regport (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_early,
   input  logic         rst_core_n,
   input  logic         reg_req,
   input  logic         reg_we,
@@ -233,16 +234,17 @@ module rce_regport (
 
   assign respond = immediate | desc_done | snap_done;
 
+  // Cleared by the early reset, so that no acknowledge is seen in the first
+  // cycle of a reset
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_early || rst) begin
       ack_flop <= 1'b0;
     end else begin
       ack_flop <= respond;
     end
   end
 
-  // Masked so that no acknowledge is seen in the first cycle of a reset
-  assign reg_ack = ack_flop & ~rst;
+  assign reg_ack = ack_flop;
 
   always_ff @(posedge clk) begin
     if (respond) begin

@@ -5,6 +5,7 @@
 module rce_stage (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_early,
   input  logic         scan_en,
   input  logic         noc_valid,
   output logic         noc_ready,
@@ -58,9 +59,9 @@ module rce_stage (
   logic        next_taken;
   logic        ready_next;
 
-  // The registered ready is also masked by the domain reset, so no beat is
-  // taken in the first cycle of a reset either.
-  assign noc_ready = ready_q & ~rst;
+  // The ready flop is cleared by the early reset, one cycle ahead of the
+  // domain reset, so no beat is taken in the first cycle of a reset.
+  assign noc_ready = ready_q;
   assign accept    = noc_valid & noc_ready;
 
   // Slot state for the next acceptance, with a release in this cycle bypassed
@@ -79,12 +80,18 @@ module rce_stage (
   end
 
   always_ff @(posedge clk) begin
+    if (rst_early || rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      ready_q  <= 1'b0;
       noc_slot <= 6'd0;
       noc_beat <= 1'b0;
     end else begin
-      ready_q <= ready_next;
       if (accept) begin
         noc_beat <= ~noc_beat;
         noc_slot <= noc_slot + {5'd0, noc_beat};
