@@ -1,0 +1,240 @@
+# =============================================================================
+# Makefile                 Implementation flow of rce and rce_slice
+# =============================================================================
+
+SHELL   := /bin/bash
+BUILD   := build
+THREADS ?= 8
+PYTHON  ?= python3
+
+export THREADS
+export TMPDIR ?= /tmp
+
+# -----------------------------------------------------------------------------
+# Kit
+# -----------------------------------------------------------------------------
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR             := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR             := $(PLATFORM_DIR)/lef
+
+cell_libs = $(foreach vt,$2, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$1_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$1_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$1_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$1_nldm_211120.lib.gz)
+seq_libs = $(foreach vt,$2,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$1_nldm_220123.lib)
+
+export TECH_LEF       := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS      := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS     := $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeram7_64x256.lef
+export MACRO_LIBS     := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+export SS_LIBS        := $(call cell_libs,SS,R L SL) $(call seq_libs,SS,R L SL)
+export FF_LIBS        := $(call cell_libs,FF,R L SL) $(call seq_libs,FF,R L SL)
+export TT_LIBS        := $(call cell_libs,TT,R L SL) $(call seq_libs,TT,R L SL)
+export MAP_LIBS       := $(call cell_libs,SS,L R)
+export SEQ_LIBS       := $(call seq_libs,SS,R L)
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export PLACE_SITE     := asap7sc7p5t
+export TAP_CELL       := TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE   := 25
+export SYNTH_PERIOD_PS := 1111
+
+# -----------------------------------------------------------------------------
+# Levels
+# -----------------------------------------------------------------------------
+
+include flow/rce_slice.mk flow/rce.mk
+
+SETTINGS := SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_FLOP_VT CORE_UTILIZATION PLACE_GROWTH_PCT CORE_ASPECT CORE_MARGIN \
+  MACRO_HALO MACRO_GAP MACRO_ROW_HALO_X MACRO_ROW_HALO_Y PIN_CORNER_KEEPOUT \
+  SLICE_CHANNEL SLICE_SOUTH_MARGIN SLICE_SIDE_MARGIN STRIP_HEIGHT NOC_REGISTER_DEPTH QUEUE_WEST_GAP \
+  PLACE_DENSITY SETUP_MARGIN_PS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+VIEWS := $(BUILD)/rce_slice/views
+BLOCK_LEFS.rce    := $(VIEWS)/rce_slice.lef
+BLOCK_SS_LIBS.rce := $(VIEWS)/rce_slice_SS.lib
+BLOCK_FF_LIBS.rce := $(VIEWS)/rce_slice_FF.lib
+BLOCK_TT_LIBS.rce := $(VIEWS)/rce_slice_TT.lib
+
+# RTL files of a level from its design description; RTL_<level> overrides
+rtl_files = $(or $(RTL_$1),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$1.json'))['files']))"))
+
+level_env = DESIGN=$1 LEVEL_DIR=$(BUILD)/$1 REPORT_DIR=$(BUILD)/$1/reports \
+  SDC_FILE=constraints/$1_func.sdc RTL_FILES="$(call rtl_files,$1)" \
+  BLOCK_LEFS="$(BLOCK_LEFS.$1)" BLOCK_SS_LIBS="$(BLOCK_SS_LIBS.$1)" BLOCK_FF_LIBS="$(BLOCK_FF_LIBS.$1)" BLOCK_TT_LIBS="$(BLOCK_TT_LIBS.$1)" \
+  $(foreach v,$(SETTINGS),$v="$($1.$v)")
+
+openroad = env $(call level_env,$1) $2 openroad -no_init -no_splash -threads $(THREADS) -exit $3
+yosys    = env $(call level_env,$1) yosys -c $2
+
+# A stage runs when the hash of its inputs, the key of the stage before it
+# among them, differs from the one it last ran with, or its output is gone.
+# stage LEVEL NAME OUTPUT INPUTS COMMAND
+define stage
+	@mkdir -p $(BUILD)/$1/reports $(BUILD)/$1/logs
+	@key=$$(cat $4 | sha1sum | cut -c1-40); \
+	if [ -f $(BUILD)/$1/$2.key ] && [ -f $3 ] && [ "$$(cat $(BUILD)/$1/$2.key)" = "$$key" ]; then \
+	  echo "$1 $2: up to date"; \
+	else \
+	  rm -f $(BUILD)/$1/$2.key; \
+	  echo "$1 $2: running, log in $(BUILD)/$1/logs/$2.log"; \
+	  start=$$(date +%s); \
+	  if ! ( $5 ) > $(BUILD)/$1/logs/$2.log 2>&1; then \
+	    tail -n 40 $(BUILD)/$1/logs/$2.log; echo "$1 $2: FAILED"; exit 1; \
+	  fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$1 $2: done in $$seconds s"; \
+	  echo "$2 $$seconds" >> $(BUILD)/$1/reports/runtime.txt; \
+	  echo "$$key" > $(BUILD)/$1/$2.key; \
+	fi
+endef
+
+OPENROAD_COMMON := flow/common.tcl flow/facts.tcl
+SDC_rce_slice   := $(wildcard constraints/rce_slice_*.sdc)
+SDC_rce         := $(wildcard constraints/rce_*.sdc)
+
+# -----------------------------------------------------------------------------
+# Partition
+# -----------------------------------------------------------------------------
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place views
+
+slice-synth:
+	$(call stage,rce_slice,synth,$(BUILD)/rce_slice/synth.v, \
+	  flow/synth.tcl flow/rce_slice.mk $(call rtl_files,rce_slice), \
+	  $(call yosys,rce_slice,flow/synth.tcl))
+
+slice-floorplan: slice-synth
+	$(call stage,rce_slice,floorplan,$(BUILD)/rce_slice/floorplan.odb, \
+	  $(BUILD)/rce_slice/synth.key flow/floorplan.tcl flow/rce_slice/floorplan.tcl flow/rce_slice.mk $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  $(call openroad,rce_slice,,flow/floorplan.tcl))
+
+slice-pdn: slice-floorplan
+	$(call stage,rce_slice,pdn,$(BUILD)/rce_slice/pdn.odb, \
+	  $(BUILD)/rce_slice/floorplan.key flow/pdn.tcl flow/rce_slice/pdn.tcl $(OPENROAD_COMMON), \
+	  $(call openroad,rce_slice,,flow/pdn.tcl))
+
+slice-global-place: slice-pdn
+	$(call stage,rce_slice,global_place,$(BUILD)/rce_slice/global_place.odb, \
+	  $(BUILD)/rce_slice/pdn.key flow/global_place.tcl flow/rce_slice.mk $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  $(call openroad,rce_slice,,flow/global_place.tcl))
+
+slice-place: slice-global-place
+	$(call stage,rce_slice,place,$(BUILD)/rce_slice/place.odb, \
+	  $(BUILD)/rce_slice/global_place.key flow/place.tcl flow/rce_slice.mk $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  $(call openroad,rce_slice,,flow/place.tcl))
+
+# Abstract and timing views of the placed partition, one corner a session
+views: slice-place
+	$(call stage,rce_slice,views,$(VIEWS)/rce_slice_TT.lib, \
+	  $(BUILD)/rce_slice/place.key flow/views.tcl $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  $(call openroad,rce_slice,CORNER=SS,flow/views.tcl) && $(call openroad,rce_slice,CORNER=FF,flow/views.tcl) && \
+	  $(call openroad,rce_slice,CORNER=TT,flow/views.tcl))
+
+# -----------------------------------------------------------------------------
+# Top level
+# -----------------------------------------------------------------------------
+
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-place
+
+top-synth:
+	$(call stage,rce,synth,$(BUILD)/rce/synth.v, \
+	  flow/synth.tcl flow/rce.mk $(call rtl_files,rce), \
+	  $(call yosys,rce,flow/synth.tcl))
+
+top-floorplan: top-synth views
+	$(call stage,rce,floorplan,$(BUILD)/rce/floorplan.odb, \
+	  $(BUILD)/rce/synth.key $(BUILD)/rce_slice/views.key flow/floorplan.tcl flow/rce/floorplan.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(call openroad,rce,,flow/floorplan.tcl))
+
+top-pdn: top-floorplan
+	$(call stage,rce,pdn,$(BUILD)/rce/pdn.odb, \
+	  $(BUILD)/rce/floorplan.key flow/pdn.tcl flow/rce/pdn.tcl $(OPENROAD_COMMON), \
+	  $(call openroad,rce,,flow/pdn.tcl))
+
+top-global-place: top-pdn
+	$(call stage,rce,global_place,$(BUILD)/rce/global_place.odb, \
+	  $(BUILD)/rce/pdn.key flow/global_place.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(call openroad,rce,,flow/global_place.tcl))
+
+top-place: top-global-place
+	$(call stage,rce,place,$(BUILD)/rce/place.odb, \
+	  $(BUILD)/rce/global_place.key flow/place.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(call openroad,rce,,flow/place.tcl))
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+.PHONY: ci-place check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad \
+  early-slice early-top images check
+
+# The partition through global placement, as continuous integration runs it
+ci-place: slice-place
+
+# FACTS_STAGE=global_place holds the unrepaired placement to the same targets
+FACTS_STAGE ?= place
+
+check-floorplan-slice:
+	$(PYTHON) scripts/check_floorplan.py --pending signoff/pending \
+	  $(BUILD)/rce_slice/reports/$(FACTS_STAGE)_facts.json
+
+check-floorplan-top:
+	$(PYTHON) scripts/check_floorplan.py --pending signoff/pending \
+	  $(BUILD)/rce/reports/$(FACTS_STAGE)_facts.json
+
+check-floorplan: check-floorplan-slice
+
+# The floorplan check must fail on a partition with its macros turned outward
+check-floorplan-bad:
+	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad_facts.json > $(BUILD)/rce_slice/reports/floorplan_bad.txt; then \
+	  cat $(BUILD)/rce_slice/reports/floorplan_bad.txt; echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	@cat $(BUILD)/rce_slice/reports/floorplan_bad.txt
+	@grep -q "^FAIL  *macros_west" $(BUILD)/rce_slice/reports/floorplan_bad.txt && grep -q "^FAIL  *macros_east" $(BUILD)/rce_slice/reports/floorplan_bad.txt
+	@echo "check_floorplan rejected the outward-facing macros, as it must"
+
+
+SIGNOFF_SLICE ?= signoff/rce_slice.toml
+SIGNOFF_TOP   ?= signoff/rce.toml
+
+early-slice:
+	signoff run $(SIGNOFF_SLICE) --early $(BUILD)/rce_slice/place.odb
+
+early-top:
+	signoff run $(SIGNOFF_TOP) --early $(lastword $(wildcard $(BUILD)/rce/synth.v $(BUILD)/rce/global_place.odb))
+
+# Placed layout pictures for the run records
+images:
+	$(call openroad,rce_slice,STAGE=place QT_QPA_PLATFORM=offscreen,flow/image.tcl)
+	$(call openroad,rce,STAGE=place QT_QPA_PLATFORM=offscreen,flow/image.tcl)
+	mkdir -p runs
+	cp $(BUILD)/rce_slice/reports/place.png runs/rce_slice_place.png
+	cp $(BUILD)/rce/reports/place.png runs/rce_place.png
+
+# Landing checks, as continuous integration runs them
+check:
+	bash scripts/ci_check.sh
+
+# An own OpenROAD script on a level, e.g. make tcl LEVEL=rce_slice SCRIPT=x.tcl
+.PHONY: tcl
+tcl:
+	$(call openroad,$(LEVEL),,$(SCRIPT))
+
+# Cell counts per module, from a mapping that keeps the hierarchy
+.PHONY: slice-modules top-modules
+slice-modules:
+	@mkdir -p $(BUILD)/rce_slice/reports
+	$(call yosys,rce_slice,flow/synth_modules.tcl) > $(BUILD)/rce_slice/logs/synth_modules.log 2>&1
+	@grep -A3 "^=== \|design hierarchy" $(BUILD)/rce_slice/reports/synth_modules.txt | grep -E "===|cells" 
+
+top-modules:
+	@mkdir -p $(BUILD)/rce/reports
+	$(call yosys,rce,flow/synth_modules.tcl) > $(BUILD)/rce/logs/synth_modules.log 2>&1
+	@grep -A3 "^=== \|design hierarchy" $(BUILD)/rce/reports/synth_modules.txt | grep -E "===|cells"
+
+# Protocol models, outside continuous integration
+.PHONY: model
+model:
+	formal/run.sh --build $(BUILD)/formal

@@ -1,0 +1,25 @@
+# =============================================================================
+# rce_func.sdc             Top constraints, functional mode
+# =============================================================================
+
+set ::sdc_mode func
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+create_clock -name clk_core -period 1111  [get_ports clk_core]
+create_clock -name clk_reg  -period 5000  [get_ports clk_reg]
+create_clock -name tck      -period 20000 [get_ports tck]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Functional mode: the TAP holds test mode off (the flop's QN is its inverse)
+set_case_analysis 1 [get_pins {u_tap.u_test_mode.u_flop/QN}]
+
+# Functional mode: scan flops capture their D input
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/rce_ports.sdc

@@ -1,0 +1,30 @@
+# =============================================================================
+# rce.mk                   Flow settings of the top level
+# =============================================================================
+
+# Synthesis
+rce.SYNTH_BLACKBOXES   := rce_slice
+rce.SYNTH_FLOP_VT      := L
+rce.SYNTH_KEEP_MODULES :=
+
+# Floorplan
+rce.CORE_MARGIN        := 1.08
+rce.SLICE_CHANNEL      := 5.0
+rce.SLICE_SOUTH_MARGIN := 4.32
+rce.SLICE_SIDE_MARGIN  := 5.0
+rce.STRIP_HEIGHT       := 55.0
+rce.MACRO_HALO         := 1.0
+rce.MACRO_GAP          := 5.0
+rce.NOC_REGISTER_DEPTH := 6.0
+rce.QUEUE_WEST_GAP     := 12.0
+rce.MACRO_ROW_HALO_X   := 1.0
+rce.MACRO_ROW_HALO_Y   := 1.0
+rce.PIN_CORNER_KEEPOUT := 2.0
+
+# Placement
+rce.SETUP_MARGIN_PS    := 0
+rce.PLACE_DENSITY      := 0.60
+
+# Routing
+rce.MIN_ROUTING_LAYER  := M2
+rce.MAX_ROUTING_LAYER  := M7

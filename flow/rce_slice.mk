@@ -1,0 +1,27 @@
+# =============================================================================
+# rce_slice.mk             Flow settings of the partition
+# =============================================================================
+
+# Synthesis
+rce_slice.SYNTH_BLACKBOXES   :=
+rce_slice.SYNTH_FLOP_VT      := L
+rce_slice.SYNTH_KEEP_MODULES := rce_alu_lane
+
+# Floorplan
+rce_slice.CORE_UTILIZATION   := 56
+rce_slice.PLACE_GROWTH_PCT   := 6
+rce_slice.CORE_ASPECT        := 2.0
+rce_slice.CORE_MARGIN        := 0.54
+rce_slice.MACRO_HALO         := 1.0
+rce_slice.MACRO_GAP          := 2.16
+rce_slice.MACRO_ROW_HALO_X   := 1.0
+rce_slice.MACRO_ROW_HALO_Y   := 1.0
+rce_slice.PIN_CORNER_KEEPOUT := 1.0
+
+# Placement
+rce_slice.SETUP_MARGIN_PS    := 0
+rce_slice.PLACE_DENSITY      := 0.66
+
+# Routing
+rce_slice.MIN_ROUTING_LAYER  := M2
+rce_slice.MAX_ROUTING_LAYER  := M6
