@@ -49,8 +49,9 @@ their ``+test=`` argument of the top-level testbench (``tb/rce_tb.sv``).
        a refill.
      - high
      - Reserved dependent slot five cycles ahead with top priority, and an
-       eight-entry result buffer that stays readable until it is overwritten
-       after L2 accepts it.
+       eight-entry result buffer whose entries stay readable until they are
+       reused. A sector whose newest result has left the buffer before L2
+       accepted it is fetched again only after that writeback is accepted.
      - ``stride0``, pipeline protocol model
    * - R4
      - Descriptor D1's last sector has a 60-cycle fill and D2's first sector

@@ -379,10 +379,12 @@ The engine keeps the following rules, on which the L2 slice may rely.
 * No two reads with the same tag are outstanding on one port.
 * A read of a sector is sent only when every writeback of that sector has
   been accepted, so a read and a writeback of one sector are never
-  outstanding together.
-* ``fill_ready`` falls only while both entries of the fill holding register
-  are full, and rises again when one of them drains. A held fill drains once
-  the result buffer has room, which needs only that L2 keeps accepting
+  outstanding together. L2 may therefore take the data of a read at its
+  acceptance or at any time up to its fill.
+* Outside reset, ``fill_ready`` is 0 only while both entries of the fill
+  holding register are full. With one entry full it stays 1, and it is 1
+  again in the cycle after a held fill leaves its entry. A held fill leaves
+  once the result buffer has room, which needs only that L2 keeps accepting
   writebacks.
 
 5.3 Register port

@@ -133,7 +133,8 @@ credit register to the counter. It takes at least six cycles, so the update
 FIFO has eight entries and the top starts with eight credits per slice.
 
 A descriptor completes when its last line has been sent and every sector sent
-under its tag has retired. A sector retires when L2 accepts its writeback.
+under its tag has retired. A sector retires when L2 accepts its writeback,
+and the slice pulses ``lnk_retire`` in the cycle after the acceptance.
 A 10-bit counter per tag adds four for every line of the tag that enters the
 window and subtracts every retire of the tag (up to four per cycle), and a
 flag per tag marks that the last line has entered. A slice holds at most
@@ -328,10 +329,12 @@ is about six lines at L = 40.
 4.1 Sector state
 ================
 
-Updates enter the 8-entry update FIFO behind the link input register. The
-FIFO head is matched against the 16-entry table of lines in flight. Each
-entry holds a valid bit and the 41-bit line address, and each of its four
-sectors holds the state that the following table gives.
+Updates enter the 8-entry update FIFO behind the link input register. An
+update leaves the FIFO when it parks or issues, and its credit is returned
+then, not when it retires. The FIFO head is matched against the 16-entry
+table of lines in flight. Each entry holds a valid bit and the 41-bit line
+address, and each of its four sectors holds the state that the following
+table gives.
 
 ================ ==============================================================
 Field            Meaning
@@ -340,16 +343,16 @@ parked0          an update waits in slot 0, and its fill is queued,
                  outstanding or held. Cleared by the slot-0 replay.
 parked1          an update waits in slot 1. Cleared by the slot-1 replay.
 readable         the newest result of the sector is in result buffer entry
-                 sequence[2:0] and not yet overwritten
+                 sequence[2:0], and that entry has not been allocated again
 writeback_busy   L2 has not yet accepted the newest result of the sector
 sequence[3:0]    allocation number of the newest result (entry index and a
                  wrap bit)
 ================ ==============================================================
 
 A sector is in the ALU while the issue pipeline holds it in stages 1 to 4.
-It is due when stage 5 holds it, exactly five cycles after its last issue.
-The stage-5 record carries a follows bit when the issue was a slot-0 replay
-with slot 1 parked.
+It is due when stage 5 holds it, five cycles after its last issue. The
+stage-5 record carries a follows bit when the issue was a slot-0 replay with
+slot 1 parked.
 
 4.2 Issue
 =========
@@ -360,9 +363,9 @@ into the eight lanes. It takes the first of the following that can go.
 #. Slot-1 replay, when stage 5 holds a record with follows set. It always
    issues, because its result entry was reserved, and takes the forwarded
    result as its old value.
-#. Dependent, when the FIFO head matches the stage-5 sector without follows
-   and the result buffer has a free entry, or three while a fill is held. It
-   takes the forwarded result.
+#. Dependent, when the FIFO head is an update to the stage-5 sector, the
+   record has no follows bit and the result buffer has room (one free entry,
+   or three while any fill is held). It takes the forwarded result.
 #. Slot-0 replay of the oldest held fill, when the result buffer has room for
    every update parked on that sector. It reserves one entry when slot 1 is
    parked, and takes the fill data as its old value.
@@ -370,34 +373,65 @@ into the eight lanes. It takes the first of the following that can go.
    fill is held and the result buffer has a free entry. It takes the result
    buffer entry as its old value.
 
+Every head update to the stage-5 sector is a dependent, including one that
+reached the head after the previous update issued. No ALU slot is reserved
+for it in advance. Only a slot-1 replay is known five cycles ahead, by the
+follows bit, and it goes first.
+
 The park port takes the FIFO head when the ALU port does not, as the
 following table gives.
 
-=================================================== ===========================
-State of the head's sector                          Action
-=================================================== ===========================
-No matching entry, a free entry and room in the     Allocate the entry, park in
-read queue                                          slot 0, queue a fill read
-Matching, not in stages 1 to 5, not readable, slot  Park in slot 0, queue a
-0 empty, room in the read queue                     fill read
-Slot 0 parked, slot 1 empty, unless the sector's    Park in slot 1
-fill is the oldest held fill and no slot-1 replay
-is due
-Any other state                                     Stall
-=================================================== ===========================
+================================= ==============================================
+Action                            State of the head's sector
+================================= ==============================================
+Allocate an entry, park in slot 0 No matching entry, a free table entry and room
+                                  in the read queue
+Park in slot 0                    Matching entry, sector not in stages 1 to 5,
+                                  not readable, slot 0 empty, room in the read
+                                  queue
+Park in slot 1                    Slot 0 parked and slot 1 empty, unless the
+                                  sector's fill is the oldest held fill and no
+                                  slot-1 replay is due
+Stall                             Any other state
+================================= ==============================================
 
 The head therefore stalls while its sector is in stages 1 to 4, while it is
 due but a slot-1 replay goes first or the result buffer has no room, while
 both slots are parked, while the table or the read queue is full, and while
-it asks for slot 1 of a sector whose fill is the oldest held fill. Slot 1 is
-closed then because that fill may be accepted in the same cycle, and the
-update issues as a dependent of the slot-0 replay instead.
+it asks for slot 1 of a sector whose fill is the oldest held fill and no
+slot-1 replay is due. Slot 1 is closed then because that fill may be
+accepted in the same cycle. The acceptance reserves result entries from the
+parked bits at the start of the cycle, so an update parked into slot 1 in
+that cycle would have no entry. Slot 1 stays closed for as long as the fill
+is the oldest held one, not only in the cycle of acceptance, which keeps the
+acceptance decision off the park path. The update issues as a dependent of
+the slot-0 replay instead.
 
-Fills are accepted oldest first. While a fill is held, a dependent keeps two
-entries free for it and live issues wait, so a fill that needs two entries
-is never starved by single-entry issues. A fill that cannot be accepted waits in the
-fill holding register, and ``l2_fill_ready`` falls while both of its entries
-would be full.
+A park into slot 0, with a new entry or an existing one, queues a fill read
+and therefore stalls while the eight-entry read queue is full. A park into
+slot 1 queues no read. The read queue is sent in order. A read of a sector
+whose newest result L2 has not yet accepted waits at the head of the queue
+until that writeback is accepted (section 4.4), and the reads behind it wait
+as well. Only the head of the queue is looked up in the table, for its line
+address and its writeback_busy bit, so one lookup per cycle is enough.
+
+Fills are accepted strictly oldest first. Only the oldest held fill competes
+for the ALU port, and a younger fill that would fit never overtakes one that
+lacks room. While any fill is held, live issues wait and a dependent needs
+three free entries instead of one. Without this rule, a stream of updates
+that each take the last free entry could hold back a fill that needs two
+entries indefinitely. The dependent asks for the most that a fill can need,
+two entries, beside its own. Whether slot 1 of the held fill is parked is
+then not looked up on the path that consumes the FIFO head.
+
+A fill transferred in cycle c is written into a free holding entry at the
+end of c and can replay from c+1. A transfer goes only into an entry that was
+free at the start of its cycle. The entry that a slot-0 replay releases in
+cycle c is read once more in the operand cycle c+1, and a fill transferred
+into it in c+1 is written only at the end of that cycle. Outside reset,
+``l2_fill_ready`` is 0 exactly while both holding entries are full. It comes
+from a flop whose next value is taken from the occupancy after the current
+cycle, counting a fill transferred and an entry released in the same cycle.
 
 4.3 Forwarding
 ==============
@@ -405,16 +439,23 @@ would be full.
 In cycle I (issue) the update is matched and its old-value source selected.
 In cycle I+1 the operand is taken from the fill, the line buffer, the result
 buffer or the ALU result register into the first lane stage. The lane has
-exactly five register stages, and the fifth is the result register.
+exactly five register stages, and the fifth is the result register, which
+holds the result in cycle I+6. The result is written into its result buffer
+entry at the end of cycle I+6. A later update to the same sector stalls
+while the previous issue is in stages 1 to 4, takes the forwarded result
+when it issues in cycle I+5, and reads the result buffer when it issues from
+cycle I+6 on.
 
-A dependent update issues exactly five cycles after the previous update to
-its sector, so its operand cycle sees the previous result in the result
-register. The path from the result register through the forwarding mux into
-the first stage register is a one-cycle loop that cannot be pipelined
-further. A slot-1 replay always meets this slot. A dependent from the FIFO
-head meets it unless the result buffer is full, which happens only while L2
-holds ``wb_ready`` low. It then waits and issues later as a live issue with
-the old value from the result buffer, or with a fresh fill.
+A dependent update issues at most five cycles after the previous update to
+its sector when the result buffer has room, and its operand cycle then sees
+the previous result in the result register. The path from the result
+register through the forwarding mux into the first stage register is a
+one-cycle loop that cannot be pipelined further. A slot-1 replay always
+meets its slot, because its entry is reserved. Any other dependent meets it
+only when the room rule of section 4.2 holds. A dependent that misses the
+slot issues later as a live issue with the old value from the result buffer.
+If its entry has been allocated again by then, the update parks in slot 0
+and takes a fresh fill once L2 has accepted the writeback.
 
 4.4 Result buffer
 =================
@@ -425,38 +466,56 @@ buffer. The line buffer is written once per update (the park, in the cycle
 after issue) and read once per replay, so the 1R1W macros carry one sector
 per cycle.
 
-Every issue allocates one of the eight result buffer entries. Results go to
-L2 in allocation order through the writeback output register. An entry is
-free once its result has moved into that register, and stays readable as an
-old value until it is allocated again. The newest result of a sector can
-therefore be overwritten before L2 accepts it. The fill read for that sector
-then waits at the head of the read queue while writeback_busy is set, and
-the reads behind it wait too. The slice pulses ``lnk_retire`` with the
-update's tag in the cycle after L2 accepts the writeback.
+Every issue allocates one of the eight result buffer entries, in issue
+order. Results go to L2 in allocation order through the writeback output
+register, which holds the oldest result not yet accepted until L2 accepts
+it. A result moves into that register when the register is empty or when L2
+accepts the result in it in the same cycle. A result in the result register
+can move there directly, in the cycle in which it is also written into its
+entry, so the result can be on the writeback channel in cycle I+7. An entry
+is free from the cycle after its result has moved into the writeback output
+register, whether or not L2 has accepted it. The result stays readable as an
+old value until the entry is allocated again.
 
-Room in the result buffer is counted so that a parked update can never be
-stranded:
+The newest result of a sector can therefore leave the result buffer before
+L2 accepts it. An update to such a sector finds it not readable, parks in
+slot 0, and its fill read waits at the head of the read queue until the
+writeback is accepted. The slice pulses ``lnk_retire`` with the update's tag
+in the cycle after L2 accepts the writeback. The table sees the acceptance in
+that same cycle and clears writeback_busy at its end, so a read that waited
+reaches the read channel three cycles after the acceptance at the earliest.
 
-* The count of occupied entries covers every entry allocated and not yet
-  moved to the writeback output register, and the reservations for slot-1
-  replays.
-* When a fill is accepted, one entry is taken for its slot-0 replay and one
-  reserved for every further update parked on that sector. Reservations
-  count as occupied in every later check.
-* A live or replay issue that holds no reservation needs a free unreserved
-  entry, counting the results still in the ALU.
+Room in the result buffer is counted from the registered state, so that a
+parked update can never be stranded:
+
+* The occupied count covers every entry allocated and not yet moved to the
+  writeback output register, which includes the results still in the ALU,
+  and the reservations for slot-1 replays. An entry freed in cycle c can be
+  allocated from cycle c+1.
+* When a fill is accepted, one entry is allocated to its slot-0 replay and
+  one is reserved for the update parked in slot 1, if there is one. The
+  reservation counts as occupied in every later check, and the slot-1 replay
+  turns it into its allocation.
+* A dependent, a slot-0 replay or a live issue needs the free entries that
+  section 4.2 gives, beyond the occupied count.
 * An update may not park into slot 1 of a sector in the cycle in which that
   sector's fill is accepted.
 
 4.5 Entry retirement and L2 reads
 =================================
 
-An entry retires when none of its sectors has parked0, parked1 or
-writeback_busy set and the FIFO head does not match it. A later update to
-that line misses and fetches the sector again. The read queue holds eight
-{entry, sector} pairs, and the address is looked up in the table when the
-read is sent. The slice never has two reads outstanding for one L2 tag,
-since the tag is {entry[3:0], sector[1:0]}.
+An entry retires at the end of a cycle in which none of its sectors has
+parked0, parked1 or writeback_busy set and the FIFO head does not match it.
+An issue sets writeback_busy, so an entry with a result in the ALU, in the
+result buffer or waiting for L2 never retires. The head's match vector is
+registered one cycle ahead, so an idle entry that the head matches is kept,
+because the head would otherwise hit an entry that is free. The readable
+results of a retired entry are dropped. A later update to that line misses
+and fetches the sector again, and L2 returns the accepted data.
+
+The read queue holds eight {entry, sector} pairs, and the address is looked
+up in the table when the read is sent. The slice never has two reads
+outstanding for one L2 tag, since the tag is {entry[3:0], sector[1:0]}.
 
 4.6 Latency
 ===========
@@ -464,9 +523,9 @@ since the tag is {entry[3:0], sector[1:0]}.
 The following table gives the slice latencies, counted from the cycle c in
 which an update is on the link pins.
 
-================================================ ==================
+================================================ ==========================
 Event                                            Cycle
-================================================ ==================
+================================================ ==========================
 Update issued or parked                          c + 2
 ``lnk_credit``                                   c + 3
 ``l2_rd_valid`` for a miss                       c + 4
@@ -474,12 +533,113 @@ Slot-0 replay after the fill transfer in cycle f f + 1
 Result register                                  issue + 6
 ``l2_wb_valid``                                  issue + 7
 ``lnk_retire``                                   writeback acceptance + 1
-Dependent issue                                  previous issue + 5
-================================================ ==================
+Read sent after a writeback accepted in cycle a  a + 3 or later
+Dependent issue, with room in the result buffer  previous issue + 5
+================================================ ==========================
 
 A miss takes L + 13 cycles from the link pins to ``lnk_retire``, where L
 counts from read acceptance to fill acceptance. A hit in the result buffer
 takes 10 cycles.
+
+4.7 Protocol model checking
+===========================
+
+The slice protocol is checked with two Murphi models in ``formal/``,
+compiled with Rumur and checked on one thread. ``make model`` runs both and
+three variants of the issue model with one rule removed. It takes about two
+minutes and is not part of continuous integration. A run that takes longer
+than five minutes fails.
+
+The message model (``rce_messages.m``) has no clock. Each step is one atomic
+action of the distributor, the link, the slice or L2, and a message that a
+state does not expect is an error. It contains the distributor with its
+credits and outstanding updates, the link and the retire path in order, the
+update FIFO, the table with both parking slots and the read state of each
+sector, the fill holding register, the result buffer with its reservations,
+and an L2 that takes reads in order, returns fills in any order and accepts
+writebacks independently of reads and fills.
+
+The issue model (``rce_issue.m``) takes one rule per clock cycle. Its inputs
+in each cycle are the arrival of the next update at the FIFO head,
+``l2_wb_ready`` and the pending read that gets its fill. It contains the
+FIFO head, the table, the ALU as issue cycle, operand cycle and five stages,
+a reservation shift register five cycles ahead, the holding register, the
+result buffer and the L2 memory, with the two issue ports of section 4.2.
+Every operand is read in the cycle after issue from its real source, so a
+source that is reused too early shows as a data error.
+
+Both models check that each line has at most one entry, that the writebacks
+of a sector reach L2 once and in order, that L2 ends with the last update of
+every sector, that no state is stuck, and that from every reachable state a
+state with every update retired can be reached. The message model also
+checks the credits and that every parked update has a fill coming. The issue
+model also checks that the old value of every update is the previous update
+to its sector. The models are cut to the smallest size at which updates
+collide, as the following table gives.
+
+=============================== ========== ====================================
+Item                            Design     Models
+=============================== ========== ====================================
+Table entries                   16         2
+Sectors per entry               4          2
+Result buffer entries           8          2
+Fill holding entries            2          2
+Updates                         unbounded  4, over two sectors of one line and
+                                           one sector each of two more lines
+Update FIFO entries and credits 8          2 (message model only)
+=============================== ========== ====================================
+
+The models leave out the FIFO depth and the credits (the issue model
+chooses arrivals freely instead), the read queue and ``l2_rd_ready`` (L2
+takes a read at once), the line buffer ports, which always succeed, the
+arithmetic, op, format and descriptor tags (values are update numbers),
+reset, and the one-cycle delay of ``lnk_retire``. The message model has no
+clock, so the five-cycle rule, the forwarding window and the stall while a
+sector is in the ALU are checked only in the issue model. Liveness holds for
+some behaviour of L2 and the link, not for every fair one. The starvation of
+a held fill by single-entry issues needs more than four updates, so the
+models do not show that the room rule of section 4.2 is needed.
+
+The committed issue model frees a result entry when L2 accepts its
+writeback, sends no result straight from the result register to the
+writeback channel, and reserves a dependent's ALU slot at issue time. The
+slice frees an entry when its result moves into the writeback output
+register, bypasses the result register to it, treats every head update at
+stage 5 as a dependent under the room rule of section 4.2, and holds live
+issues while a fill is held. A variant of the issue model with the slice's
+release rule and bypass passed with 572,811 states in 52 s and reached the
+case of a read that waits for a writeback. A variant with the slice's issue
+rules as well passed with 568,061 states in 53 s. Neither variant is among
+the checks that ``make model`` runs.
+
+The following table gives the checks, their results and their sizes on one
+core.
+
+========================== ================================== ========= ========
+Check                      Expected and found                 States    Time (s)
+========================== ================================== ========= ========
+Message model              pass                               1,736,233 55 to 62
+Issue model                pass                               435,387   41 to 43
+Issue, RESERVE_AT_FILL off slot-1 replay due with no free     26,664    1
+                           result entry
+Issue, PARK_GUARD off      invariant "parked slot 1 has a     210       below 1
+                           fill coming or a reserved replay"
+                           fails
+Issue, HOLD_KEPT off       old value is not the previous      94,815    4
+                           update of the sector
+========================== ================================== ========= ========
+
+The counterexample of each variant is kept as a cycle table in
+``tests/cases`` (``model_slot1_room.txt``, ``model_slot1_park.txt`` and
+``model_hold_reuse.txt``), written by ``formal/run.sh --write-cases``. The
+first shows why a fill reserves an entry for its slot-1 update, the second
+why slot 1 is closed in the cycle of acceptance, and the third why a holding
+entry takes no fill in the cycle its slot-0 replay releases it.
+
+With three result entries both models still pass (636,571 states in about
+65 s for the issue model, 1,929,999 states in 75 s for the message model).
+With five updates the issue model takes 457 s and the message model did not
+finish its liveness check in 600 s, so both stay at four updates.
 
 =============
 5. Arithmetic

@@ -127,7 +127,7 @@ module rce_l2port (
   logic [255:0] hold_entry_data [2];
   logic [1:0]   hold_write;
   logic [1:0]   hold_release;
-  logic [1:0]   hold_claimed;
+  logic [1:0]   hold_next;
 
   assign hold_select = hold_full[0];
   assign hold_valid  = hold_full[hold_oldest];
@@ -140,10 +140,6 @@ module rce_l2port (
 
     assign hold_write[k]   = l2_fill_valid && l2_fill_ready && hold_select == 1'(k);
     assign hold_release[k] = fill_accept && hold_oldest == 1'(k);
-
-    // Ready is decided a cycle ahead, so a transfer is assumed in every
-    // cycle that ready is high.
-    assign hold_claimed[k] = (l2_fill_ready && hold_select == 1'(k)) || (hold_full[k] && !hold_release[k]);
 
     rce_clock_gate u_hold_gate (
       .clk         (clk_core),
@@ -161,12 +157,14 @@ module rce_l2port (
     assign hold_entry_data[k] = stored_data;
   end
 
+  assign hold_next = hold_write | (hold_full & ~hold_release);
+
   always_ff @(posedge clk_core) begin
     if (reset) begin
       hold_full   <= 2'b00;
       hold_oldest <= 1'b0;
     end else begin
-      hold_full <= hold_write | (hold_full & ~hold_release);
+      hold_full <= hold_next;
       if (hold_full[hold_oldest] && !fill_accept) begin
         hold_oldest <= hold_oldest;
       end else if (hold_full[!hold_oldest]) begin
@@ -177,11 +175,12 @@ module rce_l2port (
     end
   end
 
+  // Ready from the next occupancy
   always_ff @(posedge clk_core) begin
     if (rst_core || reset) begin
       l2_fill_ready <= 1'b0;
     end else begin
-      l2_fill_ready <= !(&hold_claimed);
+      l2_fill_ready <= !(&hold_next);
     end
   end
 
