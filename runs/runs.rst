@@ -70,7 +70,28 @@ stopped before global routing.
      -
      - 31,832
      - 88,582 (die 376.7 x 235.2)
+   * - 004
+     - rce_slice
+     - detailed placement
+     - -4.9
+     - -34.7
+     -
+     -
+     -
+     - 46,665
+     - 15,169 (die 87.4 x 173.6)
+   * - 004
+     - rce
+     - detailed placement
+     - +116.3
+     - 0
+     -
+     -
+     -
+     - 31,793
+     - 88,582 (die 376.7 x 235.2)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst`` and
-``003_port_flops.rst``. The placed pictures of run 003 are
+``003_port_flops.rst`` and ``004_fill_ready.rst``. The placed pictures of
+run 004 are
 ``rce_slice_place.png`` and ``rce_place.png``.

@@ -31,8 +31,9 @@ run_step() {
 run_step slice_function signoff run signoff/rce_slice.toml --only lock,design,bench,mutants
 run_step top_function   signoff run signoff/rce.toml --only lock,design,bench,mutants
 
-# Partition flow through global placement
+# Partition flow through placement, and its views for the top
 run_step slice_place make ci-place
+run_step slice_views make views
 
 # Constraints and taps before routing
 run_step slice_early signoff run signoff/rce_slice.toml --early build/rce_slice/place.odb
