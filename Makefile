@@ -14,6 +14,8 @@ export TMPDIR ?= /tmp
 # Kit
 # -----------------------------------------------------------------------------
 
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR             := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR             := $(PLATFORM_DIR)/lef
