@@ -9,9 +9,9 @@ rce Design Review
 1. Findings
 ===========
 
-The plan was reviewed before design work by reviewers who saw only the
-requirements and the plan, and a second set of cases was worked through the
-plan later. Each finding below was shown with a concrete failing case. The
+Before design work the plan was checked against the requirements by working
+concrete cases through it, and a second set of cases (S1, S2) followed later.
+Each finding below was shown with a concrete failing case. The
 table gives the case, its severity, the fix that went into the plan or the
 specification, and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument of the top-level testbench (``tb/rce_tb.sv``).
