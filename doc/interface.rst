@@ -622,9 +622,12 @@ Each domain has its own reset, and any one can be asserted alone, in any
 cycle of any transfer. A port never accepts a transfer while the logic behind
 it is in reset. ``noc_ready``, ``l2_n_fill_ready``, ``l2_n_rd_valid`` and
 ``l2_n_wb_valid`` are 0 while the core domain is in reset, and ``reg_ack`` is
-0 while the register domain is in reset, including the first cycle of the
-reset. The clocks named for a reset must run for its whole minimum length,
-as the following table gives.
+0 while the register domain is in reset. Counting the first rising edge that
+samples the pin low as edge 1, ``noc_ready`` is 0 from the third rising
+``clk_core`` edge after ``rst_core_n`` falls, which is the edge at which the
+core domain enters reset. ``reg_ack`` is 0 from the third rising ``clk_reg``
+edge after ``rst_reg_n`` falls. The clocks named for a reset must run for its
+whole minimum length, as the following table gives.
 
 ============ ================================= ================== ============
 Reset        Minimum length                    Clocks that run    Section

@@ -548,9 +548,12 @@ end
 // Reset monitors
 // =============================================================================
 
-// The domains enter reset through two-flop synchronizers, so outputs are
-// judged only from a few cycles after the pin asserts. For two edges after
-// the pin releases, the domain is still in reset and nothing may be taken.
+// The domains enter reset through three-flop synchronizers. noc_ready and
+// reg_ack are 0 from the third edge of their clock after the pin asserts,
+// which the check at the fourth edge sees. The L2 ports pass two more
+// flops on the way to the slices, so they are judged later. For two edges
+// after the pin releases, the domain is still in reset and nothing may be
+// taken.
 int core_reset_edges   = 0;
 int core_release_edges = 100;
 int reg_reset_edges    = 0;
@@ -564,8 +567,10 @@ always @(posedge clk_core) begin
     core_reset_edges = 0;
     if (core_release_edges < 100) core_release_edges++;
   end
-  if ((!rst_core_n && core_reset_edges > 8) || (rst_core_n && core_release_edges <= 2)) begin
+  if ((!rst_core_n && core_reset_edges > 3) || (rst_core_n && core_release_edges <= 2)) begin
     if (noc_ready) fail("noc_ready is high while the core domain is in reset");
+  end
+  if ((!rst_core_n && core_reset_edges > 8) || (rst_core_n && core_release_edges <= 2)) begin
     for (int s = 0; s < 4; s++) begin
       if (l2_rd_valid[s])   fail($sformatf("l2_%0d_rd_valid is high while the core domain is in reset", s));
       if (l2_wb_valid[s])   fail($sformatf("l2_%0d_wb_valid is high while the core domain is in reset", s));

@@ -385,7 +385,89 @@ task automatic run_wb_stall();
     push_descriptor(index[i]);
     if (random_percent(host_random, 50)) poll_completed();
   end
+  wait_completed(epoch.size(), 60000.0);
+  full_table_phase();
   final_checks(1'b0);
+endtask
+
+// Sixteen lines per slice fill every table entry while their reads are held
+// for hundreds of cycles. Later passes park in slot 1 and queue behind the
+// fills, with each format and operation in turn, so every parking row holds
+// attributes that differ from those of its neighbours.
+task automatic full_table_phase();
+  logic [47:0] region;
+  logic [47:0] base [4];
+  logic [47:0] line_base;
+  int          slice, first, count, step;
+  bit          fmt, op;
+  int          revisit [4] = '{4, 5, 8, 15};
+  l2_in_order     = 1'b0;
+  l2_latency_min  = 300;
+  l2_latency_max  = 700;
+  l2_wb_low_min   = 200;
+  l2_wb_low_max   = 600;
+
+  // Line address bits above 19 do not enter the owner hash
+  region = new_region((64'd16 << 27) + 64'd65536);
+  for (int s = 0; s < 4; s++) begin
+    base[s] = region;
+    while (owner_slice(base[s][47:7]) != 2'(s)) base[s] = base[s] + 48'd128;
+  end
+
+  // Two full passes, then short tiles in random formats and operations
+  for (int pass = 0; pass < 2; pass++) begin
+    for (int s = 0; s < 4; s++) begin
+      commit_and_push(new_descriptor(base[s], pass[0], pass[0], 32'h0800_0000, 16, 32'd0, 1, 32'd0, 1, 0, 4));
+    end
+  end
+  for (int i = 0; i < 24; i++) begin
+    slice     = random_range(host_random, 0, 3);
+    count     = random_range(host_random, 1, 3);
+    step      = random_range(host_random, 0, 2);
+    first     = random_range(host_random, 0, 15 - (count - 1) * step);
+    fmt       = random_percent(host_random, 50);
+    op        = random_percent(host_random, 50);
+    line_base = base[slice] + (48'(first) << 27);
+    commit_and_push(new_descriptor(line_base, fmt, op, 32'(step) << 27, count, 32'd0, 1, 32'd0, 1, 0, 4));
+  end
+
+  // A table line revisited after three lines of other slices, so that its
+  // sectors are issued live from the result buffer
+  foreach (revisit[r]) revisit_line(base, revisit[r]);
+  for (int s = 0; s < 4; s++) begin
+    commit_and_push(new_descriptor(base[s], 1'b0, 1'b1, 32'h0800_0000, 16, 32'd0, 1, 32'd0, 1, 0, 4));
+    commit_and_push(new_descriptor(base[s], 1'b1, 1'b0, 32'h0800_0000, 16, 32'd0, 1, 32'd0, 1, 0, 4));
+  end
+
+  // From an empty table with short reads, so that the revisits find their
+  // lines filled and still in the entries given in walk order
+  wait_completed(epoch.size(), 60000.0);
+  l2_latency_min = 20;
+  for (int rep = 0; rep < 3; rep++) begin
+    l2_latency_max = 60 + 20 * rep;
+    for (int s = 0; s < 4; s++) begin
+      commit_and_push(new_descriptor(base[s], rep[0], rep[1], 32'h0800_0000, 16, 32'd0, 1, 32'd0, 1, 0, 4));
+    end
+    revisit_line(base, 8);
+    revisit_line(base, 15);
+    revisit_line(base, 5);
+    revisit_line(base, random_range(host_random, 0, 15));
+    wait_completed(epoch.size(), 60000.0);
+  end
+endtask
+
+// Line j of every slice, each time after three lines of other slices
+task automatic revisit_line(input logic [47:0] base [4], input int j);
+  logic [47:0] line_base;
+  int          step;
+  for (int s = 0; s < 4; s++) begin
+    line_base = base[s] + (48'(j) << 27);
+    step      = 1;
+    while (owner_slice(line_base[47:7] + 41'(step)) == 2'(s) || owner_slice(line_base[47:7] + 41'(2 * step)) == 2'(s)
+           || owner_slice(line_base[47:7] + 41'(3 * step)) == 2'(s)) step++;
+    commit_and_push(new_descriptor(line_base, random_percent(host_random, 50), random_percent(host_random, 50),
+                                   32'(step) << 7, 4, 32'd0, 3, 32'd0, 1, 0, 4));
+  end
 endtask
 
 // =============================================================================
@@ -726,6 +808,12 @@ task automatic run_tap();
       pattern = {next_random(host_random)};
       tap_shift_dr(24, pattern, captured);
       if (captured[0] != 1'b0 || captured[23:1] != pattern[22:0]) fail($sformatf("BYPASS shifted out %h for %h", captured[23:0], pattern[23:0]));
+
+      // Capture-DR clears the 1 left in the bypass flop by the last scan
+      pattern[23] = 1'b1;
+      tap_shift_dr(24, pattern, captured);
+      tap_shift_dr(24, pattern, captured);
+      if (captured[0] != 1'b0) fail("BYPASS did not capture 0 after a scan that ended on 1");
       tap_load(4'b0110);
       tap_shift_dr(24, pattern, captured);
       if (captured[0] != 1'b0 || captured[23:1] != pattern[22:0]) fail("an unused instruction does not select the bypass register");
@@ -789,6 +877,11 @@ task automatic run_bist(input bit faulty);
   start_up(1'b0);
   tap_start();
   tap_idle(1);
+
+  // Every done and fail bit reads 0 before the first run
+  tap_load(4'b0100);
+  tap_shift_dr(32, 64'h0, status);
+  if (status[31:0] != 32'd0) fail($sformatf("MBIST_STATUS %h before any run", status[31:0]));
 
   tap_load(4'b0011);
   tap_idle(50);
