@@ -14,7 +14,8 @@ SRAM macros, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
 The design is **not signed off**. The trial netlist is placed at both levels;
 clock trees, routing, GDS and the sign-off of every check are still to come.
-RTL freeze has not been declared.
+RTL freeze has not been declared. The figures below come from the commit that
+last changed this table, with the run named in each row.
 
 ## Targets
 
@@ -26,17 +27,18 @@ that rest on them are estimates too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.111 ns | slice WNS +1.4 ps, top WNS +19.9 ps, TNS 0 (placed, func mode, SS) | runs 002, 003 |
+| Core clock | 1.111 ns | slice WNS -4.9 ps (TNS -34.7 ps), top WNS +116.3 ps (placed, func mode, SS) | run 004 |
 | Setup and hold in every mode, SS and FF, 5% OCV | met | not measured: hold and the test modes are not timed before the clock tree | |
 | Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`) | bench, RTL |
-| SLVT share | at most 32% of cells | slice 0.4%, top 0.03% (placed) | run 003 |
-| Utilization | 56% | slice 56.2% (placed) | run 003 |
-| Channels between partitions | at most 10 um | 5 um | run 003 |
+| SLVT share | at most 32% of cells | slice 0.27%, top 0.04% (placed) | run 004 |
+| Utilization | 56% | slice 56.3% (placed) | run 004 |
+| Channels between partitions | at most 10 um | 5.04 um | run 004 |
 | Scan chain balance | within 5% per level | not measured: chains not stitched | |
 | Static IR drop | at most 3% per rail at 1.25 times peak power | not measured | |
 | BIST on the final netlist | fault detected | RTL only: every macro passes, and the injected fault fails its macro alone (`+test=bist`, `+test=bist_fault`) | bench, RTL |
-| Size | about 112,000 placed cells | 186,147 synthesized, 219,392 placed (4 x 46,890 + 31,832) | runs 001, 003 |
+| Size | about 112,000 placed cells | 185,339 synthesized (4 x 41,958 + 17,507), 218,453 placed (4 x 46,665 + 31,793) | run 004 |
 | Macros | 25 | 25 | |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic, per level | top 26 and 19, slice 27 and 18 | `signoff run --only bench,mutants` |
 
 The slice is about 75% larger than the plan's estimate of 24,000 cells, so the
 floorplan was sized from the first synthesis (run 001 gives the cell count
@@ -94,5 +96,7 @@ lockup latches, the clock trees, routing, GDS, the full sign-off at both
 levels, the IR analysis and BIST on the routed netlist. The one-slice feed
 through the top is limited to 0.8 sectors per cycle by the eight link credits
 and a credit loop of about ten cycles (`+test=one_slice`), so the slice's own
-rate of one sector per cycle is shown only by a directed run at the slice's
-ports, which is not part of the repository.
+rate of one sector per cycle is not shown at the top. The lane count stays
+at 8, although four lanes would come nearer the plan's 24,000 cells per
+slice, because the two-pass ALU schedule that four lanes need is not
+implemented (run 001).
