@@ -443,6 +443,26 @@ task automatic tap_shift_ir_paused(input logic [3:0] value, output logic [3:0] c
   tap_step(1'b0, 1'b0, unused);
 endtask
 
+// Capture straight to Exit1 and Update, so nothing is shifted. TDO must stay
+// 0 in every one of these states.
+task automatic tap_empty_scan(input bit instruction_register);
+  bit tdo_value;
+  tap_step(1'b1, 1'b0, tdo_value);
+  if (tdo_value) fail("tdo high in Run-Test/Idle");
+  if (instruction_register) begin
+    tap_step(1'b1, 1'b0, tdo_value);
+    if (tdo_value) fail("tdo high in Select-DR-Scan");
+  end
+  tap_step(1'b0, 1'b0, tdo_value);
+  if (tdo_value) fail($sformatf("tdo high in Select-%s-Scan", instruction_register ? "IR" : "DR"));
+  tap_step(1'b1, 1'b0, tdo_value);
+  if (tdo_value) fail($sformatf("tdo high in Capture-%s", instruction_register ? "IR" : "DR"));
+  tap_step(1'b1, 1'b0, tdo_value);
+  if (tdo_value) fail($sformatf("tdo high in Exit1-%s", instruction_register ? "IR" : "DR"));
+  tap_step(1'b0, 1'b0, tdo_value);
+  if (tdo_value) fail($sformatf("tdo high in Update-%s", instruction_register ? "IR" : "DR"));
+endtask
+
 task automatic tap_load(input logic [3:0] instruction);
   logic [3:0] captured;
   tap_shift_ir(instruction, captured);

@@ -553,8 +553,10 @@ end
 // which the check at the fourth edge sees. The L2 ports pass two more
 // flops on the way to the slices, so they are judged later. For two edges
 // after the pin releases, the domain is still in reset and nothing may be
-// taken.
+// taken. In test mode the domain leaves reset with the pin, so the second
+// rule is not applied there.
 int core_reset_edges   = 0;
+bit reset_bypass       = 1'b0;
 int core_release_edges = 100;
 int reg_reset_edges    = 0;
 int reg_release_edges  = 100;
@@ -567,10 +569,10 @@ always @(posedge clk_core) begin
     core_reset_edges = 0;
     if (core_release_edges < 100) core_release_edges++;
   end
-  if ((!rst_core_n && core_reset_edges > 3) || (rst_core_n && core_release_edges <= 2)) begin
+  if ((!rst_core_n && core_reset_edges > 3) || (rst_core_n && core_release_edges <= 2 && !reset_bypass)) begin
     if (noc_ready) fail("noc_ready is high while the core domain is in reset");
   end
-  if ((!rst_core_n && core_reset_edges > 8) || (rst_core_n && core_release_edges <= 2)) begin
+  if ((!rst_core_n && core_reset_edges > 8) || (rst_core_n && core_release_edges <= 2 && !reset_bypass)) begin
     for (int s = 0; s < 4; s++) begin
       if (l2_rd_valid[s])   fail($sformatf("l2_%0d_rd_valid is high while the core domain is in reset", s));
       if (l2_wb_valid[s])   fail($sformatf("l2_%0d_wb_valid is high while the core domain is in reset", s));

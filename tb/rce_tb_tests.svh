@@ -771,7 +771,7 @@ task automatic run_reset_all();
 endtask
 
 // =============================================================================
-// tap: TAP reset with TCK stopped, IDCODE, BYPASS and TDO timing
+// tap: TAP reset with TCK stopped, IDCODE, BYPASS, TDO and SCAN reset bypass
 // =============================================================================
 
 task automatic run_tap();
@@ -831,10 +831,48 @@ task automatic run_tap();
       tap_load(4'b1111);
       tap_reset_by_tms();
       tap_check_idcode("after five TMS high");
+
+      // An IR scan without Shift-IR makes the captured 0001 current
+      tap_load(4'b1111);
+      tap_empty_scan(1'b1);
+      tap_check_idcode("after an IR scan with no Shift-IR");
+      tap_empty_scan(1'b0);
+      tap_check_idcode("after a DR scan with no Shift-DR");
   end
   wait (side_done[0]);
 
+  // SCAN bypasses the core reset synchronizer. Every TAP access after a
+  // wait on another clock first aligns to a falling edge of tck, because a
+  // step that starts in the high phase would lose its rising edge.
+  wait_completed(epoch.size(), 20000.0);
+  @(negedge tck);
+  tap_load(4'b0010);
+  pattern = {next_random(host_random)};
+  tap_shift_dr(24, pattern, captured);
+  if (captured[0] != 1'b0 || captured[23:1] != pattern[22:0]) fail("SCAN does not select the bypass register");
+  reset_bypass = 1'b1;
+  @(posedge clk_core);
+  #(0.1);
+  assert_core_reset();
+  @(posedge clk_core);
+  #(0.1);
+  if (noc_ready) fail("noc_ready high after the first clk_core edge of a core reset in test mode");
+  #(CORE_RESET_NS);
+  @(posedge clk_core);
+  #(0.1);
+  release_core_reset();
+  @(posedge clk_core);
+  #(0.1);
+  if (!noc_ready) fail("noc_ready low after the first clk_core edge past a core reset in test mode");
+  @(negedge tck);
+  tap_load(4'b0001);
+  reset_bypass = 1'b0;
+  wait_core_ready();
+  reg_write(REG_STATUS, 32'h2);
+  commit_and_push(random_small_descriptor(1'b1, 16));
+
   // trst_n with TCK stopped in the middle of a DR scan
+  @(negedge tck);
   tap_load(4'b1111);
   begin
     bit unused;
