@@ -51,9 +51,12 @@ include flow/rce_slice.mk flow/rce.mk
 SETTINGS := SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_FLOP_VT CORE_UTILIZATION PLACE_GROWTH_PCT CORE_ASPECT CORE_MARGIN \
   MACRO_HALO MACRO_GAP MACRO_ROW_HALO_X MACRO_ROW_HALO_Y PIN_CORNER_KEEPOUT \
   SLICE_CHANNEL SLICE_SOUTH_MARGIN SLICE_SIDE_MARGIN STRIP_HEIGHT NOC_REGISTER_DEPTH QUEUE_WEST_GAP \
-  PLACE_DENSITY SETUP_MARGIN_PS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+  PLACE_DENSITY SETUP_MARGIN_PS HOLD_MARGIN_PS SLICE_CLOCK_DEPTH MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER
 
-VIEWS := $(BUILD)/rce_slice/views
+# The top is implemented against the placed partition's views with
+# TOP_VIEWS=views_placed, which have the same abstract as the routed ones
+TOP_VIEWS ?= views
+VIEWS := $(BUILD)/rce_slice/$(TOP_VIEWS)
 BLOCK_LEFS.rce    := $(VIEWS)/rce_slice.lef
 BLOCK_SS_LIBS.rce := $(VIEWS)/rce_slice_SS.lib
 BLOCK_FF_LIBS.rce := $(VIEWS)/rce_slice_FF.lib
@@ -63,7 +66,7 @@ BLOCK_TT_LIBS.rce := $(VIEWS)/rce_slice_TT.lib
 rtl_files = $(or $(RTL_$1),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$1.json'))['files']))"))
 
 level_env = DESIGN=$1 LEVEL_DIR=$(BUILD)/$1 REPORT_DIR=$(BUILD)/$1/reports \
-  SDC_FILE=constraints/$1_func.sdc RTL_FILES="$(call rtl_files,$1)" \
+  SDC_FILE=constraints/$1_flow.sdc RTL_FILES="$(call rtl_files,$1)" \
   BLOCK_LEFS="$(BLOCK_LEFS.$1)" BLOCK_SS_LIBS="$(BLOCK_SS_LIBS.$1)" BLOCK_FF_LIBS="$(BLOCK_FF_LIBS.$1)" BLOCK_TT_LIBS="$(BLOCK_TT_LIBS.$1)" \
   $(foreach v,$(SETTINGS),$v="$($1.$v)")
 
@@ -100,7 +103,8 @@ SDC_rce         := $(wildcard constraints/rce_*.sdc)
 # Partition
 # -----------------------------------------------------------------------------
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place views
+.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-scan slice-cts \
+  slice-global-route slice-route slice-gds views views-placed
 
 slice-synth:
 	$(call stage,rce_slice,synth,$(BUILD)/rce_slice/synth.v, \
@@ -127,27 +131,61 @@ slice-place: slice-global-place
 	  $(BUILD)/rce_slice/global_place.key flow/place.tcl flow/rce_slice.mk $(OPENROAD_COMMON) $(SDC_rce_slice), \
 	  $(call openroad,rce_slice,,flow/place.tcl))
 
-# Abstract and timing views of the placed partition, one corner a session
-views: slice-place
-	$(call stage,rce_slice,views,$(VIEWS)/rce_slice_TT.lib, \
-	  $(BUILD)/rce_slice/place.key flow/views.tcl $(OPENROAD_COMMON) $(SDC_rce_slice), \
+slice-scan: slice-place
+	$(call stage,rce_slice,scan,$(BUILD)/rce_slice/scan.odb, \
+	  $(BUILD)/rce_slice/place.key flow/scan.tcl flow/rce_slice.mk $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  $(call openroad,rce_slice,,flow/scan.tcl))
+
+slice-cts: slice-scan
+	$(call stage,rce_slice,cts,$(BUILD)/rce_slice/cts.odb, \
+	  $(BUILD)/rce_slice/scan.key flow/cts.tcl flow/rce_slice.mk $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  $(call openroad,rce_slice,,flow/cts.tcl))
+
+slice-global-route: slice-cts
+	$(call stage,rce_slice,global_route,$(BUILD)/rce_slice/global_route.odb, \
+	  $(BUILD)/rce_slice/cts.key flow/global_route.tcl flow/rce_slice.mk $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  $(call openroad,rce_slice,,flow/global_route.tcl))
+
+slice-route: slice-global-route
+	$(call stage,rce_slice,route,$(BUILD)/rce_slice/final.odb, \
+	  $(BUILD)/rce_slice/global_route.key flow/detail_route.tcl flow/rce_slice.mk $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  $(call openroad,rce_slice,,flow/detail_route.tcl))
+
+slice-gds: slice-route
+	$(call stage,rce_slice,gds,$(BUILD)/rce_slice/final.gds, \
+	  $(BUILD)/rce_slice/route.key flow/gds.sh, \
+	  bash flow/gds.sh rce_slice)
+
+# Abstract and timing views of the routed partition, one corner a session
+views: slice-route
+	$(call stage,rce_slice,views,$(BUILD)/rce_slice/views/rce_slice_TT.lib, \
+	  $(BUILD)/rce_slice/route.key flow/views.tcl $(OPENROAD_COMMON) $(SDC_rce_slice), \
 	  $(call openroad,rce_slice,CORNER=SS,flow/views.tcl) && $(call openroad,rce_slice,CORNER=FF,flow/views.tcl) && \
 	  $(call openroad,rce_slice,CORNER=TT,flow/views.tcl))
+
+# Views of the partition after its clock tree, so that the top can be placed
+# before the partition is routed
+views-placed: slice-cts
+	$(call stage,rce_slice,views_placed,$(BUILD)/rce_slice/views_placed/rce_slice_TT.lib, \
+	  $(BUILD)/rce_slice/cts.key flow/views.tcl $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  $(call openroad,rce_slice,VIEW_STAGE=cts CORNER=SS,flow/views.tcl) && $(call openroad,rce_slice,VIEW_STAGE=cts CORNER=FF,flow/views.tcl) && \
+	  $(call openroad,rce_slice,VIEW_STAGE=cts CORNER=TT,flow/views.tcl))
 
 # -----------------------------------------------------------------------------
 # Top level
 # -----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-pdn top-global-place top-place
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-scan top-cts top-global-route \
+  top-route top-gds
 
 top-synth:
 	$(call stage,rce,synth,$(BUILD)/rce/synth.v, \
 	  flow/synth.tcl flow/rce.mk $(call rtl_files,rce), \
 	  $(call yosys,rce,flow/synth.tcl))
 
-top-floorplan: top-synth views
+top-floorplan: top-synth $(if $(filter views_placed,$(TOP_VIEWS)),views-placed,views)
 	$(call stage,rce,floorplan,$(BUILD)/rce/floorplan.odb, \
-	  $(BUILD)/rce/synth.key $(BUILD)/rce_slice/views.key flow/floorplan.tcl flow/rce/floorplan.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(BUILD)/rce/synth.key $(BLOCK_LEFS.rce) flow/floorplan.tcl flow/rce/floorplan.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
 	  $(call openroad,rce,,flow/floorplan.tcl))
 
 top-pdn: top-floorplan
@@ -165,6 +203,35 @@ top-place: top-global-place
 	  $(BUILD)/rce/global_place.key flow/place.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
 	  $(call openroad,rce,,flow/place.tcl))
 
+top-scan: top-place slice-scan
+	$(call stage,rce,scan,$(BUILD)/rce/scan.odb, \
+	  $(BUILD)/rce/place.key $(BUILD)/rce_slice/reports/scan_chains.json flow/scan.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(call openroad,rce,,flow/scan.tcl))
+
+top-cts: top-scan
+	$(call stage,rce,cts,$(BUILD)/rce/cts.odb, \
+	  $(BUILD)/rce/scan.key flow/cts.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(call openroad,rce,,flow/cts.tcl))
+
+top-global-route: top-cts
+	$(call stage,rce,global_route,$(BUILD)/rce/global_route.odb, \
+	  $(BUILD)/rce/cts.key flow/global_route.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(call openroad,rce,,flow/global_route.tcl))
+
+top-route: top-global-route
+	$(call stage,rce,route,$(BUILD)/rce/final.odb, \
+	  $(BUILD)/rce/global_route.key flow/detail_route.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(call openroad,rce,,flow/detail_route.tcl))
+
+top-gds: top-route slice-gds
+	$(call stage,rce,gds,$(BUILD)/rce/final.gds, \
+	  $(BUILD)/rce/route.key $(BUILD)/rce_slice/gds.key flow/gds.sh, \
+	  bash flow/gds.sh rce)
+
+# Both levels to GDS
+.PHONY: gds
+gds: slice-gds top-gds
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
@@ -172,11 +239,11 @@ top-place: top-global-place
 .PHONY: ci-place check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad \
   early-slice early-top images check
 
-# The partition through global placement, as continuous integration runs it
-ci-place: slice-place
+# The partition through placement and scan stitching, as continuous integration runs it
+ci-place: slice-scan
 
 # FACTS_STAGE=global_place holds the unrepaired placement to the same targets
-FACTS_STAGE ?= place
+FACTS_STAGE ?= scan
 
 check-floorplan-slice:
 	$(PYTHON) scripts/check_floorplan.py --pending signoff/pending \
@@ -240,3 +307,8 @@ top-modules:
 .PHONY: model
 model:
 	formal/run.sh --build $(BUILD)/formal
+
+# Bump feed points of the top for the sign-off IR analysis (generated file)
+.PHONY: bumps
+bumps: top-pdn
+	$(call openroad,rce,,flow/bumps.tcl)

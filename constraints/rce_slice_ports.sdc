@@ -60,8 +60,9 @@ set_input_delay  {*}$core -min 0 $control_inputs
 set_output_delay {*}$core -max [expr {0.6 * $period}] $control_outputs
 set_output_delay {*}$core -min 0 $control_outputs
 
-# Scan chain ends, half a cycle outside
+# Scan chain ends. Each chain leaves through a lockup latch that opens on
+# the falling edge, so scan_out keeps only 30% of the period outside.
 set_input_delay  {*}$core -max [expr {0.5 * $period}] [get_ports {scan_in[*]}]
 set_input_delay  {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max [expr {0.5 * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max [expr {0.3 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -44,6 +44,19 @@ proc read_checkpoint {stage} {
   read_db $::level/$stage.odb
 }
 
+# Slow and fast corners together, for hold repair after the clock tree
+proc read_checkpoint_corners {stage} {
+  read_physical_views
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_${corner}_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::level/$stage.odb
+}
+
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -152,6 +165,31 @@ proc check_macros {} {
     }
     lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+}
+
+# Clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
 }
 
 proc write_checkpoint {stage} {

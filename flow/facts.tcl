@@ -71,8 +71,44 @@ proc macro_keepout {inst} {
   return $best
 }
 
-# Scan chains from each scan_in port, through buffers and lockup latches, to a
-# scan_out port; a hardened block hands the chain to its scan_out of that index
+# Next element of a scan chain after a net: the nearest scan input reached
+# through buffers only, so functional loads on the same net are passed over.
+# Returns the net that continues the chain, with the kind of element found.
+proc scan_next {net} {
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth
+    foreach out [$net getBTerms] {
+      if {[string match scan_out* [$out getName]]} { return [list port [$out getName]] }
+    }
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        return [list flop [[$inst findITerm QN] getNet]]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        return [list latch [[$inst findITerm Q] getNet]]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+        return [list block [[$inst findITerm "scan_out\[$bit\]"] getNet]]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend buffers [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$depth < 8} {
+      foreach buffer $buffers {
+        if {$buffer ne "NULL"} { lappend queue [list $buffer [expr {$depth + 1}]] }
+      }
+    }
+  }
+  return [list none ""]
+}
+
+# Scan chains from each scan_in port to a scan_out port; a hardened block
+# hands the chain to its scan_out of the same index
 proc scan_chains {} {
   set block [ord::get_db_block]
   set chains {}
@@ -81,29 +117,14 @@ proc scan_chains {} {
     set net [$bterm getNet]
     set flops 0
     set end ""
-    set steps 0
-    while {$net ne "NULL" && $end eq "" && $steps < 100000} {
-      incr steps
-      set next "NULL"
-      foreach out [$net getBTerms] {
-        if {[string match scan_out* [$out getName]]} { set end [$out getName] }
+    for {set steps 0} {$net ne "NULL" && $net ne "" && $steps < 100000} {incr steps} {
+      lassign [scan_next $net] kind next
+      if {$kind eq "port"} {
+        set end $next
+        break
       }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master] && $pin eq "SI"} {
-          incr flops
-          set next [[$inst findITerm QN] getNet]
-        } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
-          set next [[$inst findITerm "scan_out\[$bit\]"] getNet]
-        } elseif {[regexp {^(BUF|INV|DLL|HB)} $master]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal]} { set next [$output getNet] }
-          }
-        }
-      }
+      if {$kind eq "none"} break
+      if {$kind eq "flop"} { incr flops }
       set net $next
     }
     if {$flops > 0} { lappend chains [list [$bterm getName] $end $flops] }

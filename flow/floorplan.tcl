@@ -152,7 +152,8 @@ set db    [ord::get_db]
 # -----------------------------------------------------------------------------
 
 # Each DFFHQNx1 becomes SDFHx1 of the same threshold voltage and name, with SE
-# on scan_en. SI stays on a tie-low net until the chains are stitched.
+# on scan_en. SI stays on a tie-low net until the chains are stitched. TAP
+# flops and the first stage of each synchronizer stay off the chains.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set tie_master  [$db findMaster TIELOx1_ASAP7_75t_$::env(SYNTH_FLOP_VT)]
 set tie_inst    [odb::dbInst_create $block $tie_master scan_tie_low]
@@ -163,6 +164,8 @@ set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx1_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} continue
   set name [$inst getName]
+  if {[clock_source [$inst findITerm CLK]] eq "tck"} continue
+  if {[regexp {(^|\.)meta(\[\d+\])?_reg$|\.stages\[0\]_reg$} $name]} continue
   set pins {}
   foreach term {CLK D QN} {
     dict set pins $term [[$inst findITerm $term] getNet]

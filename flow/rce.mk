@@ -23,8 +23,13 @@ rce.PIN_CORNER_KEEPOUT := 2.0
 
 # Placement
 rce.SETUP_MARGIN_PS    := 0
+rce.HOLD_MARGIN_PS     := 10
 rce.PLACE_DENSITY      := 0.60
+
+# Clock tree
+rce.SLICE_CLOCK_DEPTH  := 0
 
 # Routing
 rce.MIN_ROUTING_LAYER  := M2
+rce.MIN_CLOCK_LAYER    := M4
 rce.MAX_ROUTING_LAYER  := M7

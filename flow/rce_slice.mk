@@ -20,8 +20,10 @@ rce_slice.PIN_CORNER_KEEPOUT := 1.0
 
 # Placement
 rce_slice.SETUP_MARGIN_PS    := 0
+rce_slice.HOLD_MARGIN_PS     := 10
 rce_slice.PLACE_DENSITY      := 0.66
 
 # Routing
 rce_slice.MIN_ROUTING_LAYER  := M2
+rce_slice.MIN_CLOCK_LAYER    := M4
 rce_slice.MAX_ROUTING_LAYER  := M6

@@ -1,16 +1,25 @@
 # =============================================================================
-# views.tcl                Abstract and timing views of a placed block
+# views.tcl                Abstract and timing views of a hardened block
 # =============================================================================
 
 source flow/common.tcl
-read_checkpoint place
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
+read_checkpoint $stage
 
-# Views are written from an SDC without drivers
+# Views are written from an SDC without drivers, with the tree built
 set ::views_without_drivers 1
+set ::clock_tree_built [expr {$stage ni {place scan}}]
 read_constraints
-estimate_parasitics -placement
+if {$stage ne "final"} {
+  if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+  estimate_parasitics -placement
+  set views $level/views_placed
+} else {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set views $level/views
+}
 
-set views $level/views
 file mkdir $views
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "SS"} {

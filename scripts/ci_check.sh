@@ -31,14 +31,15 @@ run_step() {
 run_step slice_function signoff run signoff/rce_slice.toml --only lock,design,bench,mutants
 run_step top_function   signoff run signoff/rce.toml --only lock,design,bench,mutants
 
-# Partition flow through placement, and its views for the top
+# Partition flow through placement and scan stitching, and its placed views
+# for the top
 run_step slice_place make ci-place
-run_step slice_views make views
+run_step slice_views make views-placed
 
 # Constraints and taps before routing
 run_step slice_early signoff run signoff/rce_slice.toml --early build/rce_slice/place.odb
 run_step top_synth   make top-synth
-run_step top_early   signoff run signoff/rce.toml --early build/rce/synth.v
+run_step top_early   signoff run signoff/rce.toml --early build/rce/synth.v -D slice_views=views_placed
 
 # Floorplan and scan targets, and the check itself on a bad input
 run_step floorplan      make check-floorplan

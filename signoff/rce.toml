@@ -2,9 +2,14 @@
 # rce.toml                 Sign-off configuration of the top level
 # =============================================================================
 
-include  = "signoff/rce.limits.toml"
+include  = ["signoff/rce.limits.toml", "signoff/rce_bumps.toml"]
 design   = "designs/rce.json"
 patience = 4
+
+# The partition's views; views_placed, from the placed partition, lets the
+# early check run before the partition is routed
+[vars]
+slice_views = "views"
 
 [files]
 synth = "build/rce/synth.v"
@@ -82,9 +87,9 @@ model = ["models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "rce_slice"
-lef  = "build/rce_slice/views/rce_slice.lef"
+lef  = "build/rce_slice/$slice_views/rce_slice.lef"
 gds  = "build/rce_slice/final.gds"
-lib  = { slow = "build/rce_slice/views/rce_slice_SS.lib", typical = "build/rce_slice/views/rce_slice_TT.lib", fast = "build/rce_slice/views/rce_slice_FF.lib" }
+lib  = { slow = "build/rce_slice/$slice_views/rce_slice_SS.lib", typical = "build/rce_slice/$slice_views/rce_slice_TT.lib", fast = "build/rce_slice/$slice_views/rce_slice_FF.lib" }
 
 # -----------------------------------------------------------------------------
 # Test insertion
@@ -95,3 +100,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while the clock is low"

@@ -43,10 +43,11 @@ output_pct = [0.0, 60.0]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5
 
+# The chain leaves through a lockup latch that opens on the falling edge
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
 input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+output_pct = [0.0, 30.0]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5
 
@@ -80,3 +81,8 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while the clock is low"
