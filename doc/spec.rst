@@ -783,9 +783,12 @@ example ``tb.u_dut.u_stage.u_bank0_0.u_macro``), and row, bit and value are
 decimal. That one cell of that one instance then reads as the value,
 whatever is written. The model prints ``<path>: row R bit B stuck at V`` at
 time 0 when it takes the fault, and stops with a fatal error when
-``+sram_fault_bit`` is missing, malformed or out of range. A path that
-matches no instance injects nothing and prints nothing, so a testbench must
-check for the message.
+``+sram_fault_bit`` is missing, malformed or out of range. The path
+matches an instance when its levels appear in the instance's own path in the
+same order and both end at the same level, so a netlist simulation that adds
+a wrapper level still finds the instance. A path that matches no instance
+injects nothing and prints nothing, so a testbench must check for the
+message.
 
 The Liberty views are typical only, so every timing figure that rests on
 them is an estimate.

@@ -24,13 +24,47 @@ module fakeregfile_128x64 (
   string  fault_instance;
   string  fault_cell;
 
+  // Levels of a hierarchical path, split at dots. A netlist may print an
+  // escaped name with its backslash and closing space, which are dropped.
+  function automatic void split_path(input string path, output string levels[$]);
+    string level;
+    levels = {};
+    level  = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == ".") begin
+        levels.push_back(level);
+        level = "";
+      end else if (path[i] != "\\" && path[i] != " ") begin
+        level = {level, path.substr(i, i)};
+      end
+    end
+    levels.push_back(level);
+  endfunction
+
+  // The fault path names this instance when its levels appear in this
+  // instance's path in order and both end at the same level, so that a
+  // wrapper level that a netlist simulation adds does not hide the instance
+  function automatic bit path_matches(input string wanted, input string here);
+    string wanted_levels[$];
+    string here_levels[$];
+    int    matched;
+    split_path(wanted, wanted_levels);
+    split_path(here, here_levels);
+    if (wanted_levels[wanted_levels.size() - 1] != here_levels[here_levels.size() - 1]) return 1'b0;
+    matched = 0;
+    foreach (here_levels[i]) begin
+      if (matched < wanted_levels.size() && here_levels[i] == wanted_levels[matched]) matched++;
+    end
+    return matched == wanted_levels.size();
+  endfunction
+
   initial begin
     fault_active = 1'b0;
     fault_row    = 0;
     fault_bit    = 0;
     fault_value  = 0;
     if ($value$plusargs("sram_fault=%s", fault_instance)) begin
-      if (fault_instance == $sformatf("%m")) begin
+      if (path_matches(fault_instance, $sformatf("%m"))) begin
         if (!$value$plusargs("sram_fault_bit=%s", fault_cell)) begin
           $fatal(1, "%m: +sram_fault names this instance but +sram_fault_bit is missing");
         end

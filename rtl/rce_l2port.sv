@@ -326,16 +326,24 @@ module rce_l2port (
   // Invariants
   // ---------------------------------------------------------------------------
 
+  // Checked only after the first reset, since a simulation may start from
+  // any state
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) checks_armed <= 1'b1;
+  end
+
   // A result entry is never written while its previous result waits to be sent
   always_ff @(posedge clk_core) begin
-    if (!reset && result_valid) begin
+    if (checks_armed && !reset && result_valid) begin
       assert (!buffer_written[result_index]);
     end
   end
 
   // A fill is never written into a full holding entry
   always_ff @(posedge clk_core) begin
-    if (!reset && l2_fill_valid && l2_fill_ready) begin
+    if (checks_armed && !reset && l2_fill_valid && l2_fill_ready) begin
       assert (!hold_full[hold_select]);
     end
   end

@@ -462,9 +462,17 @@ module rce_slice_table (
   // Invariants
   // ---------------------------------------------------------------------------
 
+  // Checked only after the first reset, since a simulation may start from
+  // any state
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) checks_armed <= 1'b1;
+  end
+
   // Every allocation, reserved ones included, has a free result entry
   always_ff @(posedge clk_core) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (occupied <= 4'd8);
     end
   end
