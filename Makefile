@@ -274,13 +274,15 @@ early-slice:
 early-top:
 	signoff run $(SIGNOFF_TOP) --early $(lastword $(wildcard $(BUILD)/rce/synth.v $(BUILD)/rce/global_place.odb))
 
-# Placed layout pictures for the run records
+# Layout pictures for the run records
+IMAGE_STAGE ?= final
+
 images:
-	$(call openroad,rce_slice,STAGE=place QT_QPA_PLATFORM=offscreen,flow/image.tcl)
-	$(call openroad,rce,STAGE=place QT_QPA_PLATFORM=offscreen,flow/image.tcl)
+	$(call openroad,rce_slice,STAGE=$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen,flow/image.tcl)
+	$(call openroad,rce,STAGE=$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen,flow/image.tcl)
 	mkdir -p runs
-	cp $(BUILD)/rce_slice/reports/place.png runs/rce_slice_place.png
-	cp $(BUILD)/rce/reports/place.png runs/rce_place.png
+	cp $(BUILD)/rce_slice/reports/$(IMAGE_STAGE).png runs/rce_slice_$(IMAGE_STAGE).png
+	cp $(BUILD)/rce/reports/$(IMAGE_STAGE).png runs/rce_$(IMAGE_STAGE).png
 
 # Landing checks, as continuous integration runs them
 check:
@@ -312,3 +314,42 @@ model:
 .PHONY: bumps
 bumps: top-pdn
 	$(call openroad,rce,,flow/bumps.tcl)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+include flow/checks_sim.mk flow/checks_timing.mk
+
+# The project's own checks on the final netlists and the sign-off reports,
+# and each of them on its bad input. Each check runs even if one before it
+# failed.
+OWN_CHECKS := four-state scan-shift checks-timing
+OWN_CHECKS_BAD := four-state-bad scan-shift-bad checks-timing-bad check-floorplan-bad
+
+.PHONY: own-checks own-checks-bad
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check SCAN_SLICE_NETLIST=$(BUILD)/rce_slice/final.v \
+	    SCAN_TOP_NETLIST=$(BUILD)/rce/final.v || failed="$$failed $$check"; \
+	done; \
+	echo "failed own checks:$${failed:- none}"; [ -z "$$failed" ]
+
+own-checks-bad:
+	@for check in $(OWN_CHECKS_BAD); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || exit 1; \
+	done
+
+# Every level from a clean checkout to GDS, the sign-off command at each
+# level, and the project's own checks. Each step runs even if one before it
+# failed, and the target fails at the end if any did.
+.PHONY: signoff
+signoff: gds views
+	@status=0; \
+	signoff run signoff/rce_slice.toml || status=1; \
+	signoff run signoff/rce.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -551,7 +551,10 @@ reset synchronizers are bypassed, so ``rst_core_n`` and ``rst_reg_n`` drive
 their domains directly. With ``scan_en`` at 1, ``clk_core`` and ``clk_reg``
 shift at 10 ns in phase. With ``scan_en`` at 0 the clocks capture at speed.
 The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The TAP flops
-and the first stage of every synchronizer are not on a chain.
+and the first stage of every synchronizer are not on a chain. Each
+``scan_out`` bit shows the last flop of its chain in every mode. That flop
+holds data and is not reset, so ``scan_out`` is unknown after reset until a
+shift has loaded the chain.
 
 ==================
 7. Collisions
