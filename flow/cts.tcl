@@ -166,10 +166,10 @@ estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.rpt
 report_stage cts_tree
 
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 # A hold repair that reaches its buffer limit leaves the rest to the next stage
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) -max_buffer_percent 20} message]} {
   utl::warn FLW 40 "hold repair stopped: $message"
 }
 detailed_placement

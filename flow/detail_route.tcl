@@ -12,16 +12,21 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 detailed_route \
-  -output_drc   $reports/route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+  -output_drc      $reports/route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
 
-# Fill every empty site
-set vt $::env(SYNTH_FLOP_VT)
-filler_placement [list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt \
-  DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt]
+write_db $level/route.odb
+
+# Fill every empty site, with the fill cells of each threshold voltage so
+# that each row's implant is continued
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies

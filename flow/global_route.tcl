@@ -23,10 +23,10 @@ global_route -congestion_report_file $reports/congestion.rpt -congestion_iterati
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
 report_stage global_route_before_repair
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 # A hold repair that reaches its buffer limit leaves the rest to the next stage
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) -max_buffer_percent 20} message]} {
   utl::warn FLW 40 "hold repair stopped: $message"
 }
 global_route -start_incremental

@@ -22,12 +22,12 @@ rce.MACRO_ROW_HALO_Y   := 1.0
 rce.PIN_CORNER_KEEPOUT := 2.0
 
 # Placement
-rce.SETUP_MARGIN_PS    := 0
-rce.HOLD_MARGIN_PS     := 10
+rce.SETUP_MARGIN_PS    := 40
+rce.HOLD_MARGIN_PS     := 20
 rce.PLACE_DENSITY      := 0.60
 
 # Clock tree
-rce.SLICE_CLOCK_DEPTH  := 0
+rce.SLICE_CLOCK_DEPTH  := 2
 
 # Routing
 rce.MIN_ROUTING_LAYER  := M2

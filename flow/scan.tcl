@@ -110,6 +110,33 @@ foreach clock [dict keys $domains] {
 # Net that feeds the first flop of chain i, and the pin that the last element
 # must drive. In the partition they are the scan ports; at the top the chain
 # comes out of the last slice and its old net to scan_out is cut there.
+# Buffers that fed the old chain end now drive nothing: remove them back to
+# the first net that still has a load
+proc remove_unloaded {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} return
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {[llength [$net getBTerms]]} return
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      $driver disconnect
+      odb::dbNet_destroy $net
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 proc chain_ends {index} {
   set block [ord::get_db_block]
   set out_port [$block findBTerm "scan_out\[$index\]"]
@@ -143,9 +170,7 @@ proc chain_ends {index} {
   if {$end ne ""} {
     set old [$end getNet]
     $end disconnect
-    if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    remove_unloaded $old
     set end_net [odb::dbNet_create $block "scan_end_$index"]
     $end connect $end_net
   } else {
@@ -262,6 +287,11 @@ foreach inst [$block getInsts] {
   }
   if {!$used} { odb::dbInst_destroy $inst }
 }
+
+# Synthesis leaves one tie cell for each constant, whose net repair leaves
+# alone; each load gets a tie of its own beside it
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_$flop_vt/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_$flop_vt/H
 
 # -----------------------------------------------------------------------------
 # Legalization and checkpoint

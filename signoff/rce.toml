@@ -105,3 +105,69 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, transparent while the clock is low"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+# Test modes bypass the reset synchronizers, and the tester drives the
+# resets in step with its shift and capture clocks
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["capture", "tap"]
+reason = "in test mode the reset synchronizers are bypassed and the tester applies the resets synchronously to its clocks"
+
+# The test mode flop changes only at Update-IR, while the core clocks are stopped
+[[crossing]]
+scheme = "other"
+from   = ["u_tap.u_test_mode.u_flop"]
+modes  = ["tap"]
+reason = "test_mode changes only when the TAP leaves Update-IR, and the host keeps the core clocks stopped across that edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_descq.desc_ack", "u_descq.snap_ack", "u_descq.u_queue.bist_fail_reg", "u_mbist_descq.done",
+          "u_mbist_stage.done", "u_regport.desc_req", "u_regport.snap_req", "u_slice*.bist_done", "u_slice*.bist_fail",
+          "u_stage.g_column[*].u_sram.bist_fail_reg", "u_tap.u_bist_mode.u_flop", "u_tap.u_bist_start.u_flop"]
+reason = "request, acknowledge and BIST status levels, each through a two-flop rce_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_rst_sync_reg.stages[*]_reg"]
+modes  = ["func", "bist"]
+reason = "register reset, asserted asynchronously and released through rce_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_regport.u_sync_core_reset.meta_reg", "u_rst_sync_core.stages[*]_reg"]
+modes  = ["func", "bist"]
+reason = "core reset, released through rce_rst_sync, and seen by the register port through its own rce_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+to     = ["u_tap.g_instruction[*].u_instruction.u_flop", "u_tap.g_state[*].u_state.u_flop", "u_tap.u_bist_mode.u_flop",
+          "u_tap.u_bist_start.u_flop", "u_tap.u_tdo.u_flop", "u_tap.u_test_mode.u_flop"]
+reason = "IEEE 1149.1 test reset, which clears the TAP controller, instruction and mode flops directly, also with TCK stopped (E1)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.desc_word[*]_reg"]
+to     = ["u_descq.u_queue.u_macro.wd_in"]
+reason = "descriptor words held while the descriptor request is up; the queue writes them after u_descq.u_sync_desc_req"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_descq.snap_completed_count[*]_reg", "u_descq.snap_completed_id[*]_reg", "u_descq.snap_noc_error_reg",
+          "u_descq.snap_occupancy[*]_reg", "u_descq.snap_open_count[*]_reg", "u_descq.snap_pushed[*]_reg"]
+to     = ["reg_rdata"]
+reason = "status snapshot held while the snapshot acknowledge is up; the register port reads it after u_regport.u_sync_snap_ack"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regport.desc_word[*]_reg"]
+to     = ["scan_out"]
+reason = "the last flops of the top chains drive scan_out, which carries data only in shift mode, where both core clocks are one group"

@@ -86,3 +86,8 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, transparent while the clock is low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice takes its reset as a registered copy from the top, which bypasses the reset synchronizer in test mode, so no slice logic reads test_mode"
