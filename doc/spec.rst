@@ -786,7 +786,9 @@ time 0 when it takes the fault, and stops with a fatal error when
 ``+sram_fault_bit`` is missing, malformed or out of range. The path
 matches an instance when its levels appear in the instance's own path in the
 same order and both end at the same level, so a netlist simulation that adds
-a wrapper level still finds the instance. A path that matches no instance
+a wrapper level still finds the instance. A level also matches with a
+``u_`` prefix, which a netlist simulation may add when it renames an
+instance. A path that matches no instance
 injects nothing and prints nothing, so a testbench must check for the
 message.
 
@@ -814,6 +816,26 @@ point where a chain changes clock. The stitch script adds the latches. TAP
 flops and the first stage of every synchronizer are not on a chain. In the
 RTL the slice ``scan_out`` is tied low and the chains are stitched after
 synthesis.
+
+The stitch keeps the flops of one clock gate together, ordered by
+placement, because neighbours on different gates see different branches of
+the clock tree and need hold buffers on the scan path. A slice chain is cut
+from one placement order of the whole slice. The top cuts each clock domain
+into one horizontal stripe a chain, so every chain starts at the east end,
+beside the last slice's ``scan_out``, and runs west. Where a top chain goes
+from ``clk_core`` to ``clk_reg`` it passes a lockup latch on ``clk_core``. The
+chain lengths are given in the following table.
+
+=========== ========================== =======================================
+Level       Flops per chain            Lockup latches
+=========== ========================== =======================================
+rce_slice   1,271 to 1,272             one at each chain end, at scan_out
+rce         5,627 to 5,633, with four   one at each change from clk_core to
+            slice segments             clk_reg
+=========== ========================== =======================================
+
+Each slice ``scan_out`` leaves from a latch that opens on the falling edge,
+so the slice keeps 30% of the period outside for it.
 
 7.2 TAP
 =======
@@ -982,14 +1004,33 @@ drops each link onto its slice's north edge. The queue macro, the register
 port, the TAP and the top BIST engines sit at the west end beside their
 pins.
 
+8.5 Clock trees
+===============
+
+Each level builds one register tree for ``clk_core`` from a BUFx12f root,
+with LVT buffers, levels balanced across the clock gates and clock nets on
+M4 and above. The SRAM clock pins are taken off the clock net while the tree
+is built and then joined to the leaf net nearest to them, so that each macro
+is clocked with the registers that feed it. The tree builder would otherwise
+put the macros on a tree of their own, which clocks them far from the
+registers, and the issue cycle has little margin for that.
+
+At the top, each slice clock pin takes a buffer of its own, placed at the pin
+and fed from the second level of the top's register tree. The slice's own
+tree adds its insertion delay inside, so feeding the pin from near the root
+keeps the slice registers near the top's. ``clk_reg`` and ``tck`` have trees
+of their own.
+
 ==============
 9. Power plan
 ==============
 
 Bumps lie on a 50 um grid on M9 in a checkerboard of VDD and VSS, so each
-rail has one bump per 5,000 um2, or about eleven over the die. Each bump is
-modelled as source points on every M9 strap under its pad, not as one point,
-because a single point per bump overstates the drop several times.
+rail has one bump per 5,000 um2. The grid is centred on the die (376.7 x
+235.2 um), which holds 8 x 5 bumps, 20 for each rail. Each bump is modelled
+as source points on every M9 strap under its 16 um pad, not as one point,
+because a single point per bump overstates the drop several times. The
+points are generated from the top's power grid (``make bumps``).
 
 The IR analysis counts 3 mW for each fakeregfile_128x64 and 5 mW for the
 fakeram7_64x256. The following table gives the macro power density, which

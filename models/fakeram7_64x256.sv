@@ -40,7 +40,9 @@ module fakeram7_64x256 (
 
   // The fault path names this instance when its levels appear in this
   // instance's path in order and both end at the same level, so that a
-  // wrapper level that a netlist simulation adds does not hide the instance
+  // wrapper level that a netlist simulation adds does not hide the instance.
+  // Such a simulation may also rename an instance with a u_ prefix, so a
+  // level matches with that prefix too.
   function automatic bit path_matches(input string wanted, input string here);
     string wanted_levels[$];
     string here_levels[$];
@@ -50,7 +52,10 @@ module fakeram7_64x256 (
     if (wanted_levels[wanted_levels.size() - 1] != here_levels[here_levels.size() - 1]) return 1'b0;
     matched = 0;
     foreach (here_levels[i]) begin
-      if (matched < wanted_levels.size() && here_levels[i] == wanted_levels[matched]) matched++;
+      if (matched < wanted_levels.size() &&
+          (here_levels[i] == wanted_levels[matched] || here_levels[i] == {"u_", wanted_levels[matched]})) begin
+        matched++;
+      end
     end
     return matched == wanted_levels.size();
   endfunction
