@@ -21,21 +21,31 @@ module fakeram7_64x256 (
   string  fault_instance;
   string  fault_cell;
 
-  // Levels of a hierarchical path, split at dots. A netlist may print an
-  // escaped name with its backslash and closing space, which are dropped.
-  function automatic void split_path(input string path, output string levels[$]);
-    string level;
-    levels = {};
-    level  = "";
-    for (int i = 0; i < path.len(); i++) begin
+  // Number of levels of a hierarchical path, and one level by its index. A
+  // netlist may print an escaped name with its backslash and closing space,
+  // which are dropped.
+  function automatic integer level_count(input string path);
+    integer count;
+    count = 1;
+    for (integer i = 0; i < path.len(); i = i + 1) begin
+      if (path[i] == ".") count = count + 1;
+    end
+    return count;
+  endfunction
+
+  function automatic string level_at(input string path, input integer index);
+    string  level;
+    integer current;
+    level   = "";
+    current = 0;
+    for (integer i = 0; i < path.len(); i = i + 1) begin
       if (path[i] == ".") begin
-        levels.push_back(level);
-        level = "";
-      end else if (path[i] != "\\" && path[i] != " ") begin
+        current = current + 1;
+      end else if (current == index && path[i] != "\\" && path[i] != " ") begin
         level = {level, path.substr(i, i)};
       end
     end
-    levels.push_back(level);
+    return level;
   endfunction
 
   // The fault path names this instance when its levels appear in this
@@ -44,20 +54,22 @@ module fakeram7_64x256 (
   // Such a simulation may also rename an instance with a u_ prefix, so a
   // level matches with that prefix too.
   function automatic bit path_matches(input string wanted, input string here);
-    string wanted_levels[$];
-    string here_levels[$];
-    int    matched;
-    split_path(wanted, wanted_levels);
-    split_path(here, here_levels);
-    if (wanted_levels[wanted_levels.size() - 1] != here_levels[here_levels.size() - 1]) return 1'b0;
+    integer wanted_levels;
+    integer here_levels;
+    integer matched;
+    string  level;
+    wanted_levels = level_count(wanted);
+    here_levels   = level_count(here);
+    if (level_at(wanted, wanted_levels - 1) != level_at(here, here_levels - 1)) return 1'b0;
     matched = 0;
-    foreach (here_levels[i]) begin
-      if (matched < wanted_levels.size() &&
-          (here_levels[i] == wanted_levels[matched] || here_levels[i] == {"u_", wanted_levels[matched]})) begin
-        matched++;
+    for (integer i = 0; i < here_levels; i = i + 1) begin
+      level = level_at(here, i);
+      if (matched < wanted_levels &&
+          (level == level_at(wanted, matched) || level == {"u_", level_at(wanted, matched)})) begin
+        matched = matched + 1;
       end
     end
-    return matched == wanted_levels.size();
+    return matched == wanted_levels;
   endfunction
 
   initial begin
