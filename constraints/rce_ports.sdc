@@ -112,14 +112,22 @@ if {$::sdc_mode ne "shift"} {
   # through synchronizers; data is held stable while the request is up, so
   # one core cycle bounds them
   set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_reg] -to [get_clocks clk_core]
-  # No hold relation between the asynchronous register and core clocks
-  set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+  # No hold relation between the asynchronous register and core clocks. The
+  # implementation keeps the hold check, so that its repair also serves scan
+  # shift, where the two clocks run in phase.
+  if {$::sdc_mode ne "flow"} {
+    set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+  }
 
   # Acknowledges and snapshot data from the core reach the register port
   # through synchronizers; one register cycle bounds them
   set_max_delay -ignore_clock_latency $reg_period -from [get_clocks clk_core] -to [get_clocks clk_reg]
-  # No hold relation between the asynchronous core and register clocks
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+  # No hold relation between the asynchronous core and register clocks. The
+  # implementation keeps the hold check, so that its repair also serves scan
+  # shift, where the two clocks run in phase.
+  if {$::sdc_mode ne "flow"} {
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+  }
 }
 
 # BIST select and start from the TAP reach the core through synchronizers,

@@ -77,7 +77,8 @@ their ``+test=`` argument of the top-level testbench (``tb/rce_tb.sv``).
      - high
      - TAP controller and instruction register on flops cleared directly by
        ``trst_n``, kept off the scan chains.
-     - ``tap``, four-state reset simulation
+     - ``tap``, four-state reset simulation (``make four-state``) on the
+       final netlists
    * - E2
      - ``rst_core_n`` alone clears the receiver of the descriptor toggle while
        the sender's toggle stays 1, so D1 is pushed again after release.
@@ -116,7 +117,8 @@ their ``+test=`` argument of the top-level testbench (``tb/rce_tb.sv``).
      - Each bump is modelled as source points on every M9 strap under its
        pad, with wide dense M8 and M9 straps, denser over the staging row.
        The split stays 1.8% for the top and 0.6% for the slice.
-     - IR of the first full pass, per level and summed
+     - IR of runs 005 and 006, per level and summed (``make check-ir-sum``):
+       top 7.55%, slice 0.90%, still open
    * - B2
      - Slot 1 of sector A and slot 0 of sector B both want cycle t+5.
      - high

@@ -90,8 +90,42 @@ stopped before global routing.
      -
      - 31,793
      - 88,582 (die 376.7 x 235.2)
+   * - 005
+     - rce_slice
+     - GDS, sign-off
+     - -111.5
+     - -8,925
+     - -29.3
+     - 0
+     - 0 (15,364 stock markers)
+     - 51,594
+     - 15,126 (die 87.4 x 173.1)
+   * - 005
+     - rce
+     - GDS, sign-off
+     - -83.4
+     - -6,375
+     - -455.9 (shift)
+     - 0
+     - 0 (205,218 stock markers)
+     - 33,217
+     - 88,374 (die 376.7 x 235.2)
+   * - 006
+     - rce_slice
+     - GDS, sign-off
+     - -140.4
+     - -3,386
+     - -14.0
+     - 0
+     - 0 (16,083 stock markers)
+     - 60,048
+     - 15,126 (die 87.4 x 173.1)
 
-The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst`` and
-``003_port_flops.rst`` and ``004_fill_ready.rst``. The placed pictures of
-run 004 are
-``rce_slice_place.png`` and ``rce_place.png``.
+The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
+``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
+and ``006_flow_fixes.rst``. The placed pictures of run 004 are
+``rce_slice_place.png`` and ``rce_place.png``, and the routed pictures of
+runs 005 (top) and 006 (slice) are ``rce_final.png`` and
+``rce_slice_final.png``. From run 005 on, slack, hold and DRC are sign-off's,
+from its own extraction at SS and FF, and TNS is the sum over the missing
+endpoints.

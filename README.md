@@ -10,39 +10,40 @@ the read-modify-write with a 16-entry in-flight table, a line buffer of four
 macros and eight ALU lanes. The block is built in ASAP7 at 900 MHz with 25
 SRAM macros, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
-![Placed top level](runs/rce_place.png)
+![Routed top level](runs/rce_final.png)
 
-The design is **not signed off**. The trial netlist is placed at both levels;
-clock trees, routing, GDS and the sign-off of every check are still to come.
-RTL freeze has not been declared. The figures below come from the commit that
-last changed this table, with the run named in each row.
+The design is **not signed off**. Both levels reach GDS and `signoff run` has
+run every check at both levels, with the misses listed in `signoff/pending`.
+**RTL freeze** is declared at commit `5b131a2`: from there on an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit. The figures below come from the commit that last changed this table,
+with the run named in each row.
 
 ## Targets
 
 The table compares the specification's targets with the latest measured
-figures. Placed slack is at the SS corner with 5% OCV and 33 ps uncertainty,
-ideal clocks and placement parasitics, so it is an estimate until routing.
-The SRAM macros have a typical-only Liberty view (10% derate), so figures
-that rest on them are estimates too.
+figures. Slack is sign-off's, from extracted parasitics with 5% OCV. The SRAM
+macros have a typical-only Liberty view (10% derate), so every figure that
+rests on them, and the power and IR drop, are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.111 ns | slice WNS -4.9 ps (TNS -34.7 ps), top WNS +116.3 ps (placed, func mode, SS) | run 004 |
-| Setup and hold in every mode, SS and FF, 5% OCV | met | not measured: hold and the test modes are not timed before the clock tree | |
-| Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`) | bench, RTL |
-| SLVT share | at most 32% of cells | slice 0.27%, top 0.04% (placed) | run 004 |
-| Utilization | 56% | slice 56.3% (placed) | run 004 |
-| Channels between partitions | at most 10 um | 5.04 um | run 004 |
-| Scan chain balance | within 5% per level | not measured: chains not stitched | |
-| Static IR drop | at most 3% per rail at 1.25 times peak power | not measured | |
-| BIST on the final netlist | fault detected | RTL only: every macro passes, and the injected fault fails its macro alone (`+test=bist`, `+test=bist_fault`) | bench, RTL |
-| Size | about 112,000 placed cells | 185,339 synthesized (4 x 41,958 + 17,507), 218,453 placed (4 x 46,665 + 31,793) | run 004 |
+| Core clock, setup in every mode at SS | met at 1.111 ns | slice -140.4 ps (99 endpoints), top -83.4 ps; flat -199.8 ps | runs 006 (slice), 005 (top), flat check |
+| Hold in every mode at SS and FF | met | slice -14.0 ps at FF (15 endpoints), top -455.9 ps in shift | runs 006, 005 |
+| Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`) | bench, RTL and both netlists |
+| SLVT share | at most 32% of cells | slice 1.94%, top 0.26%, total 1.73% | `make check-slvt-share`, runs 006 and 005 |
+| Utilization | 56% at the start | slice 65.8% after the tree, repair and hold buffers | run 006 |
+| Channels between partitions | at most 10 um | 5.04 um | `make check-floorplan-top` |
+| Scan chain balance | within 5% per level | slice 1,271 to 1,272 (0.08%), top 5,627 to 5,633 (0.11%) | `make check-chain-balance` |
+| Scan shift on the final netlist | every chain | all 8 chains at each level pass | `make scan-shift`, run 006 slice |
+| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at peak) | slice 0.90%, top 7.55%, sum 8.45% (estimate) | runs 006, 005, `make check-ir-sum` |
+| BIST on the final netlist | fault detected | slice netlist: every macro passes, and the injected fault fails its macro alone (`+test=bist`, `+test=bist_fault` in sign-off's gate-level runs, 24 of 24). Top netlist: not shown, its run 005 gate-level runs stopped on a slice invariant before reset | run 006 slice, gatesim after commit `eadf1ac` |
+| Reset with TCK idle (E1) | no control output unknown | all known, TAP in Test-Logic-Reset, test mode and BIST selects 0 | `make four-state` |
+| Size | about 112,000 placed cells | 273,409 placed (4 x 60,048 + 33,217) | runs 006, 005 |
 | Macros | 25 | 25 | |
+| Coverage | 90% of lines and branches | top 99.8% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic, per level | top 26 and 19, slice 27 and 18 | `signoff run --only bench,mutants` |
-
-The slice is about 75% larger than the plan's estimate of 24,000 cells, so the
-floorplan was sized from the first synthesis (run 001 gives the cell count
-and the reason the lane count stays at 8).
+| DRC, LVS | no class beyond a stock block's | pass at both levels | runs 006, 005 |
 
 ## Repository
 
@@ -50,12 +51,12 @@ and the reason the lane count stays at 8).
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `models/` | simulation models of the two SRAM macros, with fault injection |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, and the four-state reset bench |
 | `model/` | Python reference model and the arithmetic vector generator |
 | `formal/` | Murphi models of the slice's message protocol and issue pipeline |
-| `constraints/` | SDC per level and mode |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `constraints/` | SDC per level and mode, and the implementation SDC of each level |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the make fragments of the own checks |
+| `signoff/` | sign-off configuration, the specification's limits, the generated bump points and the pending list |
 | `designs/` | design descriptions for the sign-off tool |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and layout pictures |
@@ -73,30 +74,77 @@ Debian package `rumur`.
 ## Use
 
     make check          # landing checks, as continuous integration runs them
-    make top-place      # both levels through placement, with the slice views
-    make images         # placed layout pictures into runs/
+    make gds            # both levels to GDS, with the slice's routed views
+    make signoff        # both levels to GDS, signoff at each level, own checks
+    make own-checks     # the project's own checks on the final netlists
+    make own-checks-bad # each own check on its bad input
+    make images         # routed layout pictures into runs/
+    make bumps          # the top's bump feed points (signoff/rce_bumps.toml)
     make model          # protocol models (outside continuous integration)
 
 Make a `build` link to a folder outside the checkout before the first run.
 Every stage writes a checkpoint under `build/<level>/`, and a stage reruns
-when the content of its inputs changes.
+when the content of its inputs changes. The stages are synthesis, floorplan
+(with the scan flop swap), power grid, global placement, placement, scan
+stitching, clock tree, global route, detailed route with fill, and GDS. The
+slice's views (`make views`) are written from its routed database, one corner
+per session. `TOP_VIEWS=views_placed` builds the top against views of the
+slice after its clock tree, which have the same abstract, so that the top
+can be built while the slice routes.
 
 `make check` runs `signoff run --only lock,design,bench,mutants` at both
-levels, the slice flow through placement, `signoff run --early` on the placed
-slice and on the synthesized top, and the floorplan and scan check
-(`scripts/check_floorplan.py`) on the placed slice and on a bad input. It
+levels, the slice flow through scan stitching, `signoff run --early` on the
+stitched slice and on the synthesized top, and the floorplan and scan check
+(`scripts/check_floorplan.py`) on the stitched slice and on a bad input. It
 prints one line per step and closes with the count of passed and failed
 steps.
+
+## Own checks
+
+`signoff` does not trace scan chains, simulate in four states or time the
+levels flat, so the project checks these itself (`make own-checks`). Each
+check has been seen to fail on its bad input (`make own-checks-bad`).
+
+The checks are listed in the following table, with their last results.
+
+| Check | Target | Result |
+|---|---|---|
+| `four-state` | Icarus, TCK idle through reset: every one-bit control output known, TAP modes and BIST selects 0 | pass (top of run 005 with slices of run 006) |
+| `scan-shift` | Verilator, SCAN loaded through the TAP: every chain shifts as its length and parity in `scan_chains.json` say | pass at both levels |
+| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF | fail: setup -199.8 ps, hold -455.9 ps in shift |
+| `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | fail: NoC registers 82.1 ps early |
+| `check-slvt-share` | at most 32% per level and in total | pass: 1.73% in total |
+| `check-chain-balance` | eight chains per level within 5% | pass |
+| `check-utilization` | the project's routability limit of 70% | pass: slice 65.8% |
+| `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | fail: 8.45% |
+
+BIST on the final netlist is not an own check: the sign-off command runs
+every bench run, `+test=bist` and `+test=bist_fault` among them, on the final
+netlist of each level.
 
 ## Open items
 
 Every miss that sign-off or the project's own checks report stands in
-`signoff/pending` with its figure. The main open work is scan stitching with
-lockup latches, the clock trees, routing, GDS, the full sign-off at both
-levels, the IR analysis and BIST on the routed netlist. The one-slice feed
-through the top is limited to 0.8 sectors per cycle by the eight link credits
-and a credit loop of about ten cycles (`+test=one_slice`), so the slice's own
-rate of one sector per cycle is not shown at the top. The lane count stays
-at 8, although four lanes would come nearer the plan's 24,000 cells per
-slice, because the two-pass ALU schedule that four lanes need is not
-implemented (run 001).
+`signoff/pending` with its figure. The main ones follow.
+
+- The top's figures come from run 005, built before the flow fixes of commit
+  `fb3ca5d` and the shift hold check of the implementation SDC. The top's run
+  006 with those fixes had not finished global routing when this table was
+  written, so its sign-off is still to run.
+- Slice setup misses by 140 ps on the update FIFO's 8:1 head select into the
+  line buffer write data, and the flow's own slack reads about 165 ps better
+  than sign-off's there. A registered copy of the head payload would remove
+  the path; that is an RTL change and needs this report as its reason.
+- Top hold in shift mode misses by 456 ps where the register port (clk_reg)
+  feeds the queue macro (clk_core), because the flow did not time those
+  clocks together for hold. The implementation SDC now keeps that check.
+- Top IR drop is 7.55% against 1.8%, mainly at the staging macros. The M8 and
+  M9 straps are now at a 5 um pitch, which run 006 will measure.
+- SRAM clock pins hang on leaf nets that also drive 20 registers and several
+  macro pins, and arrive up to 170 ps after the registers at FF; each macro
+  needs a clock buffer of its own.
+- The one-slice feed through the top is limited to 0.8 sectors per cycle by
+  the eight link credits and a credit loop of about ten cycles
+  (`+test=one_slice`). The lane count stays at 8, although four lanes would
+  come nearer the plan's 24,000 cells per slice, because the two-pass ALU
+  schedule that four lanes need is not implemented (run 001).
