@@ -37,7 +37,7 @@ rests on them, and the power and IR drop, are estimates.
 | Scan chain balance | within 5% per level | slice 1,271 to 1,272 (0.08%), top 5,627 to 5,633 (0.11%) | `make check-chain-balance` |
 | Scan shift on the final netlist | every chain | all 8 chains at each level pass | `make scan-shift`, run 006 slice |
 | Static IR drop | 3% per rail at 1.25 times peak power (2.4% at peak) | slice 0.90%, top 7.55%, sum 8.45% (estimate) | runs 006, 005, `make check-ir-sum` |
-| BIST on the final netlist | fault detected | slice netlist: every macro passes, and the injected fault fails its macro alone (`+test=bist`, `+test=bist_fault` in sign-off's gate-level runs, 24 of 24). Top netlist: not shown, its run 005 gate-level runs stopped on a slice invariant before reset | run 006 slice, gatesim after commit `eadf1ac` |
+| BIST on the final netlist | fault detected | slice netlist: every macro passes, and the injected fault fails its macro alone (`+test=bist`, `+test=bist_fault` in sign-off's gate-level runs, 24 of 24). Top netlist of run 005: the same, 24 of 24 | run 006 slice and run 005 top, `signoff run --only gatesim` after commit `eadf1ac` |
 | Reset with TCK idle (E1) | no control output unknown | all known, TAP in Test-Logic-Reset, test mode and BIST selects 0 | `make four-state` |
 | Size | about 112,000 placed cells | 273,409 placed (4 x 60,048 + 33,217) | runs 006, 005 |
 | Macros | 25 | 25 | |
