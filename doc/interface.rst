@@ -657,7 +657,7 @@ register port acknowledges it once the domain is out of reset, and
 
 A core reset clears the descriptor queue, the walk, the line FIFO pointers
 and tags, the staging slot valid bits, pointers and pairing state, the
-distributor window, engines and per-tag counters (credits return to eight
+distributor window, engines and per-tag counters (credits return to ten
 per slice), PUSHED, COMPLETED and its id, noc_last_error, the core side of
 both handshakes, the BIST engines (done and fail bits read 0) and every
 control flop of the four slices. Memory contents and wide data registers
@@ -807,7 +807,7 @@ bist_done      out 1     the slice engine has finished
 bist_fail      out 4     one bit per line buffer macro
 ============== === ===== ====================================================
 
-The link has no ready. The top starts with eight credits per slice after
+The link has no ready. The top starts with ten credits per slice after
 reset, takes four when it starts a line and gets one back for every
 ``lnk_credit`` pulse, so a slice never receives more sectors than its update
 FIFO holds. A line's four sectors are on the link in four consecutive

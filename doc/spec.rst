@@ -129,8 +129,10 @@ and 256 data bits). Every link signal is registered at the top just before it
 leaves the distributor, and again inside the slice just after the pin. The
 credit loop runs from the top link register through the slice input register
 and the update FIFO, then back through the slice credit register and the top
-credit register to the counter. It takes at least six cycles, so the update
-FIFO has eight entries and the top starts with eight credits per slice.
+credit register to the counter. A line that starts in cycle t returns its
+four credits in cycles t+7 to t+10, so at one line every four cycles six
+credits are still out when the next line starts. The update FIFO therefore
+has ten entries and the top starts with ten credits per slice.
 
 A descriptor completes when its last line has been sent and every sector sent
 under its tag has retired. A sector retires when L2 accepts its writeback,
@@ -138,7 +140,7 @@ and the slice pulses ``lnk_retire`` in the cycle after the acceptance.
 A 10-bit counter per tag adds four for every line of the tag that enters the
 window and subtracts every retire of the tag (up to four per cycle), and a
 flag per tag marks that the last line has entered. A slice holds at most
-about 151 updates (update FIFO 8, input register 1, parked 128, ALU 5,
+about 153 updates (update FIFO 10, input register 1, parked 128, ALU 5,
 result buffer 8, output 1) and the distributor at most 40 sectors, so the
 counter never overflows. Completion is reported strictly in tag order, at
 most one per cycle, so a later descriptor that finishes first waits for the
@@ -156,8 +158,8 @@ Unit            Function
 =============== ==============================================================
 rce_slice       Port registers for reset and BIST, operand select, the
                 eight ALU lanes and the slice BIST engine.
-rce_slice_in    Link input register, the 8-entry update FIFO and the credit
-                register.
+rce_slice_in    Link input register, the 10-entry update FIFO, the register
+                of the consumed update and the credit register.
 rce_slice_table 16-entry in-flight address table with a state per sector,
                 issue control, forwarding select and replay scheduling. Each
                 sector records which result buffer entry holds its newest
@@ -306,9 +308,9 @@ consecutive lines with one owner would idle a bank for two cycles, and a
 random owner pattern would give about 444 lines per 1,000 cycles.
 
 A slice link takes a line in four cycles, and a slice needs four credits per
-line. The eight credits per slice cover the credit loop of at least six
-cycles, so one slice can take a sector in every cycle without waiting for
-credits.
+line. The ten credits per slice cover the credit loop of a line start
+(section 1.3), so one slice can take a sector in every cycle without waiting
+for credits. With eight, one slice took 799 sectors per 1,000 cycles.
 
 The register port limits how often descriptors arrive. Eight writes and the
 push handshake take about 100 ns, the time in which the NoC delivers about 45
@@ -329,7 +331,7 @@ is about six lines at L = 40.
 4.1 Sector state
 ================
 
-Updates enter the 8-entry update FIFO behind the link input register. An
+Updates enter the 10-entry update FIFO behind the link input register. An
 update leaves the FIFO when it parks or issues, and its credit is returned
 then, not when it retires. The FIFO head is matched against the 16-entry
 table of lines in flight. Each entry holds a valid bit and the 41-bit line

@@ -127,6 +127,9 @@ module rce_dist (
   // A slice is open when it holds four credits, counting the registered
   // return of this cycle, and no engine reads for it next cycle. The parts
   // are registered one cycle ahead, so the pick starts from flops.
+  // Equal to the depth of the slice's update FIFO
+  localparam logic [3:0] SLICE_CREDITS = 4'd10;
+
   logic [3:0][3:0] credit;
   logic [3:0]      credit_four;
   logic [3:0]      credit_three;
@@ -427,7 +430,7 @@ module rce_dist (
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < 4; s++) begin
-        credit[s] <= 4'd8;
+        credit[s] <= SLICE_CREDITS;
       end
       credit_four  <= 4'hf;
       credit_three <= 4'd0;

@@ -61,10 +61,15 @@ module rce_slice_in (
   end
 
   // FIFO pointers
-  logic [2:0] read_pointer;
-  logic [2:0] write_pointer;
+  // Ten entries cover the credit loop of a line start, whose four credits
+  // come back seven to ten cycles after it, so one slice can take a sector
+  // in every cycle.
+  localparam int DEPTH = 10;
+
+  logic [3:0] read_pointer;
+  logic [3:0] next_pointer;
+  logic [3:0] write_pointer;
   logic [3:0] count;
-  logic [2:0] consumed_index;
   logic [3:0] count_kept;
   logic [3:0] count_popped;
 
@@ -74,28 +79,30 @@ module rce_slice_in (
 
   always_ff @(posedge clk_core) begin
     if (reset) begin
-      read_pointer  <= 3'd0;
-      write_pointer <= 3'd0;
+      read_pointer  <= 4'd0;
+      next_pointer  <= 4'd1;
+      write_pointer <= 4'd0;
       count         <= 4'd0;
     end else begin
-      read_pointer  <= read_pointer + 3'(head_consume);
-      write_pointer <= write_pointer + 3'(input_valid);
-      count         <= head_consume ? count_popped : count_kept;
+      if (head_consume) begin
+        read_pointer <= next_pointer;
+        next_pointer <= (next_pointer == 4'(DEPTH - 1)) ? 4'd0 : next_pointer + 4'd1;
+      end
+      if (input_valid) begin
+        write_pointer <= (write_pointer == 4'(DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
+      end
+      count <= head_consume ? count_popped : count_kept;
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    consumed_index <= read_pointer;
-  end
-
   // FIFO storage
-  logic [42:0]  entry_address [8];
-  logic         entry_op      [8];
-  logic         entry_fmt     [8];
-  logic [2:0]   entry_tag     [8];
-  logic [255:0] entry_data    [8];
+  logic [42:0]  entry_address [DEPTH];
+  logic         entry_op      [DEPTH];
+  logic         entry_fmt     [DEPTH];
+  logic [2:0]   entry_tag     [DEPTH];
+  logic [255:0] entry_data    [DEPTH];
 
-  for (genvar j = 0; j < 8; j++) begin : g_entry
+  for (genvar j = 0; j < DEPTH; j++) begin : g_entry
     logic         entry_clock;
     logic [42:0]  stored_address;
     logic         stored_op;
@@ -105,7 +112,7 @@ module rce_slice_in (
 
     rce_clock_gate u_entry_gate (
       .clk         (clk_core),
-      .enable      (input_valid && write_pointer == 3'(j)),
+      .enable      (input_valid && write_pointer == 4'(j)),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -132,15 +139,37 @@ module rce_slice_in (
 
   assign two_stored        = count >= 4'd2;
   assign candidate_valid   = two_stored || input_valid;
-  assign candidate_address = two_stored ? entry_address[read_pointer + 3'd1] : input_address;
+  assign candidate_address = two_stored ? entry_address[next_pointer] : input_address;
 
-  // Consumed update, read in the cycle after issue
-  // The storage entry is still intact then, because a returned credit takes
-  // at least four cycles to bring a new update into the FIFO.
-  assign update_data = entry_data[consumed_index];
-  assign update_op   = entry_op[consumed_index];
-  assign update_fmt  = entry_fmt[consumed_index];
-  assign update_tag  = entry_tag[consumed_index];
+  // Consumed update register
+  // The head is loaded in every cycle in which one is stored, so that the
+  // update consumed in this cycle leaves a register in the next. Its line
+  // buffer write and ALU operand then start from flops, not from the head
+  // select.
+  logic         head_clock;
+  logic [255:0] head_data;
+  logic         head_op;
+  logic         head_fmt;
+  logic [2:0]   head_tag;
+
+  rce_clock_gate u_head_gate (
+    .clk         (clk_core),
+    .enable      (count != 4'd0),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_data <= entry_data[read_pointer];
+    head_op   <= entry_op[read_pointer];
+    head_fmt  <= entry_fmt[read_pointer];
+    head_tag  <= entry_tag[read_pointer];
+  end
+
+  assign update_data = head_data;
+  assign update_op   = head_op;
+  assign update_fmt  = head_fmt;
+  assign update_tag  = head_tag;
 
   // Credit return
   always_ff @(posedge clk_core) begin
