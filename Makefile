@@ -104,7 +104,7 @@ SDC_rce         := $(wildcard constraints/rce_*.sdc)
 # -----------------------------------------------------------------------------
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-scan slice-cts \
-  slice-global-route slice-route slice-gds views views-placed
+  slice-global-route slice-route slice-post-route slice-gds views views-placed
 
 slice-synth:
 	$(call stage,rce_slice,synth,$(BUILD)/rce_slice/synth.v, \
@@ -147,19 +147,24 @@ slice-global-route: slice-cts
 	  $(call openroad,rce_slice,,flow/global_route.tcl))
 
 slice-route: slice-global-route
-	$(call stage,rce_slice,route,$(BUILD)/rce_slice/final.odb, \
+	$(call stage,rce_slice,route,$(BUILD)/rce_slice/route.odb, \
 	  $(BUILD)/rce_slice/global_route.key flow/detail_route.tcl flow/rce_slice.mk $(OPENROAD_COMMON) $(SDC_rce_slice), \
 	  $(call openroad,rce_slice,,flow/detail_route.tcl))
 
-slice-gds: slice-route
+slice-post-route: slice-route
+	$(call stage,rce_slice,post_route,$(BUILD)/rce_slice/final.odb, \
+	  $(BUILD)/rce_slice/route.key flow/post_route.tcl flow/rce_slice.mk $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  $(call openroad,rce_slice,,flow/post_route.tcl))
+
+slice-gds: slice-post-route
 	$(call stage,rce_slice,gds,$(BUILD)/rce_slice/final.gds, \
-	  $(BUILD)/rce_slice/route.key flow/gds.sh, \
+	  $(BUILD)/rce_slice/post_route.key flow/gds.sh, \
 	  bash flow/gds.sh rce_slice)
 
 # Abstract and timing views of the routed partition, one corner a session
-views: slice-route
+views: slice-post-route
 	$(call stage,rce_slice,views,$(BUILD)/rce_slice/views/rce_slice_TT.lib, \
-	  $(BUILD)/rce_slice/route.key flow/views.tcl $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  $(BUILD)/rce_slice/post_route.key flow/views.tcl $(OPENROAD_COMMON) $(SDC_rce_slice), \
 	  $(call openroad,rce_slice,CORNER=SS,flow/views.tcl) && $(call openroad,rce_slice,CORNER=FF,flow/views.tcl) && \
 	  $(call openroad,rce_slice,CORNER=TT,flow/views.tcl))
 
@@ -176,7 +181,7 @@ views-placed: slice-cts
 # -----------------------------------------------------------------------------
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-scan top-cts top-global-route \
-  top-route top-gds
+  top-route top-post-route top-gds
 
 top-synth:
 	$(call stage,rce,synth,$(BUILD)/rce/synth.v, \
@@ -219,13 +224,18 @@ top-global-route: top-cts
 	  $(call openroad,rce,,flow/global_route.tcl))
 
 top-route: top-global-route
-	$(call stage,rce,route,$(BUILD)/rce/final.odb, \
+	$(call stage,rce,route,$(BUILD)/rce/route.odb, \
 	  $(BUILD)/rce/global_route.key flow/detail_route.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
 	  $(call openroad,rce,,flow/detail_route.tcl))
 
-top-gds: top-route slice-gds
+top-post-route: top-route
+	$(call stage,rce,post_route,$(BUILD)/rce/final.odb, \
+	  $(BUILD)/rce/route.key flow/post_route.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(call openroad,rce,,flow/post_route.tcl))
+
+top-gds: top-post-route slice-gds
 	$(call stage,rce,gds,$(BUILD)/rce/final.gds, \
-	  $(BUILD)/rce/route.key $(BUILD)/rce_slice/gds.key flow/gds.sh, \
+	  $(BUILD)/rce/post_route.key $(BUILD)/rce_slice/gds.key flow/gds.sh, \
 	  bash flow/gds.sh rce)
 
 # Both levels to GDS

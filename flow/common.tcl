@@ -63,6 +63,28 @@ proc read_constraints {} {
   set_wire_rc -clock -layer M5
 }
 
+# Extracted parasitics of the routed design, written as SPEF and read back,
+# since the timer sees extracted values only through a SPEF. The extractor
+# takes via resistance from the database, which the LEF leaves at zero, so
+# the platform's figures per cut are set first.
+proc extract_to_spef {file} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $file
+}
+
+proc read_spef_corners {file} {
+  if {[llength [sta::scenes]] > 1} {
+    foreach corner [sta::scenes] { read_spef -corner $corner $file }
+  } else {
+    read_spef $file
+  }
+}
+
 proc apply_dont_use {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }

@@ -24,8 +24,9 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[clock_source $iterm] ni {clk_core clk_reg tck}} continue
-    lappend held [list $iterm [$iterm getNet]]
+    set clock [clock_source $iterm]
+    if {$clock ni {clk_core clk_reg tck}} continue
+    lappend held [list $iterm [$iterm getNet] $clock]
     $iterm disconnect
   }
 }
@@ -87,72 +88,7 @@ proc net_driver_location {net} {
 }
 
 # -----------------------------------------------------------------------------
-# Macro clock pins on the tree
-# -----------------------------------------------------------------------------
-
-# An SRAM takes the leaf net nearest to its clock pin, so it is clocked with
-# the registers around it. A slice, whose own tree adds its insertion delay,
-# takes a buffer of its own from the net SLICE_CLOCK_DEPTH levels below the
-# root, placed at its clock pin.
-set slice_depth [expr {[info exists ::env(SLICE_CLOCK_DEPTH)] && $::env(SLICE_CLOCK_DEPTH) ne "" ? $::env(SLICE_CLOCK_DEPTH) : 1}]
-set trees {}
-foreach entry $held {
-  lassign $entry iterm root
-  set inst [$iterm getInst]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {![dict exists $trees [$root getName]]} { dict set trees [$root getName] [tree_nets $root] }
-  set nets [dict get $trees [$root getName]]
-
-  if {[[$inst getMaster] getName] eq "rce_slice"} {
-    set max_depth 0
-    foreach candidate $nets { set max_depth [expr {max($max_depth, [lindex $candidate 1])}] }
-    set depth [expr {min($slice_depth, $max_depth)}]
-    set best ""
-    foreach candidate $nets {
-      lassign $candidate net net_depth
-      if {$net_depth != $depth} continue
-      lassign [net_driver_location $net] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    set name "clkbuf_[$inst getName]"
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_$vt] $name]
-    [$buffer findITerm A] connect $best
-    set out [odb::dbNet_create $block ${name}_out]
-    $out setSigType CLOCK
-    [$buffer findITerm Y] connect $out
-    $iterm connect $out
-    $buffer setLocation $pin_x [expr {$pin_y + [ord::microns_to_dbu 2.0]}]
-    $buffer setPlacementStatus PLACED
-    puts "[$inst getName]/[[$iterm getMTerm] getName] on its own buffer from [$best getName] (depth $depth)"
-    continue
-  }
-
-  set best ""
-  foreach candidate $nets {
-    set net [lindex $candidate 0]
-    if {![leaf_net $net]} continue
-    lassign [net_driver_location $net] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} { set best $root }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um from its driver" [$inst getName] [[$iterm getMTerm] getName] \
-    [$best getName] [ord::dbu_to_microns $best_distance]]
-}
-global_connect
-
-# -----------------------------------------------------------------------------
-# Timing repair against the propagated clocks
+# Clock arrivals with the tree built
 # -----------------------------------------------------------------------------
 
 # Port budgets count from the mean clock arrival, so the constraints are read
@@ -160,6 +96,366 @@ global_connect
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc net_driver_input {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { return [$input getNet] }
+    }
+  }
+  return ""
+}
+
+# Mean of the early and late arrival of a clock at a pin at the slow
+# corner, in ps, taken as the sign-off port budgets take it
+proc pin_arrival {name {clock clk_core}} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set arrivals [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $arrivals $clock SS]} { return 0.0 }
+  return [sta::time_sta_ui [dict get $arrivals $clock SS]]
+}
+
+proc net_arrival {net {clock clk_core}} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [pin_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $clock] }
+  }
+  return 0.0
+}
+
+proc own_clock_buffer {name master from pins x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$buffer findITerm A] connect $from
+  set out [odb::dbNet_create $block ${name}_out]
+  $out setSigType CLOCK
+  [$buffer findITerm Y] connect $out
+  foreach iterm $pins { $iterm connect $out }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# A chain of buffers between a net and every load it has
+proc insert_root_buffer {net name master} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set location [[[lindex $loads 0] getInst] getLocation]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set out [odb::dbNet_create $block ${name}_out]
+  $out setSigType CLOCK
+  foreach iterm $loads { $iterm connect $out }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
+# Delays a root net's loads by about gap ps at the slow corner, measured on
+# the mean register arrival of the clock, in at most three rounds
+proc delay_root {net clock gap prefix master} {
+  set step 20.0
+  set count 0
+  for {set round 0} {$round < 3 && $gap > $step / 2} {incr round} {
+    set added [expr {max(1, int(round($gap / $step)))}]
+    set before [mean_clock_arrival $clock SS]
+    for {set index 0} {$index < $added} {incr index} {
+      insert_root_buffer $net ${prefix}_$count $master
+      incr count
+    }
+    estimate_parasitics -placement
+    set moved [expr {[mean_clock_arrival $clock SS] - $before}]
+    set gap [expr {$gap - $moved}]
+    set step [expr {max(5.0, $moved / $added)}]
+  }
+  return [list $count $gap]
+}
+
+# -----------------------------------------------------------------------------
+# Gated and free branches
+# -----------------------------------------------------------------------------
+
+# The tree builder balances the free branch of a clock against the branches
+# behind clock gates with a chain of delay buffers ahead of its regs root,
+# which came out about 50 ps late. Buffers are taken out of that chain, or
+# added to it, until the free registers and the gated ones meet at the slow
+# corner.
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDFH|DFF|DLL)} [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[clock_source $iterm] ne $clock} continue
+    lappend pins "[$inst getName]/CLK"
+  }
+  return $pins
+}
+
+proc mean_arrival {pins clock} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [pin_arrival $pin $clock]}] }
+  return [expr {[llength $pins] ? $sum / [llength $pins] : 0.0}]
+}
+
+proc remove_chain_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  foreach iterm $loads { $iterm connect $input }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+foreach clock {clk_core clk_reg} {
+  set head [$block findInst clkbuf_regs_0_$clock]
+  if {$head eq "NULL"} continue
+  set all [register_clock_pins $clock]
+  set free {}
+  foreach entry [tree_nets [[$head findITerm Y] getNet]] {
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend free "[[$iterm getInst] getName]/CLK"
+      }
+    }
+  }
+  set gated {}
+  set free_names [lsort $free]
+  foreach pin $all {
+    if {[lsearch -sorted $free_names $pin] < 0} { lappend gated $pin }
+  }
+  if {![llength $free] || ![llength $gated]} continue
+
+  set step 17.0
+  for {set round 0} {$round < 4} {incr round} {
+    set gap [expr {[mean_arrival $free $clock] - [mean_arrival $gated $clock]}]
+    puts [format "%s: %d free registers %.1f ps after %d gated ones at SS" $clock [llength $free] $gap [llength $gated]]
+    if {abs($gap) < $step / 2} break
+    set count [expr {max(1, int(round(abs($gap) / $step)))}]
+    if {$gap > 0} {
+      for {set index 0} {$index < $count} {incr index} {
+        set driver ""
+        foreach iterm [[[$head findITerm A] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
+        remove_chain_buffer $driver
+      }
+    } else {
+      for {set index 0} {$index < $count} {incr index} {
+        insert_root_buffer [[$head findITerm A] getNet] clkdelay_free_${clock}_${round}_$index BUFx12f_ASAP7_75t_$vt
+      }
+    }
+    estimate_parasitics -placement
+  }
+}
+
+set trees {}
+set macro_pins {}
+set macro_root {}
+set macro_clock {}
+foreach entry $held {
+  lassign $entry iterm root clock
+  set inst [$iterm getInst]
+  dict lappend macro_pins $inst $iterm
+  dict set macro_root $inst $root
+  dict set macro_clock $inst $clock
+}
+
+# -----------------------------------------------------------------------------
+# Slice clock pins
+# -----------------------------------------------------------------------------
+
+# Each slice pin is fed from the clock port by a trunk of its own, with the
+# same number of buffers for every slice, so the four arrive together. The
+# slice's own tree adds its mean arrival, which its views give. The top's
+# register tree is then delayed at its root until the slices' registers and
+# the top's meet at the slow corner.
+proc trunk {from name x0 y0 x1 y1 stages master} {
+  set block [ord::get_db_block]
+  set net $from
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    # From the port down its column first, then along the row of the slice pins
+    set along [expr {double($stage) / $stages}]
+    set vertical [expr {abs($y1 - $y0)}]
+    set total [expr {$vertical + abs($x1 - $x0)}]
+    set run [expr {$along * $total}]
+    if {$run <= $vertical} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $run}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($run - $vertical)}]
+      set y $y1
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$stage]
+    set out [odb::dbNet_create $block ${name}_${stage}_out]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set net $out
+  }
+  return $net
+}
+
+set slices {}
+dict for {inst pins} $macro_pins {
+  if {[[$inst getMaster] getName] eq "rce_slice"} { lappend slices $inst }
+}
+if {[llength $slices]} {
+  set views [file dirname [lindex $::env(BLOCK_SS_LIBS) 0]]
+  set channel [open $views/rce_slice_SS_clock.txt]
+  set slice_arrival [string trim [read $channel]]
+  close $channel
+  set root [dict get $macro_root [lindex $slices 0]]
+  set port_box [[lindex [$root getBTerms] 0] getBBox]
+  set x0 [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set y0 [expr {[$port_box yMin] - [ord::microns_to_dbu 2.0]}]
+
+  # One buffer about every 80 um of the longest trunk
+  set longest 0
+  foreach inst $slices {
+    set box [[lindex [dict get $macro_pins $inst] 0] getBBox]
+    set longest [expr {max($longest, abs([$box xMin] - $x0) + abs([$box yMax] - $y0))}]
+  }
+  set stages [expr {max(2, int(ceil([ord::dbu_to_microns $longest] / 80.0)))}]
+
+  set trunk_pins {}
+  foreach inst $slices {
+    set pins [dict get $macro_pins $inst]
+    set box [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {[$box yMax] + [ord::microns_to_dbu 2.0]}]
+    set end [trunk $root clktrunk_[$inst getName] $x0 $y0 $pin_x $pin_y $stages BUFx12f_ASAP7_75t_$vt]
+    own_clock_buffer clkbuf_[$inst getName] BUFx12f_ASAP7_75t_$vt $end $pins $pin_x $pin_y
+    lappend trunk_pins [$inst getName]/clk_core
+    dict unset macro_pins $inst
+  }
+  estimate_parasitics -placement
+
+  # Delay the top's register tree, which is every load of the port net
+  # but the trunks, until it meets the slices' registers
+  set moved_loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && ![string match clktrunk_* [[$iterm getInst] getName]]} { lappend moved_loads $iterm }
+  }
+  set tree_net $root
+  if {[llength $moved_loads]} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_$vt] clkdelay_core_root]
+    set tree_net [odb::dbNet_create $block clkdelay_core_root_out]
+    $tree_net setSigType CLOCK
+    foreach iterm $moved_loads { $iterm connect $tree_net }
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $tree_net
+    $buffer setLocation {*}[[[lindex $moved_loads 0] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+  }
+  set slice_pins 0.0
+  foreach name $trunk_pins { set slice_pins [expr {$slice_pins + [pin_arrival $name] / [llength $trunk_pins]}] }
+  set late [expr {$slice_pins + $slice_arrival - [mean_clock_arrival clk_core SS]}]
+  puts [format "slice pins %.1f ps, slice registers %.1f ps, top registers %.1f ps at SS" \
+    $slice_pins [expr {$slice_pins + $slice_arrival}] [mean_clock_arrival clk_core SS]]
+  if {$late > 5.0} {
+    lassign [delay_root $tree_net clk_core $late clkdelay_core BUFx12f_ASAP7_75t_$vt] count left
+    puts [format "clk_core register tree delayed by %d buffers, %.1f ps left" $count $left]
+  } elseif {$late < -5.0} {
+    # Slices ahead of the top take buffers at the ends of their trunks
+    set added [expr {int(round(-$late / 15.0))}]
+    foreach inst $slices {
+      set net [[[$block findInst clkbuf_[$inst getName]] findITerm A] getNet]
+      for {set index 0} {$index < $added} {incr index} {
+        insert_root_buffer $net clkdelay_[$inst getName]_$index BUFx12f_ASAP7_75t_$vt
+      }
+    }
+    estimate_parasitics -placement
+    puts "slice trunks lengthened by $added buffers"
+  }
+  foreach name $trunk_pins {
+    puts [format "%s at %.1f ps, registers %.1f ps against the top's %.1f ps" $name [pin_arrival $name] \
+      [expr {[pin_arrival $name] + $slice_arrival}] [mean_clock_arrival clk_core SS]]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+
+# An SRAM gets a buffer of its own beside its clock pins, driven from the
+# tree net near it whose arrival plus the buffer's comes nearest the mean
+# arrival of the registers. Its two clock pins of 25 fF each would otherwise
+# double the load of a leaf net and slow its edges.
+set sram_buffer_delay 50.0
+dict for {inst pins} $macro_pins {
+  set root [dict get $macro_root $inst]
+  if {![dict exists $trees $root]} { dict set trees $root [tree_nets $root] }
+  set nets [dict get $trees $root]
+  set box [[lindex $pins 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set clock [dict get $macro_clock $inst]
+  set target [expr {[mean_clock_arrival $clock SS] - $sram_buffer_delay}]
+
+  set best ""
+  foreach candidate $nets {
+    set net [lindex $candidate 0]
+    if {[leaf_net $net]} continue
+    lassign [net_driver_location $net] x y
+    set arrival [net_arrival $net $clock]
+    set cost [expr {abs($arrival - $target) + 0.2 * [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    set best $root
+    set best_arrival 0.0
+  }
+
+  # The buffer stands just outside the macro's halo, level with its clock pin
+  set halo [ord::microns_to_dbu 1.5]
+  set macro [$inst getBBox]
+  if {$pin_x < [$macro xMin] + [$macro getDX] / 2} {
+    set x [expr {[$macro xMin] - $halo - [ord::microns_to_dbu 2.0]}]
+  } else {
+    set x [expr {[$macro xMax] + $halo}]
+  }
+  set name "clkbuf_[string map {. _ [ _ ] _ \\ {}} [$inst getName]]"
+  own_clock_buffer $name BUFx12f_ASAP7_75t_$vt $best $pins $x $pin_y
+  puts [format "%s clock on its own buffer from %s, %.1f ps there against a target of %.1f ps" \
+    [$inst getName] [$best getName] $best_arrival $target]
+}
+global_connect
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Register clock against the core clock
+# -----------------------------------------------------------------------------
+
+# The tester drives clk_core and clk_reg in phase in shift mode, so every
+# path between them is timed there. The small register tree is delayed at
+# its root to the core tree's mean arrival at the slow corner, which keeps
+# hold repair off those paths.
+if {[$block findBTerm clk_reg] ne "NULL"} {
+  set gap [expr {[mean_clock_arrival clk_core SS] - [mean_clock_arrival clk_reg SS]}]
+  lassign [delay_root [[$block findBTerm clk_reg] getNet] clk_reg $gap clkdelay_reg BUFx12f_ASAP7_75t_$vt] count left
+  puts [format "clk_reg register tree delayed by %d buffers, %.1f ps left to the core mean at SS" $count $left]
+}
+
+# -----------------------------------------------------------------------------
+# Timing repair against the propagated clocks
+# -----------------------------------------------------------------------------
 
 detailed_placement
 estimate_parasitics -placement

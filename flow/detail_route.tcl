@@ -1,5 +1,5 @@
 # =============================================================================
-# detail_route.tcl         Detailed routing, fill and the final database
+# detail_route.tcl         Detailed routing and extraction
 # =============================================================================
 
 source flow/common.tcl
@@ -18,24 +18,9 @@ detailed_route \
 
 write_db $level/route.odb
 
-# Fill every empty site, with the fill cells of each threshold voltage so
-# that each row's implant is continued
-set fillers {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-check_supplies
-
-# Timing on extracted parasitics
-write_db $level/final.odb
-write_def $level/final.def
-write_verilog $level/final.v
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Timing on extracted parasitics, which the repair after routing starts from
+extract_to_spef $level/route.spef
+read_spef_corners $level/route.spef
 report_stage route
 report_worst_slack -min -digits 1 >> $reports/route.rpt
 report_checks -path_delay min -digits 1 >> $reports/route.rpt

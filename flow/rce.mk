@@ -23,7 +23,7 @@ rce.PIN_CORNER_KEEPOUT := 2.0
 
 # Placement
 rce.SETUP_MARGIN_PS    := 40
-rce.HOLD_MARGIN_PS     := 20
+rce.HOLD_MARGIN_PS     := 10
 rce.PLACE_DENSITY      := 0.60
 
 # Clock tree

@@ -20,7 +20,7 @@ rce_slice.PIN_CORNER_KEEPOUT := 1.0
 
 # Placement
 rce_slice.SETUP_MARGIN_PS    := 40
-rce_slice.HOLD_MARGIN_PS     := 20
+rce_slice.HOLD_MARGIN_PS     := 10
 rce_slice.PLACE_DENSITY      := 0.66
 
 # Routing

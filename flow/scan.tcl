@@ -156,13 +156,15 @@ proc chain_ends {index} {
   }
 
   # The scan_out net is driven by a port buffer or by a constant; the chain
-  # takes over the buffer input, or the net itself
+  # takes over the buffer input, or the net itself. The placer put a buffer
+  # that a constant drove anywhere, so it is moved to its pin.
   set end ""
   foreach iterm [$out_net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     if {[regexp {^BUF} [[$inst getMaster] getName]]} {
       set end [$inst findITerm A]
+      place_at_port $inst $out_port
     } else {
       $iterm disconnect
     }

@@ -16,11 +16,17 @@ if {$stage ne "final"} {
   set views $level/views_placed
 } else {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_spef $level/final.spef
   set views $level/views
 }
 
 file mkdir $views
+
+# The mean clock arrival at the registers, which the top's tree allows for
+set channel [open $views/${design}_${corner}_clock.txt w]
+puts $channel [format "%.1f" [mean_clock_arrival clk_core]]
+close $channel
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

@@ -159,11 +159,40 @@ module rce_slice_in (
     .gated_clk   (head_clock)
   );
 
+  // One-hot copy of the read pointer, so that the head select is a flat
+  // AND-OR whose select bits each drive one gate per payload bit
+  logic [DEPTH-1:0] read_select;
+  logic [255:0]     select_data;
+  logic             select_op;
+  logic             select_fmt;
+  logic [2:0]       select_tag;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      read_select <= DEPTH'(1);
+    end else if (head_consume) begin
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    select_data = '0;
+    select_op   = 1'b0;
+    select_fmt  = 1'b0;
+    select_tag  = '0;
+    for (int j = 0; j < DEPTH; j++) begin
+      select_data = select_data | ({256{read_select[j]}} & entry_data[j]);
+      select_op   = select_op | (read_select[j] & entry_op[j]);
+      select_fmt  = select_fmt | (read_select[j] & entry_fmt[j]);
+      select_tag  = select_tag | ({3{read_select[j]}} & entry_tag[j]);
+    end
+  end
+
   always_ff @(posedge head_clock) begin
-    head_data <= entry_data[read_pointer];
-    head_op   <= entry_op[read_pointer];
-    head_fmt  <= entry_fmt[read_pointer];
-    head_tag  <= entry_tag[read_pointer];
+    head_data <= select_data;
+    head_op   <= select_op;
+    head_fmt  <= select_fmt;
+    head_tag  <= select_tag;
   end
 
   assign update_data = head_data;
@@ -177,6 +206,27 @@ module rce_slice_in (
       lnk_credit <= 1'b0;
     end else begin
       lnk_credit <= head_consume;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Invariants
+  // ---------------------------------------------------------------------------
+
+  // Checked only after the first reset, since a simulation may start from
+  // any state
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) checks_armed <= 1'b1;
+  end
+
+  // The one-hot select follows the read pointer, and only a stored head is
+  // consumed
+  always_ff @(posedge clk_core) begin
+    if (checks_armed && !reset) begin
+      assert (read_select == DEPTH'(1) << read_pointer);
+      assert (!head_consume || count != 4'd0);
     end
   end
 

@@ -80,6 +80,11 @@ proc place_level_macros {} {
   set queue_height [ord::dbu_to_microns [[[lindex $queue 0] getMaster] getHeight]]
   place_fixed_macro [lindex $queue 0] [expr {$core_left + $::env(QUEUE_WEST_GAP)}] \
     [expr {$core_top - $::env(NOC_REGISTER_DEPTH) - $queue_height}] MY $halo
+
+  # Rows in the gaps between staging macros and in the slice channels are
+  # narrower than the M5 strap pitch, so their rails could miss every strap.
+  # They are removed, and the gaps carry only wires.
+  cut_rows -halo_width_x $::env(MACRO_ROW_HALO_X) -halo_width_y $::env(MACRO_ROW_HALO_Y) -row_min_width 6.0
 }
 
 proc place_level_pins {} {

@@ -17,7 +17,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Line buffer macros: their M4 rails meet the M5 straps
+# Line buffer macros: their M4 rails are 8.3 um long and 0.1 um wide, so
+# M5 straps at a fifth of the core pitch cross them, to keep the current's
+# path along each rail short
 define_pdn_grid -name line_buffer -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid line_buffer -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid line_buffer -layers {M4 M5}
+add_pdn_connect -grid line_buffer -layers {M5 M6}
