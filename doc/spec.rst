@@ -1011,17 +1011,30 @@ pins.
 
 Each level builds one register tree for ``clk_core`` from a BUFx12f root,
 with LVT buffers, levels balanced across the clock gates and clock nets on
-M4 and above. The SRAM clock pins are taken off the clock net while the tree
-is built and then joined to the leaf net nearest to them, so that each macro
-is clocked with the registers that feed it. The tree builder would otherwise
-put the macros on a tree of their own, which clocks them far from the
-registers, and the issue cycle has little margin for that.
+M4 and above. The tree builder balances the free branch against the branches
+behind clock gates with a chain of delay buffers. That chain is then trimmed
+or extended until the mean arrival of the free registers is within about
+8 ps of the gated ones at SS.
 
-At the top, each slice clock pin takes a buffer of its own, placed at the pin
-and fed from the second level of the top's register tree. The slice's own
-tree adds its insertion delay inside, so feeding the pin from near the root
-keeps the slice registers near the top's. ``clk_reg`` and ``tck`` have trees
-of their own.
+The SRAM clock pins are taken off the clock net while the tree is built,
+because the tree builder would otherwise put the macros on a tree of their
+own and clock them far from the registers. Each macro then gets a BUFx12f of
+its own, since its two clock pins of 25 fF each would double the load of a
+leaf net. The buffer stands beside a leaf buffer of the register tree and
+shares its input. Of the leaves that clock the registers driving the macro's
+inputs, and the leaf nearest the macro, the one whose measured arrival at the
+macro comes nearest a target is kept. The target is 10 ps before the mean
+arrival of those registers and no later than the mean of all registers, so
+that the write keeps its hold and the read gains any difference.
+
+At the top, each slice clock pin is fed from the ``clk_core`` port by a trunk
+of its own, with one BUFx12f about every 80 um of the longest trunk and the
+same number for every slice. The slice's own tree adds the mean arrival that
+its views state (``rce_slice_SS_clock.txt``). The top's register tree is
+delayed at its root until the slice registers and the top's registers meet
+at SS. The tree of ``clk_reg`` is then delayed at its root to the mean
+arrival of ``clk_core``, because in shift mode the tester drives both clocks
+in phase and every path between them is timed. ``tck`` has a tree of its own.
 
 ==============
 9. Power plan

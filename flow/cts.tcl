@@ -391,50 +391,121 @@ if {[llength $slices]} {
 # -----------------------------------------------------------------------------
 
 # An SRAM gets a buffer of its own beside its clock pins, driven from the
-# tree net near it whose arrival plus the buffer's comes nearest the mean
-# arrival of the registers. Its two clock pins of 25 fF each would otherwise
-# double the load of a leaf net and slow its edges.
-set sram_buffer_delay 50.0
+# tree net near it whose arrival plus the buffer's comes nearest a target:
+# 10 ps ahead of the registers that drive its inputs, and no later than the
+# mean arrival. The write then keeps its hold without buffers, and an early
+# read clock only adds to the read path's slack. The two clock pins of 25 fF
+# each would otherwise double the load of a leaf net and slow its edges.
+proc launch_clock_pins {inst} {
+  set found {}
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [list [$iterm getNet] 0] }
+  }
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[regexp {^(SDFH|DFF|DLL)} [[$driver getMaster] getName]]} {
+        dict set found "[$driver getName]/CLK" 1
+      } elseif {$depth < 3} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [list [$input getNet] [expr {$depth + 1}]] }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 dict for {inst pins} $macro_pins {
   set root [dict get $macro_root $inst]
   if {![dict exists $trees $root]} { dict set trees $root [tree_nets $root] }
-  set nets [dict get $trees $root]
   set box [[lindex $pins 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set clock [dict get $macro_clock $inst]
-  set target [expr {[mean_clock_arrival $clock SS] - $sram_buffer_delay}]
 
-  set best ""
-  foreach candidate $nets {
-    set net [lindex $candidate 0]
-    if {[leaf_net $net]} continue
+  # Launching registers of the same clock, and the leaf nets that clock them
+  set launch {}
+  set leaves {}
+  foreach name [launch_clock_pins $inst] {
+    set iterm [[$block findInst [file dirname $name]] findITerm CLK]
+    if {[clock_source $iterm] ne $clock} continue
+    lappend launch $name
+    dict incr leaves [$iterm getNet]
+  }
+  set target [mean_clock_arrival $clock SS]
+  if {[llength $launch]} { set target [expr {min($target, [mean_arrival $launch $clock] - 10.0)}] }
+
+  # Candidates: the leaf nets of most launching registers, then the leaf
+  # net nearest the clock pins. The buffer is a sibling of the leaf's own
+  # buffer, standing beside it.
+  set tree {}
+  foreach entry [dict get $trees $root] { dict set tree [lindex $entry 0] 1 }
+  set ranked {}
+  foreach {leaf count} [lsort -integer -decreasing -stride 2 -index 1 $leaves] {
+    if {[dict exists $tree $leaf]} { lappend ranked $leaf $count }
+  }
+  set candidates [lrange $ranked 0 5]
+  set nearest ""
+  foreach entry [dict get $trees $root] {
+    set net [lindex $entry 0]
+    if {![leaf_net $net]} continue
     lassign [net_driver_location $net] x y
-    set arrival [net_arrival $net $clock]
-    set cost [expr {abs($arrival - $target) + 0.2 * [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest ne ""} { lappend candidates $nearest 0 }
+
+  set name "clkbuf_[string map {. _ [ _ ] _ \\ {}} [$inst getName]]"
+  set buffer ""
+  set best ""
+  # Each leaf gives two places: beside its buffer, and one level nearer
+  # the root, beside the buffer that drives it
+  set places {}
+  foreach {leaf count} $candidates {
+    lappend places $leaf
+    set parent [net_driver_input $leaf]
+    if {$parent ne "" && [dict exists $tree $parent] && [net_driver_input $parent] ne ""} { lappend places $parent }
+  }
+  foreach leaf $places {
+    set parent [net_driver_input $leaf]
+    if {$parent eq ""} continue
+    lassign [net_driver_location $leaf] x y
+    if {$buffer eq ""} {
+      own_clock_buffer $name BUFx12f_ASAP7_75t_$vt $parent $pins $x $y
+      set buffer [$block findInst $name]
+    } else {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $parent
+      $buffer setLocation $x $y
+    }
+    estimate_parasitics -placement
+    set arrival [pin_arrival "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]" $clock]
+    if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+      set best $leaf
       set best_arrival $arrival
     }
   }
   if {$best eq ""} {
-    set best $root
-    set best_arrival 0.0
+    own_clock_buffer $name BUFx12f_ASAP7_75t_$vt $root $pins $pin_x $pin_y
+    puts "[$inst getName] clock on its own buffer from the root"
+    continue
   }
-
-  # The buffer stands just outside the macro's halo, level with its clock pin
-  set halo [ord::microns_to_dbu 1.5]
-  set macro [$inst getBBox]
-  if {$pin_x < [$macro xMin] + [$macro getDX] / 2} {
-    set x [expr {[$macro xMin] - $halo - [ord::microns_to_dbu 2.0]}]
-  } else {
-    set x [expr {[$macro xMax] + $halo}]
-  }
-  set name "clkbuf_[string map {. _ [ _ ] _ \\ {}} [$inst getName]]"
-  own_clock_buffer $name BUFx12f_ASAP7_75t_$vt $best $pins $x $pin_y
-  puts [format "%s clock on its own buffer from %s, %.1f ps there against a target of %.1f ps" \
-    [$inst getName] [$best getName] $best_arrival $target]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [net_driver_input $best]
+  $buffer setLocation {*}[net_driver_location $best]
+  puts [format "%s clock on its own buffer beside %s, %.1f ps against a target of %.1f ps (%d launching registers)" \
+    [$inst getName] [$best getName] $best_arrival $target [llength $launch]]
 }
 global_connect
 estimate_parasitics -placement

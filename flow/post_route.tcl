@@ -45,25 +45,16 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Wires of every net whose pins changed are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set changed [expr {![dict exists $before $name]}]
-  if {!$changed} {
-    lassign [dict get $before $name] master location
-    set changed [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
-  }
-  if {!$changed} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
+# Every signal wire is routed again along its guide. A reroute of only the
+# touched nets stopped on untouched pins that it found no access to
+# (DRT-1231).
+set routed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr routed
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "post_route: [dict size $touched] nets routed again"
+puts "post_route: $routed nets routed again"
 global_route -end_incremental -congestion_report_file $reports/congestion_post_route.rpt
 detailed_route \
   -output_drc      $reports/post_route_drc.rpt \

@@ -28,8 +28,8 @@ run_step() {
 }
 
 # Sign-off checks on the sources
-run_step slice_function signoff run signoff/rce_slice.toml --only lock,design,bench,mutants
-run_step top_function   signoff run signoff/rce.toml --only lock,design,bench,mutants
+run_step slice_function signoff run signoff/rce_slice.toml --only lock,design,bench,coverage,mutants
+run_step top_function   signoff run signoff/rce.toml --only lock,design,bench,coverage,mutants
 
 # Partition flow through placement and scan stitching, and its placed views
 # for the top

@@ -92,7 +92,7 @@ per session. `TOP_VIEWS=views_placed` builds the top against views of the
 slice after its clock tree, which have the same abstract, so that the top
 can be built while the slice routes.
 
-`make check` runs `signoff run --only lock,design,bench,mutants` at both
+`make check` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the slice flow through scan stitching, `signoff run --early` on the
 stitched slice and on the synthesized top, and the floorplan and scan check
 (`scripts/check_floorplan.py`) on the stitched slice and on a bad input. It
