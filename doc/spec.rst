@@ -962,8 +962,11 @@ utilization.
 ====================
 
 The four slices stand in a row along the south edge with plain channels of
-5 um between them, under the 10 um limit. A strip across the north holds the
-top's own logic and macros. The following table derives the die.
+5 um between them, under the 10 um limit. The channels and the 5 um gaps
+between staging macros carry wires only. Their rows, about 3 um wide inside
+the macro halos, are cut, because a rail that short can fall between two M5
+straps and be left unconnected. A strip across the north holds the top's own
+logic and macros. The following table derives the die.
 
 =============================================== ==============
 Item                                            Value

@@ -5,10 +5,13 @@
 source flow/common.tcl
 read_checkpoint_corners route
 set ::clock_tree_built 1
+
+# The SPEF comes before the constraints, whose port delays count from the
+# mean clock arrival that the parasitics set
+read_spef_corners $level/route.spef
 read_constraints
 set_propagated_clock [all_clocks]
 apply_dont_use
-read_spef_corners $level/route.spef
 report_stage post_route_before
 report_worst_slack -min -digits 1 >> $reports/post_route_before.rpt
 
@@ -22,15 +25,82 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Clock buffers
+# A clock net whose slowest pin edge exceeds 60 ps at SS, which is about
+# 50 ps at TT against the limit of 60, gets a stronger driver.
+set stronger {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$driver eq "" || $worst <= 60.0} continue
+  set master [[$driver getMaster] getName]
+  if {![dict exists $stronger $master]} continue
+  $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+  incr upsized
+}
+puts "post_route: $upsized clock buffers upsized for slew"
+
 # Repair on extracted parasitics
 # Only new and resized cells may move, so existing cells are locked while
 # the new ones are legalized.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+  utl::warn FLW 42 "post-route slew repair stopped: $message"
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5} message]} {
   utl::warn FLW 41 "post-route hold repair stopped: $message"
 }
+
+# Port buffers
+# Every signal port meets a buffer, after the repair, which may remove one.
+# A scan chain whose first flop needed no hold buffer was left with its scan
+# input on the flop.
+set core [$block getCoreArea]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [ord::microns_to_dbu 1.0], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [ord::microns_to_dbu 1.0], [$box yMin]))}]
+  set name "port_buffer_$added"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] { $iterm connect $inner }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "post_route: buffer added at port [$bterm getName]"
+  incr added
+}
+global_connect
 
 set locked {}
 foreach inst [$block getInsts] {

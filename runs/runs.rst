@@ -120,12 +120,32 @@ stopped before global routing.
      - 0 (16,083 stock markers)
      - 60,048
      - 15,126 (die 87.4 x 173.1)
+   * - 007
+     - rce_slice
+     - GDS, sign-off
+     - +5.4
+     - 0
+     - -5.3
+     - 0
+     - 0
+     - 50,239
+     - 15,729 (die)
+   * - 007
+     - rce
+     - global route, stopped
+     - -3,961.4 (flow)
+     - -252,102 (flow)
+     - -431.7 (flow)
+     - 0
+     -
+     -
+     -
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
-and ``006_flow_fixes.rst``. The placed pictures of run 004 are
+``006_flow_fixes.rst`` and ``007_clock_balance.rst``. The placed pictures of run 004 are
 ``rce_slice_place.png`` and ``rce_place.png``, and the routed pictures of
-runs 005 (top) and 006 (slice) are ``rce_final.png`` and
+runs 005 (top) and 007 (slice) are ``rce_final.png`` and
 ``rce_slice_final.png``. From run 005 on, slack, hold and DRC are sign-off's,
 from its own extraction at SS and FF, and TNS is the sum over the missing
 endpoints.

@@ -14,10 +14,13 @@ SRAM macros, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
 The design is **not signed off**. Both levels reach GDS and `signoff run` has
 run every check at both levels, with the misses listed in `signoff/pending`.
-**RTL freeze** is declared at commit `5b131a2`: from there on an RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit. The figures below come from the commit that last changed this table,
-with the run named in each row.
+**RTL freeze** was declared at commit `5b131a2`. Since then the update
+FIFO changed once (commit `7c9aa0c`, one-hot select in `27443b4`) for the
+reason its commit gives: the worst sign-off path of run 006 and the
+one-slice rate. An RTL change needs such a reason, written in its commit.
+The figures below come from the commit that last changed this table, with
+the run named in each row. The slice of run 007 was built from commit
+`1dfa617` with the post-route stage of this commit.
 
 ## Targets
 
@@ -28,22 +31,22 @@ rests on them, and the power and IR drop, are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup in every mode at SS | met at 1.111 ns | slice -140.4 ps (99 endpoints), top -83.4 ps; flat -199.8 ps | runs 006 (slice), 005 (top), flat check |
-| Hold in every mode at SS and FF | met | slice -14.0 ps at FF (15 endpoints), top -455.9 ps in shift | runs 006, 005 |
-| Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`) | bench, RTL and both netlists |
+| Core clock, setup in every mode at SS | met at 1.111 ns | slice +5.4 ps (met), top -83.4 ps; flat -199.8 ps | runs 007 (slice), 005 (top), flat check on 005/006 |
+| Hold in every mode at SS and FF | met | slice -5.3 ps at SS (4 endpoints), top -455.9 ps in shift | runs 007, 005 |
+| Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`); one slice fed alone 1,000 sectors per 1,000 cycles | bench, RTL; slice netlist of run 007 |
 | SLVT share | at most 32% of cells | slice 1.94%, top 0.26%, total 1.73% | `make check-slvt-share`, runs 006 and 005 |
-| Utilization | 56% at the start | slice 65.8% after the tree, repair and hold buffers | run 006 |
+| Utilization | 56% at the start | slice 60.6% after the tree, repair and hold buffers | run 007 |
 | Channels between partitions | at most 10 um | 5.04 um | `make check-floorplan-top` |
 | Scan chain balance | within 5% per level | slice 1,271 to 1,272 (0.08%), top 5,627 to 5,633 (0.11%) | `make check-chain-balance` |
 | Scan shift on the final netlist | every chain | all 8 chains at each level pass | `make scan-shift`, run 006 slice |
-| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at peak) | slice 0.90%, top 7.55%, sum 8.45% (estimate) | runs 006, 005, `make check-ir-sum` |
-| BIST on the final netlist | fault detected | slice netlist: every macro passes, and the injected fault fails its macro alone (`+test=bist`, `+test=bist_fault` in sign-off's gate-level runs, 24 of 24). Top netlist of run 005: the same, 24 of 24 | run 006 slice and run 005 top, `signoff run --only gatesim` after commit `eadf1ac` |
+| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at peak) | slice 0.41% (met its 0.6% share), top 7.55%, sum about 8.0% (estimate) | runs 007, 005 |
+| BIST on the final netlist | fault detected | slice netlist: every macro passes, and the injected fault fails its macro alone (`+test=bist`, `+test=bist_fault` in sign-off's gate-level runs, 24 of 24). Top netlist of run 005: the same, 24 of 24 | slice of run 007 (sign-off's gatesim, 24 of 24), top of run 005 |
 | Reset with TCK idle (E1) | no control output unknown | all known, TAP in Test-Logic-Reset, test mode and BIST selects 0 | `make four-state` |
-| Size | about 112,000 placed cells | 273,409 placed (4 x 60,048 + 33,217) | runs 006, 005 |
+| Size | about 112,000 placed cells | 234,173 placed (4 x 50,239 + 33,217) | runs 007, 005 |
 | Macros | 25 | 25 | |
 | Coverage | 90% of lines and branches | top 99.8% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic, per level | top 26 and 19, slice 27 and 18 | `signoff run --only bench,mutants` |
-| DRC, LVS | no class beyond a stock block's | pass at both levels | runs 006, 005 |
+| DRC, LVS | no class beyond a stock block's | pass at both levels | runs 007, 005 |
 
 ## Repository
 
@@ -86,8 +89,8 @@ Make a `build` link to a folder outside the checkout before the first run.
 Every stage writes a checkpoint under `build/<level>/`, and a stage reruns
 when the content of its inputs changes. The stages are synthesis, floorplan
 (with the scan flop swap), power grid, global placement, placement, scan
-stitching, clock tree, global route, detailed route with fill, and GDS. The
-slice's views (`make views`) are written from its routed database, one corner
+stitching, clock tree, global route, detailed route with extraction,
+post-route repair with fill, and GDS. The slice's views (`make views`) are written from its routed database, one corner
 per session. `TOP_VIEWS=views_placed` builds the top against views of the
 slice after its clock tree, which have the same abstract, so that the top
 can be built while the slice routes.
@@ -127,24 +130,22 @@ netlist of each level.
 Every miss that sign-off or the project's own checks report stands in
 `signoff/pending` with its figure. The main ones follow.
 
-- The top's figures come from run 005, built before the flow fixes of commit
-  `fb3ca5d` and the shift hold check of the implementation SDC. The top's run
-  006 with those fixes had not finished global routing when this table was
-  written, so its sign-off is still to run.
-- Slice setup misses by 140 ps on the update FIFO's 8:1 head select into the
-  line buffer write data, and the flow's own slack reads about 165 ps better
-  than sign-off's there. A registered copy of the head payload would remove
-  the path; that is an RTL change and needs this report as its reason.
-- Top hold in shift mode misses by 456 ps where the register port (clk_reg)
-  feeds the queue macro (clk_core), because the flow did not time those
-  clocks together for hold. The implementation SDC now keeps that check.
-- Top IR drop is 7.55% against 1.8%, mainly at the staging macros. The M8 and
-  M9 straps are now at a 5 um pitch, which run 006 will measure.
-- SRAM clock pins hang on leaf nets that also drive 20 registers and several
-  macro pins, and arrive up to 170 ps after the registers at FF; each macro
-  needs a clock buffer of its own.
-- The one-slice feed through the top is limited to 0.8 sectors per cycle by
-  the eight link credits and a credit loop of about ten cycles
-  (`+test=one_slice`). The lane count stays at 8, although four lanes would
-  come nearer the plan's 24,000 cells per slice, because the two-pass ALU
-  schedule that four lanes need is not implemented (run 001).
+- The slice (run 007) passes every sign-off check but hold, which it misses
+  by 5.3 ps on four L2 fill data inputs. The flow's own timing after routing
+  now reads a SPEF and came within 0.1 ps of sign-off's.
+- The top of run 007 stopped at global routing (-3.96 ns, see its record).
+  Some 3,000 hold buffers at the data pins of the staging and queue macros,
+  whose hold time is 50 ps, crowded the strip, and legalizing them after
+  repair wrecked the clock and the macro read nets. The macro clocks must
+  come about 40 ps before their launching registers. The top's sign-off
+  figures still come from run 005, built before the RTL change of this run.
+- Top IR drop is 7.55% against its 1.8% share (run 005). The flow's own drop
+  analysis found no grid that the DRC deck allows under 1.8% with bumps at
+  50 um; the best reached an estimated 2.40% (run 007). The committed M8 and
+  M9 straps (1.6 um at 0.8 um spacing) break the deck's spacing rule for wide
+  straps, which sign-off's DRC check allows as a stock block's class.
+- The own checks (flat timing, port clock arrival, IR sum) were not rerun in
+  run 007 and keep their figures from runs 005 and 006.
+- The lane count stays at 8, although four lanes would come nearer the
+  plan's 24,000 cells per slice, because the two-pass ALU schedule that four
+  lanes need is not implemented (run 001).
