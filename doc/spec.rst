@@ -946,7 +946,9 @@ storage that the partition's sizes fix is alone about 5,700 flops, and four
 lanes instead of eight would save only about 7,000 cells. At 41,500 cells,
 56% needs 12,200 um2 of rows and 13,300 um2 with the macros, a 2:1 outline
 of about 82 x 163 um, and the die of section 8.2 grows to about 358 x 223
-um. These figures are estimates until the first synthesis of the flow.
+um. The flow's synthesis of run 007 has 42,024 cells, and its floorplan at
+56%, with scan flops and an allowance for placement repair, is 88.9 x
+176.9 um, from which section 8.2 derives the die.
 
 Two line buffer macros stand in a column against the west edge (mirrored,
 pins facing east) and two against the east edge, at mid-height. A column of
@@ -971,12 +973,12 @@ logic and macros. The following table derives the die.
 =============================================== ==============
 Item                                            Value
 =============================================== ==============
-Slice row, 4 x 65 um + 3 x 5 um                 275 um
-Die width, with 7.5 um at each end              290 um
-Slice height                                    130 um
+Slice, 56% utilization at 2:1                   88.9 x 176.9 um
+Slice row, 4 x 88.9 um + 3 x 5 um               370.8 um
+Die width, with 6 um at each end                382.9 um
 Top strip                                       55 um
-Die height, with 5 um along the south edge      190 um
-Die area                                        55,100 um2
+Die height, with 4.3 um along the south edge    238.4 um
+Die area                                        91,290 um2
 =============================================== ==============
 
 The top strip is 55 um high so that the descriptor queue macro (33.25 x
@@ -1023,12 +1025,16 @@ The SRAM clock pins are taken off the clock net while the tree is built,
 because the tree builder would otherwise put the macros on a tree of their
 own and clock them far from the registers. Each macro then gets a BUFx12f of
 its own, since its two clock pins of 25 fF each would double the load of a
-leaf net. The buffer stands beside a leaf buffer of the register tree and
-shares its input. Of the leaves that clock the registers driving the macro's
-inputs, and the leaf nearest the macro, the one whose measured arrival at the
-macro comes nearest a target is kept. The target is 10 ps before the mean
-arrival of those registers and no later than the mean of all registers, so
-that the write keeps its hold and the read gains any difference.
+leaf net. The buffer stands beside a buffer of the register tree and shares
+its input. The leaves that clock the registers driving the macro's inputs,
+and the leaf nearest the macro, are tried first, then the buffers above each
+of them towards the root, and the place whose measured arrival at the macro
+comes nearest a target is kept. The target is a lead before the mean arrival
+of those registers, and no later than the mean of all registers, so that the
+write keeps the macro's 50 ps hold time and the read gains the difference.
+The lead is 10 ps in the slice, where the issue cycle ends at the line
+buffer's address pins, and 30 ps at the top, where the staging macros take
+their write data straight from the NoC input registers.
 
 At the top, each slice clock pin is fed from the ``clk_core`` port by a trunk
 of its own, with one BUFx12f about every 80 um of the longest trunk and the
@@ -1044,11 +1050,26 @@ in phase and every path between them is timed. ``tck`` has a tree of its own.
 ==============
 
 Bumps lie on a 50 um grid on M9 in a checkerboard of VDD and VSS, so each
-rail has one bump per 5,000 um2. The grid is centred on the die (376.7 x
-235.2 um), which holds 8 x 5 bumps, 20 for each rail. Each bump is modelled
+rail has one bump per 5,000 um2. The grid is centred on the die (382.9 x
+238.4 um), which holds 8 x 5 bumps, 20 for each rail. Each bump is modelled
 as source points on every M9 strap under its 16 um pad, not as one point,
 because a single point per bump overstates the drop several times. The
 points are generated from the top's power grid (``make bumps``).
+
+The following table gives the top's straps. M8 and M9 use the widest strap
+that the DRC deck allows (2 um) at its smallest spacing between long edges
+(1 um). M7 is nearly solid over the slices, where the top routes no signals.
+
+=================== ========== ========== ========== ==========================
+Layer               Width      Spacing    Pitch      Where
+=================== ========== ========== ========== ==========================
+M9, M8              2.0 um     1.0 um     6.0 um     whole die
+M7                  0.544 um   0.448 um   5.4 um     strip and channels
+M7                  0.544 um   0.096 um   1.28 um    over the slices
+M6                  0.288 um   0.096 um   5.4 um     strip and channels
+M5                  0.12 um    0.072 um   2.7 um     strip and channels
+M5                  0.12 um    0.072 um   1.08 um    over the top's macros
+=================== ========== ========== ========== ==========================
 
 The IR analysis counts 3 mW for each fakeregfile_128x64 and 5 mW for the
 fakeram7_64x256. The following table gives the macro power density, which
@@ -1057,9 +1078,9 @@ sets the grid.
 ============================== ========= =========== ===============
 Region                         Macros    Power       Density
 ============================== ========= =========== ===============
-Slice (8,450 um2)              4 x 3 mW  12 mW       1.4 W/mm2
+Slice (15,730 um2)             4 x 3 mW  12 mW       0.76 W/mm2
 Staging row (100 x 34 um)      8 x 3 mW  24 mW       7.1 W/mm2
-Die (55,100 um2)               25        77 mW       1.4 W/mm2
+Die (91,290 um2)               25        77 mW       0.84 W/mm2
 ============================== ========= =========== ===============
 
 The peak workload has all four slices updating distinct sectors at full

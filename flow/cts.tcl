@@ -392,10 +392,11 @@ if {[llength $slices]} {
 
 # An SRAM gets a buffer of its own beside its clock pins, driven from the
 # tree net near it whose arrival plus the buffer's comes nearest a target:
-# 10 ps ahead of the registers that drive its inputs, and no later than the
-# mean arrival. The write then keeps its hold without buffers, and an early
-# read clock only adds to the read path's slack. The two clock pins of 25 fF
-# each would otherwise double the load of a leaf net and slow its edges.
+# SRAM_CLOCK_LEAD_PS ahead of the registers that drive its inputs, and no
+# later than the mean arrival. The write then keeps the macro's 50 ps hold
+# time with few buffers, and an early read clock only adds to the read
+# path's slack. The two clock pins of 25 fF each would otherwise double the
+# load of a leaf net and slow its edges.
 proc launch_clock_pins {inst} {
   set found {}
   set queue {}
@@ -441,7 +442,9 @@ dict for {inst pins} $macro_pins {
     dict incr leaves [$iterm getNet]
   }
   set target [mean_clock_arrival $clock SS]
-  if {[llength $launch]} { set target [expr {min($target, [mean_arrival $launch $clock] - 10.0)}] }
+  if {[llength $launch]} {
+    set target [expr {min($target, [mean_arrival $launch $clock] - $::env(SRAM_CLOCK_LEAD_PS))}]
+  }
 
   # Candidates: the leaf nets of most launching registers, then the leaf
   # net nearest the clock pins. The buffer is a sibling of the leaf's own
@@ -469,31 +472,36 @@ dict for {inst pins} $macro_pins {
   set name "clkbuf_[string map {. _ [ _ ] _ \\ {}} [$inst getName]]"
   set buffer ""
   set best ""
-  # Each leaf gives two places: beside its buffer, and one level nearer
-  # the root, beside the buffer that drives it
-  set places {}
+  # Each leaf gives places beside its own buffer and beside each buffer
+  # above it, walking towards the root until the arrival is at the target
+  set tried {}
   foreach {leaf count} $candidates {
-    lappend places $leaf
-    set parent [net_driver_input $leaf]
-    if {$parent ne "" && [dict exists $tree $parent] && [net_driver_input $parent] ne ""} { lappend places $parent }
-  }
-  foreach leaf $places {
-    set parent [net_driver_input $leaf]
-    if {$parent eq ""} continue
-    lassign [net_driver_location $leaf] x y
-    if {$buffer eq ""} {
-      own_clock_buffer $name BUFx12f_ASAP7_75t_$vt $parent $pins $x $y
-      set buffer [$block findInst $name]
-    } else {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $parent
-      $buffer setLocation $x $y
-    }
-    estimate_parasitics -placement
-    set arrival [pin_arrival "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]" $clock]
-    if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
-      set best $leaf
-      set best_arrival $arrival
+    set place $leaf
+    for {set up 0} {$up < 8} {incr up} {
+      set parent [net_driver_input $place]
+      if {$parent eq "" || ![dict exists $tree $parent]} break
+      if {[dict exists $tried [$place getName]]} {
+        set arrival [dict get $tried [$place getName]]
+      } else {
+        lassign [net_driver_location $place] x y
+        if {$buffer eq ""} {
+          own_clock_buffer $name BUFx12f_ASAP7_75t_$vt $parent $pins $x $y
+          set buffer [$block findInst $name]
+        } else {
+          [$buffer findITerm A] disconnect
+          [$buffer findITerm A] connect $parent
+          $buffer setLocation $x $y
+        }
+        estimate_parasitics -placement
+        set arrival [pin_arrival "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]" $clock]
+        dict set tried [$place getName] $arrival
+        if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+          set best $place
+          set best_arrival $arrival
+        }
+      }
+      if {$arrival <= $target} break
+      set place $parent
     }
   }
   if {$best eq ""} {
@@ -504,8 +512,8 @@ dict for {inst pins} $macro_pins {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [net_driver_input $best]
   $buffer setLocation {*}[net_driver_location $best]
-  puts [format "%s clock on its own buffer beside %s, %.1f ps against a target of %.1f ps (%d launching registers)" \
-    [$inst getName] [$best getName] $best_arrival $target [llength $launch]]
+  puts [format "%s clock on its own buffer beside %s, %.1f ps against a target of %.1f ps (%d launching registers, %d places)" \
+    [$inst getName] [$best getName] $best_arrival $target [llength $launch] [dict size $tried]]
 }
 global_connect
 estimate_parasitics -placement

@@ -62,7 +62,9 @@ if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
   utl::warn FLW 42 "post-route slew repair stopped: $message"
 }
 repair_timing -setup -setup_margin 0 -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5} message]} {
+# The reroute below moved hold slack by up to 9.3 ps (run 007: +5.0 ps after
+# repair, -4.3 ps after the reroute), so hold is repaired to 15 ps here
+if {[catch {repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 5} message]} {
   utl::warn FLW 41 "post-route hold repair stopped: $message"
 }
 

@@ -28,6 +28,7 @@ rce.PLACE_DENSITY      := 0.60
 
 # Clock tree
 rce.SLICE_CLOCK_DEPTH  := 2
+rce.SRAM_CLOCK_LEAD_PS := 30
 
 # Routing
 rce.MIN_ROUTING_LAYER  := M2

@@ -23,6 +23,9 @@ rce_slice.SETUP_MARGIN_PS    := 40
 rce_slice.HOLD_MARGIN_PS     := 10
 rce_slice.PLACE_DENSITY      := 0.66
 
+# Clock tree
+rce_slice.SRAM_CLOCK_LEAD_PS := 10
+
 # Routing
 rce_slice.MIN_ROUTING_LAYER  := M2
 rce_slice.MIN_CLOCK_LAYER    := M4

@@ -7,66 +7,126 @@
 
 [power]
 sources.VDD = [
-  ["M9", 15.480, 17.450],
-  ["M9", 5.480, 17.450],
-  ["M9", 15.480, 117.450],
-  ["M9", 5.480, 117.450],
-  ["M9", 15.480, 217.450],
-  ["M9", 5.480, 217.450],
-  ["M9", 65.480, 67.450],
-  ["M9", 55.480, 67.450],
-  ["M9", 65.480, 167.450],
-  ["M9", 55.480, 167.450],
-  ["M9", 115.480, 17.450],
-  ["M9", 105.480, 17.450],
-  ["M9", 115.480, 117.450],
-  ["M9", 105.480, 117.450],
-  ["M9", 115.480, 217.450],
-  ["M9", 105.480, 217.450],
-  ["M9", 165.480, 67.450],
-  ["M9", 155.480, 67.450],
-  ["M9", 165.480, 167.450],
-  ["M9", 155.480, 167.450],
-  ["M9", 215.480, 17.450],
-  ["M9", 205.480, 17.450],
-  ["M9", 215.480, 117.450],
-  ["M9", 205.480, 117.450],
-  ["M9", 215.480, 217.450],
-  ["M9", 205.480, 217.450],
-  ["M9", 265.480, 67.450],
-  ["M9", 255.480, 67.450],
-  ["M9", 265.480, 167.450],
-  ["M9", 255.480, 167.450],
-  ["M9", 315.480, 17.450],
-  ["M9", 305.480, 17.450],
-  ["M9", 315.480, 117.450],
-  ["M9", 305.480, 117.450],
-  ["M9", 315.480, 217.450],
-  ["M9", 305.480, 217.450],
-  ["M9", 365.480, 67.450],
-  ["M9", 355.480, 67.450],
-  ["M9", 365.480, 167.450],
-  ["M9", 355.480, 167.450],
+  ["M9", 19.580, 19.205],
+  ["M9", 13.580, 19.205],
+  ["M9", 7.580, 19.205],
+  ["M9", 19.580, 119.205],
+  ["M9", 13.580, 119.205],
+  ["M9", 7.580, 119.205],
+  ["M9", 19.580, 219.205],
+  ["M9", 13.580, 219.205],
+  ["M9", 7.580, 219.205],
+  ["M9", 73.580, 69.205],
+  ["M9", 67.580, 69.205],
+  ["M9", 61.580, 69.205],
+  ["M9", 73.580, 169.205],
+  ["M9", 67.580, 169.205],
+  ["M9", 61.580, 169.205],
+  ["M9", 121.580, 19.205],
+  ["M9", 115.580, 19.205],
+  ["M9", 109.580, 19.205],
+  ["M9", 121.580, 119.205],
+  ["M9", 115.580, 119.205],
+  ["M9", 109.580, 119.205],
+  ["M9", 121.580, 219.205],
+  ["M9", 115.580, 219.205],
+  ["M9", 109.580, 219.205],
+  ["M9", 169.580, 69.205],
+  ["M9", 163.580, 69.205],
+  ["M9", 157.580, 69.205],
+  ["M9", 169.580, 169.205],
+  ["M9", 163.580, 169.205],
+  ["M9", 157.580, 169.205],
+  ["M9", 223.580, 19.205],
+  ["M9", 217.580, 19.205],
+  ["M9", 211.580, 19.205],
+  ["M9", 223.580, 119.205],
+  ["M9", 217.580, 119.205],
+  ["M9", 211.580, 119.205],
+  ["M9", 223.580, 219.205],
+  ["M9", 217.580, 219.205],
+  ["M9", 211.580, 219.205],
+  ["M9", 271.580, 69.205],
+  ["M9", 265.580, 69.205],
+  ["M9", 259.580, 69.205],
+  ["M9", 271.580, 169.205],
+  ["M9", 265.580, 169.205],
+  ["M9", 259.580, 169.205],
+  ["M9", 319.580, 19.205],
+  ["M9", 313.580, 19.205],
+  ["M9", 307.580, 19.205],
+  ["M9", 319.580, 119.205],
+  ["M9", 313.580, 119.205],
+  ["M9", 307.580, 119.205],
+  ["M9", 319.580, 219.205],
+  ["M9", 313.580, 219.205],
+  ["M9", 307.580, 219.205],
+  ["M9", 373.580, 69.205],
+  ["M9", 367.580, 69.205],
+  ["M9", 361.580, 69.205],
+  ["M9", 373.580, 169.205],
+  ["M9", 367.580, 169.205],
+  ["M9", 361.580, 169.205],
 ]
 sources.VSS = [
-  ["M9", 13.080, 67.450],
-  ["M9", 13.080, 167.450],
-  ["M9", 63.080, 17.450],
-  ["M9", 63.080, 117.450],
-  ["M9", 63.080, 217.450],
-  ["M9", 113.080, 67.450],
-  ["M9", 113.080, 167.450],
-  ["M9", 163.080, 17.450],
-  ["M9", 163.080, 117.450],
-  ["M9", 163.080, 217.450],
-  ["M9", 213.080, 67.450],
-  ["M9", 213.080, 167.450],
-  ["M9", 263.080, 17.450],
-  ["M9", 263.080, 117.450],
-  ["M9", 263.080, 217.450],
-  ["M9", 313.080, 67.450],
-  ["M9", 313.080, 167.450],
-  ["M9", 363.080, 17.450],
-  ["M9", 363.080, 117.450],
-  ["M9", 363.080, 217.450],
+  ["M9", 22.580, 69.205],
+  ["M9", 16.580, 69.205],
+  ["M9", 10.580, 69.205],
+  ["M9", 22.580, 169.205],
+  ["M9", 16.580, 169.205],
+  ["M9", 10.580, 169.205],
+  ["M9", 70.580, 19.205],
+  ["M9", 64.580, 19.205],
+  ["M9", 58.580, 19.205],
+  ["M9", 70.580, 119.205],
+  ["M9", 64.580, 119.205],
+  ["M9", 58.580, 119.205],
+  ["M9", 70.580, 219.205],
+  ["M9", 64.580, 219.205],
+  ["M9", 58.580, 219.205],
+  ["M9", 124.580, 69.205],
+  ["M9", 118.580, 69.205],
+  ["M9", 112.580, 69.205],
+  ["M9", 124.580, 169.205],
+  ["M9", 118.580, 169.205],
+  ["M9", 112.580, 169.205],
+  ["M9", 172.580, 19.205],
+  ["M9", 166.580, 19.205],
+  ["M9", 160.580, 19.205],
+  ["M9", 172.580, 119.205],
+  ["M9", 166.580, 119.205],
+  ["M9", 160.580, 119.205],
+  ["M9", 172.580, 219.205],
+  ["M9", 166.580, 219.205],
+  ["M9", 160.580, 219.205],
+  ["M9", 220.580, 69.205],
+  ["M9", 214.580, 69.205],
+  ["M9", 208.580, 69.205],
+  ["M9", 220.580, 169.205],
+  ["M9", 214.580, 169.205],
+  ["M9", 208.580, 169.205],
+  ["M9", 274.580, 19.205],
+  ["M9", 268.580, 19.205],
+  ["M9", 262.580, 19.205],
+  ["M9", 274.580, 119.205],
+  ["M9", 268.580, 119.205],
+  ["M9", 262.580, 119.205],
+  ["M9", 274.580, 219.205],
+  ["M9", 268.580, 219.205],
+  ["M9", 262.580, 219.205],
+  ["M9", 322.580, 69.205],
+  ["M9", 316.580, 69.205],
+  ["M9", 310.580, 69.205],
+  ["M9", 322.580, 169.205],
+  ["M9", 316.580, 169.205],
+  ["M9", 310.580, 169.205],
+  ["M9", 370.580, 19.205],
+  ["M9", 364.580, 19.205],
+  ["M9", 358.580, 19.205],
+  ["M9", 370.580, 119.205],
+  ["M9", 364.580, 119.205],
+  ["M9", 358.580, 119.205],
+  ["M9", 370.580, 219.205],
+  ["M9", 364.580, 219.205],
+  ["M9", 358.580, 219.205],
 ]
