@@ -1025,16 +1025,18 @@ The SRAM clock pins are taken off the clock net while the tree is built,
 because the tree builder would otherwise put the macros on a tree of their
 own and clock them far from the registers. Each macro then gets a BUFx12f of
 its own, since its two clock pins of 25 fF each would double the load of a
-leaf net. The buffer stands beside a buffer of the register tree and shares
-its input. The leaves that clock the registers driving the macro's inputs,
-and the leaf nearest the macro, are tried first, then the buffers above each
-of them towards the root, and the place whose measured arrival at the macro
-comes nearest a target is kept. The target is a lead before the mean arrival
-of those registers, and no later than the mean of all registers, so that the
-write keeps the macro's 50 ps hold time and the read gains the difference.
-The lead is 10 ps in the slice, where the issue cycle ends at the line
-buffer's address pins, and 30 ps at the top, where the staging macros take
-their write data straight from the NoC input registers.
+leaf net. The buffer stands at the macro's clock pins, and its input taps
+the register tree. The leaves that clock the registers driving the macro's
+inputs, and the leaf nearest the macro, are tried first, then the nets above
+each of them towards the root, and the tap whose measured arrival at the
+macro comes nearest a target at FF is kept. The target is a lead before the
+mean arrival of those registers at FF, so that the write keeps the macro's
+50 ps hold time, and at SS the macro may lead them by no more than a limit,
+which bounds the setup that the address and write data lose. The lead is
+judged at FF because wire delay does not scale with the corner. The lead and
+its limit are 10 ps and 20 ps in the slice, where the issue cycle ends at the
+line buffer's address pins, and 30 ps and 80 ps at the top, where the
+staging macros take their write data straight from the NoC input registers.
 
 At the top, each slice clock pin is fed from the ``clk_core`` port by a trunk
 of its own, with one BUFx12f about every 80 um of the longest trunk and the

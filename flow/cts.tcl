@@ -87,6 +87,19 @@ proc net_driver_location {net} {
   return {0 0}
 }
 
+# Location of the sink of a net nearest a point, and its distance
+proc nearest_sink {net x y} {
+  set best {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 2]} { set best [list $sink_x $sink_y $distance] }
+  }
+  if {$best eq ""} { return [concat [net_driver_location $net] 0] }
+  return $best
+}
+
 # -----------------------------------------------------------------------------
 # Clock arrivals with the tree built
 # -----------------------------------------------------------------------------
@@ -110,12 +123,12 @@ proc net_driver_input {net} {
 
 # Mean of the early and late arrival of a clock at a pin at the slow
 # corner, in ps, taken as the sign-off port budgets take it
-proc pin_arrival {name {clock clk_core}} {
+proc pin_arrival {name {clock clk_core} {corner SS}} {
   sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $name] vertices] 0]
   set arrivals [::clock_arrival::at_vertex $vertex rise]
-  if {![dict exists $arrivals $clock SS]} { return 0.0 }
-  return [sta::time_sta_ui [dict get $arrivals $clock SS]]
+  if {![dict exists $arrivals $clock $corner]} { return 0.0 }
+  return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
 }
 
 proc net_arrival {net {clock clk_core}} {
@@ -197,9 +210,9 @@ proc register_clock_pins {clock} {
   return $pins
 }
 
-proc mean_arrival {pins clock} {
+proc mean_arrival {pins clock {corner SS}} {
   set sum 0.0
-  foreach pin $pins { set sum [expr {$sum + [pin_arrival $pin $clock]}] }
+  foreach pin $pins { set sum [expr {$sum + [pin_arrival $pin $clock $corner]}] }
   return [expr {[llength $pins] ? $sum / [llength $pins] : 0.0}]
 }
 
@@ -390,13 +403,15 @@ if {[llength $slices]} {
 # SRAM clock pins
 # -----------------------------------------------------------------------------
 
-# An SRAM gets a buffer of its own beside its clock pins, driven from the
-# tree net near it whose arrival plus the buffer's comes nearest a target:
-# SRAM_CLOCK_LEAD_PS ahead of the registers that drive its inputs, and no
-# later than the mean arrival. The write then keeps the macro's 50 ps hold
-# time with few buffers, and an early read clock only adds to the read
-# path's slack. The two clock pins of 25 fF each would otherwise double the
-# load of a leaf net and slow its edges.
+# An SRAM gets a buffer of its own at its clock pins, whose input taps the
+# register tree where the macro clock comes SRAM_CLOCK_LEAD_PS ahead of the
+# registers that drive its inputs at the fast corner, so that the write
+# keeps the macro's 50 ps hold time with few buffers. The lead is judged at
+# FF because wire delay does not scale with the corner: a tap that led by
+# 35 ps at SS trailed by 80 ps at FF. At SS the clock may lead by at most
+# SRAM_CLOCK_MAX_LEAD_PS, which bounds what the address and write setup
+# lose. The two clock pins of 25 fF each would otherwise double the load of
+# a leaf net.
 proc launch_clock_pins {inst} {
   set found {}
   set queue {}
@@ -432,23 +447,31 @@ dict for {inst pins} $macro_pins {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set clock [dict get $macro_clock $inst]
 
-  # Launching registers of the same clock, and the leaf nets that clock them
+  # Launching registers and the leaf nets that clock them. Registers of
+  # clk_reg count too, since shift mode runs both clocks in phase.
   set launch {}
   set leaves {}
+  set launch_ff 0.0
+  set launch_ss 0.0
   foreach name [launch_clock_pins $inst] {
     set iterm [[$block findInst [file dirname $name]] findITerm CLK]
-    if {[clock_source $iterm] ne $clock} continue
+    set source [clock_source $iterm]
+    if {$source ni {clk_core clk_reg}} continue
     lappend launch $name
-    dict incr leaves [$iterm getNet]
+    set launch_ff [expr {$launch_ff + [pin_arrival $name $source FF]}]
+    set launch_ss [expr {$launch_ss + [pin_arrival $name $source SS]}]
+    if {$source eq $clock} { dict incr leaves [$iterm getNet] }
   }
-  set target [mean_clock_arrival $clock SS]
   if {[llength $launch]} {
-    set target [expr {min($target, [mean_arrival $launch $clock] - $::env(SRAM_CLOCK_LEAD_PS))}]
+    set target [expr {$launch_ff / [llength $launch] - $::env(SRAM_CLOCK_LEAD_PS)}]
+    set earliest [expr {$launch_ss / [llength $launch] - $::env(SRAM_CLOCK_MAX_LEAD_PS)}]
+  } else {
+    set target [mean_clock_arrival $clock FF]
+    set earliest [expr {[mean_clock_arrival $clock SS] - $::env(SRAM_CLOCK_MAX_LEAD_PS)}]
   }
 
   # Candidates: the leaf nets of most launching registers, then the leaf
-  # net nearest the clock pins. The buffer is a sibling of the leaf's own
-  # buffer, standing beside it.
+  # net nearest the clock pins
   set tree {}
   foreach entry [dict get $trees $root] { dict set tree [lindex $entry 0] 1 }
   set ranked {}
@@ -472,36 +495,47 @@ dict for {inst pins} $macro_pins {
   set name "clkbuf_[string map {. _ [ _ ] _ \\ {}} [$inst getName]]"
   set buffer ""
   set best ""
-  # Each leaf gives places beside its own buffer and beside each buffer
-  # above it, walking towards the root until the arrival is at the target
+  # Each candidate leaf net is tried as the buffer's input, then each net
+  # above it towards the root, until the arrival reaches the target. The
+  # buffer stands at the clock pins, so that its long wire, if any, is the
+  # input with one gate load. Driving the 50 fF of the pins over 150 um
+  # came out 130 ps slower at the fast corner than the registers' tree,
+  # whose delay is mostly in cells, and undid the lead there.
   set tried {}
   foreach {leaf count} $candidates {
-    set place $leaf
+    set tap $leaf
     for {set up 0} {$up < 8} {incr up} {
-      set parent [net_driver_input $place]
-      if {$parent eq "" || ![dict exists $tree $parent]} break
-      if {[dict exists $tried [$place getName]]} {
-        set arrival [dict get $tried [$place getName]]
+      if {$tap eq "" || ![dict exists $tree $tap]} break
+      if {[dict exists $tried [$tap getName]]} {
+        set arrival [dict get $tried [$tap getName]]
       } else {
-        lassign [net_driver_location $place] x y
+        lassign [nearest_sink $tap $pin_x $pin_y] sink_x sink_y distance
+        if {$up > 0 && $distance > [ord::microns_to_dbu 80.0]} break
+        set x $pin_x
+        set y $pin_y
         if {$buffer eq ""} {
-          own_clock_buffer $name BUFx12f_ASAP7_75t_$vt $parent $pins $x $y
+          own_clock_buffer $name BUFx12f_ASAP7_75t_$vt $tap $pins $x $y
           set buffer [$block findInst $name]
         } else {
           [$buffer findITerm A] disconnect
-          [$buffer findITerm A] connect $parent
+          [$buffer findITerm A] connect $tap
           $buffer setLocation $x $y
         }
         estimate_parasitics -placement
-        set arrival [pin_arrival "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]" $clock]
-        dict set tried [$place getName] $arrival
-        if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
-          set best $place
+        set clock_pin "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]"
+        set arrival [pin_arrival $clock_pin $clock FF]
+        set arrival_ss [pin_arrival $clock_pin $clock SS]
+        dict set tried [$tap getName] $arrival
+        set error [expr {abs($arrival - $target) + 10.0 * max(0.0, $earliest - $arrival_ss)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $tap
+          set best_location [list $x $y]
           set best_arrival $arrival
+          set best_error $error
         }
       }
       if {$arrival <= $target} break
-      set place $parent
+      set tap [net_driver_input $tap]
     }
   }
   if {$best eq ""} {
@@ -510,9 +544,9 @@ dict for {inst pins} $macro_pins {
     continue
   }
   [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [net_driver_input $best]
-  $buffer setLocation {*}[net_driver_location $best]
-  puts [format "%s clock on its own buffer beside %s, %.1f ps against a target of %.1f ps (%d launching registers, %d places)" \
+  [$buffer findITerm A] connect $best
+  $buffer setLocation {*}$best_location
+  puts [format "%s clock on its own buffer from %s, %.1f ps at FF against a target of %.1f ps (%d launching registers, %d places)" \
     [$inst getName] [$best getName] $best_arrival $target [llength $launch] [dict size $tried]]
 }
 global_connect

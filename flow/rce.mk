@@ -27,8 +27,9 @@ rce.HOLD_MARGIN_PS     := 10
 rce.PLACE_DENSITY      := 0.60
 
 # Clock tree
-rce.SLICE_CLOCK_DEPTH  := 2
-rce.SRAM_CLOCK_LEAD_PS := 30
+rce.SLICE_CLOCK_DEPTH      := 2
+rce.SRAM_CLOCK_LEAD_PS     := 30
+rce.SRAM_CLOCK_MAX_LEAD_PS := 80
 
 # Routing
 rce.MIN_ROUTING_LAYER  := M2

@@ -25,6 +25,7 @@ rce_slice.PLACE_DENSITY      := 0.66
 
 # Clock tree
 rce_slice.SRAM_CLOCK_LEAD_PS := 10
+rce_slice.SRAM_CLOCK_MAX_LEAD_PS := 20
 
 # Routing
 rce_slice.MIN_ROUTING_LAYER  := M2

@@ -140,12 +140,33 @@ stopped before global routing.
      -
      -
      -
+   * - 008
+     - rce_slice
+     - GDS, sign-off (PASS)
+     - +5.7
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 52,438 before post-route repair
+     - 15,729 (die)
+   * - 008
+     - rce
+     - global route
+     - -158.3 (flow)
+     - -1,720 (flow)
+     - -32.8 (flow)
+     - 0
+     -
+     - 37,784
+     - 91,290 (die)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
-``006_flow_fixes.rst`` and ``007_clock_balance.rst``. The placed pictures of run 004 are
-``rce_slice_place.png`` and ``rce_place.png``, and the routed pictures of
-runs 005 (top) and 007 (slice) are ``rce_final.png`` and
-``rce_slice_final.png``. From run 005 on, slack, hold and DRC are sign-off's,
+``006_flow_fixes.rst``, ``007_clock_balance.rst`` and ``008_macro_clocks.rst``.
+The placed pictures of run 004 are ``rce_slice_place.png`` and
+``rce_place.png``, the routed pictures of runs 005 (top) and 008 (slice) are
+``rce_final.png`` and ``rce_slice_final.png``, and the top of run 008 after
+global routing is ``rce_global_route.png``. From run 005 on, slack, hold and DRC are sign-off's,
 from its own extraction at SS and FF, and TNS is the sum over the missing
 endpoints.

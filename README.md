@@ -12,15 +12,17 @@ SRAM macros, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
 ![Routed top level](runs/rce_final.png)
 
-The design is **not signed off**. Both levels reach GDS and `signoff run` has
-run every check at both levels, with the misses listed in `signoff/pending`.
+The design is **not signed off**. The partition `rce_slice` gives `SIGNOFF
+PASS` (run 008, built at commit `78cce07`). The top has not been signed off
+since run 005, and the misses of both levels are listed in `signoff/pending`.
 **RTL freeze** was declared at commit `5b131a2`. Since then the update
 FIFO changed once (commit `7c9aa0c`, one-hot select in `27443b4`) for the
 reason its commit gives: the worst sign-off path of run 006 and the
 one-slice rate. An RTL change needs such a reason, written in its commit.
 The figures below come from the commit that last changed this table, with
-the run named in each row. The slice of run 007 was built from commit
-`1dfa617` with the post-route stage of this commit.
+the run named in each row. The slice of run 008 was built at commit
+`78cce07`; the clock tree stage changed after it for the top's macro clocks
+(run 008, section 3.1), and the slice has not been rebuilt with that change.
 
 ## Targets
 
@@ -31,22 +33,22 @@ rests on them, and the power and IR drop, are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup in every mode at SS | met at 1.111 ns | slice +5.4 ps (met), top -83.4 ps; flat -199.8 ps | runs 007 (slice), 005 (top), flat check on 005/006 |
-| Hold in every mode at SS and FF | met | slice -5.3 ps at SS (4 endpoints), top -455.9 ps in shift | runs 007, 005 |
+| Core clock, setup in every mode at SS | met at 1.111 ns | slice +5.7 ps (met), top -83.4 ps (run 005; -158.3 ps at global route in run 008); flat -199.8 ps | runs 008 (slice), 005 (top), flat check on 005/006 |
+| Hold in every mode at SS and FF | met | slice +4.2 ps (met), top -455.9 ps in shift | runs 008, 005 |
 | Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`); one slice fed alone 1,000 sectors per 1,000 cycles | bench, RTL; slice netlist of run 007 |
 | SLVT share | at most 32% of cells | slice 1.94%, top 0.26%, total 1.73% | `make check-slvt-share`, runs 006 and 005 |
-| Utilization | 56% at the start | slice 60.6% after the tree, repair and hold buffers | run 007 |
+| Utilization | 56% at the start | slice 60.6% before post-route repair | run 008 |
 | Channels between partitions | at most 10 um | 5.04 um | `make check-floorplan-top` |
 | Scan chain balance | within 5% per level | slice 1,271 to 1,272 (0.08%), top 5,627 to 5,633 (0.11%) | `make check-chain-balance` |
 | Scan shift on the final netlist | every chain | all 8 chains at each level pass | `make scan-shift`, run 006 slice |
-| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at peak) | slice 0.41% (met its 0.6% share), top 7.55%, sum about 8.0% (estimate) | runs 007, 005 |
-| BIST on the final netlist | fault detected | slice netlist: every macro passes, and the injected fault fails its macro alone (`+test=bist`, `+test=bist_fault` in sign-off's gate-level runs, 24 of 24). Top netlist of run 005: the same, 24 of 24 | slice of run 007 (sign-off's gatesim, 24 of 24), top of run 005 |
+| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at peak) | slice 0.52% (met its 0.6% share), top 7.55%, sum about 8.1% (estimate) | runs 008, 005 |
+| BIST on the final netlist | fault detected | slice netlist: every macro passes, and the injected fault fails its macro alone (`+test=bist`, `+test=bist_fault` in sign-off's gate-level runs, 24 of 24). Top netlist of run 005: the same, 24 of 24 | slice of run 008 (sign-off's gatesim, 24 of 24), top of run 005 |
 | Reset with TCK idle (E1) | no control output unknown | all known, TAP in Test-Logic-Reset, test mode and BIST selects 0 | `make four-state` |
 | Size | about 112,000 placed cells | 234,173 placed (4 x 50,239 + 33,217) | runs 007, 005 |
 | Macros | 25 | 25 | |
 | Coverage | 90% of lines and branches | top 99.8% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic, per level | top 26 and 19, slice 27 and 18 | `signoff run --only bench,mutants` |
-| DRC, LVS | no class beyond a stock block's | pass at both levels | runs 007, 005 |
+| DRC, LVS | no class beyond a stock block's | pass at both levels | runs 008, 005 |
 
 ## Repository
 
@@ -130,22 +132,21 @@ netlist of each level.
 Every miss that sign-off or the project's own checks report stands in
 `signoff/pending` with its figure. The main ones follow.
 
-- The slice (run 007) passes every sign-off check but hold, which it misses
-  by 5.3 ps on four L2 fill data inputs. The flow's own timing after routing
-  now reads a SPEF and came within 0.1 ps of sign-off's.
-- The top of run 007 stopped at global routing (-3.96 ns, see its record).
-  Some 3,000 hold buffers at the data pins of the staging and queue macros,
-  whose hold time is 50 ps, crowded the strip, and legalizing them after
-  repair wrecked the clock and the macro read nets. The macro clocks must
-  come about 40 ps before their launching registers. The top's sign-off
-  figures still come from run 005, built before the RTL change of this run.
+- The slice of run 008 gives `SIGNOFF PASS`: setup +5.7 ps, hold +4.2 ps,
+  IR drop 0.52%, clock slew 54.6 ps, port skew 27.5 ps.
+- The top of run 008 reached global routing with no overflow (flow setup
+  -158.3 ps, hold -32.8 ps). The macro clocks are now judged at the fast
+  corner, which took the hold buffers from about 5,000 to 3,045. The worst
+  path is the BIST mode select into the queue macro's 256 write data muxes,
+  which needs an RTL change or a proven multicycle path. The top's sign-off
+  figures still come from run 005.
 - Top IR drop is 7.55% against its 1.8% share (run 005). The flow's own drop
   analysis found no grid that the DRC deck allows under 1.8% with bumps at
-  50 um; the best reached an estimated 2.40% (run 007). The committed M8 and
-  M9 straps (1.6 um at 0.8 um spacing) break the deck's spacing rule for wide
-  straps, which sign-off's DRC check allows as a stock block's class.
+  50 um; the best reached an estimated 2.40% (run 007), and that grid is now
+  in the flow (run 008) but not yet signed off.
 - The own checks (flat timing, port clock arrival, IR sum) were not rerun in
-  run 007 and keep their figures from runs 005 and 006.
+  runs 007 and 008 and keep their figures from runs 005 and 006.
 - The lane count stays at 8, although four lanes would come nearer the
   plan's 24,000 cells per slice, because the two-pass ALU schedule that four
-  lanes need is not implemented (run 001).
+  lanes need is not implemented (run 001). That schedule is an architecture
+  change and needs its own design review.
