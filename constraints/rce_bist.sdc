@@ -16,9 +16,11 @@ create_clock -name tck      -period 20000 [get_ports tck]
 # Mode
 # -----------------------------------------------------------------------------
 
-# Memory BIST: the synchronized BIST select is on (the flop's QN is its
-# inverse), so the wrappers' input muxes take the engines
+# Memory BIST: the synchronized BIST select and each wrapper's copy of it
+# are on (the flops' QN is their inverse), so the engines run and the
+# wrappers' input muxes take them
 set_case_analysis 0 [get_pins {u_sync_bist_mode.q_reg/QN}]
+set_case_analysis 0 [get_pins {*.local_mode_reg/QN}]
 
 # Memory BIST: the TAP holds test mode off (the flop's QN is its inverse)
 set_case_analysis 1 [get_pins {u_tap.u_test_mode.u_flop/QN}]

@@ -130,6 +130,30 @@ if {$::sdc_mode ne "shift"} {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Macros in scan shift
+# -----------------------------------------------------------------------------
+
+# Each wrapper holds its macro's read, write and chip enables low while
+# scan_en is high, so in scan shift no macro reads or writes and its address,
+# data and write-enable pins capture nothing. They are left untimed in shift
+# mode; the enables stay timed. The scan shift bench asserts that no macro
+# enable is active while scan_en is high.
+set macro_data_pins [get_pins {*u_macro/addr_in[*] *u_macro/we_in *u_macro/wd_in[*]
+  *u_macro/raddr_in[*] *u_macro/waddr_in[*] *u_macro/wdata_in[*]}]
+if {$::sdc_mode eq "shift"} {
+  set_false_path -to $macro_data_pins
+}
+# The implementation keeps hold from clk_reg for scan shift, which these
+# pins no longer need, and the two clocks are asynchronous in every other mode
+if {$::sdc_mode eq "flow"} {
+  set_false_path -hold -from [get_clocks clk_reg] -to $macro_data_pins
+}
+
+# -----------------------------------------------------------------------------
+# Test clock crossings
+# -----------------------------------------------------------------------------
+
 # BIST select and start from the TAP reach the core through synchronizers,
 # and test mode is static while the core runs; one core cycle bounds them
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks tck] -to [get_clocks clk_core]

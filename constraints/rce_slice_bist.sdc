@@ -12,8 +12,10 @@ create_clock -name clk_core -period 1111 [get_ports clk_core]
 # Mode
 # -----------------------------------------------------------------------------
 
-# Memory BIST: the wrappers' input muxes select the engine
+# Memory BIST: the select and each wrapper's copy of it are on (the flops'
+# QN is their inverse), so the wrappers' input muxes take the engine
 set_case_analysis 1 [get_ports bist_mode]
+set_case_analysis 0 [get_pins {*.local_mode_reg/QN}]
 
 # Memory BIST: no scan
 set_case_analysis 0 [get_ports test_mode]

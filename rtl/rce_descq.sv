@@ -133,6 +133,7 @@ module rce_descq (
   // time a push writes them.
   rce_sram_1rw_64x256 u_queue (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (queue_enable),
     .write_enable (push),
     .address      (queue_address),

@@ -34,6 +34,7 @@ module rce_linebuf (
   for (genvar k = 0; k < 4; k++) begin : g_bank
     rce_sram_1r1w_128x64 u_sram (
       .clk           (clk_core),
+      .scan_en       (scan_en),
       .read_enable   (read_enable),
       .read_address  (read_row),
       .read_data     (read_data[64*k +: 64]),

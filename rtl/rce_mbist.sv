@@ -33,6 +33,7 @@ module rce_mbist #(
   logic                    running;
   logic                    draining;
   logic                    settling;
+  logic                    settled;
   logic [2:0]              element;
   logic                    second_operation;
   logic                    single_operation;
@@ -111,6 +112,7 @@ module rce_mbist #(
       running        <= 1'b0;
       draining       <= 1'b0;
       settling       <= 1'b0;
+      settled        <= 1'b0;
       bist_read      <= 1'b0;
       bist_write     <= 1'b0;
       bist_clear     <= 1'b1;
@@ -121,16 +123,18 @@ module rce_mbist #(
       running        <= next_running;
       draining       <= next_draining;
       settling       <= draining;
+      settled        <= settling;
       bist_read      <= next_running & ~next_write;
       bist_write     <= next_running & next_write;
       bist_clear     <= launch;
 
       // Done rises one cycle after the last fail flop update, so a TCK-side
-      // sample that sees done also sees every fail bit settled.
+      // sample that sees done also sees every fail bit settled. The wrappers'
+      // control registers put that update one cycle after the comparator.
       if (launch) begin
         done <= 1'b0;
       end
-      else if (settling) begin
+      else if (settled) begin
         done <= 1'b1;
       end
     end

@@ -4,6 +4,7 @@
 
 module rce_sram_1r1w_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -20,6 +21,13 @@ module rce_sram_1r1w_128x64 (
   output logic        bist_fail
 );
 
+  logic        local_mode;
+  logic        local_read;
+  logic        local_write;
+  logic [6:0]  local_address;
+  logic        local_data;
+  logic        local_expect;
+  logic        local_clear;
   logic        macro_read_enable;
   logic [6:0]  macro_read_address;
   logic        macro_write_enable;
@@ -29,12 +37,29 @@ module rce_sram_1r1w_128x64 (
   logic        compare_expect;
   logic        mismatch;
 
+  // BIST controls
+  // Each wrapper registers its own copy beside the macro, so that no
+  // single-cycle path carries one select from the engine to the mux pins
+  // of several macros. The sequence reaches the macro one cycle later.
+  always_ff @(posedge clk) begin
+    local_mode    <= bist_mode;
+    local_read    <= bist_read;
+    local_write   <= bist_write;
+    local_address <= bist_address;
+    local_data    <= bist_data;
+    local_expect  <= bist_expect;
+    local_clear   <= bist_clear;
+  end
+
   // BIST input mux
-  assign macro_read_enable   = bist_mode ? bist_read : read_enable;
-  assign macro_read_address  = bist_mode ? bist_address : read_address;
-  assign macro_write_enable  = bist_mode ? bist_write : write_enable;
-  assign macro_write_address = bist_mode ? bist_address : write_address;
-  assign macro_write_data    = bist_mode ? {64{bist_data}} : write_data;
+  // Both enables are held low during scan shift, so the macro neither reads
+  // nor writes while the chains shift and its address and data pins are left
+  // untimed in shift mode.
+  assign macro_read_enable   = ~scan_en & (local_mode ? local_read : read_enable);
+  assign macro_read_address  = local_mode ? local_address : read_address;
+  assign macro_write_enable  = ~scan_en & (local_mode ? local_write : write_enable);
+  assign macro_write_address = local_mode ? local_address : write_address;
+  assign macro_write_data    = local_mode ? {64{local_data}} : write_data;
 
   // Macro
   fakeregfile_128x64 u_macro (
@@ -51,15 +76,15 @@ module rce_sram_1r1w_128x64 (
 
   // Comparator
   always_ff @(posedge clk) begin
-    compare_enable <= bist_mode & bist_read;
-    compare_expect <= bist_expect;
+    compare_enable <= local_mode & local_read;
+    compare_expect <= local_expect;
   end
 
   assign mismatch = compare_enable & (|(read_data ^ {64{compare_expect}}));
 
   // Sticky fail flag
   always_ff @(posedge clk) begin
-    bist_fail <= ~bist_clear & (bist_fail | mismatch);
+    bist_fail <= ~local_clear & (bist_fail | mismatch);
   end
 
 endmodule

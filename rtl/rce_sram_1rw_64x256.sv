@@ -4,6 +4,7 @@
 
 module rce_sram_1rw_64x256 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write_enable,
   input  logic [5:0]   address,
@@ -19,6 +20,13 @@ module rce_sram_1rw_64x256 (
   output logic         bist_fail
 );
 
+  logic         local_mode;
+  logic         local_read;
+  logic         local_write;
+  logic [5:0]   local_address;
+  logic         local_data;
+  logic         local_expect;
+  logic         local_clear;
   logic         macro_enable;
   logic         macro_write_enable;
   logic [5:0]   macro_address;
@@ -27,11 +35,28 @@ module rce_sram_1rw_64x256 (
   logic         compare_expect;
   logic         mismatch;
 
+  // BIST controls
+  // Registered beside the macro, so that the select does not cross the strip
+  // to the 256 data muxes in one cycle. The sequence reaches the macro one
+  // cycle later.
+  always_ff @(posedge clk) begin
+    local_mode    <= bist_mode;
+    local_read    <= bist_read;
+    local_write   <= bist_write;
+    local_address <= bist_address;
+    local_data    <= bist_data;
+    local_expect  <= bist_expect;
+    local_clear   <= bist_clear;
+  end
+
   // BIST input mux
-  assign macro_enable       = bist_mode ? (bist_read | bist_write) : enable;
-  assign macro_write_enable = bist_mode ? bist_write : write_enable;
-  assign macro_address      = bist_mode ? bist_address : address;
-  assign macro_write_data   = bist_mode ? {256{bist_data}} : write_data;
+  // The enable is held low during scan shift, so the macro is idle while the
+  // chains shift and its address, data and write-enable pins are left untimed
+  // in shift mode.
+  assign macro_enable       = ~scan_en & (local_mode ? (local_read | local_write) : enable);
+  assign macro_write_enable = local_mode ? local_write : write_enable;
+  assign macro_address      = local_mode ? local_address : address;
+  assign macro_write_data   = local_mode ? {256{local_data}} : write_data;
 
   // Macro
   fakeram7_64x256 u_macro (
@@ -45,15 +70,15 @@ module rce_sram_1rw_64x256 (
 
   // Comparator
   always_ff @(posedge clk) begin
-    compare_enable <= bist_mode & bist_read;
-    compare_expect <= bist_expect;
+    compare_enable <= local_mode & local_read;
+    compare_expect <= local_expect;
   end
 
   assign mismatch = compare_enable & (|(read_data ^ {256{compare_expect}}));
 
   // Sticky fail flag
   always_ff @(posedge clk) begin
-    bist_fail <= ~bist_clear & (bist_fail | mismatch);
+    bist_fail <= ~local_clear & (bist_fail | mismatch);
   end
 
 endmodule

@@ -177,6 +177,7 @@ module rce_stage (
 
     rce_sram_1r1w_128x64 u_sram (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (read_enable),
       .read_address  (read_row),
       .read_data     (read_data[64*m +: 64]),

@@ -89,3 +89,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_lines_per_kcycle"
 min    = 500
+
+# Outline at RTL freeze: four partitions with 5 um channels and the north
+# strip (382.9 x 238.4 um), with half a percent for rounding to rows.
+[[goal]]
+figure = "die_area_um2"
+max    = 91800

@@ -37,3 +37,13 @@ macro_mw = { fakeregfile_128x64 = 3.0 }
 [routing]
 top_layer        = "M6"
 top_supply_layer = "M6"
+
+# -----------------------------------------------------------------------------
+# Goals
+# -----------------------------------------------------------------------------
+
+# Outline at RTL freeze: the partition's area at 56% utilization as a 2:1
+# rectangle (88.9 x 176.9 um), with half a percent for rounding to rows.
+[[goal]]
+figure = "die_area_um2"
+max    = 15800
