@@ -48,10 +48,10 @@ export SYNTH_PERIOD_PS := 1111
 
 include flow/rce_slice.mk flow/rce.mk
 
-SETTINGS := SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_FLOP_VT CORE_UTILIZATION PLACE_GROWTH_PCT CORE_ASPECT CORE_MARGIN \
+SETTINGS := SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_FLOP_VT CORE_WIDTH CORE_HEIGHT CORE_MARGIN \
   MACRO_HALO MACRO_GAP MACRO_ROW_HALO_X MACRO_ROW_HALO_Y PIN_CORNER_KEEPOUT \
   SLICE_CHANNEL SLICE_SOUTH_MARGIN SLICE_SIDE_MARGIN STRIP_HEIGHT NOC_REGISTER_DEPTH QUEUE_WEST_GAP \
-  PLACE_DENSITY SETUP_MARGIN_PS HOLD_MARGIN_PS SRAM_CLOCK_LEAD_PS SRAM_CLOCK_MAX_LEAD_PS SLICE_CLOCK_DEPTH MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER
+  PLACE_DENSITY SETUP_MARGIN_PS HOLD_MARGIN_PS SRAM_CLOCK_LEAD_PS SRAM_CLOCK_MAX_LEAD_PS SLICE_CLOCK_DEPTH BUMP_PITCH BUMP_PAD MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER
 
 # The top is implemented against the placed partition's views with
 # TOP_VIEWS=views_placed, which have the same abstract as the routed ones
@@ -61,6 +61,8 @@ BLOCK_LEFS.rce    := $(VIEWS)/rce_slice.lef
 BLOCK_SS_LIBS.rce := $(VIEWS)/rce_slice_SS.lib
 BLOCK_FF_LIBS.rce := $(VIEWS)/rce_slice_FF.lib
 BLOCK_TT_LIBS.rce := $(VIEWS)/rce_slice_TT.lib
+# Timing views and clock arrivals of the partition, inputs of every timed stage
+BLOCK_VIEWS.rce   := $(foreach corner,SS TT FF,$(VIEWS)/rce_slice_$(corner).lib $(VIEWS)/rce_slice_$(corner)_clock.txt)
 
 # RTL files of a level from its design description; RTL_<level> overrides
 rtl_files = $(or $(RTL_$1),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$1.json'))['files']))"))
@@ -104,7 +106,7 @@ SDC_rce         := $(wildcard constraints/rce_*.sdc)
 # -----------------------------------------------------------------------------
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-scan slice-cts \
-  slice-global-route slice-route slice-post-route slice-gds views views-placed
+  slice-global-route slice-route slice-post-route slice-eco slice-gds views views-placed
 
 slice-synth:
 	$(call stage,rce_slice,synth,$(BUILD)/rce_slice/synth.v, \
@@ -152,19 +154,24 @@ slice-route: slice-global-route
 	  $(call openroad,rce_slice,,flow/detail_route.tcl))
 
 slice-post-route: slice-route
-	$(call stage,rce_slice,post_route,$(BUILD)/rce_slice/final.odb, \
+	$(call stage,rce_slice,post_route,$(BUILD)/rce_slice/post_route.odb, \
 	  $(BUILD)/rce_slice/route.key flow/post_route.tcl flow/rce_slice.mk $(OPENROAD_COMMON) $(SDC_rce_slice), \
 	  $(call openroad,rce_slice,,flow/post_route.tcl))
 
-slice-gds: slice-post-route
+slice-eco: slice-post-route
+	$(call stage,rce_slice,eco,$(BUILD)/rce_slice/final.odb, \
+	  $(BUILD)/rce_slice/post_route.key flow/eco.tcl $(wildcard flow/rce_slice/eco.tcl) flow/rce_slice.mk $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  $(call openroad,rce_slice,,flow/eco.tcl))
+
+slice-gds: slice-eco
 	$(call stage,rce_slice,gds,$(BUILD)/rce_slice/final.gds, \
-	  $(BUILD)/rce_slice/post_route.key flow/gds.sh, \
+	  $(BUILD)/rce_slice/eco.key flow/gds.sh, \
 	  bash flow/gds.sh rce_slice)
 
 # Abstract and timing views of the routed partition, one corner a session
-views: slice-post-route
+views: slice-eco
 	$(call stage,rce_slice,views,$(BUILD)/rce_slice/views/rce_slice_TT.lib, \
-	  $(BUILD)/rce_slice/post_route.key flow/views.tcl $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  $(BUILD)/rce_slice/eco.key flow/views.tcl $(OPENROAD_COMMON) $(SDC_rce_slice), \
 	  $(call openroad,rce_slice,CORNER=SS,flow/views.tcl) && $(call openroad,rce_slice,CORNER=FF,flow/views.tcl) && \
 	  $(call openroad,rce_slice,CORNER=TT,flow/views.tcl))
 
@@ -181,7 +188,7 @@ views-placed: slice-cts
 # -----------------------------------------------------------------------------
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-scan top-cts top-global-route \
-  top-route top-post-route top-gds
+  top-route top-post-route top-eco top-gds
 
 top-synth:
 	$(call stage,rce,synth,$(BUILD)/rce/synth.v, \
@@ -195,47 +202,52 @@ top-floorplan: top-synth $(if $(filter views_placed,$(TOP_VIEWS)),views-placed,v
 
 top-pdn: top-floorplan
 	$(call stage,rce,pdn,$(BUILD)/rce/pdn.odb, \
-	  $(BUILD)/rce/floorplan.key flow/pdn.tcl flow/rce/pdn.tcl $(OPENROAD_COMMON), \
+	  $(BUILD)/rce/floorplan.key flow/pdn.tcl flow/rce/pdn.tcl flow/rce/pads.tcl flow/rce/bump_grid.tcl flow/rce.mk $(OPENROAD_COMMON), \
 	  $(call openroad,rce,,flow/pdn.tcl))
 
 top-global-place: top-pdn
 	$(call stage,rce,global_place,$(BUILD)/rce/global_place.odb, \
-	  $(BUILD)/rce/pdn.key flow/global_place.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(BUILD)/rce/pdn.key flow/global_place.tcl $(BLOCK_VIEWS.rce) flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
 	  $(call openroad,rce,,flow/global_place.tcl))
 
 top-place: top-global-place
 	$(call stage,rce,place,$(BUILD)/rce/place.odb, \
-	  $(BUILD)/rce/global_place.key flow/place.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(BUILD)/rce/global_place.key flow/place.tcl $(BLOCK_VIEWS.rce) flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
 	  $(call openroad,rce,,flow/place.tcl))
 
 top-scan: top-place slice-scan
 	$(call stage,rce,scan,$(BUILD)/rce/scan.odb, \
-	  $(BUILD)/rce/place.key $(BUILD)/rce_slice/reports/scan_chains.json flow/scan.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(BUILD)/rce/place.key $(BUILD)/rce_slice/reports/scan_chains.json flow/scan.tcl $(BLOCK_VIEWS.rce) flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
 	  $(call openroad,rce,,flow/scan.tcl))
 
 top-cts: top-scan
 	$(call stage,rce,cts,$(BUILD)/rce/cts.odb, \
-	  $(BUILD)/rce/scan.key flow/cts.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(BUILD)/rce/scan.key flow/cts.tcl $(BLOCK_VIEWS.rce) flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
 	  $(call openroad,rce,,flow/cts.tcl))
 
 top-global-route: top-cts
 	$(call stage,rce,global_route,$(BUILD)/rce/global_route.odb, \
-	  $(BUILD)/rce/cts.key flow/global_route.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(BUILD)/rce/cts.key flow/global_route.tcl $(BLOCK_VIEWS.rce) flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
 	  $(call openroad,rce,,flow/global_route.tcl))
 
 top-route: top-global-route
 	$(call stage,rce,route,$(BUILD)/rce/route.odb, \
-	  $(BUILD)/rce/global_route.key flow/detail_route.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(BUILD)/rce/global_route.key flow/detail_route.tcl $(BLOCK_VIEWS.rce) flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
 	  $(call openroad,rce,,flow/detail_route.tcl))
 
 top-post-route: top-route
-	$(call stage,rce,post_route,$(BUILD)/rce/final.odb, \
-	  $(BUILD)/rce/route.key flow/post_route.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	$(call stage,rce,post_route,$(BUILD)/rce/post_route.odb, \
+	  $(BUILD)/rce/route.key flow/post_route.tcl $(BLOCK_VIEWS.rce) flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
 	  $(call openroad,rce,,flow/post_route.tcl))
 
-top-gds: top-post-route slice-gds
+top-eco: top-post-route
+	$(call stage,rce,eco,$(BUILD)/rce/final.odb, \
+	  $(BUILD)/rce/post_route.key flow/eco.tcl $(BLOCK_VIEWS.rce) $(wildcard flow/rce/eco.tcl) flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(call openroad,rce,,flow/eco.tcl))
+
+top-gds: top-eco slice-gds
 	$(call stage,rce,gds,$(BUILD)/rce/final.gds, \
-	  $(BUILD)/rce/post_route.key $(BUILD)/rce_slice/gds.key flow/gds.sh, \
+	  $(BUILD)/rce/eco.key $(BUILD)/rce_slice/gds.key flow/gds.sh, \
 	  bash flow/gds.sh rce)
 
 # Both levels to GDS

@@ -400,6 +400,22 @@ if {[llength $slices]} {
 }
 
 # -----------------------------------------------------------------------------
+# Register clock against the core clock
+# -----------------------------------------------------------------------------
+
+# The tester drives clk_core and clk_reg in phase in shift mode, so every
+# path between them is timed there. The small register tree is delayed at
+# its root to the core tree's mean arrival at the slow corner, which keeps
+# hold repair off those paths. It is delayed ahead of the SRAM clocks, whose
+# taps are judged against the registers that launch into them, clk_reg's among
+# them.
+if {[$block findBTerm clk_reg] ne "NULL"} {
+  set gap [expr {[mean_clock_arrival clk_core SS] - [mean_clock_arrival clk_reg SS]}]
+  lassign [delay_root [[$block findBTerm clk_reg] getNet] clk_reg $gap clkdelay_reg BUFx12f_ASAP7_75t_$vt] count left
+  puts [format "clk_reg register tree delayed by %d buffers, %.1f ps left to the core mean at SS" $count $left]
+}
+
+# -----------------------------------------------------------------------------
 # SRAM clock pins
 # -----------------------------------------------------------------------------
 
@@ -551,20 +567,6 @@ dict for {inst pins} $macro_pins {
 }
 global_connect
 estimate_parasitics -placement
-
-# -----------------------------------------------------------------------------
-# Register clock against the core clock
-# -----------------------------------------------------------------------------
-
-# The tester drives clk_core and clk_reg in phase in shift mode, so every
-# path between them is timed there. The small register tree is delayed at
-# its root to the core tree's mean arrival at the slow corner, which keeps
-# hold repair off those paths.
-if {[$block findBTerm clk_reg] ne "NULL"} {
-  set gap [expr {[mean_clock_arrival clk_core SS] - [mean_clock_arrival clk_reg SS]}]
-  lassign [delay_root [[$block findBTerm clk_reg] getNet] clk_reg $gap clkdelay_reg BUFx12f_ASAP7_75t_$vt] count left
-  puts [format "clk_reg register tree delayed by %d buffers, %.1f ps left to the core mean at SS" $count $left]
-}
 
 # -----------------------------------------------------------------------------
 # Timing repair against the propagated clocks

@@ -8,6 +8,9 @@ read_checkpoint floorplan
 source flow/$design/pdn.tcl
 pdngen
 
+# Bump landing pads, at a level fed from bumps
+if {[file exists flow/$design/pads.tcl]} { source flow/$design/pads.tcl }
+
 # Supply checks
 global_connect
 check_power_grid -net VDD

@@ -146,12 +146,10 @@ global_connect
 check_placement -verbose
 check_supplies
 
-# Final database and its timing on extracted parasitics
-write_db $level/final.odb
-write_def $level/final.def
-write_verilog $level/final.v
-extract_to_spef $level/final.spef
-read_spef_corners $level/final.spef
+# Repaired database and its timing on extracted parasitics
+write_db $level/post_route.odb
+extract_to_spef $level/post_route.spef
+read_spef_corners $level/post_route.spef
 report_stage post_route
 report_worst_slack -min -digits 1 >> $reports/post_route.rpt
 report_checks -path_delay min -digits 1 >> $reports/post_route.rpt

@@ -5,7 +5,7 @@
 # Synthesis
 rce.SYNTH_BLACKBOXES   := rce_slice
 rce.SYNTH_FLOP_VT      := L
-rce.SYNTH_KEEP_MODULES :=
+rce.SYNTH_KEEP_MODULES := rce_sram_1r1w_128x64 rce_sram_1rw_64x256
 
 # Floorplan
 rce.CORE_MARGIN        := 1.08
@@ -20,6 +20,10 @@ rce.QUEUE_WEST_GAP     := 12.0
 rce.MACRO_ROW_HALO_X   := 1.0
 rce.MACRO_ROW_HALO_Y   := 1.0
 rce.PIN_CORNER_KEEPOUT := 2.0
+
+# Power grid
+rce.BUMP_PITCH         := 50.0
+rce.BUMP_PAD           := 16.0
 
 # Placement
 rce.SETUP_MARGIN_PS    := 40

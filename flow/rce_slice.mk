@@ -5,12 +5,11 @@
 # Synthesis
 rce_slice.SYNTH_BLACKBOXES   :=
 rce_slice.SYNTH_FLOP_VT      := L
-rce_slice.SYNTH_KEEP_MODULES := rce_alu_lane
+rce_slice.SYNTH_KEEP_MODULES := rce_alu_lane rce_sram_1r1w_128x64
 
 # Floorplan
-rce_slice.CORE_UTILIZATION   := 56
-rce_slice.PLACE_GROWTH_PCT   := 6
-rce_slice.CORE_ASPECT        := 2.0
+rce_slice.CORE_WIDTH         := 87.858
+rce_slice.CORE_HEIGHT        := 175.770
 rce_slice.CORE_MARGIN        := 0.54
 rce_slice.MACRO_HALO         := 1.0
 rce_slice.MACRO_GAP          := 2.16

@@ -127,10 +127,9 @@ def check_slice(report, facts, settings):
                 f"{width:.2f} x {height:.2f} um, {aspect:.3f} to 1 (target {ASPECT} +-{100 * ASPECT_TOLERANCE:.0f}%)")
 
     utilization = facts["utilization_pct"]
-    setting = float(settings.get("CORE_UTILIZATION", "nan"))
-    report.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
-                and setting == UTILIZATION,
-                f"{utilization:.1f}% (setting {setting:g}%, target {UTILIZATION:g} +-{UTILIZATION_TOLERANCE:g})")
+    report.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                f"{utilization:.1f}% (core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
+                f"target {UTILIZATION:g} +-{UTILIZATION_TOLERANCE:g})")
 
     macros = [macro for macro in facts["macros"] if macro["master"] == "fakeregfile_128x64"]
     west = [m for m in macros if abs(m["box"][0] - core[0]) <= EDGE_UM]

@@ -2,32 +2,16 @@
 # floorplan.tcl            Partition outline, line buffer and pins
 # =============================================================================
 
-# Core from the cell and macro area at the target utilization, as a rectangle
-# standing on its short side. The cell area is taken with the growth that port
-# buffers and repair add in placement, so that the placed design meets the
-# target.
+# Core of the size fixed at RTL freeze, in whole sites and rows
 proc die_and_core {} {
-  set block [ord::get_db_block]
-  set area 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
-    if {![$master isBlock]} {
-      set cell_area [expr {$cell_area * (1.0 + $::env(PLACE_GROWTH_PCT) / 100.0)}]
-    }
-    set area [expr {$area + $cell_area}]
-  }
   set site   [find_site $::env(PLACE_SITE)]
   set column [$site getWidth]
   set row    [$site getHeight]
-  set core_area [expr {$area / ($::env(CORE_UTILIZATION) / 100.0)}]
-  set width  [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
-  set width  [expr {round($width / $column) * $column}]
-  set height [expr {round($width * $::env(CORE_ASPECT) / $row) * $row}]
+  set width  [expr {round([ord::microns_to_dbu $::env(CORE_WIDTH)] / double($column)) * $column}]
+  set height [expr {round([ord::microns_to_dbu $::env(CORE_HEIGHT)] / double($row)) * $row}]
   set margin_x [expr {round([ord::microns_to_dbu $::env(CORE_MARGIN)] / double($column)) * $column}]
   set margin_y [expr {round([ord::microns_to_dbu $::env(CORE_MARGIN)] / double($row)) * $row}]
-  puts [format "cell and macro area with growth %.1f um2, core %.3f x %.3f um" \
-    [expr {$area / 1e6}] [expr {$width / 1e3}] [expr {$height / 1e3}]]
+  puts [format "core %.3f x %.3f um" [expr {$width / 1e3}] [expr {$height / 1e3}]]
   set die  [list 0 0 [expr {($width + 2 * $margin_x) / 1e3}] [expr {($height + 2 * $margin_y) / 1e3}]]
   set core [list [expr {$margin_x / 1e3}] [expr {$margin_y / 1e3}] \
     [expr {($margin_x + $width) / 1e3}] [expr {($margin_y + $height) / 1e3}]]

@@ -1,0 +1,106 @@
+# =============================================================================
+# eco.tcl                  Named fixes on the routed database
+# =============================================================================
+
+source flow/common.tcl
+read_checkpoint_corners post_route
+set ::clock_tree_built 1
+read_spef_corners $level/post_route.spef
+read_constraints
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# -----------------------------------------------------------------------------
+# Fixes
+# -----------------------------------------------------------------------------
+
+# flow/LEVEL/eco.tcl names each fix with the sign-off item it answers, as
+#   resize INST MASTER
+#   buffer_load PIN MASTER
+# and the nets whose pins change are routed again below.
+set touched {}
+set changed {}
+
+proc resize {name master} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { utl::error FLW 50 "eco: no instance $name" }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  lappend ::changed $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend ::touched [$iterm getNet] }
+  }
+}
+
+# A buffer in front of one load pin, which delays that pin alone
+proc buffer_load {pin master} {
+  set name "eco_buffer_[llength $::changed]"
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell $master -buffer_name $name -net_name ${name}_net
+  set inst [[ord::get_db_block] findInst $name]
+  lappend ::changed $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { lappend ::touched [$iterm getNet] }
+  }
+}
+
+set fixes flow/$design/eco.tcl
+if {[file exists $fixes]} { source $fixes }
+puts "eco: [llength $changed] cells changed or added by the fixes of $fixes"
+
+# -----------------------------------------------------------------------------
+# Incremental placement and routing
+# -----------------------------------------------------------------------------
+
+if {[llength $changed]} {
+  # Only the changed cells move; fill is taken out and put back around them
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst in $changed || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  detailed_route \
+    -output_drc      $reports/eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+  set fillers {}
+  foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  check_supplies
+}
+
+# -----------------------------------------------------------------------------
+# Final database
+# -----------------------------------------------------------------------------
+
+write_db $level/final.odb
+write_def $level/final.def
+write_verilog $level/final.v
+if {[llength $changed]} {
+  extract_to_spef $level/final.spef
+} else {
+  file copy -force $level/post_route.spef $level/final.spef
+}
+read_spef_corners $level/final.spef
+report_stage eco
+report_worst_slack -min -digits 1 >> $reports/eco.rpt
+report_checks -path_delay min -digits 1 >> $reports/eco.rpt
+puts [format "eco: hold wns %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+write_facts eco
