@@ -185,6 +185,39 @@ check-port-clock-bad: $(STACHECKS)/bad/rce.spef
 	@echo "port clock check rejected the late slice clock, as it must"
 
 # -----------------------------------------------------------------------------
+# Macro pins of the scan shift false path
+# -----------------------------------------------------------------------------
+
+.PHONY: check-shift-exception check-shift-exception-bad
+
+SHIFT_EXCEPTION_NETLIST ?= $(BUILD)/rce/final.v
+SHIFT_EXCEPTION_VIEW    ?= $(BUILD)/rce_slice/views/rce_slice_SS.lib
+SHIFT_EXCEPTION_MACROS  ?= 9
+SHIFT_EXCEPTION_DIR     := $(STACHECKS)/shift_exception
+
+# shift_exception LOG [OVERRIDE]
+shift_exception = mkdir -p $(SHIFT_EXCEPTION_DIR) && \
+  env NETLIST=$(SHIFT_EXCEPTION_NETLIST) LIBS="$(SS_LIBS) $(MACRO_LIBS) $(SHIFT_EXCEPTION_VIEW)" \
+  MACROS=$(SHIFT_EXCEPTION_MACROS) PIN_OVERRIDE=$2 $(STA) -no_init -no_splash -exit scripts/shift_exception.tcl \
+  > $(SHIFT_EXCEPTION_DIR)/$1.log 2>&1
+
+check-shift-exception:
+	@$(call shift_exception,rce); status=$$?; cat $(SHIFT_EXCEPTION_DIR)/rce.log; exit $$status
+
+# The check must fail on a collection that takes in the chip enable and
+# drops a data pin of the queue macro, and on enables that scan_en leaves free
+check-shift-exception-bad:
+	@if $(call shift_exception,bad,tests/cases/shift_exception_wide.tcl); then \
+	  cat $(SHIFT_EXCEPTION_DIR)/bad.log; echo "shift exception check passed a bad collection"; exit 1; \
+	fi
+	@cat $(SHIFT_EXCEPTION_DIR)/bad.log
+	@grep -q "^FAIL  *matched/fakeram7_64x256/ce_in  *1 pin matched, a macro enable" $(SHIFT_EXCEPTION_DIR)/bad.log && \
+	  grep -q "^FAIL  *unmatched/fakeram7_64x256/wd_in  *1 pin of 256 not matched" $(SHIFT_EXCEPTION_DIR)/bad.log && \
+	  grep -q "^FAIL  *enables  *17 of 17 macro enables not held at 0" $(SHIFT_EXCEPTION_DIR)/bad.log && \
+	  [ "$$(grep -c "^FAIL" $(SHIFT_EXCEPTION_DIR)/bad.log)" -eq 3 ]
+	@echo "shift exception check rejected the chip enable, the dropped data pin and the free enables, as it must"
+
+# -----------------------------------------------------------------------------
 # Figures across the levels
 # -----------------------------------------------------------------------------
 

@@ -17,7 +17,8 @@ from scan_shift_models import write_models
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "scripts" / "scan_shift_tb.sv"
-MACRO_MODELS = [ROOT / "models" / "fakeregfile_128x64.sv", ROOT / "models" / "fakeram7_64x256.sv"]
+MACRO_MODELS = {name: ROOT / "models" / f"{name}.sv" for name in ("fakeregfile_128x64", "fakeram7_64x256")}
+MACRO_ENABLES = {"fakeregfile_128x64": ("ren_in", "wen_in"), "fakeram7_64x256": ("ce_in",)}
 CLOCKS = {"clk_core", "clk_reg"}
 TAP_PORTS = {"tck", "trst_n", "tms", "tdi"}
 FLUSH_MARGIN = 16
@@ -26,6 +27,8 @@ RESULT = re.compile(r"^chain (\d+) length (\d+) parity ([01]) mismatches (\d+) f
 NO_MARKER = re.compile(r"^chain (\d+) no_marker (\d+)$")
 TEST_MODE = re.compile(r"^test_mode (\S+)$")
 DONE = re.compile(r"^scan_shift_tb: done after (\d+) shift cycles$")
+MACRO_WATCH = re.compile(r"^macro_enables (\d+) watched (\d+) cycles rises (\d+)$")
+MACRO_ACTIVE = re.compile(r"^macro_enable (\d+) active (\d+) cycles first (\d+)$")
 SIMULATOR = re.compile(r"^- (\S+: Verilog \$finish|S i m u l a t i o n   R e p o r t: .*|Verilator: .*)$")
 
 
@@ -40,23 +43,28 @@ def fail(message):
 # =============================================================================
 
 def read_modules(paths):
-    """Instance counts by type for each module, and the types that have pins connected."""
+    """Instance counts by type for each module, the types that have pins
+    connected, and the instances of each module by type and name."""
     modules = {}
     connected = set()
+    instances = {}
     instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(?:#\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\((\s*\)\s*;)?", re.M)
     keywords = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule", "supply0", "supply1"}
     for path in paths:
         text = Path(path).read_text()
         for match in re.finditer(r"^\s*module\s+([\w$]+)(.*?)^\s*endmodule", text, re.M | re.S):
             counts = {}
+            members = []
             for found in instance.finditer(match.group(2)):
                 kind = found.group(1)
                 if kind not in keywords:
                     counts[kind] = counts.get(kind, 0) + 1
+                    members.append((kind, found.group(2)))
                     if not found.group(3):
                         connected.add(kind)
             modules[match.group(1)] = counts
-    return modules, connected
+            instances[match.group(1)] = members
+    return modules, connected, instances
 
 
 def state_elements(modules, name, sequential, seen=()):
@@ -70,6 +78,36 @@ def state_elements(modules, name, sequential, seen=()):
         elif kind in modules:
             total += count * state_elements(modules, kind, sequential, seen + (name,))
     return total
+
+
+def macro_enables(instances, name, path=(), seen=()):
+    """Hierarchical path, cell and pin of every macro enable in a module and below it."""
+    if name in seen:
+        raise ValueError(f"module {name} instances itself")
+    found = []
+    for kind, instance in instances.get(name, []):
+        if kind in MACRO_ENABLES:
+            found.extend((path + (instance,), kind, pin) for pin in MACRO_ENABLES[kind])
+        elif kind in instances:
+            found.extend(macro_enables(instances, kind, path + (instance,), seen + (name,)))
+    return found
+
+
+# An escaped name ends at white space, so each such level of a hierarchical
+# reference is closed with a space before the next dot
+def macro_include(enables):
+    """Bench lines that tie each watched enable to one bit of macro_enable."""
+    if not enables:
+        return "  assign macro_enable = '0;\n"
+    lines = []
+    for index, (path, _, pin) in enumerate(enables):
+        reference = ".".join(level + " " if level.startswith("\\") else level for level in ("dut",) + path)
+        lines.append(f"  assign macro_enable[{index}] = {reference}.{pin};\n")
+    return "".join(lines)
+
+
+def pin_name(path, pin):
+    return "/".join(level.lstrip("\\") for level in path + (pin,))
 
 
 def bench_connections(ports):
@@ -164,6 +202,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain report JSON of the flow")
     parser.add_argument("--build", required=True, help="folder for models, bench and simulation")
     parser.add_argument("--test-mode-probe", help="hierarchical name that must read 1 in test mode, e.g. u_slice0.test_mode")
+    parser.add_argument("--require-macros", action="store_true", help="fail when the netlist has no macro instance")
     parser.add_argument("--pattern", type=int, default=1024, help="pseudo-random bits per chain")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
@@ -174,22 +213,22 @@ def main():
     build = Path(arguments.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
     netlists = [Path(path).resolve() for path in arguments.netlist]
-    for path in netlists + [BENCH, Path(arguments.chains)] + MACRO_MODELS:
+    for path in netlists + [BENCH, Path(arguments.chains)] + list(MACRO_MODELS.values()):
         if not path.is_file():
             return fail(f"input {path} is missing")
     print(f"scan_shift: {arguments.top} from {' '.join(str(path) for path in arguments.netlist)}")
 
     # Netlist, models and bench
     try:
-        modules, connected = read_modules(netlists)
+        modules, connected, instances = read_modules(netlists)
         if arguments.top not in modules:
             raise ValueError(f"no module {arguments.top} in the netlists")
         top_text = next(path.read_text() for path in netlists
                         if re.search(rf"^\s*module\s+{arguments.top}\b", path.read_text(), re.M))
         connections, chains, tap = bench_connections(port_declarations(top_text, arguments.top))
         expected = read_chains(arguments.chains, chains)
-        macros = {"fakeregfile_128x64", "fakeram7_64x256"}
-        cells = {kind for counts in modules.values() for kind in counts} - set(modules) - macros
+        cells = {kind for counts in modules.values() for kind in counts} - set(modules) - set(MACRO_MODELS)
+        enables = macro_enables(instances, arguments.top)
         # Tap, filler and decap cells have no pins in the netlist and get empty models
         physical = cells - connected
         sequential = write_models(arguments.flow_home, cells & connected, build / "scan_shift_cells.v")
@@ -199,13 +238,22 @@ def main():
         return fail(str(error))
     if not tap and arguments.test_mode_probe:
         return fail("a test_mode probe needs a TAP at the top")
+    if arguments.require_macros and not enables:
+        return fail(f"no instance of {' or '.join(MACRO_ENABLES)} below {arguments.top}")
     flush = state_elements(modules, arguments.top, sequential) + FLUSH_MARGIN
     (build / "scan_shift_dut.svh").write_text(f"  {arguments.top} dut (\n{connections}\n  );\n")
+    (build / "scan_shift_macros.svh").write_text(macro_include(enables))
     print(f"scan_shift: {chains} chains, {flush - FLUSH_MARGIN} state elements, "
           f"{'TAP' if tap else 'test_mode pin'} for test mode")
+    macros = {path: kind for path, kind, _ in enables}
+    kinds = ", ".join(f"{sum(1 for kind in macros.values() if kind == name)} {name}" for name in MACRO_ENABLES)
+    print(f"scan_shift: {len(enables)} macro enables on {len(macros)} macros ({kinds}) watched in shift")
+
+    # Netlists that define a macro cell bring their own stand-in
+    models = [path for name, path in MACRO_MODELS.items() if name not in modules]
 
     defines = [f"+define+SCAN_CHAINS={chains}", f"+define+SCAN_FLUSH={flush}",
-               f"+define+SCAN_PATTERN={arguments.pattern}"]
+               f"+define+SCAN_PATTERN={arguments.pattern}", f"+define+SCAN_MACRO_PINS={len(enables)}"]
     if tap:
         defines.append("+define+SCAN_TAP")
     if arguments.test_mode_probe:
@@ -217,7 +265,7 @@ def main():
         "-j", threads, "--build-jobs", threads, "--timescale", "1ns/1ps",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
         f"-I{build}", *defines, str(BENCH), str(build / "scan_shift_cells.v"),
-        *[str(path) for path in MACRO_MODELS + netlists],
+        *[str(path) for path in models + netlists],
     ]
     (build / "obj" / "scan_shift_sim").unlink(missing_ok=True)
     try:
@@ -231,6 +279,8 @@ def main():
     measured = {}
     test_mode = None
     cycles = None
+    watch = None
+    active = {}
     failures = 0
     for line in log.read_text().splitlines():
         if RESULT.match(line):
@@ -242,6 +292,11 @@ def main():
             test_mode = TEST_MODE.match(line).group(1)
         elif DONE.match(line):
             cycles = int(DONE.match(line).group(1))
+        elif MACRO_WATCH.match(line):
+            watch = tuple(int(value) for value in MACRO_WATCH.match(line).groups())
+        elif MACRO_ACTIVE.match(line):
+            index, count, first = (int(value) for value in MACRO_ACTIVE.match(line).groups())
+            active[index] = (count, first)
         elif not SIMULATOR.match(line):
             print(f"FAIL  unparsed line: {line}")
             failures += 1
@@ -251,6 +306,30 @@ def main():
     if test_mode != "1":
         print(f"FAIL  test_mode reads {test_mode} in shift")
         failures += 1
+
+    # Macro enables while scan_en is high
+    if watch is None:
+        print("FAIL  no macro enable result from the bench")
+        failures += 1
+    elif watch[0] != len(enables):
+        print(f"FAIL  the bench watched {watch[0]} macro enables, the netlist has {len(enables)}")
+        failures += 1
+    else:
+        pins, watched, rises = watch
+        print(f"scan_shift: {pins} macro enables watched over {watched} shift cycles, "
+              f"{len(active)} active with scan_en high, {rises} rises of any enable")
+        for index in sorted(active):
+            count, first = active[index]
+            if index >= len(enables):
+                print(f"FAIL  the bench reports macro enable {index} of {len(enables)}")
+            else:
+                path, kind, pin = enables[index]
+                print(f"FAIL  macro enable {pin_name(path, pin)} ({kind}) active with scan_en high "
+                      f"in {count} of {watched} cycles, first in cycle {first}")
+            failures += 1
+        if rises and not active:
+            print(f"FAIL  a macro enable rose {rises} times with scan_en high between the cycle samples")
+            failures += 1
 
     print(f"{'chain':8s} {'length':>8s} {'report':>8s} {'parity':>7s} {'report':>7s} {'mismatches':>11s}  verdict")
     for chain in range(chains):

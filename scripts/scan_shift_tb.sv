@@ -11,6 +11,9 @@ module scan_shift_tb;
   localparam int PATTERN = `SCAN_PATTERN;
   localparam int CYCLES  = 2 * FLUSH + PATTERN;
 
+  localparam int MACRO_PINS  = `SCAN_MACRO_PINS;
+  localparam int MACRO_WIDTH = MACRO_PINS > 0 ? MACRO_PINS : 1;
+
   logic              clk       = 1'b0;
   logic              tck       = 1'b0;
   logic              trst_n    = 1'b1;
@@ -22,6 +25,40 @@ module scan_shift_tb;
   wire  [CHAINS-1:0] scan_out;
 
   `include "scan_shift_dut.svh"
+
+  // ===========================================================================
+  // Macro enables
+  // ===========================================================================
+
+  // Every read, write and chip enable of a macro, found in the netlist by
+  // its cell, must stay low while scan_en is high
+  wire [MACRO_WIDTH-1:0] macro_enable;
+
+  `include "scan_shift_macros.svh"
+
+  // The watch opens once scan_en has settled high. Each rise of the alert
+  // counts, so an enable that pulses between the cycle samples is caught, as
+  // is one that is already high when the watch opens.
+  bit  macro_watch = 1'b0;
+  wire macro_alert = macro_watch & scan_en & (|macro_enable);
+  int  macro_rises = 0;
+  int  macro_active [MACRO_WIDTH] = '{default: 0};
+  int  macro_first  [MACRO_WIDTH] = '{default: -1};
+
+  always @(posedge macro_alert) begin
+    macro_rises++;
+  end
+
+  task automatic sample_macro_enables(input int cycle);
+    for (int pin = 0; pin < MACRO_PINS; pin++) begin
+      if (scan_en && macro_enable[pin] !== 1'b0) begin
+        if (macro_active[pin] == 0) begin
+          macro_first[pin] = cycle;
+        end
+        macro_active[pin]++;
+      end
+    end
+  endtask
 
   // ===========================================================================
   // Test mode
@@ -110,6 +147,7 @@ module scan_shift_tb;
 `endif
     scan_en = 1'b1;
     #5;
+    macro_watch = 1'b1;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       length[chain] = -1;
@@ -121,6 +159,7 @@ module scan_shift_tb;
         scan_in[chain] = stream_in[chain][cycle];
       end
       #2;
+      sample_macro_enables(cycle);
       for (int chain = 0; chain < CHAINS; chain++) begin
         stream_out[chain][cycle] = scan_out[chain];
         if (cycle == FLUSH - 1) begin
@@ -150,6 +189,8 @@ module scan_shift_tb;
       #5 clk = 1'b0;
       cycle++;
     end
+    #2;
+    macro_watch = 1'b0;
 
     // Every output bit from the chain's length on, across flush, marker and
     // pattern, must be its input bit delayed and inverted by the parity
@@ -170,6 +211,12 @@ module scan_shift_tb;
       end
       $display("chain %0d length %0d parity %0d mismatches %0d first %0d",
                chain, length[chain], parity[chain], mismatches, first);
+    end
+    $display("macro_enables %0d watched %0d cycles rises %0d", MACRO_PINS, cycle, macro_rises);
+    for (int pin = 0; pin < MACRO_PINS; pin++) begin
+      if (macro_active[pin] != 0) begin
+        $display("macro_enable %0d active %0d cycles first %0d", pin, macro_active[pin], macro_first[pin]);
+      end
     end
     $display("scan_shift_tb: done after %0d shift cycles", cycle);
     $finish;
