@@ -346,8 +346,8 @@ include flow/checks_sim.mk flow/checks_timing.mk
 # The project's own checks on the final netlists and the sign-off reports,
 # and each of them on its bad input. Each check runs even if one before it
 # failed.
-OWN_CHECKS := four-state scan-shift checks-timing
-OWN_CHECKS_BAD := four-state-bad scan-shift-bad checks-timing-bad check-floorplan-bad
+OWN_CHECKS := four-state scan-shift checks-timing check-shift-exception
+OWN_CHECKS_BAD := four-state-bad scan-shift-bad checks-timing-bad check-floorplan-bad check-shift-exception-bad
 
 .PHONY: own-checks own-checks-bad
 own-checks:
@@ -375,3 +375,4 @@ signoff: gds views
 	signoff run signoff/rce.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+include flow/handoff.mk

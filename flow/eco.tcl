@@ -20,6 +20,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # flow/LEVEL/eco.tcl names each fix with the sign-off item it answers, as
 #   resize INST MASTER
 #   buffer_load PIN MASTER
+#   clock_from_parent INST
 # and the nets whose pins change are routed again below.
 set touched {}
 set changed {}
@@ -43,6 +44,25 @@ proc buffer_load {pin master} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} { lappend ::touched [$iterm getNet] }
   }
+}
+
+# A register takes its clock from the net above its leaf, which launches it
+# one clock buffer earlier
+proc clock_from_parent {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { utl::error FLW 51 "eco: no instance $name" }
+  set clock [$inst findITerm CLK]
+  set leaf [$clock getNet]
+  set parent ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} { set parent [[[$iterm getInst] findITerm A] getNet] }
+  }
+  if {$parent eq "" || $parent eq "NULL"} { utl::error FLW 52 "eco: no clock buffer drives [$leaf getName]" }
+  $clock disconnect
+  $clock connect $parent
+  lappend ::changed $inst
+  lappend ::touched $leaf $parent
+  puts "eco: [$inst getName] clocked from [$parent getName] instead of [$leaf getName]"
 }
 
 set fixes flow/$design/eco.tcl
