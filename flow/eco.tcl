@@ -39,7 +39,14 @@ proc resize {name master} {
 proc buffer_load {pin master} {
   set name "eco_buffer_[llength $::changed]"
   insert_buffer -load_pins [get_pins $pin] -buffer_cell $master -buffer_name $name -net_name ${name}_net
-  set inst [[ord::get_db_block] findInst $name]
+  set load [[ord::get_db_block] findITerm $pin]
+  if {$load eq "NULL"} { utl::error FLW 53 "eco: no pin $pin" }
+  set inst ""
+  foreach iterm [[$load getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+  }
+  if {$inst eq "" || [[$inst getMaster] getName] ne $master} { utl::error FLW 54 "eco: no $master in front of $pin" }
+  puts "eco: [$inst getName] ($master) in front of $pin"
   lappend ::changed $inst
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} { lappend ::touched [$iterm getNet] }
