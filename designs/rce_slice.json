@@ -59,8 +59,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_all",
-      "+test=tap",
-      "+test=bist",
+      "+test=tap,bist",
+      "+test=slot1_room,slot1_park,hold_reuse,read_wait,fill_room,dependent_chain,park_rows,entry_sweep,lane_vectors",
       "+test=bist_fault +sram_fault=rce_tb.dut.u_slice2.u_linebuf.g_bank[1].u_sram.u_macro +sram_fault_bit=37,11,1 +bist_fail_bit=18"
     ],
     "seconds": 40

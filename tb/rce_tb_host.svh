@@ -11,6 +11,7 @@ localparam logic [31:0] IDCODE_VALUE  = 32'h1ACE_0001;
 
 longint unsigned host_random;
 realtime         watchdog_ns = 200000.0;
+realtime         test_start_ns = 0.0;
 
 // =============================================================================
 // Register port master
@@ -137,6 +138,8 @@ endtask
 task automatic start_up(input bit tck_stopped);
   logic [31:0] status;
   note($sformatf("clk_core period %0.3f ns, seed %h", period_ns, seed));
+  epoch.delete();
+  completed_seen = 0;
   rst_core_n  = 1'b0;
   rst_reg_n   = 1'b0;
   trst_n      = 1'b1;
@@ -209,6 +212,8 @@ function automatic int new_descriptor(input logic [47:0] base, input bit fmt, in
   d.special_kinds    = 4'(special_kinds);
   d.arith            = 1'b0;
   d.arith_combo      = 2'd0;
+  d.arith_lanes      = 1'b0;
+  d.align            = 1'b0;
   d.extra_last_beat  = '1;
   descriptors.push_back(d);
   desc_updates.push_back(0);

@@ -22,6 +22,8 @@ typedef struct packed {
   logic [3:0]  special_kinds;
   logic        arith;
   logic [1:0]  arith_combo;
+  logic        arith_lanes;
+  logic        align;
   logic [31:0] extra_last_beat;
 } descriptor_t;
 
@@ -88,6 +90,103 @@ task automatic load_arith_vectors();
 endtask
 
 // =============================================================================
+// Alignment cases
+// =============================================================================
+
+// Each case adds a large and a small value whose exponents differ by d, with
+// one bit j of the small significand just beyond, or on, the guard and round
+// positions, so that the sticky bit decides the rounding. A sticky threshold
+// that is off by one in any lane then gives a different result. Bit j runs
+// over the significand with its hidden bit (24 for FP32, 8 for BF16), and
+// each bit has eight variants, three additions and five subtractions. Odd
+// cases put the small value in L2 and the large one in the update.
+//
+// The cases after those subtract two values of one exponent that differ
+// only in fraction bit p, so the difference is one unit of bit p and the
+// sum is shifted left over every distance. The two operands agree in every
+// higher bit, so the magnitude compare reaches the low half. Besides a
+// large exponent, three small ones put the normalized exponent of the
+// result at -1, 0 and 1, around the flush to zero. The last eight cases add
+// zeros and subnormals of both signs, which all count as zeros.
+localparam int ALIGN_FP32_CASES = 24 * 8 + 23 * 8 + 8;
+localparam int ALIGN_BF16_CASES = 8 * 8 + 7 * 8 + 8;
+
+function automatic logic [63:0] cancel_pair(input int c, input int F);
+  /* verilator no_inline_task */
+  int          p, exponent;
+  logic [31:0] high, larger, smaller;
+  p        = c / 8;
+  exponent = (c % 8 < 2) ? 137 : F - p + (c % 8) / 2 - 2;
+  if (exponent < 1) exponent = 1;
+  high     = ((F == 23) ? 32'h002A_AAAA : 32'h0000_002A) & ~((32'd2 << p) - 1);
+  larger   = (32'(exponent) << F) | high | (32'd1 << p);
+  smaller  = (32'd1 << (F + 8)) | (32'(exponent) << F) | high;
+  return (c % 2 == 1) ? {larger, smaller} : {smaller, larger};
+endfunction
+
+function automatic logic [63:0] zero_pair(input int c, input int F);
+  /* verilator no_inline_task */
+  logic [31:0] sign, low, high;
+  sign = 32'd1 << (F + 8);
+  low  = 32'd1;
+  high = (32'd1 << F) - 1;
+  case (c)
+    0:       return {low, high};
+    1:       return {sign | low, sign | high};
+    2:       return {low, sign | high};
+    3:       return {sign, sign | low};
+    4:       return {sign, 32'd0};
+    5:       return {32'd0, high};
+    6:       return {sign | high, low};
+    default: return {sign, sign};
+  endcase
+endfunction
+
+// Update (high word) and old value (low word) in the low F + 9 bits
+function automatic logic [63:0] align_pair(input int v, input int F);
+  /* verilator no_inline_task */
+  int          j, variant, d, exponent;
+  logic [31:0] significand, large_value, small_value;
+  bit          subtract, large_fraction;
+  if (v >= (F + 1) * 8 + F * 8) return zero_pair(v - (F + 1) * 8 - F * 8, F);
+  if (v >= (F + 1) * 8) return cancel_pair(v - (F + 1) * 8, F);
+  j              = v / 8;
+  variant        = v % 8;
+  exponent       = (F == 23) ? 137 : 127;
+  significand    = (32'd1 << F) | (32'd1 << j);
+  case (variant)
+    0:       begin d = j + 3; significand |= 32'd1 << (j + 2); end
+    1:       begin d = j + 1; end
+    2, 5, 7: begin d = j + 2; significand |= 32'd1 << (j + 1); end
+    3:       begin d = j + 2; end
+    4:       begin d = j + 3; significand |= 32'd1 << (j + 2); end
+    default: begin d = j + 1; end
+  endcase
+  subtract       = (variant >= 2 && variant <= 6);
+  large_fraction = (variant == 0 || variant == 1 || variant >= 5);
+  large_value    = (32'(exponent) << F) | (large_fraction ? 32'd2 : 32'd0);
+  small_value    = (subtract ? (32'd1 << (F + 8)) : 32'd0) | (32'(exponent - d) << F)
+                 | (significand & ((32'd1 << F) - 1));
+  return (v % 2 == 1) ? {large_value, small_value} : {small_value, large_value};
+endfunction
+
+function automatic logic [63:0] align_word(input bit fmt, input int v);
+  /* verilator no_inline_task */
+  logic [63:0] upper, lower;
+  if (!fmt) return align_pair(v % ALIGN_FP32_CASES, 23);
+  upper = align_pair(v % ALIGN_BF16_CASES, 7);
+  lower = align_pair((v + 29) % ALIGN_BF16_CASES, 7);
+  return {upper[47:32], lower[47:32], upper[15:0], lower[15:0]};
+endfunction
+
+// Lines 4g to 4g+3 start at a line address that is a multiple of four, so
+// they go to four different slices, and all four carry cases 4g to 4g+3.
+// Every word of a sector holds the same case, so every lane sees it.
+function automatic int align_case(input int k, input int s);
+  return 4 * (k / 4) + s;
+endfunction
+
+// =============================================================================
 // L2 contents and scoreboard
 // =============================================================================
 
@@ -115,12 +214,20 @@ function automatic logic [255:0] l2_read_memory(input logic [42:0] sector);
 endfunction
 
 // Update data of sector s of line k
+// Vector of word w of sector s of line k. With arith_lanes every word of a
+// sector holds one vector, and lines 4g to 4g+3 hold vectors 4g to 4g+3, so
+// that every lane of every slice takes every vector.
+function automatic int arith_index(input descriptor_t d, input int k, input int s, input int w);
+  return d.arith_lanes ? align_case(k, s) : 32 * k + 8 * s + w;
+endfunction
+
 function automatic logic [255:0] line_update(input descriptor_t d, input int k, input int s);
   logic [255:0] sector;
   int           v;
+  if (d.align) return {8{align_word(d.fmt, align_case(k, s))[63:32]}};
   if (!d.arith) return random_sector(mix64(d.data_seed ^ (64'(k) << 2) ^ 64'(s)), d.special_permille, d.special_kinds);
   for (int w = 0; w < 8; w++) begin
-    v = 32 * k + 8 * s + w;
+    v = arith_index(d, k, s, w);
     sector[32*w +: 32] = 32'd0;
     if (v < arith_list[d.arith_combo].size()) sector[32*w +: 32] = arith_vectors[arith_list[d.arith_combo][v]][63:32];
   end
@@ -131,7 +238,7 @@ function automatic logic [255:0] arith_old_sector(input descriptor_t d, input in
   logic [255:0] sector;
   int           v;
   for (int w = 0; w < 8; w++) begin
-    v = 32 * k + 8 * s + w;
+    v = arith_index(d, k, s, w);
     sector[32*w +: 32] = 32'd0;
     if (v < arith_list[d.arith_combo].size()) sector[32*w +: 32] = arith_vectors[arith_list[d.arith_combo][v]][95:64];
   end
@@ -167,6 +274,7 @@ task automatic commit_body(input int index);
       sector = {line, 2'(s)};
       if (sector_lost.exists(sector)) fail($sformatf("bench reuses sector %h lost in a core reset", sector));
       if (d.arith && !expect_value.exists(sector)) l2_preload[sector] = arith_old_sector(d, k, s);
+      if (d.align && !expect_value.exists(sector)) l2_preload[sector] = {8{align_word(d.fmt, align_case(k, s))[31:0]}};
       if (expect_value.exists(sector)) old_value = expect_value[sector];
       else old_value = l2_initial(sector);
       new_value = sector_op(old_value, update[s], d.fmt, d.op);
@@ -175,7 +283,7 @@ task automatic commit_body(input int index);
       if (d.arith) begin
         for (int w = 0; w < 8; w++) begin
           int v;
-          v = 32 * k + 8 * s + w;
+          v = arith_index(d, k, s, w);
           if (v < arith_list[d.arith_combo].size()) begin
             expected_word = arith_vectors[arith_list[d.arith_combo][v]][31:0];
             if (expected_word != new_value[32*w +: 32]) begin
@@ -272,6 +380,7 @@ endtask
 
 bit              noc_holding      = 1'b0;
 bit              noc_paused       = 1'b0;
+longint          noc_beat_limit   = -1;
 int unsigned     noc_gap_percent  = 0;
 longint unsigned noc_random;
 longint          noc_beats        = 0;
@@ -281,7 +390,7 @@ realtime         noc_beat_time  [$];
 
 task automatic noc_present();
   logic [512:0] beat;
-  if (!noc_holding && !noc_paused && noc_queue.size() != 0) begin
+  if (!noc_holding && !noc_paused && noc_queue.size() != 0 && (noc_beat_limit < 0 || noc_beats < noc_beat_limit)) begin
     beat        = noc_queue.pop_front();
     noc_data    <= beat[511:0];
     noc_last    <= beat[512];
@@ -344,6 +453,29 @@ longint          slice_reads      [4];
 longint          slice_writebacks [4];
 bit              wb_record = 1'b0;
 longint          wb_cycle [4][$];
+logic [42:0]     wb_sector_log [4][$];
+
+// Directed tests hold reads until they release them, hold writebacks off,
+// or stop taking writebacks once a given sector has been accepted
+localparam longint HELD = 64'h3FFF_FFFF_FFFF_FFFF;
+
+bit              l2_hold_reads = 1'b0;
+bit              l2_wb_hold        [4];
+bit              l2_wb_stop_armed  [4];
+logic [42:0]     l2_wb_stop_sector [4];
+logic [42:0]     read_sector       [4][64];
+longint          fill_count        [4];
+longint          fill_last_cycle   [4];
+longint          fill_runs         [4];
+bit              fill_ready_fell   [4];
+longint          read_cycle        [logic [42:0]];
+longint          wb_accept_cycle   [logic [42:0]];
+
+// One cycle of wb_ready low that the interval check is not told of, to show
+// that the check fails
+int              interval_fault_slice     = -1;
+longint          interval_fault_writeback = -1;
+longint          interval_fault_cycle     = -1;
 
 bit              rd_pending_last [4];
 logic [42:0]     rd_addr_last    [4];
@@ -363,6 +495,12 @@ initial begin
     slice_writebacks[s] = 0;
     rd_pending_last[s]  = 1'b0;
     wb_pending_last[s]  = 1'b0;
+    l2_wb_hold[s]       = 1'b0;
+    l2_wb_stop_armed[s] = 1'b0;
+    fill_count[s]       = 0;
+    fill_last_cycle[s]  = -10;
+    fill_runs[s]        = 0;
+    fill_ready_fell[s]  = 1'b0;
   end
 end
 
@@ -415,8 +553,12 @@ task automatic l2_writeback(input int s, input logic [42:0] sector, input logic 
     desc_written[index]++;
   end
   l2_memory[sector] = data;
+  wb_accept_cycle[sector] = core_cycle;
   slice_writebacks[s]++;
-  if (wb_record) wb_cycle[s].push_back(core_cycle);
+  if (wb_record) begin
+    wb_cycle[s].push_back(core_cycle);
+    wb_sector_log[s].push_back(sector);
+  end
 endtask
 
 task automatic l2_read(input int s, input logic [42:0] sector, input logic [5:0] tag);
@@ -440,7 +582,9 @@ task automatic l2_read(input int s, input logic [42:0] sector, input logic [5:0]
   end
   read_busy[s][tag]   = 1'b1;
   read_data[s][tag]   = l2_read_memory(sector);
-  read_due[s][tag]    = core_cycle + longint'(latency);
+  read_sector[s][tag] = sector;
+  read_due[s][tag]    = l2_hold_reads ? HELD : core_cycle + longint'(latency);
+  read_cycle[sector]  = core_cycle;
   read_order[s][tag]  = read_count++;
   reads_open[s]++;
   slice_reads[s]++;
@@ -479,6 +623,21 @@ task automatic l2_choose_fill(input int s);
   end
 endtask
 
+// Held reads of one sector become due after the delay
+task automatic l2_release_sector(input int s, input logic [42:0] sector, input int delay);
+  for (int t = 0; t < 64; t++) begin
+    if (read_busy[s][t] && read_due[s][t] == HELD && read_sector[s][t] == sector) read_due[s][t] = core_cycle + longint'(delay);
+  end
+endtask
+
+task automatic l2_release_all(input int delay_min, input int delay_max);
+  for (int s = 0; s < 4; s++) begin
+    for (int t = 0; t < 64; t++) begin
+      if (read_busy[s][t] && read_due[s][t] == HELD) read_due[s][t] = core_cycle + longint'(random_range(l2_random[s], delay_min, delay_max));
+    end
+  end
+endtask
+
 task automatic l2_reset_drop();
   for (int s = 0; s < 4; s++) begin
     for (int t = 0; t < 64; t++) read_busy[s][t] = 1'b0;
@@ -489,6 +648,8 @@ task automatic l2_reset_drop();
     l2_wb_ready[s]     <= 1'b0;
     rd_pending_last[s] = 1'b0;
     wb_pending_last[s] = 1'b0;
+    l2_wb_hold[s]       = 1'b0;
+    l2_wb_stop_armed[s] = 1'b0;
   end
 endtask
 
@@ -499,13 +660,23 @@ always @(posedge clk_core) begin
     for (int s = 0; s < 4; s++) begin
 
       // Handshakes of the closing cycle, writebacks first
-      if (l2_wb_valid[s] && l2_wb_ready[s]) l2_writeback(s, l2_wb_addr[s], l2_wb_data[s]);
+      if (l2_wb_valid[s] && l2_wb_ready[s]) begin
+        l2_writeback(s, l2_wb_addr[s], l2_wb_data[s]);
+        if (l2_wb_stop_armed[s] && l2_wb_addr[s] == l2_wb_stop_sector[s]) begin
+          l2_wb_stop_armed[s] = 1'b0;
+          l2_wb_hold[s]       = 1'b1;
+        end
+      end
       if (l2_rd_valid[s] && l2_rd_ready[s]) l2_read(s, l2_rd_addr[s], l2_rd_tag[s]);
       if (fill_holding[s] && l2_fill_ready[s]) begin
         read_busy[s][l2_fill_tag[s]] = 1'b0;
         reads_open[s]--;
         fill_holding[s] = 1'b0;
+        if (fill_last_cycle[s] == core_cycle - 1) fill_runs[s]++;
+        fill_last_cycle[s] = core_cycle;
+        fill_count[s]++;
       end
+      if (!l2_fill_ready[s]) fill_ready_fell[s] = 1'b1;
 
       // A request, once raised, stays with the same contents until taken
       if (rd_pending_last[s] && (!l2_rd_valid[s] || l2_rd_addr[s] != rd_addr_last[s] || l2_rd_tag[s] != rd_tag_last[s])) begin
@@ -539,6 +710,145 @@ always @(posedge clk_core) begin
         l2_wb_ready[s] <= wb_phase_high[s];
       end else begin
         l2_wb_ready[s] <= random_percent(l2_random[s], l2_wb_ready_percent);
+      end
+      if (l2_wb_hold[s]) l2_wb_ready[s] <= 1'b0;
+      if (s == interval_fault_slice && interval_fault_cycle < 0 && slice_writebacks[s] == interval_fault_writeback) begin
+        interval_fault_cycle = core_cycle + 1;
+      end
+      if (s == interval_fault_slice && core_cycle + 1 == interval_fault_cycle) l2_wb_ready[s] <= 1'b0;
+    end
+  end
+end
+
+// =============================================================================
+// Same-sector issue interval
+// =============================================================================
+
+// A result reaches the writeback channel seven cycles after its issue when
+// nothing holds it back, so while every writeback leaves at once the
+// channel shows every ALU issue of the slice, in issue order. The flow is
+// known to be free from a cycle with the channel empty, and until a
+// writeback waits for wb_ready.
+//
+// Two issues to one sector are never fewer than five cycles apart. When the
+// later update was at the FIFO head while the earlier one was in stage 5,
+// and the result buffer has room, it issues exactly five cycles after it.
+// The head is known only for an update whose predecessor in its own line
+// was issued (the sectors of a line arrive in consecutive cycles, so the
+// update is at the head in the cycle after), and only after 64 cycles of
+// free flow with no read or fill, so that no park or replay can fall in
+// between: a fill that the slice holds waits only for room, which free flow
+// gives within a few cycles. No fill held means no reservation, and free
+// flow keeps at most seven entries allocated, so the buffer has room.
+typedef struct {
+  longint      cycle;
+  logic [42:0] sector;
+  bit          after_gap;
+} issue_t;
+
+issue_t  issue_trace      [4][$];
+int      issue_judged     [4];
+bit      wb_free          [4];
+bit      wb_gap           [4];
+bit      wb_was_valid     [4];
+bit      wb_was_ready     [4];
+int      reads_pending    [4];
+longint  slice_busy_cycle [4];
+longint  interval_pairs   = 0;
+longint  interval_waiting = 0;
+
+initial begin
+  for (int s = 0; s < 4; s++) begin
+    issue_judged[s]     = 0;
+    wb_free[s]          = 1'b0;
+    wb_gap[s]           = 1'b1;
+    wb_was_valid[s]     = 1'b0;
+    wb_was_ready[s]     = 1'b0;
+    reads_pending[s]    = 0;
+    slice_busy_cycle[s] = 0;
+  end
+end
+
+// The two sectors follow each other within one line on the link
+function automatic bit same_visit_step(input logic [1:0] from, input logic [1:0] to);
+  return (from == 2'd0 && to == 2'd1) || (from == 2'd1 && to == 2'd2) || (from == 2'd2 && to == 2'd3)
+      || (from == 2'd1 && to == 2'd0) || (from == 2'd0 && to == 2'd3) || (from == 2'd3 && to == 2'd2);
+endfunction
+
+task automatic judge_issue(input int s, input int i);
+  issue_t later, earlier, previous;
+  int     j;
+  bit     found;
+  later = issue_trace[s][i];
+  found = 1'b0;
+  for (j = i - 1; j >= 0; j--) begin
+    if (issue_trace[s][j + 1].after_gap) break;
+    if (issue_trace[s][j].sector == later.sector) begin
+      earlier = issue_trace[s][j];
+      found   = 1'b1;
+      break;
+    end
+  end
+  if (!found) return;
+  interval_pairs++;
+  if (later.cycle - earlier.cycle < 5) begin
+    fail($sformatf("slice %0d issues sector %h %0d cycles after its previous update, which was still in the ALU",
+                   s, later.sector, later.cycle - earlier.cycle));
+  end
+  if (i == 0 || later.after_gap) return;
+  previous = issue_trace[s][i - 1];
+  if (previous.sector[42:2] != later.sector[42:2] || !same_visit_step(previous.sector[1:0], later.sector[1:0])) return;
+  if (previous.cycle + 1 > earlier.cycle + 5) return;
+  if (slice_busy_cycle[s] > ((earlier.cycle < previous.cycle) ? earlier.cycle : previous.cycle) - 64) return;
+  interval_waiting++;
+  if (later.cycle - earlier.cycle > 5) begin
+    fail($sformatf("slice %0d issues sector %h %0d cycles after its previous update, though it was at the FIFO head in cycle %0d and the result buffer had room",
+                   s, later.sector, later.cycle - earlier.cycle, previous.cycle + 1));
+  end
+endtask
+
+always @(posedge clk_core) begin
+  bit ready_seen, starts;
+  for (int s = 0; s < 4; s++) begin
+    if (!rst_core_n) begin
+      wb_free[s]       = 1'b0;
+      wb_gap[s]        = 1'b1;
+      wb_was_valid[s]  = 1'b0;
+      reads_pending[s] = 0;
+      issue_trace[s].delete();
+      issue_judged[s]  = 0;
+    end else begin
+      ready_seen = l2_wb_ready[s] || (s == interval_fault_slice && core_cycle == interval_fault_cycle);
+
+      // Reads and fills of this cycle
+      if (l2_rd_valid[s] && l2_rd_ready[s]) reads_pending[s]++;
+      if (l2_fill_valid[s] && l2_fill_ready[s]) reads_pending[s]--;
+      if (reads_pending[s] != 0 || l2_rd_valid[s] || l2_fill_valid[s] || !wb_free[s]) slice_busy_cycle[s] = core_cycle;
+
+      // A writeback that starts in this cycle
+      starts = l2_wb_valid[s] && (!wb_was_valid[s] || wb_was_ready[s]);
+      if (starts) begin
+        if (wb_free[s]) begin
+          issue_trace[s].push_back('{core_cycle - 7, l2_wb_addr[s], wb_gap[s]});
+          wb_gap[s] = 1'b0;
+        end else begin
+          wb_gap[s] = 1'b1;
+        end
+      end
+      if (l2_wb_valid[s] && !ready_seen) wb_free[s] = 1'b0;
+      else if (!l2_wb_valid[s]) wb_free[s] = 1'b1;
+      wb_was_valid[s] = l2_wb_valid[s];
+      wb_was_ready[s] = l2_wb_ready[s];
+
+      // Judge each issue once the reads that a park in its window would
+      // send have had time to show
+      while (issue_judged[s] < issue_trace[s].size() && issue_trace[s][issue_judged[s]].cycle <= core_cycle - 16) begin
+        judge_issue(s, issue_judged[s]);
+        issue_judged[s]++;
+      end
+      while (issue_judged[s] > 48) begin
+        void'(issue_trace[s].pop_front());
+        issue_judged[s]--;
       end
     end
   end

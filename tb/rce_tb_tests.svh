@@ -239,6 +239,20 @@ task automatic check_registers(input int index);
     if (value != 32'd0) fail($sformatf("register %h reads %h, expected 0", a, value));
   end
 
+  // Every bit of a descriptor word is stored and read back, reserved ones too
+  for (int round = 0; round < 2; round++) begin
+    logic [31:0] pattern [7];
+    for (int w = 0; w < 7; w++) begin
+      pattern[w] = 32'(next_random(host_random));
+      if (round == 1) pattern[w] = ~pattern[w];
+      reg_write(4'(w), pattern[w]);
+    end
+    for (int w = 0; w < 7; w++) begin
+      reg_read(4'(w), value);
+      if (value != pattern[w]) fail($sformatf("DESC%0d reads %h, written %h", w, value, pattern[w]));
+    end
+  end
+
   // Descriptor words read back in their defined fields
   write_descriptor_words(index);
   for (int w = 0; w < 7; w++) begin
@@ -896,6 +910,28 @@ endtask
 // bist and bist_fault: memory BIST through the TAP
 // =============================================================================
 
+// A Capture-DR that starts a scan at time t takes the status that the tck
+// synchronizer sampled at about t + 10 ns: the capture edge is 50 ns after
+// the scan starts and the two synchronizer flops go 40 ns before it.
+localparam realtime BIST_SAMPLE_LEAD_NS = 10.0;
+
+realtime bist_start_ns;
+
+// Each done bit against the engine's start-to-done count, with a margin for
+// the synchronizers and the slice port flops
+task automatic check_bist_progress(output logic [63:0] status);
+  real elapsed;
+  int  cycles;
+  elapsed = ($realtime + BIST_SAMPLE_LEAD_NS - bist_start_ns) / period_ns;
+  tap_shift_dr(32, 64'h0, status);
+  note($sformatf("MBIST_STATUS %h about %0.0f cycles after the start edge", status[31:0], elapsed));
+  for (int b = 25; b <= 30; b++) begin
+    cycles = (b == 26) ? 643 : 1283;
+    if (elapsed > cycles + 12 && !status[b]) fail($sformatf("MBIST done bit %0d still 0 %0.0f cycles after the start, the engine takes %0d", b, elapsed, cycles));
+    if (elapsed < cycles - 4 && status[b]) fail($sformatf("MBIST done bit %0d already 1 %0.0f cycles after the start, the engine takes %0d", b, elapsed, cycles));
+  end
+endtask
+
 task automatic run_bist(input bit faulty);
   logic [63:0] status;
   string       fault_path;
@@ -921,9 +957,17 @@ task automatic run_bist(input bit faulty);
   tap_shift_dr(32, 64'h0, status);
   if (status[31:0] != 32'd0) fail($sformatf("MBIST_STATUS %h before any run", status[31:0]));
 
+  // One status taken about 1,240 cycles after the start edge, when the
+  // queue engine (643 cycles) is done and the 128-row engines (1,283) are
+  // not. The rising edge of tck that leaves Update-IR starts the run, half
+  // a tck period before tap_load returns.
   tap_load(4'b0011);
-  tap_idle(50);
+  bist_start_ns = $realtime - 10.0;
+  tap_idle(4);
   tap_load(4'b0100);
+  while ($realtime + 20.0 + BIST_SAMPLE_LEAD_NS <= bist_start_ns + 1380.0) tap_idle(1);
+  check_bist_progress(status);
+
   status = '0;
   for (int i = 0; i < 100; i++) begin
     tap_shift_dr(32, 64'h0, status);
@@ -948,16 +992,691 @@ task automatic run_bist(input bit faulty);
 endtask
 
 // =============================================================================
+// Directed slice scenarios
+// =============================================================================
+
+// Lines base + q for q = 0 to 3, with base a multiple of four lines, go to
+// four different slices (owner(base) xor q). Line e of such a group for
+// table entry e is 2^20 lines further, above the bits of the owner hash.
+localparam logic [31:0] ENTRY_STRIDE = 32'h0800_0000;
+
+function automatic logic [47:0] group_region(input int entries);
+  logic [47:0] base;
+  base = new_region(64'(entries) << 27);
+  return {base[47:9], 9'd0};
+endfunction
+
+function automatic logic [42:0] group_sector(input logic [47:0] base, input int slice, input int entry, input int sector);
+  logic [40:0] line;
+  line = base[47:7] + (41'(entry) << 20);
+  line = line + 41'(owner_slice(line) ^ 2'(slice));
+  return {line, 2'(sector)};
+endfunction
+
+// A group visited the given number of times, each visit one line per slice
+function automatic int group_descriptor(input logic [47:0] base, input int visits, input bit fmt, input bit op);
+  return new_descriptor(base, fmt, op, 32'd128, 4, 32'd0, visits, 32'd0, 1, 0, 6);
+endfunction
+
+// Groups of entries first to first + count - 1, each visited once
+function automatic int entries_descriptor(input logic [47:0] base, input int first, input int count, input bit fmt, input bit op);
+  return new_descriptor(base + (48'(first) << 27), fmt, op, 32'd128, 4, ENTRY_STRIDE, count, 32'd0, 1, 0, 6);
+endfunction
+
+// LEVEL while nothing moves, and PUSHED minus COMPLETED against it
+task automatic check_level(input int queued, input int open);
+  logic [31:0] level, pushed, completed;
+  reg_read(REG_LEVEL, level);
+  reg_read(REG_PUSHED, pushed);
+  reg_read(REG_COMPLETED, completed);
+  if (level != {20'd0, 4'(open), 1'b0, 7'(queued)}) fail($sformatf("LEVEL %h, expected %0d queued and %0d open", level, queued, open));
+  if (16'(pushed[15:0] - completed[15:0]) != 16'(queued + open)) begin
+    fail($sformatf("PUSHED %0d minus COMPLETED %0d is not %0d queued plus %0d open", pushed[15:0], completed[15:0], queued, open));
+  end
+endtask
+
+task automatic wait_cycles(input int cycles);
+  repeat (cycles) @(posedge clk_core);
+endtask
+
+task automatic noc_allow(input int beats);
+  noc_beat_limit = noc_beat_limit + beats;
+endtask
+
+// Waits until every allowed beat is taken
+task automatic wait_noc_taken();
+  realtime start;
+  start = $realtime;
+  while (noc_beats < noc_beat_limit && $realtime - start < 5000.0) @(posedge clk_core);
+  if (noc_beats < noc_beat_limit) fail($sformatf("%0d of %0d allowed NoC beats taken", noc_beats, noc_beat_limit));
+endtask
+
+// Waits until every slice has reached the count of reads, fills or
+// writebacks that the kind names (0, 1, 2)
+task automatic wait_slices(input int kind, input longint target [4], input string what);
+  realtime start;
+  bit      reached;
+  start = $realtime;
+  forever begin
+    reached = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      case (kind)
+        0:       reached &= slice_reads[s] >= target[s];
+        1:       reached &= fill_count[s] >= target[s];
+        default: reached &= slice_writebacks[s] >= target[s];
+      endcase
+    end
+    if (reached) return;
+    if ($realtime - start > 5000.0) begin
+      fail($sformatf("%s: slices stopped at %0d/%0d/%0d/%0d, expected %0d/%0d/%0d/%0d", what,
+                     (kind == 0) ? slice_reads[0] : (kind == 1) ? fill_count[0] : slice_writebacks[0],
+                     (kind == 0) ? slice_reads[1] : (kind == 1) ? fill_count[1] : slice_writebacks[1],
+                     (kind == 0) ? slice_reads[2] : (kind == 1) ? fill_count[2] : slice_writebacks[2],
+                     (kind == 0) ? slice_reads[3] : (kind == 1) ? fill_count[3] : slice_writebacks[3],
+                     target[0], target[1], target[2], target[3]));
+      return;
+    end
+    @(posedge clk_core);
+  end
+endtask
+
+task automatic wait_more(input int kind, input int count, input string what);
+  longint target [4];
+  for (int s = 0; s < 4; s++) begin
+    case (kind)
+      0:       target[s] = slice_reads[s] + count;
+      1:       target[s] = fill_count[s] + count;
+      default: target[s] = slice_writebacks[s] + count;
+    endcase
+  end
+  wait_slices(kind, target, what);
+endtask
+
+// The held reads of one entry of the group in every slice, in the sector
+// order given, the first after first_delay and the rest spaced apart
+task automatic release_entry(input logic [47:0] base, input int entry, input int order [4], input int first_delay, input int spacing);
+  for (int s = 0; s < 4; s++) begin
+    for (int i = 0; i < 4; i++) l2_release_sector(s, group_sector(base, s, entry, order[i]), first_delay + i * spacing);
+  end
+endtask
+
+// The same, three cycles apart, each slice later by two cycles for each
+// line that comes before its own in the group, so that in every slice the
+// line's next visit finds the replays done but the entry still in use
+task automatic release_entry_paced(input logic [47:0] base, input int entry, input int order [4]);
+  int position;
+  for (int s = 0; s < 4; s++) begin
+    position = int'(group_sector(base, s, entry, 0) >> 2) & 3;
+    for (int i = 0; i < 4; i++) l2_release_sector(s, group_sector(base, s, entry, order[i]), 1 + 2 * position + 3 * i);
+  end
+endtask
+
+// Directed runs drive the NoC and L2 one step at a time
+task automatic directed_start(input realtime watchdog);
+  watchdog_ns = watchdog;
+  start_up(1'b0);
+  noc_beat_limit = noc_beats;
+  l2_hold_reads  = 1'b1;
+endtask
+
+task automatic directed_finish();
+  l2_hold_reads = 1'b0;
+  for (int s = 0; s < 4; s++) l2_wb_hold[s] = 1'b0;
+  l2_release_all(1, 20);
+  noc_beat_limit = -1;
+  final_checks(1'b0);
+endtask
+
+// =============================================================================
+// slot1_room: a fill reserves the result entry of its slot-1 update
+// =============================================================================
+
+// The case of tests/cases/model_slot1_room.txt. With L2 taking no
+// writebacks, line F leaves three results in the buffer and one in the
+// writeback register. Line A parks in slot 0 and slot 1 of every sector,
+// and its fills come in sector order. The first two fills each take an
+// entry for the slot-0 replay and reserve one for the slot-1 replay, which
+// fills the buffer to seven, so the next fill, which would need two, waits,
+// and so does the one behind it: both holding entries stay full and
+// l2_fill_ready is 0. Once L2 takes writebacks, both updates of sectors 0
+// and 1 reach L2 before any result of sectors 2 and 3. A fill of line E
+// meanwhile waits on the fill channel, and must not enter a full entry.
+task automatic run_slot1_room();
+  logic [47:0] base_f, base_e, base_a;
+  int          order [4] = '{0, 1, 2, 3};
+  int          seen [4];
+  directed_start(40000.0);
+  for (int s = 0; s < 4; s++) l2_wb_hold[s] = 1'b1;
+  base_f = group_region(1);
+  base_e = group_region(1);
+  base_a = group_region(1);
+  commit_and_push(group_descriptor(base_f, 1, 1'b0, 1'b0));
+  commit_and_push(group_descriptor(base_e, 1, 1'b0, 1'b1));
+  commit_and_push(group_descriptor(base_a, 2, 1'b1, 1'b0));
+
+  noc_allow(8);
+  wait_more(0, 4, "line F reads");
+  for (int s = 0; s < 4; s++) for (int j = 0; j < 4; j++) l2_release_sector(s, group_sector(base_f, s, 0, j), 1 + j);
+  wait_more(1, 4, "line F fills");
+  wait_cycles(20);
+
+  noc_allow(24);
+  wait_more(0, 8, "lines E and A reads");
+  wait_noc_taken();
+  wait_cycles(30);
+  release_entry(base_a, 0, order, 1, 3);
+  for (int s = 0; s < 4; s++) l2_release_sector(s, group_sector(base_e, s, 0, 0), 13);
+  wait_more(1, 4, "line A fills");
+  wait_cycles(60);
+  for (int s = 0; s < 4; s++) begin
+    if (l2_fill_ready[s]) fail($sformatf("slice %0d: l2_fill_ready high with the result buffer full of results and reservations", s));
+    if (!l2_fill_valid[s]) fail($sformatf("slice %0d: the fill of line E is not waiting", s));
+    if (l2_wb_valid[s] != 1'b1) fail($sformatf("slice %0d: no writeback waiting while L2 takes none", s));
+  end
+
+  // Order of the results of line A once L2 takes writebacks
+  wb_record = 1'b1;
+  for (int s = 0; s < 4; s++) begin
+    wb_sector_log[s].delete();
+    l2_wb_hold[s] = 1'b0;
+  end
+  wait_more(2, 12, "writebacks after the stall");
+  for (int s = 0; s < 4; s++) begin
+    seen = '{0, 0, 0, 0};
+    foreach (wb_sector_log[s][i]) begin
+      logic [42:0] sector;
+      sector = wb_sector_log[s][i];
+      if (sector[42:2] == group_sector(base_a, s, 0, 0) >> 2) begin
+        if (sector[1:0] >= 2 && (seen[0] < 2 || seen[1] < 2)) begin
+          fail($sformatf("slice %0d: sector %0d of line A written back before both updates of sectors 0 and 1", s, sector[1:0]));
+          break;
+        end
+        seen[sector[1:0]]++;
+      end
+    end
+  end
+  wb_record = 1'b0;
+  directed_finish();
+endtask
+
+// =============================================================================
+// slot1_park: slot 1 stays closed while the sector's fill is held
+// =============================================================================
+
+// The case of tests/cases/model_slot1_park.txt. With L2 taking no
+// writebacks, lines F, G and sector 0 of line K fill the result buffer. The
+// fill of sector 0 of line A is then held for want of room, and the second
+// update of that sector reaches the FIFO head. It must neither park in slot
+// 1 nor let the head move on, so line B behind it sends no read until L2
+// takes writebacks again. The update then issues after the slot-0 replay,
+// and the scoreboard sees it applied once and in order.
+task automatic run_slot1_park();
+  logic [47:0] base_f, base_g, base_k, base_a, base_b;
+  longint      reads_before [4];
+  directed_start(40000.0);
+  for (int s = 0; s < 4; s++) l2_wb_hold[s] = 1'b1;
+  base_f = group_region(1);
+  base_g = group_region(1);
+  base_k = group_region(1);
+  base_a = group_region(1);
+  base_b = group_region(1);
+  commit_and_push(group_descriptor(base_f, 1, 1'b0, 1'b0));
+  commit_and_push(group_descriptor(base_g, 1, 1'b1, 1'b1));
+  commit_and_push(group_descriptor(base_k, 1, 1'b0, 1'b1));
+  commit_and_push(group_descriptor(base_a, 2, 1'b1, 1'b0));
+  commit_and_push(group_descriptor(base_b, 1, 1'b0, 1'b0));
+
+  noc_allow(24);
+  wait_more(0, 12, "lines F, G and K reads");
+  for (int s = 0; s < 4; s++) begin
+    for (int j = 0; j < 4; j++) begin
+      l2_release_sector(s, group_sector(base_f, s, 0, j), 1 + j);
+      l2_release_sector(s, group_sector(base_g, s, 0, j), 5 + j);
+    end
+    l2_release_sector(s, group_sector(base_k, s, 0, 0), 9);
+  end
+  wait_more(1, 9, "lines F, G and K fills");
+  wait_cycles(20);
+
+  noc_allow(8);
+  wait_more(0, 4, "line A reads");
+  for (int s = 0; s < 4; s++) l2_release_sector(s, group_sector(base_a, s, 0, 0), 1);
+  wait_more(1, 1, "line A sector 0 fill");
+  wait_cycles(10);
+
+  for (int s = 0; s < 4; s++) reads_before[s] = slice_reads[s];
+  noc_allow(16);
+  wait_noc_taken();
+  wait_cycles(80);
+  for (int s = 0; s < 4; s++) begin
+    if (slice_reads[s] != reads_before[s]) fail($sformatf("slice %0d: line B read while the update of a held fill's sector was at the FIFO head", s));
+    if (!l2_fill_ready[s]) fail($sformatf("slice %0d: l2_fill_ready low with one holding entry full", s));
+  end
+
+  for (int s = 0; s < 4; s++) l2_wb_hold[s] = 1'b0;
+  wait_more(0, 4, "line B reads after the stall");
+  directed_finish();
+endtask
+
+// =============================================================================
+// hold_reuse: a fill never goes into the entry its replay has just released
+// =============================================================================
+
+// The case of tests/cases/model_hold_reuse.txt. Two lines miss in every
+// slice and their eight fills come in eight consecutive cycles, each
+// replayed in the cycle after its transfer. The entry that a replay
+// releases is read once more in the next cycle, so the fill of that cycle
+// must go into the other entry. Every replay must then take its own fill
+// as its old value (the scoreboard), and l2_fill_ready stays 1 through the
+// burst, since one entry is always free at the start of a cycle.
+task automatic run_hold_reuse();
+  logic [47:0] base_x, base_y;
+  longint      runs_before [4];
+  directed_start(40000.0);
+  for (int round = 0; round < 4; round++) begin
+    base_x = group_region(1);
+    base_y = group_region(1);
+    commit_and_push(group_descriptor(base_x, 1, round[0], round[1]));
+    commit_and_push(group_descriptor(base_y, 1, round[1], round[0]));
+    noc_allow(16);
+    wait_more(0, 8, "lines X and Y reads");
+    wait_cycles(10);
+    for (int s = 0; s < 4; s++) begin
+      runs_before[s]     = fill_runs[s];
+      fill_ready_fell[s] = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        l2_release_sector(s, group_sector(base_x, s, 0, j), 2);
+        l2_release_sector(s, group_sector(base_y, s, 0, j), 2);
+      end
+    end
+    wait_more(1, 8, "lines X and Y fills");
+    wait_cycles(30);
+    for (int s = 0; s < 4; s++) begin
+      if (fill_runs[s] - runs_before[s] != 7) fail($sformatf("slice %0d: eight fills in %0d back-to-back pairs, expected 7", s, fill_runs[s] - runs_before[s]));
+      if (fill_ready_fell[s]) fail($sformatf("slice %0d: l2_fill_ready fell during a burst of fills each replayed at once", s));
+    end
+    wait_completed(epoch.size(), 10000.0);
+  end
+  directed_finish();
+endtask
+
+// =============================================================================
+// read_wait: a read waits for the writeback of its sector
+// =============================================================================
+
+// Line L is filled in sector order and L stops taking writebacks once
+// sector 0 is written back, so sector 1's result waits in the writeback
+// register. Lines M and N then take the other seven result entries, the
+// last of them the entry sector 1 had, so sector 1 is no longer readable.
+// The next update of sector 1 parks and its read must wait until L2 has
+// taken the waiting writeback, and reach the read channel three cycles
+// after it at the earliest. Sector 0, whose writeback was taken, is the
+// other sector of the pair that a wrong lookup would consult.
+task automatic run_read_wait();
+  logic [47:0] base_l, base_m, base_n;
+  logic [42:0] waiting;
+  int          order [4] = '{0, 1, 2, 3};
+  longint      visit_cycle, release_cycle;
+  directed_start(40000.0);
+  base_l = group_region(1);
+  base_m = group_region(1);
+  base_n = group_region(1);
+  commit_and_push(group_descriptor(base_l, 1, 1'b0, 1'b0));
+  commit_and_push(group_descriptor(base_m, 1, 1'b1, 1'b0));
+  commit_and_push(group_descriptor(base_n, 1, 1'b0, 1'b1));
+  commit_and_push(group_descriptor(base_l, 1, 1'b1, 1'b1));
+
+  noc_allow(8);
+  wait_more(0, 4, "line L reads");
+  for (int s = 0; s < 4; s++) begin
+    l2_wb_stop_sector[s] = group_sector(base_l, s, 0, 0);
+    l2_wb_stop_armed[s]  = 1'b1;
+  end
+  release_entry(base_l, 0, order, 1, 3);
+  wait_more(2, 1, "line L sector 0 writeback");
+  wait_cycles(10);
+
+  noc_allow(16);
+  wait_more(0, 8, "lines M and N reads");
+  for (int s = 0; s < 4; s++) begin
+    for (int j = 0; j < 4; j++) begin
+      l2_release_sector(s, group_sector(base_m, s, 0, j), 1 + j);
+      l2_release_sector(s, group_sector(base_n, s, 0, j), 5 + j);
+    end
+  end
+  wait_more(1, 6, "lines M and N fills");
+  wait_cycles(30);
+
+  visit_cycle = core_cycle;
+  noc_allow(8);
+  wait_noc_taken();
+  wait_cycles(40);
+  for (int s = 0; s < 4; s++) begin
+    waiting = group_sector(base_l, s, 0, 1);
+    if (!l2_wb_valid[s] || l2_wb_addr[s] != waiting) fail($sformatf("slice %0d: the writeback of sector %h is not the one waiting", s, waiting));
+    if (read_cycle[waiting] > visit_cycle) fail($sformatf("slice %0d: sector %h read while its writeback waited for L2", s, waiting));
+  end
+
+  release_cycle = core_cycle;
+  for (int s = 0; s < 4; s++) l2_wb_hold[s] = 1'b0;
+  wait_cycles(30);
+  for (int s = 0; s < 4; s++) begin
+    waiting = group_sector(base_l, s, 0, 1);
+    if (read_cycle[waiting] <= release_cycle) fail($sformatf("slice %0d: no read of sector %h after its writeback was taken", s, waiting));
+    else if (read_cycle[waiting] < wb_accept_cycle[waiting] + 3) begin
+      fail($sformatf("slice %0d: sector %h read %0d cycles after its writeback was taken, expected 3 or more", s, waiting,
+                     read_cycle[waiting] - wb_accept_cycle[waiting]));
+    end
+  end
+  directed_finish();
+endtask
+
+// =============================================================================
+// fill_room: a held fill is not starved by dependents
+// =============================================================================
+
+// With L2 taking no writebacks, line F parks in slot 0 and slot 1 of every
+// sector, so its fill needs two result entries. Line D misses, and its
+// second visit reaches the FIFO head as its fills replay, so that its
+// updates issue as dependents five cycles after them. Sector 0 of F is
+// filled while D's dependents still come. A dependent then needs three
+// free entries, so the dependents stop at six entries taken and F's fill
+// gets the last two. When L2 takes writebacks again, F's slot-0 result must
+// be among the first eight, after at most the writeback register and six
+// entries. A dependent that one free entry let through would put it ninth.
+// The fill order of D changes each round, since the sector order of D's
+// second visit is not known.
+task automatic run_fill_room();
+  logic [47:0] base_f, base_d;
+  int          orders [4][4] = '{'{0, 1, 2, 3}, '{1, 0, 3, 2}, '{0, 1, 2, 3}, '{1, 0, 3, 2}};
+  int          position, found;
+  directed_start(40000.0);
+  for (int round = 0; round < 4; round++) begin
+    for (int s = 0; s < 4; s++) l2_wb_hold[s] = 1'b1;
+    base_f = group_region(1);
+    base_d = group_region(1);
+    commit_and_push(group_descriptor(base_f, 2, 1'b0, 1'b1));
+    commit_and_push(group_descriptor(base_d, 2, round[0], 1'b0));
+    noc_allow(24);
+    wait_more(0, 8, "lines F and D reads");
+    wait_noc_taken();
+    wait_cycles(20);
+
+    // D's fills start five cycles after its second visit is let onto the
+    // NoC, which brings that visit to the head as the first fill replays.
+    // F's fill comes two cycles after D's last.
+    noc_allow(8);
+    wait_cycles(5);
+    for (int s = 0; s < 4; s++) begin
+      position = int'(group_sector(base_d, s, 0, 0) >> 2) & 3;
+      for (int i = 0; i < 4; i++) l2_release_sector(s, group_sector(base_d, s, 0, orders[round][i]), 1 + 2 * position + i);
+      l2_release_sector(s, group_sector(base_f, s, 0, 0), 7 + 2 * position);
+    end
+    wait_cycles(60);
+
+    wb_record = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      wb_sector_log[s].delete();
+      l2_wb_hold[s] = 1'b0;
+    end
+    wait_more(2, 9, "writebacks after the stall");
+    for (int s = 0; s < 4; s++) begin
+      found = 0;
+      for (int i = 0; i < 8 && i < wb_sector_log[s].size(); i++) begin
+        found += (wb_sector_log[s][i] == group_sector(base_f, s, 0, 0));
+      end
+      if (found == 0) fail($sformatf("slice %0d round %0d: the held fill's slot-0 replay is not among the first 8 results, so it took an entry after more than six", s, round));
+    end
+    wb_record = 1'b0;
+    l2_release_all(1, 10);
+    wait_completed(epoch.size(), 10000.0);
+  end
+  directed_finish();
+endtask
+
+// =============================================================================
+// dependent_chain: same-sector updates back to back
+// =============================================================================
+
+// Two slices at a time take one line each, repeated with a stride of 0, so
+// their FIFOs back up and each sector's next update waits at the head for
+// the previous one. Every such update must issue five cycles after it,
+// which the interval check of the L2 models judges.
+task automatic run_dependent_chain();
+  logic [47:0] base;
+  directed_start(40000.0);
+  l2_hold_reads  = 1'b0;
+  noc_beat_limit = -1;
+  base = group_region(1);
+  commit_and_push(new_descriptor(base, 1'b0, 1'b0, 32'd128, 2, 32'd0, 24, 32'd0, 1, 0, 6));
+  commit_and_push(new_descriptor(base + 48'd256, 1'b1, 1'b0, 32'd128, 2, 32'd0, 24, 32'd0, 1, 0, 6));
+  final_checks(1'b0);
+endtask
+
+// The same run with one cycle of wb_ready low hidden from the interval
+// check, after the slice and writeback that tests/cases/interval_fault.hex
+// names. The check must fail this run.
+task automatic run_interval_fault();
+  logic [31:0] fault [2];
+  string       file;
+  fault = '{32'hFFFF_FFFF, 32'hFFFF_FFFF};
+  if (!$value$plusargs("interval_fault=%s", file)) file = "tests/cases/interval_fault.hex";
+  $readmemh(file, fault);
+  if (fault[0] > 3 || fault[1] == 32'hFFFF_FFFF) begin
+    fail($sformatf("%s must give a slice and a writeback number", file));
+    return;
+  end
+  interval_fault_slice     = int'(fault[0]);
+  interval_fault_writeback = longint'(fault[1]);
+  interval_fault_cycle     = -1;
+  note($sformatf("wb_ready of slice %0d held low for one cycle after writeback %0d, hidden from the interval check",
+                 interval_fault_slice, interval_fault_writeback));
+  run_dependent_chain();
+  if (interval_fault_cycle < 0) fail("the hidden wb_ready cycle was never applied");
+  interval_fault_slice = -1;
+endtask
+
+// =============================================================================
+// park_rows: every line buffer row keeps the attributes of its own update
+// =============================================================================
+
+// Sixteen lines per slice fill the table and park in slot 0 (FP32 add), and
+// again in slot 1 (BF16 max), while L2 holds every read. The slot-1 park of
+// one line comes from a third descriptor (FP32 max) and is the last update
+// the slice takes, so every other row differs from the update then at the
+// FIFO head in operation, format or tag. A row that took the attributes of
+// a later update would replay with the wrong ones. The third descriptor
+// takes line 15 in the first round and line 0 in the second. While every
+// read is held, LEVEL shows the three descriptors open and none queued.
+task automatic run_park_rows();
+  logic [47:0] base;
+  int          last;
+  directed_start(40000.0);
+  for (int round = 0; round < 2; round++) begin
+    last = (round == 0) ? 15 : 0;
+    base = group_region(16);
+    commit_and_push(entries_descriptor(base, 0, 16, 1'b0, 1'b0));
+    commit_and_push(entries_descriptor(base, (last == 0) ? 1 : 0, 15, 1'b1, 1'b1));
+    commit_and_push(entries_descriptor(base, last, 1, 1'b0, 1'b1));
+    noc_allow(256);
+    wait_more(0, 64, "table reads");
+    wait_noc_taken();
+    wait_cycles(60);
+    check_level(0, 3);
+    l2_release_all(1, 150);
+    wait_completed(epoch.size(), 20000.0);
+  end
+  directed_finish();
+endtask
+
+// =============================================================================
+// entry_sweep: every table entry through the issue cases
+// =============================================================================
+
+// Sixteen lines per slice take the sixteen table entries and L2 holds their
+// reads. Each entry in turn is then released while the others stay parked,
+// so the slice works on that entry alone.
+//
+// In the first round two more visits of the line park in slot 1 and wait
+// at the FIFO head, and the fills come twelve cycles apart. The waiting
+// update sees its sector's slot-0 and slot-1 replays pass through the ALU
+// stages and must stall until it issues as the slot-1 replay's dependent.
+//
+// In the next four rounds the fills come three cycles apart in a sector
+// order of the round, then two live visits follow, the second more than
+// five cycles after the first. Each live issue takes the newest result of
+// its sector, which the issue before it made. Over the four orders every
+// sector is issued live in the same position as its replay, within the
+// reach of the result entries, and every sector's fill is the last one
+// written into holding entry 0 before live issues.
+task automatic run_entry_sweep();
+  logic [47:0] base;
+  int          orders [5][4] = '{'{0, 1, 2, 3}, '{0, 1, 2, 3}, '{1, 0, 3, 2}, '{2, 3, 0, 1}, '{3, 2, 1, 0}};
+  int          order [4];
+  longint      reads_before [4];
+  directed_start(80000.0);
+  for (int round = 0; round < 5; round++) begin
+    base  = group_region(16);
+    order = orders[round];
+    commit_and_push(entries_descriptor(base, 0, 16, random_percent(host_random, 50), random_percent(host_random, 50)));
+    commit_and_push(new_descriptor(base, random_percent(host_random, 50), random_percent(host_random, 50),
+                                   32'd128, 4, 32'd0, 2, ENTRY_STRIDE, 16, 0, 6));
+    noc_allow(128);
+    wait_more(0, 64, "table reads");
+    wait_noc_taken();
+    for (int e = 0; e < 16 && error_count == 0; e++) begin
+      if (round == 0) begin
+        noc_allow(16);
+        wait_noc_taken();
+        wait_cycles(30);
+        release_entry(base, e, order, 1, 12);
+        wait_more(2, 12, $sformatf("entry %0d waiting visit", e));
+      end else begin
+        for (int s = 0; s < 4; s++) reads_before[s] = slice_reads[s];
+        release_entry_paced(base, e, order);
+        wait_cycles(4);
+        noc_allow(16);
+        wait_more(2, 12, $sformatf("entry %0d live visits", e));
+        for (int s = 0; s < 4; s++) begin
+          if (slice_reads[s] != reads_before[s]) fail($sformatf("slice %0d: entry %0d retired before its live visits", s, e));
+        end
+      end
+    end
+    wait_completed(epoch.size(), 20000.0);
+  end
+  directed_finish();
+endtask
+
+// =============================================================================
+// lane_vectors: arithmetic cases in every lane of every slice
+// =============================================================================
+
+// The alignment and cancellation cases, then the 2,048 vectors of the
+// reference model, each vector in all eight lanes and all four slices
+task automatic run_lane_vectors();
+  int d, lines;
+  watchdog_ns = 40000.0;
+  start_up(1'b0);
+  load_arith_vectors();
+  d = new_descriptor(new_region(64'(ALIGN_FP32_CASES) * 128), 1'b0, 1'b0, 32'd128, ALIGN_FP32_CASES, 32'd0, 1, 32'd0, 1, 0, 6);
+  descriptors[d].base[8:7] = 2'b00;
+  descriptors[d].align     = 1'b1;
+  commit_and_push(d);
+  d = new_descriptor(new_region(64'(ALIGN_BF16_CASES) * 128), 1'b1, 1'b0, 32'd128, ALIGN_BF16_CASES, 32'd0, 1, 32'd0, 1, 0, 6);
+  descriptors[d].base[8:7] = 2'b00;
+  descriptors[d].align     = 1'b1;
+  commit_and_push(d);
+  for (int combo = 0; combo < 4 && arith_loaded; combo++) begin
+    lines = (arith_list[combo].size() + 3) / 4 * 4;
+    d = new_descriptor(new_region(64'(lines) * 128), combo[1], combo[0], 32'd128, lines, 32'd0, 1, 32'd0, 1, 0, 6);
+    descriptors[d].base[8:7]   = 2'b00;
+    descriptors[d].arith       = 1'b1;
+    descriptors[d].arith_combo = 2'(combo);
+    descriptors[d].arith_lanes = 1'b1;
+    commit_and_push(d);
+  end
+  final_checks(1'b0);
+endtask
+
+// =============================================================================
 // Run control
 // =============================================================================
+
+// +test takes one test or a comma-separated list, which run one after
+// another in one simulation, each from its own power-on reset
 
 int test_number   = 0;
 bit test_finished = 1'b0;
 
+function automatic int test_code(input string name);
+  case (name)
+    "workload":        return 1;
+    "stride0":         return 2;
+    "one_slice":       return 3;
+    "random_owner":    return 4;
+    "back_to_back":    return 5;
+    "wb_stall":        return 6;
+    "reset_core":      return 7;
+    "reset_reg":       return 8;
+    "reset_all":       return 9;
+    "tap":             return 10;
+    "bist":            return 11;
+    "bist_fault":      return 12;
+    "slot1_room":      return 13;
+    "slot1_park":      return 14;
+    "hold_reuse":      return 15;
+    "read_wait":       return 16;
+    "dependent_chain": return 17;
+    "park_rows":       return 18;
+    "entry_sweep":     return 19;
+    "lane_vectors":    return 20;
+    "interval_fault":  return 21;
+    "fill_room":       return 22;
+    default:           return 0;
+  endcase
+endfunction
+
+// Knobs of the models and masters as a test finds them
+task automatic bench_defaults();
+  l2_latency_min      = 10;
+  l2_latency_max      = 30;
+  l2_long_percent     = 0;
+  l2_long_min         = 80;
+  l2_long_max         = 200;
+  l2_in_order         = 1'b0;
+  l2_by_descriptor    = 1'b0;
+  l2_rd_ready_percent = 100;
+  l2_wb_ready_percent = 100;
+  l2_wb_stretches     = 1'b0;
+  l2_wb_low_min       = 100;
+  l2_wb_low_max       = 400;
+  l2_wb_high_min      = 4;
+  l2_wb_high_max      = 30;
+  l2_special_permille = 0;
+  l2_special_kinds    = 6;
+  l2_hold_reads       = 1'b0;
+  noc_gap_percent     = 0;
+  noc_paused          = 1'b0;
+  noc_beat_limit      = -1;
+  noc_record          = 1'b0;
+  wb_record           = 1'b0;
+  reg_gap_percent     = 30;
+  reset_bypass        = 1'b0;
+  watchdog_ns         = 200000.0;
+  noc_beat_cycle.delete();
+  noc_beat_time.delete();
+  for (int s = 0; s < 4; s++) begin
+    wb_cycle[s].delete();
+    wb_sector_log[s].delete();
+    slice_reads[s]      = 0;
+    slice_writebacks[s] = 0;
+  end
+endtask
+
 initial begin : watchdog
   forever begin
     #(1000.0);
-    if ($realtime > watchdog_ns) begin
+    if ($realtime - test_start_ns > watchdog_ns) begin
       fail($sformatf("watchdog: test still running after %0.0f ns", watchdog_ns));
       $display("BENCH FAIL");
       $finish;
@@ -966,7 +1685,11 @@ initial begin : watchdog
 end
 
 initial begin : main
-  if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+  string  run_list;
+  string  names [$];
+  int     first, code;
+  longint pairs_before, waiting_before;
+  if (!$value$plusargs("test=%s", run_list)) run_list = "workload";
   if (!$value$plusargs("seed=%d", seed)) seed = 64'd1;
   trace_reg = $test$plusargs("trace_reg");
   if (!$value$plusargs("arith_file=%s", arith_file)) arith_file = "tests/cases/arith_vectors.hex";
@@ -976,40 +1699,61 @@ initial begin : main
   l2_seed     = mix64(seed ^ 64'd3);
   for (int s = 0; s < 4; s++) l2_random[s] = mix64(seed ^ 64'(16 + s));
   region_next = 48'h0100_0000_0000 + {8'd0, seed[7:0], 32'd0};
-  case (test_name)
-    "workload":     test_number = 1;
-    "stride0":      test_number = 2;
-    "one_slice":    test_number = 3;
-    "random_owner": test_number = 4;
-    "back_to_back": test_number = 5;
-    "wb_stall":     test_number = 6;
-    "reset_core":   test_number = 7;
-    "reset_reg":    test_number = 8;
-    "reset_all":    test_number = 9;
-    "tap":          test_number = 10;
-    "bist":         test_number = 11;
-    "bist_fault":   test_number = 12;
-    default: begin
-      fail($sformatf("unknown test %s", test_name));
-      test_finished = 1'b1;
+
+  first = 0;
+  for (int i = 0; i <= run_list.len(); i++) begin
+    if (i == run_list.len() || run_list[i] == ",") begin
+      names.push_back(run_list.substr(first, i - 1));
+      first = i + 1;
     end
-  endcase
-  wait (test_finished);
+  end
+  foreach (names[i]) begin
+    test_name = names[i];
+    code      = test_code(test_name);
+    if (code == 0) begin
+      fail($sformatf("unknown test %s", test_name));
+      break;
+    end
+    pairs_before   = interval_pairs;
+    waiting_before = interval_waiting;
+    bench_defaults();
+    test_start_ns = $realtime;
+    test_finished = 1'b0;
+    test_number   = code;
+    wait (test_finished);
+    test_number = 0;
+    note($sformatf("same-sector issue interval: %0d pairs at least 5 cycles apart, %0d waiting updates at most 5",
+                   interval_pairs - pairs_before, interval_waiting - waiting_before));
+  end
+  if (names.size() > 1) begin
+    test_name = run_list;
+    note($sformatf("same-sector issue interval over the run: %0d pairs, %0d waiting updates", interval_pairs, interval_waiting));
+  end
   if (error_count == 0) $display("BENCH PASS");
   else $display("BENCH FAIL");
   $finish;
 end
 
 // Each test runs in a process of its own, which keeps the simulator build small
-initial begin wait (test_number == 1);  run_workload();      test_finished = 1'b1; end
-initial begin wait (test_number == 2);  run_stride0();       test_finished = 1'b1; end
-initial begin wait (test_number == 3);  run_one_slice();     test_finished = 1'b1; end
-initial begin wait (test_number == 4);  run_random_owner();  test_finished = 1'b1; end
-initial begin wait (test_number == 5);  run_back_to_back();  test_finished = 1'b1; end
-initial begin wait (test_number == 6);  run_wb_stall();      test_finished = 1'b1; end
-initial begin wait (test_number == 7);  run_reset_core();    test_finished = 1'b1; end
-initial begin wait (test_number == 8);  run_reset_reg();     test_finished = 1'b1; end
-initial begin wait (test_number == 9);  run_reset_all();     test_finished = 1'b1; end
-initial begin wait (test_number == 10); run_tap();           test_finished = 1'b1; end
-initial begin wait (test_number == 11); run_bist(1'b0);      test_finished = 1'b1; end
-initial begin wait (test_number == 12); run_bist(1'b1);      test_finished = 1'b1; end
+initial forever begin wait (test_number == 1);  run_workload();         test_finished = 1'b1; wait (test_number != 1);  end
+initial forever begin wait (test_number == 2);  run_stride0();          test_finished = 1'b1; wait (test_number != 2);  end
+initial forever begin wait (test_number == 3);  run_one_slice();        test_finished = 1'b1; wait (test_number != 3);  end
+initial forever begin wait (test_number == 4);  run_random_owner();     test_finished = 1'b1; wait (test_number != 4);  end
+initial forever begin wait (test_number == 5);  run_back_to_back();     test_finished = 1'b1; wait (test_number != 5);  end
+initial forever begin wait (test_number == 6);  run_wb_stall();         test_finished = 1'b1; wait (test_number != 6);  end
+initial forever begin wait (test_number == 7);  run_reset_core();       test_finished = 1'b1; wait (test_number != 7);  end
+initial forever begin wait (test_number == 8);  run_reset_reg();        test_finished = 1'b1; wait (test_number != 8);  end
+initial forever begin wait (test_number == 9);  run_reset_all();        test_finished = 1'b1; wait (test_number != 9);  end
+initial forever begin wait (test_number == 10); run_tap();              test_finished = 1'b1; wait (test_number != 10); end
+initial forever begin wait (test_number == 11); run_bist(1'b0);         test_finished = 1'b1; wait (test_number != 11); end
+initial forever begin wait (test_number == 12); run_bist(1'b1);         test_finished = 1'b1; wait (test_number != 12); end
+initial forever begin wait (test_number == 13); run_slot1_room();       test_finished = 1'b1; wait (test_number != 13); end
+initial forever begin wait (test_number == 14); run_slot1_park();       test_finished = 1'b1; wait (test_number != 14); end
+initial forever begin wait (test_number == 15); run_hold_reuse();       test_finished = 1'b1; wait (test_number != 15); end
+initial forever begin wait (test_number == 16); run_read_wait();        test_finished = 1'b1; wait (test_number != 16); end
+initial forever begin wait (test_number == 17); run_dependent_chain();  test_finished = 1'b1; wait (test_number != 17); end
+initial forever begin wait (test_number == 18); run_park_rows();        test_finished = 1'b1; wait (test_number != 18); end
+initial forever begin wait (test_number == 19); run_entry_sweep();      test_finished = 1'b1; wait (test_number != 19); end
+initial forever begin wait (test_number == 20); run_lane_vectors();     test_finished = 1'b1; wait (test_number != 20); end
+initial forever begin wait (test_number == 21); run_interval_fault();   test_finished = 1'b1; wait (test_number != 21); end
+initial forever begin wait (test_number == 22); run_fill_room();        test_finished = 1'b1; wait (test_number != 22); end
