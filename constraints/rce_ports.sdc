@@ -136,14 +136,14 @@ if {$::sdc_mode ne "shift"} {
 
 # Each wrapper holds its macro's read, write and chip enables low while
 # scan_en is high, so in scan shift no macro reads or writes and its address,
-# data and write-enable pins capture nothing. They are left untimed in shift
-# mode, where the case analysis on scan_en also holds every enable at 0. The
-# scan shift bench asserts that no macro enable is active while scan_en is
-# high.
+# data and write-enable pins capture nothing. Their hold is left untimed in
+# shift mode, where the case analysis on scan_en also holds every enable at
+# 0; setup stays bounded by the shift period. The scan shift bench asserts
+# that no macro enable is active while scan_en is high.
 set macro_data_pins [get_pins {*u_macro/addr_in[*] *u_macro/we_in *u_macro/wd_in[*]
   *u_macro/raddr_in[*] *u_macro/waddr_in[*] *u_macro/wdata_in[*]}]
 if {$::sdc_mode eq "shift"} {
-  set_false_path -to $macro_data_pins
+  set_false_path -hold -to $macro_data_pins
 }
 # The implementation keeps hold from clk_reg for scan shift, which these
 # pins no longer need, and the two clocks are asynchronous in every other mode
