@@ -535,7 +535,7 @@ against the rising edge.
 
 The host loads MBIST through the TAP. After Update-IR the memories are taken
 by BIST in the core domain and March C- starts on all 25 macros at once. A
-run takes at most 1,283 ``clk_core`` cycles after the start is synchronized,
+run takes at most 1,284 ``clk_core`` cycles after the start is synchronized,
 so a host that waits 80 ``tck`` cycles (1.6 us) in Run-Test/Idle can then
 load MBIST_STATUS and shift the status. A status that shows an engine done
 also shows that engine's final fail bits. To run again, the host loads

@@ -33,20 +33,25 @@ Specification, and the arithmetic by section 5 of this document.
 
 The engine is built as two levels. The partition ``rce_slice`` is hardened
 once and placed four times as ``u_slice0`` to ``u_slice3``. The top level
-``rce`` holds everything else. The following table gives the planned sizes,
-which the first synthesis refines.
+``rce`` holds everything else. The following table gives the built sizes,
+each with the run that measured it.
 
-=========== ========= =========== =========================================
-Level       Instances Own cells   Macros
-=========== ========= =========== =========================================
-rce_slice   4         24,000      4 fakeregfile_128x64
-rce         1         16,000      8 fakeregfile_128x64, 1 fakeram7_64x256
-Total                 112,000     25
-=========== ========= =========== =========================================
+=========== ========= ============= ================= ========================================= ========
+Level       Instances Synthesized   Placed            Macros                                    Run
+=========== ========= ============= ================= ========================================= ========
+rce_slice   4         42,024        52,438            4 fakeregfile_128x64                      008
+rce         1         17,507 own    37,784 own        8 fakeregfile_128x64, 1 fakeram7_64x256   001, 008
+Total                                                 25
+=========== ========= ============= ================= ========================================= ========
+
+The placed count of the slice is taken before post-route repair, which adds
+2,189 hold buffers (run 008). The top's placed count is taken at global
+routing (run 008), and its synthesized count comes from run 001.
+The partition's outline is fixed by section 8.1 and the die by section 8.2.
 
 The parameter ``LANES`` sets the ALU lanes per slice. The accepted range is
-4 to 8, and 8 is implemented. At 8 lanes a slice retires one sector per
-cycle.
+4 to 8, and 8 is built, for the reason that section 8.1 gives. At 8 lanes a
+slice retires one sector per cycle.
 
 1.3 Top-level data flow
 =======================
@@ -143,8 +148,8 @@ flag per tag marks that the last line has entered. A slice holds at most
 about 153 updates (update FIFO 10, input register 1, parked 128, ALU 5,
 result buffer 8, output 1) and the distributor at most 40 sectors, so the
 counter never overflows. Completion is reported strictly in tag order, at
-most one per cycle, so a later descriptor that finishes first waits for the
-earlier ones. On each completion the COMPLETED count increments, its id
+most one per cycle, so a younger descriptor that finishes sooner waits for
+the older ones. On each completion the COMPLETED count increments, its id
 becomes that of the oldest open tag and the open count falls by one.
 
 1.4 Slice
@@ -213,8 +218,8 @@ desc_ack, snap_ack      clk_core to    ``rce_sync`` in the register port
                         clk_reg
 desc_words (256)        clk_reg to     qualified by desc_req, written at least one
                         clk_core       clk_reg cycle before it rises, with a
-                                       max-delay of about two core cycles to the
-                                       queue macro's data pins
+                                       max-delay of one core cycle to the queue
+                                       macro's data pins
 snap_data (64)          clk_core to    qualified by snap_ack, held until the
                         clk_reg        request falls
 bist_mode, bist_start   tck to         ``rce_sync``, one instance each
@@ -230,11 +235,14 @@ test_mode               tck            static during test, set by case analysis
 
 Each clock has its own active-low reset pin (``rst_core_n``, ``rst_reg_n``,
 ``trst_n``), asynchronous at the pin. The core and register resets pass
-through ``rce_rst_sync``, a two-flop synchronizer of plain flops, because no
-ASAP7 scan flop has an asynchronous reset. Control flops in those domains
+through ``rce_rst_sync``, a three-stage synchronizer of plain flops, because
+no ASAP7 scan flop has an asynchronous reset. Control flops in those domains
 take a synchronous reset from the synchronizer output, so the clock must run
-during reset. Wide data registers (data paths, FIFO payloads, result buffers
-and descriptor words) are not reset.
+during reset. An early output one stage ahead clears the ``noc_ready`` and
+``reg_ack`` flops, so that both are low in the first cycle of the domain
+reset and drive their pins with no gate after the flop. Wide data registers
+(data paths, FIFO payloads, result buffers and descriptor words) are not
+reset.
 
 The slices take ``rst_core``, an active-high synchronous reset driven by a
 top flop that is a registered copy of the synchronized core reset. In test
@@ -264,16 +272,27 @@ shift     clk_core and clk_reg 10 ns in phase from the    test_mode 1,
           tester, tck 20 ns                               scan_en 1
 capture   clk_core 1.111 ns, clk_reg 5 ns, tck 20 ns      test_mode 1,
                                                           scan_en 0
-bist      clk_core 1.111 ns, clk_reg 5 ns, tck 20 ns      MBIST selected,
-                                                          memories driven by
-                                                          BIST
-tap       tck 20 ns, core clocks defined and idle         TAP and its data
-                                                          registers
+bist      clk_core 1.111 ns, clk_reg 5 ns, tck 20 ns      synchronized BIST
+                                                          select and every
+                                                          wrapper's copy of it
+                                                          at 1, test_mode 0,
+                                                          scan_en 0
+tap       tck 20 ns, core clocks defined and idle         scan_en 0, TAP and
+                                                          its data registers
 ========= =============================================== =====================
 
 The slice has the modes func, shift, capture and bist. In shift mode the core
 and register clocks form one timing group, so a chain that changes domain
-does so through a lockup latch.
+does so through a lockup latch, and every path between the two clocks is
+timed. The top's shift mode leaves the address, data and write-enable pins
+of its nine macros untimed, because scan_en holds every macro enable low
+(section 6.1). The macro enables stay timed. The slice times its line buffer
+pins in shift, where they see only ``clk_core``.
+
+Implementation uses one more constraint set per level (flow), in which
+``scan_en`` and test mode are free and bounded by the 10 ns shift period, so
+that repair buffers them. At the top it keeps hold between ``clk_reg`` and
+``clk_core`` for the shift paths, except towards the macro pins above.
 
 =============
 3. Throughput
@@ -310,7 +329,24 @@ random owner pattern would give about 444 lines per 1,000 cycles.
 A slice link takes a line in four cycles, and a slice needs four credits per
 line. The ten credits per slice cover the credit loop of a line start
 (section 1.3), so one slice can take a sector in every cycle without waiting
-for credits. With eight, one slice took 799 sectors per 1,000 cycles.
+for credits.
+
+The following table gives the throughput figures of the testbench, from the
+bench runs of the sign-off of run 008.
+
+======================== ========================================= =======
+Bench run                Figure                                    Result
+======================== ========================================= =======
+``+test=workload``       lines per 1,000 cycles                    500
+``+test=random_owner``   lines per 1,000 cycles, random owners     500
+``+test=one_slice``      sectors per 1,000 cycles, every line      1,000
+                         owned by one slice
+``+test=stride0``        lines per 1,000 cycles, reductions onto   194
+                         a few lines
+======================== ========================================= =======
+
+The stride-0 run is bounded near 200, because an update to a sector waits
+five cycles for the previous result of that sector (section 4.3).
 
 The register port limits how often descriptors arrive. Eight writes and the
 push handshake take about 100 ns, the time in which the NoC delivers about 45
@@ -353,7 +389,7 @@ sequence[3:0]    allocation number of the newest result (entry index and a
 
 A sector is in the ALU while the issue pipeline holds it in stages 1 to 4.
 It is due when stage 5 holds it, five cycles after its last issue. The
-stage-5 record carries a follows bit when the issue was a slot-0 replay with
+stage-5 record carries a follows bit when the issue is a slot-0 replay with
 slot 1 parked.
 
 4.2 Issue
@@ -363,7 +399,7 @@ The issue stage has two ports in every cycle. The ALU port issues one update
 into the eight lanes. It takes the first of the following that can go.
 
 #. Slot-1 replay, when stage 5 holds a record with follows set. It always
-   issues, because its result entry was reserved, and takes the forwarded
+   issues, because its result entry is reserved, and takes the forwarded
    result as its old value.
 #. Dependent, when the FIFO head is an update to the stage-5 sector, the
    record has no follows bit and the result buffer has room (one free entry,
@@ -427,7 +463,7 @@ two entries, beside its own. Whether slot 1 of the held fill is parked is
 then not looked up on the path that consumes the FIFO head.
 
 A fill transferred in cycle c is written into a free holding entry at the
-end of c and can replay from c+1. A transfer goes only into an entry that was
+end of c and can replay from c+1. A transfer goes only into an entry that is
 free at the start of its cycle. The entry that a slot-0 replay releases in
 cycle c is read once more in the operand cycle c+1, and a fill transferred
 into it in c+1 is written only at the end of that cycle. Outside reset,
@@ -588,7 +624,7 @@ Result buffer entries           8          2
 Fill holding entries            2          2
 Updates                         unbounded  4, over two sectors of one line and
                                            one sector each of two more lines
-Update FIFO entries and credits 8          2 (message model only)
+Update FIFO entries and credits 10         2 (message model only)
 =============================== ========== ====================================
 
 The models leave out the FIFO depth and the credits (the issue model
@@ -735,20 +771,53 @@ the format (1 BF16), 512 for each combination.
 6. Memories
 ===========
 
-All 25 macros sit behind wrappers that hold the BIST input mux, a registered
-comparator and a sticky fail flop. The read data feed the function and the
-comparator, so no mux follows the read port. The following table lists them.
+6.1 Wrappers
+============
 
-===================== ================== ===== =========== ==================
-Wrapper               Macro              Count Ports       Use
-===================== ================== ===== =========== ==================
-rce_sram_1r1w_128x64  fakeregfile_128x64 8     1 read,     staging buffer
-                                                1 write
-rce_sram_1r1w_128x64  fakeregfile_128x64 4 per 1 read,     line buffer
-                                         slice 1 write
-rce_sram_1rw_64x256   fakeram7_64x256    1     1 read or   descriptor queue
-                                               write
-===================== ================== ===== =========== ==================
+All 25 macros sit behind wrappers. The following table lists them.
+
+===================== ================== ======= =========== ==================
+Wrapper               Macro              Count   Ports       Use
+===================== ================== ======= =========== ==================
+rce_sram_1r1w_128x64  fakeregfile_128x64 8       1 read,     staging buffer
+                                                 1 write
+rce_sram_1r1w_128x64  fakeregfile_128x64 4 per   1 read,     line buffer
+                                         slice   1 write
+rce_sram_1rw_64x256   fakeram7_64x256    1       1 read or   descriptor queue
+                                                 write
+===================== ================== ======= =========== ==================
+
+Each wrapper holds a register stage for the BIST controls, the BIST input
+mux, the scan-shift gate of the enables, a registered comparator and a
+sticky fail flop. The read data feed the function and the comparator, so no
+mux follows the read port.
+
+The register stage keeps a copy of the BIST select, read, write, address,
+background, expected value and clear beside the macro. Without it, one
+synchronized select drives the input muxes of several macros in one cycle,
+256 data pins at the queue macro alone, and its buffer tree takes about
+1.1 ns at the top (run 008). The BIST sequence therefore reaches the macro one cycle after the
+engine issues it (section 7.3). The wrappers are kept as hierarchy in
+synthesis, so that the BIST mode constraints find every copy of the select
+(``local_mode_reg``) by name.
+
+While ``scan_en`` is 1 the wrapper holds the macro's enables low. These are
+the read and write enables of the 128x64 and the chip enable of the 64x256,
+whose write enable acts only together with it. No macro reads or writes
+while the chains shift, whatever the scan flops in front of it hold, the
+wrapper's copy of the BIST select among them, and the macro contents are kept
+across a shift. The following table gives the source of each macro input.
+
+=============================== ==================== ===========================
+Condition                       Enables              Address, data, write enable
+=============================== ==================== ===========================
+``scan_en`` 1                   0                    as below, not used
+``scan_en`` 0, BIST copy 0      function             function
+``scan_en`` 0, BIST copy 1      BIST copy            BIST copy
+=============================== ==================== ===========================
+
+6.2 Macros and models
+=====================
 
 Both macros have active-high enables and registered read data, valid after
 the clock edge that follows the address. A write keeps every bit whose mask
@@ -826,18 +895,29 @@ from one placement order of the whole slice. The top cuts each clock domain
 into one horizontal stripe a chain, so every chain starts at the east end,
 beside the last slice's ``scan_out``, and runs west. Where a top chain goes
 from ``clk_core`` to ``clk_reg`` it passes a lockup latch on ``clk_core``. The
-chain lengths are given in the following table.
+chain lengths as stitched in run 005 are given in the following table.
 
-=========== ========================== =======================================
-Level       Flops per chain            Lockup latches
-=========== ========================== =======================================
-rce_slice   1,271 to 1,272             one at each chain end, at scan_out
-rce         5,627 to 5,633, with four   one at each change from clk_core to
-            slice segments             clk_reg
-=========== ========================== =======================================
+=========== ============================ =====================================
+Level       Flops per chain              Lockup latches
+=========== ============================ =====================================
+rce_slice   1,271 to 1,272               one at each chain end, at scan_out
+rce         5,627 to 5,633, with four    one at each change from clk_core to
+            slice segments               clk_reg
+=========== ============================ =====================================
 
 Each slice ``scan_out`` leaves from a latch that opens on the falling edge,
 so the slice keeps 30% of the period outside for it.
+
+The macros are not on a chain. While ``scan_en`` is 1 their enables are held
+low (section 6.1), so they keep their contents through a shift, and the top's
+shift mode leaves their address, data and write-enable pins untimed. The
+exception removes the hold paths from the descriptor words on ``clk_reg`` to
+the queue macro's write data, the top's worst shift paths at sign-off
+(-455.9 ps, run 005). In capture the macros work as in function. On the
+final netlists the scan shift check watches every macro enable while the
+chains shift, and a timing check confirms that the exception takes in every
+address, data and write-enable pin of the nine macros and no enable or clock
+pin.
 
 7.2 TAP
 =======
@@ -852,7 +932,8 @@ leaving Update-IR and are cleared by ``trst_n``, also with ``tck`` stopped.
 ``bist_mode`` and ``bist_start`` are synchronized into ``clk_core``, and the
 32-bit BIST status is synchronized into ``tck``. ``test_mode`` is static
 during test and is used directly for the reset bypass, and timing sets it by
-case analysis.
+case analysis. The core clocks are therefore stopped across the ``tck`` edge
+that changes it.
 
 IDCODE and MBIST_STATUS share one 32-bit shift stage, because neither has an
 update stage. ``tdo`` comes from a flop on the inverted ``tck`` that
@@ -876,15 +957,15 @@ operations, as the following table gives.
 ========== ====== ============ ============================ ==========
 Engine     Rows   Operations   Start to done (clk_core)     Time
 ========== ====== ============ ============================ ==========
-128x64     128    1,280        1,283 cycles                 1.43 us
-64x256     64     640          643 cycles                   0.71 us
+128x64     128    1,280        1,284 cycles                 1.43 us
+64x256     64     640          644 cycles                   0.72 us
 ========== ====== ============ ============================ ==========
 
 The count runs from the first ``clk_core`` edge that samples the
-synchronized ``bist_start`` high to the edge after which done is 1. Two
-cycles of the synchronizer and one ``tck`` edge come before it. Done rises
-one cycle after the last update of the fail flops, so a status word that
-shows an engine done also shows its final fail bits.
+synchronized ``bist_start`` high to the edge after which done is 1, both
+edges counted. Two cycles of the synchronizer and one ``tck`` edge come
+before it. Done rises one cycle after the last update of the fail flops, so
+a status word that shows an engine done also shows its final fail bits.
 
 An engine starts on a rising edge of its synchronized ``bist_start`` while
 its synchronized ``bist_mode`` is 1. A core reset or ``bist_mode`` at 0 stops
@@ -893,27 +974,33 @@ fall of ``bist_mode`` clears neither done nor the fail bits. The engines
 hold ``bist_clear`` high during a core reset, so the status reads 0 after
 it.
 
-While ``bist_mode`` is 1 each wrapper drives its macro from the ``bist_*``
-inputs and ignores the function inputs. The following table gives the
-compare timing of a BIST read.
+While the wrapper's copy of ``bist_mode`` is 1 the wrapper drives its macro
+from its copies of the ``bist_*`` inputs and ignores the function inputs. A
+change of ``bist_mode`` reaches the input mux one cycle after the engine sees
+it. The following table gives the compare timing of a BIST read.
 
 ====== ========================================= ==============================
 Cycle  Engine                                    Wrapper
 ====== ========================================= ==============================
-t      ``bist_read``, ``bist_address``,          macro samples the address,
-       ``bist_expect``                           compare enable and expected
+t      ``bist_read``, ``bist_address``,          controls registered
+       ``bist_expect``
+t+1                                              macro samples the address,
+                                                 compare enable and expected
                                                  value are registered
-t+1                                              read data at the macro
+t+2                                              read data at the macro
                                                  output, compared
-t+2                                              fail flop holds the result
+t+3                                              fail flop holds the result
 ====== ========================================= ==============================
 
-``bist_clear`` is registered in the engine, is 1 in the cycle after the
-start edge and clears every fail flop at the end of that cycle. Only the
+``bist_clear`` is registered in the engine and is 1 in the cycle after the
+start edge. The wrapper's copy is 1 one cycle later and clears the fail flop
+at the end of that cycle, long before the first read of the run. Only the
 comparator follows the macro read port.
 
 On the final routed netlist one simulation shows every macro passing, and a
-second with one injected fault shows that macro failing and no other.
+second with one injected fault shows that macro failing and no other. Both
+pass on the slice of run 008 and the top of run 005 (24 of 24 gate-level
+runs each). Neither netlist has the register stage of section 6.1.
 
 =============
 8. Floorplan
@@ -922,43 +1009,52 @@ second with one injected fault shows that macro failing and no other.
 8.1 Partition size
 ==================
 
-Each slice is a 2:1 rectangle standing on its short side, 65 um wide and 130
-um tall (8,450 um2). The size follows from 56% utilization, the figure that
-die cost sets, as the following table derives.
+The partition's outline is fixed by its measured size. The storage that the
+partition's sizes fix (update FIFO, result buffer, fill holding register,
+port registers and table) is about 5,700 flops on its own, whatever the lane
+count. The requirements start the floorplan at 56% utilization, and the
+slice stands as a 2:1 rectangle on its short side. The following table
+derives the outline.
 
-=============================================== ============
-Item                                            Value
-=============================================== ============
-fakeregfile_128x64 (8.36 x 33.60 um), 4         1,124 um2
-Area left for rows                              7,326 um2
-Standard-cell area at 56%                       4,103 um2
-Average cell area for 24,000 cells              0.171 um2
-=============================================== ============
+=============================================== ======================= =======
+Item                                            Value                   Run
+=============================================== ======================= =======
+Storage fixed by the partition's sizes          about 5,700 flops       001
+Synthesized slice at LANES = 8                  41,459 cells, 10,181    001
+                                                flops, 7,275 um2 of
+                                                cells and macros
+Synthesized slice in the flow                   42,024 cells            007
+Four fakeregfile_128x64 (8.36 x 33.60 um)       1,124 um2
+Cells and macros, scan flops and 6% growth      about 8,650 um2         007
+Core at 56% utilization                         15,443 um2
+Core at 2:1 on the site grid (0.054 x 0.27 um)  87.858 x 175.770 um
+Core margin on each side, two rows              0.54 um
+Die                                             88.938 x 176.850 um,
+                                                15,729 um2
+Goal, with half a percent for rounding to rows  at most 15,800 um2
+=============================================== ======================= =======
 
-The average of 0.171 um2 matches a mix of about one quarter scan flops
-(SDFHx1, 0.36 um2) and three quarters logic at about 0.11 um2. The first
-synthesis fixes the outline.
+The cell area is taken with the scan flops swapped in and 6% added for the
+buffers that placement and repair insert. The flow takes the core as fixed
+dimensions (``CORE_WIDTH`` and ``CORE_HEIGHT``), so the outline and the
+slice views that the top is built against do not move when the netlist
+changes. The built slice of run 008 has
+52,438 cells before post-route repair and 8,334 um2 of standard cells at
+sign-off, which with the macros fill 61% of the core.
 
-A pre-layout synthesis of the slice (ASAP7 SS mapping, before scan
-insertion) has about 41,500 cells, of which about 10,200 are flops, with an
-average of 0.147 um2, or 0.165 um2 once the flops are scan flops. The
-storage that the partition's sizes fix is alone about 5,700 flops, and four
-lanes instead of eight would save only about 7,000 cells. At 41,500 cells,
-56% needs 12,200 um2 of rows and 13,300 um2 with the macros, a 2:1 outline
-of about 82 x 163 um, and the die of section 8.2 grows to about 358 x 223
-um. The flow's synthesis of run 007 has 42,024 cells, and its floorplan at
-56%, with scan flops and an allowance for placement repair, is 88.9 x
-176.9 um, from which section 8.2 derives the die.
+``LANES`` is 8. At 8 lanes each slice retires one sector per cycle, twice the
+share of the NoC rate that a slice must carry (section 3). Four lanes would
+need a two-pass ALU schedule, which is not implemented, and would leave no
+margin over the NoC rate. They would remove only about 7,300 cells (run 001),
+because most of the partition is the storage above.
 
 Two line buffer macros stand in a column against the west edge (mirrored,
-pins facing east) and two against the east edge, at mid-height. A column of
-two is 67.2 um, or about 71 um with its halos, which is taller than the 65 um
-lower half of the slice. The ALU lanes for data bits 127:0 sit on the west
-side and those for bits 255:128 on the east side, below and beside the macro
-columns and above the L2 pins. The update FIFO sits beside the lanes and the
-table fills the upper middle. The split of area between the halves is set
-from the first synthesis so that neither half runs far above the average
-utilization.
+pins facing east) and two against the east edge. Each column is centred at
+mid-height, with 2.16 um between its macros, and spans 53.8 to 123.1 um. The
+ALU lanes for data bits 127:0 sit on the west side and those for bits
+255:128 on the east side, below and beside the macro columns and above the
+L2 pins. The update FIFO sits beside the lanes and the table fills the upper
+middle.
 
 8.2 Die and channels
 ====================
@@ -970,22 +1066,31 @@ the macro halos, are cut, because a rail that short can fall between two M5
 straps and be left unconnected. A strip across the north holds the top's own
 logic and macros. The following table derives the die.
 
-=============================================== ==============
+=============================================== ================
 Item                                            Value
-=============================================== ==============
-Slice, 56% utilization at 2:1                   88.9 x 176.9 um
-Slice row, 4 x 88.9 um + 3 x 5 um               370.8 um
-Die width, with 6 um at each end                382.9 um
-Top strip                                       55 um
-Die height, with 4.3 um along the south edge    238.4 um
+=============================================== ================
+Slice                                           88.938 x 176.850 um
+Slice row, 4 slices and 3 channels of 5 um      370.752 um
+Core width, with 5 um at each end               380.754 um
+Die width, 1.08 um core margin at each side     382.914 um
+Core height, slice, 4.32 um margin, 55 um strip 236.250 um
+Die height, 1.08 um core margin at each side    238.410 um
 Die area                                        91,290 um2
-=============================================== ==============
+Goal, with half a percent for rounding to rows  at most 91,800 um2
+=============================================== ================
+
+The core width is rounded up to the site grid and the core height to the
+row grid. The south margin lies between the slices and the core edge. As
+placed on the grid in run 008, the slices stand at x = 6.048, 100.080,
+193.968 and 288.000 um and y = 5.424 um, and the channels are 4.95 to 5.09
+um wide.
 
 The top strip is 55 um high so that the descriptor queue macro (33.25 x
 46.80 um) fits with its halo. The strip holds 3,803 um2 of macros (eight
-staging macros and the queue) and about 2,700 um2 of the top's own cells.
-The cells therefore fill about a quarter of the strip's free area, which
-leaves room for the buffers of the 512-bit stream and the link repeaters.
+staging macros and the queue) and 4,383 um2 of the top's own cells at global
+routing (run 008). The cells fill about a quarter of the strip's free area,
+which leaves room for the buffers of the 512-bit stream and the link
+repeaters.
 
 8.3 Pins and layers
 ===================
@@ -998,18 +1103,24 @@ in the east half. The register port, TAP, scan ports, ``clk_reg`` and the
 resets are on the west edge. Each slice has its L2 pins on its south edge and
 its link pins on its north edge.
 
-The slices route on M1 to M6 with their supply pins on M6. The top routes
-signals on M1 to M7, and over the slices on M7 only. M8 and M9 carry only
-the top's power mesh.
+The slices route signals on M2 to M6 and carry their supply pins on M6, and
+their abstract blocks M1 to M6 over the whole outline. The top routes
+signals on M2 to M7 and clocks on M4 to M7. Over the slices only M7 is open
+to it, and M7 is nearly solid power there (section 9). M8 and M9 carry only
+the top's power mesh. The pin positions of the built top are given in the
+rce Integration Notes, section 6.2.
 
 8.4 Top placement
 =================
 
 The eight staging macros stand in a row under the NoC pins, centred over
-slices 1 and 2, in about 100 x 34 um. The distributor sits under them and
-drops each link onto its slice's north edge. The queue macro, the register
-port, the TAP and the top BIST engines sit at the west end beside their
-pins.
+slices 1 and 2, 5 um apart and 6 um below the north edge of the core. The
+row spans x = 140.5 to 242.4 um and y = 197.8 to 231.4 um. The distributor
+sits under them and drops each link onto its slice's north edge. The queue
+macro stands 12 um from the west edge of the core, mirrored so that its pins
+face east, and the register port, the TAP and the top BIST engines sit
+beside it near their pins. Every macro and slice has a placement keep-out of
+1 um.
 
 8.5 Clock trees
 ===============
@@ -1045,7 +1156,27 @@ its views state (``rce_slice_SS_clock.txt``). The top's register tree is
 delayed at its root until the slice registers and the top's registers meet
 at SS. The tree of ``clk_reg`` is then delayed at its root to the mean
 arrival of ``clk_core``, because in shift mode the tester drives both clocks
-in phase and every path between them is timed. ``tck`` has a tree of its own.
+in phase and every path between them is timed. This is done before the SRAM
+taps are chosen, since the queue macro's write data come from ``clk_reg``
+registers and its tap is judged against their final arrival. ``tck`` has a
+tree of its own.
+
+The following table gives the built clock figures, each with its run.
+
+=============================================== =================== =======
+Figure                                          Value               Run
+=============================================== =================== =======
+Slice, clock pin slew at TT                     54.6 ps             008
+Slice, skew between port registers              27.5 ps             008
+Slice, hold buffers added after routing         2,189               008
+Top, mean arrival at the slice clock pins at SS 160.8 ps            007
+Top, mean arrival at the registers at SS        about 427 ps        007
+Top, ``clk_reg`` against the core mean at SS    -7.0 ps             007
+Top, hold buffers after the clock tree          3,045               008
+=============================================== =================== =======
+
+The top's figures come from the flow's own reports at the clock tree stage,
+with placement parasitics.
 
 ==============
 9. Power plan
@@ -1053,10 +1184,27 @@ in phase and every path between them is timed. ``tck`` has a tree of its own.
 
 Bumps lie on a 50 um grid on M9 in a checkerboard of VDD and VSS, so each
 rail has one bump per 5,000 um2. The grid is centred on the die (382.9 x
-238.4 um), which holds 8 x 5 bumps, 20 for each rail. Each bump is modelled
-as source points on every M9 strap under its 16 um pad, not as one point,
-because a single point per bump overstates the drop several times. The
-points are generated from the top's power grid (``make bumps``).
+238.4 um), which holds 8 x 5 bumps, 20 for each rail. The bump in the
+south-west corner, at (16.46, 19.21) um, is VDD.
+
+Under each bump, M9 and M8 carry only the bump's own rail across a square
+landing pad of 16 um. The other rail's straps stop 1 um short of the pad,
+and the tracks they leave inside it take the bump's rail, with vias at every
+crossing, so the bump feeds every strap under it on both layers. The drop
+analysis models each bump as source points 2 um apart along every M9 strap
+of its rail under the pad, not as one point, because a single point per bump
+overstates the drop several times. The points are generated from the top's
+power grid (``make bumps``).
+
+The pad size is set by the strap pitch and by what the other rail keeps. Each
+rail has a 2 um strap every 6 um on M8 and on M9, so a 16 um pad holds two or
+three straps of its own rail on each layer and fills the two or three tracks
+of the other rail, five or six straps in all. Along a row or column of bumps
+the rails alternate every 50 um, so a strap of the other rail loses 18 um
+(the pad and its 1 um spacing at each end) in every 100 um, and keeps 82% of
+its length and all its vias outside the pads. A larger pad would take a
+larger part of the other rail's straps in the same places where that rail
+collects the current of its own neighbouring bumps.
 
 The following table gives the top's straps. M8 and M9 use the widest strap
 that the DRC deck allows (2 um) at its smallest spacing between long edges
@@ -1080,7 +1228,7 @@ sets the grid.
 ============================== ========= =========== ===============
 Region                         Macros    Power       Density
 ============================== ========= =========== ===============
-Slice (15,730 um2)             4 x 3 mW  12 mW       0.76 W/mm2
+Slice (15,729 um2)             4 x 3 mW  12 mW       0.76 W/mm2
 Staging row (100 x 34 um)      8 x 3 mW  24 mW       7.1 W/mm2
 Die (91,290 um2)               25        77 mW       0.84 W/mm2
 ============================== ========= =========== ===============
@@ -1092,6 +1240,26 @@ add, so the 2.4% is shared as section 10 gives. The top's M8 and M9 carry
 only power and can be wide and dense, and denser still over the staging
 row. The slice's M5 and M6 straps share tracks with signals, so the slice
 takes the smaller share.
+
+The following table gives the built power and drop figures. The power and
+the drop rest on the typical-only SRAM Liberty and the macro powers above,
+so all of them are estimates.
+
+=========================================== ===================== ==========
+Figure                                      Value                 Run
+=========================================== ===================== ==========
+Slice power in the workload                 51.7 mW               010
+Top power in the workload, without slices   87.7 mW               005
+Slice drop, worst rail                      0.43% (2.98 mV), at   010
+                                            the clock buffer of a
+                                            line buffer macro
+Top drop at sign-off, with landing pads     2.03% VDD, 2.15% VSS  010
+=========================================== ===================== ==========
+
+The slice meets its 0.6% share. The top's drop lies over the staging row,
+whose eight macros draw 24 mW in 100 x 34 um. Everywhere else on the top it
+stays under 1.1% (run 010). The next step is a denser M6 and M7 grid over
+the staging row.
 
 ===========
 10. Budgets
@@ -1129,12 +1297,15 @@ On-chip variation              5%                      every mode and corner
 ============================== ======================= =======================
 
 The issue cycle budget leaves about 40 ps of margin at SS, so the SRAM clock
-pins are placed on the register clock tree and not on a separate macro
-tree. The
-slice matches the next FIFO head one cycle ahead and starts the issue cycle
-from a registered 16-bit match vector. Before layout, with ideal clocks, the
-issue path from that vector is about 283 ps, the paths from the ready pins
-about 279 ps and the forwarding loop about 930 ps, because the lane
-registers its operands first. The link
-split gives the top the long M7 route from the distributor to the slice pin.
-Every slice logic path stays within about 20 gate levels per cycle.
+pins are placed on the register clock tree and not on a separate macro tree.
+The slice matches the next FIFO head one cycle ahead and starts the issue
+cycle from a registered 16-bit match vector. The link split gives the top
+the long M7 route from the distributor to the slice pin. Every slice logic
+path stays within about 20 gate levels per cycle.
+
+The slice meets every budget at sign-off (run 010). Its worst setup path
+ends at a lane's old-operand register with +0.15 ps, and its worst hold has
++5.1 ps. The top misses setup by 148.6 ps on a distributor path and hold by
+23.7 ps at FF (run 010). The wrapper register stage of section 6.1 and the
+shift-mode exception of section 2.3 removed the BIST select path and the
+shift hold into the queue macro, which were the top's worst paths before.

@@ -160,12 +160,33 @@ stopped before global routing.
      -
      - 37,784
      - 91,290 (die)
+   * - 010
+     - rce_slice
+     - GDS, ECO, sign-off (PASS)
+     - +0.15
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 111,496 with fill
+     - 15,729 (die)
+   * - 010
+     - rce
+     - GDS, sign-off (FAIL)
+     - -148.6
+     - -3,293
+     - -23.7
+     - 0
+     - 0
+     -
+     - 91,290 (die)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
-``006_flow_fixes.rst``, ``007_clock_balance.rst`` and ``008_macro_clocks.rst``.
+``006_flow_fixes.rst``, ``007_clock_balance.rst``, ``008_macro_clocks.rst``,
+``009_bench.rst`` and ``010_closure.rst``.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
-``rce_place.png``, the routed pictures of runs 005 (top) and 008 (slice) are
+``rce_place.png``, the routed pictures of run 010 are
 ``rce_final.png`` and ``rce_slice_final.png``, and the top of run 008 after
 global routing is ``rce_global_route.png``. From run 005 on, slack, hold and DRC are sign-off's,
 from its own extraction at SS and FF, and TNS is the sum over the missing

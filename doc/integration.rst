@@ -1,0 +1,542 @@
+.. =============================================================================
+.. integration.rst          Chip integration notes for rce
+.. =============================================================================
+
+###########################################################
+rce Reduction-on-Store Copy Engine: Integration Notes
+###########################################################
+
+========
+1. Block
+========
+
+The engine ``rce`` is delivered as one hard block in ASAP7. It holds four
+placements of the partition ``rce_slice`` along its south edge and a strip
+across the north with the top's own logic and macros. It is built for
+900 MHz at the SS corner (0.63 V, 100 C), with hold met at FF. Its function,
+ports and registers are given in the rce Interface Specification, and its
+design in the rce Specification. The following table summarizes the block.
+
+=============================== ==============================================
+Item                            Value
+=============================== ==============================================
+Die                             382.914 x 238.410 um (91,290 um2)
+Partitions                      4 x ``rce_slice``, 88.938 x 176.850 um each
+Macros                          24 fakeregfile_128x64, 1 fakeram7_64x256
+Clocks                          ``clk_core`` 900 MHz, ``clk_reg`` 200 MHz,
+                                ``tck`` 50 MHz
+Supply                          VDD and VSS, one domain, 0.7 V nominal
+Bumps                           40 on M9 at a 50 um pitch
+Test                            full scan on 8 chains, IEEE 1149.1 TAP,
+                                March C- BIST on every macro
+=============================== ==============================================
+
+The block is not signed off. The partition gives ``SIGNOFF PASS`` (run 008),
+and the top's last sign-off, in run 005, gives ``SIGNOFF FAIL``. Section 7
+lists every open item.
+
+=========
+2. Clocks
+=========
+
+The block takes three clocks. The following table gives them by mode. The
+modes are those of the rce Specification, section 2.3.
+
+========== ======================= ========= ============================== ===========================
+Clock      Function, capture, BIST Shift     Relation                       Domain
+========== ======================= ========= ============================== ===========================
+clk_core   1.111 ns                10 ns     asynchronous to the others,    NoC, L2 ports, queue,
+                                             in phase with ``clk_reg`` in   staging, slices, BIST
+                                             shift
+clk_reg    5 ns                    10 ns     asynchronous to the others,    register port
+                                             in phase with ``clk_core`` in
+                                             shift
+tck        20 ns                   20 ns     asynchronous to the others     TAP
+========== ======================= ========= ============================== ===========================
+
+The chip must meet the following rules for the clocks.
+
+* The constraints allow 33 ps of setup and 8 ps of hold uncertainty on every
+  clock. Jitter at the clock pins must stay within it.
+* Every input, the clock pins among them, is timed as driven by a
+  BUFx2_ASAP7_75t_R.
+* In shift mode the tester drives ``clk_core`` and ``clk_reg`` from one
+  source, in phase. Chains cross between the two domains through lockup
+  latches, and every path between them is timed in that mode.
+* ``clk_core`` and ``clk_reg`` must run during the core and the register
+  reset, because both domains reset synchronously behind their
+  synchronizers.
+* ``tck`` may stand still in mission mode and during ``trst_n``.
+* The core clocks must be stopped across the rising edge of ``tck`` that
+  leaves Update-IR whenever the instruction change sets or clears test mode
+  (loading SCAN or leaving it). Test mode is static in timing and bypasses
+  the reset synchronizers.
+
+The port budgets of section 5.1 count from the mean clock arrival at the
+block's own registers, not from the clock pin. The chip's registers that
+talk to the block must therefore be clocked as late as the block's
+registers. The mean arrival at the ``clk_core`` registers is about 427 ps
+after the pin at SS, and the ``clk_reg`` tree is delayed to within 7 ps of
+it (run 007, flow figures at the clock tree stage).
+
+=========
+3. Resets
+=========
+
+Each clock domain has its own active-low reset pin, asynchronous at the pin.
+The following table gives their minimum lengths and the clocks that must run
+during them. What each reset clears is given in the rce Interface
+Specification, section 8.
+
+============ ======================================== ================== ==================================
+Reset        Minimum length                           Clocks that run    Domain in reset
+============ ======================================== ================== ==================================
+rst_core_n   40 ns, at least 36 ``clk_core`` cycles   clk_core, clk_reg  from the third ``clk_core`` edge
+             and 4 ``clk_reg`` cycles                                    after the pin falls
+rst_reg_n    4 ``clk_reg`` cycles (20 ns)             clk_reg, clk_core  from the third ``clk_reg`` edge
+                                                                         after the pin falls
+trst_n       10 ns                                    none               at once, without a clock
+============ ======================================== ================== ==================================
+
+The constraints bound each reset pin inside the block to one cycle of its
+domain (half a ``tck`` cycle for ``trst_n``) and give it no hold relation,
+so the chip may drive it from any clock or from none. The NoC source and
+the four L2 slices are in the core reset domain and must be reset by the same
+``rst_core_n``, so that a core reset drops every transfer in flight on both
+sides.
+
+The following steps bring the block up at power-on.
+
+#. Hold ``rst_core_n``, ``rst_reg_n`` and ``trst_n`` low from power-on.
+   ``trst_n`` puts the TAP in Test-Logic-Reset with ``tck`` stopped, so test
+   mode and the BIST selects are 0 from the start. It may stay low for the
+   whole of mission mode.
+#. Start ``clk_core`` and ``clk_reg`` and keep both resets low for their
+   minimum lengths with the clocks running.
+#. Release ``rst_reg_n`` and ``rst_core_n``. Either order works. With the
+   register reset released first, STATUS reads 0x3 until the core domain
+   leaves reset and 0x2 after it.
+#. Wait until STATUS.core_in_reset reads 0, and write 1 to STATUS bit 1 to
+   clear core_reset_seen before the first descriptor.
+
+While SCAN is the current instruction the reset synchronizers are bypassed,
+and ``rst_core_n`` and ``rst_reg_n`` drive their domains directly. The
+tester then applies them synchronously to its shift and capture clocks.
+
+=======
+4. Test
+=======
+
+4.1 Test pins
+=============
+
+There is no test mode pin, because test mode is entered through the TAP.
+The following table lists the test pins and their mission-mode values.
+
+============ === ===== ============================================== =====================
+Pin          Dir Width Function                                       Mission mode
+============ === ===== ============================================== =====================
+scan_en      in  1     shift enable, test enable of every clock gate, 0
+                       holds every macro enable low while 1
+scan_in      in  8     chain inputs, chain i at bit i                 any, usually 0
+scan_out     out 8     chain outputs, chain i at bit i                unconnected
+tck          in  1     TAP clock                                      may be stopped
+trst_n       in  1     TAP reset, active low, asynchronous            low, or high with
+                                                                      the TAP idle
+tms          in  1     TAP mode select, sampled on the rising edge    any while ``trst_n``
+                                                                      is low
+tdi          in  1     TAP data in, sampled on the rising edge        any
+tdo          out 1     TAP data out, changes on the falling edge      unconnected
+============ === ===== ============================================== =====================
+
+``scan_en`` must be 0 in mission mode. At 1 it opens every clock gate and
+stops every SRAM macro from reading or writing.
+
+4.2 TAP instructions
+====================
+
+The instruction register has 4 bits, is shifted LSB first and captures 0001
+in Capture-IR. Test-Logic-Reset makes IDCODE the current instruction. The
+following table gives the instructions.
+
+============== ======= ================ ==========================================
+Instruction    Code    Data register    Effect
+============== ======= ================ ==========================================
+IDCODE         0001    32-bit IDCODE    none
+SCAN           0010    1-bit bypass     test mode 1
+MBIST          0011    1-bit bypass     BIST select and start 1, a run starts
+                                        when MBIST becomes current
+MBIST_STATUS   0100    32-bit status    BIST select 1, status captured in
+                                        Capture-DR
+BYPASS         1111    1-bit bypass     none
+other codes            1-bit bypass     as BYPASS
+============== ======= ================ ==========================================
+
+The mode outputs change at the rising edge of ``tck`` that leaves Update-IR.
+The IDCODE reads 0x1ACE0001. Its manufacturer identity (bits 11:1) is 0 and
+must be set for the chip in the TAP's IDCODE constant before tape-out. The
+data registers, the status bit map and the ``tdo`` timing are given in the
+rce Interface Specification, section 6.1.
+
+4.3 Scan
+========
+
+The tester runs scan through the following steps.
+
+#. Reset the TAP with ``trst_n`` low, or with five ``tck`` cycles with
+   ``tms`` high.
+#. Stop ``clk_core`` and ``clk_reg``.
+#. Shift 0010 into the instruction register and pass Update-IR, so that
+   SCAN becomes current and test mode rises. Go to Run-Test/Idle and keep
+   the TAP there, with ``tck`` running or stopped, for the rest of the test.
+#. Drive ``rst_core_n`` and ``rst_reg_n`` high, or as the pattern needs,
+   in step with the tester's clocks.
+#. Set ``scan_en`` to 1 and shift every chain from ``scan_in[i]`` to
+   ``scan_out[i]`` with ``clk_core`` and ``clk_reg`` in phase at 10 ns. A top
+   chain holds 5,627 to 5,633 flops with its four slice segments (run 005),
+   and ``scan_out`` is unknown until the chain has been loaded.
+#. Set ``scan_en`` to 0 and apply the capture pulses at speed, ``clk_core``
+   at 1.111 ns and ``clk_reg`` at 5 ns.
+#. Set ``scan_en`` to 1 and shift the response out while the next pattern
+   shifts in.
+#. To leave scan, stop the core clocks, load IDCODE or BYPASS (or pull
+   ``trst_n`` low), and then apply a core and a register reset of their
+   minimum lengths with the clocks running, since the scan state of every
+   flop is arbitrary.
+
+The macros are not on a chain. While ``scan_en`` is 1 their enables are
+held low, so they keep their contents through a shift. In capture they read
+and write as in function.
+
+4.4 Memory BIST
+===============
+
+March C- runs at 900 MHz on all 25 macros at once and overwrites every
+macro. It is therefore run while the engine is idle (LEVEL reads 0 and the
+NoC source holds no data for it), and a core reset follows it before the
+next descriptor. The host runs BIST through the following steps.
+
+#. Run ``clk_core`` at 1.111 ns and ``clk_reg`` at 5 ns, with both resets
+   released. A core reset during a run stops it and clears the status.
+#. Load MBIST (0011). At the rising edge of ``tck`` that leaves Update-IR
+   the BIST select and start rise. The engines see them two or three
+   ``clk_core`` cycles later, take every macro and start.
+#. Stay in Run-Test/Idle for at least 80 ``tck`` cycles (1.6 us at 20 ns).
+   The longest engine needs 1,284 ``clk_core`` cycles (1.43 us) after the
+   start has passed its synchronizer.
+#. Load MBIST_STATUS (0100). The BIST select stays 1, so the memories stay
+   with BIST. Pass Capture-DR and shift the 32 status bits out of ``tdo``,
+   LSB first.
+#. A pass reads 0x7E000000, with the six done bits (30:25) at 1 and the 25
+   fail bits (24:0) at 0. If any done bit is 0, go back to Capture-DR and
+   shift the status again.
+#. To run again, load MBIST once more after MBIST_STATUS.
+#. Load IDCODE or BYPASS, which returns the memories to the function and
+   keeps the status. Then apply a core reset and clear
+   STATUS.core_reset_seen before the first descriptor.
+
+A fail bit names one macro, as the rce Interface Specification, section 6.1
+gives. The testbench run ``+test=bist`` follows these steps, and
+``+test=bist_fault`` shows one injected fault failing its macro alone.
+
+=========
+5. Timing
+=========
+
+5.1 Port budgets
+================
+
+Every budget is an outside delay that counts from the mean clock arrival at
+the block's own registers of that clock (section 2). Every input is driven
+by a BUFx2_ASAP7_75t_R and every output drives 5 fF. The following table
+gives the budgets, which hold in every mode. The minimum outside delay is 0
+on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``noc_valid``, ``noc_data``, ``noc_last``
+     - clk_core
+     - 500 ps
+     -
+   * - ``noc_ready``
+     - clk_core
+     -
+     - 500 ps
+   * - ``l2_n_rd_ready``, ``l2_n_fill_valid``, ``l2_n_fill_tag``,
+       ``l2_n_fill_data``, ``l2_n_wb_ready``
+     - clk_core
+     - 445 ps
+     -
+   * - ``l2_n_rd_valid``, ``l2_n_rd_addr``, ``l2_n_rd_tag``,
+       ``l2_n_fill_ready``, ``l2_n_wb_valid``, ``l2_n_wb_addr``,
+       ``l2_n_wb_data``
+     - clk_core
+     -
+     - 445 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - clk_reg
+     - 2.5 ns
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - clk_reg
+     -
+     - 2.5 ns
+   * - ``tms``, ``tdi``
+     - tck, rising edge
+     - 10 ns
+     -
+   * - ``tdo``
+     - tck, falling edge
+     -
+     - 10 ns
+   * - ``scan_en``, ``scan_in``
+     - clk_core
+     - half a period
+     -
+   * - ``scan_out``
+     - clk_core
+     -
+     - half a period
+
+The scan budgets are 5 ns in shift, where the core clock has a 10 ns period.
+``tdo`` is launched on the falling edge of ``tck`` and strobed on the next
+falling edge, so its budget counts from the falling edge. Every output of
+the core and register domains comes from a flop, and no output depends
+combinationally on an input.
+
+5.2 Constraints by mode
+=======================
+
+Each mode has its own SDC at each level. The chip times the block with the
+top's files, and the partition's files time ``rce_slice`` on its own. The
+following table gives them.
+
+========= ==================================== ================================= =================================
+Mode      Use                                  Top                               Partition
+========= ==================================== ================================= =================================
+func      mission mode                         ``constraints/rce_func.sdc``      ``constraints/rce_slice_func.sdc``
+shift     scan shift                           ``constraints/rce_shift.sdc``     ``constraints/rce_slice_shift.sdc``
+capture   at-speed scan capture                ``constraints/rce_capture.sdc``   ``constraints/rce_slice_capture.sdc``
+bist      memory BIST                          ``constraints/rce_bist.sdc``      ``constraints/rce_slice_bist.sdc``
+tap       TAP access while the core runs       ``constraints/rce_tap.sdc``
+flow      implementation only                  ``constraints/rce_flow.sdc``      ``constraints/rce_slice_flow.sdc``
+========= ==================================== ================================= =================================
+
+Every top file reads ``constraints/rce_ports.sdc`` for the derates, drivers,
+budgets and crossings, and every partition file reads
+``constraints/rce_slice_ports.sdc``. Both take the mean clock arrival from
+the sign-off command's SDC helper, which the chip's timer must also load.
+On-chip variation is 5% early and late. The SRAM macros have a typical view
+only and carry 10% instead.
+
+The following exceptions apply.
+
+* Paths between the three clocks pass synchronizers or qualified crossings.
+  Each is bounded by one period of the receiving clock and has no hold
+  check. In shift, ``clk_core`` and ``clk_reg`` form one group and every
+  path between them is timed.
+* In shift, the address, data and write-enable pins of the top's nine macros
+  are untimed, because ``scan_en`` holds every macro enable low. The enables
+  stay timed.
+* In BIST, case analysis holds the synchronized BIST select and every
+  wrapper's copy of it at 1.
+* ``scan_en`` is set by case analysis in every sign-off mode, and test mode
+  in every mode but tap, in which the TAP changes it. The flow mode leaves
+  both free, bounded by 10 ns, so that repair buffers them.
+
+===========
+6. Physical
+===========
+
+6.1 Outline
+===========
+
+The outline follows from the fixed partition size, as the rce Specification,
+section 8 derives. The following table gives the built outline, as placed
+in run 008.
+
+=============================== ==============================================
+Item                            Value
+=============================== ==============================================
+Die                             0 to 382.914 um by 0 to 238.410 um
+Core                            1.08 to 381.834 um by 1.08 to 237.330 um
+Partitions                      lower-left corners at x = 6.048, 100.080,
+                                193.968 and 288.000 um, y = 5.424 um
+Channels between partitions     4.95 to 5.09 um
+Staging macros                  x = 140.5 to 242.4 um, y = 197.8 to 231.4 um
+Queue macro                     x = 13.1 to 46.3 um, y = 184.6 to 231.4 um
+Die area goal                   at most 91,800 um2 (partition 15,800 um2)
+=============================== ==============================================
+
+6.2 Pins
+========
+
+Every pin stands on the die edge. The following table gives the pins by
+edge, with the spans that the floorplan of run 008 placed them in.
+
+====== ================================================ ============= ===========================
+Edge   Pins                                             Layers        Span
+====== ================================================ ============= ===========================
+north  ``noc_data[511:0]``, each above the staging      M5, M3        x = 139.3 to 243.7 um
+       macro that stores it
+north  ``noc_valid``, ``noc_last``, ``noc_ready``,      M5            x = 191.4 to 191.5 um
+       ``clk_core``
+south  ``l2_n_*``, each below the partition pin it      M5, M3        x = 7.1 to 375.9 um
+       feeds or is driven by
+west   ``clk_reg``, ``rst_reg_n``, ``reg_*``,           M4, M6        y = 183.4 to 236.4 um
+       ``rst_core_n``, ``tck``, ``trst_n``, ``tms``,
+       ``tdi``, ``tdo``, in that order from the south
+west   ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` M4            y = 83.9 to 95.9 um
+east   none
+====== ================================================ ============= ===========================
+
+Layers alternate from pin to pin where two are given. Under each partition
+the L2 data bits 127:0 lie in its west half and bits 255:128 in its east
+half, with the fill data on M5 and the writeback data on M3, and the control
+pins lie between them, 37 to 52 um from the partition's west edge. The
+``noc_data`` bits follow the order of the staging macros, 64 bits per macro.
+The scan pins stand at the height of the partitions' own scan pins.
+
+6.3 Layers and keep-outs
+========================
+
+The block uses every layer up to M9 over its whole die, so the chip routes
+nothing across it and reaches the pins from outside the edge, on the pin's
+own layer. The following table gives the use of the layers.
+
+============ ================================================================
+Layers       Use
+============ ================================================================
+M1, M2       cell rails and local wiring
+M2 to M7     top signals, clocks on M4 to M7
+M1 to M6     partition signals and power, blocked in the partition's abstract
+M7           top power straps, nearly solid over the partitions
+M8, M9       top power mesh only, 2 um straps at a 6 um pitch, bump pads
+M9           supply pins and bump landing
+============ ================================================================
+
+Inside the block every macro and every partition has a placement keep-out of
+1 um, rows narrower than 6 um (the 5 um gaps between staging macros and the
+channels between partitions) are cut and carry wires only, and no pin stands
+within 2 um of a die corner. The rows stop 1.08 um inside the die edge.
+
+6.4 Supply and bumps
+====================
+
+The block has one supply domain, VDD and VSS, at 0.7 V nominal. Its supply
+pins are the M9 straps of its own mesh, and the chip feeds them through
+bumps placed on the block. The following table gives the bump pattern.
+
+=============================== ==============================================
+Item                            Value
+=============================== ==============================================
+Pitch                           50 um in both directions
+Pattern                         checkerboard of VDD and VSS, 8 columns by
+                                5 rows, centred on the die
+Count                           20 VDD, 20 VSS
+Layer and pad                   M9, 16 um square landing pad
+First bump                      VDD at (16.457, 19.205) um, in the south-west
+                                corner
+Net of a bump                   VDD where column + row is even, VSS where odd
+=============================== ==============================================
+
+Under each bump, M9 and M8 carry only the bump's own rail across the pad.
+The other rail's straps stop 1 um short of it, and the tracks they leave take
+the bump's rail, so the bump feeds every strap under it on both layers. The
+sign-off drop analysis feeds each bump at points 2 um apart along every M9
+strap under its pad, from the generated bump file (``make bumps``). The
+chip's bump map must place the bumps exactly on this grid for the drop
+figures to hold.
+
+6.5 IR drop and power
+=====================
+
+The block may drop 3% per rail at 1.25 times the power of its peak workload,
+which is 2.4% at that power. The block uses the whole 2.4% below the bumps,
+so the drop in the package and in the bumps themselves is the chip's. The
+following table gives the shares and the built figures, which are estimates
+because they rest on the typical-only SRAM Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 48 12
+
+   * - Share
+     - Limit
+     - Built
+     - Run
+   * - Top, bumps to partition pins
+     - 1.8%
+     - 2.03% VDD and 2.15% VSS at sign-off, over the staging row
+     - 010
+   * - Partition, pins to cells
+     - 0.6%
+     - 0.43%
+     - 010
+   * - Sum of both levels
+     - 2.4%
+     - about 2.6% (2.15% and 0.43%)
+     - 010
+
+The block draws about 295 mW in the workload, or about 420 mA at 0.7 V. This
+is the sum of the top's 87.7 mW without the partitions (run 005) and four
+partitions of 51.7 mW (run 010), and is an estimate.
+
+=============
+7. Open items
+=============
+
+Every miss that sign-off or the project's own checks report stands in the
+pending list of the sign-off configuration with its figure. The following
+table lists them with the other open items of the run records. Runs are
+named by the titles of their records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - Item
+     - Figure
+     - Run
+   * - Top setup
+     - -148.6 ps at SS on a distributor path (136 endpoints), output setup
+       -106.6 ps on ``scan_out[1]``
+     - Run 010: Closure at One Commit
+   * - Top hold
+     - -23.7 ps at FF (180 endpoints), -2.8 ps at TT
+     - Run 010: Closure at One Commit
+   * - Top electrical
+     - signal slew up to 0.656 ns against 0.32 ns at 36 pins
+     - Run 010: Closure at One Commit
+   * - Top clocks
+     - clock pin slew 126.1 ps against 60 ps at TT, port skew 112.4 ps
+       against 55.6 ps
+     - Run 010: Closure at One Commit
+   * - Top IR drop
+     - 2.03% VDD and 2.15% VSS against 1.8%, over the staging row
+     - Run 010: Closure at One Commit
+   * - IR sum of both levels
+     - about 2.6% against 2.4%
+     - Run 010: Closure at One Commit
+   * - Flat timing of both levels
+     - setup -199.8 ps at SS and hold -53.4 ps at FF in func, hold -455.9 ps
+       in shift, not run on the netlists of run 010
+     - Run 006: Flow Fixes
+   * - Clock arrival at the port registers
+     - NoC registers up to 82.1 ps from the flat mean, against 30 ps, not run
+       on the netlists of run 010
+     - Run 006: Flow Fixes
+   * - Own checks on the final netlists
+     - four-state reset, flat timing, port clock and IR sum not run on the
+       netlists of run 010. Scan shift, with its watch on every macro
+       enable, and the shift exception check passed on its scan netlists
+     - Run 010: Closure at One Commit
+   * - SRAM timing views
+     - typical only, so every figure that rests on them is an estimate
+     - none

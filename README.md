@@ -10,45 +10,56 @@ the read-modify-write with a 16-entry in-flight table, a line buffer of four
 macros and eight ALU lanes. The block is built in ASAP7 at 900 MHz with 25
 SRAM macros, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
-![Routed top level](runs/rce_final.png)
+<img src="runs/rce_final.png" alt="Routed top level, run 010" width="480">
 
 The design is **not signed off**. The partition `rce_slice` gives `SIGNOFF
-PASS` (run 008, built at commit `78cce07`). The top has not been signed off
-since run 005, and the misses of both levels are listed in `signoff/pending`.
-**RTL freeze** was declared at commit `5b131a2`. Since then the update
-FIFO changed once (commit `7c9aa0c`, one-hot select in `27443b4`) for the
-reason its commit gives: the worst sign-off path of run 006 and the
-one-slice rate. An RTL change needs such a reason, written in its commit.
-The figures below come from the commit that last changed this table, with
-the run named in each row. The slice of run 008 was built at commit
-`78cce07`; the clock tree stage changed after it for the top's macro clocks
-(run 008, section 3.1), and the slice has not been rebuilt with that change.
+PASS` (run 010, built at commit `c25fd05`). The top gives `SIGNOFF OPEN`
+(run 010, commit `7cb009e`): setup, hold, clock slew and skew, signal slew and
+IR drop miss, each listed in `signoff/pending` with its figure. No release has been
+made. **RTL freeze** was declared at commit `5b131a2`. Since then the RTL
+changed for the reasons in the commits that changed it: the update FIFO
+(`7c9aa0c`, `27443b4`), and the SRAM wrappers' own BIST control registers
+and scan-shift enable gating (`ebad694`).
 
 ## Targets
 
-The table compares the specification's targets with the latest measured
-figures. Slack is sign-off's, from extracted parasitics with 5% OCV. The SRAM
+The table compares the specification's targets with the measured figures of
+run 010. Slack is sign-off's, from extracted parasitics with 5% OCV. The SRAM
 macros have a typical-only Liberty view (10% derate), so every figure that
 rests on them, and the power and IR drop, are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup in every mode at SS | met at 1.111 ns | slice +5.7 ps (met), top -83.4 ps (run 005; -158.3 ps at global route in run 008); flat -199.8 ps | runs 008 (slice), 005 (top), flat check on 005/006 |
-| Hold in every mode at SS and FF | met | slice +4.2 ps (met), top -455.9 ps in shift | runs 008, 005 |
-| Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`); one slice fed alone 1,000 sectors per 1,000 cycles | bench, RTL; slice netlist of run 007 |
-| SLVT share | at most 32% of cells | slice 1.94%, top 0.26%, total 1.73% | `make check-slvt-share`, runs 006 and 005 |
-| Utilization | 56% at the start | slice 60.6% before post-route repair | run 008 |
-| Channels between partitions | at most 10 um | 5.04 um | `make check-floorplan-top` |
-| Scan chain balance | within 5% per level | slice 1,271 to 1,272 (0.08%), top 5,627 to 5,633 (0.11%) | `make check-chain-balance` |
-| Scan shift on the final netlist | every chain | all 8 chains at each level pass | `make scan-shift`, run 006 slice |
-| Static IR drop | 3% per rail at 1.25 times peak power (2.4% at peak) | slice 0.52% (met its 0.6% share), top 7.55%, sum about 8.1% (estimate) | runs 008, 005 |
-| BIST on the final netlist | fault detected | slice netlist: every macro passes, and the injected fault fails its macro alone (`+test=bist`, `+test=bist_fault` in sign-off's gate-level runs, 24 of 24). Top netlist of run 005: the same, 24 of 24 | slice of run 008 (sign-off's gatesim, 24 of 24), top of run 005 |
-| Reset with TCK idle (E1) | no control output unknown | all known, TAP in Test-Logic-Reset, test mode and BIST selects 0 | `make four-state` |
-| Size | about 112,000 placed cells | 234,173 placed (4 x 50,239 + 33,217) | runs 007, 005 |
+| Setup in every mode at SS | met at 1.111 ns | slice +0.15 ps (met); top -148.6 ps (136 endpoints), output -106.6 ps, tap mode -200.9 ps | 010 |
+| Hold in every mode at SS and FF | met | slice +5.1 ps (met); top -23.7 ps at FF, shift included | 010 |
+| Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`); one slice fed alone 1,000 sectors per 1,000 cycles | bench, run 010 |
+| SLVT share | at most 32% of cells | slice 2.1% (flow count) | 010 |
+| Utilization | 56% at the start | outline fixed at RTL freeze, die 88.9 x 176.9 um (15,729 um2, goal 15,800) | 010 |
+| Channels between partitions | at most 10 um | 5.04 um, die 382.9 x 238.4 um (91,290 um2, goal 91,800) | 010 |
+| Scan chain balance | within 5% per level | slice 1,389 in every chain; top 6,116 to 6,118 (0.03%) | `make scan-shift`, run 010 scan netlists |
+| Scan shift | every chain, no macro enabled | every chain at both levels; 49 macro enables watched over 56,981 shift cycles, none active | run 010 scan netlists |
+| Static IR drop | 3% per rail at 1.25 times peak (2.4% at peak) | slice 0.43% (share 0.6%, met); top 2.15% (share 1.8%); sum about 2.6% | 010 |
+| BIST on the final netlist | fault detected | every macro passes and the injected fault fails its macro alone, on the final netlist of each level (sign-off's gatesim, 24 of 24 each) | 010 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | top 30 and 20, slice 29 and 20 | 009 |
+| Coverage | 90% of lines and branches | slice 100% and 100%; top passes | 010 |
+| Size | about 112,000 placed cells | estimate only; partition 42,241 cells at synthesis | 010 |
 | Macros | 25 | 25 | |
-| Coverage | 90% of lines and branches | top 99.8% and 99.8%, slice 100% and 100% | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic, per level | top 26 and 19, slice 27 and 18 | `signoff run --only bench,mutants` |
-| DRC, LVS | no class beyond a stock block's | pass at both levels | runs 008, 005 |
+| DRC, LVS, routing | no class beyond a stock block's | pass at both levels | 010 |
+
+## Closed and open
+
+Closed at both levels in run 010: the BIST select path (each wrapper now
+registers its own BIST controls), the shift-mode hold into the macros (their
+enables are held off while `scan_en` is high), the SRAM clock target fault of
+the clock tree stage, DRC, LVS, routing, bench, gate-level BIST and the
+partition's sign-off. Open, at the top: setup and hold after the post-route
+stage, clock pin slew and port skew, signal slew on long repair wires and the
+IR drop over the staging row (2.15% against 1.8%, first of the attempts
+planned in run 010's record). The own checks (flat timing, port clock, IR
+sum, four-state) were not run on the run 010 netlists. A second draw of
+mutants (`--seed 7`) leaves the slice at 24 of 30 and the top at 29 of 30;
+one slice survivor (the fail flag of line buffer macro 2) is a real gap of
+the bench, since the one fault run injects into another macro (run 009).
 
 ## Repository
 
@@ -86,13 +97,14 @@ Debian package `rumur`.
     make images         # routed layout pictures into runs/
     make bumps          # the top's bump feed points (signoff/rce_bumps.toml)
     make model          # protocol models (outside continuous integration)
+    make handoff        # both levels, then the hand-off views into build/handoff/
 
 Make a `build` link to a folder outside the checkout before the first run.
 Every stage writes a checkpoint under `build/<level>/`, and a stage reruns
 when the content of its inputs changes. The stages are synthesis, floorplan
 (with the scan flop swap), power grid, global placement, placement, scan
 stitching, clock tree, global route, detailed route with extraction,
-post-route repair with fill, and GDS. The slice's views (`make views`) are written from its routed database, one corner
+post-route repair with fill, the ECO fixes that `flow/LEVEL/eco.tcl` names, and GDS. The slice's views (`make views`) are written from its routed database, one corner
 per session. `TOP_VIEWS=views_placed` builds the top against views of the
 slice after its clock tree, which have the same abstract, so that the top
 can be built while the slice routes.
@@ -121,32 +133,18 @@ The checks are listed in the following table, with their last results.
 | `check-slvt-share` | at most 32% per level and in total | pass: 1.73% in total |
 | `check-chain-balance` | eight chains per level within 5% | pass |
 | `check-utilization` | the project's routability limit of 70% | pass: slice 65.8% |
-| `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | fail: 8.45% |
+| `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | fail: 8.45% (run 006; not rerun) |
+| `check-shift-exception` | the shift-mode exception matches exactly the 887 address, data and write-enable pins of the top's macros | pass on the run 010 scan netlist |
 
 BIST on the final netlist is not an own check: the sign-off command runs
 every bench run, `+test=bist` and `+test=bist_fault` among them, on the final
 netlist of each level.
 
-## Open items
+## Hand-off
 
-Every miss that sign-off or the project's own checks report stands in
-`signoff/pending` with its figure. The main ones follow.
-
-- The slice of run 008 gives `SIGNOFF PASS`: setup +5.7 ps, hold +4.2 ps,
-  IR drop 0.52%, clock slew 54.6 ps, port skew 27.5 ps.
-- The top of run 008 reached global routing with no overflow (flow setup
-  -158.3 ps, hold -32.8 ps). The macro clocks are now judged at the fast
-  corner, which took the hold buffers from about 5,000 to 3,045. The worst
-  path is the BIST mode select into the queue macro's 256 write data muxes,
-  which needs an RTL change or a proven multicycle path. The top's sign-off
-  figures still come from run 005.
-- Top IR drop is 7.55% against its 1.8% share (run 005). The flow's own drop
-  analysis found no grid that the DRC deck allows under 1.8% with bumps at
-  50 um; the best reached an estimated 2.40% (run 007), and that grid is now
-  in the flow (run 008) but not yet signed off.
-- The own checks (flat timing, port clock arrival, IR sum) were not rerun in
-  runs 007 and 008 and keep their figures from runs 005 and 006.
-- The lane count stays at 8, although four lanes would come nearer the
-  plan's 24,000 cells per slice, because the two-pass ALU schedule that four
-  lanes need is not implemented (run 001). That schedule is an architecture
-  change and needs its own design review.
+`make handoff` builds both levels and writes, into `build/handoff/LEVEL/`,
+the GDS, database, LEF, Liberty at SS, TT and FF with clock arrival files,
+netlists with and without physical-only cells, the SPEF, one resolved SDC per
+sign-off mode and a manifest with sizes, SHA-256 checksums and the commit.
+`make handoff-only` does the same from the final databases as they stand.
+The partition's views in the hand-off are the ones the top was built with.
