@@ -158,6 +158,10 @@ if {$::sdc_mode eq "flow"} {
 # BIST select and start from the TAP reach the core through synchronizers,
 # and test mode is static while the core runs; one core cycle bounds them
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks tck] -to [get_clocks clk_core]
+# The core clocks are stopped across the TCK edge that changes test mode, and
+# start again at least one TCK cycle later, in Run-Test/Idle, so one TCK
+# cycle bounds test mode into the core
+set_max_delay -ignore_clock_latency $tck_period -from [get_pins u_tap.u_test_mode.u_flop/CLK] -to [get_clocks clk_core]
 # No hold relation between the asynchronous TAP and core clocks
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
 

@@ -150,14 +150,17 @@ proc own_clock_buffer {name master from pins x y} {
   $buffer setPlacementStatus PLACED
 }
 
-# A chain of buffers between a net and every load it has
+# A buffer between a net and every load it has. It stands at the net's
+# driver, so that a chain of them adds cell delay only. Placed at a load, the
+# chain of run 010 sent the free branch 70 um away and back after the free
+# and gated branches had been balanced, and clocked it about 100 ps late.
 proc insert_root_buffer {net name master} {
   set block [ord::get_db_block]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
-  set location [[[lindex $loads 0] getInst] getLocation]
+  set location [net_driver_location $net]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set out [odb::dbNet_create $block ${name}_out]
   $out setSigType CLOCK
@@ -185,6 +188,15 @@ proc delay_root {net clock gap prefix master} {
     set moved [expr {[mean_clock_arrival $clock SS] - $before}]
     set gap [expr {$gap - $moved}]
     set step [expr {max(5.0, $moved / $added)}]
+  }
+
+  # An overshoot takes the buffers nearest the source out again
+  while {$gap < -$step / 2 && $count > 0} {
+    incr count -1
+    set before [mean_clock_arrival $clock SS]
+    remove_chain_buffer [[ord::get_db_block] findInst ${prefix}_$count]
+    estimate_parasitics -placement
+    set gap [expr {$gap - ([mean_clock_arrival $clock SS] - $before)}]
   }
   return [list $count $gap]
 }
@@ -226,6 +238,71 @@ proc remove_chain_buffer {inst} {
   foreach iterm $loads { $iterm connect $input }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
+}
+
+# -----------------------------------------------------------------------------
+# Gated subtrees
+# -----------------------------------------------------------------------------
+
+# The tree builder balances the subtree behind each clock gate only coarsely.
+# At the top, the staging input registers came out up to 92 ps after the
+# clk_core mean at SS and the link registers up to 50 ps before it (run 011,
+# at global route), and both are port registers. A gate whose registers come
+# more than GATE_SKEW_PS after the mean takes its clock from the net above
+# its leaf, and one whose registers come more than GATE_SKEW_PS before it
+# gets buffers in front of its clock pin.
+proc gate_registers {gate} {
+  set pins {}
+  foreach entry [tree_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins "[[$iterm getInst] getName]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+
+if {$::env(GATE_SKEW_PS) > 0} {
+  set bound $::env(GATE_SKEW_PS)
+  set count 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] eq "NULL" || [clock_source $clock_pin] ne "clk_core"} continue
+    set pins [gate_registers $gate]
+    if {![llength $pins]} continue
+    set off [expr {[mean_arrival $pins clk_core] - [mean_clock_arrival clk_core SS]}]
+    if {$off > $bound} {
+      set leaf [$clock_pin getNet]
+      set parent [net_driver_input $leaf]
+      if {$parent eq ""} continue
+      $clock_pin disconnect
+      $clock_pin connect $parent
+      estimate_parasitics -placement
+      set now [expr {[mean_arrival $pins clk_core] - [mean_clock_arrival clk_core SS]}]
+      if {abs($now) >= abs($off)} {
+        $clock_pin disconnect
+        $clock_pin connect $leaf
+        estimate_parasitics -placement
+        set now $off
+      }
+    } elseif {$off < -$bound} {
+      set net [$clock_pin getNet]
+      lassign [$gate getLocation] x y
+      for {set index 0} {$index < int(round(-$off / 15.0))} {incr index} {
+        own_clock_buffer clkdelay_gate_${count}_$index BUFx4_ASAP7_75t_$vt $net [list $clock_pin] $x $y
+        set net [$clock_pin getNet]
+      }
+      estimate_parasitics -placement
+      set now [expr {[mean_arrival $pins clk_core] - [mean_clock_arrival clk_core SS]}]
+    } else {
+      continue
+    }
+    puts [format "%s: %d registers %.1f ps from the clk_core mean at SS, now %.1f ps" \
+      [$gate getName] [llength $pins] $off $now]
+    incr count
+  }
 }
 
 foreach clock {clk_core clk_reg} {

@@ -31,6 +31,7 @@ rce.HOLD_MARGIN_PS     := 10
 rce.PLACE_DENSITY      := 0.60
 
 # Clock tree
+rce.GATE_SKEW_PS           := 25
 rce.SLICE_CLOCK_DEPTH      := 2
 rce.SRAM_CLOCK_LEAD_PS     := 30
 rce.SRAM_CLOCK_MAX_LEAD_PS := 80
@@ -39,3 +40,4 @@ rce.SRAM_CLOCK_MAX_LEAD_PS := 80
 rce.MIN_ROUTING_LAYER  := M2
 rce.MIN_CLOCK_LAYER    := M4
 rce.MAX_ROUTING_LAYER  := M7
+rce.POST_ROUTE_REROUTE := touched

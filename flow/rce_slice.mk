@@ -23,10 +23,12 @@ rce_slice.HOLD_MARGIN_PS     := 10
 rce_slice.PLACE_DENSITY      := 0.66
 
 # Clock tree
-rce_slice.SRAM_CLOCK_LEAD_PS := 10
+rce_slice.GATE_SKEW_PS           := 0
+rce_slice.SRAM_CLOCK_LEAD_PS     := 10
 rce_slice.SRAM_CLOCK_MAX_LEAD_PS := 20
 
 # Routing
 rce_slice.MIN_ROUTING_LAYER  := M2
 rce_slice.MIN_CLOCK_LAYER    := M4
 rce_slice.MAX_ROUTING_LAYER  := M6
+rce_slice.POST_ROUTE_REROUTE := all

@@ -47,3 +47,9 @@ define_pdn_grid -name memories -voltage_domains CORE -macro \
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+
+# Over the staging row, M8 carried most of the loss in run 010, spreading the
+# macros' current sideways to the bumps. M6 straps at twice the core density
+# over the macros share that spreading and feed the M7 straps at more points.
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}
