@@ -117,64 +117,16 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# POST_ROUTE_REROUTE names the wires routed again after the repair. With
-# "all", every signal wire is routed again along its guide, which met timing
-# at the partition. With "touched", only the nets whose pins changed or moved
-# are, with the nets of the cells beside a changed cell. A reroute of the
-# touched nets alone stopped on untouched pins beside new cells that it found
-# no access to (DRT-1231), and at the top a reroute of every wire lengthened
-# the new cells' wires and lost about 100 ps of setup (run 010).
-if {$::env(POST_ROUTE_REROUTE) eq "all"} {
-  set routed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr routed
-  }
-  puts "post_route: $routed nets routed again"
-} else {
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-      lassign [dict get $before $name] master location
-      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-    }
-    lappend changed $inst
-  }
-  set reach [ord::microns_to_dbu 1.0]
-  set touched {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] [$iterm getNet] }
-    }
-  }
-  set neighbours 0
-  set by_row {}
-  foreach inst $changed { dict lappend by_row [lindex [$inst getLocation] 1] $inst }
-  foreach inst [$block getInsts] {
-    set y [lindex [$inst getLocation] 1]
-    if {![dict exists $by_row $y]} continue
-    set box [$inst getBBox]
-    foreach other [dict get $by_row $y] {
-      if {$other eq $inst} continue
-      set near [$other getBBox]
-      if {[$box xMax] + $reach < [$near xMin] || [$near xMax] + $reach < [$box xMin]} continue
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] [$iterm getNet] }
-      }
-      incr neighbours
-      break
-    }
-  }
-  set routed 0
-  dict for {name net} $touched {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr routed
-  }
-  puts "post_route: [llength $changed] cells changed or moved, $neighbours beside them, $routed nets routed again"
+# Every signal wire is routed again along its guide. A reroute of only the
+# touched nets stopped on untouched pins that it found no access to
+# (DRT-1231).
+set routed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr routed
 }
+puts "post_route: $routed nets routed again"
 global_route -end_incremental -congestion_report_file $reports/congestion_post_route.rpt
 detailed_route \
   -output_drc      $reports/post_route_drc.rpt \

@@ -31,4 +31,3 @@ rce_slice.SRAM_CLOCK_MAX_LEAD_PS := 20
 rce_slice.MIN_ROUTING_LAYER  := M2
 rce_slice.MIN_CLOCK_LAYER    := M4
 rce_slice.MAX_ROUTING_LAYER  := M6
-rce_slice.POST_ROUTE_REROUTE := all
