@@ -69,8 +69,10 @@ The chip must meet the following rules for the clocks.
 * ``tck`` may stand still in mission mode and during ``trst_n``.
 * The core clocks must be stopped across the rising edge of ``tck`` that
   leaves Update-IR whenever the instruction change sets or clears test mode
-  (loading SCAN or leaving it). Test mode is static in timing and bypasses
-  the reset synchronizers.
+  (loading SCAN or leaving it), and may start again one ``tck`` cycle later,
+  in Run-Test/Idle. Test mode is static in timing and bypasses the reset
+  synchronizers. The TAP mode SDC bounds it into the core by that one
+  ``tck`` cycle.
 
 The port budgets of section 5.1 count from the mean clock arrival at the
 block's own registers, not from the clock pin. The chip's registers that

@@ -932,8 +932,10 @@ leaving Update-IR and are cleared by ``trst_n``, also with ``tck`` stopped.
 ``bist_mode`` and ``bist_start`` are synchronized into ``clk_core``, and the
 32-bit BIST status is synchronized into ``tck``. ``test_mode`` is static
 during test and is used directly for the reset bypass, and timing sets it by
-case analysis. The core clocks are therefore stopped across the ``tck`` edge
-that changes it.
+case analysis in the func, shift and capture modes. The core clocks are
+therefore stopped across the ``tck`` edge that changes it and start again one
+``tck`` cycle later at the earliest, and the tap mode bounds test mode into
+the core by that cycle.
 
 IDCODE and MBIST_STATUS share one 32-bit shift stage, because neither has an
 update stage. ``tdo`` comes from a flop on the inverted ``tck`` that
@@ -1130,7 +1132,15 @@ with LVT buffers, levels balanced across the clock gates and clock nets on
 M4 and above. The tree builder balances the free branch against the branches
 behind clock gates with a chain of delay buffers. That chain is then trimmed
 or extended until the mean arrival of the free registers is within about
-8 ps of the gated ones at SS.
+8 ps of the gated ones at SS. At the top, the subtree behind each clock gate
+is then held within 25 ps of the ``clk_core`` register mean at SS: a late
+gate takes its clock from the net above its leaf, and an early one gets
+BUFx4 buffers in front of its clock pin. The slice does not need this step.
+
+Every root delay at the top is a chain of BUFx12f buffers that stands at the
+driver of the net it delays, so that the chain adds cell delay only and the
+wire to the loads is the one the tree builder balanced. A chain that
+overshoots its target loses buffers again from its source end.
 
 The SRAM clock pins are taken off the clock net while the tree is built,
 because the tree builder would otherwise put the macros on a tree of their
@@ -1217,6 +1227,7 @@ M9, M8              2.0 um     1.0 um     6.0 um     whole die
 M7                  0.544 um   0.448 um   5.4 um     strip and channels
 M7                  0.544 um   0.096 um   1.28 um    over the slices
 M6                  0.288 um   0.096 um   5.4 um     strip and channels
+M6                  0.288 um   0.096 um   2.7 um     over the top's macros
 M5                  0.12 um    0.072 um   2.7 um     strip and channels
 M5                  0.12 um    0.072 um   1.08 um    over the top's macros
 =================== ========== ========== ========== ==========================

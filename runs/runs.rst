@@ -172,7 +172,7 @@ stopped before global routing.
      - 15,729 (die)
    * - 010
      - rce
-     - GDS, sign-off (FAIL)
+     - GDS, sign-off (OPEN)
      - -148.6
      - -3,293
      - -23.7
@@ -180,11 +180,21 @@ stopped before global routing.
      - 0
      -
      - 91,290 (die)
+   * - 011
+     - rce
+     - global route (variant c)
+     - +6.1 (flow)
+     - 0 (flow)
+     - -51.8 (flow)
+     - 0
+     -
+     - 31,556
+     - 91,290 (die)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
 ``006_flow_fixes.rst``, ``007_clock_balance.rst``, ``008_macro_clocks.rst``,
-``009_bench.rst`` and ``010_closure.rst``.
+``009_bench.rst``, ``010_closure.rst`` and ``011_clock_chains.rst``.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
 ``rce_place.png``, the routed pictures of run 010 are
 ``rce_final.png`` and ``rce_slice_final.png``, and the top of run 008 after
