@@ -29,9 +29,18 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) -max_buffer_percent 20} message]} {
   utl::warn FLW 40 "hold repair stopped: $message"
 }
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+# GR_FULL_REROUTE routes every net again after the repair. The incremental
+# route leaves the routes of untouched nets in place, so the nets that the
+# repair changed take whatever resources are left, and at the top some of
+# them were detoured across the die (a staging read data net of 153 fF).
+if {$::env(GR_FULL_REROUTE)} {
+  detailed_placement
+  global_route -congestion_report_file $reports/congestion_repair.rpt -congestion_iterations 100 -verbose
+} else {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+}
 
 check_placement -verbose
 global_connect

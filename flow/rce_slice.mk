@@ -31,3 +31,4 @@ rce_slice.SRAM_CLOCK_MAX_LEAD_PS := 20
 rce_slice.MIN_ROUTING_LAYER  := M2
 rce_slice.MIN_CLOCK_LAYER    := M4
 rce_slice.MAX_ROUTING_LAYER  := M6
+rce_slice.GR_FULL_REROUTE    := 0
