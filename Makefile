@@ -367,13 +367,21 @@ own-checks-bad:
 	done
 
 # Every level from a clean checkout to GDS, the sign-off command at each
-# level, and the project's own checks. Each step runs even if one before it
-# failed, and the target fails at the end if any did.
-.PHONY: signoff
-signoff: gds views
+# level, and the project's own checks. The partition's sign-off runs beside
+# the top's flow. Each step runs even if one before it failed, and the
+# target fails at the end if any did.
+SIGNOFF_JOBS ?= 6
+
+.PHONY: signoff signoff-rce_slice signoff-rce
+signoff-rce_slice: slice-gds views
+	signoff run signoff/rce_slice.toml -j $(SIGNOFF_JOBS)
+
+signoff-rce: top-gds
+	signoff run signoff/rce.toml -j $(SIGNOFF_JOBS)
+
+signoff:
 	@status=0; \
-	signoff run signoff/rce_slice.toml || status=1; \
-	signoff run signoff/rce.toml || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) --no-print-directory -j2 -k signoff-rce_slice signoff-rce || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 include flow/handoff.mk
