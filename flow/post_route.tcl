@@ -57,7 +57,9 @@ puts "post_route: $upsized clock buffers upsized for slew"
 # Repair on extracted parasitics
 # Only new and resized cells may move, so existing cells are locked while
 # the new ones are legalized.
-global_route -start_incremental
+# GR_FULL_REROUTE routes every net again below, as the incremental route
+# found no room for the repaired nets at the top (GRT-0232)
+if {!$::env(GR_FULL_REROUTE)} { global_route -start_incremental }
 if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
   utl::warn FLW 42 "post-route slew repair stopped: $message"
 }
@@ -127,7 +129,14 @@ foreach net [$block getNets] {
   incr routed
 }
 puts "post_route: $routed nets routed again"
-global_route -end_incremental -congestion_report_file $reports/congestion_post_route.rpt
+if {$::env(GR_FULL_REROUTE)} {
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20
+  global_route -congestion_report_file $reports/congestion_post_route.rpt -congestion_iterations 100 -verbose
+} else {
+  global_route -end_incremental -congestion_report_file $reports/congestion_post_route.rpt
+}
 detailed_route \
   -output_drc      $reports/post_route_drc.rpt \
   -droute_end_iter 64 \
