@@ -13,8 +13,8 @@ Every finding of the design review comes with a concrete failing case. The
 following table gives the case, the resolution that the design carries, the
 test or run that covers it and its state. Bench runs are named by their
 ``+test=`` argument of the top-level testbench, and runs by the titles of
-their records. The bench states are those of the sign-off of Run 010: Closure at One
-Commit, and the protocol models are those that ``make model`` checks.
+their records. The bench states are those of the sign-off of Run 012:
+Release 1.0, and the protocol models are those that ``make model`` checks.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,8 @@ Commit, and the protocol models are those that ``make model`` checks.
      - TAP state and instruction on flops cleared by ``trst_n``, off the
        chains.
      - ``+test=tap``, ``make four-state``
-     - closed, four-state passes (Run 006: Flow Fixes)
+     - closed, four-state passes on the final netlists (Run 012: Release
+       1.0)
    * - E2
      - ``rst_core_n`` alone clears the descriptor toggle's receiver, so a
        descriptor is pushed again.
@@ -86,21 +87,21 @@ Commit, and the protocol models are those that ``make model`` checks.
      - TDO strobed on the next falling edge, with its budget taken from
        that edge.
      - ``+test=tap``, sign-off timing of the top
-     - closed in the bench, top timing open (Run 005: First Full Pass)
+     - closed in the bench, top timing open (Run 012: Release 1.0)
    * - E5
      - Clock gate test enable tied to test mode opens every gate in
        capture, so no gate enable is tested at speed.
      - The test enable of every clock gate is ``scan_en``.
      - capture-mode timing at sign-off
-     - closed at the slice (Run 010: Closure at One Commit), open at the top
+     - closed at the slice (Run 012: Release 1.0), open at the top
    * - B1
      - Top IR drop with one source point per bump on thin M9 reaches
        about 4.7%.
      - Bumps fed on every M9 strap under the pad, wide dense M8 and M9,
        1.8% for the top and 0.6% for the slice.
      - IR drop at sign-off, ``make check-ir-sum``
-     - open, top 2.15% and slice 0.43% (Run 010: Closure at One
-       Commit)
+     - open, top 2.24% and slice 0.43%, sum 2.67% (Run 012: Release
+       1.0)
    * - B2
      - Slot 1 of sector A and slot 0 of sector B both want cycle t+5.
      - As R3, with a two-entry fill holding register and
@@ -113,14 +114,14 @@ Commit, and the protocol models are those that ``make model`` checks.
      - Control state only is reset, and ``LANES`` is 8.
      - Run 001: First Synthesis, ``+test=workload``
      - closed for throughput (500), open against the 24,000-cell estimate
-       (42,241 cells at synthesis, Run 010: Closure at One Commit); the
-       cell count is an estimate, not a target
+       (42,241 cells at synthesis and 51,638 placed, Run 012: Release
+       1.0); the cell count is an estimate, not a target
    * - B4
      - Two stacked line buffer macros are taller than the slice's lower
        half.
      - Macro columns at mid-height, with the lanes and the update FIFO
        beside and below them.
-     - Run 010: Closure at One Commit
+     - Run 012: Release 1.0
      - closed, routed with no overflow and no DRC violation
    * - B5
      - TDO budget.

@@ -31,9 +31,10 @@ Test                            full scan on 8 chains, IEEE 1149.1 TAP,
                                 March C- BIST on every macro
 =============================== ==============================================
 
-The block is not signed off. The partition gives ``SIGNOFF PASS`` (run 008),
-and the top's last sign-off, in run 005, gives ``SIGNOFF FAIL``. Section 7
-lists every open item.
+The block is not signed off. In release 1.0 (run 012) the partition gives
+``SIGNOFF PASS``, also with the release bars, and the top gives
+``SIGNOFF OPEN`` with the figures of run 012 recorded. Section 7 lists
+every open item.
 
 =========
 2. Clocks
@@ -475,20 +476,20 @@ because they rest on the typical-only SRAM Liberty.
      - Run
    * - Top, bumps to partition pins
      - 1.8%
-     - 2.03% VDD and 2.15% VSS at sign-off, over the staging row
-     - 010
+     - 2.24% VDD and 2.03% VSS at sign-off, at the staging macros
+     - 012
    * - Partition, pins to cells
      - 0.6%
      - 0.43%
-     - 010
+     - 012
    * - Sum of both levels
      - 2.4%
-     - about 2.6% (2.15% and 0.43%)
-     - 010
+     - 2.67% (2.24% and 0.43%)
+     - 012
 
-The block draws about 295 mW in the workload, or about 420 mA at 0.7 V. This
-is the sum of the top's 87.7 mW without the partitions (run 005) and four
-partitions of 51.7 mW (run 010), and is an estimate.
+The block draws about 296 mW in the workload, or about 423 mA at 0.7 V
+(run 012). This is the sum of the top's 89.3 mW without the partitions and
+four partitions of 51.7 mW, and is an estimate.
 
 =============
 7. Open items
@@ -507,37 +508,37 @@ named by the titles of their records.
      - Figure
      - Run
    * - Top setup
-     - -148.6 ps at SS on a distributor path (136 endpoints), output setup
-       -106.6 ps on ``scan_out[1]``
-     - Run 010: Closure at One Commit
+     - -2,495 ps at SS on a staging macro's read data (366 endpoints),
+       output setup -145.4 ps on ``l2_0_wb_data[121]``, after the
+       post-route global route detoured those nets
+     - Run 012: Release 1.0
    * - Top hold
-     - -23.7 ps at FF (180 endpoints), -2.8 ps at TT
-     - Run 010: Closure at One Commit
+     - -391.5 ps at SS and -355.4 ps at FF on the L2 fill data into slice
+       0, whose clock trunk the same route detoured
+     - Run 012: Release 1.0
    * - Top electrical
-     - signal slew up to 0.656 ns against 0.32 ns at 36 pins
-     - Run 010: Closure at One Commit
+     - signal slew up to 3.877 ns against 0.32 ns at 293 pins
+     - Run 012: Release 1.0
    * - Top clocks
-     - clock pin slew 126.1 ps against 60 ps at TT, port skew 112.4 ps
+     - clock pin slew 172.0 ps against 60 ps at TT, port skew 100.9 ps
        against 55.6 ps
-     - Run 010: Closure at One Commit
+     - Run 012: Release 1.0
    * - Top IR drop
-     - 2.03% VDD and 2.15% VSS against 1.8%, over the staging row
-     - Run 010: Closure at One Commit
+     - 2.24% VDD and 2.03% VSS against 1.8%, at the staging macros
+     - Run 012: Release 1.0
    * - IR sum of both levels
-     - about 2.6% against 2.4%
-     - Run 010: Closure at One Commit
+     - 2.67% against 2.4%
+     - Run 012: Release 1.0
    * - Flat timing of both levels
-     - setup -199.8 ps at SS and hold -53.4 ps at FF in func, hold -455.9 ps
-       in shift, not run on the netlists of run 010
-     - Run 006: Flow Fixes
+     - setup -2,495 ps at SS, hold -348.6 ps at SS and -309.8 ps at FF
+     - Run 012: Release 1.0
    * - Clock arrival at the port registers
-     - NoC registers up to 82.1 ps from the flat mean, against 30 ps, not run
-       on the netlists of run 010
-     - Run 006: Flow Fixes
-   * - Own checks on the final netlists
-     - four-state reset, flat timing, port clock and IR sum not run on the
-       netlists of run 010. Scan shift, with its watch on every macro
-       enable, and the shift exception check passed on its scan netlists
+     - slice 0's registers up to 352.8 ps after the flat mean, NoC
+       registers up to 125.7 ps before it, against 30 ps
+     - Run 012: Release 1.0
+   * - Best routed top
+     - run 010 gave setup -148.6 ps and hold -23.7 ps, and its database is
+       not kept
      - Run 010: Closure at One Commit
    * - SRAM timing views
      - typical only, so every figure that rests on them is an estimate

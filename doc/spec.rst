@@ -39,14 +39,14 @@ each with the run that measured it.
 =========== ========= ============= ================= ========================================= ========
 Level       Instances Synthesized   Placed            Macros                                    Run
 =========== ========= ============= ================= ========================================= ========
-rce_slice   4         42,024        52,438            4 fakeregfile_128x64                      008
-rce         1         17,507 own    37,784 own        8 fakeregfile_128x64, 1 fakeram7_64x256   001, 008
+rce_slice   4         42,241        51,638            4 fakeregfile_128x64                      012
+rce         1         17,920 own    32,234 own        8 fakeregfile_128x64, 1 fakeram7_64x256   012
 Total                                                 25
 =========== ========= ============= ================= ========================================= ========
 
-The placed count of the slice is taken before post-route repair, which adds
-2,189 hold buffers (run 008). The top's placed count is taken at global
-routing (run 008), and its synthesized count comes from run 001.
+The placed counts are sign-off's, on the final databases, without fill and
+tap cells of the other level. Placed in all, the block holds 238,786
+cells.
 The partition's outline is fixed by section 8.1 and the die by section 8.2.
 
 The parameter ``LANES`` sets the ALU lanes per slice. The accepted range is
@@ -332,7 +332,7 @@ line. The ten credits per slice cover the credit loop of a line start
 for credits.
 
 The following table gives the throughput figures of the testbench, from the
-bench runs of the sign-off of run 008.
+bench runs of the sign-off of run 012.
 
 ======================== ========================================= =======
 Bench run                Figure                                    Result
@@ -895,14 +895,14 @@ from one placement order of the whole slice. The top cuts each clock domain
 into one horizontal stripe a chain, so every chain starts at the east end,
 beside the last slice's ``scan_out``, and runs west. Where a top chain goes
 from ``clk_core`` to ``clk_reg`` it passes a lockup latch on ``clk_core``. The
-chain lengths as stitched in run 005 are given in the following table.
+chain lengths as stitched in run 012 are given in the following table.
 
 =========== ============================ =====================================
 Level       Flops per chain              Lockup latches
 =========== ============================ =====================================
-rce_slice   1,271 to 1,272               one at each chain end, at scan_out
-rce         5,627 to 5,633, with four    one at each change from clk_core to
-            slice segments               clk_reg
+rce_slice   1,389 in every chain         one at each chain end, at scan_out
+rce         6,116 to 6,118, of which 560 one at each change from clk_core to
+            or 561 are the top's own     clk_reg, and the four slice ends
 =========== ============================ =====================================
 
 Each slice ``scan_out`` leaves from a latch that opens on the falling edge,
@@ -1001,8 +1001,8 @@ comparator follows the macro read port.
 
 On the final routed netlist one simulation shows every macro passing, and a
 second with one injected fault shows that macro failing and no other. Both
-pass on the slice of run 008 and the top of run 005 (24 of 24 gate-level
-runs each). Neither netlist has the register stage of section 6.1.
+pass on the final netlists of run 012 at both levels (24 of 24 gate-level
+runs each).
 
 =============
 8. Floorplan
@@ -1040,9 +1040,9 @@ The cell area is taken with the scan flops swapped in and 6% added for the
 buffers that placement and repair insert. The flow takes the core as fixed
 dimensions (``CORE_WIDTH`` and ``CORE_HEIGHT``), so the outline and the
 slice views that the top is built against do not move when the netlist
-changes. The built slice of run 008 has
-52,438 cells before post-route repair and 8,334 um2 of standard cells at
-sign-off, which with the macros fill 61% of the core.
+changes. The built slice of run 012 has
+51,638 placed cells and 8,291 um2 of standard cells at sign-off, which with
+the macros fill 61.4% of the core.
 
 ``LANES`` is 8. At 8 lanes each slice retires one sector per cycle, twice the
 share of the NoC rate that a slice must carry (section 3). Four lanes would
@@ -1259,18 +1259,18 @@ so all of them are estimates.
 =========================================== ===================== ==========
 Figure                                      Value                 Run
 =========================================== ===================== ==========
-Slice power in the workload                 51.7 mW               010
-Top power in the workload, without slices   87.7 mW               005
-Slice drop, worst rail                      0.43% (2.98 mV), at   010
+Slice power in the workload                 51.7 mW               012
+Top power in the workload, without slices   89.3 mW               012
+Slice drop, worst rail                      0.43% (2.98 mV), at   012
                                             the clock buffer of a
                                             line buffer macro
-Top drop at sign-off, with landing pads     2.03% VDD, 2.15% VSS  010
+Top drop at sign-off, with landing pads     2.24% VDD, 2.03% VSS  012
+and M6 at 2.7 um over the macros
 =========================================== ===================== ==========
 
-The slice meets its 0.6% share. The top's drop lies over the staging row,
-whose eight macros draw 24 mW in 100 x 34 um. Everywhere else on the top it
-stays under 1.1% (run 010). The next step is a denser M6 and M7 grid over
-the staging row.
+The slice meets its 0.6% share. The top's drop lies at the staging macros,
+whose eight macros draw 24 mW in 100 x 34 um, and in run 010 stayed under
+1.1% everywhere else on the top.
 
 ===========
 10. Budgets
@@ -1314,9 +1314,11 @@ cycle from a registered 16-bit match vector. The link split gives the top
 the long M7 route from the distributor to the slice pin. Every slice logic
 path stays within about 20 gate levels per cycle.
 
-The slice meets every budget at sign-off (run 010). Its worst setup path
+The slice meets every budget at sign-off (run 012). Its worst setup path
 ends at a lane's old-operand register with +0.15 ps, and its worst hold has
-+5.1 ps. The top misses setup by 148.6 ps on a distributor path and hold by
-23.7 ps at FF (run 010). The wrapper register stage of section 6.1 and the
++5.1 ps. The top misses setup by 2,495 ps on a staging macro's read data,
+whose net the post-route global route detoured, and hold by 391.5 ps at SS
+on the fill data into slice 0 (run 012). Its best routed figures, setup
+-148.6 ps and hold -23.7 ps at FF, came from run 010. The wrapper register stage of section 6.1 and the
 shift-mode exception of section 2.3 removed the BIST select path and the
 shift hold into the queue macro, which were the top's worst paths before.

@@ -190,13 +190,54 @@ stopped before global routing.
      -
      - 31,556
      - 91,290 (die)
+   * - 012
+     - rce_slice
+     - GDS, ECO, sign-off (PASS, also with the release bars)
+     - +0.15
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 51,638
+     - 15,729 (die)
+   * - 012
+     - rce
+     - global route
+     - -15.5 (flow)
+     - -24.4 (flow)
+     - -28.7 (flow)
+     - 0
+     -
+     - 32,683
+     - 91,291 (die)
+   * - 012
+     - rce
+     - detailed route
+     - -22.0 (flow)
+     - -201.1 (flow)
+     - -32.0 (flow)
+     - 0
+     - 0
+     -
+     - 91,291 (die)
+   * - 012
+     - rce
+     - GDS, sign-off (FAIL on the record, see its record)
+     - -2,495
+     - -208,000
+     - -391.5
+     - 0
+     - 0
+     - 32,234
+     - 91,291 (die)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
 ``006_flow_fixes.rst``, ``007_clock_balance.rst``, ``008_macro_clocks.rst``,
-``009_bench.rst``, ``010_closure.rst`` and ``011_clock_chains.rst``.
+``009_bench.rst``, ``010_closure.rst``, ``011_clock_chains.rst``,
+``012_release.rst`` and ``012_test_results.rst``.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
-``rce_place.png``, the routed pictures of run 010 are
+``rce_place.png``, the routed pictures of run 012 are
 ``rce_final.png`` and ``rce_slice_final.png``, and the top of run 008 after
 global routing is ``rce_global_route.png``. From run 005 on, slack, hold and DRC are sign-off's,
 from its own extraction at SS and FF, and TNS is the sum over the missing

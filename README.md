@@ -10,56 +10,78 @@ the read-modify-write with a 16-entry in-flight table, a line buffer of four
 macros and eight ALU lanes. The block is built in ASAP7 at 900 MHz with 25
 SRAM macros, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/rce_final.png" alt="Routed top level, run 010" width="480">
+<img src="runs/rce_final.png" alt="Routed top level, run 012" width="480">
 
-The design is **not signed off**. The partition `rce_slice` gives `SIGNOFF
-PASS` (run 010, built at commit `c25fd05`). The top gives `SIGNOFF OPEN`
-(run 010, commit `7cb009e`): setup, hold, clock slew and skew, signal slew and
-IR drop miss, each listed in `signoff/pending` with its figure. No release has been
-made. **RTL freeze** was declared at commit `5b131a2`. Since then the RTL
-changed for the reasons in the commits that changed it: the update FIFO
-(`7c9aa0c`, `27443b4`), and the SRAM wrappers' own BIST control registers
-and scan-shift enable gating (`ebad694`).
+Release 1.0 (tag `v1.0`) is built from commit `9e1f58e` in run 012. The
+design is **not signed off**. The partition `rce_slice` gives `SIGNOFF PASS`,
+also with the release bars (`signoff run --release`). The top is not signed
+off. The release run's top sign-off gave `SIGNOFF FAIL`, whose one failed
+item was the record of figures (`runs/signoff.csv` still held run 010's),
+and with run 012's figures recorded it gives `SIGNOFF OPEN`: setup, hold,
+signal slew, clock slew and port skew, and IR drop miss, each listed in
+`signoff/pending` with its figure. The top of run 012 is worse than that of
+run 010 (section 3 of the run 012 record), whose database is not kept.
+**RTL freeze** was declared at commit `5b131a2`. Since then the RTL changed
+for the reasons in the commits that changed it: the update FIFO (`7c9aa0c`,
+`27443b4`), and the SRAM wrappers' own BIST control registers and
+scan-shift enable gating (`ebad694`).
 
 ## Targets
 
 The table compares the specification's targets with the measured figures of
-run 010. Slack is sign-off's, from extracted parasitics with 5% OCV. The SRAM
-macros have a typical-only Liberty view (10% derate), so every figure that
-rests on them, and the power and IR drop, are estimates.
+run 012, the release run at commit `9e1f58e`. Slack is sign-off's, from
+extracted parasitics with 5% OCV. The SRAM macros have a typical-only
+Liberty view (10% derate), so every figure that rests on them, and the power
+and IR drop, are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup in every mode at SS | met at 1.111 ns | slice +0.15 ps (met); top -148.6 ps (136 endpoints), output -106.6 ps, tap mode -200.9 ps | 010 |
-| Hold in every mode at SS and FF | met | slice +5.1 ps (met); top -23.7 ps at FF, shift included | 010 |
-| Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`); one slice fed alone 1,000 sectors per 1,000 cycles | bench, run 010 |
-| SLVT share | at most 32% of cells | slice 2.1% (flow count) | 010 |
-| Utilization | 56% at the start | outline fixed at RTL freeze, die 88.9 x 176.9 um (15,729 um2, goal 15,800) | 010 |
-| Channels between partitions | at most 10 um | 5.04 um, die 382.9 x 238.4 um (91,290 um2, goal 91,800) | 010 |
-| Scan chain balance | within 5% per level | slice 1,389 in every chain; top 6,116 to 6,118 (0.03%) | `make scan-shift`, run 010 scan netlists |
-| Scan shift | every chain, no macro enabled | every chain at both levels; 49 macro enables watched over 56,981 shift cycles, none active | run 010 scan netlists |
-| Static IR drop | 3% per rail at 1.25 times peak (2.4% at peak) | slice 0.43% (share 0.6%, met); top 2.15% (share 1.8%); sum about 2.6% | 010 |
-| BIST on the final netlist | fault detected | every macro passes and the injected fault fails its macro alone, on the final netlist of each level (sign-off's gatesim, 24 of 24 each) | 010 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | top 30 and 20, slice 29 and 20 | 009 |
-| Coverage | 90% of lines and branches | slice 100% and 100%; top passes | 010 |
-| Size | about 112,000 placed cells | estimate only; partition 42,241 cells at synthesis | 010 |
+| Setup in every mode at SS | met at 1.111 ns | slice +0.15 ps (met); top -2,495 ps (366 endpoints), output -145.4 ps | 012 |
+| Hold in every mode at SS and FF | met | slice +5.1 ps (met); top -391.5 ps at SS, -355.4 ps at FF, shift included | 012 |
+| Clock pin slew, port skew | 60 ps at TT; within half the port budget | slice 49.2 ps, 18.7 ps (met); top 172.0 ps at 51 of 4,613 pins, 100.9 ps at SS at 159 of 522 port registers | 012 |
+| Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`); one slice fed alone 1,000 sectors per 1,000 cycles | bench, 012 |
+| SLVT share | at most 32% of cells | slice 2.09%, top 0.51%, 1.88% in all (`make check-slvt-share`) | 012 |
+| Utilization | 56% at the start | slice 61.4% routed, die 88.9 x 176.9 um (15,729 um2, goal 15,800) | 012 |
+| Channels between partitions | at most 10 um | 5.04 um, die 382.9 x 238.4 um (91,291 um2, goal 91,800) | 012 |
+| Scan chain balance | within 5% per level | slice 1,389 in every chain; top 6,116 to 6,118 (0.03%) | 012 |
+| Scan shift | every chain, no macro enabled | every chain at both levels on the final netlists; 49 macro enables watched over 56,981 shift cycles, none active | 012 |
+| Static IR drop | 3% per rail at 1.25 times peak (2.4% at peak) | slice 0.43% (share 0.6%, met); top 2.24% (share 1.8%); sum 2.67% at peak and 3.33% at 1.25 times (`make check-ir-sum`) | 012 |
+| BIST on the final netlist | fault detected | every macro passes and the injected fault fails its macro alone, on the final netlist of each level (sign-off's gatesim, 24 of 24 each) | 012 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 20; top 30 and 20 | 012 |
+| Coverage | 90% of lines and branches | slice 100% and 100%; top passes | 012 |
+| Size | about 112,000 placed cells | 238,786 placed in all: the top 32,234 and each slice 51,638; 112,000 was an estimate | 012 |
 | Macros | 25 | 25 | |
-| DRC, LVS, routing | no class beyond a stock block's | pass at both levels | 010 |
+| DRC, LVS, routing | no class beyond a stock block's | pass at both levels | 012 |
 
 ## Closed and open
 
-Closed at both levels in run 010: the BIST select path (each wrapper now
-registers its own BIST controls), the shift-mode hold into the macros (their
-enables are held off while `scan_en` is high), the SRAM clock target fault of
-the clock tree stage, DRC, LVS, routing, bench, gate-level BIST and the
-partition's sign-off. Open, at the top: setup and hold after the post-route
-stage, clock pin slew and port skew, signal slew on long repair wires and the
-IR drop over the staging row (2.15% against 1.8%, first of the attempts
-planned in run 010's record). The own checks (flat timing, port clock, IR
-sum, four-state) were not run on the run 010 netlists. A second draw of
-mutants (`--seed 7`) leaves the slice at 24 of 30 and the top at 29 of 30;
-one slice survivor (the fail flag of line buffer macro 2) is a real gap of
-the bench, since the one fault run injects into another macro (run 009).
+Closed in run 012: the partition's sign-off, with the release bars, its
+scan shift and its gate-level BIST, and at both levels DRC, LVS, routing,
+the bench, coverage, mutants and BIST on the final netlist. The top's global
+route no longer detours the repaired nets (run 012, section 2 of its
+record).
+
+Open, at the top, each in `signoff/pending`:
+
+- Setup, hold and signal slew. The post-route stage of run 012 routed every
+  net again after its repair, and the global router detoured the staging
+  macros' read data nets to remove its overflow (wire length 434,501 um at
+  global route, 575,172 um after the post-route stage). Setup fell to
+  -2,495 ps. The best routed top is still that of run 010 (setup -148.6 ps,
+  hold -23.7 ps), whose database is not kept.
+- Clock pin slew (172.0 ps against 60 ps at 51 pins) and port skew
+  (100.9 ps against 55.6 ps at 159 of 522 port registers).
+- IR drop over the staging macros, 2.24% against the top's 1.8% share after
+  the second of the attempts planned in run 010's record.
+
+The own checks on the final netlists of run 012 pass for the four-state
+reset, scan shift, the shift exception, chain balance, SLVT share and
+utilization, and fail for flat timing (setup -2,495 ps, hold -348.6 ps at SS),
+the port clock check (slice 0's registers clocked about 350 ps after the
+flat mean) and the IR sum (2.67%). A second draw of mutants (`--seed 7`) leaves the slice at 24 of 30
+(run 009). Tests that kill three of its survivors and a BIST fault run that
+faults all four line-buffer macros of one slice follow the release (run
+013).
 
 ## Repository
 
@@ -92,6 +114,7 @@ Debian package `rumur`.
     make check          # landing checks, as continuous integration runs them
     make gds            # both levels to GDS, with the slice's routed views
     make signoff        # both levels to GDS, signoff at each level, own checks
+                        # (the slice's sign-off runs beside the top's flow)
     make own-checks     # the project's own checks on the final netlists
     make own-checks-bad # each own check on its bad input
     make images         # routed layout pictures into runs/
@@ -126,15 +149,15 @@ The checks are listed in the following table, with their last results.
 
 | Check | Target | Result |
 |---|---|---|
-| `four-state` | Icarus, TCK idle through reset: every one-bit control output known, TAP modes and BIST selects 0 | pass (top of run 005 with slices of run 006) |
-| `scan-shift` | Verilator, SCAN loaded through the TAP: every chain shifts as its length and parity in `scan_chains.json` say | pass at both levels |
-| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF | fail: setup -199.8 ps, hold -455.9 ps in shift |
-| `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | fail: NoC registers 82.1 ps early |
-| `check-slvt-share` | at most 32% per level and in total | pass: 1.73% in total |
-| `check-chain-balance` | eight chains per level within 5% | pass |
-| `check-utilization` | the project's routability limit of 70% | pass: slice 65.8% |
-| `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | fail: 8.45% (run 006; not rerun) |
-| `check-shift-exception` | the shift-mode exception matches exactly the 887 address, data and write-enable pins of the top's macros | pass on the run 010 scan netlist |
+| `four-state` | Icarus, TCK idle through reset: every one-bit control output known, TAP modes and BIST selects 0 | pass, 25 signals over 72 clk_core edges (run 012) |
+| `scan-shift` | Verilator, SCAN loaded through the TAP: every chain shifts as its length and parity in `scan_chains.json` say | pass at both levels (run 012) |
+| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF | fail: setup -2,495 ps at SS, hold -348.6 ps at SS and -309.8 ps at FF, shift hold -287.3 ps (run 012) |
+| `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | fail: slice 0's L2 port registers +352.8 ps, the other slices' -95.3 to -167.6 ps, NoC registers -125.7 ps, TDO flop +32.8 ps at FF (run 012) |
+| `check-slvt-share` | at most 32% per level and in total | pass: 1.88% in total (run 012) |
+| `check-chain-balance` | eight chains per level within 5% | pass: 0.00% and 0.03% (run 012) |
+| `check-utilization` | the project's routability limit of 70% | pass: slice 61.4%, top cells 17.7% of the core outside the macros (run 012) |
+| `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | fail: 2.67% and 3.33% (run 012) |
+| `check-shift-exception` | the shift-mode exception matches exactly the 887 address, data and write-enable pins of the top's macros | pass on the final netlist (run 012) |
 
 BIST on the final netlist is not an own check: the sign-off command runs
 every bench run, `+test=bist` and `+test=bist_fault` among them, on the final
@@ -144,7 +167,11 @@ netlist of each level.
 
 `make handoff` builds both levels and writes, into `build/handoff/LEVEL/`,
 the GDS, database, LEF, Liberty at SS, TT and FF with clock arrival files,
-netlists with and without physical-only cells, the SPEF, one resolved SDC per
+netlists with and without physical-only cells, the SPEF (one extraction,
+since one set of RC rules serves SS and FF), one resolved SDC per
 sign-off mode and a manifest with sizes, SHA-256 checksums and the commit.
 `make handoff-only` does the same from the final databases as they stand.
 The partition's views in the hand-off are the ones the top was built with.
+In run 012 both levels were handed off from commit `9e1f58e` with
+`make handoff-only`. The scan shift, BIST and four-state results on the
+final routed netlists are recorded in `runs/012_test_results.rst`.
