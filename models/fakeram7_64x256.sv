@@ -72,13 +72,27 @@ module fakeram7_64x256 (
     return matched == wanted_levels;
   endfunction
 
+  // +sram_fault may list several paths with ';' between them, and the
+  // instance is faulted when any of them names it
+  function automatic bit any_path_matches(input string wanted_list, input string here);
+    integer first;
+    first = 0;
+    for (integer i = 0; i <= wanted_list.len(); i = i + 1) begin
+      if (i == wanted_list.len() || wanted_list[i] == ";") begin
+        if (i > first && path_matches(wanted_list.substr(first, i - 1), here)) return 1'b1;
+        first = i + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   initial begin
     fault_active = 1'b0;
     fault_row    = 0;
     fault_bit    = 0;
     fault_value  = 0;
     if ($value$plusargs("sram_fault=%s", fault_instance)) begin
-      if (path_matches(fault_instance, $sformatf("%m"))) begin
+      if (any_path_matches(fault_instance, $sformatf("%m"))) begin
         if (!$value$plusargs("sram_fault_bit=%s", fault_cell)) begin
           $fatal(1, "%m: +sram_fault names this instance but +sram_fault_bit is missing");
         end
