@@ -932,21 +932,49 @@ task automatic check_bist_progress(output logic [63:0] status);
   end
 endtask
 
+// Macro behind each fail bit of MBIST_STATUS
+function automatic string bist_macro_name(input int status_bit);
+  if (status_bit < 8) return $sformatf("staging macro %0d", status_bit);
+  if (status_bit == 8) return "descriptor queue macro";
+  return $sformatf("slice %0d line buffer bank %0d", (status_bit - 9) / 4, (status_bit - 9) % 4);
+endfunction
+
+// +bist_fail_bit=N or a list N,M,... of the fail bits that must be set
+function automatic bit parse_fail_bits(input string text, output logic [24:0] bits);
+  int value, digits;
+  bits   = '0;
+  value  = 0;
+  digits = 0;
+  for (int i = 0; i <= text.len(); i++) begin
+    if (i == text.len() || text[i] == ",") begin
+      if (digits == 0 || value > 24 || bits[value]) return 1'b0;
+      bits[value] = 1'b1;
+      value  = 0;
+      digits = 0;
+    end else if (text[i] >= "0" && text[i] <= "9") begin
+      value = value * 10 + int'(text[i] - "0");
+      digits++;
+      if (digits > 2) return 1'b0;
+    end else begin
+      return 1'b0;
+    end
+  end
+  return 1'b1;
+endfunction
+
 task automatic run_bist(input bit faulty);
   logic [63:0] status;
   string       fault_path;
-  int          fault_bit;
+  string       fail_list;
   logic [24:0] expected_fail;
   watchdog_ns = 120000.0;
   expected_fail = '0;
   if (faulty) begin
     if (!$value$plusargs("sram_fault=%s", fault_path)) fail("bist_fault needs +sram_fault");
-    if (!$value$plusargs("bist_fail_bit=%d", fault_bit) || fault_bit < 0 || fault_bit > 24) begin
-      fail("bist_fault needs +bist_fail_bit=N with N from 0 to 24");
-    end else begin
-      expected_fail[fault_bit] = 1'b1;
+    if (!$value$plusargs("bist_fail_bit=%s", fail_list) || !parse_fail_bits(fail_list, expected_fail)) begin
+      fail("bist_fault needs +bist_fail_bit=N or N,M,... with distinct bits from 0 to 24");
     end
-    note($sformatf("fault injected in %s, status bit %0d expected", fault_path, fault_bit));
+    note($sformatf("fault injected in %s, status bits %s expected to fail", fault_path, fail_list));
   end
   start_up(1'b0);
   tap_start();
@@ -977,7 +1005,13 @@ task automatic run_bist(input bit faulty);
   note($sformatf("MBIST_STATUS %h", status[31:0]));
   if (status[30:25] != 6'b111111) fail($sformatf("MBIST engines not done: done bits %b", status[30:25]));
   if (status[31]) fail("MBIST_STATUS bit 31 set");
-  if (status[24:0] != expected_fail) fail($sformatf("MBIST fail bits %h, expected %h", status[24:0], expected_fail));
+  if (status[24:0] != expected_fail) begin
+    fail($sformatf("MBIST fail bits %h, expected %h", status[24:0], expected_fail));
+    for (int b = 0; b < 25; b++) begin
+      if (expected_fail[b] && !status[b]) fail($sformatf("fail bit %0d (%s) clear, its fault was not found", b, bist_macro_name(b)));
+      if (!expected_fail[b] && status[b]) fail($sformatf("fail bit %0d (%s) set, its macro has no fault", b, bist_macro_name(b)));
+    end
+  end
 
   // Back to mission mode after a core reset
   if (!faulty) begin
