@@ -431,6 +431,7 @@ int unsigned     l2_long_max         = 200;
 bit              l2_in_order         = 1'b0;
 bit              l2_by_descriptor    = 1'b0;
 int unsigned     l2_rd_ready_percent = 100;
+bit              l2_rd_ready_late    = 1'b0;
 int unsigned     l2_wb_ready_percent = 100;
 bit              l2_wb_stretches     = 1'b0;
 int unsigned     l2_wb_low_min       = 100;
@@ -700,6 +701,12 @@ always @(posedge clk_core) begin
         l2_choose_fill(s);
       end
       l2_rd_ready[s] <= random_percent(l2_random[s], l2_rd_ready_percent);
+
+      // A late L2 raises rd_ready only in the cycle after it sees a read
+      // waiting, which a receiver may do. A slice whose rd_valid waited for
+      // rd_ready would then never send a read.
+      if (l2_rd_ready_late) l2_rd_ready[s] <= l2_rd_valid[s] && !l2_rd_ready[s];
+
       if (l2_wb_stretches) begin
         if (wb_phase_left[s] <= 0) begin
           wb_phase_high[s] = !wb_phase_high[s];

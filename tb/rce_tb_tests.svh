@@ -1633,6 +1633,103 @@ task automatic run_lane_vectors();
 endtask
 
 // =============================================================================
+// buffer_reach: a revisited line served from the result buffer, every entry
+// =============================================================================
+
+// Each round parks lines in table entries 0 to e, at least 0 to 2, while L2
+// holds their reads and takes no writebacks. Line P in entry e is visited
+// again once eight or nine results sit in the result buffer, and every
+// sector of P that has a result there must take it as its old value: the
+// visit may not read L2, and it is written back once L2 takes writebacks
+// again while every other read is still held.
+//
+// In the first round of an entry only P's sector 0 has its fill, and its
+// result is the oldest of eight, so its entry is the next to be allocated.
+// The visit issues sector 0 live into that entry and parks the other three
+// in slot 1. In the second round P's four results are the newest of nine,
+// so the buffer is full and the visit waits for room, which only the
+// writebacks make, with no fill left to replay in between.
+task automatic buffer_reach_round(input int entry, input bit full);
+  logic [47:0] base;
+  int          order [4] = '{0, 1, 2, 3};
+  int          lines, first, second, writebacks;
+  longint      reads_before [4];
+  lines  = (entry < 2) ? 3 : entry + 1;
+  first  = (entry == 0) ? 1 : 0;
+  second = (entry <= 1) ? 2 : 1;
+  base   = group_region(lines);
+  for (int s = 0; s < 4; s++) l2_wb_hold[s] = 1'b1;
+  commit_and_push(entries_descriptor(base, 0, lines, 1'b0, 1'b0));
+  noc_allow(8 * lines);
+  wait_more(0, 4 * lines, $sformatf("entry %0d reads", entry));
+  wait_noc_taken();
+  wait_cycles(20);
+
+  // Results before the visit
+  if (!full) begin
+    for (int s = 0; s < 4; s++) l2_release_sector(s, group_sector(base, s, entry, 0), 1);
+    wait_more(1, 1, $sformatf("entry %0d sector 0 fill", entry));
+    wait_cycles(10);
+    release_entry(base, first, order, 1, 3);
+    wait_more(1, 4, $sformatf("entry %0d fills", first));
+    for (int s = 0; s < 4; s++) for (int j = 0; j < 3; j++) l2_release_sector(s, group_sector(base, s, second, j), 1 + 3 * j);
+    wait_more(1, 3, $sformatf("entry %0d fills", second));
+    writebacks = 9;
+  end else begin
+    release_entry(base, first, order, 1, 3);
+    wait_more(1, 4, $sformatf("entry %0d fills", first));
+    for (int s = 0; s < 4; s++) l2_release_sector(s, group_sector(base, s, second, 0), 1);
+    wait_more(1, 1, $sformatf("entry %0d sector 0 fill", second));
+    wait_cycles(10);
+    release_entry(base, entry, order, 1, 3);
+    wait_more(1, 4, $sformatf("entry %0d fills", entry));
+    writebacks = 13;
+  end
+  wait_cycles(30);
+
+  // Visit of P
+  for (int s = 0; s < 4; s++) reads_before[s] = slice_reads[s];
+  commit_and_push(entries_descriptor(base, entry, 1, 1'b1, 1'b1));
+  noc_allow(8);
+  wait_noc_taken();
+  wait_cycles(40);
+  for (int s = 0; s < 4; s++) l2_wb_hold[s] = 1'b0;
+  wait_more(2, writebacks, $sformatf("entry %0d writebacks with the other reads held", entry));
+  wait_cycles(20);
+  for (int s = 0; s < 4; s++) begin
+    if (slice_reads[s] != reads_before[s]) begin
+      fail($sformatf("slice %0d: the visit of the line in entry %0d read L2 instead of the result buffer", s, entry));
+    end
+  end
+
+  l2_release_all(1, 10);
+  wait_completed(epoch.size(), 20000.0);
+endtask
+
+task automatic run_buffer_reach();
+  directed_start(80000.0);
+  for (int entry = 0; entry < 16 && error_count == 0; entry++) begin
+    buffer_reach_round(entry, 1'b0);
+    buffer_reach_round(entry, 1'b1);
+  end
+  directed_finish();
+endtask
+
+// =============================================================================
+// read_ready_late: L2 raises rd_ready only for a waiting read
+// =============================================================================
+
+task automatic run_read_ready_late();
+  l2_latency_min   = 4;
+  l2_latency_max   = 24;
+  l2_rd_ready_late = 1'b1;
+  watchdog_ns      = 20000.0;
+  start_up(1'b0);
+  for (int i = 0; i < 8; i++) commit_and_push(random_small_descriptor(1'b1, 8));
+  final_checks(1'b0);
+endtask
+
+// =============================================================================
 // Run control
 // =============================================================================
 
@@ -1666,6 +1763,8 @@ function automatic int test_code(input string name);
     "lane_vectors":    return 20;
     "interval_fault":  return 21;
     "fill_room":       return 22;
+    "buffer_reach":    return 23;
+    "read_ready_late": return 24;
     default:           return 0;
   endcase
 endfunction
@@ -1680,6 +1779,7 @@ task automatic bench_defaults();
   l2_in_order         = 1'b0;
   l2_by_descriptor    = 1'b0;
   l2_rd_ready_percent = 100;
+  l2_rd_ready_late    = 1'b0;
   l2_wb_ready_percent = 100;
   l2_wb_stretches     = 1'b0;
   l2_wb_low_min       = 100;
@@ -1791,3 +1891,5 @@ initial forever begin wait (test_number == 19); run_entry_sweep();      test_fin
 initial forever begin wait (test_number == 20); run_lane_vectors();     test_finished = 1'b1; wait (test_number != 20); end
 initial forever begin wait (test_number == 21); run_interval_fault();   test_finished = 1'b1; wait (test_number != 21); end
 initial forever begin wait (test_number == 22); run_fill_room();        test_finished = 1'b1; wait (test_number != 22); end
+initial forever begin wait (test_number == 23); run_buffer_reach();     test_finished = 1'b1; wait (test_number != 23); end
+initial forever begin wait (test_number == 24); run_read_ready_late();  test_finished = 1'b1; wait (test_number != 24); end
