@@ -932,21 +932,49 @@ task automatic check_bist_progress(output logic [63:0] status);
   end
 endtask
 
+// Macro behind each fail bit of MBIST_STATUS
+function automatic string bist_macro_name(input int status_bit);
+  if (status_bit < 8) return $sformatf("staging macro %0d", status_bit);
+  if (status_bit == 8) return "descriptor queue macro";
+  return $sformatf("slice %0d line buffer bank %0d", (status_bit - 9) / 4, (status_bit - 9) % 4);
+endfunction
+
+// +bist_fail_bit=N or a list N,M,... of the fail bits that must be set
+function automatic bit parse_fail_bits(input string text, output logic [24:0] bits);
+  int value, digits;
+  bits   = '0;
+  value  = 0;
+  digits = 0;
+  for (int i = 0; i <= text.len(); i++) begin
+    if (i == text.len() || text[i] == ",") begin
+      if (digits == 0 || value > 24 || bits[value]) return 1'b0;
+      bits[value] = 1'b1;
+      value  = 0;
+      digits = 0;
+    end else if (text[i] >= "0" && text[i] <= "9") begin
+      value = value * 10 + int'(text[i] - "0");
+      digits++;
+      if (digits > 2) return 1'b0;
+    end else begin
+      return 1'b0;
+    end
+  end
+  return 1'b1;
+endfunction
+
 task automatic run_bist(input bit faulty);
   logic [63:0] status;
   string       fault_path;
-  int          fault_bit;
+  string       fail_list;
   logic [24:0] expected_fail;
   watchdog_ns = 120000.0;
   expected_fail = '0;
   if (faulty) begin
     if (!$value$plusargs("sram_fault=%s", fault_path)) fail("bist_fault needs +sram_fault");
-    if (!$value$plusargs("bist_fail_bit=%d", fault_bit) || fault_bit < 0 || fault_bit > 24) begin
-      fail("bist_fault needs +bist_fail_bit=N with N from 0 to 24");
-    end else begin
-      expected_fail[fault_bit] = 1'b1;
+    if (!$value$plusargs("bist_fail_bit=%s", fail_list) || !parse_fail_bits(fail_list, expected_fail)) begin
+      fail("bist_fault needs +bist_fail_bit=N or N,M,... with distinct bits from 0 to 24");
     end
-    note($sformatf("fault injected in %s, status bit %0d expected", fault_path, fault_bit));
+    note($sformatf("fault injected in %s, status bits %s expected to fail", fault_path, fail_list));
   end
   start_up(1'b0);
   tap_start();
@@ -977,7 +1005,13 @@ task automatic run_bist(input bit faulty);
   note($sformatf("MBIST_STATUS %h", status[31:0]));
   if (status[30:25] != 6'b111111) fail($sformatf("MBIST engines not done: done bits %b", status[30:25]));
   if (status[31]) fail("MBIST_STATUS bit 31 set");
-  if (status[24:0] != expected_fail) fail($sformatf("MBIST fail bits %h, expected %h", status[24:0], expected_fail));
+  if (status[24:0] != expected_fail) begin
+    fail($sformatf("MBIST fail bits %h, expected %h", status[24:0], expected_fail));
+    for (int b = 0; b < 25; b++) begin
+      if (expected_fail[b] && !status[b]) fail($sformatf("fail bit %0d (%s) clear, its fault was not found", b, bist_macro_name(b)));
+      if (!expected_fail[b] && status[b]) fail($sformatf("fail bit %0d (%s) set, its macro has no fault", b, bist_macro_name(b)));
+    end
+  end
 
   // Back to mission mode after a core reset
   if (!faulty) begin
@@ -1599,6 +1633,103 @@ task automatic run_lane_vectors();
 endtask
 
 // =============================================================================
+// buffer_reach: a revisited line served from the result buffer, every entry
+// =============================================================================
+
+// Each round parks lines in table entries 0 to e, at least 0 to 2, while L2
+// holds their reads and takes no writebacks. Line P in entry e is visited
+// again once eight or nine results sit in the result buffer, and every
+// sector of P that has a result there must take it as its old value: the
+// visit may not read L2, and it is written back once L2 takes writebacks
+// again while every other read is still held.
+//
+// In the first round of an entry only P's sector 0 has its fill, and its
+// result is the oldest of eight, so its entry is the next to be allocated.
+// The visit issues sector 0 live into that entry and parks the other three
+// in slot 1. In the second round P's four results are the newest of nine,
+// so the buffer is full and the visit waits for room, which only the
+// writebacks make, with no fill left to replay in between.
+task automatic buffer_reach_round(input int entry, input bit full);
+  logic [47:0] base;
+  int          order [4] = '{0, 1, 2, 3};
+  int          lines, first, second, writebacks;
+  longint      reads_before [4];
+  lines  = (entry < 2) ? 3 : entry + 1;
+  first  = (entry == 0) ? 1 : 0;
+  second = (entry <= 1) ? 2 : 1;
+  base   = group_region(lines);
+  for (int s = 0; s < 4; s++) l2_wb_hold[s] = 1'b1;
+  commit_and_push(entries_descriptor(base, 0, lines, 1'b0, 1'b0));
+  noc_allow(8 * lines);
+  wait_more(0, 4 * lines, $sformatf("entry %0d reads", entry));
+  wait_noc_taken();
+  wait_cycles(20);
+
+  // Results before the visit
+  if (!full) begin
+    for (int s = 0; s < 4; s++) l2_release_sector(s, group_sector(base, s, entry, 0), 1);
+    wait_more(1, 1, $sformatf("entry %0d sector 0 fill", entry));
+    wait_cycles(10);
+    release_entry(base, first, order, 1, 3);
+    wait_more(1, 4, $sformatf("entry %0d fills", first));
+    for (int s = 0; s < 4; s++) for (int j = 0; j < 3; j++) l2_release_sector(s, group_sector(base, s, second, j), 1 + 3 * j);
+    wait_more(1, 3, $sformatf("entry %0d fills", second));
+    writebacks = 9;
+  end else begin
+    release_entry(base, first, order, 1, 3);
+    wait_more(1, 4, $sformatf("entry %0d fills", first));
+    for (int s = 0; s < 4; s++) l2_release_sector(s, group_sector(base, s, second, 0), 1);
+    wait_more(1, 1, $sformatf("entry %0d sector 0 fill", second));
+    wait_cycles(10);
+    release_entry(base, entry, order, 1, 3);
+    wait_more(1, 4, $sformatf("entry %0d fills", entry));
+    writebacks = 13;
+  end
+  wait_cycles(30);
+
+  // Visit of P
+  for (int s = 0; s < 4; s++) reads_before[s] = slice_reads[s];
+  commit_and_push(entries_descriptor(base, entry, 1, 1'b1, 1'b1));
+  noc_allow(8);
+  wait_noc_taken();
+  wait_cycles(40);
+  for (int s = 0; s < 4; s++) l2_wb_hold[s] = 1'b0;
+  wait_more(2, writebacks, $sformatf("entry %0d writebacks with the other reads held", entry));
+  wait_cycles(20);
+  for (int s = 0; s < 4; s++) begin
+    if (slice_reads[s] != reads_before[s]) begin
+      fail($sformatf("slice %0d: the visit of the line in entry %0d read L2 instead of the result buffer", s, entry));
+    end
+  end
+
+  l2_release_all(1, 10);
+  wait_completed(epoch.size(), 20000.0);
+endtask
+
+task automatic run_buffer_reach();
+  directed_start(80000.0);
+  for (int entry = 0; entry < 16 && error_count == 0; entry++) begin
+    buffer_reach_round(entry, 1'b0);
+    buffer_reach_round(entry, 1'b1);
+  end
+  directed_finish();
+endtask
+
+// =============================================================================
+// read_ready_late: L2 raises rd_ready only for a waiting read
+// =============================================================================
+
+task automatic run_read_ready_late();
+  l2_latency_min   = 4;
+  l2_latency_max   = 24;
+  l2_rd_ready_late = 1'b1;
+  watchdog_ns      = 20000.0;
+  start_up(1'b0);
+  for (int i = 0; i < 8; i++) commit_and_push(random_small_descriptor(1'b1, 8));
+  final_checks(1'b0);
+endtask
+
+// =============================================================================
 // Run control
 // =============================================================================
 
@@ -1632,6 +1763,8 @@ function automatic int test_code(input string name);
     "lane_vectors":    return 20;
     "interval_fault":  return 21;
     "fill_room":       return 22;
+    "buffer_reach":    return 23;
+    "read_ready_late": return 24;
     default:           return 0;
   endcase
 endfunction
@@ -1646,6 +1779,7 @@ task automatic bench_defaults();
   l2_in_order         = 1'b0;
   l2_by_descriptor    = 1'b0;
   l2_rd_ready_percent = 100;
+  l2_rd_ready_late    = 1'b0;
   l2_wb_ready_percent = 100;
   l2_wb_stretches     = 1'b0;
   l2_wb_low_min       = 100;
@@ -1757,3 +1891,5 @@ initial forever begin wait (test_number == 19); run_entry_sweep();      test_fin
 initial forever begin wait (test_number == 20); run_lane_vectors();     test_finished = 1'b1; wait (test_number != 20); end
 initial forever begin wait (test_number == 21); run_interval_fault();   test_finished = 1'b1; wait (test_number != 21); end
 initial forever begin wait (test_number == 22); run_fill_room();        test_finished = 1'b1; wait (test_number != 22); end
+initial forever begin wait (test_number == 23); run_buffer_reach();     test_finished = 1'b1; wait (test_number != 23); end
+initial forever begin wait (test_number == 24); run_read_ready_late();  test_finished = 1'b1; wait (test_number != 24); end
