@@ -235,7 +235,8 @@ The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
 ``006_flow_fixes.rst``, ``007_clock_balance.rst``, ``008_macro_clocks.rst``,
 ``009_bench.rst``, ``010_closure.rst``, ``011_clock_chains.rst``,
-``012_release.rst`` and ``012_test_results.rst``.
+``012_release.rst``, ``012_test_results.rst`` and
+``013_bench_faults.rst``.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
 ``rce_place.png``, the routed pictures of run 012 are
 ``rce_final.png`` and ``rce_slice_final.png``, and the top of run 008 after

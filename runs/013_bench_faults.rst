@@ -1,11 +1,16 @@
-==============================================================================
-bench_notes.txt          Slice bench additions, failure checks, mutant survivors
-==============================================================================
+.. =============================================================================
+.. 013_bench_faults.rst    Multi-macro BIST fault run and mutant survivors
+.. =============================================================================
 
-Slice bench runs
-----------------
+================================================
+Run 013: Bench Fault Runs and Mutant Survivors
+================================================
 
-designs/rce_slice.json keeps its runs and adds two:
+
+1. Slice Bench Runs
+===================
+
+designs/rce_slice.json keeps its runs and adds two::
 
   +test=bist_fault +sram_fault=<the four line-buffer macros of u_slice0,
       ';' between them> +sram_fault_bit=0,63,0 +bist_fail_bit=9,10,11,12
@@ -24,16 +29,16 @@ u_slice0 drives slice_bist_fail[3:0], and rce_linebuf ties bank k's
 u_sram to its bist_fail[k]. The four banks of slice 0 are status bits 9 to
 12. The single-macro run (u_slice2 bank 1, bit 18) follows the same rule.
 
-Checks seen to fail
--------------------
+2. Checks Seen to Fail
+======================
 
-Bench binary as signoff builds it, from the project root:
+Bench binary as signoff builds it, from the project root::
 
   signoff run signoff/rce_slice.toml --only bench --out OUT -j4
   B=OUT/bench/obj/bench
   P='rce_tb.dut.u_slice0.u_linebuf.g_bank[0].u_sram.u_macro;...g_bank[3]...'
 
-Wrong or malformed expected bit lists, all against the four faulted macros:
+Wrong or malformed expected bit lists, all against the four faulted macros::
 
   $B +test=bist_fault "+sram_fault=$P" +sram_fault_bit=0,63,0 +bist_fail_bit=L +period_ns=1.111
 
@@ -51,7 +56,7 @@ The old single form still passes: the u_slice2 bank 1 run with
 +bist_fail_bit=18 gives BENCH PASS.
 
 buffer_reach and read_ready_late fail on the mutants they answer. The
-commands are mutants/runs/N.log.cmd of
+commands are mutants/runs/N.log.cmd of ::
 
   signoff run signoff/rce_slice.toml --only mutants --seed 7 --out OUT -j4
 
@@ -67,8 +72,8 @@ commands are mutants/runs/N.log.cmd of
 
 With no mutant (+signoff_mutant=150) both runs give BENCH PASS.
 
-Mutant survivors
-----------------
+3. Mutant Survivors
+===================
 
 Seed 7 before these changes: 24 of 30 over all modules, with survivors 0,
 1, 6, 17, 22 and 24, and control survivors 100 and 108. After them: 27 of
@@ -76,8 +81,7 @@ Seed 7 before these changes: 24 of 30 over all modules, with survivors 0,
 gives 29 of 30 and 20 of 20 before and after, its one survivor being
 mutant 2, the local_write register stuck at 1.
 
-rce_slice_table.sv:284, issue_any stuck at 1 in overwritten (sector 52,
-entry 13 sector 0)
+rce_slice_table.sv:284, issue_any stuck at 1 in overwritten (sector 52, entry 13 sector 0)
   Killed by buffer_reach. The mutant drops a result's readable bit as soon
   as the allocation pointer reaches its entry, before the entry is
   allocated again, so the visit of entry 13 parks and reads L2.
@@ -122,8 +126,7 @@ rce_l2port.sv:141, l2_fill_ready stuck at 1 in hold_write of entry 0
   and L2, reset with the core domain, has none outstanding, so no fill can
   be offered. Only an L2 that sends a fill with no read would show it.
 
-rce_sram_1r1w_128x64.sv:44 and :60, local_write stuck at 1 (bank 0; seed 7
-control 100, default draw 2)
+rce_sram_1r1w_128x64.sv:44 and :60, local_write stuck at 1 (bank 0; seed 7 control 100, default draw 2)
   Equivalent. local_write is selected only in BIST mode. The March C- of
   rce_mbist follows each read with a write of the same background to the
   same row, and the final read element runs with a background of 0 over
