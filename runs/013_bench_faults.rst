@@ -136,3 +136,13 @@ rce_sram_1r1w_128x64.sv:44 and :60, local_write stuck at 1 (bank 0; seed 7 contr
   writes the row of the unreset address and data registers. A later run
   rewrites every row in its first element, and mission mode writes a row
   (the park) before it reads it (the replay), so no output changes.
+
+4. Not Run
+==========
+
+The lane comparisons behind the two ALU equivalence reasons ran in a
+scratch bench that is not kept in the repository, so they cannot be rerun
+from it. Gate-level runs and coverage were not repeated with the new bench
+runs, and the seed-7 draw was not repeated at the top. The three reset runs
+now share one simulation, which keeps the bench within the twelve runs that
+the design check allows.
