@@ -57,9 +57,13 @@ puts "post_route: $upsized clock buffers upsized for slew"
 # Repair on extracted parasitics
 # Only new and resized cells may move, so existing cells are locked while
 # the new ones are legalized.
-# GR_FULL_REROUTE routes every net again below, as the incremental route
-# found no room for the repaired nets at the top (GRT-0232)
-if {!$::env(GR_FULL_REROUTE)} { global_route -start_incremental }
+# POST_ROUTE_FULL_REROUTE routes every net again below. Otherwise the global
+# route keeps the guides of the nets that the repair leaves alone and routes
+# only the changed ones, which keeps the parasitics that the repair read. A
+# level that does not set it keeps the incremental route.
+set full_reroute [expr {[info exists ::env(POST_ROUTE_FULL_REROUTE)] && \
+  [string is true -strict $::env(POST_ROUTE_FULL_REROUTE)]}]
+if {!$full_reroute} { global_route -start_incremental }
 if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
   utl::warn FLW 42 "post-route slew repair stopped: $message"
 }
@@ -129,13 +133,20 @@ foreach net [$block getNets] {
   incr routed
 }
 puts "post_route: $routed nets routed again"
-if {$::env(GR_FULL_REROUTE)} {
+# If the incremental route finds no room for the changed nets (GRT-0232, seen
+# at the top in run 012 with 5 um between the staging macros), every net is
+# routed again, and the log says so.
+proc full_global_route {reports} {
   set_global_routing_layer_adjustment M2 0.50
   set_global_routing_layer_adjustment M3 0.35
   set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20
   global_route -congestion_report_file $reports/congestion_post_route.rpt -congestion_iterations 100 -verbose
-} else {
-  global_route -end_incremental -congestion_report_file $reports/congestion_post_route.rpt
+}
+if {$full_reroute} {
+  full_global_route $reports
+} elseif {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_post_route.rpt} message]} {
+  utl::warn FLW 43 "post-route incremental global route stopped ($message); every net is routed again"
+  full_global_route $reports
 }
 detailed_route \
   -output_drc      $reports/post_route_drc.rpt \

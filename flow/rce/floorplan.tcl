@@ -81,9 +81,13 @@ proc place_level_macros {} {
   place_fixed_macro [lindex $queue 0] [expr {$core_left + $::env(QUEUE_WEST_GAP)}] \
     [expr {$core_top - $::env(NOC_REGISTER_DEPTH) - $queue_height}] MY $halo
 
-  # Rows in the gaps between staging macros and in the slice channels are
-  # narrower than the M5 strap pitch, so their rails could miss every strap.
-  # They are removed, and the gaps carry only wires.
+  # Rows in the slice channels are narrower than the M5 strap pitch, so their
+  # rails could miss every strap. They are removed, and the channels carry
+  # only wires. The gaps between staging macros (MACRO_GAP) are wide enough to
+  # keep their rows: each macro's 210 signal pins stand on its west edge, and the gap
+  # there takes their wires north and south and the hold buffers of their
+  # inputs. With 5 um gaps and no rows, the global route needed 51 extra
+  # iterations and detoured the read data nets (run 012).
   cut_rows -halo_width_x $::env(MACRO_ROW_HALO_X) -halo_width_y $::env(MACRO_ROW_HALO_Y) -row_min_width 6.0
 }
 

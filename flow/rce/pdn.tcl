@@ -11,9 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the whole die, fed from bumps on M9. M8 and M9 carry only power. The deck
 # limits their straps to 2 um and asks 1 um between long edges, so 2 um
 # straps at 1 um spacing are the densest legal mesh.
-# The staging macros stand at a 13.36 um pitch, close to five M5 pitches, so
-# this M5 offset puts a strap pair beside the cells in every 3 um gap between
-# them, where the rails are fed from one side only otherwise.
+# The rows in the 10 um between two staging macros' halos cross three or four
+# M5 strap pairs.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
