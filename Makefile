@@ -278,7 +278,8 @@ check-floorplan-top:
 
 check-floorplan: check-floorplan-slice
 
-# The floorplan check must fail on a partition with its macros turned outward
+# The floorplan check must fail on a partition with its macros turned outward,
+# and on a top with a raised slice and misplaced pins
 check-floorplan-bad:
 	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad_facts.json > $(BUILD)/rce_slice/reports/floorplan_bad.txt; then \
 	  cat $(BUILD)/rce_slice/reports/floorplan_bad.txt; echo "check_floorplan passed a bad floorplan"; exit 1; \
@@ -286,6 +287,13 @@ check-floorplan-bad:
 	@cat $(BUILD)/rce_slice/reports/floorplan_bad.txt
 	@grep -q "^FAIL  *macros_west" $(BUILD)/rce_slice/reports/floorplan_bad.txt && grep -q "^FAIL  *macros_east" $(BUILD)/rce_slice/reports/floorplan_bad.txt
 	@echo "check_floorplan rejected the outward-facing macros, as it must"
+	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_top_bad_facts.json > $(BUILD)/rce_slice/reports/floorplan_top_bad.txt; then \
+	  cat $(BUILD)/rce_slice/reports/floorplan_top_bad.txt; echo "check_floorplan passed a bad top floorplan"; exit 1; \
+	fi
+	@cat $(BUILD)/rce_slice/reports/floorplan_top_bad.txt
+	@grep -q "^FAIL  *slice_row" $(BUILD)/rce_slice/reports/floorplan_top_bad.txt && grep -q "^FAIL  *noc_pins" $(BUILD)/rce_slice/reports/floorplan_top_bad.txt && \
+	  grep -q "^FAIL  *l2_0_under_slice" $(BUILD)/rce_slice/reports/floorplan_top_bad.txt
+	@echo "check_floorplan rejected the raised slice, the NoC pin on the south edge and the L2 pin off its slice, as it must"
 
 
 SIGNOFF_SLICE ?= signoff/rce_slice.toml
@@ -347,7 +355,7 @@ include flow/checks_sim.mk flow/checks_timing.mk
 # The project's own checks on the final netlists and the sign-off reports,
 # and each of them on its bad input. Each check runs even if one before it
 # failed.
-OWN_CHECKS := four-state scan-shift checks-timing check-shift-exception
+OWN_CHECKS := four-state scan-shift checks-timing check-shift-exception check-floorplan-slice check-floorplan-top
 OWN_CHECKS_BAD := four-state-bad scan-shift-bad checks-timing-bad check-floorplan-bad check-shift-exception-bad
 
 .PHONY: own-checks own-checks-bad
