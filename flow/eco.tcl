@@ -21,6 +21,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 #   resize INST MASTER
 #   buffer_load PIN MASTER
 #   clock_from_parent INST
+#   buffer_loads PINS MASTER X Y
+#   move INST X Y
 # and the nets whose pins change are routed again below.
 set touched {}
 set changed {}
@@ -50,6 +52,41 @@ proc buffer_load {pin master} {
   lappend ::changed $inst
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} { lappend ::touched [$iterm getNet] }
+  }
+}
+
+# One buffer, placed at X Y, in front of a group of load pins of one net,
+# which takes their wire off the driver's net
+proc buffer_loads {pins master x y} {
+  set name "eco_buffer_[llength $::changed]"
+  set objects {}
+  foreach pin $pins { lappend objects {*}[get_pins $pin] }
+  insert_buffer -load_pins $objects -buffer_cell $master -buffer_name $name -net_name ${name}_net \
+    -location [list $x $y]
+  set load [[ord::get_db_block] findITerm [lindex $pins 0]]
+  if {$load eq "NULL"} { utl::error FLW 57 "eco: no pin [lindex $pins 0]" }
+  set inst ""
+  foreach iterm [[$load getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+  }
+  if {$inst eq "" || [[$inst getMaster] getName] ne $master} { utl::error FLW 56 "eco: no $master in front of [lindex $pins 0]" }
+  puts "eco: [$inst getName] ($master) in front of [llength $pins] load pins"
+  lappend ::changed $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend ::touched [$iterm getNet] }
+  }
+}
+
+# A cell moves to a new place, which the legalization below may shift to the
+# nearest free site
+proc move {name x y} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { utl::error FLW 55 "eco: no instance $name" }
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  lappend ::changed $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend ::touched [$iterm getNet] }
   }
 }
 
