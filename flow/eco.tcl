@@ -26,6 +26,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # and the nets whose pins change are routed again below.
 set touched {}
 set changed {}
+# Cells before the fixes, by name, to tell the new ones
+set existing {}
+foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 
 proc resize {name master} {
   set inst [[ord::get_db_block] findInst $name]
@@ -129,6 +132,20 @@ if {[llength $changed]} {
   global_route -start_incremental
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  # The incremental route takes only the nets that change after its start.
+  # A net that a fix created before it has no wire to destroy, and a new
+  # cell that the legalization left in place does not mark it, so it stayed
+  # unrouted (20 open nets at the top, run 014). Each pin of a new cell is
+  # connected again here, which marks its nets.
+  foreach inst $changed {
+    if {[dict exists $::existing [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
   foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
@@ -137,6 +154,20 @@ if {[llength $changed]} {
     -output_drc      $reports/eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
+
+  # Every net of a changed cell has a wire again
+  set unrouted {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+    }
+  }
+  if {[llength $unrouted]} {
+    utl::error FLW 58 "eco: [llength [lsort -unique $unrouted]] nets of changed cells have no wire: [lrange [lsort -unique $unrouted] 0 9]"
+  }
 
   set fillers {}
   foreach vt {R L SL} {
