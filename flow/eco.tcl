@@ -23,12 +23,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 #   clock_from_parent INST
 #   buffer_loads PINS MASTER X Y
 #   move INST X Y
-# and the nets whose pins change are routed again below.
+# after begin_fixes, and the nets whose pins change are routed again below.
 set touched {}
 set changed {}
-# Cells before the fixes, by name, to tell the new ones
-set existing {}
-foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 
 proc resize {name master} {
   set inst [[ord::get_db_block] findInst $name]
@@ -112,6 +109,21 @@ proc clock_from_parent {name} {
   puts "eco: [$inst getName] clocked from [$parent getName] instead of [$leaf getName]"
 }
 
+# The incremental route takes only the nets that change after its start. A
+# fixes file that creates cells calls begin_fixes first, so that their nets
+# are routed: with the fixes first, the nets of new cells that the
+# legalization left in place stayed unrouted (20 open nets at the top in a
+# trial of run 014). The slice's fixes were built and signed off in the
+# older order, start after the fixes, and the check after the detailed route
+# shows that their nets are routed.
+set route_started 0
+proc begin_fixes {} {
+  if {$::route_started} return
+  remove_fillers
+  global_route -start_incremental
+  set ::route_started 1
+}
+
 set fixes flow/$design/eco.tcl
 if {[file exists $fixes]} { source $fixes }
 puts "eco: [llength $changed] cells changed or added by the fixes of $fixes"
@@ -122,30 +134,16 @@ puts "eco: [llength $changed] cells changed or added by the fixes of $fixes"
 
 if {[llength $changed]} {
   # Only the changed cells move; fill is taken out and put back around them
-  remove_fillers
+  if {!$route_started} { remove_fillers }
   set locked {}
   foreach inst [$block getInsts] {
     if {$inst in $changed || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-  global_route -start_incremental
+  if {!$route_started} { global_route -start_incremental }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  # The incremental route takes only the nets that change after its start.
-  # A net that a fix created before it has no wire to destroy, and a new
-  # cell that the legalization left in place does not mark it, so it stayed
-  # unrouted (20 open nets at the top, run 014). Each pin of a new cell is
-  # connected again here, which marks its nets.
-  foreach inst $changed {
-    if {[dict exists $::existing [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
   foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }

@@ -5,6 +5,10 @@
 # The fixes answer the top's sign-off run on the post-route database of run
 # 014 (built at 8 threads; the instance names are those of that database).
 
+# The incremental route starts before the fixes, so that it routes the nets
+# of the cells that they add
+begin_fixes
+
 # -----------------------------------------------------------------------------
 # Output setup at SS, scan_out[0] to scan_out[4] (-101.8 ps), and signal slew
 # at their buffers (up to 0.64 ns)
@@ -162,6 +166,26 @@ foreach {pin count} {
   {u_dist.engine_address\[36\]_reg/D} 1
   {u_dist.read_sector\[69\]_reg/SI} 1
   {u_dist.engine_address\[75\]_reg/D} 1
+} {
+  for {set i 0} {$i < $count} {incr i} {
+    buffer_load $pin BUFx2_ASAP7_75t_R
+  }
+}
+
+# Hold at FF after the fixes above, read from the stage's own report in a
+# trial on a copy of the post-route database: the buffered clock groups of
+# clknet_leaf_22 and clknet_leaf_41 lose the delay of the leaf's long wire
+# and launch earlier, so paths that they launch, and the staging column 6
+# address pins, miss hold by 1.0 to 16.7 ps.
+foreach {pin count} {
+  {u_descq.u_queue.local_clear_reg/D} 3
+  {u_stage.g_column\[5\].u_sram.local_expect_reg/SI} 3
+  {u_stage.g_column\[4\].u_sram.local_clear_reg/D} 2
+  {u_stage.g_column\[5\].u_sram.local_clear_reg/D} 2
+  {u_stage.g_column\[6\].u_sram.u_macro/raddr_in\[0\]} 1
+  {u_stage.g_column\[6\].u_sram.u_macro/raddr_in\[1\]} 1
+  {u_stage.g_column\[6\].u_sram.u_macro/waddr_in\[0\]} 1
+  {u_stage.g_column\[6\].u_sram.u_macro/waddr_in\[1\]} 1
 } {
   for {set i 0} {$i < $count} {incr i} {
     buffer_load $pin BUFx2_ASAP7_75t_R
