@@ -182,10 +182,10 @@ foreach {pin count} {
   {u_stage.g_column\[5\].u_sram.local_expect_reg/SI} 3
   {u_stage.g_column\[4\].u_sram.local_clear_reg/D} 2
   {u_stage.g_column\[5\].u_sram.local_clear_reg/D} 2
-  {u_stage.g_column\[6\].u_sram.u_macro/raddr_in\[0\]} 1
-  {u_stage.g_column\[6\].u_sram.u_macro/raddr_in\[1\]} 1
-  {u_stage.g_column\[6\].u_sram.u_macro/waddr_in\[0\]} 1
-  {u_stage.g_column\[6\].u_sram.u_macro/waddr_in\[1\]} 1
+  {u_stage.g_column\[6\].u_sram.u_macro/raddr_in[0]} 1
+  {u_stage.g_column\[6\].u_sram.u_macro/raddr_in[1]} 1
+  {u_stage.g_column\[6\].u_sram.u_macro/waddr_in[0]} 1
+  {u_stage.g_column\[6\].u_sram.u_macro/waddr_in[1]} 1
 } {
   for {set i 0} {$i < $count} {incr i} {
     buffer_load $pin BUFx2_ASAP7_75t_R
