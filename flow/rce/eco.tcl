@@ -88,6 +88,13 @@ buffer_loads {{u_dist.g_link\[1\].u_clock_gate.u_icg/CLK}} BUFx4f_ASAP7_75t_L 14
 # clock one buffer up the tree.
 clock_from_parent u_stage.input_last_reg
 
+# After the fixes above, sign-off read port skew at SS at the 64 NoC input
+# registers of staging column 7: 59.7 ps before the mean, against 55.6 ps
+# (TT and FF met). They hang on their column's clock gate, whose
+# subtree comes out early: a buffer in front of the gate's clock pin delays
+# all 64.
+buffer_loads {{u_stage.g_column\[7\].u_clock_gate.u_icg/CLK}} BUFx4f_ASAP7_75t_L 253.0 211.0
+
 # The earlier clock of input_last_reg reaches the scan input of the register
 # next on its chain 3.7 ps inside hold at FF (the ECO stage's own report):
 # two buffers in front of that scan input
