@@ -198,3 +198,20 @@ foreach {pin count} {
     buffer_load $pin BUFx2_ASAP7_75t_R
   }
 }
+
+# -----------------------------------------------------------------------------
+# The project's flat timing of both netlists (make check-flat-timing)
+# -----------------------------------------------------------------------------
+
+# Flat, the scan input scan_in[4] reaches slice 0's first register of chain 4
+# 2.5 ps late at SS in every mode but shift: its input buffer, a BUFx2,
+# drives 21.7 fF to slice 0's pin with 150 ps of slew into the slice's hold
+# buffers. It becomes a BUFx4f.
+resize input1620 BUFx4f_ASAP7_75t_L
+
+# Flat, two top registers fed from slice 1's link outputs miss hold at FF by
+# 7.2 ps (timed against the slice's view they met it with a buffer each, see
+# above). One more buffer each.
+buffer_load {u_dist.retire_tag\[5\]_reg/D} BUFx2_ASAP7_75t_R
+buffer_load {_26133_/D} BUFx2_ASAP7_75t_R
+
