@@ -31,10 +31,10 @@ Test                            full scan on 8 chains, IEEE 1149.1 TAP,
                                 March C- BIST on every macro
 =============================== ==============================================
 
-The block is not signed off. In release 1.0 (run 012) the partition gives
-``SIGNOFF PASS``, also with the release bars, and the top gives
-``SIGNOFF OPEN`` with the figures of run 012 recorded. Section 7 lists
-every open item.
+Both levels give ``SIGNOFF PASS`` in run 014. In release 1.0 (run 012) the
+partition gave ``SIGNOFF PASS``, also with the release bars, and the top
+``SIGNOFF OPEN``; the views of that release's hand-off are not those of run
+014. Section 7 lists every open item.
 
 =========
 2. Clocks
@@ -425,8 +425,9 @@ M9           supply pins and bump landing
 ============ ================================================================
 
 Inside the block every macro and every partition has a placement keep-out of
-1 um, rows narrower than 6 um (the 5 um gaps between staging macros and the
-channels between partitions) are cut and carry wires only, and no pin stands
+1 um, rows narrower than 6 um (the channels between partitions) are cut and
+carry wires only, the 12 um gaps between staging macros keep their rows, and
+no pin stands
 within 2 um of a die corner. The rows stop 1.08 um inside the die edge.
 
 6.4 Supply and bumps
@@ -476,19 +477,19 @@ because they rest on the typical-only SRAM Liberty.
      - Run
    * - Top, bumps to partition pins
      - 1.8%
-     - 2.24% VDD and 2.03% VSS at sign-off, at the staging macros
-     - 012
+     - 1.70% VDD and 1.66% VSS at sign-off, at the staging macros
+     - 014
    * - Partition, pins to cells
      - 0.6%
      - 0.43%
      - 012
    * - Sum of both levels
      - 2.4%
-     - 2.67% (2.24% and 0.43%)
-     - 012
+     - 2.13% (1.70% and 0.43%)
+     - 014
 
-The block draws about 296 mW in the workload, or about 423 mA at 0.7 V
-(run 012). This is the sum of the top's 89.3 mW without the partitions and
+The block draws about 293 mW in the workload, or about 419 mA at 0.7 V
+(run 014). This is the sum of the top's 86.6 mW without the partitions and
 four partitions of 51.7 mW, and is an estimate.
 
 =============
@@ -507,39 +508,18 @@ named by the titles of their records.
    * - Item
      - Figure
      - Run
-   * - Top setup
-     - -2,495 ps at SS on a staging macro's read data (366 endpoints),
-       output setup -145.4 ps on ``l2_0_wb_data[121]``, after the
-       post-route global route detoured those nets
-     - Run 012: Release 1.0
-   * - Top hold
-     - -391.5 ps at SS and -355.4 ps at FF on the L2 fill data into slice
-       0, whose clock trunk the same route detoured
-     - Run 012: Release 1.0
-   * - Top electrical
-     - signal slew up to 3.877 ns against 0.32 ns at 293 pins
-     - Run 012: Release 1.0
-   * - Top clocks
-     - clock pin slew 172.0 ps against 60 ps at TT, port skew 100.9 ps
-       against 55.6 ps
-     - Run 012: Release 1.0
-   * - Top IR drop
-     - 2.24% VDD and 2.03% VSS against 1.8%, at the staging macros
-     - Run 012: Release 1.0
-   * - IR sum of both levels
-     - 2.67% against 2.4%
-     - Run 012: Release 1.0
-   * - Flat timing of both levels
-     - setup -2,495 ps at SS, hold -348.6 ps at SS and -309.8 ps at FF
-     - Run 012: Release 1.0
-   * - Clock arrival at the port registers
-     - slice 0's registers up to 352.8 ps after the flat mean, NoC
-       registers up to 125.7 ps before it, against 30 ps
-     - Run 012: Release 1.0
-   * - Best routed top
-     - run 010 gave setup -148.6 ps and hold -23.7 ps, and its database is
-       not kept
-     - Run 010: Closure at One Commit
+   * - Clock arrival at the port registers (the project's check)
+     - NoC registers up to 69.1 ps after the flat mean at SS, slices 1 and
+       2 about 40 ps before it, against 30 ps; sign-off's port skew is met
+       (55.1 ps against 55.6 ps)
+     - Run 014: Staging Macro Gaps
+   * - Margins
+     - the top's hold at FF +2.9 ps and its port skew 0.4 ps inside the
+       limit
+     - Run 014: Staging Macro Gaps
+   * - Hand-off views
+     - not written again for run 014; those of release 1.0 come from run 012
+     - Run 014: Staging Macro Gaps
    * - SRAM timing views
      - typical only, so every figure that rests on them is an estimate
      - none

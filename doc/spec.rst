@@ -1062,11 +1062,14 @@ middle.
 ====================
 
 The four slices stand in a row along the south edge with plain channels of
-5 um between them, under the 10 um limit. The channels and the 5 um gaps
-between staging macros carry wires only. Their rows, about 3 um wide inside
-the macro halos, are cut, because a rail that short can fall between two M5
-straps and be left unconnected. A strip across the north holds the top's own
-logic and macros. The following table derives the die.
+5 um between them, under the 10 um limit. The channels carry wires only.
+Their rows, about 3 um wide inside the macro halos, are cut, because a rail
+that short can fall between two M5 straps and be left unconnected. The
+staging macros stand 12 um apart, and the rows in those gaps, 10 um wide
+inside the halos, are kept: each staging macro has its 210 signal pins on its
+west edge, and the gap there takes their wires north and south and the hold
+buffers of their inputs. A strip across the north holds the top's own logic
+and macros. The following table derives the die.
 
 =============================================== ================
 Item                                            Value
@@ -1116,8 +1119,11 @@ rce Integration Notes, section 6.2.
 =================
 
 The eight staging macros stand in a row under the NoC pins, centred over
-slices 1 and 2, 5 um apart and 6 um below the north edge of the core. The
-row spans x = 140.5 to 242.4 um and y = 197.8 to 231.4 um. The distributor
+slices 1 and 2, 12 um apart and 6 um below the north edge of the core. The
+row spans x = 116.0 to 266.9 um and y = 197.8 to 231.4 um. With 5 um gaps
+and no rows in them, the global route of run 012 needed 51 extra iterations
+after its repair and detoured the macros' read data nets; with 12 um gaps,
+run 014 needed 10. The distributor
 sits under them and drops each link onto its slice's north edge. The queue
 macro stands 12 um from the west edge of the core, mirrored so that its pins
 face east, and the register port, the TAP and the top BIST engines sit
@@ -1240,7 +1246,7 @@ sets the grid.
 Region                         Macros    Power       Density
 ============================== ========= =========== ===============
 Slice (15,729 um2)             4 x 3 mW  12 mW       0.76 W/mm2
-Staging row (100 x 34 um)      8 x 3 mW  24 mW       7.1 W/mm2
+Staging row (151 x 34 um)      8 x 3 mW  24 mW       4.7 W/mm2
 Die (91,290 um2)               25        77 mW       0.84 W/mm2
 ============================== ========= =========== ===============
 
@@ -1260,17 +1266,19 @@ so all of them are estimates.
 Figure                                      Value                 Run
 =========================================== ===================== ==========
 Slice power in the workload                 51.7 mW               012
-Top power in the workload, without slices   89.3 mW               012
+Top power in the workload, without slices   86.6 mW               014
 Slice drop, worst rail                      0.43% (2.98 mV), at   012
                                             the clock buffer of a
                                             line buffer macro
-Top drop at sign-off, with landing pads     2.24% VDD, 2.03% VSS  012
-and M6 at 2.7 um over the macros
+Top drop at sign-off, with landing pads,    1.70% VDD, 1.66% VSS  014
+M6 at 2.7 um over the macros and the
+staging macros 12 um apart
 =========================================== ===================== ==========
 
-The slice meets its 0.6% share. The top's drop lies at the staging macros,
-whose eight macros draw 24 mW in 100 x 34 um, and in run 010 stayed under
-1.1% everywhere else on the top.
+The slice meets its 0.6% share and the top its 1.8% share. The top's drop
+lies at the staging macros, whose eight macros draw 24 mW; spread over
+151 x 34 um since run 014 (102 x 34 um before), they drop 1.70% at worst,
+against 2.24% in run 012.
 
 ===========
 10. Budgets
@@ -1314,11 +1322,10 @@ cycle from a registered 16-bit match vector. The link split gives the top
 the long M7 route from the distributor to the slice pin. Every slice logic
 path stays within about 20 gate levels per cycle.
 
-The slice meets every budget at sign-off (run 012). Its worst setup path
-ends at a lane's old-operand register with +0.15 ps, and its worst hold has
-+5.1 ps. The top misses setup by 2,495 ps on a staging macro's read data,
-whose net the post-route global route detoured, and hold by 391.5 ps at SS
-on the fill data into slice 0 (run 012). Its best routed figures, setup
--148.6 ps and hold -23.7 ps at FF, came from run 010. The wrapper register stage of section 6.1 and the
-shift-mode exception of section 2.3 removed the BIST select path and the
+Both levels meet every budget at sign-off (run 014). The slice's worst
+setup path ends at a lane's old-operand register with +0.15 ps, and its
+worst hold has +5.1 ps. The top's worst setup path, +11.4 ps, runs from
+slice 3's scan output to a distributor scan input, and its worst hold,
++2.9 ps at FF, ends at a staging macro's write enable. The wrapper register
+stage of section 6.1 and the shift-mode exception of section 2.3 removed the BIST select path and the
 shift hold into the queue macro, which were the top's worst paths before.

@@ -230,16 +230,66 @@ stopped before global routing.
      - 0
      - 32,234
      - 91,291 (die)
+   * - 014
+     - rce_slice
+     - post-route and ECO again, sign-off (PASS)
+     - +0.15
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 51,638
+     - 15,729 (die)
+   * - 014
+     - rce
+     - global route
+     - +29.6 (flow)
+     - 0 (flow)
+     - -12.8 (flow)
+     - 0
+     -
+     -
+     - 91,291 (die)
+   * - 014
+     - rce
+     - detailed route
+     - -30.4 (flow)
+     - -30.4 (flow)
+     - -18.0 (flow)
+     - 0
+     - 0
+     -
+     - 91,291 (die)
+   * - 014
+     - rce
+     - post-route (sign-off on it, section 5 of the record)
+     - -101.8
+     - -204.9
+     - -17.5
+     - 0
+     - 0
+     -
+     - 91,291 (die)
+   * - 014
+     - rce
+     - ECO, GDS, sign-off (PASS)
+     - +11.4
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 31,543
+     - 91,291 (die)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
 ``006_flow_fixes.rst``, ``007_clock_balance.rst``, ``008_macro_clocks.rst``,
 ``009_bench.rst``, ``010_closure.rst``, ``011_clock_chains.rst``,
-``012_release.rst``, ``012_test_results.rst`` and
-``013_bench_faults.rst``.
+``012_release.rst``, ``012_test_results.rst``, ``013_bench_faults.rst``
+and ``014_staging_gaps.rst``.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
-``rce_place.png``, the routed pictures of run 012 are
-``rce_final.png`` and ``rce_slice_final.png``, and the top of run 008 after
-global routing is ``rce_global_route.png``. From run 005 on, slack, hold and DRC are sign-off's,
+``rce_place.png``, the routed pictures are ``rce_final.png`` (run 014) and
+``rce_slice_final.png`` (run 012, the same database as run 014), and the top of
+run 014 after global routing is ``rce_global_route.png``. From run 005 on, slack, hold and DRC are sign-off's,
 from its own extraction at SS and FF, and TNS is the sum over the missing
 endpoints.
