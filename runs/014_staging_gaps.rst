@@ -280,6 +280,11 @@ and ``signoff run signoff/rce_slice.toml`` at ``37684ce`` gives::
 
   SIGNOFF PASS rce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+``signoff run signoff/rce.toml --release`` (own output folder) on the same
+database, with the figures of the first run recorded, gives::
+
+  SIGNOFF PASS rce: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The following table gives the top's figures against run 012.
 
 .. list-table::
@@ -382,16 +387,12 @@ written):
    * - ``check-floorplan-slice``, ``check-floorplan-top``
      - pass
 
-The four-state, scan-shift and shift-exception checks ran on the ECO
-database of ``f285be7``, before the last two ECO rounds (which add buffers
-and resize one cell, and leave the chains and the reset logic as they were);
-the others ran on the final one.
+The four-state, scan-shift and shift-exception checks first ran on the ECO
+database of ``f285be7`` and then again on the final one, with the same
+results; the others ran on the final one.
 
 10. Not Run
 ===========
 
 - One uninterrupted ``make signoff`` from a clean checkout.
-- ``signoff run --release`` on the top: started after section 8, RELEASE_RESULT.
 - The hand-off views (``make handoff``) of run 014.
-- The scan shift, four-state and shift-exception checks on the final
-  database (see section 9).

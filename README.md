@@ -14,7 +14,8 @@ SRAM macros, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
 Both levels are signed off (run 014): `signoff run` gives
 `SIGNOFF PASS rce_slice: 29 passed` and `SIGNOFF PASS rce: 29 passed`, at
-commits `37684ce` and `13957d7`, whose stage inputs are those of the
+commits `37684ce` and `13957d7` (the top also with the release bars,
+`signoff run --release`: 30 passed), whose stage inputs are those of the
 current commit (later commits change documents and the pending list only).
 The run was built in steps in one build folder, not by one uninterrupted
 `make signoff` (run 014 record, section 3).
