@@ -215,3 +215,72 @@ resize input1620 BUFx4f_ASAP7_75t_L
 buffer_load {u_dist.retire_tag\[5\]_reg/D} BUFx2_ASAP7_75t_R
 buffer_load {_26133_/D} BUFx2_ASAP7_75t_R
 
+
+# -----------------------------------------------------------------------------
+# Port register clocks against the flat mean (make check-port-clock, 30 ps)
+# -----------------------------------------------------------------------------
+
+# The fixes below were tried on a copy of the run 014 post-route database and
+# timed flat and by sign-off there; the figures in the comments are from
+# that trial.
+
+# Slices 1 and 2 clocked their registers at 431.0 and 426.1 ps at SS,
+# slices 0 and 3 at 465.5 and 470.8 ps. The four trunks have equal buffer
+# counts, but those of slices 0 and 3 run 110 um further. The L2 port
+# registers of slice 2 then came 41.9 ps before the flat mean (449.7 ps) and
+# those of slice 3 35.1 ps after it. Two clock buffers in front of the pin
+# buffers of slices 1 and 2 delay them by 21.3 and 31.5 ps, which moves the
+# mean to 461.9 ps and each L2 group inside 28 ps of it.
+foreach slice {u_slice1 u_slice2} {
+  buffer_load clkbuf_$slice/A BUFx12f_ASAP7_75t_L
+  buffer_load clkbuf_$slice/A BUFx12f_ASAP7_75t_L
+}
+
+# The NoC input registers come within 2 ps of one another behind each
+# column's clock gate, at 422.5 to 446.1 ps at SS and 247.5 to 262.4 ps at
+# FF, so columns 0 and 3 to 7 would sit 21 to 40 ps before the new mean. A
+# buffer in front of each of the six gates' clock pins delays its column by
+# 12.6 to 18.4 ps at SS.
+foreach column {0 3 4 5 6 7} {
+  buffer_load "u_stage.g_column\\\[$column\\\].u_clock_gate.u_icg/CLK" BUFx4f_ASAP7_75t_L
+}
+
+# Column 6's gate hangs at the end of a long branch of clknet_leaf_5, and
+# the buffer above sharpens its clock edge as much as it delays it (+2.1 ps
+# at SS). A second buffer delays it.
+buffer_load "u_stage.g_column\\\[6\\\].u_clock_gate.u_icg/CLK" BUFx4f_ASAP7_75t_L
+
+# Nine NoC port registers (ready, input valid, slot and beat counters) hang
+# on the leaf buffers clknet_leaf_34 to 36 and came 500 to 519 ps after the
+# port. They take their clock from the nets above those leaves (465 to
+# 480 ps).
+foreach register {_26118_ _26123_ _26124_ _26125_ _26126_ _26127_ _26128_ _26129_ _26130_} {
+  clock_from_parent $register
+}
+
+# Signal slew at SS after the fixes above: the rerouted link 0 data bit 190
+# reached 0.332 ns at its inverter, and five more single-strength link
+# inverters and two AO21 cells of the staging read path stood within 20 ps
+# of the 0.32 ns limit
+foreach cell {_15441_ _15339_ _15345_ _15447_ _16345_ _15454_} {
+  resize $cell INVx3_ASAP7_75t_L
+}
+foreach cell {_18075_ _19167_} {
+  resize $cell AO21x2_ASAP7_75t_L
+}
+
+# Hold at FF after the fixes above, timed with the flow's constraints: the
+# slot and beat counters launch about 20 ps earlier into the staging row
+# register (-14.9 ps), and four scan inputs came under +3 ps. Three buffers
+# in front of the first, one in front of each of the others.
+foreach {pin count} {
+  {u_stage.input_row\[0\]_reg/D} 3
+  {u_dist.g_link\[1\].link_data\[249\]_reg/SI} 1
+  {u_stage.g_column\[4\].u_sram.local_address\[5\]_reg/SI} 1
+  {u_dist.g_link\[1\].link_data\[246\]_reg/SI} 1
+  {u_dist.g_link\[1\].link_data\[250\]_reg/SI} 1
+} {
+  for {set i 0} {$i < $count} {incr i} {
+    buffer_load $pin BUFx2_ASAP7_75t_R
+  }
+}
