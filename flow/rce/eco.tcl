@@ -226,7 +226,7 @@ buffer_load {_26133_/D} BUFx2_ASAP7_75t_R
 
 # Slices 1 and 2 clocked their registers at 431.0 and 426.1 ps at SS,
 # slices 0 and 3 at 465.5 and 470.8 ps. The four trunks have equal buffer
-# counts, but those of slices 0 and 3 run 110 um further. The L2 port
+# counts, but those of slices 0 and 3 run about 95 um further. The L2 port
 # registers of slice 2 then came 41.9 ps before the flat mean (449.7 ps) and
 # those of slice 3 35.1 ps after it. Two clock buffers in front of the pin
 # buffers of slices 1 and 2 delay them by 21.3 and 31.5 ps, which moves the
@@ -270,7 +270,7 @@ foreach cell {_18075_ _19167_} {
 }
 
 # Hold at FF after the fixes above, timed with the flow's constraints: the
-# slot and beat counters launch about 20 ps earlier into the staging row
+# slot and beat counters launch earlier into the staging row
 # register (-14.9 ps), and four scan inputs came under +3 ps. Three buffers
 # in front of the first, one in front of each of the others.
 foreach {pin count} {
