@@ -31,10 +31,10 @@ Test                            full scan on 8 chains, IEEE 1149.1 TAP,
                                 March C- BIST on every macro
 =============================== ==============================================
 
-Both levels give ``SIGNOFF PASS`` in run 014. In release 1.0 (run 012) the
-partition gave ``SIGNOFF PASS``, also with the release bars, and the top
-``SIGNOFF OPEN``; the views of that release's hand-off are not those of run
-014. Section 7 lists every open item.
+Both levels give ``SIGNOFF PASS`` in run 015, from one ``make signoff`` of a
+clean checkout, and the hand-off views were written from that build. In
+release 1.0 (run 012) the partition gave ``SIGNOFF PASS``, also with the
+release bars, and the top ``SIGNOFF OPEN``. Section 7 lists the open items.
 
 =========
 2. Clocks
@@ -78,9 +78,11 @@ The chip must meet the following rules for the clocks.
 The port budgets of section 5.1 count from the mean clock arrival at the
 block's own registers, not from the clock pin. The chip's registers that
 talk to the block must therefore be clocked as late as the block's
-registers. The mean arrival at the ``clk_core`` registers is about 427 ps
-after the pin at SS, and the ``clk_reg`` tree is delayed to within 7 ps of
-it (run 007, flow figures at the clock tree stage).
+registers. The mean arrival at the top's own ``clk_core`` registers, which
+the budgets use, is 464.9 ps after the pin at SS and 279.7 ps at FF, and at
+its ``clk_reg`` registers 437.8 ps and 269.9 ps (run 015, sign-off's
+figures). Over all registers of the flat design the ``clk_core`` mean is
+462.0 ps at SS, and every port register lies within 30 ps of it.
 
 =========
 3. Resets
@@ -477,8 +479,8 @@ because they rest on the typical-only SRAM Liberty.
      - Run
    * - Top, bumps to partition pins
      - 1.8%
-     - 1.70% VDD and 1.66% VSS at sign-off, at the staging macros
-     - 014
+     - 1.70% VDD and 1.64% VSS at sign-off, at the staging macros
+     - 015
    * - Partition, pins to cells
      - 0.6%
      - 0.43%
@@ -486,20 +488,20 @@ because they rest on the typical-only SRAM Liberty.
    * - Sum of both levels
      - 2.4%
      - 2.13% (1.70% and 0.43%)
-     - 014
+     - 015
 
 The block draws about 293 mW in the workload, or about 419 mA at 0.7 V
-(run 014). This is the sum of the top's 86.6 mW without the partitions and
+(run 015). This is the sum of the top's 86.6 mW without the partitions and
 four partitions of 51.7 mW, and is an estimate.
 
 =============
 7. Open items
 =============
 
-Every miss that sign-off or the project's own checks report stands in the
-pending list of the sign-off configuration with its figure. The following
-table lists them with the other open items of the run records. Runs are
-named by the titles of their records.
+Every miss that sign-off or the project's own checks report would stand in
+the pending list of the sign-off configuration with its figure. Since run
+015 that list is empty. The following table lists the other open items of
+the run records. Runs are named by the titles of their records.
 
 .. list-table::
    :header-rows: 1
@@ -508,18 +510,14 @@ named by the titles of their records.
    * - Item
      - Figure
      - Run
-   * - Clock arrival at the port registers (the project's check)
-     - NoC registers up to 69.1 ps after the flat mean at SS, slices 1 and
-       2 about 40 ps before it, against 30 ps; sign-off's port skew is met
-       (55.1 ps against 55.6 ps)
-     - Run 014: Staging Macro Gaps
    * - Margins
-     - the top's hold at FF +2.9 ps and its port skew 0.4 ps inside the
-       limit
-     - Run 014: Staging Macro Gaps
-   * - Hand-off views
-     - not written again for run 014; those of release 1.0 come from run 012
-     - Run 014: Staging Macro Gaps
+     - the top's hold at FF +3.0 ps; its worst signal slew 0.1 ps inside
+       0.32 ns; the port clock check 2.4 ps inside 30 ps at slice 1's L2
+       port registers
+     - Run 015: Port Clocks and One Clean Build
+   * - ATPG coverage
+     - not measured
+     - none
    * - SRAM timing views
      - typical only, so every figure that rests on them is an estimate
      - none

@@ -1177,6 +1177,16 @@ taps are chosen, since the queue macro's write data come from ``clk_reg``
 registers and its tap is judged against their final arrival. ``tck`` has a
 tree of its own.
 
+Equal buffer counts do not give equal trunks. The trunks of slices 1 and 2,
+nearest the clock port, are about 95 um shorter than those of slices 0 and
+3, and their registers came about 40 ps earlier at SS (run 014). The top's ECO
+stage therefore puts two BUFx12f ahead of the pin buffers of slices 1 and 2,
+one BUFx4f ahead of six of the eight NoC column clock gates (two at column
+6), and hangs the nine NoC control registers one level higher in the
+register tree. Every port register group then lies within 30 ps of the flat
+mean arrival of ``clk_core``, the budget of section 10 (27.6 ps at worst,
+run 015).
+
 The following table gives the built clock figures, each with its run.
 
 =============================================== =================== =======
@@ -1189,10 +1199,13 @@ Top, mean arrival at the slice clock pins at SS 160.8 ps            007
 Top, mean arrival at the registers at SS        about 427 ps        007
 Top, ``clk_reg`` against the core mean at SS    -7.0 ps             007
 Top, hold buffers after the clock tree          3,045               008
+Top, mean arrival at the registers at SS, final 464.9 ps            015
+Top, port registers from the flat mean at SS    27.6 ps at worst    015
 =============================================== =================== =======
 
-The top's figures come from the flow's own reports at the clock tree stage,
-with placement parasitics.
+The top's figures of runs 007 and 008 come from the flow's own reports at
+the clock tree stage, with placement parasitics, and those of run 015 from
+sign-off and the port clock check on the routed design.
 
 ==============
 9. Power plan
@@ -1304,7 +1317,11 @@ Register port                  2.5 ns                  outside delay
 TAP                            10 ns                   TMS and TDI on the
                                                        rising edge, TDO on the
                                                        falling edge
-Clock skew at port registers   30 ps                   ASAP7 sign-off rule
+Clock skew at port registers   30 ps from the flat     the project's own bar;
+                               mean                    sign-off's for ASAP7 is
+                                                       5% of the period
+                                                       (55.6 ps) from the
+                                                       top's own mean
 Issue cycle                    about 0.75 ns at SS     table match, state
                                                        decode, SRAM address,
                                                        BIST mux

@@ -39,5 +39,56 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Link paths against the split of the cycle
+# -----------------------------------------------------------------------------
+
+# The worst link path in each direction, in func mode, is printed with its
+# delay on either side of the slice boundary: from the launching register's
+# clock pin to the first cell inside the slice (top to slice) or the last
+# (slice to top), and from there to the capturing register's data pin. The
+# boundary net's wire counts on the top's side. The top has 60% of the cycle
+# and the slice 40%. These lines are figures for the record; only a path
+# that cannot be read fails the check.
+proc link_split {label direction budgets} {
+  set pins [get_pins -quiet -filter "direction == $direction" u_slice*/lnk_*]
+  if {![llength $pins]} {
+    ::flat::item link/$label/$::session 0 "no $direction link pin on a slice"
+    return
+  }
+  sta::redirect_string_begin
+  report_checks -path_delay max -through $pins -format full -digits 1
+  set text [sta::redirect_string_end]
+  set points {}
+  set slack ""
+  set data_path 1
+  foreach line [split $text \n] {
+    if {[string match "*data arrival time*" $line]} { set data_path 0 }
+    if {$data_path && [regexp {^\s*-?[\d.]+\s+(-?[\d.]+)\s+[v^]\s+(\S+)} $line -> time name]} {
+      lappend points $time $name
+    }
+    if {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> value]} { set slack $value }
+  }
+  set inside {}
+  foreach {time name} [lrange $points 2 end] {
+    if {[string match u_slice* $name]} { lappend inside $time }
+  }
+  if {[llength $points] < 4 || ![llength $inside] || $slack eq ""} {
+    ::flat::item link/$label/$::session 0 "the worst link path could not be read"
+    return
+  }
+  lassign $points launch clock_pin
+  set boundary [expr {$direction eq "input" ? [lindex $inside 0] : [lindex $inside end]}]
+  lassign [lrange $points end-1 end] arrival end_pin
+  lassign $budgets before after
+  puts [format "      link %s: slack %+.1f ps, %s to %s, %.1f ps to the boundary (%s ps), %.1f ps from it (%s ps)" \
+    $label $slack $clock_pin $end_pin [expr {$boundary - $launch}] $before [expr {$arrival - $boundary}] $after]
+}
+
+if {$mode eq "func"} {
+  link_split top_to_slice input {667 444}
+  link_split slice_to_top output {444 667}
+}
+
 puts "read in $loaded s, timed in [expr {[clock seconds] - $start}] s, paths in $report"
 ::flat::finish
