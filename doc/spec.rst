@@ -1339,10 +1339,13 @@ cycle from a registered 16-bit match vector. The link split gives the top
 the long M7 route from the distributor to the slice pin. Every slice logic
 path stays within about 20 gate levels per cycle.
 
-Both levels meet every budget at sign-off (run 014). The slice's worst
+Both levels meet every budget at sign-off (run 015). The slice's worst
 setup path ends at a lane's old-operand register with +0.15 ps, and its
-worst hold has +5.1 ps. The top's worst setup path, +11.4 ps, runs from
+worst hold has +5.1 ps. The top's worst setup path, +10.3 ps, runs from
 slice 3's scan output to a distributor scan input, and its worst hold,
-+2.9 ps at FF, ends at a staging macro's write enable. The wrapper register
-stage of section 6.1 and the shift-mode exception of section 2.3 removed the BIST select path and the
++3.0 ps at FF, ends at a scan input of the staging row's line marks. The
+worst link path into a slice uses 287.2 ps of the top's 667 ps to the slice
+boundary, and the worst out of a slice 385.0 ps of the slice's 444 ps (flat,
+func mode at SS). The wrapper register stage of section 6.1 and the
+shift-mode exception of section 2.3 removed the BIST select path and the
 shift hold into the queue macro, which were the top's worst paths before.

@@ -158,6 +158,11 @@ The build's own sign-off runs (``make signoff``) gave::
   SIGNOFF PASS rce_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS rce: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
+``signoff run signoff/rce.toml --record`` (own output folder) on the same
+build then gave ``SIGNOFF PASS rce: 28 passed`` (its record check is not
+applicable when it records) and wrote the figures of section 4 into
+``runs/signoff.csv``.
+
 The lock check is not applicable in a clone that has no lock folder of the
 specification beside it. ``signoff run --only lock`` in the project's
 working folder, at the same limits files, passed at both levels. The top's
@@ -289,11 +294,15 @@ The port clock check by group, at SS and FF (ps from the flat mean):
 The flat timing script now also prints the worst link path in each
 direction with its delay on either side of the slice boundary (from the
 launching clock pin to the first cell inside the slice, or the last, and
-from there to the capturing pin). It was added after the build, and run on
-the build's netlists and parasitics in func mode at SS only::
+from there to the capturing pin). It was added after the build, and
+``make -f flow/checks_timing.mk check-flat-timing`` with it on the build's
+netlists and parasitics passed again, 40 of 40 with the same figures. Its
+link lines in func mode, at SS and then FF::
 
   link top_to_slice: slack +391.6 ps, _26230_/CLK to u_slice0/u_in.u_input_gate.u_icg/ENA, 287.2 ps to the boundary (667 ps), 71.9 ps from it (444 ps)
   link slice_to_top: slack +488.2 ps, u_slice0/_57170_/CLK to _26136_/D, 385.0 ps to the boundary (444 ps), 124.0 ps from it (667 ps)
+  link top_to_slice: slack +716.9 ps, _26231_/CLK to u_slice1/u_in.u_input_gate.u_icg/ENA, 113.4 ps to the boundary (667 ps), 42.3 ps from it (444 ps)
+  link slice_to_top: slack +757.1 ps, u_slice0/_57170_/CLK to _26136_/D, 204.4 ps to the boundary (444 ps), 75.0 ps from it (667 ps)
 
 Both directions stay inside the split of 60% of the cycle on the top's side
 and 40% on the slice's. The worst path into a slice ends at the enable of
@@ -304,6 +313,7 @@ its input clock gate.
 
 - Sign-off with the release bars (``--release``) at run 015; it passed at
   run 014 on a database whose only differences are the fixes of section 2.
-- The flat timing's link lines at FF and in the test modes.
+- The flat timing's link lines in the test modes (they are printed in func
+  mode only).
 - The seed-7 draw of mutants at the top.
 - ATPG; no fault coverage is measured.

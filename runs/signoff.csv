@@ -5,19 +5,19 @@ rce,bench_slice_sectors_per_kcycle,1000
 rce,bench_steady_end_ns,7441
 rce,bench_steady_start_ns,810
 rce,bench_stride0_lines_per_kcycle,194
-rce,cell_area_um2,4054.9
+rce,cell_area_um2,4057.48
 rce,core_area_um2,89953.1
 rce,die_area_um2,91290.5
 rce,excepted_endpoints,9600
 rce,exceptions,29
-rce,hold_slack_ns,0.002908
+rce,hold_slack_ns,0.002975
 rce,max_delays_ns,36.111
 rce,period_ns,1.111
-rce,power_mw,293.257
-rce,setup_slack_ns,0.011363
+rce,power_mw,293.299
+rce,setup_slack_ns,0.010301
 rce,synth_cells,17920
 rce,timed_endpoints,69050
-rce,wire_length_um,335308
+rce,wire_length_um,335359
 rce_slice,bench_lines_per_kcycle,500
 rce_slice,bench_random_lines_per_kcycle,500
 rce_slice,bench_slice_sectors_per_kcycle,1000
