@@ -39,16 +39,15 @@ check's own session on the final netlists (SS, sign-off's parasitics) gave:
 
 The clock tree stage gives each slice pin a trunk of its own with the same
 number of buffers. The trunks of slices 1 and 2, nearest the clock port in
-the middle of the north edge, are about 95 um shorter than those of slices
-0 and 3 (from the places of the pin buffers), and the wire made up the 40 ps
-difference. Slices 1 and 2 then pulled the
-mean 14 ps below the top's own mean (463.6 ps, the one sign-off uses), and
-the L2 port registers of slice 2 came 41.9 ps before it. The NoC input
-registers sit behind one clock gate per staging column, each column within
-2 ps, and the nine control registers (ready, input valid, slot and beat
-counters) hang on three late leaves of the register tree. The NoC control
-register ``_26130_`` was also the register that set sign-off's port skew,
-55.1 ps against 55.6 ps.
+the middle of the north edge, are about 95 um shorter than those of slices 0
+and 3 (from the places of the pin buffers), and the wire made up the 40 ps
+difference. Slices 1 and 2 then pulled the mean 14 ps below the top's own
+mean (463.6 ps, the one sign-off uses), and the L2 port registers of slice 2
+came 41.9 ps before it. The NoC input registers sit behind one clock gate
+per staging column, each column within 2 ps, and the nine control registers
+(ready, input valid, slot and beat counters) hang on three late leaves of
+the register tree. The NoC control register ``_26130_`` was also the
+register that set sign-off's port skew, 55.1 ps against 55.6 ps.
 
 2. Fixes
 ========
@@ -66,8 +65,8 @@ Commit ``dfdb3eb`` adds a section to the top's ECO fixes
   its INVx1 (limit 0.32 ns), so it and five more single-strength link
   inverters within 20 ps of the limit become INVx3, and two AO21x1 of the
   staging read path AO21x2.
-- Hold at FF, timed in the flow: the control registers launch about 20 ps
-  earlier into ``u_stage.input_row[0]_reg`` (-14.9 ps, three BUFx2), and
+- Hold at FF, timed in the flow: the control registers launch earlier into
+  ``u_stage.input_row[0]_reg`` (-14.9 ps, three BUFx2), and
   four scan inputs of link 1 and column 4 under +3 ps (one BUFx2 each).
 
 The fixes were found in three rounds of the ECO stage on a copy of the run
@@ -100,8 +99,9 @@ electrical:
 commit ``7c4b093`` with an empty build folder, started at 14:27 and ending
 with the own checks. The fixes of section 2 were committed while it ran
 (``dfdb3eb``, and ``2efcd6e``, which corrects two comments of the fixes
-file), and the clone was moved to ``2efcd6e`` at about 16:28, before the
-top's ECO stage started (16:34). The two commits change only
+file). The clone was moved to ``dfdb3eb`` at about 15:55 and to
+``2efcd6e`` at about 16:28 (times in UTC), before the top's ECO stage
+started at 16:34. The two commits change only
 ``flow/rce/eco.tcl``, which only that stage reads, so every stage ran with
 the inputs of ``2efcd6e``.
 
@@ -142,13 +142,12 @@ and the routed pictures (``make images``) were made from the same build.
 
 Every stage of both levels up to the top's post-route repair reproduced run
 014: the synthesized netlists, the slice's final netlist and SS, TT and FF
-views are the same byte for byte, and so are the stage reports of the top
-(floorplan, placement, scan chains, clock tree, global route, detailed
-route, post-route). The databases differ in their bytes, and the SPEF files
-in their date line. The top's final netlist is the same as that of the last
-trial round, built at 4 threads, so the named fixes found the same
-instances.
-
+views and abstract are the same byte for byte, and so are the stage reports
+of the top (floorplan, placement, scan chains, clock tree, global route,
+detailed route, post-route). The databases differ in their bytes, and the
+SPEF files in their date line. The top's final netlist is the same as that
+of the last trial round, built at 4 threads, so the named fixes found the
+same instances.
 
 4. Sign-off
 ===========
@@ -161,7 +160,10 @@ The build's own sign-off runs (``make signoff``) gave::
 ``signoff run signoff/rce.toml --record`` (own output folder) on the same
 build then gave ``SIGNOFF PASS rce: 28 passed`` (its record check is not
 applicable when it records) and wrote the figures of section 4 into
-``runs/signoff.csv``.
+``runs/signoff.csv``. ``signoff run signoff/rce.toml --release`` (own output
+folder) on the same build gave::
+
+  SIGNOFF PASS rce: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The lock check is not applicable in a clone that has no lock folder of the
 specification beside it. ``signoff run --only lock`` in the project's
@@ -231,7 +233,6 @@ Sign-off's port skew items at SS and FF::
 
   port_skew/func/SS/clk_core 0.028143 ns (at most 0.05555), u_stage.g_column[7].input_data[28]_reg/CLK at 0.4367, mean 0.4649
   port_skew/func/FF/clk_core 0.028501 ns (at most 0.05555), u_stage.input_last_reg/CLK at 0.3082, mean 0.2797
-
 
 5. Own Checks
 =============
@@ -311,8 +312,8 @@ its input clock gate.
 6. Not Run
 ==========
 
-- Sign-off with the release bars (``--release``) at run 015; it passed at
-  run 014 on a database whose only differences are the fixes of section 2.
+- Sign-off of the slice with the release bars at run 015 (its netlist and
+  views are those of run 012, which passed them).
 - The flat timing's link lines in the test modes (they are printed in func
   mode only).
 - The seed-7 draw of mutants at the top.
