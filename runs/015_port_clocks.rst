@@ -161,9 +161,10 @@ The build's own sign-off runs (``make signoff``) gave::
 build then gave ``SIGNOFF PASS rce: 28 passed`` (its record check is not
 applicable when it records) and wrote the figures of section 4 into
 ``runs/signoff.csv``. ``signoff run signoff/rce.toml --release`` (own output
-folder) on the same build gave::
+folder) on the same build gave the following, and at the slice::
 
   SIGNOFF PASS rce: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS rce_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The lock check is not applicable in a clone that has no lock folder of the
 specification beside it. ``signoff run --only lock`` in the project's
@@ -312,8 +313,6 @@ its input clock gate.
 6. Not Run
 ==========
 
-- Sign-off of the slice with the release bars at run 015 (its netlist and
-  views are those of run 012, which passed them).
 - The flat timing's link lines in the test modes (they are printed in func
   mode only).
 - The seed-7 draw of mutants at the top.

@@ -14,8 +14,8 @@ SRAM macros, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
 Both levels are signed off (run 015). One `make signoff` from a clean
 checkout gives `SIGNOFF PASS rce_slice: 28 passed` and `SIGNOFF PASS rce: 29
-passed`, and every own check passes; the top also passes with the release
-bars (`signoff run --release`, 29 passed). The checkout was moved from commit
+passed`, and every own check passes; both levels also pass with the release
+bars (`signoff run --release`). The checkout was moved from commit
 `7c4b093` to `2efcd6e` before the top's ECO stage began; the commits between
 change only the top's ECO fixes, which no earlier stage reads (run 015
 record, section 3). In that checkout the lock check was not applicable,
