@@ -160,8 +160,8 @@ The build's own sign-off runs (``make signoff``) gave::
 ``signoff run signoff/rce.toml --record`` (own output folder) on the same
 build then gave ``SIGNOFF PASS rce: 28 passed`` (its record check is not
 applicable when it records) and wrote the figures of section 4 into
-``runs/signoff.csv``. ``signoff run signoff/rce.toml --release`` (own output
-folder) on the same build gave the following, and at the slice::
+``runs/signoff.csv``. ``signoff run --release`` with each level's
+configuration (own output folders) on the same build gave::
 
   SIGNOFF PASS rce: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
   SIGNOFF PASS rce_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
