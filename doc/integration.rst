@@ -31,10 +31,12 @@ Test                            full scan on 8 chains, IEEE 1149.1 TAP,
                                 March C- BIST on every macro
 =============================== ==============================================
 
-Both levels give ``SIGNOFF PASS`` in run 015, from one ``make signoff`` of a
-clean checkout, and the hand-off views were written from that build. In
-release 1.0 (run 012) the partition gave ``SIGNOFF PASS``, also with the
-release bars, and the top ``SIGNOFF OPEN``. Section 7 lists the open items.
+Release 1.1 (run 016) is signed off at both levels: one uninterrupted
+``make signoff`` of a clean checkout of commit ``ae9726e`` gives ``SIGNOFF
+PASS`` at the partition and the top, also with the release bars, and the
+hand-off views were written from that build. Its figures equal those of run
+015. In release 1.0 (run 012) the partition gave ``SIGNOFF PASS`` and the
+top ``SIGNOFF OPEN``. Section 7 lists the open items.
 
 =========
 2. Clocks
@@ -514,7 +516,12 @@ the run records. Runs are named by the titles of their records.
      - the top's hold at FF +3.0 ps; its worst signal slew 0.1 ps inside
        0.32 ns; the port clock check 2.4 ps inside 30 ps at slice 1's L2
        port registers
-     - Run 015: Port Clocks and One Clean Build
+     - Run 016: Release 1.1
+   * - Hold buffers
+     - 7,807 at the top, a quarter of its cells, most at the staging
+       macros' write data, the NoC input registers and the late free
+       register tree; cause and remedy in the run record, section 4
+     - Run 016: Release 1.1
    * - ATPG coverage
      - not measured
      - none

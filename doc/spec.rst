@@ -1339,7 +1339,8 @@ cycle from a registered 16-bit match vector. The link split gives the top
 the long M7 route from the distributor to the slice pin. Every slice logic
 path stays within about 20 gate levels per cycle.
 
-Both levels meet every budget at sign-off (run 015). The slice's worst
+Both levels meet every budget at sign-off (run 016, release 1.1, with the
+figures of run 015). The slice's worst
 setup path ends at a lane's old-operand register with +0.15 ps, and its
 worst hold has +5.1 ps. The top's worst setup path, +10.3 ps, runs from
 slice 3's scan output to a distributor scan input, and its worst hold,

@@ -10,25 +10,18 @@ the read-modify-write with a 16-entry in-flight table, a line buffer of four
 macros and eight ALU lanes. The block is built in ASAP7 at 900 MHz with 25
 SRAM macros, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/rce_final.png" alt="Routed top level, run 015" width="480">
+<img src="runs/rce_final.png" alt="Routed top level, run 016" width="480">
 
-Both levels are signed off (run 015). One `make signoff` from a clean
-checkout gives `SIGNOFF PASS rce_slice: 28 passed` and `SIGNOFF PASS rce: 29
-passed`, and every own check passes; both levels also pass with the release
-bars (`signoff run --release`). The checkout was moved from commit
-`7c4b093` to `2efcd6e` before the top's ECO stage began; the commits between
-change only the top's ECO fixes, which no earlier stage reads (run 015
-record, section 3). In that checkout the lock check was not applicable,
-since the specification's lock folder did not stand beside it; `signoff run
---only lock` in the project's working folder passes at both levels. The
-stage reports up to the top's post-route repair, and the slice's final
-netlist and views, are those of run 014 byte for byte. The top's ECO stage
-(`flow/rce/eco.tcl`) now also delays the clock trunks of slices 1 and 2 and
-six NoC column gates, which brings every port register group within 30 ps of
-the flat mean clock arrival. The hand-off views of run 015 were written from
-the same build (`make handoff-only`, commit `2efcd6e`). Release 1.0 (tag
-`v1.0`, run 012, commit `9e1f58e`) predates this: its top was not signed
-off.
+Release 1.1 (tag `v1.1`) is signed off at both levels. One uninterrupted
+`make signoff` at commit `ae9726e`, in a clean clone with an empty build
+folder and with the lock check applied (run 016), gives
+`SIGNOFF PASS rce_slice: 29 passed` and `SIGNOFF PASS rce: 30 passed`, and
+every own check passes. `signoff run --release` on the same build passes at
+both levels, and `make handoff-only` wrote the hand-off views from it. The
+netlists, DEF, views and stage reports of that build equal those of run 015
+byte for byte, apart from one 0.1 ps line of the slice's placement report
+(run 016 record, section 3). Release 1.0 (tag `v1.0`, run 012, commit
+`9e1f58e`) was not signed off at the top.
 
 **RTL freeze** was declared at commit `5b131a2`. Since then the RTL changed
 for the reasons in the commits that changed it: the update FIFO (`7c9aa0c`,
@@ -38,52 +31,61 @@ scan-shift enable gating (`ebad694`).
 ## Targets
 
 The table compares the specification's targets with the measured figures of
-run 015 at commit `2efcd6e` (the slice's figures are those of its database,
-the same as in runs 012 and 014). Slack is sign-off's, from extracted
-parasitics with 5% OCV. The SRAM macros have a typical-only Liberty view
-(10% derate), so every figure that rests on them, and the power and IR drop,
-are estimates.
+run 016, the release 1.1 build at commit `ae9726e`. Slack is sign-off's,
+from extracted parasitics with 5% OCV. The SRAM macros have a typical-only
+Liberty view (10% derate), so every figure that rests on them, and the power
+and IR drop, are estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Setup in every mode at SS | met at 1.111 ns | slice +0.15 ps; top +10.3 ps, output +156.2 ps (met) | 015 |
-| Hold in every mode at SS and FF | met | slice +5.1 ps; top +3.0 ps at FF, +21.8 ps at SS, shift included (met) | 015 |
-| Clock pin slew, port skew | 60 ps at TT; sign-off's 55.6 ps, and the project's 30 ps from the flat mean | slice 49.2 ps, 18.7 ps; top 45.3 ps, 28.5 ps at FF; flat, 27.6 ps at SS (met) | 015 |
-| Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`); one slice fed alone 1,000 sectors per 1,000 cycles | bench, 015 |
-| SLVT share | at most 32% of cells | slice 2.09%, top 0.23%, 1.85% in all (`make check-slvt-share`) | 015 |
-| Utilization | 56% at the start | slice 61.4% routed, die 88.9 x 176.9 um (15,729 um2, goal 15,800) | 015 |
-| Channels between partitions | at most 10 um | 5.04 um, die 382.9 x 238.4 um (91,291 um2, goal 91,800) | 015 |
-| Scan chain balance | within 5% per level | slice 1,389 in every chain; top 6,116 to 6,118 (0.03%) | 015 |
-| Scan shift | every chain, no macro enabled | every chain at both levels on the final netlists (13,724 and 56,981 shift cycles) | 015 |
-| Static IR drop | 3% per rail at 1.25 times peak (2.4% at peak) | slice 0.43% (share 0.6%); top 1.70% VDD, 1.64% VSS (share 1.8%); sum 2.13% at peak and 2.66% at 1.25 times (`make check-ir-sum`) | 015 |
-| BIST on the final netlist | fault detected | every macro passes and the injected fault fails its macro alone, on the final netlist of each level (sign-off's gatesim, 24 of 24 each) | 015 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 20; top 30 and 20 | 015 |
-| Coverage | 90% of lines and branches | slice 100% and 100%; top 99.8% and 99.8% | 015 |
-| Size | about 112,000 placed cells | 238,113 in all: the top 31,561 and each slice 51,638; 112,000 was an estimate | 015 |
-| Power | | 293.3 mW in the workload at TT (estimate) | 015 |
-| Macros | 25 | 25 | |
-| DRC, LVS, routing | no class beyond a stock block's | pass at both levels | 015 |
+| Target | Specification | Measured (run 016) |
+|---|---|---|
+| Setup in every mode at SS | met at 1.111 ns | slice +0.15 ps; top +10.3 ps, output +156.2 ps (met) |
+| Hold in every mode at SS and FF | met | slice +5.1 ps; top +3.0 ps at FF, +21.8 ps at SS, shift included (met) |
+| Clock pin slew, port skew | 60 ps at TT; sign-off's 55.6 ps, and the project's 30 ps from the flat mean | slice 49.2 ps, 18.7 ps; top 45.3 ps, 28.5 ps at FF; flat, 27.6 ps at SS (met) |
+| Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`); one slice fed alone 1,000 sectors per 1,000 cycles |
+| SLVT share | at most 32% of cells | slice 2.09%, top 0.23%, 1.85% in all (`make check-slvt-share`) |
+| Utilization | 56% at the start | slice 61.4% routed, die 88.9 x 176.9 um (15,729 um2, goal 15,800) |
+| Channels between partitions | at most 10 um | 5.04 um, die 382.9 x 238.4 um (91,291 um2, goal 91,800) |
+| Scan chain balance | within 5% per level | slice 1,389 in every chain; top 6,116 to 6,118 (0.03%) |
+| Scan shift | every chain, no macro enabled | every chain at both levels on the final netlists (13,724 and 56,981 shift cycles) |
+| Static IR drop | 3% per rail at 1.25 times peak (2.4% at peak) | slice 0.43% (share 0.6%); top 1.70% VDD, 1.64% VSS (share 1.8%); sum 2.13% at peak and 2.66% at 1.25 times (`make check-ir-sum`) |
+| BIST on the final netlist | fault detected | every macro passes and the injected fault fails its macro alone, on the final netlist of each level (sign-off's gatesim, 24 of 24 each) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 20; top 30 and 20 |
+| Coverage | 90% of lines and branches | slice 100% and 100%; top 99.8% and 99.8% |
+| Size | about 112,000 placed cells | 238,113 in all: the top 31,561 and each slice 51,638; 112,000 was an estimate |
+| Power | | 293.3 mW in the workload at TT (estimate) |
+| Macros | 25 | 25 |
+| DRC, LVS, routing | no class beyond a stock block's | pass at both levels |
 
 ## Closed and open
 
-Closed in run 015: the project's port clock check, the last row of the
-pending list, and one `make signoff` from a clean checkout. The clock trunks
-of slices 1 and 2 are about 95 um shorter than those of slices 0 and 3, and
-their registers came about 40 ps earlier; the ECO stage now delays them, and
-delays six NoC column gates and moves the NoC control registers up the
-register tree. Sign-off's own port skew at the top fell from 55.1 ps to
-28.5 ps. Run 014 closed the top's sign-off; its record gives the causes and
-fixes of that run.
+Closed in release 1.1: the top's sign-off, which release 1.0 left open, now
+from one uninterrupted clean build with the lock check applied. Run 014
+closed the top's timing, IR drop and electrical checks, and run 015 the
+port register clocks; their records give the causes and fixes.
 
-Nothing is in the pending list. Listed weaknesses: the top's hold margin at
-FF is 3.0 ps, its worst signal slew (`wire3860/A`, 0.3199 ns) lies 0.1 ps
-inside the limit, and the port clock check holds 2.4 ps of margin at slice
-1's L2 port registers and 2.9 ps at the NoC register `input_last_reg`; the ECO
-fixes name instances of the post-route database built at 8 threads, so a
-top rebuilt at another thread count needs its fixes read again; the slice's
-ECO fixes still run in the older order of the stage (see the run 014
-record); ATPG coverage is not measured. A second draw of mutants
-(`--seed 7`) leaves the slice at 27 of 30 after the tests of run 013.
+Nothing is in the pending list. The listed weaknesses, with the figures of
+run 016:
+
+- The top's hold margin at FF is 3.0 ps (`u_stage.last_mark[6]_reg/SI`).
+- The top's worst signal slew (`wire3860/A`, 0.3199 ns at SS) lies 0.1 ps
+  inside the limit.
+- The port clock check holds 2.4 ps of margin at slice 1's L2 port
+  registers (-27.6 ps at SS) and 2.9 ps at the NoC register
+  `input_last_reg` (+27.1 ps at FF).
+- The top holds 7,807 hold buffers, a quarter of its cells. Most sit at the
+  staging macros' write data (2,483), whose clock pins lead the write data
+  registers by less than the macro view's 50 ps hold time, at the NoC input
+  registers (2,000, from the minimum input delay of 0) and at registers on
+  the late free register tree (`u_addrgen` 1,176). Clocking each staging
+  macro from its own column branch would remove about 2,700 of them (run
+  016 record, section 4); the design is unchanged.
+- ATPG coverage is not measured.
+- The ECO fixes name instances of the post-route database built at 8
+  threads, so a top rebuilt at another thread count needs its fixes read
+  again. The slice's ECO fixes still run in the older order of the stage
+  (see the run 014 record).
+- A second draw of mutants (`--seed 7`) leaves the slice at 27 of 30 after
+  the tests of run 013; that draw was not repeated at the top.
 
 ## Repository
 
@@ -151,16 +153,16 @@ The checks are listed in the following table, with their last results.
 
 | Check | Target | Result |
 |---|---|---|
-| `four-state` | Icarus, TCK idle through reset: every one-bit control output known, TAP modes and BIST selects 0 | pass, 25 signals over 72 clk_core edges (run 015) |
-| `scan-shift` | Verilator, SCAN loaded through the TAP: every chain shifts as its length and parity in `scan_chains.json` say | pass at both levels, 13,724 and 56,981 shift cycles (run 015) |
-| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF; the worst link path each way against the 60/40 split, as figures | pass: setup +0.2 ps at SS, hold +12.2 ps at SS and +3.0 ps at FF, shift hold +3.0 ps at FF; link into a slice 287.2 of 667 ps and 71.9 of 444 ps at func SS (run 015; the link lines were added after the build and the check run again) |
-| `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | pass: -27.6 ps at SS (slice 1's L2 port registers), +27.1 ps at FF (NoC `input_last_reg`) (run 015) |
-| `check-slvt-share` | at most 32% per level and in total | pass: 1.85% in total (run 015) |
-| `check-chain-balance` | eight chains per level within 5% | pass: 0.00% and 0.03% (run 015) |
-| `check-utilization` | the project's routability limit of 70% | pass: slice 61.4%, top cells 17.5% of the core outside the macros (run 015) |
-| `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | pass: 1.700% + 0.425% = 2.125%, and 2.657% at 1.25 times (run 015) |
-| `check-shift-exception` | the shift-mode exception matches exactly the 887 address, data and write-enable pins of the top's macros | pass on the final netlist (run 015) |
-| `check-floorplan-slice`, `check-floorplan-top` | outline, macros, pins, layers and scan chains of each level (`scripts/check_floorplan.py`) | pass at both levels (run 015) |
+| `four-state` | Icarus, TCK idle through reset: every one-bit control output known, TAP modes and BIST selects 0 | pass, 25 signals over 72 clk_core edges (run 016) |
+| `scan-shift` | Verilator, SCAN loaded through the TAP: every chain shifts as its length and parity in `scan_chains.json` say | pass at both levels, 13,724 and 56,981 shift cycles (run 016) |
+| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF; the worst link path each way against the 60/40 split, as figures | pass: setup +0.2 ps at SS, hold +12.2 ps at SS and +3.0 ps at FF, shift hold +3.0 ps at FF; link into a slice 287.2 of 667 ps and 71.9 of 444 ps at func SS (run 016) |
+| `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | pass: -27.6 ps at SS (slice 1's L2 port registers), +27.1 ps at FF (NoC `input_last_reg`) (run 016) |
+| `check-slvt-share` | at most 32% per level and in total | pass: 1.85% in total (run 016) |
+| `check-chain-balance` | eight chains per level within 5% | pass: 0.00% and 0.03% (run 016) |
+| `check-utilization` | the project's routability limit of 70% | pass: slice 61.4%, top cells 17.5% of the core outside the macros (run 016) |
+| `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | pass: 1.700% + 0.425% = 2.125%, and 2.657% at 1.25 times (run 016) |
+| `check-shift-exception` | the shift-mode exception matches exactly the 887 address, data and write-enable pins of the top's macros | pass on the final netlist (run 016) |
+| `check-floorplan-slice`, `check-floorplan-top` | outline, macros, pins, layers and scan chains of each level (`scripts/check_floorplan.py`) | pass at both levels (run 016) |
 
 BIST on the final netlist is not an own check: the sign-off command runs
 every bench run, `+test=bist` and `+test=bist_fault` among them, on the final
@@ -175,7 +177,7 @@ since one set of RC rules serves SS and FF), one resolved SDC per
 sign-off mode and a manifest with sizes, SHA-256 checksums and the commit.
 `make handoff-only` does the same from the final databases as they stand.
 The partition's views in the hand-off are the ones the top was built with.
-In run 015 both levels were handed off from the build of section 3 of its
-record with `make handoff-only` (commit `2efcd6e`, 622 s at 4 threads).
-The scan shift, BIST and four-state results on the final routed netlists of
-run 015 are in sections 4 and 5 of its record.
+Release 1.1 was handed off from the build of run 016 with `make
+handoff-only` (commit `ae9726e`, 590 s at 4 threads). The scan
+shift, BIST and four-state results on the final routed netlists are in
+section 2 of the run 016 record.
