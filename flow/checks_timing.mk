@@ -118,7 +118,8 @@ check-flat-timing:
 	@$(MAKE) --no-print-directory -f $(CHECKS_TIMING_MK) -j$(STA_JOBS) flat-timing-sessions
 	@$(PYTHON) scripts/flat_timing_summary.py $(FLAT_SESSIONS) | tee $(FLAT_DIR).txt; exit $${PIPESTATUS[0]}
 
-# The flat check must fail on a clock too short for a chain of inverters
+# The flat check must fail on a clock too short for a chain of inverters,
+# and on func mode constraints that leave the link untimed
 BAD_CASE := tests/cases/flat_bad
 BAD_INPUTS = TOP_NETLIST=$(BAD_CASE)/rce.v SLICE_NETLIST=$(BAD_CASE)/rce_slice.v \
   TOP_SPEF_SS=$(STACHECKS)/bad/rce.spef SLICE_SPEF_SS=$(STACHECKS)/bad/rce_slice.spef SDC_FILE=$(BAD_CASE)/rce_func.sdc
@@ -148,6 +149,15 @@ check-flat-timing-bad: $(STACHECKS)/bad/rce.spef
 	@cat $(STACHECKS)/bad/flat_timing.txt
 	@grep -q "^FAIL  *setup/func/SS  *wns -" $(STACHECKS)/bad/flat_timing.txt
 	@echo "flat timing rejected the short clock, as it must"
+	@$(MAKE) --no-print-directory -f $(CHECKS_TIMING_MK) $(BAD_INPUTS) SDC_FILE=$(BAD_CASE)/rce_func_unlinked.sdc \
+	  FLAT_DIR=$(STACHECKS)/bad/unlinked $(STACHECKS)/bad/unlinked/func_SS.log > /dev/null
+	@if $(PYTHON) scripts/flat_timing_summary.py $(STACHECKS)/bad/unlinked/func_SS.log > $(STACHECKS)/bad/flat_timing_unlinked.txt; then \
+	  cat $(STACHECKS)/bad/flat_timing_unlinked.txt; echo "flat timing passed an untimed link"; exit 1; \
+	fi
+	@cat $(STACHECKS)/bad/flat_timing_unlinked.txt
+	@grep -q "^FAIL  *link/top_to_slice/func/SS  *no link path is timed" $(STACHECKS)/bad/flat_timing_unlinked.txt && \
+	  grep -q "^FAIL  *link/slice_to_top/func/SS  *no link path is timed" $(STACHECKS)/bad/flat_timing_unlinked.txt
+	@echo "flat timing rejected the untimed link in func mode, as it must"
 
 .PHONY: FORCE
 FORCE:

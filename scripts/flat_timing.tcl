@@ -43,17 +43,29 @@ foreach {check delay} {setup max hold min} {
 # Link paths against the split of the cycle
 # -----------------------------------------------------------------------------
 
-# The worst link path in each direction, in func mode, is printed with its
-# delay on either side of the slice boundary: from the launching register's
-# clock pin to the first cell inside the slice (top to slice) or the last
-# (slice to top), and from there to the capturing register's data pin. The
-# boundary net's wire counts on the top's side. The top has 60% of the cycle
+# The worst link path in each direction is printed with its delay on either
+# side of the slice boundary: from the launching register's clock pin to the
+# first cell inside the slice (top to slice) or the last (slice to top), and
+# from there to the capturing register's data pin. The boundary net's wire
+# counts on the top's side. The top has 60% of the mode's clk_core period
 # and the slice 40%. These lines are figures for the record; only a path
-# that cannot be read fails the check.
+# that cannot be read, or a link left untimed in func mode, fails the check.
 proc link_split {label direction budgets} {
   set pins [get_pins -quiet -filter "direction == $direction" u_slice*/lnk_*]
   if {![llength $pins]} {
     ::flat::item link/$label/$::session 0 "no $direction link pin on a slice"
+    return
+  }
+  if {![llength [get_clocks -quiet clk_core]]} {
+    link_untimed $label "the mode defines no clk_core"
+    return
+  }
+  if {![llength [find_timing_paths -path_delay max -through $pins]]} {
+    if {[llength [find_timing_paths -path_delay max -through $pins -unconstrained]]} {
+      link_untimed $label "every path through the link pins is unconstrained"
+    } else {
+      link_untimed $label "its case analysis or exceptions leave no path through the link pins"
+    }
     return
   }
   sta::redirect_string_begin
@@ -85,10 +97,27 @@ proc link_split {label direction budgets} {
     $label $slack $clock_pin $end_pin [expr {$boundary - $launch}] $before [expr {$arrival - $boundary}] $after]
 }
 
-if {$mode eq "func"} {
-  link_split top_to_slice input {667 444}
-  link_split slice_to_top output {444 667}
+# A mode that leaves the link untimed gets one line with the reason, and it
+# fails only in func mode. There every tile crosses the link, so a link
+# without a timed path means constraints that lost it. The test modes time
+# with their own clocks and case analysis, the setup and hold items above
+# already cover whatever paths they leave, and the split is a budget rather
+# than a limit.
+proc link_untimed {label reason} {
+  if {$::mode eq "func"} {
+    ::flat::item link/$label/$::session 0 "no link path is timed: $reason"
+  } else {
+    puts "      link $label: no path is timed in $::mode mode, $reason"
+  }
 }
+
+# Budgets from the mode's own core period (1,111 ps, or 10 ns in shift)
+set core_clock [get_clocks -quiet clk_core]
+set period [expr {[llength $core_clock] ? [get_property $core_clock period] : 0}]
+set top_share   [format %.0f [expr {0.6 * $period}]]
+set slice_share [format %.0f [expr {0.4 * $period}]]
+link_split top_to_slice input  [list $top_share $slice_share]
+link_split slice_to_top output [list $slice_share $top_share]
 
 puts "read in $loaded s, timed in [expr {[clock seconds] - $start}] s, paths in $report"
 ::flat::finish
