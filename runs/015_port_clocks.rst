@@ -310,10 +310,41 @@ Both directions stay inside the split of 60% of the cycle on the top's side
 and 40% on the slice's. The worst path into a slice ends at the enable of
 its input clock gate.
 
+The link lines were later printed in every mode that the check times, with
+the budgets taken from the mode's ``clk_core`` period (commit ``6d4ee53``).
+``make check-flat-timing`` (2 sessions at a time) on the same final
+netlists and parasitics passed again, 40 of 40 with the same figures. The
+link lines in capture, bist and tap mode are those of func mode, at SS and
+at FF, because the three modes define ``clk_core`` at 1,111 ps and their
+case analysis leaves the link paths as they are. The TAP mode times the
+core clock too, since its constraints model TAP access while the core runs,
+so no mode leaves the link untimed. Shift mode times the same paths at its
+10 ns period. The worst link paths in each mode are given in the following
+table (slack in ps, SS and FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Budget, top and slice (ps)
+     - Top to slice
+     - Slice to top
+   * - func, capture, bist, tap
+     - 667 and 444
+     - +391.6 and +716.9
+     - +488.2 and +757.1
+   * - shift
+     - 6,000 and 4,000
+     - +9,280.6 and +9,605.9
+     - +9,377.2 and +9,646.1
+
+In shift mode the slice-to-top path ends at the D pin of the scan flop
+``_26136_``, which takes its SI input there. The path is timed because the
+kit's setup check on D does not depend on the scan enable, so the line in
+that mode is a figure only.
+
 6. Not Run
 ==========
 
-- The flat timing's link lines in the test modes (they are printed in func
-  mode only).
 - The seed-7 draw of mutants at the top.
 - ATPG; no fault coverage is measured.

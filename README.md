@@ -153,7 +153,7 @@ The checks are listed in the following table, with their last results.
 |---|---|---|
 | `four-state` | Icarus, TCK idle through reset: every one-bit control output known, TAP modes and BIST selects 0 | pass, 25 signals over 72 clk_core edges (run 015) |
 | `scan-shift` | Verilator, SCAN loaded through the TAP: every chain shifts as its length and parity in `scan_chains.json` say | pass at both levels, 13,724 and 56,981 shift cycles (run 015) |
-| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF; the worst link path each way against the 60/40 split, as figures | pass: setup +0.2 ps at SS, hold +12.2 ps at SS and +3.0 ps at FF, shift hold +3.0 ps at FF; link into a slice 287.2 of 667 ps and 71.9 of 444 ps at func SS (run 015; the link lines were added after the build and the check run again) |
+| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF; the worst link path each way against the 60/40 split of the mode's `clk_core` period, as figures | pass: setup +0.2 ps at SS, hold +12.2 ps at SS and +3.0 ps at FF, shift hold +3.0 ps at FF; link into a slice 287.2 of 667 ps and 71.9 of 444 ps at SS in func, capture, bist and tap mode, and the same delays against 6,000 and 4,000 ps in shift (run 015; the link lines were added after the build and the check run again) |
 | `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | pass: -27.6 ps at SS (slice 1's L2 port registers), +27.1 ps at FF (NoC `input_last_reg`) (run 015) |
 | `check-slvt-share` | at most 32% per level and in total | pass: 1.85% in total (run 015) |
 | `check-chain-balance` | eight chains per level within 5% | pass: 0.00% and 0.03% (run 015) |
