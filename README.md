@@ -135,11 +135,15 @@ slice after its clock tree, which have the same abstract, so that the top
 can be built while the slice routes.
 
 `make check` runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the slice flow through scan stitching, `signoff run --early` on the
-stitched slice and on the synthesized top, and the floorplan and scan check
-(`scripts/check_floorplan.py`) on the stitched slice and on a bad input. It
-prints one line per step and closes with the count of passed and failed
-steps.
+levels, the slice flow through its clock tree with the placed views, `signoff
+run --early` on the placed slice and on the synthesized top, and the
+floorplan and scan check (`scripts/check_floorplan.py`) on the stitched slice
+and on a bad input. The function runs go beside the partition flow, and the
+checks that need only the placed slice run beside its clock tree. Each step
+prints its result when it ends, with its time and, if it failed, the last
+lines of its log in `build/ci/`. A step whose inputs failed is not run and
+counts as failed. The run closes with a table of step times, the total time
+and the count of passed and failed steps.
 
 ## Own checks
 
