@@ -137,11 +137,15 @@ slice after its clock tree, which have the same abstract, so that the top
 can be built while the slice routes.
 
 `make check` runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the slice flow through scan stitching, `signoff run --early` on the
-stitched slice and on the synthesized top, and the floorplan and scan check
-(`scripts/check_floorplan.py`) on the stitched slice and on a bad input. It
-prints one line per step and closes with the count of passed and failed
-steps.
+levels, the slice flow through its clock tree with the placed views, `signoff
+run --early` on the placed slice and on the synthesized top, and the
+floorplan and scan check (`scripts/check_floorplan.py`) on the stitched slice
+and on a bad input. The function runs go beside the partition flow, and the
+checks that need only the placed slice run beside its clock tree. Each step
+prints its result when it ends, with its time and, if it failed, the last
+lines of its log in `build/ci/`. A step whose inputs failed is not run and
+counts as failed. The run closes with a table of step times, the total time
+and the count of passed and failed steps.
 
 ## Own checks
 
@@ -155,7 +159,7 @@ The checks are listed in the following table, with their last results.
 |---|---|---|
 | `four-state` | Icarus, TCK idle through reset: every one-bit control output known, TAP modes and BIST selects 0 | pass, 25 signals over 72 clk_core edges (run 016) |
 | `scan-shift` | Verilator, SCAN loaded through the TAP: every chain shifts as its length and parity in `scan_chains.json` say | pass at both levels, 13,724 and 56,981 shift cycles (run 016) |
-| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF; the worst link path each way against the 60/40 split, as figures | pass: setup +0.2 ps at SS, hold +12.2 ps at SS and +3.0 ps at FF, shift hold +3.0 ps at FF; link into a slice 287.2 of 667 ps and 71.9 of 444 ps at func SS (run 016) |
+| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF; the worst link path each way against the 60/40 split of the mode's `clk_core` period, as figures | pass: setup +0.2 ps at SS, hold +12.2 ps at SS and +3.0 ps at FF, shift hold +3.0 ps at FF; link into a slice 287.2 of 667 ps and 71.9 of 444 ps at func SS (run 016). The link lines of every mode were added after that build: run again on the run 015 finals, which equal run 016's, they read the same delays in func, capture, bist and tap mode, and against 6,000 and 4,000 ps in shift |
 | `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | pass: -27.6 ps at SS (slice 1's L2 port registers), +27.1 ps at FF (NoC `input_last_reg`) (run 016) |
 | `check-slvt-share` | at most 32% per level and in total | pass: 1.85% in total (run 016) |
 | `check-chain-balance` | eight chains per level within 5% | pass: 0.00% and 0.03% (run 016) |
