@@ -1,0 +1,31 @@
+# =============================================================================
+# eco/maxnum/source.mk     ECO maxnum: the max rule of IEEE 754-2008 maxNum
+# =============================================================================
+#
+# The frozen rtl/, tb/ and model/ stay as they are. The ECO lives in patches
+# that maxnum-source applies to a fresh copy in build/maxnum/src, which
+# designs/rce_slice_maxnum.json and designs/rce_maxnum.json name.
+#
+#   make maxnum-source          copy rtl/, tb/, model/ and apply the patches
+
+MAXNUM_DIR     := eco/maxnum
+MAXNUM_SRC     := $(BUILD)/maxnum/src
+MAXNUM_PATCHES := $(MAXNUM_DIR)/rtl.patch $(MAXNUM_DIR)/model.patch $(MAXNUM_DIR)/bench.patch
+
+.PHONY: maxnum-source
+
+# Always redone, since it is cheap. A hunk that does not apply exactly (no
+# fuzz) fails the target and leaves no copy behind.
+maxnum-source:
+	@rm -rf $(MAXNUM_SRC) $(MAXNUM_SRC).new
+	@mkdir -p $(MAXNUM_SRC).new
+	@cp -r rtl tb model $(MAXNUM_SRC).new/
+	@rm -rf $(MAXNUM_SRC).new/model/__pycache__
+	@set -e; for p in $(MAXNUM_PATCHES); do \
+	  echo "maxnum-source: patch -p1 < $$p"; \
+	  if ! patch -p1 --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- -d $(MAXNUM_SRC).new < $$p; then \
+	    rm -rf $(MAXNUM_SRC).new; echo "maxnum-source: $$p does not apply"; exit 1; \
+	  fi; \
+	done
+	@mv $(MAXNUM_SRC).new $(MAXNUM_SRC)
+	@echo "maxnum-source: $(MAXNUM_SRC) holds rtl, tb and model with the ECO"
