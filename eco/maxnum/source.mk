@@ -7,12 +7,15 @@
 # designs/rce_slice_maxnum.json and designs/rce_maxnum.json name.
 #
 #   make maxnum-source          copy rtl/, tb/, model/ and apply the patches
+#   make maxnum-vectors         the patched model's self-tests, then the ECO's
+#                               vector files in tests/cases (arith_vectors_maxnum,
+#                               maxnum_vectors, maxnum_chain)
 
 MAXNUM_DIR     := eco/maxnum
 MAXNUM_SRC     := $(BUILD)/maxnum/src
 MAXNUM_PATCHES := $(MAXNUM_DIR)/rtl.patch $(MAXNUM_DIR)/model.patch $(MAXNUM_DIR)/bench.patch
 
-.PHONY: maxnum-source
+.PHONY: maxnum-source maxnum-vectors
 
 # Always redone, since it is cheap. A hunk that does not apply exactly (no
 # fuzz) fails the target and leaves no copy behind.
@@ -29,3 +32,13 @@ maxnum-source:
 	done
 	@mv $(MAXNUM_SRC).new $(MAXNUM_SRC)
 	@echo "maxnum-source: $(MAXNUM_SRC) holds rtl, tb and model with the ECO"
+
+# The random vectors come from the patched model's generator, as the base
+# file comes from the base model's; the directed ones from directed.py,
+# checked against the patched model
+maxnum-vectors: maxnum-source
+	$(PYTHON) $(MAXNUM_SRC)/model/rce_fp.py --self-test
+	$(PYTHON) $(MAXNUM_SRC)/model/rce_model.py --self-test
+	$(PYTHON) $(MAXNUM_SRC)/model/rce_model.py vectors --output tests/cases/arith_vectors_maxnum.hex \
+	  --generator "model/rce_model.py patched by eco/maxnum" --rebuild "make maxnum-vectors"
+	$(PYTHON) $(MAXNUM_DIR)/directed.py --model $(MAXNUM_SRC)/model --output-dir tests/cases
