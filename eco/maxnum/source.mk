@@ -10,12 +10,14 @@
 #   make maxnum-vectors         the patched model's self-tests, then the ECO's
 #                               vector files in tests/cases (arith_vectors_maxnum,
 #                               maxnum_vectors, maxnum_chain)
+#   make maxnum-bench           signoff --only lock,design,bench at both levels
 
 MAXNUM_DIR     := eco/maxnum
 MAXNUM_SRC     := $(BUILD)/maxnum/src
 MAXNUM_PATCHES := $(MAXNUM_DIR)/rtl.patch $(MAXNUM_DIR)/model.patch $(MAXNUM_DIR)/bench.patch
+MAXNUM_JOBS    ?= 2
 
-.PHONY: maxnum-source maxnum-vectors
+.PHONY: maxnum-source maxnum-vectors maxnum-bench
 
 # Always redone, since it is cheap. A hunk that does not apply exactly (no
 # fuzz) fails the target and leaves no copy behind.
@@ -42,3 +44,7 @@ maxnum-vectors: maxnum-source
 	$(PYTHON) $(MAXNUM_SRC)/model/rce_model.py vectors --output tests/cases/arith_vectors_maxnum.hex \
 	  --generator "model/rce_model.py patched by eco/maxnum" --rebuild "make maxnum-vectors"
 	$(PYTHON) $(MAXNUM_DIR)/directed.py --model $(MAXNUM_SRC)/model --output-dir tests/cases
+
+maxnum-bench: maxnum-source
+	signoff run signoff/rce_slice_maxnum.toml --only lock,design,bench -j $(MAXNUM_JOBS) --out $(BUILD)/signoff_maxnum_slice_bench
+	signoff run signoff/rce_maxnum.toml --only lock,design,bench -j $(MAXNUM_JOBS) --out $(BUILD)/signoff_maxnum_top_bench

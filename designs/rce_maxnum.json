@@ -1,0 +1,111 @@
+{
+  "top": "rce",
+  "files": [
+    "build/maxnum/src/rtl/rce_clock_gate.sv",
+    "build/maxnum/src/rtl/rce_sync.sv",
+    "build/maxnum/src/rtl/rce_rst_sync.sv",
+    "build/maxnum/src/rtl/rce_tap_flop.sv",
+    "build/maxnum/src/rtl/rce_sram_1r1w_128x64.sv",
+    "build/maxnum/src/rtl/rce_sram_1rw_64x256.sv",
+    "build/maxnum/src/rtl/rce_mbist.sv",
+    "build/maxnum/src/rtl/rce_tap.sv",
+    "build/maxnum/src/rtl/rce_regport.sv",
+    "build/maxnum/src/rtl/rce_descq.sv",
+    "build/maxnum/src/rtl/rce_addrgen.sv",
+    "build/maxnum/src/rtl/rce_stage.sv",
+    "build/maxnum/src/rtl/rce_dist.sv",
+    "build/maxnum/src/rtl/rce_alu_lane.sv",
+    "build/maxnum/src/rtl/rce_slice_in.sv",
+    "build/maxnum/src/rtl/rce_linebuf.sv",
+    "build/maxnum/src/rtl/rce_l2port.sv",
+    "build/maxnum/src/rtl/rce_slice_table.sv",
+    "build/maxnum/src/rtl/rce_slice.sv",
+    "build/maxnum/src/rtl/rce.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rce_tb",
+    "files": [
+      "models/fakeregfile_128x64.sv",
+      "models/fakeram7_64x256.sv",
+      "build/maxnum/src/tb/rce_tb.sv"
+    ],
+    "inc": [
+      "build/maxnum/src/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stride0",
+      "+test=one_slice",
+      "+test=random_owner",
+      "+test=back_to_back +arith_file=tests/cases/arith_vectors_maxnum.hex",
+      "+test=wb_stall",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_all",
+      "+test=tap,bist",
+      "+test=slot1_room,slot1_park,hold_reuse,read_wait,fill_room,dependent_chain,park_rows,entry_sweep,lane_vectors,maxnum_vectors,maxnum_chain +arith_file=tests/cases/arith_vectors_maxnum.hex",
+      "+test=bist_fault +sram_fault=rce_tb.dut.u_slice2.u_linebuf.g_bank[1].u_sram.u_macro +sram_fault_bit=37,11,1 +bist_fail_bit=18"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/maxnum/src/model/rce_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x256",
+    "rce_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rce.mk",
+    "sdc": [
+      "constraints/rce_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lines_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
