@@ -11,13 +11,15 @@
 #                               vector files in tests/cases (arith_vectors_maxnum,
 #                               maxnum_vectors, maxnum_chain)
 #   make maxnum-bench           signoff --only lock,design,bench at both levels
+#   make maxnum-old-rule-fails  the new directed tests on the unpatched lane;
+#                               passes only when they fail there
 
 MAXNUM_DIR     := eco/maxnum
 MAXNUM_SRC     := $(BUILD)/maxnum/src
 MAXNUM_PATCHES := $(MAXNUM_DIR)/rtl.patch $(MAXNUM_DIR)/model.patch $(MAXNUM_DIR)/bench.patch
 MAXNUM_JOBS    ?= 2
 
-.PHONY: maxnum-source maxnum-vectors maxnum-bench
+.PHONY: maxnum-source maxnum-vectors maxnum-bench maxnum-old-rule-fails
 
 # Always redone, since it is cheap. A hunk that does not apply exactly (no
 # fuzz) fails the target and leaves no copy behind.
@@ -48,3 +50,9 @@ maxnum-vectors: maxnum-source
 maxnum-bench: maxnum-source
 	signoff run signoff/rce_slice_maxnum.toml --only lock,design,bench -j $(MAXNUM_JOBS) --out $(BUILD)/signoff_maxnum_slice_bench
 	signoff run signoff/rce_maxnum.toml --only lock,design,bench -j $(MAXNUM_JOBS) --out $(BUILD)/signoff_maxnum_top_bench
+
+# The ECO's directed tests against the unpatched rtl/rce_alu_lane.sv, with
+# the patched bench. The target passes only when every run fails, on max
+# writebacks of the canonical NaN where maxNum gives a number.
+maxnum-old-rule-fails: maxnum-source
+	$(PYTHON) $(MAXNUM_DIR)/old_rule.py --out $(BUILD)/maxnum/old_rule -j $(MAXNUM_JOBS)
