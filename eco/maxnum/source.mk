@@ -13,13 +13,15 @@
 #   make maxnum-bench           signoff --only lock,design,bench at both levels
 #   make maxnum-old-rule-fails  the new directed tests on the unpatched lane;
 #                               passes only when they fail there
+#   make maxnum-lane-mutants    mutants planted in the changed lines of the lane,
+#                               each run on the new directed tests
 
 MAXNUM_DIR     := eco/maxnum
 MAXNUM_SRC     := $(BUILD)/maxnum/src
 MAXNUM_PATCHES := $(MAXNUM_DIR)/rtl.patch $(MAXNUM_DIR)/model.patch $(MAXNUM_DIR)/bench.patch
 MAXNUM_JOBS    ?= 2
 
-.PHONY: maxnum-source maxnum-vectors maxnum-bench maxnum-old-rule-fails
+.PHONY: maxnum-source maxnum-vectors maxnum-bench maxnum-old-rule-fails maxnum-lane-mutants
 
 # Always redone, since it is cheap. A hunk that does not apply exactly (no
 # fuzz) fails the target and leaves no copy behind.
@@ -56,3 +58,8 @@ maxnum-bench: maxnum-source
 # writebacks of the canonical NaN where maxNum gives a number.
 maxnum-old-rule-fails: maxnum-source
 	$(PYTHON) $(MAXNUM_DIR)/old_rule.py --out $(BUILD)/maxnum/old_rule -j $(MAXNUM_JOBS)
+
+# signoff's draw of mutants seldom falls into the few changed lines, so these
+# are planted there, one at a time; every one must fail a new test
+maxnum-lane-mutants: maxnum-source
+	$(PYTHON) $(MAXNUM_DIR)/lane_mutants.py --out $(BUILD)/maxnum/lane_mutants -j $(MAXNUM_JOBS)
