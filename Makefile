@@ -393,4 +393,4 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 include flow/handoff.mk
-include eco/maxnum/source.mk
+include eco/maxnum/source.mk eco/maxnum/flow.mk

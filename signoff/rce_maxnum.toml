@@ -1,12 +1,9 @@
-# ECO maxnum
 # =============================================================================
 # rce_maxnum.toml          Sign-off configuration of the top level, ECO maxnum
 # =============================================================================
 
-# The function checks of ECO maxnum (eco/maxnum/source.mk): the design
-# names the patched copy in build/maxnum/src (make maxnum-source). [files]
-# and the rest of the physical part still point where the base
-# configuration points; they follow when the ECO is implemented.
+# ECO maxnum at the top: the top's own layout is the released one, and only
+# the partition's views and layout are those of the ECO
 include  = ["signoff/rce.limits.toml", "signoff/rce_bumps.toml"]
 design   = "designs/rce_maxnum.json"
 patience = 4
@@ -19,7 +16,13 @@ slice_views = "views"
 [files]
 synth = "build/rce/synth.v"
 odb   = "build/rce/final.odb"
-gds   = "build/rce/final.gds"
+gds   = "build/maxnum/rce/final.gds"
+
+[frozen]
+start  = "build/rce/final.odb"
+keep   = ["netlist", "placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "the ECO changes only the partition master; the top's netlist, placement and wiring are the released ones"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -92,9 +95,9 @@ model = ["models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "rce_slice"
-lef  = "build/rce_slice/$slice_views/rce_slice.lef"
-gds  = "build/rce_slice/final.gds"
-lib  = { slow = "build/rce_slice/$slice_views/rce_slice_SS.lib", typical = "build/rce_slice/$slice_views/rce_slice_TT.lib", fast = "build/rce_slice/$slice_views/rce_slice_FF.lib" }
+lef  = "build/maxnum/rce_slice/$slice_views/rce_slice.lef"
+gds  = "build/maxnum/rce_slice/final.gds"
+lib  = { slow = "build/maxnum/rce_slice/$slice_views/rce_slice_SS.lib", typical = "build/maxnum/rce_slice/$slice_views/rce_slice_TT.lib", fast = "build/maxnum/rce_slice/$slice_views/rce_slice_FF.lib" }
 
 # -----------------------------------------------------------------------------
 # Test insertion

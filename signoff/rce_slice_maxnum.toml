@@ -1,19 +1,24 @@
-# ECO maxnum
 # =============================================================================
 # rce_slice_maxnum.toml    Sign-off configuration of the partition, ECO maxnum
 # =============================================================================
 
-# The function checks of ECO maxnum (eco/maxnum/source.mk): the design
-# names the patched copy in build/maxnum/src (make maxnum-source). [files]
-# and the rest of the physical part still point where the base
-# configuration points; they follow when the ECO is implemented.
+# ECO maxnum on the released partition: the design is the patched copy of
+# the RTL in build/maxnum/src (make maxnum-source), the layout that of
+# make maxnum-slice-eco
 include = "signoff/rce_slice.limits.toml"
 design  = "designs/rce_slice_maxnum.json"
 
 [files]
-synth = "build/rce_slice/synth.v"
-odb   = "build/rce_slice/final.odb"
-gds   = "build/rce_slice/final.gds"
+synth = "build/maxnum/rce_slice/synth.v"
+odb   = "build/maxnum/rce_slice/final.odb"
+gds   = "build/maxnum/rce_slice/final.gds"
+
+# The patch changes only the ALU lanes' second stage; the partition's
+# boundary and clock tree stay as released
+[frozen]
+start  = "build/rce_slice/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "functional ECO on the released partition; the top's abstract and clock arrivals must not change"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -96,3 +101,29 @@ reason = "lockup latches of the scan chains, transparent while the clock is low"
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the slice takes its reset as a registered copy from the top, which bypasses the reset synchronizer in test mode, so no slice logic reads test_mode"
+
+# -----------------------------------------------------------------------------
+# Goals of the ECO
+# -----------------------------------------------------------------------------
+
+# Bounds from the patch of eco/cone_patch.py (853 cells added, about 700
+# removed, 1,700 nets routed again) with room for the named fixes
+[[goal]]
+figure = "cells_added"
+max    = 1000
+
+[[goal]]
+figure = "cells_removed"
+max    = 800
+
+[[goal]]
+figure = "cells_resized"
+max    = 50
+
+[[goal]]
+figure = "cells_moved"
+max    = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 4000

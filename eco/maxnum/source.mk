@@ -1,20 +1,6 @@
 # =============================================================================
-# eco/maxnum/source.mk     ECO maxnum: the max rule of IEEE 754-2008 maxNum
+# source.mk                Patched sources and tests of ECO maxnum
 # =============================================================================
-#
-# The frozen rtl/, tb/ and model/ stay as they are. The ECO lives in patches
-# that maxnum-source applies to a fresh copy in build/maxnum/src, which
-# designs/rce_slice_maxnum.json and designs/rce_maxnum.json name.
-#
-#   make maxnum-source          copy rtl/, tb/, model/ and apply the patches
-#   make maxnum-vectors         the patched model's self-tests, then the ECO's
-#                               vector files in tests/cases (arith_vectors_maxnum,
-#                               maxnum_vectors, maxnum_chain)
-#   make maxnum-bench           signoff --only lock,design,bench at both levels
-#   make maxnum-old-rule-fails  the new directed tests on the unpatched lane;
-#                               passes only when they fail there
-#   make maxnum-lane-mutants    mutants planted in the changed lines of the lane,
-#                               each run on the new directed tests
 
 MAXNUM_DIR     := eco/maxnum
 MAXNUM_SRC     := $(BUILD)/maxnum/src

@@ -1,0 +1,91 @@
+# =============================================================================
+# flow.mk                  Layout of the maxnum ECO on the routed levels
+# =============================================================================
+
+MAXNUM       := $(BUILD)/maxnum
+MAXNUM_SLICE := $(MAXNUM)/rce_slice
+MAXNUM_TOP   := $(MAXNUM)/rce
+
+# The ECO's stages run the frozen flow scripts from the patched copy, whose
+# build folder is the ECO's own, with the level folder given absolute
+maxnum_env = $(call level_env,$1) LEVEL_DIR=$(abspath $(MAXNUM)/$1) REPORT_DIR=$(abspath $(MAXNUM)/$1/reports)
+maxnum_openroad = cd $(MAXNUM_SRC) && env $(call maxnum_env,$1) $2 openroad -no_init -no_splash -threads $(THREADS) -exit $3
+
+MAXNUM_RTL = $(addprefix $(MAXNUM_SRC)/,$(call rtl_files,rce_slice))
+
+# The flow scripts beside the patched RTL, with the ECO's named fixes in
+# place of the partition's
+.PHONY: maxnum-flow-source
+maxnum-flow-source: maxnum-source
+	@cp -r flow constraints scripts $(MAXNUM_SRC)/
+	@cp eco/maxnum/rce_slice_fixes.tcl $(MAXNUM_SRC)/flow/rce_slice/eco.tcl
+	@ln -sfn .. $(MAXNUM_SRC)/build
+
+# -----------------------------------------------------------------------------
+# Partition
+# -----------------------------------------------------------------------------
+
+.PHONY: maxnum-slice-synth maxnum-slice-patch maxnum-slice-import maxnum-slice-eco maxnum-slice-gds \
+  maxnum-views maxnum-top-gds maxnum-gds
+
+# The patched RTL through the partition's own synthesis script
+maxnum-slice-synth: maxnum-flow-source
+	$(call stage,maxnum/rce_slice,synth,$(MAXNUM_SLICE)/synth.v, \
+	  flow/synth.tcl flow/rce_slice.mk $(MAXNUM_RTL), \
+	  env $(call level_env,rce_slice) LEVEL_DIR=$(MAXNUM_SLICE) REPORT_DIR=$(MAXNUM_SLICE)/reports \
+	    RTL_FILES="$(MAXNUM_RTL)" yosys -c flow/synth.tcl)
+
+# Gates of the changed registers' new cones, down to nets of the routed
+# partition that the solver proves equal
+MAXNUM_PATCH_LIBS = $(SS_LIBS) $(MACRO_LIBS)
+
+maxnum-slice-patch: maxnum-slice-synth slice-eco
+	$(call stage,maxnum/rce_slice,patch,$(MAXNUM_SLICE)/patch.tcl, \
+	  $(MAXNUM_SLICE)/synth.key $(BUILD)/rce_slice/eco.key eco/cone_patch.py, \
+	  $(PYTHON) eco/cone_patch.py --liberty $(MAXNUM_PATCH_LIBS) \
+	    --old $(BUILD)/rce_slice/final.v --old-synth $(BUILD)/rce_slice/synth.v --new $(MAXNUM_SLICE)/synth.v \
+	    --hold scan_en=0 --hold test_mode=0 --ignore-port 'scan_out*' --prefix eco_maxnum \
+	    --tcl $(MAXNUM_SLICE)/patch.tcl --report $(MAXNUM_SLICE)/reports/patch.txt)
+
+# The patch on the routed partition: new cells placed with the others
+# locked, the nets that changed routed again
+maxnum-slice-import: maxnum-slice-patch
+	$(call stage,maxnum/rce_slice,import,$(MAXNUM_SLICE)/post_route.odb, \
+	  $(MAXNUM_SLICE)/patch.key eco/import.tcl $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  env $(call level_env,rce_slice) LEVEL_DIR=$(MAXNUM_SLICE) REPORT_DIR=$(MAXNUM_SLICE)/reports \
+	    ECO_START_ODB=$(BUILD)/rce_slice/final.odb ECO_START_SPEF=$(BUILD)/rce_slice/final.spef \
+	    ECO_PATCH=$(MAXNUM_SLICE)/patch.tcl ECO_PREFIX=eco_maxnum \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit eco/import.tcl)
+
+# Named fixes of what the patch broke, by the base flow's fix stage
+maxnum-slice-eco: maxnum-slice-import
+	$(call stage,maxnum/rce_slice,eco,$(MAXNUM_SLICE)/final.odb, \
+	  $(MAXNUM_SLICE)/import.key eco/maxnum/rce_slice_fixes.tcl flow/eco.tcl $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  $(call maxnum_openroad,rce_slice,,flow/eco.tcl))
+
+maxnum-slice-gds: maxnum-slice-eco
+	$(call stage,maxnum/rce_slice,gds,$(MAXNUM_SLICE)/final.gds, \
+	  $(MAXNUM_SLICE)/eco.key flow/gds.sh, \
+	  cd $(MAXNUM_SRC) && bash flow/gds.sh rce_slice)
+
+maxnum-views: maxnum-slice-eco
+	$(call stage,maxnum/rce_slice,views,$(MAXNUM_SLICE)/views/rce_slice_TT.lib, \
+	  $(MAXNUM_SLICE)/eco.key flow/views.tcl $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  ( $(call maxnum_openroad,rce_slice,CORNER=SS,flow/views.tcl) ) && \
+	  ( $(call maxnum_openroad,rce_slice,CORNER=FF,flow/views.tcl) ) && \
+	  ( $(call maxnum_openroad,rce_slice,CORNER=TT,flow/views.tcl) ))
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+
+# The top's own layout is the released one; its GDS takes the ECO
+# partition's layout
+maxnum-top-gds: maxnum-slice-gds maxnum-views top-gds
+	@mkdir -p $(MAXNUM_TOP)
+	ln -sfn $(abspath $(BUILD)/rce/final.def) $(MAXNUM_TOP)/final.def
+	$(call stage,maxnum/rce,gds,$(MAXNUM_TOP)/final.gds, \
+	  $(BUILD)/rce/eco.key $(MAXNUM_SLICE)/gds.key $(MAXNUM_SLICE)/views.key flow/gds.sh, \
+	  cd $(MAXNUM_SRC) && bash flow/gds.sh rce)
+
+maxnum-gds: maxnum-slice-gds maxnum-top-gds
