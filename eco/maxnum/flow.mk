@@ -5,21 +5,30 @@
 MAXNUM       := $(BUILD)/maxnum
 MAXNUM_SLICE := $(MAXNUM)/rce_slice
 MAXNUM_TOP   := $(MAXNUM)/rce
+MAXNUM_RUN   := $(MAXNUM)/run
 
-# The ECO's stages run the frozen flow scripts from the patched copy, whose
-# build folder is the ECO's own, with the level folder given absolute
+# The ECO's stages run the frozen flow scripts from a folder of their own,
+# in which the ECO's named fixes stand in for the partition's and build/
+# leads to the ECO's levels. It is built anew and swapped in only where it
+# differs, so that a run reading it is not disturbed.
+.PHONY: maxnum-run
+maxnum-run:
+	@rm -rf $(MAXNUM_RUN).new
+	@mkdir -p $(MAXNUM_RUN).new/build $(MAXNUM_SLICE) $(MAXNUM_TOP)
+	@cp -r flow constraints scripts $(MAXNUM_RUN).new/
+	@cp eco/maxnum/rce_slice_fixes.tcl $(MAXNUM_RUN).new/flow/rce_slice/eco.tcl
+	@ln -s $(abspath $(MAXNUM_SLICE)) $(MAXNUM_RUN).new/build/rce_slice
+	@ln -s $(abspath $(MAXNUM_TOP)) $(MAXNUM_RUN).new/build/rce
+	@if diff -r -q --no-dereference $(MAXNUM_RUN).new $(MAXNUM_RUN) > /dev/null 2>&1; then \
+	  rm -rf $(MAXNUM_RUN).new; \
+	else \
+	  rm -rf $(MAXNUM_RUN); mv $(MAXNUM_RUN).new $(MAXNUM_RUN); \
+	fi
+
 maxnum_env = $(call level_env,$1) LEVEL_DIR=$(abspath $(MAXNUM)/$1) REPORT_DIR=$(abspath $(MAXNUM)/$1/reports)
-maxnum_openroad = cd $(MAXNUM_SRC) && env $(call maxnum_env,$1) $2 openroad -no_init -no_splash -threads $(THREADS) -exit $3
+maxnum_openroad = cd $(MAXNUM_RUN) && env $(call maxnum_env,$1) $2 openroad -no_init -no_splash -threads $(THREADS) -exit $3
 
 MAXNUM_RTL = $(addprefix $(MAXNUM_SRC)/,$(call rtl_files,rce_slice))
-
-# The flow scripts beside the patched RTL, with the ECO's named fixes in
-# place of the partition's
-.PHONY: maxnum-flow-source
-maxnum-flow-source: maxnum-source
-	@cp -r flow constraints scripts $(MAXNUM_SRC)/
-	@cp eco/maxnum/rce_slice_fixes.tcl $(MAXNUM_SRC)/flow/rce_slice/eco.tcl
-	@ln -sfn .. $(MAXNUM_SRC)/build
 
 # -----------------------------------------------------------------------------
 # Partition
@@ -29,7 +38,7 @@ maxnum-flow-source: maxnum-source
   maxnum-views maxnum-top-gds maxnum-gds
 
 # The patched RTL through the partition's own synthesis script
-maxnum-slice-synth: maxnum-flow-source
+maxnum-slice-synth: maxnum-source
 	$(call stage,maxnum/rce_slice,synth,$(MAXNUM_SLICE)/synth.v, \
 	  flow/synth.tcl flow/rce_slice.mk $(MAXNUM_RTL), \
 	  env $(call level_env,rce_slice) LEVEL_DIR=$(MAXNUM_SLICE) REPORT_DIR=$(MAXNUM_SLICE)/reports \
@@ -58,7 +67,7 @@ maxnum-slice-import: maxnum-slice-patch
 	    openroad -no_init -no_splash -threads $(THREADS) -exit eco/import.tcl)
 
 # Named fixes of what the patch broke, by the base flow's fix stage
-maxnum-slice-eco: maxnum-slice-import
+maxnum-slice-eco: maxnum-slice-import maxnum-run
 	$(call stage,maxnum/rce_slice,eco,$(MAXNUM_SLICE)/final.odb, \
 	  $(MAXNUM_SLICE)/import.key eco/maxnum/rce_slice_fixes.tcl flow/eco.tcl $(OPENROAD_COMMON) $(SDC_rce_slice), \
 	  $(call maxnum_openroad,rce_slice,,flow/eco.tcl))
@@ -66,7 +75,7 @@ maxnum-slice-eco: maxnum-slice-import
 maxnum-slice-gds: maxnum-slice-eco
 	$(call stage,maxnum/rce_slice,gds,$(MAXNUM_SLICE)/final.gds, \
 	  $(MAXNUM_SLICE)/eco.key flow/gds.sh, \
-	  cd $(MAXNUM_SRC) && bash flow/gds.sh rce_slice)
+	  cd $(MAXNUM_RUN) && bash flow/gds.sh rce_slice)
 
 maxnum-views: maxnum-slice-eco
 	$(call stage,maxnum/rce_slice,views,$(MAXNUM_SLICE)/views/rce_slice_TT.lib, \
@@ -81,11 +90,11 @@ maxnum-views: maxnum-slice-eco
 
 # The top's own layout is the released one; its GDS takes the ECO
 # partition's layout
-maxnum-top-gds: maxnum-slice-gds maxnum-views top-gds
+maxnum-top-gds: maxnum-slice-gds maxnum-views top-gds maxnum-run
 	@mkdir -p $(MAXNUM_TOP)
-	ln -sfn $(abspath $(BUILD)/rce/final.def) $(MAXNUM_TOP)/final.def
+	@ln -sfn $(abspath $(BUILD)/rce/final.def) $(MAXNUM_TOP)/final.def
 	$(call stage,maxnum/rce,gds,$(MAXNUM_TOP)/final.gds, \
 	  $(BUILD)/rce/eco.key $(MAXNUM_SLICE)/gds.key $(MAXNUM_SLICE)/views.key flow/gds.sh, \
-	  cd $(MAXNUM_SRC) && bash flow/gds.sh rce)
+	  cd $(MAXNUM_RUN) && bash flow/gds.sh rce)
 
 maxnum-gds: maxnum-slice-gds maxnum-top-gds

@@ -9,10 +9,11 @@ MAXNUM_JOBS    ?= 2
 
 .PHONY: maxnum-source maxnum-vectors maxnum-bench maxnum-old-rule-fails maxnum-lane-mutants
 
-# Always redone, since it is cheap. A hunk that does not apply exactly (no
-# fuzz) fails the target and leaves no copy behind.
+# Built anew each time and swapped in only where it differs, so that a run
+# that reads the copy is not disturbed. A hunk that does not apply exactly
+# (no fuzz) fails the target and leaves no new copy behind.
 maxnum-source:
-	@rm -rf $(MAXNUM_SRC) $(MAXNUM_SRC).new
+	@rm -rf $(MAXNUM_SRC).new
 	@mkdir -p $(MAXNUM_SRC).new
 	@cp -r rtl tb model $(MAXNUM_SRC).new/
 	@rm -rf $(MAXNUM_SRC).new/model/__pycache__
@@ -22,8 +23,12 @@ maxnum-source:
 	    rm -rf $(MAXNUM_SRC).new; echo "maxnum-source: $$p does not apply"; exit 1; \
 	  fi; \
 	done
-	@mv $(MAXNUM_SRC).new $(MAXNUM_SRC)
-	@echo "maxnum-source: $(MAXNUM_SRC) holds rtl, tb and model with the ECO"
+	@if diff -r -q $(MAXNUM_SRC).new $(MAXNUM_SRC) > /dev/null 2>&1; then \
+	  rm -rf $(MAXNUM_SRC).new; \
+	else \
+	  rm -rf $(MAXNUM_SRC); mv $(MAXNUM_SRC).new $(MAXNUM_SRC); \
+	fi
+@echo "maxnum-source: $(MAXNUM_SRC) holds rtl, tb and model with the ECO"
 
 # The random vectors come from the patched model's generator, as the base
 # file comes from the base model's; the directed ones from directed.py,
