@@ -358,13 +358,16 @@ include flow/checks_sim.mk flow/checks_timing.mk
 OWN_CHECKS := four-state scan-shift checks-timing check-shift-exception check-floorplan-slice check-floorplan-top
 OWN_CHECKS_BAD := four-state-bad scan-shift-bad checks-timing-bad check-floorplan-bad check-shift-exception-bad
 
+OWN_SLICE_FINAL ?= $(BUILD)/rce_slice/final.v
+OWN_TOP_FINAL   ?= $(BUILD)/rce/final.v
+
 .PHONY: own-checks own-checks-bad
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check SCAN_SLICE_NETLIST=$(BUILD)/rce_slice/final.v \
-	    SCAN_TOP_NETLIST=$(BUILD)/rce/final.v || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check SCAN_SLICE_NETLIST=$(OWN_SLICE_FINAL) \
+	    SCAN_TOP_NETLIST=$(OWN_TOP_FINAL) || failed="$$failed $$check"; \
 	done; \
 	echo "failed own checks:$${failed:- none}"; [ -z "$$failed" ]
 
@@ -374,9 +377,10 @@ own-checks-bad:
 	  $(MAKE) --no-print-directory $$check || exit 1; \
 	done
 
-# Every level from a clean checkout to GDS, the sign-off command at each
-# level, and the project's own checks. The partition's sign-off runs beside
-# the top's flow. Each step runs even if one before it failed, and the
+# Every level from a clean checkout to GDS, the ECO levels included, the
+# sign-off command at each level, and the project's own checks on the base
+# and the ECO netlists. The partition's sign-off and the ECO's layout run
+# beside the top's flow. Each step runs even if one before it failed, and the
 # target fails at the end if any did.
 SIGNOFF_JOBS ?= 6
 
@@ -389,8 +393,9 @@ signoff-rce: top-gds
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j2 -k signoff-rce_slice signoff-rce || status=1; \
+	$(MAKE) --no-print-directory -j3 -k signoff-rce_slice signoff-rce signoff-maxnum || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-maxnum || status=1; \
 	exit $$status
 include flow/handoff.mk
 include eco/maxnum/source.mk eco/maxnum/flow.mk

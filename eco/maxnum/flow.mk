@@ -98,3 +98,32 @@ maxnum-top-gds: maxnum-slice-gds maxnum-views top-gds maxnum-run
 	  cd $(MAXNUM_RUN) && bash flow/gds.sh rce)
 
 maxnum-gds: maxnum-slice-gds maxnum-top-gds
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff-maxnum signoff-maxnum-slice signoff-maxnum-top own-checks-maxnum
+
+signoff-maxnum-slice: maxnum-slice-gds maxnum-views
+	signoff run signoff/rce_slice_maxnum.toml -j $(SIGNOFF_JOBS)
+
+# The top's levels check reads the ECO partition's whole run
+signoff-maxnum-top: maxnum-top-gds signoff-maxnum-slice
+	signoff run signoff/rce_maxnum.toml -j $(SIGNOFF_JOBS)
+
+signoff-maxnum: signoff-maxnum-top
+
+# The project's own checks on the ECO's final netlists and sign-off reports
+MAXNUM_SIGNOFF := $(BUILD)/signoff
+MAXNUM_OWN_CHECKS = STACHECKS=$(MAXNUM)/stachecks SIM_DIR=$(MAXNUM)/simchecks \
+  TOP_NETLIST=$(MAXNUM_SIGNOFF)/rce_maxnum/layout/final.v SLICE_NETLIST=$(MAXNUM_SIGNOFF)/rce_slice_maxnum/layout/final.v \
+  TOP_SPEF_SS=$(MAXNUM_SIGNOFF)/rce_maxnum/parasitics/SS.spef TOP_SPEF_FF=$(MAXNUM_SIGNOFF)/rce_maxnum/parasitics/FF.spef \
+  SLICE_SPEF_SS=$(MAXNUM_SIGNOFF)/rce_slice_maxnum/parasitics/SS.spef SLICE_SPEF_FF=$(MAXNUM_SIGNOFF)/rce_slice_maxnum/parasitics/FF.spef \
+  TOP_REPORT=$(MAXNUM_SIGNOFF)/rce_maxnum/report.json SLICE_REPORT=$(MAXNUM_SIGNOFF)/rce_slice_maxnum/report.json \
+  FOUR_STATE_TOP=$(MAXNUM_SIGNOFF)/rce_maxnum/layout/final.v FOUR_STATE_SLICE=$(MAXNUM_SIGNOFF)/rce_slice_maxnum/layout/final.v \
+  SHIFT_EXCEPTION_VIEW=$(MAXNUM_SLICE)/views/rce_slice_SS.lib \
+  OWN_SLICE_FINAL=$(MAXNUM_SLICE)/final.v OWN_TOP_FINAL=$(BUILD)/rce/final.v
+
+own-checks-maxnum:
+	@$(MAKE) --no-print-directory own-checks $(MAXNUM_OWN_CHECKS)
