@@ -15,7 +15,7 @@ slice_views = "views"
 
 [files]
 synth = "build/rce/synth.v"
-odb   = "build/rce/final.odb"
+odb   = "build/maxnum/rce/final.odb"
 gds   = "build/maxnum/rce/final.gds"
 
 [frozen]

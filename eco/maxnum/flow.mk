@@ -35,7 +35,7 @@ MAXNUM_RTL = $(addprefix $(MAXNUM_SRC)/,$(call rtl_files,rce_slice))
 # -----------------------------------------------------------------------------
 
 .PHONY: maxnum-slice-synth maxnum-slice-patch maxnum-slice-import maxnum-slice-eco maxnum-slice-gds \
-  maxnum-views maxnum-top-gds maxnum-gds
+  maxnum-views maxnum-top-db maxnum-top-gds maxnum-gds
 
 # The patched RTL through the partition's own synthesis script
 maxnum-slice-synth: maxnum-source
@@ -88,13 +88,18 @@ maxnum-views: maxnum-slice-eco
 # Top
 # -----------------------------------------------------------------------------
 
-# The top's own layout is the released one; its GDS takes the ECO
-# partition's layout
-maxnum-top-gds: maxnum-slice-gds maxnum-views top-gds maxnum-run
-	@mkdir -p $(MAXNUM_TOP)
-	@ln -sfn $(abspath $(BUILD)/rce/final.def) $(MAXNUM_TOP)/final.def
+# The top's own layout is the released one, written as the ECO top's
+# database; its GDS takes the ECO partition's layout
+maxnum-top-db: maxnum-views top-eco
+	$(call stage,maxnum/rce,db,$(MAXNUM_TOP)/final.odb, \
+	  $(BUILD)/rce/eco.key $(MAXNUM_SLICE)/views.key eco/top_db.tcl $(OPENROAD_COMMON), \
+	  env $(call level_env,rce) LEVEL_DIR=$(MAXNUM_TOP) REPORT_DIR=$(MAXNUM_TOP)/reports \
+	    BLOCK_LEFS=$(MAXNUM_SLICE)/views/rce_slice.lef ECO_START_ODB=$(BUILD)/rce/final.odb \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit eco/top_db.tcl)
+
+maxnum-top-gds: maxnum-slice-gds maxnum-top-db maxnum-run
 	$(call stage,maxnum/rce,gds,$(MAXNUM_TOP)/final.gds, \
-	  $(BUILD)/rce/eco.key $(MAXNUM_SLICE)/gds.key $(MAXNUM_SLICE)/views.key flow/gds.sh, \
+	  $(MAXNUM_TOP)/db.key $(MAXNUM_SLICE)/gds.key flow/gds.sh, \
 	  cd $(MAXNUM_RUN) && bash flow/gds.sh rce)
 
 maxnum-gds: maxnum-slice-gds maxnum-top-gds
