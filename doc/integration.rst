@@ -34,7 +34,7 @@ Test                            full scan on 8 chains, IEEE 1149.1 TAP,
 Both levels give ``SIGNOFF PASS`` in run 015, from one ``make signoff`` of a
 clean checkout, and the hand-off views were written from that build. In
 release 1.0 (run 012) the partition gave ``SIGNOFF PASS``, also with the
-release bars, and the top ``SIGNOFF OPEN``. Section 7 lists the open items.
+release bars, and the top ``SIGNOFF OPEN``. Section 8 lists the open items.
 
 =========
 2. Clocks
@@ -495,7 +495,45 @@ The block draws about 293 mW in the workload, or about 419 mA at 0.7 V
 four partitions of 51.7 mW, and is an estimate.
 
 =============
-7. Open items
+7. ECO maxnum
+=============
+
+ECO maxnum (rce Specification, section 11) changes the max rule of the ALU
+lanes. It changes only the slice master: the top's netlist, placement and
+wiring are those of release 1.1. The following table gives the views that
+carry it, all written by ``make maxnum-gds`` under ``build/maxnum``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - View
+     - Path
+     - Against release 1.1
+   * - slice database, netlist, DEF, SPEF
+     - ``rce_slice/final.*``
+     - changed in the eight ALU lanes
+   * - slice GDS
+     - ``rce_slice/final.gds``
+     - changed in the eight ALU lanes
+   * - slice LEF
+     - ``rce_slice/views/rce_slice.lef``
+     - equal
+   * - slice Liberty at SS, TT and FF, clock arrival files
+     - ``rce_slice/views/``
+     - arcs of the lanes' paths, clock arrival 0.1 to 0.2 ps later
+   * - top database, netlist and DEF
+     - ``rce/final.*``
+     - equal in content, written from the released database
+   * - top GDS
+     - ``rce/final.gds``
+     - carries the ECO slice's layout
+
+The ECO is not yet handed off: ``make handoff`` writes release 1.1's views
+only, and the ECO's release build has not been run (run 017 record).
+
+=============
+8. Open items
 =============
 
 Every miss that sign-off or the project's own checks report would stand in

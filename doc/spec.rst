@@ -742,6 +742,37 @@ Otherwise it gives the larger value, with -0 below +0. Subnormals are
 compared as they are, without a flush, and the result is one of the inputs
 bit for bit.
 
+At the level of ECO maxnum (section 11), max follows the maxNum operation of
+IEEE 754-2008 instead, in both formats and in each BF16 value of a word on
+its own, with a signalling NaN taken as a quiet one (as the maximumNumber
+operation of IEEE 754-2019 does, without exception flags).
+
+* If exactly one of old and u is a NaN, quiet or signalling, of either sign
+  and any payload, r is the other input bit for bit. That input may be an
+  infinity, a zero or a subnormal.
+* If both are NaNs, r is the canonical NaN.
+* Otherwise r is as above: the larger value, -0 below +0, subnormals
+  compared as they are, and one of the inputs bit for bit.
+
+A sector reduced by max at that level therefore ends, in any update order,
+as the largest number among its old value and its updates, or as the
+canonical NaN when all of them are NaNs. Add is unchanged. The following
+table gives examples of the ECO's rule.
+
+========== ============ ============ ============ ==============================
+Format     old          u            r            Rule
+========== ============ ============ ============ ==============================
+FP32       0x7FC00000   0x3F800000   0x3F800000   quiet NaN loses
+FP32       0xFF800000   0x7F800001   0xFF800000   signalling NaN loses to -Inf
+FP32       0x80000000   0xFFC00000   0x80000000   NaN against -0
+FP32       0x7F800100   0x807FFFFF   0x807FFFFF   NaN against a subnormal
+FP32       0x7FC00001   0xFF800001   0x7FC00000   two NaNs
+BF16       0x7FC0       0xFF7F       0xFF7F       NaN against the largest
+                                                  negative normal
+BF16       0xFFFF       0x7F81       0x7FC0       two NaNs
+BF16 word  0x7FC13F80   0x3F80FF81   0x3F803F80   each half on its own
+========== ============ ============ ============ ==============================
+
 5.4 Order of same-sector updates
 ================================
 
@@ -1349,3 +1380,65 @@ boundary, and the worst out of a slice 385.0 ps of the slice's 444 ps (flat,
 func mode at SS). The wrapper register stage of section 6.1 and the
 shift-mode exception of section 2.3 removed the BIST select path and the
 shift hold into the queue macro, which were the top's worst paths before.
+
+==============
+11. ECO maxnum
+==============
+
+ECO maxnum changes the max rule of the ALU lanes to the one given at the end
+of section 5.3. Release 1.1 stays as it is: its RTL, constraints and flow
+scripts are unchanged and ``make`` still builds it. The ECO is a level of its
+own at the slice and at the top, built on the routed databases of release
+1.1.
+
+11.1 Change
+===========
+
+The change lies in the second stage of ``rce_alu_lane``, in the NaN flags
+and the take-old selects. It adds no register, port or macro. The following
+table gives the files that carry it.
+
+==================================== ==============================================
+File                                 Content
+==================================== ==============================================
+``eco/maxnum/rtl.patch``             the lane's second stage
+``eco/maxnum/model.patch``           the reference model's max rule and hand cases
+``eco/maxnum/bench.patch``           the bench's max rule and the tests
+                                     ``maxnum_vectors`` and ``maxnum_chain``
+``eco/maxnum/rce_slice_fixes.tcl``   named fixes of the slice after the patch
+``signoff/rce_slice_maxnum.toml``    sign-off of the ECO slice
+``signoff/rce_maxnum.toml``          sign-off of the top with the ECO slice
+==================================== ==============================================
+
+``make maxnum-source`` applies the patches to a copy of the RTL, bench and
+model in ``build/maxnum/src``. The ECO's vectors are
+``tests/cases/arith_vectors_maxnum.hex`` (random, from the patched model),
+``tests/cases/maxnum_vectors.hex`` (every NaN case of section 5.3 in each
+operand position, format and BF16 half) and ``tests/cases/maxnum_chain.hex``
+(a NaN, a number and a NaN into one sector, so that the forwarded result
+carries the number), all written by ``make maxnum-vectors``.
+
+11.2 Layout
+===========
+
+No tool computes a functional patch, so the patch is built from the netlists.
+The patched RTL goes through the slice's synthesis script. The script
+``eco/cone_patch.py`` simulates the released slice netlist and the new one
+from the same random values at every register, macro output and input port,
+and finds the registers whose next state differs (the 272 ``swap_value`` and
+``swap_nan`` registers of the eight lanes). It copies their new fan-in cones
+gate by gate, down to nets of the released netlist with the same function,
+each of which an SMT solver (z3) proves equal before it is used. The script
+``eco/import.tcl`` adds these gates to the released database, removes the
+gates that are left without a load, places the new cells with every other
+cell locked, repairs their slew and sizes with every other cell and net
+held, and routes the changed nets again. The slice's named fix stage then
+runs from a copy of the flow with ``eco/maxnum/rce_slice_fixes.tcl`` in
+place of the slice's own fixes. At the top, the released database is read
+with the ECO slice's abstract, which equals the released one, and written as
+the ECO top's database, and the GDS takes the ECO slice's layout.
+
+The sign-off configurations keep the slice's ports, pins, pin order, outline
+and clock tree, and the top's netlist, placement and wiring, as released
+(``[frozen]``), and bound the cells added, removed, resized and moved and
+the nets routed again at the slice (``[[goal]]``).
