@@ -206,6 +206,11 @@ DESC7 15:0   id           reported in COMPLETED[31:16]
 Every other bit is reserved. It should be written as 0, is stored and read
 back, and has no effect.
 
+The results of add and max, bit for bit, are given in the rce Specification,
+section 5. At the level of ECO maxnum (same document, section 11), max of a
+NaN and a number gives the number, and max of two NaNs the canonical NaN;
+add is the same at both levels.
+
 3.3 STATUS
 ==========
 
