@@ -36,7 +36,8 @@ Release 1.1 (run 016) is signed off at both levels: one uninterrupted
 PASS`` at the partition and the top, also with the release bars, and the
 hand-off views were written from that build. Its figures equal those of run
 015. In release 1.0 (run 012) the partition gave ``SIGNOFF PASS`` and the
-top ``SIGNOFF OPEN``. Section 7 gives the ECO maxnum level, and section 8 lists the open items.
+top ``SIGNOFF OPEN``. Section 7 gives the ECO maxnum level, and section 8
+lists the open items.
 
 =========
 2. Clocks

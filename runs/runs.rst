@@ -330,14 +330,35 @@ stopped before global routing.
      - 0
      - 31,561
      - 91,291 (die)
+   * - 017
+     - rce_slice
+     - ECO maxnum on the released slice, sign-off (FAIL: record)
+     - +1.12
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 51,837
+     - 15,729 (die)
+   * - 017
+     - rce
+     - ECO maxnum, released top with the ECO slice, sign-off (FAIL: frozen,
+       levels, record)
+     - +9.9
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 31,561
+     - 91,291 (die)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
 ``006_flow_fixes.rst``, ``007_clock_balance.rst``, ``008_macro_clocks.rst``,
 ``009_bench.rst``, ``010_closure.rst``, ``011_clock_chains.rst``,
 ``012_release.rst``, ``012_test_results.rst``, ``013_bench_faults.rst``,
-``014_staging_gaps.rst``, ``015_port_clocks.rst`` and
-``016_release_1_1.rst``.
+``014_staging_gaps.rst``, ``015_port_clocks.rst``,
+``016_release_1_1.rst`` and ``017_eco_maxnum.rst``.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
 ``rce_place.png``, the routed pictures are ``rce_final.png`` (run 016) and
 ``rce_slice_final.png`` (run 012, the same database as runs 014 to 016),

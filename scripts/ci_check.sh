@@ -105,7 +105,14 @@ partition_lane() {
     signoff run signoff/rce.toml --early build/rce/synth.v -D slice_views=views_placed
 }
 
-LANES="function_lane partition_lane"
+# Sign-off checks on the patched sources of ECO maxnum
+eco_lane() {
+  run_step maxnum_source make maxnum-source
+  run_after maxnum_source maxnum_slice signoff run signoff/rce_slice_maxnum.toml --only lock,design,bench
+  run_after maxnum_source maxnum_top signoff run signoff/rce_maxnum.toml --only lock,design,bench
+}
+
+LANES="function_lane partition_lane eco_lane"
 
 # -----------------------------------------------------------------------------
 # Run

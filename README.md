@@ -87,6 +87,36 @@ run 016:
 - A second draw of mutants (`--seed 7`) leaves the slice at 27 of 30 after
   the tests of run 013; that draw was not repeated at the top.
 
+## ECO maxnum
+
+ECO maxnum changes the max reduction to IEEE 754-2008 maxNum: a NaN against
+a number gives the number, and two NaNs the canonical NaN (rce
+Specification, sections 5.3 and 11). It is built as an ECO on the routed
+databases of release 1.1, whose RTL, constraints and flow scripts stay as
+they are. The RTL, model and bench changes are patches in `eco/maxnum/`
+that `make maxnum-source` applies to a copy. `eco/cone_patch.py` and
+`eco/import.tcl` bring the changed cones into the released slice, and
+`signoff/rce_slice_maxnum.toml` and `signoff/rce_maxnum.toml` sign the two
+ECO levels off with `[frozen]` tables and the ECO's goals. `make signoff`
+builds and signs off the ECO levels beside the base ones and runs the own
+checks on the ECO's netlists (`make own-checks-maxnum`).
+
+The ECO is not signed off. Its first build (run 017, on copies of the
+release databases, 4 threads) gave the figures below. The ECO's release
+build (one `make signoff` with both base and both ECO levels), its
+`--release` runs, the own checks on its netlists and its hand-off have not
+been run.
+
+| Figure | ECO slice (run 017) | ECO top (run 017) |
+|---|---|---|
+| Sign-off | 28 passed; failed: record, which has no row for a new level before its first `--record` | 27 passed; failed: frozen (its start was the final layout itself, since answered by `make maxnum-top-db`), levels (the slice's report) and record |
+| Setup, hold | +1.12 ps, +5.08 ps (released +0.15 ps, +5.11 ps) | +9.9 ps, +3.0 ps at FF (released +10.3 ps, +3.0 ps) |
+| Changed registers' worst setup at SS | +6.1 ps (released +89.7 ps) | |
+| Patch | 905 cells added, 706 removed, 1 resized, 0 moved, 2,518 nets routed again | top netlist, placement and wiring as released |
+| Equivalence with the patched RTL | pass | pass |
+| Bench and gate simulation with the ECO's tests | pass, 24 of 24 | pass, 24 of 24 |
+| Mutants | 29 of 30 and 20 of 20, and 22 of 22 planted in the changed lines (`make maxnum-lane-mutants`) | 30 of 30 and 20 of 20 |
+
 ## Repository
 
 | Folder | Contents |
