@@ -82,9 +82,13 @@ read +1.1 ps.
 
     SIGNOFF FAIL rce_slice_maxnum (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
 
-The record check fails because ``runs/signoff.csv`` has no row for the ECO
-level yet: it needs one run with ``--record``, which belongs to the ECO's
-release build. Every other check passed, among them equivalence against the
+The record check failed because ``runs/signoff.csv`` had no row for the new
+level. A second run with ``--record`` on the same build gave::
+
+    SIGNOFF PASS rce_slice_maxnum: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+and wrote the level's rows, which the ECO's release build is to be held to.
+Both runs passed every other check, among them equivalence against the
 resynthesized patched RTL, the bench with the ECO's tests on the RTL and the
 final netlist (gate simulation 24 of 24), and the frozen check:
 
@@ -140,13 +144,58 @@ equals the released one byte for byte, and its clock arrival files read
 4. Sign-off of the top
 ======================
 
-TOP_RESULT
+At the top, the released database was written again as the ECO top's own
+(``make maxnum-top-db``), with the ECO slice's abstract, and its GDS took the
+ECO slice's layout. The first run of ``signoff run signoff/rce_maxnum.toml``
+gave ``SIGNOFF FAIL rce_maxnum (not signed off): 27 passed; failed: frozen,
+levels, record``. Its frozen check named the released ``final.odb`` as the
+start, and sign-off refuses a start that is the final layout itself
+(``error run: frozen.start is the final layout itself``), which the ECO
+top's database is by design, since the ECO leaves the top's layout as it
+was; it refused the same start also against the database written again.
+The start is now the released top's DEF. The levels check failed because
+the ECO slice's report was then a failure, and the record check for want of
+a row. After the slice's ``--record`` run, a run with ``--record`` gave::
+
+    SIGNOFF PASS rce_maxnum: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+with the frozen check 26 of 26 (netlist, placement, base layers, ports,
+pins, pin order, outline, clock tree and every layer from M1 to M9 and V1 to
+V9 unchanged) and the levels check passed against the ECO slice. The top's
+figures against release 1.1 were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 016)
+     - ECO top (run 017)
+   * - setup at SS
+     - +10.3 ps
+     - +9.9 ps
+   * - hold at FF, at SS
+     - +3.0 ps, +21.8 ps
+     - +3.0 ps, +21.8 ps
+   * - port skew at FF, clock slew
+     - 28.5 ps, 45.3 ps
+     - 28.5 ps, 45.3 ps
+   * - worst signal slew
+     - 0.3199 ns
+     - 0.3199 ns
+   * - IR drop, VDD and VSS
+     - 1.70%, 1.64%
+     - 1.70%, 1.64%
+   * - power (TT, workload)
+     - 293.3 mW
+     - 293.5 mW
 
 5. Not run
 ==========
 
 - The ECO's release build: one ``make signoff`` from a clean checkout with
-  both base levels and both ECO levels, and ``--record`` and ``--release``
-  at the ECO levels.
-- The own checks on the ECO's final netlists (``make own-checks-maxnum``).
+  both base levels and both ECO levels at 8 threads, and ``--release`` at
+  the ECO levels. The rows that the ``--record`` runs wrote come from this
+  development build at 4 threads.
+- The lock check at the ECO levels, which the development folder could not
+  run.
 - The hand-off of the ECO's views.

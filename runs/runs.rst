@@ -332,7 +332,8 @@ stopped before global routing.
      - 91,291 (die)
    * - 017
      - rce_slice
-     - ECO maxnum on the released slice, sign-off (FAIL: record)
+     - ECO maxnum on the released slice, sign-off (PASS after one
+       ``--record`` run)
      - +1.12
      - 0
      - +5.1
@@ -342,8 +343,8 @@ stopped before global routing.
      - 15,729 (die)
    * - 017
      - rce
-     - ECO maxnum, released top with the ECO slice, sign-off (FAIL: frozen,
-       levels, record)
+     - ECO maxnum, released top with the ECO slice, sign-off (PASS after
+       one ``--record`` run)
      - +9.9
      - 0
      - +3.0

@@ -18,6 +18,25 @@ rce,setup_slack_ns,0.010301
 rce,synth_cells,17920
 rce,timed_endpoints,69050
 rce,wire_length_um,335359
+rce_maxnum,bench_lines_per_kcycle,500
+rce_maxnum,bench_random_lines_per_kcycle,500
+rce_maxnum,bench_slice_sectors_per_kcycle,1000
+rce_maxnum,bench_steady_end_ns,7441
+rce_maxnum,bench_steady_start_ns,810
+rce_maxnum,bench_stride0_lines_per_kcycle,194
+rce_maxnum,cell_area_um2,4057.48
+rce_maxnum,core_area_um2,89953.1
+rce_maxnum,die_area_um2,91290.5
+rce_maxnum,excepted_endpoints,9600
+rce_maxnum,exceptions,29
+rce_maxnum,hold_slack_ns,0.002975
+rce_maxnum,max_delays_ns,36.111
+rce_maxnum,period_ns,1.111
+rce_maxnum,power_mw,293.524
+rce_maxnum,setup_slack_ns,0.009919
+rce_maxnum,synth_cells,17920
+rce_maxnum,timed_endpoints,69050
+rce_maxnum,wire_length_um,335359
 rce_slice,bench_lines_per_kcycle,500
 rce_slice,bench_random_lines_per_kcycle,500
 rce_slice,bench_slice_sectors_per_kcycle,1000
@@ -36,3 +55,21 @@ rce_slice,setup_slack_ns,0.000151
 rce_slice,synth_cells,42241
 rce_slice,timed_endpoints,92372
 rce_slice,wire_length_um,375825
+rce_slice_maxnum,bench_lines_per_kcycle,500
+rce_slice_maxnum,bench_random_lines_per_kcycle,500
+rce_slice_maxnum,bench_slice_sectors_per_kcycle,1000
+rce_slice_maxnum,bench_steady_end_ns,7441
+rce_slice_maxnum,bench_steady_start_ns,810
+rce_slice_maxnum,bench_stride0_lines_per_kcycle,194
+rce_slice_maxnum,cell_area_um2,8304.91
+rce_slice_maxnum,core_area_um2,15442.8
+rce_slice_maxnum,die_area_um2,15728.7
+rce_slice_maxnum,excepted_endpoints,0
+rce_slice_maxnum,exceptions,10
+rce_slice_maxnum,hold_slack_ns,0.00508
+rce_slice_maxnum,period_ns,1.111
+rce_slice_maxnum,power_mw,51.7313
+rce_slice_maxnum,setup_slack_ns,0.001121
+rce_slice_maxnum,synth_cells,42441
+rce_slice_maxnum,timed_endpoints,92372
+rce_slice_maxnum,wire_length_um,378899

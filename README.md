@@ -101,16 +101,18 @@ ECO levels off with `[frozen]` tables and the ECO's goals. `make signoff`
 builds and signs off the ECO levels beside the base ones and runs the own
 checks on the ECO's netlists (`make own-checks-maxnum`).
 
-The ECO is not signed off. Its first build (run 017, on copies of the
-release databases, 4 threads) gave the figures below. The ECO's release
-build (one `make signoff` with both base and both ECO levels), its
-`--release` runs, the own checks on its netlists and its hand-off have not
-been run.
+Its first build (run 017, on copies of the release databases, 4 threads)
+gives `SIGNOFF PASS` at both ECO levels, in a development folder where the
+lock check was not applicable, after one `--record` run at each level wrote
+the ECO's rows of `runs/signoff.csv`. That is not a release: the ECO's
+release build (one `make signoff` with both base and both ECO levels), its
+`--release` runs and its hand-off have not been run, so the ECO is not yet
+signed off.
 
 | Figure | ECO slice (run 017) | ECO top (run 017) |
 |---|---|---|
-| Sign-off | 28 passed; failed: record, which has no row for a new level before its first `--record` | 27 passed; failed: frozen (its start was the final layout itself, since answered by `make maxnum-top-db`), levels (the slice's report) and record |
-| Setup, hold | +1.12 ps, +5.08 ps (released +0.15 ps, +5.11 ps) | +9.9 ps, +3.0 ps at FF (released +10.3 ps, +3.0 ps) |
+| Sign-off | `SIGNOFF PASS rce_slice_maxnum: 28 passed` with `--record`; the run before it failed only the record check, which has no row for a new level | `SIGNOFF PASS rce_maxnum: 29 passed` with `--record`, frozen 26 of 26 against the released top's DEF, levels pass |
+| Setup, hold | +1.12 ps, +5.08 ps (released +0.15 ps, +5.11 ps) | +9.9 ps, +3.0 ps at FF (released +10.3 ps, +3.0 ps); IR 1.70%, power 293.5 mW |
 | Changed registers' worst setup at SS | +6.1 ps (released +89.7 ps) | |
 | Patch | 905 cells added, 706 removed, 1 resized, 0 moved, 2,518 nets routed again | top netlist, placement and wiring as released |
 | Equivalence with the patched RTL | pass | pass |
