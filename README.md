@@ -177,7 +177,11 @@ checks that need only the placed slice run beside its clock tree. Each step
 prints its result when it ends, with its time and, if it failed, the last
 lines of its log in `build/ci/`. A step whose inputs failed is not run and
 counts as failed. The run closes with a table of step times, the total time
-and the count of passed and failed steps.
+and the count of passed and failed steps. A lane of its own runs
+`make maxnum-source` and `signoff run --only lock,design,bench` at both ECO
+levels. On a clean clone of commit `4754d2f`, with `HOME` unset and
+`THREADS=4`, the 12 steps passed in 1,011 s while other runs shared the
+machine.
 
 ## Own checks
 
