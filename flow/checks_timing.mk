@@ -266,7 +266,8 @@ check-chain-balance-bad:
 	$(call bad_check,chain_balance,$(call chain_balance,tests/cases/chain_balance_bad.json,), \
 	  ^FAIL  *balance/rce_slice,a chain 6% short)
 
-utilization = $(PYTHON) scripts/utilization.py --slice $1 --top $2
+# REPORT_VARIANT=maxnum reads the sign-off runs of an ECO's levels
+utilization = $(PYTHON) scripts/utilization.py --slice $1 --top $2 $(if $(REPORT_VARIANT),--variant $(REPORT_VARIANT))
 REPORT_CASE := tests/cases/signoff_report
 
 check-utilization:
@@ -276,7 +277,7 @@ check-utilization-bad:
 	$(call bad_check,utilization,$(call utilization,$(REPORT_CASE)_rce_slice_bad.json,$(REPORT_CASE)_rce_bad.json), \
 	  ^FAIL  *utilization/rce_slice  *71.2%,a slice at 71.2%)
 
-ir_sum = $(PYTHON) scripts/ir_sum.py --slice $1 --top $2
+ir_sum = $(PYTHON) scripts/ir_sum.py --slice $1 --top $2 $(if $(REPORT_VARIANT),--variant $(REPORT_VARIANT))
 
 check-ir-sum:
 	@$(call run_check,ir_sum,$(call ir_sum,$(SLICE_REPORT),$(TOP_REPORT)))

@@ -189,7 +189,47 @@ figures against release 1.1 were:
      - 293.3 mW
      - 293.5 mW
 
-5. Not run
+5. Own checks
+=============
+
+``make own-checks-maxnum`` ran the own checks on the ECO's final netlists
+and sign-off runs of section 4 (the top's netlist with the ECO slice's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state
+     - pass, 25 signals over 72 ``clk_core`` edges
+   * - scan shift
+     - pass, every chain at both levels (13,724 and 56,981 shift cycles),
+       every macro enable held
+   * - flat timing
+     - 40 of 40, setup +1.1 ps at SS (+0.2 ps released), hold +3.0 ps at
+       FF; link lines as released
+   * - port clock
+     - 20 of 20, worst -27.3 ps at SS and +27.0 ps at FF
+   * - SLVT share
+     - 1.74% (slice 1.97%)
+   * - chain balance
+     - slice 0.00%, top 0.03%
+   * - utilization
+     - slice 61.5%
+   * - IR sum
+     - 1.700% + 0.425% = 2.126%, 2.657% at 1.25 times
+   * - shift exception, floorplan
+     - pass
+
+The first pass failed utilization and the IR sum, since both scripts took
+only reports named ``rce`` and ``rce_slice``. They now take the ECO's names
+with ``--variant maxnum``, which ``own-checks-maxnum`` passes, and still
+refuse a report of another name; both still fail on their bad inputs. The
+two checks then passed on the same reports. This pass ran the flat timing
+script of the ECO's branch point, which prints the link lines in func mode
+only.
+
+6. Not run
 ==========
 
 - The ECO's release build: one ``make signoff`` from a clean checkout with
@@ -198,4 +238,5 @@ figures against release 1.1 were:
   development build at 4 threads.
 - The lock check at the ECO levels, which the development folder could not
   run.
+- The own checks in one pass with the scripts as they now stand.
 - The hand-off of the ECO's views.

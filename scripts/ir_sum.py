@@ -29,12 +29,12 @@ class Report:
         print(f"{'PASS' if passed else 'FAIL':5s} {name:26s} {figure}")
 
 
-def read_drop(path, design):
+def read_drop(path, name):
     """ir_drop_pct of a whole sign-off run, from its totals or from its ir check."""
     report = json.loads(Path(path).read_text())
     if not isinstance(report, dict):
         raise ValueError("no report object")
-    if report.get("name") != design:
+    if report.get("name") != name:
         raise ValueError(f"the report is of {report.get('name')}")
     if report.get("early"):
         raise ValueError("an early run has no IR figure")
@@ -50,13 +50,15 @@ def main():
     parser = argparse.ArgumentParser(description="Sum the static IR drop of the top and the partition.")
     parser.add_argument("--top", required=True, help="report.json of a whole rce run")
     parser.add_argument("--slice", required=True, help="report.json of a whole rce_slice run")
+    parser.add_argument("--variant", help="the runs are of the configurations NAME_VARIANT, as an ECO's")
     arguments = parser.parse_args()
+    suffix = f"_{arguments.variant}" if arguments.variant else ""
 
     report = Report()
     drops = {}
     for design, path in (("rce", arguments.top), ("rce_slice", arguments.slice)):
         try:
-            drops[design] = read_drop(path, design)
+            drops[design] = read_drop(path, design + suffix)
         except (OSError, ValueError, AttributeError) as error:
             report.item(f"ir_drop/{design}", False, f"{path}: {error}")
     if len(drops) == 2:

@@ -107,7 +107,8 @@ lock check was not applicable, after one `--record` run at each level wrote
 the ECO's rows of `runs/signoff.csv`. That is not a release: the ECO's
 release build (one `make signoff` with both base and both ECO levels), its
 `--release` runs and its hand-off have not been run, so the ECO is not yet
-signed off.
+signed off. The own checks pass on the ECO's netlists of that build (run
+017 record, section 5).
 
 | Figure | ECO slice (run 017) | ECO top (run 017) |
 |---|---|---|
