@@ -136,6 +136,7 @@ signed off. The own checks pass on the ECO's netlists of that build (run
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and layout pictures |
 | `scripts/` | the project's own checks |
+| `eco/` | the ECO's patch tools (`cone_patch.py`, `import.tcl`, `top_db.tcl`) and, in `eco/maxnum/`, the patches, named fixes and make fragments of ECO maxnum |
 | `tests/cases/` | test inputs that the project writes |
 
 ## Tools
@@ -158,6 +159,8 @@ Debian package `rumur`.
     make bumps          # the top's bump feed points (signoff/rce_bumps.toml)
     make model          # protocol models (outside continuous integration)
     make handoff        # both levels, then the hand-off views into build/handoff/
+    make maxnum-gds     # ECO maxnum on the released levels, into build/maxnum/
+    make own-checks-maxnum # the own checks on the ECO's final netlists
 
 Make a `build` link to a folder outside the checkout before the first run.
 Every stage writes a checkpoint under `build/<level>/`, and a stage reruns
