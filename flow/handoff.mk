@@ -4,7 +4,14 @@
 
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_LEVELS  := rce_slice rce
+HANDOFF_ITEMS    = $(HANDOFF_LEVELS)
 HANDOFF_CORNERS := SS TT FF
+
+# An item is a level or a variant of one (an ECO). Its design, the folder
+# of its final database and its output folder default to the level's.
+handoff_design = $(or $(HANDOFF_DESIGN.$1),$1)
+handoff_source = $(or $(HANDOFF_SOURCE.$1),$(BUILD)/$1)
+handoff_out    = $(or $(HANDOFF_OUT.$1),$(HANDOFF)/$1)
 
 # Sign-off modes of each level
 HANDOFF_MODES.rce_slice := func shift capture bist
@@ -29,7 +36,8 @@ HANDOFF_ENV.rce := BLOCK_LEFS=$(HANDOFF_VIEWS)/rce_slice.lef \
 # Steps
 # -----------------------------------------------------------------------------
 
-handoff_openroad = $(call openroad,$1,HANDOFF_DIR=$(HANDOFF)/$1.partial $(HANDOFF_ENV.$1) $2,$3)
+handoff_openroad = $(call openroad,$(call handoff_design,$1), \
+  LEVEL_DIR=$(call handoff_source,$1) HANDOFF_DIR=$(call handoff_out,$1).partial $(HANDOFF_ENV.$1) $2,$3)
 
 # A mode reads constraints/<level>_<mode>.sdc, or the files that
 # HANDOFF_SDC.<level>.<mode> names, as a sign-off mode may list several
@@ -50,7 +58,7 @@ handoff_step = log=$(HANDOFF)/logs/$1/$2.log; start=$$(date +%s); \
 
 # Failures end a level ahead of its manifest
 handoff_stop = if [ -n "$$failed" ]; then \
-  echo "handoff $1: FAILED:$$failed, see $(HANDOFF)/logs/$1 and $(HANDOFF)/$1.partial"; exit 1; fi;
+  echo "handoff $1: FAILED:$$failed, see $(HANDOFF)/logs/$1 and $(call handoff_out,$1).partial"; exit 1; fi;
 
 # -----------------------------------------------------------------------------
 # Targets
@@ -71,39 +79,44 @@ handoff: slice-gds views top-gds
 	@$(MAKE) --no-print-directory handoff-only
 
 # The hand-off from the finals as they stand, without running the flow. Each
-# level is written even if the one before it failed.
+# item is written even if the one before it failed.
 handoff-only:
 	@status=0; \
-	for level in $(HANDOFF_LEVELS); do \
-	  $(MAKE) --no-print-directory handoff-$$level || status=1; \
+	for item in $(HANDOFF_ITEMS); do \
+	  $(MAKE) --no-print-directory handoff-$$item || status=1; \
 	done; \
 	exit $$status
 
-# A level is written to a folder of its own and moved into place only once
+# An item is written to a folder of its own and moved into place only once
 # every file and the manifest are written, so that a failed run leaves no
 # folder that looks complete
 $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
-	@rm -rf $(HANDOFF)/$* $(HANDOFF)/$*.partial $(HANDOFF)/logs/$*
-	@mkdir -p $(HANDOFF)/$*.partial $(HANDOFF)/logs/$*
+	$(call handoff_item,$*)
+
+# handoff_item ITEM
+define handoff_item
+	@rm -rf $(call handoff_out,$1) $(call handoff_out,$1).partial $(HANDOFF)/logs/$1
+	@mkdir -p $(call handoff_out,$1).partial $(HANDOFF)/logs/$1
 	@failed=""; \
-	$(call handoff_step,$*,copy, \
-	  cp $(BUILD)/$*/final.gds $(HANDOFF)/$*.partial/$*.gds && \
-	  cp $(BUILD)/$*/final.odb $(HANDOFF)/$*.partial/$*.odb && \
-	  cp $(BUILD)/$*/final.spef $(HANDOFF)/$*.partial/$*.spef \
-	  $(if $(HANDOFF_VIEW_FILES.$*),&& cp $(HANDOFF_VIEW_FILES.$*) $(HANDOFF)/$*.partial/)) \
-	$(call handoff_step,$*,netlists,$(call handoff_openroad,$*,,flow/handoff_netlists.tcl)) \
-	$(foreach corner,$(HANDOFF_MODEL_CORNERS.$*), \
-	  $(call handoff_step,$*,model_$(corner),$(call handoff_openroad,$*,CORNER=$(corner),flow/handoff_model.tcl))) \
-	$(foreach mode,$(HANDOFF_MODES.$*), \
-	  $(call handoff_step,$*,sdc_$(mode),$(call handoff_openroad,$*, \
-	    HANDOFF_MODE=$(mode) HANDOFF_SDC="$(call handoff_sdc,$*,$(mode))",flow/handoff_sdc.tcl))) \
-	$(call handoff_stop,$*) \
-	$(call handoff_step,$*,manifest, \
-	  $(PYTHON) scripts/handoff_manifest.py --design $* --database $(BUILD)/$*/final.odb \
-	    $(foreach file,gds odb spef,--source $*.$(file)=$(BUILD)/$*/final.$(file)) \
-	    $(foreach file,$(HANDOFF_VIEW_FILES.$*),--source $(notdir $(file))=$(file)) \
-	    $(foreach mode,$(HANDOFF_MODES.$*),--source "$*_$(mode).sdc=$(call handoff_sdc,$*,$(mode))") \
-	    $(HANDOFF)/$*.partial) \
-	$(call handoff_stop,$*) \
-	mv $(HANDOFF)/$*.partial $(HANDOFF)/$* && \
-	echo "handoff $*: written to $(HANDOFF)/$*"
+$(call handoff_step,$1,copy, \
+  cp $(call handoff_source,$1)/final.gds $(call handoff_out,$1).partial/$(call handoff_design,$1).gds && \
+  cp $(call handoff_source,$1)/final.odb $(call handoff_out,$1).partial/$(call handoff_design,$1).odb && \
+  cp $(call handoff_source,$1)/final.spef $(call handoff_out,$1).partial/$(call handoff_design,$1).spef \
+  $(if $(HANDOFF_VIEW_FILES.$1),&& cp $(HANDOFF_VIEW_FILES.$1) $(call handoff_out,$1).partial/)) \
+$(call handoff_step,$1,netlists,$(call handoff_openroad,$1,,flow/handoff_netlists.tcl)) \
+$(foreach corner,$(HANDOFF_MODEL_CORNERS.$1), \
+  $(call handoff_step,$1,model_$(corner),$(call handoff_openroad,$1,CORNER=$(corner),flow/handoff_model.tcl))) \
+$(foreach mode,$(HANDOFF_MODES.$(call handoff_design,$1)), \
+  $(call handoff_step,$1,sdc_$(mode),$(call handoff_openroad,$1, \
+    HANDOFF_MODE=$(mode) HANDOFF_SDC="$(call handoff_sdc,$(call handoff_design,$1),$(mode))",flow/handoff_sdc.tcl))) \
+$(call handoff_stop,$1) \
+$(call handoff_step,$1,manifest, \
+  $(PYTHON) scripts/handoff_manifest.py --design $(call handoff_design,$1) --database $(call handoff_source,$1)/final.odb \
+    $(foreach file,gds odb spef,--source $(call handoff_design,$1).$(file)=$(call handoff_source,$1)/final.$(file)) \
+    $(foreach file,$(HANDOFF_VIEW_FILES.$1),--source $(notdir $(file))=$(file)) \
+    $(foreach mode,$(HANDOFF_MODES.$(call handoff_design,$1)),--source "$(call handoff_design,$1)_$(mode).sdc=$(call handoff_sdc,$(call handoff_design,$1),$(mode))") \
+    $(call handoff_out,$1).partial) \
+$(call handoff_stop,$1) \
+mkdir -p $(dir $(call handoff_out,$1)) && mv $(call handoff_out,$1).partial $(call handoff_out,$1) && \
+echo "handoff $1: written to $(call handoff_out,$1)"
+endef

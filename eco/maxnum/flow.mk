@@ -89,13 +89,15 @@ maxnum-views: maxnum-slice-eco
 # -----------------------------------------------------------------------------
 
 # The top's own layout is the released one, written as the ECO top's
-# database; its GDS takes the ECO partition's layout
+# database with the released wiring's parasitics; its GDS takes the ECO
+# partition's layout
 maxnum-top-db: maxnum-views top-eco
 	$(call stage,maxnum/rce,db,$(MAXNUM_TOP)/final.odb, \
 	  $(BUILD)/rce/eco.key $(MAXNUM_SLICE)/views.key eco/top_db.tcl $(OPENROAD_COMMON), \
 	  env $(call level_env,rce) LEVEL_DIR=$(MAXNUM_TOP) REPORT_DIR=$(MAXNUM_TOP)/reports \
 	    BLOCK_LEFS=$(MAXNUM_SLICE)/views/rce_slice.lef ECO_START_ODB=$(BUILD)/rce/final.odb \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit eco/top_db.tcl)
+	    openroad -no_init -no_splash -threads $(THREADS) -exit eco/top_db.tcl && \
+	  cp $(BUILD)/rce/final.spef $(MAXNUM_TOP)/final.spef)
 
 maxnum-top-gds: maxnum-slice-gds maxnum-top-db maxnum-run
 	$(call stage,maxnum/rce,gds,$(MAXNUM_TOP)/final.gds, \
@@ -132,3 +134,37 @@ MAXNUM_OWN_CHECKS = STACHECKS=$(MAXNUM)/stachecks SIM_DIR=$(MAXNUM)/simchecks \
 
 own-checks-maxnum:
 	@$(MAKE) --no-print-directory own-checks $(MAXNUM_OWN_CHECKS)
+
+# -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+
+# Both ECO levels beside the base ones, in handoff/maxnum. The ECO top is
+# modelled with the ECO partition's views.
+MAXNUM_VIEWS := $(MAXNUM_SLICE)/views
+HANDOFF_ITEMS += maxnum-rce_slice maxnum-rce
+
+HANDOFF_DESIGN.maxnum-rce_slice := rce_slice
+HANDOFF_SOURCE.maxnum-rce_slice := $(MAXNUM_SLICE)
+HANDOFF_OUT.maxnum-rce_slice    := $(HANDOFF)/maxnum/rce_slice
+HANDOFF_VIEW_FILES.maxnum-rce_slice := $(MAXNUM_VIEWS)/rce_slice.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(MAXNUM_VIEWS)/rce_slice_$(corner).lib $(MAXNUM_VIEWS)/rce_slice_$(corner)_clock.txt)
+
+HANDOFF_DESIGN.maxnum-rce        := rce
+HANDOFF_SOURCE.maxnum-rce        := $(MAXNUM_TOP)
+HANDOFF_OUT.maxnum-rce           := $(HANDOFF)/maxnum/rce
+HANDOFF_MODEL_CORNERS.maxnum-rce := $(HANDOFF_CORNERS)
+HANDOFF_ENV.maxnum-rce := BLOCK_LEFS=$(MAXNUM_VIEWS)/rce_slice.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),BLOCK_$(corner)_LIBS=$(MAXNUM_VIEWS)/rce_slice_$(corner).lib)
+
+.PHONY: handoff-maxnum handoff-maxnum-rce_slice handoff-maxnum-rce
+handoff: maxnum-gds maxnum-views
+
+handoff-maxnum-rce_slice handoff-maxnum-rce: handoff-maxnum-%:
+	$(call handoff_item,maxnum-$*)
+
+handoff-maxnum:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-maxnum-rce_slice || status=1; \
+	$(MAKE) --no-print-directory handoff-maxnum-rce || status=1; \
+	exit $$status

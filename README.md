@@ -158,7 +158,7 @@ Debian package `rumur`.
     make images         # routed layout pictures into runs/
     make bumps          # the top's bump feed points (signoff/rce_bumps.toml)
     make model          # protocol models (outside continuous integration)
-    make handoff        # both levels, then the hand-off views into build/handoff/
+    make handoff        # every level, base and ECO, then the hand-off views into build/handoff/
     make maxnum-gds     # ECO maxnum on the released levels, into build/maxnum/
     make own-checks-maxnum # the own checks on the ECO's final netlists
 
@@ -220,6 +220,10 @@ since one set of RC rules serves SS and FF), one resolved SDC per
 sign-off mode and a manifest with sizes, SHA-256 checksums and the commit.
 `make handoff-only` does the same from the final databases as they stand.
 The partition's views in the hand-off are the ones the top was built with.
+The ECO levels are written the same way into `build/handoff/maxnum/LEVEL/`
+(`make handoff-maxnum` alone). The ECO top's SPEF is the released top's,
+since its wiring is unchanged, and its Liberty is written with the ECO
+partition's views.
 Release 1.1 was handed off from the build of run 016 with `make
 handoff-only` (commit `ae9726e`, 590 s at 4 threads). The scan
 shift, BIST and four-state results on the final routed netlists are in
