@@ -14,8 +14,10 @@ following table gives the case, the resolution that the design carries, the
 test or run that covers it and its state. Bench runs are named by their
 ``+test=`` argument of the top-level testbench, and runs by the titles of
 their records. The bench states and figures are those of the sign-off of
-Run 016: Release 1.1, and the protocol models are those that ``make model``
-checks.
+Run 018: Release 1.2 at the base levels, and the protocol models are those
+that ``make model`` checks. ECO maxnum changes the max rule of the ALU lanes
+and no part of the architecture, so it adds no finding. Its levels pass the
+same bench runs and checks in the same build.
 
 .. list-table::
    :header-rows: 1
@@ -67,8 +69,8 @@ checks.
      - TAP state and instruction on flops cleared by ``trst_n``, off the
        chains.
      - ``+test=tap``, ``make four-state``
-     - closed, four-state passes on the final netlists (Run 016: Release
-       1.1)
+     - closed, four-state passes on the final netlists (Run 018: Release
+       1.2)
    * - E2
      - ``rst_core_n`` alone clears the descriptor toggle's receiver, so a
        descriptor is pushed again.
@@ -89,14 +91,14 @@ checks.
        that edge.
      - ``+test=tap``, sign-off timing of the top
      - closed, the bench passes and the top meets setup and hold in tap
-       mode at SS and FF (Run 016: Release 1.1)
+       mode at SS and FF (Run 018: Release 1.2)
    * - E5
      - Clock gate test enable tied to test mode opens every gate in
        capture, so no gate enable is tested at speed.
      - The test enable of every clock gate is ``scan_en``.
      - capture-mode timing at sign-off
      - closed, capture-mode setup +0.15 ps at the slice and +10.3 ps at the
-       top, hold +5.1 ps and +3.0 ps (Run 016: Release 1.1); stuck-at
+       top, hold +5.1 ps and +3.0 ps (Run 018: Release 1.2); stuck-at
        coverage of the gate enables is not measured
    * - B1
      - Top IR drop with one source point per bump on thin M9 reaches
@@ -106,7 +108,7 @@ checks.
      - IR drop at sign-off, ``make check-ir-sum``
      - closed, top 1.70% (VDD) and 1.64% (VSS) against 1.8%, slice 0.43%
        against 0.6%, sum 2.13% at peak power, 2.66% at 1.25 times (Run
-       016: Release 1.1)
+       018: Release 1.2)
    * - B2
      - Slot 1 of sector A and slot 0 of sector B both want cycle t+5.
      - As R3, with a two-entry fill holding register and
@@ -119,14 +121,14 @@ checks.
      - Control state only is reset, and ``LANES`` is 8.
      - Run 001: First Synthesis, ``+test=workload``
      - closed for throughput (500), open against the 24,000-cell estimate
-       (42,241 cells at synthesis and 51,638 placed, Run 016: Release
-       1.1); the cell count is an estimate, not a target
+       (42,241 cells at synthesis and 51,638 placed, Run 018: Release
+       1.2); the cell count is an estimate, not a target
    * - B4
      - Two stacked line buffer macros are taller than the slice's lower
        half.
      - Macro columns at mid-height, with the lanes and the update FIFO
        beside and below them.
-     - Run 016: Release 1.1
+     - Run 018: Release 1.2
      - closed, routed with no overflow and no DRC violation
    * - B5
      - TDO budget.

@@ -31,13 +31,14 @@ Test                            full scan on 8 chains, IEEE 1149.1 TAP,
                                 March C- BIST on every macro
 =============================== ==============================================
 
-Release 1.1 (run 016) is signed off at both levels: one uninterrupted
-``make signoff`` of a clean checkout of commit ``ae9726e`` gives ``SIGNOFF
-PASS`` at the partition and the top, also with the release bars, and the
-hand-off views were written from that build. Its figures equal those of run
-015. In release 1.0 (run 012) the partition gave ``SIGNOFF PASS`` and the
-top ``SIGNOFF OPEN``. Section 7 gives the ECO maxnum level, and section 8
-lists the open items.
+Release 1.2 (run 018) is signed off at all four levels: one uninterrupted
+``make signoff`` of a clean checkout of commit ``6702bff`` gives ``SIGNOFF
+PASS`` at the partition and the top and at both levels of ECO maxnum, also
+with the release bars, and the hand-off views of all four were written from
+that build. The base levels' figures equal those of release 1.1 (run 016).
+In release 1.0 (run 012) the partition gave ``SIGNOFF PASS`` and the top
+``SIGNOFF OPEN``. Section 7 gives the ECO maxnum level, and section 8 lists
+the open items.
 
 =========
 2. Clocks
@@ -503,37 +504,46 @@ four partitions of 51.7 mW, and is an estimate.
 
 ECO maxnum (rce Specification, section 11) changes the max rule of the ALU
 lanes. It changes only the slice master: the top's netlist, placement and
-wiring are those of release 1.1. The following table gives the views that
-carry it, all written by ``make maxnum-gds`` under ``build/maxnum``.
+wiring are those of release 1.1. It is signed off and handed off in release
+1.2 (run 018). ``make handoff`` writes its views into
+``build/handoff/maxnum/rce_slice`` and ``build/handoff/maxnum/rce``, beside
+the base levels' folders and with the same file names. The following table
+gives them against the base views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 34 36 30
 
    * - View
-     - Path
-     - Against release 1.1
-   * - slice database, netlist, DEF, SPEF
-     - ``rce_slice/final.*``
-     - changed in the eight ALU lanes
-   * - slice GDS
-     - ``rce_slice/final.gds``
+     - File in ``build/handoff/maxnum``
+     - Against the base hand-off
+   * - slice database, GDS, SPEF, netlists
+     - ``rce_slice/rce_slice.{odb,gds,spef,v}``,
+       ``rce_slice/rce_slice_physical.v``
      - changed in the eight ALU lanes
    * - slice LEF
-     - ``rce_slice/views/rce_slice.lef``
+     - ``rce_slice/rce_slice.lef``
      - equal
    * - slice Liberty at SS, TT and FF, clock arrival files
-     - ``rce_slice/views/``
+     - ``rce_slice/rce_slice_{SS,TT,FF}.lib``, ``*_clock.txt``
      - arcs of the lanes' paths, clock arrival 0.1 to 0.2 ps later
-   * - top database, netlist and DEF
-     - ``rce/final.*``
-     - equal in content, written from the released database
+   * - top database, netlists, SPEF
+     - ``rce/rce.{odb,v,spef}``, ``rce/rce_physical.v``
+     - equal in content; the SPEF is the released top's, since its wiring
+       is unchanged
    * - top GDS
-     - ``rce/final.gds``
+     - ``rce/rce.gds``
      - carries the ECO slice's layout
+   * - top LEF, Liberty at SS, TT and FF, clock arrival files
+     - ``rce/rce.lef``, ``rce/rce_{SS,TT,FF}.lib``, ``*_clock.txt``
+     - written with the ECO slice's views
+   * - SDC per mode, manifest
+     - ``LEVEL/LEVEL_MODE.sdc``, ``LEVEL/manifest.json``
+     - the same constraints; the manifest names the ECO's sources
 
-The ECO is not yet handed off: ``make handoff`` writes release 1.1's views
-only, and the ECO's release build has not been run (run 017 record).
+The build folders that these come from are ``build/maxnum/rce_slice`` and
+``build/maxnum/rce``, written by ``make maxnum-gds`` and ``make
+maxnum-views``.
 
 =============
 8. Open items
@@ -555,12 +565,12 @@ the run records. Runs are named by the titles of their records.
      - the top's hold at FF +3.0 ps; its worst signal slew 0.1 ps inside
        0.32 ns; the port clock check 2.4 ps inside 30 ps at slice 1's L2
        port registers
-     - Run 016: Release 1.1
+     - Run 018: Release 1.2
    * - Hold buffers
      - 7,807 at the top, a quarter of its cells, most at the staging
        macros' write data, the NoC input registers and the late free
-       register tree; cause and remedy in the run record, section 4
-     - Run 016: Release 1.1
+       register tree; cause and remedy in the run 016 record, section 4
+     - Run 018: Release 1.2
    * - ATPG coverage
      - not measured
      - none

@@ -1370,8 +1370,8 @@ cycle from a registered 16-bit match vector. The link split gives the top
 the long M7 route from the distributor to the slice pin. Every slice logic
 path stays within about 20 gate levels per cycle.
 
-Both levels meet every budget at sign-off (run 016, release 1.1, with the
-figures of run 015). The slice's worst
+Both levels meet every budget at sign-off (run 018, release 1.2, whose
+base figures equal those of runs 015 and 016). The slice's worst
 setup path ends at a lane's old-operand register with +0.15 ps, and its
 worst hold has +5.1 ps. The top's worst setup path, +10.3 ps, runs from
 slice 3's scan output to a distributor scan input, and its worst hold,
@@ -1443,3 +1443,13 @@ The sign-off configurations keep the slice's ports, pins, pin order, outline
 and clock tree, and the top's netlist, placement and wiring, as released
 (``[frozen]``), and bound the cells added, removed, resized and moved and
 the nets routed again at the slice (``[[goal]]``).
+
+11.3 Results
+============
+
+Release 1.2 (run 018) signs the ECO off at both levels in the same build
+as the base levels. The ECO slice's worst setup is +1.12 ps at SS (the base
+slice's +0.15 ps) and its worst hold +5.1 ps. The worst path into the
+changed registers has +6.1 ps at SS, against +89.7 ps before the change.
+The patch adds 905 cells and removes 706 (run 017 record, section 2). At
+the top with the ECO slice, setup is +9.9 ps at SS and hold +3.0 ps at FF.

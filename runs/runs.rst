@@ -352,6 +352,46 @@ stopped before global routing.
      - 0
      - 31,561
      - 91,291 (die)
+   * - 018
+     - rce_slice
+     - release 1.2, clean build to sign-off (PASS)
+     - +0.15
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 51,638
+     - 15,729 (die)
+   * - 018
+     - rce
+     - release 1.2, clean build to sign-off (PASS)
+     - +10.3
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 31,561
+     - 91,291 (die)
+   * - 018
+     - rce_slice
+     - release 1.2, ECO maxnum in the same build (PASS)
+     - +1.12
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 51,837
+     - 15,729 (die)
+   * - 018
+     - rce
+     - release 1.2, ECO maxnum top in the same build (PASS)
+     - +9.9
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 31,561
+     - 91,291 (die)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
@@ -359,10 +399,12 @@ The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``009_bench.rst``, ``010_closure.rst``, ``011_clock_chains.rst``,
 ``012_release.rst``, ``012_test_results.rst``, ``013_bench_faults.rst``,
 ``014_staging_gaps.rst``, ``015_port_clocks.rst``,
-``016_release_1_1.rst`` and ``017_eco_maxnum.rst``.
+``016_release_1_1.rst``, ``017_eco_maxnum.rst`` and
+``018_release_1_2.rst``.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
-``rce_place.png``, the routed pictures are ``rce_final.png`` (run 016) and
-``rce_slice_final.png`` (run 012, the same database as runs 014 to 016),
+``rce_place.png``, the routed pictures are ``rce_final.png`` (run 016, the
+same database as run 018) and ``rce_slice_final.png`` (run 012, the same
+database as runs 014 to 016 and 018),
 and the top of run 014 after global routing is ``rce_global_route.png``.
 From run 005 on, slack, hold and DRC are sign-off's, from its own
 extraction at SS and FF, and TNS is the sum over the missing endpoints. The

@@ -10,18 +10,21 @@ the read-modify-write with a 16-entry in-flight table, a line buffer of four
 macros and eight ALU lanes. The block is built in ASAP7 at 900 MHz with 25
 SRAM macros, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/rce_final.png" alt="Routed top level, run 016" width="480">
+<img src="runs/rce_final.png" alt="Routed top level, run 018" width="480">
 
-Release 1.1 (tag `v1.1`) is signed off at both levels. One uninterrupted
-`make signoff` at commit `ae9726e`, in a clean clone with an empty build
-folder and with the lock check applied (run 016), gives
-`SIGNOFF PASS rce_slice: 29 passed` and `SIGNOFF PASS rce: 30 passed`, and
-every own check passes. `signoff run --release` on the same build passes at
-both levels, and `make handoff-only` wrote the hand-off views from it. The
-netlists, DEF, views and stage reports of that build equal those of run 015
-byte for byte, apart from one 0.1 ps line of the slice's placement report
-(run 016 record, section 3). Release 1.0 (tag `v1.0`, run 012, commit
-`9e1f58e`) was not signed off at the top.
+Release 1.2 (tag `v1.2`) is signed off at all four levels: the slice and
+the top, and both levels of ECO maxnum, which changes the max reduction to
+IEEE 754-2008 maxNum. One uninterrupted `make signoff` at commit `6702bff`,
+in a clean clone with an empty build folder and with the lock check applied
+(run 018), gives `SIGNOFF PASS rce_slice: 29 passed`, `SIGNOFF PASS rce: 30
+passed`, `SIGNOFF PASS rce_slice_maxnum: 30 passed` and `SIGNOFF PASS
+rce_maxnum: 31 passed`, and every own check passes on the base and on the
+ECO netlists. `signoff run --release` on the same build passes at all four
+levels, and `make handoff-only` wrote the hand-off views of all four from
+it. The base levels' netlists, DEF and views equal those of release 1.1
+(run 016) byte for byte, and the ECO's those of its first build (run 017).
+Release 1.1 (tag `v1.1`, run 016) signed off the base levels alone, and
+release 1.0 (tag `v1.0`, run 012) was not signed off at the top.
 
 **RTL freeze** was declared at commit `5b131a2`. Since then the RTL changed
 for the reasons in the commits that changed it: the update FIFO (`7c9aa0c`,
@@ -31,40 +34,42 @@ scan-shift enable gating (`ebad694`).
 ## Targets
 
 The table compares the specification's targets with the measured figures of
-run 016, the release 1.1 build at commit `ae9726e`. Slack is sign-off's,
-from extracted parasitics with 5% OCV. The SRAM macros have a typical-only
-Liberty view (10% derate), so every figure that rests on them, and the power
-and IR drop, are estimates.
+run 018, the release 1.2 build at commit `6702bff`, for the base design and
+for ECO maxnum beside it. Slack is sign-off's, from extracted parasitics
+with 5% OCV. The SRAM macros have a typical-only Liberty view (10% derate),
+so every figure that rests on them, and the power and IR drop, are
+estimates.
 
-| Target | Specification | Measured (run 016) |
-|---|---|---|
-| Setup in every mode at SS | met at 1.111 ns | slice +0.15 ps; top +10.3 ps, output +156.2 ps (met) |
-| Hold in every mode at SS and FF | met | slice +5.1 ps; top +3.0 ps at FF, +21.8 ps at SS, shift included (met) |
-| Clock pin slew, port skew | 60 ps at TT; sign-off's 55.6 ps, and the project's 30 ps from the flat mean | slice 49.2 ps, 18.7 ps; top 45.3 ps, 28.5 ps at FF; flat, 27.6 ps at SS (met) |
-| Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`); one slice fed alone 1,000 sectors per 1,000 cycles |
-| SLVT share | at most 32% of cells | slice 2.09%, top 0.23%, 1.85% in all (`make check-slvt-share`) |
-| Utilization | 56% at the start | slice 61.4% routed, die 88.9 x 176.9 um (15,729 um2, goal 15,800) |
-| Channels between partitions | at most 10 um | 5.04 um, die 382.9 x 238.4 um (91,291 um2, goal 91,800) |
-| Scan chain balance | within 5% per level | slice 1,389 in every chain; top 6,116 to 6,118 (0.03%) |
-| Scan shift | every chain, no macro enabled | every chain at both levels on the final netlists (13,724 and 56,981 shift cycles) |
-| Static IR drop | 3% per rail at 1.25 times peak (2.4% at peak) | slice 0.43% (share 0.6%); top 1.70% VDD, 1.64% VSS (share 1.8%); sum 2.13% at peak and 2.66% at 1.25 times (`make check-ir-sum`) |
-| BIST on the final netlist | fault detected | every macro passes and the injected fault fails its macro alone, on the final netlist of each level (sign-off's gatesim, 24 of 24 each) |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 20; top 30 and 20 |
-| Coverage | 90% of lines and branches | slice 100% and 100%; top 99.8% and 99.8% |
-| Size | about 112,000 placed cells | 238,113 in all: the top 31,561 and each slice 51,638; 112,000 was an estimate |
-| Power | | 293.3 mW in the workload at TT (estimate) |
-| Macros | 25 | 25 |
-| DRC, LVS, routing | no class beyond a stock block's | pass at both levels |
+| Target | Specification | Base (run 018) | ECO maxnum (run 018) |
+|---|---|---|---|
+| Setup in every mode at SS | met at 1.111 ns | slice +0.15 ps; top +10.3 ps, output +156.2 ps (met) | slice +1.12 ps; top +9.9 ps (met) |
+| Hold in every mode at SS and FF | met | slice +5.1 ps; top +3.0 ps at FF, +21.8 ps at SS, shift included (met) | slice +5.1 ps; top +3.0 ps at FF (met) |
+| Clock pin slew, port skew | 60 ps at TT; sign-off's 55.6 ps, and the project's 30 ps from the flat mean | slice 49.2 ps, 18.7 ps; top 45.3 ps, 28.5 ps at FF; flat, 27.6 ps at SS (met) | slice 49.6 ps, 18.4 ps; top 45.3 ps, 28.5 ps at FF; flat, 27.3 ps at SS (met) |
+| Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`); one slice fed alone 1,000 sectors per 1,000 cycles | the same |
+| SLVT share | at most 32% of cells | slice 2.09%, top 0.23%, 1.85% in all (`make check-slvt-share`) | slice 1.97%, top 0.23%, 1.74% in all |
+| Utilization | 56% at the start | slice 61.4% routed, die 88.9 x 176.9 um (15,729 um2, goal 15,800) | slice 61.5%, the same die |
+| Channels between partitions | at most 10 um | 5.04 um, die 382.9 x 238.4 um (91,291 um2, goal 91,800) | the same |
+| Scan chain balance | within 5% per level | slice 1,389 in every chain; top 6,116 to 6,118 (0.03%) | the same |
+| Scan shift | every chain, no macro enabled | every chain at both levels on the final netlists (13,724 and 56,981 shift cycles) | every chain at both levels on the ECO netlists (13,724 and 56,981 shift cycles) |
+| Static IR drop | 3% per rail at 1.25 times peak (2.4% at peak) | slice 0.43% (share 0.6%); top 1.70% VDD, 1.64% VSS (share 1.8%); sum 2.13% at peak and 2.66% at 1.25 times (`make check-ir-sum`) | slice 0.43%, top 1.70% VDD, 1.64% VSS; sum 2.13% at peak and 2.66% at 1.25 times |
+| BIST on the final netlist | fault detected | every macro passes and the injected fault fails its macro alone, on the final netlist of each level (sign-off's gatesim, 24 of 24 each) | the same, with the ECO's tests |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 20; top 30 and 20 | slice 29 and 20; top 30 and 20; 22 of 22 planted in the changed lines |
+| Coverage | 90% of lines and branches | slice 100% and 100%; top 99.8% and 99.8% | the same |
+| Size | about 112,000 placed cells | 238,113 in all: the top 31,561 and each slice 51,638; 112,000 was an estimate | each slice 51,837 |
+| Power | | 293.3 mW in the workload at TT (estimate) | 293.5 mW (estimate) |
+| Macros | 25 | 25 | 25 |
+| DRC, LVS, routing | no class beyond a stock block's | pass at both levels | pass at both levels |
 
 ## Closed and open
 
-Closed in release 1.1: the top's sign-off, which release 1.0 left open, now
-from one uninterrupted clean build with the lock check applied. Run 014
-closed the top's timing, IR drop and electrical checks, and run 015 the
-port register clocks; their records give the causes and fixes.
+Closed in release 1.2: ECO maxnum, signed off at both of its levels in the
+same clean build as the base levels. Closed in release 1.1: the top's
+sign-off, which release 1.0 left open. Run 014 closed the top's timing, IR
+drop and electrical checks, and run 015 the port register clocks; their
+records give the causes and fixes.
 
 Nothing is in the pending list. The listed weaknesses, with the figures of
-run 016:
+run 018 (equal to those of run 016 at the base levels):
 
 - The top's hold margin at FF is 3.0 ps (`u_stage.last_mark[6]_reg/SI`).
 - The top's worst signal slew (`wire3860/A`, 0.3199 ns at SS) lies 0.1 ps
@@ -83,7 +88,8 @@ run 016:
 - The ECO fixes name instances of the post-route database built at 8
   threads, so a top rebuilt at another thread count needs its fixes read
   again. The slice's ECO fixes still run in the older order of the stage
-  (see the run 014 record).
+  (see the run 014 record). ECO maxnum's one named fix (`_48646_`) names
+  an instance of the released slice built at 8 threads in the same way.
 - A second draw of mutants (`--seed 7`) leaves the slice at 27 of 30 after
   the tests of run 013; that draw was not repeated at the top.
 
@@ -101,24 +107,24 @@ ECO levels off with `[frozen]` tables and the ECO's goals. `make signoff`
 builds and signs off the ECO levels beside the base ones and runs the own
 checks on the ECO's netlists (`make own-checks-maxnum`).
 
-Its first build (run 017, on copies of the release databases, 4 threads)
-gives `SIGNOFF PASS` at both ECO levels, in a development folder where the
-lock check was not applicable, after one `--record` run at each level wrote
-the ECO's rows of `runs/signoff.csv`. That is not a release: the ECO's
-release build (one `make signoff` with both base and both ECO levels), its
-`--release` runs and its hand-off have not been run, so the ECO is not yet
-signed off. The own checks pass on the ECO's netlists of that build (run
-017 record, section 5).
+Release 1.2 signs the ECO off. Its build (run 018) made the ECO levels in
+the same `make signoff` as the base levels, with the lock check applied,
+and their netlists, DEF and views equal those of the ECO's first build (run
+017, 4 threads, on copies of the release databases), whose record gives the
+patch by lane and the paths through the changed logic. The whole `make
+signoff`, base and ECO levels with their own checks, took 3 h 23 min at 8
+threads, since the ECO's layout and sign-off run beside the top's.
 
-| Figure | ECO slice (run 017) | ECO top (run 017) |
+| Figure | ECO slice (run 018) | ECO top (run 018) |
 |---|---|---|
-| Sign-off | `SIGNOFF PASS rce_slice_maxnum: 28 passed` with `--record`; the run before it failed only the record check, which has no row for a new level | `SIGNOFF PASS rce_maxnum: 29 passed` with `--record`, frozen 26 of 26 against the released top's DEF, levels pass |
-| Setup, hold | +1.12 ps, +5.08 ps (released +0.15 ps, +5.11 ps) | +9.9 ps, +3.0 ps at FF (released +10.3 ps, +3.0 ps); IR 1.70%, power 293.5 mW |
-| Changed registers' worst setup at SS | +6.1 ps (released +89.7 ps) | |
+| Sign-off | `SIGNOFF PASS rce_slice_maxnum: 30 passed`, and with `--release` | `SIGNOFF PASS rce_maxnum: 31 passed`, and with `--release`; frozen 26 of 26 against the released top's DEF, levels pass |
+| Setup, hold | +1.12 ps, +5.08 ps (base +0.15 ps, +5.11 ps) | +9.9 ps, +3.0 ps at FF (base +10.3 ps, +3.0 ps); IR 1.70%, power 293.5 mW |
+| Changed registers' worst setup at SS | +6.1 ps (base +89.7 ps, run 017 record) | |
 | Patch | 905 cells added, 706 removed, 1 resized, 0 moved, 2,518 nets routed again | top netlist, placement and wiring as released |
 | Equivalence with the patched RTL | pass | pass |
 | Bench and gate simulation with the ECO's tests | pass, 24 of 24 | pass, 24 of 24 |
 | Mutants | 29 of 30 and 20 of 20, and 22 of 22 planted in the changed lines (`make maxnum-lane-mutants`) | 30 of 30 and 20 of 20 |
+| Own checks | every one passes on the ECO netlists (`make own-checks-maxnum`) | |
 
 ## Repository
 
@@ -196,16 +202,19 @@ The checks are listed in the following table, with their last results.
 
 | Check | Target | Result |
 |---|---|---|
-| `four-state` | Icarus, TCK idle through reset: every one-bit control output known, TAP modes and BIST selects 0 | pass, 25 signals over 72 clk_core edges (run 016) |
-| `scan-shift` | Verilator, SCAN loaded through the TAP: every chain shifts as its length and parity in `scan_chains.json` say | pass at both levels, 13,724 and 56,981 shift cycles (run 016) |
-| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF; the worst link path each way against the 60/40 split of the mode's `clk_core` period, as figures | pass: setup +0.2 ps at SS, hold +12.2 ps at SS and +3.0 ps at FF, shift hold +3.0 ps at FF; link into a slice 287.2 of 667 ps and 71.9 of 444 ps at func SS (run 016). The link lines of every mode were added after that build: run again on the run 015 finals, which equal run 016's, they read the same delays in func, capture, bist and tap mode, and against 6,000 and 4,000 ps in shift |
-| `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | pass: -27.6 ps at SS (slice 1's L2 port registers), +27.1 ps at FF (NoC `input_last_reg`) (run 016) |
-| `check-slvt-share` | at most 32% per level and in total | pass: 1.85% in total (run 016) |
-| `check-chain-balance` | eight chains per level within 5% | pass: 0.00% and 0.03% (run 016) |
-| `check-utilization` | the project's routability limit of 70% | pass: slice 61.4%, top cells 17.5% of the core outside the macros (run 016) |
-| `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | pass: 1.700% + 0.425% = 2.125%, and 2.657% at 1.25 times (run 016) |
-| `check-shift-exception` | the shift-mode exception matches exactly the 887 address, data and write-enable pins of the top's macros | pass on the final netlist (run 016) |
-| `check-floorplan-slice`, `check-floorplan-top` | outline, macros, pins, layers and scan chains of each level (`scripts/check_floorplan.py`) | pass at both levels (run 016) |
+| `four-state` | Icarus, TCK idle through reset: every one-bit control output known, TAP modes and BIST selects 0 | pass, 25 signals over 72 clk_core edges (run 018) |
+| `scan-shift` | Verilator, SCAN loaded through the TAP: every chain shifts as its length and parity in `scan_chains.json` say | pass at both levels, 13,724 and 56,981 shift cycles (run 018) |
+| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF; the worst link path each way against the 60/40 split of the mode's `clk_core` period, as figures | pass: setup +0.2 ps at SS, hold +12.2 ps at SS and +3.0 ps at FF, shift hold +3.0 ps at FF; link into a slice 287.2 of 667 ps and 71.9 of 444 ps at func SS, the same delays in capture, bist and tap mode, and against 6,000 and 4,000 ps in shift (run 018) |
+| `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | pass: -27.6 ps at SS (slice 1's L2 port registers), +27.1 ps at FF (NoC `input_last_reg`) (run 018) |
+| `check-slvt-share` | at most 32% per level and in total | pass: 1.85% in total (run 018) |
+| `check-chain-balance` | eight chains per level within 5% | pass: 0.00% and 0.03% (run 018) |
+| `check-utilization` | the project's routability limit of 70% | pass: slice 61.4%, top cells 17.5% of the core outside the macros (run 018) |
+| `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | pass: 1.700% + 0.425% = 2.125%, and 2.657% at 1.25 times (run 018) |
+| `check-shift-exception` | the shift-mode exception matches exactly the 887 address, data and write-enable pins of the top's macros | pass on the final netlist (run 018) |
+| `check-floorplan-slice`, `check-floorplan-top` | outline, macros, pins, layers and scan chains of each level (`scripts/check_floorplan.py`) | pass at both levels (run 018) |
+
+`make own-checks-maxnum` runs the same checks on the ECO's netlists and
+reports, and every one passes there too (run 018 record, section 2).
 
 BIST on the final netlist is not an own check: the sign-off command runs
 every bench run, `+test=bist` and `+test=bist_fault` among them, on the final
@@ -224,7 +233,7 @@ The ECO levels are written the same way into `build/handoff/maxnum/LEVEL/`
 (`make handoff-maxnum` alone). The ECO top's SPEF is the released top's,
 since its wiring is unchanged, and its Liberty is written with the ECO
 partition's views.
-Release 1.1 was handed off from the build of run 016 with `make
-handoff-only` (commit `ae9726e`, 590 s at 4 threads). The scan
-shift, BIST and four-state results on the final routed netlists are in
-section 2 of the run 016 record.
+Release 1.2 was handed off from the build of run 018 with `make
+handoff-only` (commit `6702bff`, 1,313 s at 4 threads for all four
+items). The scan shift, BIST and four-state results on the final routed
+netlists are in section 2 of the run 018 record.
