@@ -350,13 +350,14 @@ bumps: top-pdn
 # Sign-off
 # -----------------------------------------------------------------------------
 
-include flow/checks_sim.mk flow/checks_timing.mk
+include flow/checks_sim.mk flow/checks_timing.mk flow/checks_atpg.mk
 
 # The project's own checks on the final netlists and the sign-off reports,
 # and each of them on its bad input. Each check runs even if one before it
 # failed.
 OWN_CHECKS := four-state scan-shift checks-timing check-shift-exception check-floorplan-slice check-floorplan-top
-OWN_CHECKS_BAD := four-state-bad scan-shift-bad checks-timing-bad check-floorplan-bad check-shift-exception-bad
+OWN_CHECKS_BAD := four-state-bad scan-shift-bad checks-timing-bad check-floorplan-bad check-shift-exception-bad \
+  check-stuck-at-bad
 
 OWN_SLICE_FINAL ?= $(BUILD)/rce_slice/final.v
 OWN_TOP_FINAL   ?= $(BUILD)/rce/final.v
