@@ -631,8 +631,15 @@ def build_model(netlist, cells, physical, clocks, cases, black_boxes):
                 raise ModelError(f"clock net {net} reaches the data pin {pin} of {name} ({type_name})")
 
     # Scan path: nets that reach a scan input or scan enable, directly or
-    # through buffers and inverters. A fault there breaks the shift, so the
-    # chain test finds it.
+    # through buffers, inverters and lockup latches. A fault there breaks the
+    # shift, so the chain test finds it.
+    def passing(cell, kind):
+        if kind == "comb" and len(cell.inputs) == 1:
+            return cell.inputs
+        if kind == "latch":
+            return sorted(cell.latch_data.names())
+        return []
+
     shift_pins = set()
     for index, (type_name, name, pins, kind) in enumerate(instances):
         if kind == "flop" and {"SE", "SI"} <= cells[type_name].next_state.names():
@@ -650,8 +657,8 @@ def build_model(netlist, cells, physical, clocks, cases, black_boxes):
         if net in drivers:
             index = drivers[net][0]
             type_name, _, pins, kind = instances[index]
-            if kind == "comb" and len(cells[type_name].inputs) == 1 and cells[type_name].inputs[0] in pins:
-                pending.append(pins[cells[type_name].inputs[0]][0])
+            if kind in ("comb", "latch"):
+                pending.extend(pins[pin][0] for pin in passing(cells[type_name], kind) if pin in pins)
 
     # Nodes: ports, constants and every driven net
     net_node = {}
@@ -874,7 +881,7 @@ def build_model(netlist, cells, physical, clocks, cases, black_boxes):
                 if pin in cell.outputs:
                     fault.shift = net in scan_path
                 else:
-                    fault.shift = (index, pin) in shift_pins or (kind == "comb" and len(cell.inputs) == 1 and any(
+                    fault.shift = (index, pin) in shift_pins or (pin in passing(cell, kind) and any(
                         pins[output][0] in scan_path for output in cell.outputs if output in pins))
                 faults.append(fault)
     facts["clock_nets"] = len(clock_nets)
