@@ -30,7 +30,6 @@ CLASSES = [
     ("macro_x",         "AU", "macro, non-scan or black box X"),
     ("aborted",         "AB", "solver time limit"),
 ]
-GROUP = {name: group for name, group, _ in CLASSES}
 
 
 class ModelError(Exception):
@@ -884,7 +883,6 @@ def build_model(netlist, cells, physical, clocks, cases, black_boxes):
                     fault.shift = (index, pin) in shift_pins or (pin in passing(cell, kind) and any(
                         pins[output][0] in scan_path for output in cell.outputs if output in pins))
                 faults.append(fault)
-    facts["clock_nets"] = len(clock_nets)
     facts["clock_cells"] = len(clock_cells)
     facts["gates"] = sum(1 for kind in model.kind if kind == "G")
     facts["scan_flops"] = sum(1 for node in state.values() if model.kind[node] == "I")
@@ -1163,8 +1161,10 @@ class Query:
     """SMT-LIB text of one fault: the good frame over the fan-in of the
     fault's cone and the faulty frame over the cone."""
 
-    def __init__(self, model, fanout, fault, xflag, observable, mode):
+    def __init__(self, model, fanout, level, observed, fault, xflag, observable, mode):
         self.model = model
+        self.level = level
+        self.observed = observed
         self.fault = fault
         self.mode = mode       # ternary, free_x, free_case
         self.xflag = xflag if mode == "ternary" else None
@@ -1391,9 +1391,7 @@ def run(arguments):
         last_print = 0.0
 
         def ask(index, mode):
-            query = Query(model, fanout, targets[index], xflag, observable, mode)
-            query.level = level
-            query.observed = observed
+            query = Query(model, fanout, level, observed, targets[index], xflag, observable, mode)
             return solve(query.text(), arguments.timeout)
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
