@@ -99,7 +99,8 @@ same bench runs and checks in the same build.
      - capture-mode timing at sign-off
      - closed, capture-mode setup +0.15 ps at the slice and +10.3 ps at the
        top, hold +5.1 ps and +3.0 ps (Run 018: Release 1.2); stuck-at
-       coverage of the gate enables is not measured
+       test coverage in capture 97.30% at the slice and 72.57% at the
+       top (Run 019: Stuck-at Coverage in Capture)
    * - B1
      - Top IR drop with one source point per bump on thin M9 reaches
        about 4.7%.

@@ -571,9 +571,11 @@ the run records. Runs are named by the titles of their records.
        macros' write data, the NoC input registers and the late free
        register tree; cause and remedy in the run 016 record, section 4
      - Run 018: Release 1.2
-   * - ATPG coverage
-     - not measured
-     - none
+   * - Stuck-at coverage
+     - 97.30% at the slice and 72.57% at the top in one capture cycle;
+       no macro has a bypass or observation path in test mode, so the
+       staging macros' write and read paths are untestable in capture
+     - Run 019: Stuck-at Coverage in Capture
    * - SRAM timing views
      - typical only, so every figure that rests on them is an estimate
      - none

@@ -84,7 +84,14 @@ run 018 (equal to those of run 016 at the base levels):
   the late free register tree (`u_addrgen` 1,176). Clocking each staging
   macro from its own column branch would remove about 2,700 of them (run
   016 record, section 4); the design is unchanged.
-- ATPG coverage is not measured.
+- Stuck-at coverage in one capture cycle (`make check-stuck-at`, run 019)
+  is 97.30% at the slice and 72.57% at the top, under the project's own
+  aim of 95%; the specification sets no coverage target, so the check is
+  not among the sign-off's own checks. No macro has a bypass or an
+  observation path in test mode, so the NoC write path into the staging
+  macros and their read path to the distributor cannot be tested in
+  capture. The slice's `test_mode` input is read by no cell, and the
+  top's 118 non-scan flops (TAP and synchronizers) hold X in capture.
 - The ECO fixes name instances of the post-route database built at 8
   threads, so a top rebuilt at another thread count needs its fixes read
   again. The slice's ECO fixes still run in the older order of the stage
@@ -151,7 +158,8 @@ The flow needs Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5,
 Icarus Verilog, KLayout, Python 3, the ASAP7 platform of OpenROAD-flow-scripts
 (`FLOW_HOME`) and the sign-off command `signoff`, which is the project's
 sign-off: only its `SIGNOFF PASS` signs a level off. `make model` needs the
-Debian package `rumur`.
+Debian package `rumur`, and the ECO's patch (`eco/cone_patch.py`) and
+`make check-stuck-at` need the `z3` solver and a C++ compiler.
 
 ## Use
 
@@ -212,6 +220,11 @@ The checks are listed in the following table, with their last results.
 | `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | pass: 1.700% + 0.425% = 2.125%, and 2.657% at 1.25 times (run 018) |
 | `check-shift-exception` | the shift-mode exception matches exactly the 887 address, data and write-enable pins of the top's macros | pass on the final netlist (run 018) |
 | `check-floorplan-slice`, `check-floorplan-top` | outline, macros, pins, layers and scan chains of each level (`scripts/check_floorplan.py`) | pass at both levels (run 018) |
+
+`make check-stuck-at` measures the single stuck-at coverage of both final
+netlists in capture, with random patterns and z3 for the faults left
+(`scripts/stuck_at.py`), and fails under 95% test coverage. It is not part
+of `make own-checks` and fails at the top (run 019 record).
 
 `make own-checks-maxnum` runs the same checks on the ECO's netlists and
 reports, and every one passes there too (run 018 record, section 2).
