@@ -406,7 +406,10 @@ The placed pictures of run 004 are ``rce_slice_place.png`` and
 ``rce_place.png``, the routed pictures are ``rce_final.png`` (run 016, the
 same database as run 018) and ``rce_slice_final.png`` (run 012, the same
 database as runs 014 to 016 and 018),
-and the top of run 014 after global routing is ``rce_global_route.png``.
+the top of run 014 after global routing is ``rce_global_route.png``, and
+``rce_slice_maxnum_eco.png`` shows the 854 cells that ECO maxnum added to
+the slice in run 018, one group for each ALU lane, beside the line buffer
+macros (``make maxnum-image``).
 From run 005 on, slack, hold and DRC are sign-off's, from its own
 extraction at SS and FF, and TNS is the sum over the missing endpoints. The
 trial row of run 015 gives sign-off's slack on the last of its three

@@ -136,6 +136,17 @@ own-checks-maxnum:
 	@$(MAKE) --no-print-directory own-checks $(MAXNUM_OWN_CHECKS)
 
 # -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+# The ECO slice with its patch cells and repair buffers highlighted
+.PHONY: maxnum-image
+maxnum-image:
+	$(call openroad,rce_slice,LEVEL_DIR=$(MAXNUM_SLICE) REPORT_DIR=$(MAXNUM_SLICE)/reports \
+	  ECO_CELLS="eco_*" QT_QPA_PLATFORM=offscreen,eco/image.tcl)
+	cp $(MAXNUM_SLICE)/reports/eco.png runs/rce_slice_maxnum_eco.png
+
+# -----------------------------------------------------------------------------
 # Hand-off
 # -----------------------------------------------------------------------------
 

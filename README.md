@@ -175,6 +175,7 @@ Debian package `rumur`, and the ECO's patch (`eco/cone_patch.py`) and
     make handoff        # every level, base and ECO, then the hand-off views into build/handoff/
     make maxnum-gds     # ECO maxnum on the released levels, into build/maxnum/
     make own-checks-maxnum # the own checks on the ECO's final netlists
+    make maxnum-image   # the ECO slice's patch cells into runs/
 
 Make a `build` link to a folder outside the checkout before the first run.
 Every stage writes a checkpoint under `build/<level>/`, and a stage reruns
