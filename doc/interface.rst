@@ -457,7 +457,12 @@ same kind, with the same rules for raising the request. The core captures
 PUSHED, COMPLETED, LEVEL and noc_last_error in one cycle, raises its
 acknowledge at the same edge, and holds both until the request falls. The
 register side takes ``reg_rdata`` from the snapshot in the cycle in which it
-sees the synchronized acknowledge. While the core domain is in reset these
+sees the synchronized acknowledge. Because the request of a read rises only
+after the acknowledge of the previous snapshot has fallen, the snapshot is
+taken after the read is accepted, at any ratio of the two clocks. Every
+change of the core values made before the acceptance therefore shows in the
+read. A ``noc_last`` mark on beat 0, for example, sets noc_last_error at the
+edge at which the beat transfers. While the core domain is in reset these
 reads wait, and they complete after the core leaves reset with the values
 after reset. Capture is blocked during a core reset, so a read whose
 acknowledge was seen before the reset answers with the snapshot taken before

@@ -1730,6 +1730,79 @@ task automatic run_read_ready_late();
 endtask
 
 // =============================================================================
+// fresh_snapshot: a STATUS read straight after another sees a NoC error
+// =============================================================================
+
+// The core clock runs at 100 MHz in this test. At 900 MHz the acknowledge of
+// one snapshot has always fallen before the next read can be accepted, so a
+// request raised too early would go unseen.
+localparam realtime SLOW_CORE_NS = 10.0;
+
+task automatic set_core_period(input real ns);
+  int period_ps;
+  period_ps = int'(ns * 1000.0);
+  core_high = real'(period_ps / 2) / 1000.0;
+  core_low  = real'(period_ps - period_ps / 2) / 1000.0;
+endtask
+
+// A core reset of the full 36 cycles clears noc_last_error
+task automatic slow_core_reset();
+  assert_core_reset();
+  #(40.0 * SLOW_CORE_NS);
+  release_core_reset();
+  wait_core_ready();
+endtask
+
+task automatic fresh_snapshot_round();
+  logic [31:0] value;
+  longint      beats_before;
+
+  slow_core_reset();
+
+  // Idle long enough for the last handshake of wait_core_ready to settle
+  repeat (random_range(host_random, 12, 16)) @(posedge clk_reg);
+  #(0.001 * random_range(host_random, 0, 4000));
+
+  // Beat 0 with the last mark is offered as the first read is acknowledged
+  noc_paused = 1'b1;
+  noc_queue.push_back({1'b1, 64'(next_random(noc_random)), 448'd0});
+  beats_before = noc_beats;
+  side_done[0] = 1'b0;
+  fork
+    begin
+      @(posedge reg_ack);
+      noc_paused = 1'b0;
+      noc_present();
+      side_done[0] = 1'b1;
+    end
+  join_none
+
+  reg_read(REG_STATUS, value);
+  if (value[2]) fail($sformatf("STATUS %h: noc_last_error set before the misplaced noc_last", value));
+  wait (side_done[0]);
+  wait (noc_beats > beats_before);
+
+  // Issued after the beat, with no gap, while the previous acknowledge is still high
+  reg_read(REG_STATUS, value);
+  if (!value[2]) fail($sformatf("STATUS %h read after a misplaced noc_last: the snapshot predates the read", value));
+endtask
+
+task automatic run_fresh_snapshot();
+  reg_gap_percent = 0;
+  watchdog_ns     = 20000.0;
+  start_up(1'b0);
+
+  assert_core_reset();
+  set_core_period(SLOW_CORE_NS);
+  for (int round = 0; round < 4 && error_count == 0; round++) fresh_snapshot_round();
+
+  assert_core_reset();
+  set_core_period(period_ns);
+  #(CORE_RESET_NS);
+  release_core_reset();
+endtask
+
+// =============================================================================
 // Run control
 // =============================================================================
 
@@ -1765,6 +1838,7 @@ function automatic int test_code(input string name);
     "fill_room":       return 22;
     "buffer_reach":    return 23;
     "read_ready_late": return 24;
+    "fresh_snapshot":  return 25;
     default:           return 0;
   endcase
 endfunction
@@ -1893,3 +1967,4 @@ initial forever begin wait (test_number == 21); run_interval_fault();   test_fin
 initial forever begin wait (test_number == 22); run_fill_room();        test_finished = 1'b1; wait (test_number != 22); end
 initial forever begin wait (test_number == 23); run_buffer_reach();     test_finished = 1'b1; wait (test_number != 23); end
 initial forever begin wait (test_number == 24); run_read_ready_late();  test_finished = 1'b1; wait (test_number != 24); end
+initial forever begin wait (test_number == 25); run_fresh_snapshot();   test_finished = 1'b1; wait (test_number != 25); end
