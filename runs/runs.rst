@@ -400,8 +400,9 @@ The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``012_release.rst``, ``012_test_results.rst``, ``013_bench_faults.rst``,
 ``014_staging_gaps.rst``, ``015_port_clocks.rst``,
 ``016_release_1_1.rst``, ``017_eco_maxnum.rst``,
-``018_release_1_2.rst`` and ``019_stuck_at.rst`` (a measurement of the
-run 016 netlists, with no row in the table).
+``018_release_1_2.rst``, ``019_stuck_at.rst`` (a measurement of the
+run 016 netlists) and ``020_top_mutants_seed7.rst`` (a bench change), the
+last two with no row in the table.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
 ``rce_place.png``, the routed pictures are ``rce_final.png`` (run 016, the
 same database as run 018) and ``rce_slice_final.png`` (run 012, the same

@@ -98,7 +98,10 @@ run 018 (equal to those of run 016 at the base levels):
   (see the run 014 record). ECO maxnum's one named fix (`_48646_`) names
   an instance of the released slice built at 8 threads in the same way.
 - A second draw of mutants (`--seed 7`) leaves the slice at 27 of 30 after
-  the tests of run 013; that draw was not repeated at the top.
+  the tests of run 013. At the top the same draw gives 29 of 30 and 20 of
+  20 after the `fresh_snapshot` test that run 020 added, which release 1.2
+  was built without; its one survivor, an inverted clock into a line
+  buffer row's clock gate, is equivalent in a zero-delay simulation.
 
 ## ECO maxnum
 
