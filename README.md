@@ -201,8 +201,8 @@ lines of its log in `build/ci/`. A step whose inputs failed is not run and
 counts as failed. The run closes with a table of step times, the total time
 and the count of passed and failed steps. A lane of its own runs
 `make maxnum-source` and `signoff run --only lock,design,bench` at both ECO
-levels. On a clean clone of commit `87979e9`, with `HOME` unset,
-`THREADS=4` and nothing else running, the 12 steps passed in 807 s.
+levels. On a clean clone of commit `2863b3b`, with `HOME` unset,
+`THREADS=4` and nothing else running, the 12 steps passed in 906 s.
 
 ## Own checks
 
