@@ -151,6 +151,15 @@ if {$::sdc_mode eq "flow"} {
   set_false_path -hold -from [get_clocks clk_reg] -to $macro_data_pins
 }
 
+# The queue's test point register takes the descriptor words only with a
+# push, as the macro does, and in shift its D input is not selected. Its
+# hold from clk_reg is therefore left untimed in shift mode and in the
+# implementation, like that of the macro's data pins.
+set queue_test_pins [get_pins {u_descq.u_queue.test_point*_reg/D}]
+if {$::sdc_mode in {shift flow}} {
+  set_false_path -hold -from [get_clocks clk_reg] -to $queue_test_pins
+}
+
 # -----------------------------------------------------------------------------
 # Test clock crossings
 # -----------------------------------------------------------------------------

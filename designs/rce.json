@@ -7,6 +7,7 @@
     "rtl/rce_tap_flop.sv",
     "rtl/rce_sram_1r1w_128x64.sv",
     "rtl/rce_sram_1rw_64x256.sv",
+    "rtl/rce_stage_sram.sv",
     "rtl/rce_mbist.sv",
     "rtl/rce_tap.sv",
     "rtl/rce_regport.sv",

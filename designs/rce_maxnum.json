@@ -7,6 +7,7 @@
     "build/maxnum/src/rtl/rce_tap_flop.sv",
     "build/maxnum/src/rtl/rce_sram_1r1w_128x64.sv",
     "build/maxnum/src/rtl/rce_sram_1rw_64x256.sv",
+    "build/maxnum/src/rtl/rce_stage_sram.sv",
     "build/maxnum/src/rtl/rce_mbist.sv",
     "build/maxnum/src/rtl/rce_tap.sv",
     "build/maxnum/src/rtl/rce_regport.sv",

@@ -566,6 +566,66 @@ and the first stage of every synchronizer are not on a chain. Each
 holds data and is not reset, so ``scan_out`` is unknown after reset until a
 shift has loaded the chain.
 
+6.4 Test points
+===============
+
+Each of the nine macros of the top (the eight staging macros and the
+descriptor queue) has a test point register beside it. While test_mode is 1
+the register stands in for the macro's read data, so everything that reads
+the macro sees the register, and the macro contents are not read. The macros
+in the slices have no test point. With ``scan_en`` at 0 in test mode the
+engine therefore runs its function on substituted data, and a tester that
+moves a descriptor through it sees the results given below at the ports.
+
+The following table gives what each test point register takes and when. Its
+value is the macro's write data as presented at the pins, with the macro's
+address and enables XORed into a few bits. Bit numbers count within the
+macro's word.
+
+============== ============================ ============================================
+Macro          Taken at                     Value
+============== ============================ ============================================
+staging m      every ``clk_core`` edge      write data, with bits 15:0 XORed with
+(0 to 7)                                    {write enable, write row[6:0],
+                                            read enable, read row[6:0]}
+descriptor     every edge at which a push   descriptor words, with bits 14:7 XORed with
+queue          writes the queue             {1, 1, queue slot[5:0]}
+============== ============================ ============================================
+
+Staging macro m holds bits 64m+63 to 64m of a NoC beat, so macros 0 to 3
+hold sectors 0 and 2 of a line and macros 4 to 7 sectors 1 and 3 (section
+4.3). Its write data at the pins are the 64 bits of the last beat presented
+with ``noc_valid`` at 1, whether or not it was accepted. The write enable is
+1 in the cycle after a beat is accepted and the write row then counts beats
+accepted since the last core reset, modulo 128, so beat b of the stream is
+written to row b modulo 128. Sectors 0 and 1 of line k of a descriptor
+are read from the row of its beat 2k, sectors 2 and 3 from the row of beat
+2k+1. A sector read in test mode returns, in each of its four 64-bit words,
+the value that the word's test point register takes at the read edge, with
+read enable 1 and the read row of that sector.
+
+The queue slot of a push is the count of pushes since the last core reset,
+modulo 64, before that push (PUSHED, section 3.4, bits 5:0). A descriptor
+pushed in test mode is therefore taken with its base bits 14:7 XORed with
+{1, 1, slot}, which is another line address, and with its other fields as
+written. Every later read of the queue returns the descriptor of the last
+push, so a tester pushes the next descriptor only after the previous one has
+been taken by the address generator.
+
+Take a tile of one line, pushed into slot 5 in test mode with the NoC idle
+before it and after its two beats, with B beats accepted since the last
+core reset after them. Its line address is that of the written base with
+bits 14:7 XORed with 0xC5. Its four sectors carry the second beat's data,
+each 64-bit word with bits 15:0 XORed with {0, B modulo 128, 1, row}, where
+row is B - 2 modulo 128 for sectors 0 and 1 and B - 1 modulo 128 for
+sectors 2 and 3. The L2 slice that owns the new line address then sees a
+fill read and a writeback of the old sector combined with these values by
+the descriptor's operation, as in function.
+
+The test point registers are not reset. Loading another instruction than
+SCAN returns every macro to the function at once. BIST does not run in test mode, and in MBIST the
+comparators check the macros' own read data.
+
 ==================
 7. Collisions
 ==================

@@ -5,7 +5,7 @@
 # Synthesis
 rce.SYNTH_BLACKBOXES   := rce_slice
 rce.SYNTH_FLOP_VT      := L
-rce.SYNTH_KEEP_MODULES := rce_sram_1r1w_128x64 rce_sram_1rw_64x256
+rce.SYNTH_KEEP_MODULES := rce_stage_sram rce_sram_1rw_64x256
 
 # Floorplan
 rce.CORE_MARGIN        := 1.08

@@ -6,6 +6,7 @@ module rce_descq (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         test_mode,
   input  logic         desc_req,
   input  logic [255:0] desc_words,
   output logic         desc_ack,
@@ -134,6 +135,7 @@ module rce_descq (
   rce_sram_1rw_64x256 u_queue (
     .clk          (clk),
     .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .enable       (queue_enable),
     .write_enable (push),
     .address      (queue_address),

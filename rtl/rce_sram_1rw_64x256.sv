@@ -1,10 +1,11 @@
 // =============================================================================
-// rce_sram_1rw_64x256.sv   64x256 single-port macro with BIST access
+// rce_sram_1rw_64x256.sv   64x256 single-port macro with BIST and test point
 // =============================================================================
 
 module rce_sram_1rw_64x256 (
   input  logic         clk,
   input  logic         scan_en,
+  input  logic         test_mode,
   input  logic         enable,
   input  logic         write_enable,
   input  logic [5:0]   address,
@@ -31,6 +32,11 @@ module rce_sram_1rw_64x256 (
   logic         macro_write_enable;
   logic [5:0]   macro_address;
   logic [255:0] macro_write_data;
+  logic [255:0] macro_read_data;
+  logic         test_capture;
+  logic         test_clk;
+  logic [7:0]   test_fold;
+  logic [255:0] test_point;
   logic         compare_enable;
   logic         compare_expect;
   logic         mismatch;
@@ -65,8 +71,33 @@ module rce_sram_1rw_64x256 (
     .we_in   (macro_write_enable),
     .addr_in (macro_address),
     .wd_in   (macro_write_data),
-    .rd_out  (read_data)
+    .rd_out  (macro_read_data)
   );
+
+  // Test point
+  // While test_mode is 1 the register takes the macro inputs of every
+  // function write and stands in for the read data, so that scan capture
+  // observes the logic in front of the macro and controls the logic behind
+  // it. The write data come from the register clock domain and are held
+  // only while a push is possible, so the register captures only with a
+  // write. Address and enables fold into bits 14:7, the line address bits
+  // of a descriptor's base.
+  assign test_capture = test_mode & enable & write_enable;
+
+  rce_clock_gate u_test_gate (
+    .clk         (clk),
+    .enable      (test_capture),
+    .test_enable (scan_en),
+    .gated_clk   (test_clk)
+  );
+
+  assign test_fold = {macro_write_enable, macro_enable, macro_address};
+
+  always_ff @(posedge test_clk) begin
+    test_point <= {macro_write_data[255:15], macro_write_data[14:7] ^ test_fold, macro_write_data[6:0]};
+  end
+
+  assign read_data = test_mode ? test_point : macro_read_data;
 
   // Comparator
   always_ff @(posedge clk) begin

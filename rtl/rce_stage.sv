@@ -7,6 +7,7 @@ module rce_stage (
   input  logic         rst,
   input  logic         rst_early,
   input  logic         scan_en,
+  input  logic         test_mode,
   input  logic         noc_valid,
   output logic         noc_ready,
   input  logic [511:0] noc_data,
@@ -175,9 +176,10 @@ module rce_stage (
       assign read_row    = bank1_read_row;
     end
 
-    rce_sram_1r1w_128x64 u_sram (
+    rce_stage_sram u_sram (
       .clk           (clk),
       .scan_en       (scan_en),
+      .test_mode     (test_mode),
       .read_enable   (read_enable),
       .read_address  (read_row),
       .read_data     (read_data[64*m +: 64]),

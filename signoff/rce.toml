@@ -156,8 +156,8 @@ reason = "IEEE 1149.1 test reset, which clears the TAP controller, instruction a
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regport.desc_word[*]_reg"]
-to     = ["u_descq.u_queue.u_macro.wd_in"]
-reason = "descriptor words held while the descriptor request is up; the queue writes them after u_descq.u_sync_desc_req"
+to     = ["u_descq.u_queue.u_macro.wd_in", "u_descq.u_queue.test_point[*]_reg"]
+reason = "descriptor words held while the descriptor request is up; the queue and its test point register take them only with a push, after u_descq.u_sync_desc_req"
 
 [[crossing]]
 scheme = "qualified"
