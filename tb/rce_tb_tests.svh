@@ -1803,6 +1803,112 @@ task automatic run_fresh_snapshot();
 endtask
 
 // =============================================================================
+// test_points: one-line tiles on the test point registers of the top macros
+// =============================================================================
+
+// In SCAN with scan_en low, the queue returns each descriptor with base bits
+// 14:7 XORed with {1, 1, slot}, and a staging read returns the last beat
+// presented, with {write enable, write row, read enable, read row} XORed
+// into bits 15:0 of every 64-bit word. The tiles are committed here with
+// those values, since commit_descriptor knows only the function. Each tile
+// completes before the next push, because every queue read in test mode
+// returns the last descriptor pushed.
+localparam int TEST_POINT_TILES = 8;
+
+function automatic logic [255:0] staging_substitute(input logic [255:0] data, input longint beats, input longint row);
+  logic [255:0] sector;
+  sector = data;
+  for (int w = 0; w < 4; w++) sector[64*w +: 16] ^= {1'b0, 7'(beats), 1'b1, 7'(row)};
+  return sector;
+endfunction
+
+task automatic test_point_tile(input bit fmt, input bit op, input logic [1:0] owner, input longint reset_beats);
+  int           index, slot;
+  longint       beats;
+  logic [47:0]  base, fold;
+  logic [40:0]  line;
+  logic [42:0]  sector;
+  logic [255:0] data [4];
+  logic [255:0] update, old_value, new_value;
+  longint       reads [4], writebacks [4];
+
+  if (noc_queue.size() != 0 || noc_holding) fail("NoC busy before a test point tile");
+
+  // Base whose substituted line belongs to the given slice
+  slot      = epoch.size() % 64;
+  fold      = {33'd0, 2'b11, 6'(slot), 7'd0};
+  base      = new_region(128);
+  base[8:7] = base[8:7] ^ owner_slice(base[47:7] ^ fold[47:7]) ^ owner;
+  index     = new_descriptor(base, fmt, op, 32'd128, 1, 32'd0, 1, 32'd0, 1, 20, 9);
+  line      = descriptors[index].base[47:7] ^ fold[47:7];
+  for (int s = 0; s < 4; s++) data[s] = line_update(descriptors[index], 0, s);
+
+  // Every sector carries its half of the second beat
+  beats = noc_beats - reset_beats + 2;
+  for (int s = 0; s < 4; s++) begin
+    sector    = {line, 2'(s)};
+    update    = staging_substitute(data[2 + s % 2], beats, beats - 2 + s / 2);
+    if (expect_value.exists(sector)) old_value = expect_value[sector];
+    else old_value = l2_initial(sector);
+    new_value = sector_op(old_value, update, fmt, op);
+    expect_value[sector] = new_value;
+    expect_queue[sector].push_back(new_value);
+    expect_old[sector].push_back(old_value);
+    expect_desc[sector].push_back(index);
+  end
+  desc_committed[index] = 1'b1;
+  desc_updates[index]   = 4;
+
+  for (int s = 0; s < 4; s++) begin
+    reads[s]      = slice_reads[s];
+    writebacks[s] = slice_writebacks[s];
+  end
+  push_descriptor(index);
+  noc_queue.push_back({1'b0, data[1], data[0]});
+  noc_queue.push_back({1'b1, data[3], data[2]});
+  wait_completed(epoch.size(), 5000.0);
+
+  if (noc_beats - reset_beats != beats) fail($sformatf("%0d NoC beats since the core reset, expected %0d", noc_beats - reset_beats, beats));
+  for (int s = 0; s < 4; s++) begin
+    if (slice_reads[s] - reads[s] != ((s == owner) ? 4 : 0) || slice_writebacks[s] - writebacks[s] != ((s == owner) ? 4 : 0)) begin
+      fail($sformatf("slice %0d: %0d reads and %0d writebacks for a tile of slot %0d on line %h of slice %0d", s,
+                     slice_reads[s] - reads[s], slice_writebacks[s] - writebacks[s], slot, line, owner));
+    end
+  end
+  note($sformatf("slot %0d, line %h on slice %0d, fmt %0d op %0d, %0d beats", slot, line, owner, fmt, op, beats));
+endtask
+
+task automatic run_test_points();
+  longint reset_beats;
+  int     count;
+  watchdog_ns = 80000.0;
+  start_up(1'b0);
+  reset_beats = noc_beats;
+  tap_start();
+  tap_idle(1);
+
+  // Function traffic first, so that the tiles use slots on both sides of 32
+  // and the staging rows have wrapped
+  count = random_range(host_random, 26, 31);
+  for (int i = 0; i < count; i++) commit_and_push(random_small_descriptor(1'b1, 4));
+  wait_completed(epoch.size(), 40000.0);
+
+  // Test mode
+  scan_en = 1'b0;
+  @(negedge tck);
+  tap_load(4'b0010);
+  for (int i = 0; i < TEST_POINT_TILES && error_count == 0; i++) begin
+    test_point_tile(i[0], i[1], 2'(i + i / 4), reset_beats);
+  end
+
+  // Function again
+  @(negedge tck);
+  tap_load(4'b1111);
+  commit_and_push(random_small_descriptor(1'b1, 8));
+  final_checks(1'b0);
+endtask
+
+// =============================================================================
 // Run control
 // =============================================================================
 
@@ -1839,6 +1945,7 @@ function automatic int test_code(input string name);
     "buffer_reach":    return 23;
     "read_ready_late": return 24;
     "fresh_snapshot":  return 25;
+    "test_points":     return 26;
     default:           return 0;
   endcase
 endfunction
@@ -1968,3 +2075,4 @@ initial forever begin wait (test_number == 22); run_fill_room();        test_fin
 initial forever begin wait (test_number == 23); run_buffer_reach();     test_finished = 1'b1; wait (test_number != 23); end
 initial forever begin wait (test_number == 24); run_read_ready_late();  test_finished = 1'b1; wait (test_number != 24); end
 initial forever begin wait (test_number == 25); run_fresh_snapshot();   test_finished = 1'b1; wait (test_number != 25); end
+initial forever begin wait (test_number == 26); run_test_points();      test_finished = 1'b1; wait (test_number != 26); end
