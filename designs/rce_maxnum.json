@@ -82,7 +82,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_all",
-      "+test=tap,bist,fresh_snapshot",
+      "+test=tap,bist,fresh_snapshot,test_points",
       "+test=slot1_room,slot1_park,hold_reuse,read_wait,fill_room,dependent_chain,park_rows,entry_sweep,lane_vectors,maxnum_vectors,maxnum_chain +arith_file=tests/cases/arith_vectors_maxnum.hex",
       "+test=bist_fault +sram_fault=rce_tb.dut.u_slice2.u_linebuf.g_bank[1].u_sram.u_macro +sram_fault_bit=37,11,1 +bist_fail_bit=18"
     ]

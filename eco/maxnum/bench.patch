@@ -74,7 +74,7 @@ index 4abd59a..221a0ed 100644
  
  // =============================================================================
 diff --git a/tb/rce_tb_tests.svh b/tb/rce_tb_tests.svh
-index f9651e3..cafe8b7 100644
+index f5f65c0..2437503 100644
 --- a/tb/rce_tb_tests.svh
 +++ b/tb/rce_tb_tests.svh
 @@ -1632,6 +1632,69 @@ task automatic run_lane_vectors();
@@ -147,18 +147,18 @@ index f9651e3..cafe8b7 100644
  // =============================================================================
  // buffer_reach: a revisited line served from the result buffer, every entry
  // =============================================================================
-@@ -1839,6 +1902,8 @@ function automatic int test_code(input string name);
-     "buffer_reach":    return 23;
+@@ -1946,6 +2009,8 @@ function automatic int test_code(input string name);
      "read_ready_late": return 24;
      "fresh_snapshot":  return 25;
-+    "maxnum_vectors":  return 26;
-+    "maxnum_chain":    return 27;
+     "test_points":     return 26;
++    "maxnum_vectors":  return 27;
++    "maxnum_chain":    return 28;
      default:           return 0;
    endcase
  endfunction
-@@ -1968,3 +2033,5 @@ initial forever begin wait (test_number == 22); run_fill_room();        test_fin
- initial forever begin wait (test_number == 23); run_buffer_reach();     test_finished = 1'b1; wait (test_number != 23); end
+@@ -2076,3 +2141,5 @@ initial forever begin wait (test_number == 23); run_buffer_reach();     test_fin
  initial forever begin wait (test_number == 24); run_read_ready_late();  test_finished = 1'b1; wait (test_number != 24); end
  initial forever begin wait (test_number == 25); run_fresh_snapshot();   test_finished = 1'b1; wait (test_number != 25); end
-+initial forever begin wait (test_number == 26); run_maxnum_vectors();   test_finished = 1'b1; wait (test_number != 26); end
-+initial forever begin wait (test_number == 27); run_maxnum_chain();     test_finished = 1'b1; wait (test_number != 27); end
+ initial forever begin wait (test_number == 26); run_test_points();      test_finished = 1'b1; wait (test_number != 26); end
++initial forever begin wait (test_number == 27); run_maxnum_vectors();   test_finished = 1'b1; wait (test_number != 27); end
++initial forever begin wait (test_number == 28); run_maxnum_chain();     test_finished = 1'b1; wait (test_number != 28); end
