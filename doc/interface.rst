@@ -595,14 +595,16 @@ queue          writes the queue             {1, 1, queue slot[5:0]}
 Staging macro m holds bits 64m+63 to 64m of a NoC beat, so macros 0 to 3
 hold sectors 0 and 2 of a line and macros 4 to 7 sectors 1 and 3 (section
 4.3). Its write data at the pins are the 64 bits of the last beat presented
-with ``noc_valid`` at 1, whether or not it was accepted. The write enable is
-1 in the cycle after a beat is accepted and the write row then counts beats
-accepted since the last core reset, modulo 128, so beat b of the stream is
-written to row b modulo 128. Sectors 0 and 1 of line k of a descriptor
-are read from the row of its beat 2k, sectors 2 and 3 from the row of beat
-2k+1. A sector read in test mode returns, in each of its four 64-bit words,
-the value that the word's test point register takes at the read edge, with
-read enable 1 and the read row of that sector.
+with ``noc_valid`` at 1, whether or not it was accepted. Beat b of the
+stream since the last core reset is written in the cycle after its
+acceptance, to row b modulo 128, with the write enable at 1. In a cycle
+without a write the write enable is 0 and the write row is the count of
+beats accepted so far, modulo 128. Sectors 0 and 1 of line k of a
+descriptor are read from the row of its beat 2k, sectors 2 and 3 from the
+row of beat 2k+1. Every reader takes the read data in the cycle after the
+read, so a sector read in test mode returns, in each of its four 64-bit
+words, the value that the word's test point register takes at the read
+edge, with read enable 1 and the read row of that sector.
 
 The queue slot of a push is the count of pushes since the last core reset,
 modulo 64, before that push (PUSHED, section 3.4, bits 5:0). A descriptor
@@ -615,8 +617,9 @@ been taken by the address generator.
 Take a tile of one line, pushed into slot 5 in test mode with the NoC idle
 before it and after its two beats, with B beats accepted since the last
 core reset after them. Its line address is that of the written base with
-bits 14:7 XORed with 0xC5. Its four sectors carry the second beat's data,
-each 64-bit word with bits 15:0 XORed with {0, B modulo 128, 1, row}, where
+bits 14:7 XORed with 0xC5. Its sectors 0 and 2 carry bits 255:0 of the
+second beat and sectors 1 and 3 its bits 511:256, each 64-bit word with
+bits 15:0 XORed with {0, B modulo 128, 1, row}, where
 row is B - 2 modulo 128 for sectors 0 and 1 and B - 1 modulo 128 for
 sectors 2 and 3. The L2 slice that owns the new line address then sees a
 fill read and a writeback of the old sector combined with these values by
