@@ -355,7 +355,8 @@ include flow/checks_sim.mk flow/checks_timing.mk flow/checks_atpg.mk
 # The project's own checks on the final netlists and the sign-off reports,
 # and each of them on its bad input. Each check runs even if one before it
 # failed.
-OWN_CHECKS := four-state scan-shift checks-timing check-shift-exception check-floorplan-slice check-floorplan-top
+OWN_CHECKS := four-state scan-shift checks-timing check-shift-exception check-floorplan-slice check-floorplan-top \
+  check-stuck-at
 OWN_CHECKS_BAD := four-state-bad scan-shift-bad checks-timing-bad check-floorplan-bad check-shift-exception-bad \
   check-stuck-at-bad
 
@@ -368,7 +369,8 @@ own-checks:
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check SCAN_SLICE_NETLIST=$(OWN_SLICE_FINAL) \
-	    SCAN_TOP_NETLIST=$(OWN_TOP_FINAL) || failed="$$failed $$check"; \
+	    SCAN_TOP_NETLIST=$(OWN_TOP_FINAL) STUCK_AT_SLICE_NETLIST=$(OWN_SLICE_FINAL) \
+	    STUCK_AT_TOP_NETLIST=$(OWN_TOP_FINAL) || failed="$$failed $$check"; \
 	done; \
 	echo "failed own checks:$${failed:- none}"; [ -z "$$failed" ]
 

@@ -14,7 +14,7 @@ ATPG_DIR  ?= $(BUILD)/stuck_at
 STUCK_AT_SLICE_NETLIST ?= $(BUILD)/rce_slice/final.v
 STUCK_AT_TOP_NETLIST   ?= $(BUILD)/rce/final.v
 STUCK_AT_MIN           ?= 95
-STUCK_AT_JOBS          ?= 2
+STUCK_AT_JOBS          ?= 4
 STUCK_AT_TIMEOUT       ?= 10
 
 ATPG_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -1191,21 +1191,38 @@ class Query:
         self.support = support
         self.inputs = []
 
+        # A held value can mask an X in the good frame and not in the faulty
+        # one (a case-held select in front of a macro output), so X in the
+        # faulty frame is traced through the cone on its own
+        self.faulty_x = {}
+        if self.xflag is not None:
+            for node in sorted(cone, key=lambda node: level[node]):
+                if node == fault.stem:
+                    self.faulty_x[node] = False
+                    continue
+                self.faulty_x[node] = model.kind[node] == "X" or any(
+                    self.faulty_x[source] if source in cone else self.xflag[source]
+                    for source in model.fanin[node])
+
     def dual(self, node):
         return self.xflag is not None and self.xflag[node]
 
-    def literal(self, prefix, node, polarity):
+    def faulty_dual(self, node):
+        return self.faulty_x[node] if node in self.cone and self.xflag is not None else self.dual(node)
+
+    def literal(self, prefix, node, polarity, dual):
         kind = self.model.kind[node]
         if kind in ("0", "1") and not (self.mode == "free_case" and node in self.model.case_nodes):
             return "true" if int(kind) == polarity else "false"
-        if self.dual(node):
+        if dual:
             return f"{prefix}{node}{'p' if polarity else 'n'}"
         return f"{prefix}{node}" if polarity else f"(not {prefix}{node})"
 
-    def function_text(self, node, prefix_of, override=None):
+    def function_text(self, node, prefix_of, override=None, dual_of=None):
         """Rails of a gate as SMT terms, inputs taken through prefix_of."""
         _, truth, ones, zeros = self.model.functions.table[self.model.function[node]]
         fanin = self.model.fanin[node]
+        dual_of = dual_of or self.dual
 
         def cover(cubes):
             terms = []
@@ -1220,7 +1237,7 @@ class Query:
                             literals = None
                             break
                         continue
-                    literals.append(self.literal(prefix_of(source), source, polarity))
+                    literals.append(self.literal(prefix_of(source), source, polarity, dual_of(source)))
                 if literals is None:
                     continue
                 if not literals:
@@ -1261,13 +1278,13 @@ class Query:
         for node, position in fault.branches:
             overrides.setdefault(node, {})[position] = fault.stuck
         for node in sorted(self.cone, key=lambda node: self.level[node]):
-            dual = self.dual(node)
+            dual = self.faulty_dual(node)
             if node == fault.stem:
                 one = "true" if fault.stuck else "false"
                 zero = "false" if fault.stuck else "true"
             else:
                 one, zero = self.function_text(node, lambda source: "f" if source in self.cone else "g",
-                                               overrides.get(node))
+                                               overrides.get(node), self.faulty_dual)
             if dual:
                 lines.append(f"(define-fun f{node}p () Bool {one})")
                 lines.append(f"(define-fun f{node}n () Bool {zero})")
@@ -1276,10 +1293,9 @@ class Query:
 
         differences = []
         for node in sorted(self.cone & self.observed):
-            if self.dual(node):
-                differences.append(f"(or (and g{node}p f{node}n) (and g{node}n f{node}p))")
-            else:
-                differences.append(f"(xor g{node} f{node})")
+            good_p, good_n = (f"g{node}p", f"g{node}n") if self.dual(node) else (f"g{node}", f"(not g{node})")
+            bad_p, bad_n = (f"f{node}p", f"f{node}n") if self.faulty_dual(node) else (f"f{node}", f"(not f{node})")
+            differences.append(f"(or (and {good_p} {bad_n}) (and {good_n} {bad_p}))")
         if not differences:
             return None
         lines.append(f"(assert (or {' '.join(differences)}))" if len(differences) > 1

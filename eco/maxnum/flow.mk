@@ -130,7 +130,8 @@ MAXNUM_OWN_CHECKS = STACHECKS=$(MAXNUM)/stachecks SIM_DIR=$(MAXNUM)/simchecks \
   TOP_REPORT=$(MAXNUM_SIGNOFF)/rce_maxnum/report.json SLICE_REPORT=$(MAXNUM_SIGNOFF)/rce_slice_maxnum/report.json \
   FOUR_STATE_TOP=$(MAXNUM_SIGNOFF)/rce_maxnum/layout/final.v FOUR_STATE_SLICE=$(MAXNUM_SIGNOFF)/rce_slice_maxnum/layout/final.v \
   SHIFT_EXCEPTION_VIEW=$(MAXNUM_SLICE)/views/rce_slice_SS.lib \
-  OWN_SLICE_FINAL=$(MAXNUM_SLICE)/final.v OWN_TOP_FINAL=$(BUILD)/rce/final.v REPORT_VARIANT=maxnum
+  OWN_SLICE_FINAL=$(MAXNUM_SLICE)/final.v OWN_TOP_FINAL=$(BUILD)/rce/final.v REPORT_VARIANT=maxnum \
+  ATPG_DIR=$(MAXNUM)/stuck_at
 
 own-checks-maxnum:
 	@$(MAKE) --no-print-directory own-checks $(MAXNUM_OWN_CHECKS)
