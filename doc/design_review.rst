@@ -151,3 +151,60 @@ same bench runs and checks in the same build.
        in the core domain.
      - ``+test=reset_reg``
      - closed
+   * - C1
+     - One capture cycle cannot see through a macro. The NoC write path
+       into the staging macros, their read path to the link registers and
+       the logic around the queue macro hold a quarter of the top's
+       stuck-at faults, and the top reaches 72.57% test coverage (Run 019:
+       Stuck-at Coverage in Capture).
+     - A test point register inside each of the nine top wrappers, which
+       observes the macro pins and replaces the read data while
+       ``test_mode`` is 1 (rce Specification, section 7.4).
+     - ``make check-stuck-at`` in ``make own-checks``, ``+test=test_points``
+     - closed at the first build, top 95.80% and slice 97.30% (Run 021:
+       Top Test Points); not yet in a release build
+   * - T1
+     - A register around the shared wrapper leaves the BIST input muxes,
+       the enable gating and the 64-bit comparator untested, about 90% at
+       best.
+     - The test point sits inside the wrapper, after the BIST mux and in
+       front of every reader, the comparator included. ``test_mode`` is 0
+       in BIST, so the comparator still checks the macro.
+     - ``make check-stuck-at``; ``+test=bist_fault`` on the final netlist
+       (sign-off's gatesim)
+     - closed, BIST with the injected faults passes on the final netlist
+       (Run 021)
+   * - T2
+     - The top's named fixes name instances of the old post-route
+       database, and a new synthesis renames them.
+     - The fixes are found by query on the new database: scan output
+       buffers below the strip, hold by margin, slew by net, slice clock
+       balance by arrival (``flow/rce/eco.tcl``).
+     - sign-off of the top on the first new build
+     - see Run 021
+   * - T3
+     - The TAP flops and the BIST status synchronizer run on ``tck``,
+       which is not a shift clock, and the shared scan scripts stitch only
+       core and register clock flops.
+     - The ``tck`` flops stay off the chains, each group with its reason
+       (rce Specification, section 7.1).
+     - ``make check-stuck-at`` (118 non-scan flops), ``check-chain-balance``
+     - closed
+   * - T4
+     - A queue test point that captures every cycle is an unqualified
+       ``clk_reg`` to ``clk_core`` crossing and brings back shift-mode hold
+       from ``clk_reg``.
+     - The queue's test point captures only with a function push, under
+       the crossing entry of the macro's write data. Its hold from
+       ``clk_reg`` is untimed in shift and in the implementation, with
+       the macro pins' reason.
+     - sign-off crossings, shift-mode hold; ``+test=test_points`` (a
+       capture on every cycle fails it)
+     - closed, crossings 17 of 17 (Run 021)
+   * - T5
+     - The record check and the ECO's fuzz-free bench patch both fail on
+       the first build of the new design.
+     - The first build renews the records with ``--record``, and the bench
+       patch is rebased with the bench.
+     - sign-off's record and bench checks at all four levels
+     - records renewed in Run 021; the release build is open

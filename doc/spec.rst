@@ -810,7 +810,7 @@ All 25 macros sit behind wrappers. The following table lists them.
 ===================== ================== ======= =========== ==================
 Wrapper               Macro              Count   Ports       Use
 ===================== ================== ======= =========== ==================
-rce_sram_1r1w_128x64  fakeregfile_128x64 8       1 read,     staging buffer
+rce_stage_sram        fakeregfile_128x64 8       1 read,     staging buffer
                                                  1 write
 rce_sram_1r1w_128x64  fakeregfile_128x64 4 per   1 read,     line buffer
                                          slice   1 write
@@ -820,8 +820,11 @@ rce_sram_1rw_64x256   fakeram7_64x256    1       1 read or   descriptor queue
 
 Each wrapper holds a register stage for the BIST controls, the BIST input
 mux, the scan-shift gate of the enables, a registered comparator and a
-sticky fail flop. The read data feed the function and the comparator, so no
-mux follows the read port.
+sticky fail flop. In the slice the read data feed the function and the
+comparator directly. The two wrappers of the top also hold a test point
+register, whose mux follows the read port (section 7.4). The staging
+wrapper is a module of its own, so that the slice's wrapper and its
+layout stay as released.
 
 The register stage keeps a copy of the BIST select, read, write, address,
 background, expected value and clear beside the macro. Without it, one
@@ -914,10 +917,30 @@ Top chain i enters at ``scan_in[i]``, runs through the segments of slices 0
 to 3 in row order (slice scan in on the west edge of the slice, scan out on
 its east edge) and then back west through the top's own segment to
 ``scan_out[i]``. A lockup latch (DLLx1) ends every slice segment and every
-point where a chain changes clock. The stitch script adds the latches. TAP
-flops and the first stage of every synchronizer are not on a chain. In the
-RTL the slice ``scan_out`` is tied low and the chains are stitched after
+point where a chain changes clock. The stitch script adds the latches. In
+the RTL the slice ``scan_out`` is tied low and the chains are stitched after
 synthesis.
+
+The slice has no non-scan flop. The top keeps 118 flops off the chains, as
+the following table gives. The chains shift only on ``clk_core`` and
+``clk_reg`` at 10 ns. ``tck`` runs at 20 ns in the shift mode and is not a
+shift clock, so its flops cannot join a chain without a clock of their own
+in the tester's shift cycle.
+
+=================================== ======= ============== =======================
+Flops                               Count   Clock          Reason
+=================================== ======= ============== =======================
+TAP state, instruction, mode and    12      ``tck``        cleared by ``trst_n``
+``tdo`` flops                                              through DFFASRHQNx1,
+                                                           which has no scan twin
+TAP data shift register and bypass  37      ``tck``        not a shift clock
+BIST status synchronizer, both      62      ``tck``        not a shift clock, and
+stages                                                     the first stage is a
+                                                           synchronizer's
+First stage of every other          7       ``clk_core``,  metastability: a scan
+synchronizer                                ``clk_reg``    flop there would
+                                                           sample a foreign signal
+=================================== ======= ============== =======================
 
 The stitch keeps the flops of one clock gate together, ordered by
 placement, because neighbours on different gates see different branches of
@@ -1027,13 +1050,69 @@ t+3                                              fail flop holds the result
 
 ``bist_clear`` is registered in the engine and is 1 in the cycle after the
 start edge. The wrapper's copy is 1 one cycle later and clears the fail flop
-at the end of that cycle, long before the first read of the run. Only the
-comparator follows the macro read port.
+at the end of that cycle, long before the first read of the run. In BIST
+``test_mode`` is 0, so the comparator checks the macro's own read data.
 
 On the final routed netlist one simulation shows every macro passing, and a
 second with one injected fault shows that macro failing and no other. Both
 pass on the final netlists of run 012 at both levels (24 of 24 gate-level
 runs each).
+
+7.4 Test points
+===============
+
+The capture cycle cannot see through a macro, because a macro is neither
+scanned nor modelled by the pattern generator. Without help, the logic that
+only feeds the nine top macros is not observed, and the logic that only
+reads them is not controlled. In release 1.2 these cones held a quarter of
+the top's stuck-at faults and kept the top at 72.57% test coverage (run
+019). Each top wrapper therefore holds a test point register, one scan
+register as wide as the macro word. The following table gives its
+behaviour.
+
+================= ============================= ================================
+Item              Staging                       Queue
+================= ============================= ================================
+Wrapper           ``rce_stage_sram``            ``rce_sram_1rw_64x256``
+Width             64                            256
+Clock gate enable ``test_mode``                 ``test_mode``, enable and write
+                                                enable of a function push
+Captured value    write data pins, bits 15:0    write data pins, bits 14:7
+                  XORed with {wen, waddr,       XORed with {we, ce, addr}
+                  ren, raddr}
+Read data select  ``test_mode``                 ``test_mode``
+================= ============================= ================================
+
+The register takes the macro's pins after the BIST input mux and the
+scan-shift gate, so capture observes the function's write path, the BIST
+mux and the enable gating. Its mux sits in front of every reader of the read
+data, the BIST comparator included, so scan controls the distributor's link
+registers, the queue's head register and the comparator. A register around
+the shared wrapper, outside it, would leave the BIST mux and the 64-bit
+comparator untested, about 15,000 faults. The addresses and enables fold
+into data bits by XOR, because a register bit for each pin would add 16 and
+8 flops per macro for faults that a folded bit detects equally.
+
+The select is the TAP's static ``test_mode``, not ``scan_en``, so the test
+point is seen in capture and the macro in func, BIST and TAP modes. In the
+``bist`` mode ``test_mode`` is 0, and BIST with the injected fault still fails
+its macro alone. In shift the macros keep their enables low as before, so
+the shift exception of section 7.1 is unchanged.
+
+The queue's write data are the descriptor words from the register domain.
+They are stable only while a push is possible, so the queue's test point
+captures only with a function push, whose enable follows the synchronized
+descriptor request. The crossing is listed with the macro's own write data
+as a qualified crossing. Its hold from ``clk_reg`` is left untimed in shift
+mode for the reason that applies to the macro pins, because with
+``scan_en`` at 1 the flop takes its scan input and never its D input.
+
+The function gains one mux on each read data bit, timed in the func mode at
+SS. The test paths are timed in the capture mode at 1.111 ns. A tester sees
+the substituted data at the ports as the rce Interface Specification,
+section 6.4, gives, and the testbench test ``test_points`` checks them. The
+project's stuck-at check (``make check-stuck-at``) must reach 95% test
+coverage at each level on the final netlists, the base and the ECO levels.
 
 =============
 8. Floorplan
