@@ -1,0 +1,169 @@
+.. =============================================================================
+.. 021_test_points.rst      First build of the top with macro test points
+.. =============================================================================
+
+=============================
+Run 021: Top Test Points
+=============================
+
+1. Change
+=========
+
+Run 019 left the top at 72.57% stuck-at test coverage, because one capture
+cycle cannot see through a macro. Each of the nine top wrappers now holds a
+test point register (rce Specification, section 7.4): 64 scan flops at each
+staging macro (``rce_stage_sram``, a module of the top's own) and 256 at
+the queue macro. The slice's wrapper and its databases are unchanged, so the
+slice stages of release 1.2 were reused as they stand (their stage keys
+matched) and the top was built again from synthesis. The build ran at 8
+threads on commits ``1903e52`` to ``03938b6`` in the project's checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 018)
+     - Run 021
+   * - top cells at synthesis
+     - 17,920
+     - 20,678
+   * - top scan flops, non-scan flops
+     - 4,487, 118
+     - 5,255, 118
+   * - top chain lengths
+     - 6,116 to 6,118
+     - 6,212 to 6,214 (0.03%)
+   * - clock tree: setup, hold, hold buffers added
+     - +21.4 ps, +4.9 ps, 5,004
+     - +52.9 ps, +7.2 ps, 4,395
+   * - global route: setup, hold, overflow
+     - +29.6 ps, -12.8 ps, 0
+     - +13.5 ps, -7.3 ps, 0
+   * - detailed route: setup, hold
+     - -30.4 ps, -18.0 ps
+     - +9.1 ps, -4.7 ps
+   * - post-route repair: setup, hold
+     - -101.8 ps, -17.5 ps
+     - -36.2 ps (``scan_out[3]``), -2.0 ps
+
+Stage times were 10 s (synthesis), 11 s, 130 s, 29 s, 28 s and 14 s
+(floorplan to scan), 681 s (clock tree), 700 s (global route), 1,041 s
+(detailed route), 1,152 s (post-route) and 547 s (fixes).
+
+2. Fixes by rule
+================
+
+The named fixes of release 1.2 named instances of the run 014 database and
+stopped on the first name that the new synthesis had changed. They were
+replaced by rules in ``flow/rce/eco.tcl`` that find their cells by query.
+Three rounds were run on the post-route database.
+
+Round 1 (scan outputs and hold) moved 15 scan output buffers that the
+legalizer had left under slice 0 into the strip and buffered 3 endpoints.
+Sign-off then passed slack (105 of 105) and crossings (17 of 17, with the
+queue's test point under the qualified entry), and failed signal slew:
+
+::
+
+    fail slew/func/SS: 5 pins over; worst _17588_/A 0.3421 ns (at most 0.32)
+
+The project's checks on the same netlist failed flat hold at FF and the port
+register clocks:
+
+::
+
+    FAIL  hold/func/FF     wns -9.4 ps, 4 endpoints violated
+          -9.4 ps  u_slice1/u_l2port.lnk_retire_tag[0]_reg/QN -> u_dist.retire_tag[3]_reg/D
+          -4.1 ps  noc_valid -> _28097_/D
+    FAIL  port_clock/l2_2/SS   clk_core 408.1 to 440.2 ps, mean 451.2 ps, worst -43.1 ps
+    FAIL  port_clock/noc/SS    clk_core 474.7 to 532.3 ps, mean 451.2 ps, worst +81.1 ps at u_stage.input_last_reg
+
+Round 2 added the slew rule (a driver one size up on every net over 0.29 ns
+at SS), hold margins by the launch point (8 ps from an input port, 15 ps
+from a slice), three BUFx12f in front of the clock pin buffers of slices 1
+and 2 (41.4 and 43.7 ps early), and clocked the eight NoC column gates and
+``input_last_reg`` one level up. The column gates' registers launch the
+staging macros' write data, and moving them broke hold at the macro pins by
+up to 24.8 ps on whole columns, which would have taken three buffers on
+each of some 500 bits. The round was stopped, and round 3 keeps only the
+move of ``input_last_reg``. It changed 54 cells: 15 moved, 6 clock buffers,
+8 hold buffers and 24 drivers resized.
+
+3. Stuck-at coverage
+====================
+
+``make check-stuck-at`` on the round 1 netlist failed with 181 model
+mismatches, faults that z3 found a pattern for and the simulator did not
+detect. All sat on the pins of the new read data muxes, where the case-held
+``test_mode`` masks the macro's X in the good frame and the fault removes the
+mask. The query took the X flags of the good frame for the faulty one, so
+the faulty frame saw a 0 where it held an X. ``scripts/stuck_at.py`` now
+traces X through the fault's cone on its own. The bad case is unchanged (43%,
+13 and 44 in its classes), and the slice's figures equal run 019's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rce_slice (run 019)
+     - rce, run 019
+     - rce, run 021
+   * - faults, without the clock network
+     - 357,318
+     - 179,448
+     - 197,352
+   * - untestable in capture, macro or non-scan X
+     - 9,616
+     - 48,939
+     - 4,370
+   * - untestable in capture, case analysis
+     - 8
+     - 58
+     - 3,892
+   * - aborted, mismatches
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - test coverage
+     - 97.30%
+     - 72.57%
+     - 95.80%
+
+The new case-analysis class holds the macro side of the read data muxes
+and the test point gates' enables, which ``test_mode`` holds in capture. The
+top took 118 s at 4 jobs and the slice 477 s.
+
+4. Hold buffers
+===============
+
+The top holds 7,019 hold buffers (``hold<N>``, counted in ``final.v``)
+against 7,807 in release 1.2, with 8 more from the fixes. Each was traced
+through the cells that follow it to the first register, macro or slice pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First register or macro pin
+     - Run 018
+     - Run 021
+   * - staging macros' write data
+     - 2,552
+     - 1,038
+   * - test point registers (D)
+     - 0
+     - 873
+   * - NoC input registers (D)
+     - 2,000
+     - 2,222
+   * - scan inputs (SI)
+     - 946
+     - 1,138
+   * - ``u_addrgen`` registers (D)
+     - 1,223
+     - 909
+   * - other registers, macro and slice pins
+     - 1,086
+     - 839
+
+The staging write data nets reach the macro and its test point register,
+so their buffers now end at either. Together they fell by 641.

@@ -26,10 +26,19 @@ it. The base levels' netlists, DEF and views equal those of release 1.1
 Release 1.1 (tag `v1.1`, run 016) signed off the base levels alone, and
 release 1.0 (tag `v1.0`, run 012) was not signed off at the top.
 
+Since release 1.2 the top holds a test point register at each of its nine
+macros, so that scan capture sees through them (rce Specification, section
+7.4), and its fixes after routing are found by rule. Main is built from
+that design. Its first build (run 021) rebuilt the top from synthesis with
+the released slice, and raised the top's stuck-at test coverage from 72.57%
+to 95.80%. Release 1.2 remains the signed-off release until a clean build of
+this design signs off at every level.
+
 **RTL freeze** was declared at commit `5b131a2`. Since then the RTL changed
 for the reasons in the commits that changed it: the update FIFO (`7c9aa0c`,
-`27443b4`), and the SRAM wrappers' own BIST control registers and
-scan-shift enable gating (`ebad694`).
+`27443b4`), the SRAM wrappers' own BIST control registers and
+scan-shift enable gating (`ebad694`), and the top's macro test points
+(`1903e52`).
 
 ## Targets
 
@@ -227,8 +236,10 @@ The checks are listed in the following table, with their last results.
 
 `make check-stuck-at` measures the single stuck-at coverage of both final
 netlists in capture, with random patterns and z3 for the faults left
-(`scripts/stuck_at.py`), and fails under 95% test coverage. It is not part
-of `make own-checks` and fails at the top (run 019 record).
+(`scripts/stuck_at.py`), and fails under 95% test coverage at either level.
+It is part of `make own-checks` and `make own-checks-maxnum`. On the first
+build with test points it gives 97.30% at the slice and 95.80% at the top
+(run 021 record, section 3). Transition-fault coverage is not measured.
 
 `make own-checks-maxnum` runs the same checks on the ECO's netlists and
 reports, and every one passes there too (run 018 record, section 2).
