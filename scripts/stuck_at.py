@@ -496,6 +496,9 @@ class Model:
         self.captures = set()
         self.port_inputs = {}
         self.port_outputs = {}
+        self.flops = []             # (state, capture or None, clock port)
+        self.renewed = {}           # node -> kind of its fresh copy after a pulse
+        self.box_observe = []       # (node, clock ports of the box)
         self.functions = Functions()
 
     def node(self, kind, label, function=-1, fanin=()):
@@ -507,7 +510,7 @@ class Model:
 
 
 class Fault:
-    __slots__ = ("cell", "pin", "stuck", "stem", "net", "branches", "status", "clock", "shift")
+    __slots__ = ("cell", "pin", "stuck", "stem", "net", "branches", "status", "clock", "shift", "launch")
 
     def __init__(self, cell, pin, stuck):
         self.cell = cell
@@ -519,6 +522,7 @@ class Fault:
         self.status = None
         self.clock = False
         self.shift = False
+        self.launch = -1
 
 
 def build_model(netlist, cells, physical, clocks, cases, black_boxes):
@@ -593,10 +597,12 @@ def build_model(netlist, cells, physical, clocks, cases, black_boxes):
     clock_nets = set()
     clock_cells = set()
     gating = {}           # clock net -> list of gating instance indices on its path
+    root = {}             # clock net -> clock port
     pending = []
     for bit in clocks:
         clock_nets.add(bit)
         gating[bit] = []
+        root[bit] = bit
         pending.append(bit)
     while pending:
         net = pending.pop()
@@ -615,6 +621,7 @@ def build_model(netlist, cells, physical, clocks, cases, black_boxes):
                             if out not in clock_nets:
                                 clock_nets.add(out)
                                 gating[out] = gating[net]
+                                root[out] = root[net]
                                 pending.append(out)
             elif kind == "gate":
                 if pin != cell.gate_pins["clock"]:
@@ -625,6 +632,7 @@ def build_model(netlist, cells, physical, clocks, cases, black_boxes):
                         for out in pins[output]:
                             clock_nets.add(out)
                             gating[out] = gating[net] + [index]
+                            root[out] = root[net]
                             pending.append(out)
             elif pin not in cell.clock_pins:
                 raise ModelError(f"clock net {net} reaches the data pin {pin} of {name} ({type_name})")
@@ -697,6 +705,7 @@ def build_model(netlist, cells, physical, clocks, cases, black_boxes):
                         registered = bit in box.registered
                         net_node[net] = model.node("I" if registered else "X",
                                                    f"{name}/{bit} (black box{'' if registered else ', not registered'})")
+                        model.renewed[net_node[net]] = "box"
             continue
         cell = cells[type_name]
         if kind == "macro":
@@ -704,6 +713,7 @@ def build_model(netlist, cells, physical, clocks, cases, black_boxes):
                 if pin in cell.outputs:
                     for position, net in enumerate(bits):
                         net_node[net] = model.node("X", f"{name}/{pin}[{position}] (macro)")
+                        model.renewed[net_node[net]] = "X"
             continue
         if kind == "gate":
             continue
@@ -812,6 +822,7 @@ def build_model(netlist, cells, physical, clocks, cases, black_boxes):
             for pin in cell.inputs:
                 if pin in pins and pin not in cell.clock_pins:
                     model.sinks_x.add(net_of(pins[pin][0]))
+            model.flops.append((state[index], None, root[clock_net]))
             continue
         if cell.asynchronous:
             raise ModelError(f"scan flop {name} ({type_name}) has asynchronous pins, which have no model")
@@ -830,6 +841,7 @@ def build_model(netlist, cells, physical, clocks, cases, black_boxes):
         node = model.node("G", f"{name} capture", functions.from_callable(len(fanin), capture), fanin)
         model.observe.append(node)
         model.captures.add(node)
+        model.flops.append((state[index], node, root[clock_net]))
         for position, pin in enumerate(data_pins):
             pin_users.setdefault((index, pin), []).append((node, position))
 
@@ -840,6 +852,7 @@ def build_model(netlist, cells, physical, clocks, cases, black_boxes):
     for index, (type_name, name, pins, kind) in enumerate(instances):
         if kind == "box":
             box = black_boxes[type_name]
+            box_clocks = {root[net] for pin, bits in pins.items() for net in bits if net in clock_nets}
             for pin, bits in pins.items():
                 if box.directions[pin] == "input":
                     for position, net in enumerate(bits):
@@ -847,6 +860,7 @@ def build_model(netlist, cells, physical, clocks, cases, black_boxes):
                             continue
                         if box.bit(pin, position, len(bits)) in box.captured:
                             model.observe.append(net_of(net))
+                            model.box_observe.append((net_of(net), box_clocks))
                         else:
                             model.sinks_x.add(net_of(net))
         elif kind == "macro":
@@ -1100,7 +1114,11 @@ def write_circuit(model, targets, path):
     lines.append("O " + " ".join(str(node) for node in model.observe))
     for fault in targets:
         pairs = " ".join(f"{node} {position}" for node, position in fault.branches)
-        lines.append(f"T {fault.stuck} {fault.stem if fault.stem >= 0 else -1} {len(fault.branches)} {pairs}".rstrip())
+        stem = fault.stem if fault.stem >= 0 else -1
+        if fault.launch >= 0:
+            lines.append(f"L {fault.stuck} {stem} {fault.launch} {len(fault.branches)} {pairs}".rstrip())
+        else:
+            lines.append(f"T {fault.stuck} {stem} {len(fault.branches)} {pairs}".rstrip())
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -1181,6 +1199,8 @@ class Query:
         pending = list(cone)
         if fault.stem < 0:
             pending.append(fault.net)
+        if fault.launch >= 0:
+            pending.append(fault.launch)
         while pending:
             node = pending.pop()
             if node in support:
@@ -1284,6 +1304,8 @@ class Query:
             return None
         lines.append(f"(assert (or {' '.join(differences)}))" if len(differences) > 1
                      else f"(assert {differences[0]})")
+        if fault.launch >= 0:
+            lines.append(f"(assert {self.literal('g', fault.launch, fault.stuck)})")
         lines.append("(check-sat)")
         if self.inputs and self.mode == "ternary":
             lines.append(f"(get-value ({' '.join(f'g{node}' for node in self.inputs)}))")
@@ -1314,11 +1336,366 @@ def solve(text, timeout):
 
 
 # =============================================================================
+# Transition faults
+# =============================================================================
+
+TRANSITION_CLASSES = [
+    ("detected_random", "DT", "random patterns"),
+    ("detected_sat",    "DT", "solver patterns"),
+    ("detected_chain",  "DT", "chain test, implied"),
+    ("tied",            "UD", "tied or blocked by a tie cell"),
+    ("unused",          "UD", "no path to an observe point"),
+    ("redundant",       "UD", "redundant at stuck-at, solver proof"),
+    ("case",            "AU", "held or blocked by case analysis"),
+    ("macro_x",         "AU", "macro, non-scan or black box X"),
+    ("no_launch",       "AU", "no transition between the frames"),
+    ("no_capture",      "AU", "seen only at outputs or held flops"),
+    ("proved",          "AU", "untestable in two frames, solver"),
+    ("aborted",         "AB", "solver time limit"),
+    ("unresolved",      "AB", "left without a solver query"),
+]
+
+
+def unroll(model, order, pulsed, box_launch):
+    """Launch and capture frames of one launch-on-capture test. The first
+    frame keeps the node numbers of the capture model. The second frame
+    takes the captures of the first wherever a pulsed flop sits, and shares
+    every node whose inputs do not change between the pulses."""
+    loc = Model()
+    loc.kind = list(model.kind)
+    loc.function = list(model.function)
+    loc.fanin = [list(fanin) for fanin in model.fanin]
+    loc.label = list(model.label)
+    loc.functions = model.functions
+    loc.case_nodes = set(model.case_nodes)
+
+    # Flop states and macro outputs after the launch pulse
+    second = {}
+    for state, capture, clock in model.flops:
+        if clock not in pulsed:
+            second[state] = state
+        elif capture is not None:
+            second[state] = capture
+        else:
+            second[state] = loc.node("X", f"{model.label[state]} after the launch")
+    for node, renewal in model.renewed.items():
+        kind = "I" if renewal == "box" and model.kind[node] == "I" and box_launch == "free" else "X"
+        second[node] = loc.node(kind, f"{model.label[node]} after the launch")
+
+    # Capture frame
+    for node in order:
+        if node in second:
+            continue
+        if model.kind[node] != "G":
+            second[node] = node
+            continue
+        fanin = [second[source] for source in model.fanin[node]]
+        if fanin == model.fanin[node]:
+            second[node] = node
+        else:
+            second[node] = loc.node("G", f"{model.label[node]} (capture frame)", model.function[node], fanin)
+
+    observe = [second[capture] for _, capture, clock in model.flops if capture is not None and clock in pulsed]
+    observe += [second[node] for node, clocks in model.box_observe if clocks and clocks <= pulsed]
+    loc.observe = sorted(set(observe))
+    loc.sinks_x = {second[node] for node in model.sinks_x}
+    loc.captures = {second[capture] for _, capture, clock in model.flops if capture is not None and clock in pulsed}
+    return loc, second
+
+
+def reaches_observe(model, fault, observed, value):
+    if fault.stem >= 0:
+        return fault.stem in observed
+    return any(node in observed and (value is None or sensitive(model, node, position, value))
+               for node, position in fault.branches)
+
+
+def transition_faults(model, loc, second, faults, held, free, held2, free2):
+    """Slow-to-rise (stuck 0) and slow-to-fall (stuck 1) faults at the pins of
+    the stuck-at faults. A pin untestable at stuck-at in the capture frame
+    keeps that class. The others are classed by the two frames: the launch
+    value, a second frame that cannot differ from the first, and the paths
+    to the flops pulsed in the capture."""
+    observed = {"held": reach_back(loc, loc.observe, held2), "free": reach_back(loc, loc.observe, free2),
+                "any": reach_back(loc, loc.observe, None)}
+    values = {"held": held2, "free": free2, "any": None}
+    x_reach = reach_back(loc, loc.sinks_x, None)
+    transitions = []
+    origins = []
+    for fault in faults:
+        if fault.clock:
+            continue
+        transition = Fault(fault.cell, fault.pin, fault.stuck)
+        transition.stem = second[fault.stem] if fault.stem >= 0 else -1
+        transition.branches = [(second[node], position) for node, position in fault.branches]
+        transition.net = second[fault.net]
+        transition.launch = fault.net
+        transition.shift = fault.shift
+        transitions.append(transition)
+        origins.append(fault)
+        if fault.status in ("tied", "unused", "case", "macro_x", "detected_chain"):
+            transition.status = fault.status
+            continue
+
+        def reaches(name):
+            return reaches_observe(loc, transition, observed[name], values[name])
+
+        if free[fault.net] == 1 - fault.stuck:
+            transition.status = "tied"
+        elif held[fault.net] == 1 - fault.stuck:
+            transition.status = "case"
+        elif transition.net == fault.net or free2[transition.net] == fault.stuck:
+            transition.status = "no_launch"
+        elif held2[transition.net] == fault.stuck:
+            transition.status = "case"
+        elif not reaches("held"):
+            if reaches("free"):
+                transition.status = "case"
+            elif not reaches("any") and transition.net in x_reach:
+                transition.status = "macro_x"
+            else:
+                transition.status = "no_capture"
+        if transition.status in ("case", "macro_x", "no_launch", "no_capture") and transition.shift:
+            transition.status = "detected_chain"
+    return transitions, origins
+
+
+def run_transition(arguments, model, order, level, fanout, faults, held, free, clocks, start):
+    build = Path(arguments.build)
+    pulsed = set(arguments.pulse)
+    unknown = pulsed - clocks
+    if unknown:
+        raise ModelError(f"pulsed clocks {', '.join(sorted(unknown))} are not in the constraints")
+    loc, second = unroll(model, order, pulsed, arguments.box_launch)
+    order2, level2, fanout2 = levelize(loc)
+    held2 = constants(loc, order2, True)
+    free2 = constants(loc, order2, False)
+    targets, origins = transition_faults(model, loc, second, faults, held, free, held2, free2)
+    clock_faults = len(faults) - len(targets)
+    held_clocks = sorted(clocks - pulsed)
+    scan_flops = [clock for _, capture, clock in model.flops if capture is not None]
+    print(f"transition: launch on capture, {' '.join(sorted(pulsed))} pulsed twice, "
+          f"{' '.join(held_clocks) or 'no clock'} held, {len(model.kind)} nodes a frame, "
+          f"{len(loc.kind) - len(model.kind)} more in the capture frame")
+    print(f"transition: {sum(1 for clock in scan_flops if clock in pulsed)} scan flops pulsed, "
+          f"{sum(1 for clock in scan_flops if clock not in pulsed)} held, {len(loc.observe)} observe points, "
+          f"outputs not strobed, black box outputs {arguments.box_launch} after the launch")
+    print(f"transition: {len(targets)} faults, {sum(1 for fault in targets if fault.status)} classed by structure")
+
+    # Random patterns over every fault, as in the stuck-at check
+    binary = build_simulator(build)
+    circuit = build / "circuit.txt"
+    write_circuit(loc, targets, circuit)
+    simulator = Simulator(binary, circuit, arguments.patterns, arguments.seed, arguments.idle)
+    random_start = time.time()
+    patterns, kept, status = simulator.random()
+    mismatches = []
+    for fault, mark in zip(targets, status):
+        if mark == "1":
+            if fault.status is None:
+                fault.status = "detected_random"
+            else:
+                mismatches.append(fault)
+    remaining = [index for index, fault in enumerate(targets) if fault.status is None]
+    random_time = time.time() - random_start
+    print(f"transition: {patterns} random patterns, {kept} kept, "
+          f"{sum(1 for fault in targets if fault.status == 'detected_random')} faults detected, "
+          f"{len(remaining)} left, {random_time:.0f} s", flush=True)
+
+    # Stuck-at queries in one capture frame for the faults that an X can
+    # reach, then two-frame queries within the time budget. The one-frame
+    # queries are small and settle the cones behind the macros, which would
+    # otherwise take two two-frame queries each.
+    solver_start = time.time()
+    solver_patterns = 0
+    queries = 0
+    frame_queries = 0
+    queue = [] if arguments.no_solver else list(remaining)
+    if queue:
+        xflag = maybe_x(model, order, held)
+        observable = reach_back(model, model.observe, None)
+        observed = set(model.observe)
+        xflag2 = maybe_x(loc, order2, held2)
+        observable2 = reach_back(loc, loc.observe, None)
+        observed2 = set(loc.observe)
+        batch_file = build / "solver_patterns.txt"
+        last_print = 0.0
+
+        def ask_frame(index, mode):
+            query = Query(model, fanout, level, observed, origins[index], xflag, observable, mode)
+            return solve(query.text(), arguments.timeout)
+
+        def ask(index, mode):
+            query = Query(loc, fanout2, level2, observed2, targets[index], xflag2, observable2, mode)
+            return solve(query.text(), arguments.timeout)
+
+        # Cause of a ternary proof: an X source, the case analysis, or
+        # neither (last)
+        def causes(pool, proofs, asker, last):
+            nonlocal queries
+            for mode, cause in (("free_x", "macro_x"), ("free_case", "case")):
+                if not proofs:
+                    break
+                answers = list(pool.map(lambda index: asker(index, mode), proofs))
+                queries += len(proofs)
+                still = []
+                for index, (verdict, _) in zip(proofs, answers):
+                    if verdict == "sat":
+                        fault = targets[index]
+                        fault.status = "detected_chain" if fault.shift else cause
+                    elif verdict == "unsat":
+                        still.append(index)
+                    else:
+                        targets[index].status = "aborted"
+                proofs = still
+            for index in proofs:
+                targets[index].status = last
+
+        behind_x = [index for index in queue if xflag[origins[index].net]]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            for first in range(0, len(behind_x), 16 * arguments.batch):
+                batch = behind_x[first:first + 16 * arguments.batch]
+                results = list(pool.map(lambda index: ask_frame(index, "ternary"), batch))
+                queries += len(batch)
+                causes(pool, [index for index, (verdict, _) in zip(batch, results) if verdict == "unsat"],
+                       ask_frame, "redundant")
+                if time.time() - last_print > 60:
+                    last_print = time.time()
+                    print(f"transition: stuck-at queries on {first + len(batch)} of {len(behind_x)} faults, "
+                          f"{sum(1 for index in behind_x if targets[index].status)} untestable, "
+                          f"{time.time() - solver_start:.0f} s", flush=True)
+            queue = [index for index in queue if targets[index].status is None]
+            frame_queries = queries
+            print(f"transition: stuck-at queries done, {len(queue)} faults for two frames, "
+                  f"{time.time() - solver_start:.0f} s", flush=True)
+
+            frames_start = time.time()
+            while queue and (not arguments.budget or time.time() - frames_start < arguments.budget):
+                batch = []
+                while queue and len(batch) < arguments.batch:
+                    index = queue.pop(0)
+                    if targets[index].status is None:
+                        batch.append(index)
+                if not batch:
+                    break
+                results = list(pool.map(lambda index: ask(index, "ternary"), batch))
+                queries += len(batch)
+                found = []
+                proofs = []
+                for index, (verdict, values) in zip(batch, results):
+                    if verdict == "sat":
+                        found.append((index, values))
+                    elif verdict == "unsat":
+                        proofs.append(index)
+                    else:
+                        targets[index].status = "aborted"
+                causes(pool, proofs, ask, "proved")
+
+                if found:
+                    with batch_file.open("w") as channel:
+                        for _, values in found:
+                            channel.write(" ".join(f"{node}:{int(bit)}" for node, bit in values.items()) + "\n")
+                    kept_now, detected = simulator.simulate(batch_file, len(found))
+                    solver_patterns += kept_now
+                    for index in detected:
+                        fault = targets[index]
+                        if fault.status is None or fault.status == "aborted":
+                            fault.status = "detected_sat"
+                        else:
+                            mismatches.append(fault)
+                    for index, _ in found:
+                        if targets[index].status is None:
+                            mismatches.append(targets[index])
+                            targets[index].status = "aborted"
+                if time.time() - last_print > 60 or not queue:
+                    last_print = time.time()
+                    done = sum(1 for index in remaining if targets[index].status is not None)
+                    print(f"transition: solver {queries} queries, {done} of {len(remaining)} faults resolved, "
+                          f"{time.time() - solver_start:.0f} s", flush=True)
+            queue = [index for index in queue if targets[index].status is None]
+    simulator.close()
+    solver_time = time.time() - solver_start
+    for fault in targets:
+        if fault.status is None:
+            fault.status = "unresolved"
+
+    # Report
+    counts = {name: 0 for name, _, _ in TRANSITION_CLASSES}
+    for fault in targets:
+        counts[fault.status] += 1
+    total = len(targets)
+    groups = {group: sum(counts[name] for name, member, _ in TRANSITION_CLASSES if member == group)
+              for group in ("DT", "UD", "AU", "AB")}
+    testable = total - groups["UD"]
+    fault_coverage = 100.0 * groups["DT"] / total if total else 0.0
+    test_coverage = 100.0 * groups["DT"] / testable if testable else 0.0
+    capture = groups["DT"] - counts["detected_chain"]
+    rest = total - groups["UD"] - groups["AU"]
+    rise = [fault for fault in targets if fault.stuck == 0]
+    fall = [fault for fault in targets if fault.stuck == 1]
+
+    def detected(group):
+        return sum(1 for fault in group if fault.status.startswith("detected"))
+
+    if arguments.no_solver:
+        patterns_note = "random only, faults left count as not detected"
+    elif queue:
+        patterns_note = f"solver budget of {arguments.budget:g} s spent, faults left count as not detected"
+    else:
+        patterns_note = "random and solver"
+    lines = [f"{'design':40s} {arguments.top}", f"{'netlist':40s} {arguments.netlist}",
+             f"{'test':40s} launch on capture, {' '.join(sorted(pulsed))} pulsed twice",
+             f"{'held in both frames':40s} {' '.join(held_clocks) or 'none'}, primary inputs",
+             f"{'observed':40s} scan flops pulsed, outputs not strobed",
+             f"{'patterns':40s} {patterns_note}",
+             f"{'faults, total':40s} {total:9d}",
+             f"{'  slow-to-rise':40s} {len(rise):9d}",
+             f"{'  slow-to-fall':40s} {len(fall):9d}"]
+    for group, title in (("DT", "detected"), ("UD", "untestable"), ("AU", "untestable in launch on capture"),
+                         ("AB", "not detected, not resolved")):
+        lines.append(f"{title:40s} {groups[group]:9d}")
+        for name, member, text in TRANSITION_CLASSES:
+            if member == group:
+                lines.append(f"  {text:38s} {counts[name]:9d}")
+    lines += [
+        f"{'clock network, not targeted':40s} {clock_faults:9d}",
+        f"{'random patterns kept':40s} {kept:9d} of {patterns}",
+        f"{'solver patterns kept':40s} {solver_patterns:9d}",
+        f"{'solver queries':40s} {queries:9d}",
+        f"{'  stuck-at, one frame':40s} {frame_queries:9d}",
+        f"{'  transition, two frames':40s} {queries - frame_queries:9d}",
+        f"{'model mismatches':40s} {len(mismatches):9d}",
+        f"{'fault coverage':40s} {fault_coverage:9.2f} %",
+        f"{'test coverage':40s} {test_coverage:9.2f} %",
+        f"{'  slow-to-rise':40s} {100.0 * detected(rise) / max(1, len(rise)):9.2f} % of the faults",
+        f"{'  slow-to-fall':40s} {100.0 * detected(fall) / max(1, len(fall)):9.2f} % of the faults",
+        f"{'test coverage, launch and capture only':40s} {100.0 * capture / testable if testable else 0.0:9.2f} %",
+        f"{'detected of the faults not untestable':40s} {100.0 * groups['DT'] / rest if rest else 0.0:9.2f} %",
+        f"{'run time':40s} {time.time() - start:9.0f} s (random {random_time:.0f} s, solver {solver_time:.0f} s)",
+    ]
+    text = "\n".join(lines)
+    print(text)
+    (build / "report.txt").write_text(text + "\n")
+    with (build / "faults.txt").open("w") as channel:
+        for fault in faults:
+            if fault.clock:
+                channel.write(f"{'clock':16s} {'str' if fault.stuck == 0 else 'stf'} {fault.cell}/{fault.pin}\n")
+        for fault in targets:
+            channel.write(f"{fault.status:16s} {'str' if fault.stuck == 0 else 'stf'} {fault.cell}/{fault.pin}\n")
+    for fault in mismatches[:20]:
+        print(f"FAIL  model mismatch on {'str' if fault.stuck == 0 else 'stf'} {fault.cell}/{fault.pin} ({fault.status})")
+    if mismatches:
+        raise ModelError(f"{len(mismatches)} faults classed one way by structure or solver and another by simulation")
+    return test_coverage
+
+
+# =============================================================================
 # Run
 # =============================================================================
 
 def run(arguments):
     start = time.time()
+    tag = "transition" if arguments.transition else "stuck_at"
     build = Path(arguments.build)
     build.mkdir(parents=True, exist_ok=True)
     for path in [arguments.netlist] + arguments.sdc + arguments.liberty + arguments.lef + \
@@ -1334,21 +1711,23 @@ def run(arguments):
     netlist = Netlist(arguments.netlist, arguments.top)
     model, faults, facts = build_model(netlist, cells, physical, clocks, cases, black_boxes)
     order, level, fanout = levelize(model)
-    print(f"stuck_at: {arguments.top} from {arguments.netlist}, read in {time.time() - start:.0f} s")
+    print(f"{tag}: {arguments.top} from {arguments.netlist}, read in {time.time() - start:.0f} s")
     kinds = ", ".join(f"{count} {kind}" for kind, count in sorted(facts["cells"].items()))
-    print(f"stuck_at: cells {kinds}, {facts['physical']} physical only")
-    print(f"stuck_at: {facts['scan_flops']} scan flops, {facts['non_scan_flops']} non-scan flops, "
+    print(f"{tag}: cells {kinds}, {facts['physical']} physical only")
+    print(f"{tag}: {facts['scan_flops']} scan flops, {facts['non_scan_flops']} non-scan flops, "
           f"{facts['x_sources']} X sources, {facts['undriven']} undriven nets, {len(model.observe)} observe points")
-    print(f"stuck_at: clocks {' '.join(sorted(clocks))}, {facts['clock_cells']} clock network cells, "
+    print(f"{tag}: clocks {' '.join(sorted(clocks))}, {facts['clock_cells']} clock network cells, "
           f"case analysis {' '.join(f'{target}={value}' for (_, target), value in sorted(cases.items()))}")
     for module, box in black_boxes.items():
-        print(f"stuck_at: black box {module}, {len(box.captured)} of {len(box.inputs)} input bits reach a scan flop "
+        print(f"{tag}: black box {module}, {len(box.captured)} of {len(box.inputs)} input bits reach a scan flop "
               f"(observed), {len(box.registered)} of {len(box.outputs)} output bits driven by a scan flop "
               f"through buffers (controlled), the others unobserved or X")
 
     held = constants(model, order, True)
     free = constants(model, order, False)
     classify_structure(model, faults, held, free)
+    if arguments.transition:
+        return run_transition(arguments, model, order, level, fanout, faults, held, free, clocks, start)
     targets = [fault for fault in faults if not fault.clock]
     clock_faults = len(faults) - len(targets)
     print(f"stuck_at: {len(faults)} faults, {clock_faults} on the clock network, "
@@ -1515,7 +1894,7 @@ def main():
     parser.add_argument("--black-box", nargs=3, action="append", default=[], metavar=("MODULE", "NETLIST", "SDC"),
                         help="module kept as a black box, its own netlist and constraints")
     parser.add_argument("--build", required=True)
-    parser.add_argument("--min-test-coverage", type=float, required=True, help="percent")
+    parser.add_argument("--min-test-coverage", type=float, help="percent, required for stuck-at")
     parser.add_argument("--patterns", type=int, default=32768, help="random patterns at most")
     parser.add_argument("--idle", type=int, default=4096, help="random patterns without a detection to stop")
     parser.add_argument("--seed", type=int, default=1)
@@ -1524,18 +1903,30 @@ def main():
     parser.add_argument("--batch", type=int, default=16)
     parser.add_argument("--no-solver", action="store_true")
     parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--transition", action="store_true",
+                        help="transition faults, launch on capture, instead of stuck-at")
+    parser.add_argument("--pulse", nargs="+", default=["clk_core"], help="clocks pulsed at launch and capture")
+    parser.add_argument("--box-launch", choices=("free", "x"), default="free",
+                        help="registered black box outputs after the launch pulse")
+    parser.add_argument("--budget", type=float, default=0.0, help="seconds of solver time, 0 for no limit")
     arguments = parser.parse_args()
+    if arguments.min_test_coverage is None and not arguments.transition:
+        parser.error("the stuck-at check needs --min-test-coverage")
 
+    tag = "transition" if arguments.transition else "stuck_at"
     try:
         coverage = run(arguments)
     except (ModelError, OSError) as error:
         print(f"FAIL  {error}")
-        print("stuck_at: FAIL")
+        print(f"{tag}: FAIL")
         return 1
+    if arguments.min_test_coverage is None:
+        print(f"{tag}: DONE, test coverage {coverage:.2f} %, no bar")
+        return 0
     if coverage < arguments.min_test_coverage:
-        print(f"stuck_at: FAIL, test coverage {coverage:.2f} % under {arguments.min_test_coverage:g} %")
+        print(f"{tag}: FAIL, test coverage {coverage:.2f} % under {arguments.min_test_coverage:g} %")
         return 1
-    print(f"stuck_at: PASS, test coverage {coverage:.2f} % at or above {arguments.min_test_coverage:g} %")
+    print(f"{tag}: PASS, test coverage {coverage:.2f} % at or above {arguments.min_test_coverage:g} %")
     return 0
 
 

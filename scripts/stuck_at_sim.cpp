@@ -36,6 +36,7 @@ struct Function {
 struct Fault {
     int stuck;
     int stem;
+    int launch = -1;
     vector<std::pair<int, int>> branches;
     bool detected = false;
 };
@@ -123,8 +124,10 @@ static Circuit read_circuit(const string &path) {
     for (int index = 0; index < faults; ++index) {
         Fault fault;
         int count;
-        in >> word >> fault.stuck >> fault.stem >> count;
-        if (word != "T") fail("bad fault line");
+        in >> word >> fault.stuck >> fault.stem;
+        if (word == "L") in >> fault.launch;
+        else if (word != "T") fail("bad fault line");
+        in >> count;
         fault.branches.resize(count);
         for (auto &branch : fault.branches) in >> branch.first >> branch.second;
         circuit.faults.push_back(fault);
@@ -248,9 +251,22 @@ struct Simulator {
         return true;
     }
 
-    // Detection words of one fault against the current good values
-    void fault(const Fault &fault, const Word *valid, Word *detect) {
+    // Detection words of one fault against the current good values. A
+    // transition fault counts only in the patterns whose launch node holds
+    // the stuck value before the capture frame.
+    void fault(const Fault &fault, const Word *patterns, Word *detect) {
         for (int w = 0; w < WORDS; ++w) detect[w] = 0;
+        Word valid[WORDS];
+        bool active = false;
+        for (int w = 0; w < WORDS; ++w) {
+            valid[w] = patterns[w];
+            if (fault.launch >= 0) {
+                size_t base = size_t(fault.launch) * WORDS + w;
+                valid[w] &= fault.stuck ? good_one[base] : good_zero[base];
+            }
+            active |= valid[w] != 0;
+        }
+        if (!active) return;
         Word forced_one[WORDS], forced_zero[WORDS];
         if (fault.stem >= 0) {
             for (int w = 0; w < WORDS; ++w) {
