@@ -1530,7 +1530,8 @@ def run_transition(arguments, model, order, level, fanout, faults, held, free, c
             return solve(query.text(), arguments.timeout)
 
         # Cause of a ternary proof: an X source, the case analysis, or
-        # neither (last)
+        # neither (last). A two-frame proof is redundant when the pin's
+        # stuck-at is redundant in one frame too.
         def causes(pool, proofs, asker, last):
             nonlocal queries
             for mode, cause in (("free_x", "macro_x"), ("free_case", "case")):
@@ -1548,6 +1549,12 @@ def run_transition(arguments, model, order, level, fanout, faults, held, free, c
                     else:
                         targets[index].status = "aborted"
                 proofs = still
+            if last == "proved" and proofs:
+                answers = list(pool.map(lambda index: ask_frame(index, "free_case"), proofs))
+                queries += len(proofs)
+                for index, (verdict, _) in zip(proofs, answers):
+                    targets[index].status = "redundant" if verdict == "unsat" else last
+                return
             for index in proofs:
                 targets[index].status = last
 
@@ -1662,8 +1669,8 @@ def run_transition(arguments, model, order, level, fanout, faults, held, free, c
         f"{'random patterns kept':40s} {kept:9d} of {patterns}",
         f"{'solver patterns kept':40s} {solver_patterns:9d}",
         f"{'solver queries':40s} {queries:9d}",
-        f"{'  stuck-at, one frame':40s} {frame_queries:9d}",
-        f"{'  transition, two frames':40s} {queries - frame_queries:9d}",
+        f"{'  one-frame stage':40s} {frame_queries:9d}",
+        f"{'  two-frame stage':40s} {queries - frame_queries:9d}",
         f"{'model mismatches':40s} {len(mismatches):9d}",
         f"{'fault coverage':40s} {fault_coverage:9.2f} %",
         f"{'test coverage':40s} {test_coverage:9.2f} %",
