@@ -357,7 +357,7 @@ include flow/checks_sim.mk flow/checks_timing.mk flow/checks_atpg.mk
 # failed.
 OWN_CHECKS := four-state scan-shift checks-timing check-shift-exception check-floorplan-slice check-floorplan-top
 OWN_CHECKS_BAD := four-state-bad scan-shift-bad checks-timing-bad check-floorplan-bad check-shift-exception-bad \
-  check-stuck-at-bad
+  check-stuck-at-bad check-transition-bad
 
 OWN_SLICE_FINAL ?= $(BUILD)/rce_slice/final.v
 OWN_TOP_FINAL   ?= $(BUILD)/rce/final.v
