@@ -1321,7 +1321,7 @@ class Query:
         lines.append(f"(assert (or {' '.join(differences)}))" if len(differences) > 1
                      else f"(assert {differences[0]})")
         if fault.launch >= 0:
-            lines.append(f"(assert {self.literal('g', fault.launch, fault.stuck)})")
+            lines.append(f"(assert {self.literal('g', fault.launch, fault.stuck, self.dual(fault.launch))})")
         lines.append("(check-sat)")
         if self.inputs and self.mode == "ternary":
             lines.append(f"(get-value ({' '.join(f'g{node}' for node in self.inputs)}))")

@@ -1,9 +1,9 @@
 .. =============================================================================
-.. 021_transition.rst       Transition coverage of release 1.2, launch on capture
+.. 022_transition.rst       Transition coverage of release 1.2, launch on capture
 .. =============================================================================
 
 =================================================
-Run 021: Transition Coverage, Launch on Capture
+Run 022: Transition Coverage, Launch on Capture
 =================================================
 
 1. Run
