@@ -131,7 +131,13 @@ traces X through the fault's cone on its own. The bad case is unchanged (43%,
 
 The new case-analysis class holds the macro side of the read data muxes
 and the test point gates' enables, which ``test_mode`` holds in capture. The
-top took 118 s at 4 jobs and the slice 477 s.
+top took 118 s at 4 jobs and the slice 477 s. On the round 3 netlist the top
+gives the same 95.80% (205 s).
+
+The transition figure of run 022 (``make check-transition``, launch on
+capture, no bar) gives 70.61% test coverage on the round 3 top netlist
+(1,093 s at 4 jobs, 6,889 faults left without a query at the solver's
+budget and counted as not detected), against 47.78% on release 1.2's.
 
 4. Hold buffers
 ===============
@@ -167,3 +173,82 @@ through the cells that follow it to the first register, macro or slice pin.
 
 The staging write data nets reach the macro and its test point register,
 so their buffers now end at either. Together they fell by 641.
+
+5. Sign-off
+===========
+
+``signoff run signoff/rce.toml --record`` and ``signoff run
+signoff/rce_maxnum.toml --record`` ran on the round 3 database, each at 6 and
+5 jobs beside the other, and renewed both levels' rows of
+``runs/signoff.csv``, since the cell count, area and slack moved by more than
+the record check's 2%. The slice's sign-off report was copied from release
+1.2's build, because the slice is unchanged.
+
+::
+
+    FAIL  clocks   50 of 55 items passed
+          fail slew/func/TT: 81.329 ps (at most 60), _28200_/CLK; 17 of 4613 pins over
+    FAIL  levels   0 of 1 items passed
+          fail rce_slice: build/signoff/rce_slice/report.json says PASS, but changed since:
+          rtl/rce_sram_1rw_64x256.sv, rtl/rce_descq.sv, rtl/rce_stage.sv, rtl/rce.sv
+    SIGNOFF FAIL rce (not signed off): 27 passed; failed: clocks, levels
+
+The slice's bench runs in the top's testbench and reads the top's RTL, so
+the levels check asks for the slice's sign-off to be run again after the
+top's RTL changed. A clean ``make signoff`` runs it in the same build. The
+clock pin slew was fixed in release 1.2 by named buffers in front of far
+register groups on long leaf nets, which have no rule yet. The ECO top shows
+the same 17 pins. Every other check passed at both top levels, gate-level
+BIST with the nine injected faults included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top)
+     - Release 1.2 (run 018)
+     - Run 021
+   * - setup at SS
+     - +10.3 ps
+     - +32.8 ps (``scan_in[4]`` to slice 0)
+   * - hold at FF
+     - +3.0 ps
+     - +5.6 ps (a distributor scan input)
+   * - signal slew at SS
+     - 0.3199 ns
+     - 0.2913 ns (limit 0.32)
+   * - clock pin slew at TT
+     - 45.3 ps
+     - 81.3 ps, 17 pins over 60 (fail)
+   * - port skew, ``clk_core`` at SS
+     - 28.5 ps at FF
+     - 45.6 ps (limit 55.6)
+   * - port clock, flat (own check)
+     - -27.6 ps, +27.1 ps
+     - L2 -22.8 ps, NoC +64.5 ps at SS (fail)
+   * - IR drop VDD, VSS
+     - 1.70%, 1.64%
+     - 1.69%, 1.64%
+   * - power (workload, TT)
+     - 293.3 mW
+     - 294.0 mW (estimate)
+   * - logic cells, hold buffers
+     - 17,910, 7,807
+     - 20,655, 7,019
+   * - mutants, coverage
+     - 30 and 20, 99.8%
+     - 30 and 20, 99.8%
+
+The project's flat port clock check passes at the four L2 ports after the
+slice clock buffers (worst -22.8 ps at SS) and fails at the NoC port, whose
+column registers come 100 ps below their gates and 45 to 65 ps after the
+flat mean. Sign-off's own port skew passes there (45.6 ps of 55.6).
+
+6. Not done
+===========
+
+The release build of this design was not run, so release 1.3 is open. Of
+the own checks, only the stuck-at and port clock checks ran on the round 3
+netlist. Flat timing ran on the round 1 netlist, and four-state, scan shift
+and the ECO's own checks did not run. The signed-off
+pictures are still those of release 1.2. The three misses above stand in
+``signoff/pending``.

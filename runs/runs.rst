@@ -392,6 +392,16 @@ stopped before global routing.
      - 0
      - 31,561
      - 91,291 (die)
+   * - 021
+     - rce
+     - test points, first build (FAIL: clock pin slew, levels)
+     - +32.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 34,066
+     - 91,291 (die)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
@@ -401,8 +411,9 @@ The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``014_staging_gaps.rst``, ``015_port_clocks.rst``,
 ``016_release_1_1.rst``, ``017_eco_maxnum.rst``,
 ``018_release_1_2.rst``, ``019_stuck_at.rst`` (a measurement of the
-run 016 netlists) and ``020_top_mutants_seed7.rst`` (a bench change), the
-last two with no row in the table.
+run 016 netlists), ``020_top_mutants_seed7.rst`` (a bench change),
+``021_test_points.rst`` and ``022_transition.rst`` (a measurement), runs
+019, 020 and 022 with no row in the table.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
 ``rce_place.png``, the routed pictures are ``rce_final.png`` (run 016, the
 same database as run 018) and ``rce_slice_final.png`` (run 012, the same

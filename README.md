@@ -10,7 +10,7 @@ the read-modify-write with a 16-entry in-flight table, a line buffer of four
 macros and eight ALU lanes. The block is built in ASAP7 at 900 MHz with 25
 SRAM macros, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/rce_final.png" alt="Routed top level, run 018" width="480">
+<img src="runs/rce_final.png" alt="Routed top level, run 021" width="480">
 
 Release 1.2 (tag `v1.2`) is signed off at all four levels: the slice and
 the top, and both levels of ECO maxnum, which changes the max reduction to
@@ -31,8 +31,12 @@ macros, so that scan capture sees through them (rce Specification, section
 7.4), and its fixes after routing are found by rule. Main is built from
 that design. Its first build (run 021) rebuilt the top from synthesis with
 the released slice, and raised the top's stuck-at test coverage from 72.57%
-to 95.80%. Release 1.2 remains the signed-off release until a clean build of
-this design signs off at every level.
+to 95.80%. Its sign-off passed every check of the top but the clock pin
+slew (17 pins up to 81.3 ps at TT, against 60 ps) and the levels check,
+which wants the slice's sign-off run again after the top's RTL changed. The
+slew and the project's port clock check at the NoC port stand in
+`signoff/pending`. Release 1.2 remains the signed-off release until a clean
+build of this design signs off at every level.
 
 **RTL freeze** was declared at commit `5b131a2`. Since then the RTL changed
 for the reasons in the commits that changed it: the update FIFO (`7c9aa0c`,
@@ -77,35 +81,43 @@ sign-off, which release 1.0 left open. Run 014 closed the top's timing, IR
 drop and electrical checks, and run 015 the port register clocks; their
 records give the causes and fixes.
 
-Nothing is in the pending list. The listed weaknesses, with the figures of
-run 018 (equal to those of run 016 at the base levels):
+The pending list holds the two misses of run 021, the first build with
+test points: the top's clock pin slew at TT (also at the ECO top, whose
+layout is the top's) and the project's port clock check at the NoC port
+(+64.5 ps at SS against 30 ps), whose column registers come 100 ps below
+their clock gates. The listed weaknesses, with the figures of run 018
+(equal to those of run 016 at the base levels) unless run 021 is named:
 
-- The top's hold margin at FF is 3.0 ps (`u_stage.last_mark[6]_reg/SI`).
+- The top's hold margin at FF is 3.0 ps (`u_stage.last_mark[6]_reg/SI`);
+  in run 021, 5.6 ps.
 - The top's worst signal slew (`wire3860/A`, 0.3199 ns at SS) lies 0.1 ps
-  inside the limit.
+  inside the limit; in run 021, 0.2913 ns.
 - The port clock check holds 2.4 ps of margin at slice 1's L2 port
   registers (-27.6 ps at SS) and 2.9 ps at the NoC register
-  `input_last_reg` (+27.1 ps at FF).
+  `input_last_reg` (+27.1 ps at FF). In run 021 the L2 ports hold 7.2 ps
+  (-22.8 ps) and the NoC port misses (see above).
 - The top holds 7,807 hold buffers, a quarter of its cells. Most sit at the
   staging macros' write data (2,483), whose clock pins lead the write data
   registers by less than the macro view's 50 ps hold time, at the NoC input
   registers (2,000, from the minimum input delay of 0) and at registers on
   the late free register tree (`u_addrgen` 1,176). Clocking each staging
   macro from its own column branch would remove about 2,700 of them (run
-  016 record, section 4); the design is unchanged.
-- Stuck-at coverage in one capture cycle (`make check-stuck-at`, run 019)
-  is 97.30% at the slice and 72.57% at the top, under the project's own
-  aim of 95%; the specification sets no coverage target, so the check is
-  not among the sign-off's own checks. No macro has a bypass or an
-  observation path in test mode, so the NoC write path into the staging
-  macros and their read path to the distributor cannot be tested in
-  capture. The slice's `test_mode` input is read by no cell, and the
-  top's 118 non-scan flops (TAP and synchronizers) hold X in capture.
-- The ECO fixes name instances of the post-route database built at 8
-  threads, so a top rebuilt at another thread count needs its fixes read
-  again. The slice's ECO fixes still run in the older order of the stage
-  (see the run 014 record). ECO maxnum's one named fix (`_48646_`) names
-  an instance of the released slice built at 8 threads in the same way.
+  016 record, section 4); the design is unchanged. In run 021 the top
+  holds 7,019, 1,911 of them at the staging write data, which now reaches
+  the test point registers as well as the macros (run 021 record, section
+  4).
+- Stuck-at test coverage in one capture cycle is 97.30% at the slice and
+  95.80% at the top (run 021), 0.8 points above the project's 95% bar. The
+  slice's `test_mode` input is read by no cell, and the top's 118 non-scan
+  flops (TAP and synchronizers) hold X in capture. Transition coverage,
+  launch on capture with two `clk_core` pulses, is 70.61% at the top
+  (run 021 netlist) and at least 89.44% at the slice (release 1.2 netlist,
+  run 022), with no bar.
+- The top's fixes after routing are found by rule since run 021, and
+  hold 8 hold buffers and 24 resized drivers there. The slice's ECO fixes
+  still name instances of its 8-thread database and run in the older order
+  of the stage (see the run 014 record), and ECO maxnum's one named fix
+  (`_48646_`) does so as well.
 - A second draw of mutants (`--seed 7`) leaves the slice at 27 of 30 after
   the tests of run 013. At the top the same draw gives 29 of 30 and 20 of
   20 after the `fresh_snapshot` test that run 020 added, which release 1.2
@@ -211,7 +223,9 @@ counts as failed. The run closes with a table of step times, the total time
 and the count of passed and failed steps. A lane of its own runs
 `make maxnum-source` and `signoff run --only lock,design,bench` at both ECO
 levels. On a clean clone of commit `2863b3b`, with `HOME` unset,
-`THREADS=4` and nothing else running, the 12 steps passed in 906 s.
+`THREADS=4` and nothing else running, the 12 steps passed in 906 s. On a
+clean clone of `f7179f4`, with two sign-off runs beside it, they passed in
+1,447 s.
 
 ## Own checks
 
@@ -233,13 +247,18 @@ The checks are listed in the following table, with their last results.
 | `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | pass: 1.700% + 0.425% = 2.125%, and 2.657% at 1.25 times (run 018) |
 | `check-shift-exception` | the shift-mode exception matches exactly the 887 address, data and write-enable pins of the top's macros | pass on the final netlist (run 018) |
 | `check-floorplan-slice`, `check-floorplan-top` | outline, macros, pins, layers and scan chains of each level (`scripts/check_floorplan.py`) | pass at both levels (run 018) |
+| `check-stuck-at` | stuck-at test coverage in capture of both final netlists, at least 95% per level (`scripts/stuck_at.py`) | pass: slice 97.30%, top 95.80% (run 021) |
 
 `make check-stuck-at` measures the single stuck-at coverage of both final
 netlists in capture, with random patterns and z3 for the faults left
 (`scripts/stuck_at.py`), and fails under 95% test coverage at either level.
 It is part of `make own-checks` and `make own-checks-maxnum`. On the first
 build with test points it gives 97.30% at the slice and 95.80% at the top
-(run 021 record, section 3). Transition-fault coverage is not measured.
+(run 021 record, section 3). `make check-transition` gives the
+transition-fault figure, launch on capture with two `clk_core` pulses, as
+a figure with no bar (run 022 record); `check-transition-bad` holds it to
+a known figure on a small netlist. The other own checks ran on run 018's
+netlists, and only the stuck-at and port clock checks on run 021's.
 
 `make own-checks-maxnum` runs the same checks on the ECO's netlists and
 reports, and every one passes there too (run 018 record, section 2).
