@@ -189,7 +189,7 @@ views-placed: slice-cts
 # -----------------------------------------------------------------------------
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-scan top-cts top-global-route \
-  top-route top-post-route top-eco top-gds
+  top-route top-post-route top-eco top-hold top-gds
 
 top-synth:
 	$(call stage,rce,synth,$(BUILD)/rce/synth.v, \
@@ -246,9 +246,15 @@ top-eco: top-post-route
 	  $(BUILD)/rce/post_route.key flow/eco.tcl $(BLOCK_VIEWS.rce) $(wildcard flow/rce/eco.tcl) flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
 	  $(call openroad,rce,,flow/eco.tcl))
 
-top-gds: top-eco slice-gds
+# Hold repair of the top on its routed fixes, with the constraints read anew
+top-hold: top-eco
+	$(call stage,rce,hold,$(BUILD)/rce/hold.odb, \
+	  $(BUILD)/rce/eco.key flow/rce/hold.tcl $(BLOCK_VIEWS.rce) flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(call openroad,rce,,flow/rce/hold.tcl))
+
+top-gds: top-hold slice-gds
 	$(call stage,rce,gds,$(BUILD)/rce/final.gds, \
-	  $(BUILD)/rce/eco.key $(BUILD)/rce_slice/gds.key flow/gds.sh, \
+	  $(BUILD)/rce/hold.key $(BUILD)/rce_slice/gds.key flow/gds.sh, \
 	  bash flow/gds.sh rce)
 
 # Both levels to GDS

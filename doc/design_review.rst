@@ -17,7 +17,9 @@ their records. The bench states and figures are those of the sign-off of
 Run 018: Release 1.2 at the base levels, and the protocol models are those
 that ``make model`` checks. ECO maxnum changes the max rule of the ALU lanes
 and no part of the architecture, so it adds no finding. Its levels pass the
-same bench runs and checks in the same build.
+same bench runs and checks in the same build. Rows C1 and T1 to T5 come
+from the top's macro test points and give the states of Run 021: Top Test
+Points, the first build of that design.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +183,9 @@ same bench runs and checks in the same build.
        buffers below the strip, hold by margin, slew by net, slice clock
        balance by arrival (``flow/rce/eco.tcl``).
      - sign-off of the top on the first new build
-     - see Run 021
+     - closed, every sign-off check of both top levels passes on the
+       rebuilt top (Run 021: Top Test Points); the flat port clock check
+       misses by 1.9 ps at one NoC register and is pending
    * - T3
      - The TAP flops and the BIST status synchronizer run on ``tck``,
        which is not a shift clock, and the shared scan scripts stitch only

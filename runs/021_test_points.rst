@@ -55,8 +55,10 @@ Stage times were 10 s (synthesis), 11 s, 130 s, 29 s, 28 s and 14 s
 
 The named fixes of release 1.2 named instances of the run 014 database and
 stopped on the first name that the new synthesis had changed. They were
-replaced by rules in ``flow/rce/eco.tcl`` that find their cells by query.
-Three rounds were run on the post-route database.
+replaced by rules in ``flow/rce/eco.tcl`` that find their cells by query,
+and the top's hold repair moved into a stage of its own after them
+(``flow/rce/hold.tcl``). Six rounds were run on the post-route database, and
+the build holds round 6.
 
 Round 1 (scan outputs and hold) moved 15 scan output buffers that the
 legalizer had left under slice 0 into the strip and buffered 3 endpoints.
@@ -87,7 +89,30 @@ staging macros' write data, and moving them broke hold at the macro pins by
 up to 24.8 ps on whole columns, which would have taken three buffers on
 each of some 500 bits. The round was stopped, and round 3 keeps only the
 move of ``input_last_reg``. It changed 54 cells: 15 moved, 6 clock buffers,
-8 hold buffers and 24 drivers resized.
+8 hold buffers and 24 drivers resized. Its sign-off (section 5) failed the
+clock pin slew at 17 sinks, up to 81.3 ps at TT.
+
+Rounds 4 and 5 and two trials on a copy of the database sought a fix for
+the clock pin slew (section 6). A BUFx4f in front of the slow sinks delayed
+the link gates and broke hold from the staging test points into the link
+registers. A copy of the leaf buffer, driven from the same net and placed
+at the sinks' centre, keeps the tree's depth and works, but the hold repair
+of the same session then reads false misses of 25 to 31 ps at 334 NoC input
+registers. The port delays count from the register clock pin that the
+constraints chose as nearest the mean when they were read
+(``u_dist.g_link[1].link_addr[30]_reg/CLK``), which sits behind link 1's
+gate, whose leaf was copied, and the new net has no parasitics yet.
+
+Round 5 therefore copies the leaf buffers in the fixes (7 copies for 28
+sinks) and leaves hold to the new stage, which reads the routed fixes, the
+extracted wiring and the constraints anew. It buffered 19 endpoints with 32
+BUFx2. Its sign-off passed the clock pin slew and failed the port skew in
+capture and tap mode at SS, 57.1 ps at the NoC register ``_28093_`` against
+55.6 ps (8 of 522 registers over). Round 6 adds one rule: the NoC port
+registers on register tree leaves (``input_last_reg`` and nine beat, slot
+and ready registers) take their clock from the net above their leaf. The
+hold stage then buffered 19 endpoints (hold +3.2 ps at FF in the flow's
+constraints, setup +33.8 ps).
 
 3. Stuck-at coverage
 ====================
@@ -177,12 +202,10 @@ so their buffers now end at either. Together they fell by 641.
 5. Sign-off
 ===========
 
-``signoff run signoff/rce.toml --record`` and ``signoff run
-signoff/rce_maxnum.toml --record`` ran on the round 3 database, each at 6 and
-5 jobs beside the other, and renewed both levels' rows of
-``runs/signoff.csv``, since the cell count, area and slack moved by more than
-the record check's 2%. The slice's sign-off report was copied from release
-1.2's build, because the slice is unchanged.
+Round 3 was signed off first, at 6 and 5 jobs for the two top levels side
+by side, with ``--record``, since the cell count, area and slack moved by
+more than the record check's 2%. The slice's sign-off report was first
+copied from release 1.2's build, because the slice is unchanged.
 
 ::
 
@@ -191,64 +214,120 @@ the record check's 2%. The slice's sign-off report was copied from release
     FAIL  levels   0 of 1 items passed
           fail rce_slice: build/signoff/rce_slice/report.json says PASS, but changed since:
           rtl/rce_sram_1rw_64x256.sv, rtl/rce_descq.sv, rtl/rce_stage.sv, rtl/rce.sv
-    SIGNOFF FAIL rce (not signed off): 27 passed; failed: clocks, levels
 
 The slice's bench runs in the top's testbench and reads the top's RTL, so
 the levels check asks for the slice's sign-off to be run again after the
-top's RTL changed. A clean ``make signoff`` runs it in the same build. The
-clock pin slew was fixed in release 1.2 by named buffers in front of far
-register groups on long leaf nets, which have no rule yet. The ECO top shows
-the same 17 pins. Every other check passed at both top levels, gate-level
-BIST with the nine injected faults included.
+top's RTL changed. It was (``SIGNOFF PASS rce_slice: 29 passed`` and
+``SIGNOFF PASS rce_slice_maxnum: 30 passed``, the slice's figures as in
+release 1.2). A clean ``make signoff`` runs it in the same build.
+
+Round 6 was signed off with ``--record`` at both top levels. At the top, 28
+checks passed, and the clocks check failed on one item only, the pending row
+of the clock pin slew, under which nothing failed any more. With the row
+removed, ``signoff run --only clocks`` passed. The ECO top gave the same
+(see section 7 for what was not run).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (top)
      - Release 1.2 (run 018)
-     - Run 021
+     - Round 3
+     - Round 6
    * - setup at SS
      - +10.3 ps
-     - +32.8 ps (``scan_in[4]`` to slice 0)
-   * - hold at FF
+     - +32.8 ps
+     - +32.0 ps (``scan_in[4]`` to slice 0)
+   * - hold at FF, every mode
      - +3.0 ps
-     - +5.6 ps (a distributor scan input)
+     - +5.6 ps
+     - +3.2 ps (a NoC register into ``input_row[1]``'s scan input)
    * - signal slew at SS
      - 0.3199 ns
-     - 0.2913 ns (limit 0.32)
+     - 0.2913 ns
+     - 0.2914 ns (limit 0.32)
    * - clock pin slew at TT
      - 45.3 ps
-     - 81.3 ps, 17 pins over 60 (fail)
-   * - port skew, ``clk_core`` at SS
+     - 81.3 ps (fail)
+     - 48.3 ps (limit 60)
+   * - port skew, ``clk_core``
      - 28.5 ps at FF
-     - 45.6 ps (limit 55.6)
+     - 45.6 ps at SS
+     - 20.9 ps at FF (limit 55.6)
    * - port clock, flat (own check)
      - -27.6 ps, +27.1 ps
-     - L2 -22.8 ps, NoC +64.5 ps at SS (fail)
+     - NoC +64.5 ps at SS (fail)
+     - NoC +25.5 ps at SS, +31.9 ps at FF (fail by 1.9 ps)
    * - IR drop VDD, VSS
      - 1.70%, 1.64%
      - 1.69%, 1.64%
+     - 1.69%, 1.64%
    * - power (workload, TT)
      - 293.3 mW
+     - 294.0 mW
      - 294.0 mW (estimate)
-   * - logic cells, hold buffers
-     - 17,910, 7,807
-     - 20,655, 7,019
-   * - mutants, coverage
+   * - logic cells, placed cells
+     - 17,910, 31,561
+     - 20,655, 34,066
+     - 20,655, 34,084
+   * - hold buffers
+     - 7,807
+     - 7,019 and 8
+     - 7,019 and 19
+   * - mutants, line coverage
+     - 30 and 20, 99.8%
      - 30 and 20, 99.8%
      - 30 and 20, 99.8%
 
-The project's flat port clock check passes at the four L2 ports after the
-slice clock buffers (worst -22.8 ps at SS) and fails at the NoC port, whose
-column registers come 100 ps below their gates and 45 to 65 ps after the
-flat mean. Sign-off's own port skew passes there (45.6 ps of 55.6).
+Every margin of release 1.2 is held or bettered but the clock pin slew,
+3.0 ps worse and 11.7 ps inside its limit, and the flat port clock check,
+which misses at the NoC register ``_28092_`` by 1.9 ps at FF and stands in
+``signoff/pending``. The column registers of the NoC port sit 100 ps below
+their gates, and ``_28092_`` and its neighbours already take their clock one
+level up the register tree.
 
-6. Not done
+6. Trials on the clock pin slew
+===============================
+
+Three more attempts on the clock pin slew were made on the round 3 rules,
+and none was kept. The build and the figures above are round 3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - round 4, built
+     - one more slice clock buffer for all four slices (mean 13 ps later),
+       the nine NoC registers on register tree leaves clocked one level up,
+       a BUFx4f at the centre of each leaf's sinks over 60 ps at SS
+     - 432 cells; hold at FF -19.9 ps after the reroute, from the staging
+       test points into link 3's data registers, whose gate now sits behind
+       a buffer
+   * - 5, on a copy
+     - the BUFx4f rule with 25 ps of hold margin behind the new buffers
+     - 1,002 registers behind new buffers, 1,471 hold buffers, stopped
+   * - 6 and 7, on a copy
+     - a copy of the leaf buffer, driven from the same net and placed at
+       the sinks' centre, which keeps the tree's depth
+     - 7 copies for 28 sinks; the session then read hold misses of 25 to
+       31 ps at 334 NoC input registers, stopped
+
+The copy of trials 6 and 7 is the fix to pursue. Its false hold misses come
+from the port delays, which count from the register clock pin that the
+constraints chose as nearest the mean when they were read
+(``u_dist.g_link[1].link_addr[30]_reg/CLK``). That pin sits behind link 1's
+clock gate, the worst slow sink (127.5 ps at SS), so copying the gate's
+leaf moves every port delay within the session, where the new net has no
+parasitics yet. The hold repair after such a copy needs the constraints read
+again on the routed result, that is a stage of its own after the fixes.
+
+7. Not done
 ===========
 
-The release build of this design was not run, so release 1.3 is open. Of
-the own checks, only the stuck-at and port clock checks ran on the round 3
-netlist. Flat timing ran on the round 1 netlist, and four-state, scan shift
-and the ECO's own checks did not run. The signed-off
-pictures are still those of release 1.2. The three misses above stand in
-``signoff/pending``.
+The release build of this design was not run, so release 1.3 is open. On
+round 6, ``make own-checks`` ran on the base netlists (section 8); the ECO
+top's sign-off and ``make own-checks-maxnum`` are given there as far as they
+ran. Flat timing on round 3 and the trials were not repeated. The record
+check was not judged on round 6, since both runs renewed the records.

@@ -394,13 +394,23 @@ stopped before global routing.
      - 91,291 (die)
    * - 021
      - rce
-     - test points, first build (FAIL: clock pin slew, levels)
+     - test points, first build, round 3 (FAIL: clock pin slew, levels)
      - +32.8
      - 0
      - +5.6
      - 0
      - 0
      - 34,066
+     - 91,291 (die)
+   * - 021
+     - rce
+     - test points, first build, round 6 (clocks pass alone once a stale pending row is removed)
+     - +32.0
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 34,084
      - 91,291 (die)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,

@@ -5,19 +5,19 @@ rce,bench_slice_sectors_per_kcycle,1000
 rce,bench_steady_end_ns,7441
 rce,bench_steady_start_ns,810
 rce,bench_stride0_lines_per_kcycle,194
-rce,cell_area_um2,4589.32
+rce,cell_area_um2,4592.07
 rce,core_area_um2,89953.1
 rce,die_area_um2,91290.5
 rce,excepted_endpoints,14628
 rce,exceptions,30
-rce,hold_slack_ns,0.005551
+rce,hold_slack_ns,0.003152
 rce,max_delays_ns,36.111
 rce,period_ns,1.111
-rce,power_mw,294.019
-rce,setup_slack_ns,0.032785
+rce,power_mw,294.023
+rce,setup_slack_ns,0.031961
 rce,synth_cells,20665
 rce,timed_endpoints,73613
-rce,wire_length_um,351206
+rce,wire_length_um,350857
 rce_maxnum,bench_lines_per_kcycle,500
 rce_maxnum,bench_random_lines_per_kcycle,500
 rce_maxnum,bench_slice_sectors_per_kcycle,1000

@@ -91,9 +91,9 @@ maxnum-views: maxnum-slice-eco
 # The top's own layout is the released one, written as the ECO top's
 # database with the released wiring's parasitics; its GDS takes the ECO
 # partition's layout
-maxnum-top-db: maxnum-views top-eco
+maxnum-top-db: maxnum-views top-hold
 	$(call stage,maxnum/rce,db,$(MAXNUM_TOP)/final.odb, \
-	  $(BUILD)/rce/eco.key $(MAXNUM_SLICE)/views.key eco/top_db.tcl $(OPENROAD_COMMON), \
+	  $(BUILD)/rce/hold.key $(MAXNUM_SLICE)/views.key eco/top_db.tcl $(OPENROAD_COMMON), \
 	  env $(call level_env,rce) LEVEL_DIR=$(MAXNUM_TOP) REPORT_DIR=$(MAXNUM_TOP)/reports \
 	    BLOCK_LEFS=$(MAXNUM_SLICE)/views/rce_slice.lef ECO_START_ODB=$(BUILD)/rce/final.odb \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit eco/top_db.tcl && \

@@ -73,58 +73,90 @@ dict for {slice arrival} $slice_arrivals {
   }
 }
 
-# The NoC register input_last_reg hangs at the end of a register leaf and
-# came 58 ps after the other NoC port registers at SS (run 021). It takes
-# its clock from the net above its leaf. The column gates stay where they
-# are, since their registers launch the staging macros' write data, whose
-# hold at FF then broke by up to 25 ps on whole columns in a trial.
-clock_from_parent u_stage.input_last_reg
+# The NoC port registers outside the columns (beat, slot, ready and last)
+# hang on leaves of the register tree and came 50 to 65 ps after the flat
+# mean, and sign-off's port skew read 57.1 ps in capture at SS against 55.6
+# (run 021). Each takes its clock from the net above its leaf. The column
+# gates stay where they are, since their registers launch the staging
+# macros' write data, whose hold at FF broke by up to 25 ps on whole
+# columns when the gates moved up in a trial.
+set noc_registers {}
+foreach end [find_timing_paths -from [get_ports {noc_valid noc_last noc_data[*]}] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  dict set noc_registers [get_full_name [[$end pin] instance]] 1
+}
+foreach end [find_timing_paths -to [get_ports noc_ready] -path_delay max -group_path_count 100] {
+  dict set noc_registers [get_full_name [[[[$end path] start_path] pin] instance]] 1
+}
+foreach name [lsort [dict keys $noc_registers]] {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL" || ![string match *_clk_core_regs [$clock getName]]} continue
+  clock_from_parent [$inst getName]
+}
 
 # -----------------------------------------------------------------------------
-# Hold at FF
+# Clock pin slew at TT (60 ps limit)
 # -----------------------------------------------------------------------------
 
-# The reroute after the post-route repair moves hold slack by up to 32 ps
-# (run 014), and the project's flat timing reads some paths worse than this
-# stage, which times the slices by their views. Flat, paths launched in a
-# slice came out up to 12 ps worse at FF, and paths from the input ports up
-# to 5 ps, since the port delays count from the mean clock arrival of the
-# port registers, slices included (run 021). Each endpoint below its margin
-# at FF in the flow's constraints (3 ps, 8 ps from an input port, 15 ps from
-# a slice) gets one BUFx2 in front of it, two if it lies 8 ps or more below
-# and three at 15 ps or more, where its setup slack at SS leaves 60 ps for
-# them.
-set hold_buffers 0
-set hold_ends {}
-foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 15] {
-  set end_cell [[[$end pin] instance] cell]
-  if {$end_cell eq "NULL" || [$end_cell name] eq "rce"} continue
-  set pin "[string map {[ \\[ ] \\]} [get_full_name [[$end pin] instance]]]/[get_property [$end pin] lib_pin_name]"
-  set start_cell [[[[[$end path] start_path] pin] instance] cell]
-  set margin 3.0
-  if {[$start_cell name] eq "rce"} {
-    set margin 8.0
-  } elseif {[$start_cell name] eq "rce_slice"} {
-    set margin 15.0
+# Some leaf buffers reach sinks across a staging macro or 60 to 100 um away
+# (the distributor's link gates, a register at the east end of the strip),
+# which came up to 81 ps at TT (run 021), and the post-route stage has sized
+# them up already. The sinks of a leaf over 60 ps at SS, about 55 ps at TT,
+# take their clock from a copy of the leaf buffer, driven from the same net
+# and placed at their centre. The copy keeps the depth of the tree, so their
+# clock moves by the wire that it saves rather than by a buffer's delay. A
+# buffer in front of them instead broke hold from the staging test points
+# into the link registers by 20 ps (run 021). Hold is repaired in the next
+# stage, since the port delays of this session keep the clock arrivals from
+# before the copy.
+set slow_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match BUF* [[$inst getMaster] getName]]} continue
+    set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {![string is double -strict $slew] || $slew <= 60.0} continue
+    lappend sinks $iterm
+    lassign [$iterm getAvgXY] found px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+    puts "eco: clock pin [$inst getName]/[[$iterm getMTerm] getName] [format %.1f $slew] ps on [$net getName]"
   }
-  lappend hold_ends $pin [expr {[$end slack] * 1e12}] $margin
+  if {$driver eq "" || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lappend slow_leaves $driver $sinks [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
 }
-foreach {pin slack margin} $hold_ends {
-  if {$slack >= $margin} continue
-  set setup [get_property [get_pins $pin] slack_max]
-  if {![string is double -strict $setup] || $setup < 60.0} {
-    puts "eco: hold at $pin ([format %.1f $slack] ps) left, setup slack [format %.1f $setup] ps"
-    continue
+
+set copies 0
+foreach {driver sinks x y} $slow_leaves {
+  set parent [[$driver findITerm A] getNet]
+  set copy [odb::dbInst_create $block [$driver getMaster] "eco_clock_copy_$copies"]
+  set net [odb::dbNet_create $block "eco_clock_copy_net_$copies"]
+  $net setSigType CLOCK
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $net
+  set old [[lindex $sinks 0] getNet]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
   }
-  set deficit [expr {$margin - $slack}]
-  set count [expr {$deficit >= 15.0 ? 3 : $deficit >= 8.0 ? 2 : 1}]
-  puts "eco: hold at $pin [format %.1f $slack] ps against $margin ps, $count buffers"
-  for {set i 0} {$i < $count} {incr i} {
-    buffer_load $pin BUFx2_ASAP7_75t_R
-    incr hold_buffers
-  }
+  puts "eco: [$copy getName] copies [$driver getName] for [llength $sinks] sinks"
+  lappend changed $copy
+  lappend touched $parent $old $net
+  incr copies
 }
-puts "eco: $hold_buffers hold buffers"
 
 # -----------------------------------------------------------------------------
 # Signal slew at SS

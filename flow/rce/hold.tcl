@@ -1,0 +1,153 @@
+# =============================================================================
+# hold.tcl                 Hold repair of the top after its fixes
+# =============================================================================
+
+# The fixes move clock pins, and in their own session the port delays keep
+# the reference pin and the parasitics of the tree before the move. Hold is
+# therefore repaired here, on the routed fixes, with the constraints read
+# anew and the extracted wiring of the new clock nets.
+source flow/common.tcl
+read_checkpoint_corners final
+set ::clock_tree_built 1
+read_spef_corners $level/final.spef
+read_constraints
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# -----------------------------------------------------------------------------
+# Endpoints under their margin
+# -----------------------------------------------------------------------------
+
+# The reroute after the post-route repair moves hold slack by up to 32 ps
+# (run 014), and the project's flat timing reads some paths worse than this
+# stage, which times the slices by their views. Flat, paths launched in a
+# slice came out up to 12 ps worse at FF, and paths from the input ports up
+# to 5 ps, since the port delays count from the mean clock arrival of the
+# port registers, slices included (run 021). Each endpoint below its margin
+# at FF in the flow's constraints (3 ps, 8 ps from an input port, 15 ps from
+# a slice) gets one BUFx2 in front of it, two if it lies 8 ps or more below
+# and three at 15 ps or more, where its setup slack at SS leaves 60 ps for
+# them.
+set hold_ends {}
+foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 15] {
+  set end_cell [[[$end pin] instance] cell]
+  if {$end_cell eq "NULL" || [$end_cell name] eq "rce"} continue
+  set pin "[string map {[ \\[ ] \\]} [get_full_name [[$end pin] instance]]]/[get_property [$end pin] lib_pin_name]"
+  set start_cell [[[[[$end path] start_path] pin] instance] cell]
+  set margin 3.0
+  if {[$start_cell name] eq "rce"} {
+    set margin 8.0
+  } elseif {[$start_cell name] eq "rce_slice"} {
+    set margin 15.0
+  }
+  lappend hold_ends $pin [expr {[$end slack] * 1e12}] $margin
+}
+
+set fixes {}
+foreach {pin slack margin} $hold_ends {
+  if {$slack < $margin} { lappend fixes $pin $slack $margin }
+}
+
+set changed {}
+set touched {}
+if {[llength $fixes]} {
+  remove_fillers
+  global_route -start_incremental
+}
+foreach {pin slack margin} $fixes {
+  set setup [get_property [get_pins $pin] slack_max]
+  if {![string is double -strict $setup] || $setup < 60.0} {
+    puts "hold: $pin ([format %.1f $slack] ps) left, setup slack [format %.1f $setup] ps"
+    continue
+  }
+  set deficit [expr {$margin - $slack}]
+  set count [expr {$deficit >= 15.0 ? 3 : $deficit >= 8.0 ? 2 : 1}]
+  puts "hold: $pin [format %.1f $slack] ps against $margin ps, $count buffers"
+  for {set i 0} {$i < $count} {incr i} {
+    set name "hold_fix_[llength $changed]"
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $name -net_name ${name}_net
+    set load [$block findITerm $pin]
+    if {$load eq "NULL"} { utl::error FLW 60 "hold: no pin $pin" }
+    set inst ""
+    foreach iterm [[$load getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+    }
+    if {$inst eq ""} { utl::error FLW 61 "hold: no buffer in front of $pin" }
+    lappend changed $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend touched [$iterm getNet] }
+    }
+  }
+}
+puts "hold: [llength $changed] hold buffers"
+
+# -----------------------------------------------------------------------------
+# Incremental placement and routing
+# -----------------------------------------------------------------------------
+
+if {![llength $changed]} {
+  write_db $level/hold.odb
+  report_stage hold
+  puts [format "hold: hold wns %.1f ps, nothing to repair" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  exit
+}
+
+# Only the new buffers move; fill is taken out and put back around them
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst in $changed || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach net [lsort -unique $touched] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
+detailed_route \
+  -output_drc      $reports/hold_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+set unrouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+  }
+}
+if {[llength $unrouted]} {
+  utl::error FLW 62 "hold: [llength [lsort -unique $unrouted]] nets of new buffers have no wire"
+}
+
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supplies
+
+# -----------------------------------------------------------------------------
+# Final database
+# -----------------------------------------------------------------------------
+
+write_db $level/hold.odb
+file copy -force $level/hold.odb $level/final.odb
+write_def $level/final.def
+write_verilog $level/final.v
+extract_to_spef $level/final.spef
+read_spef_corners $level/final.spef
+report_stage hold
+report_worst_slack -min -digits 1 >> $reports/hold.rpt
+report_checks -path_delay min -digits 1 >> $reports/hold.rpt
+puts [format "hold: hold wns %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+write_facts eco

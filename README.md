@@ -28,13 +28,13 @@ release 1.0 (tag `v1.0`, run 012) was not signed off at the top.
 
 Since release 1.2 the top holds a test point register at each of its nine
 macros, so that scan capture sees through them (rce Specification, section
-7.4), and its fixes after routing are found by rule. Main is built from
-that design. Its first build (run 021) rebuilt the top from synthesis with
-the released slice, and raised the top's stuck-at test coverage from 72.57%
-to 95.80%. Its sign-off passed every check of the top but the clock pin
-slew (17 pins up to 81.3 ps at TT, against 60 ps) and the levels check,
-which wants the slice's sign-off run again after the top's RTL changed. The
-slew and the project's port clock check at the NoC port stand in
+7.4), its fixes after routing are found by rule, and a stage of its own
+repairs hold after them. Main is built from that design. Its first build
+(run 021) rebuilt the top from synthesis with the released slice and raised
+the top's stuck-at test coverage from 72.57% to 95.80%. Its sign-off passed
+every check at both top levels once a pending row that no longer applied was
+removed, and the slice's sign-off, run again, passed. The project's flat
+port clock check misses at one NoC register by 1.9 ps at FF and stands in
 `signoff/pending`. Release 1.2 remains the signed-off release until a clean
 build of this design signs off at every level.
 
@@ -81,21 +81,21 @@ sign-off, which release 1.0 left open. Run 014 closed the top's timing, IR
 drop and electrical checks, and run 015 the port register clocks; their
 records give the causes and fixes.
 
-The pending list holds the two misses of run 021, the first build with
-test points: the top's clock pin slew at TT (also at the ECO top, whose
-layout is the top's) and the project's port clock check at the NoC port
-(+64.5 ps at SS against 30 ps), whose column registers come 100 ps below
-their clock gates. The listed weaknesses, with the figures of run 018
-(equal to those of run 016 at the base levels) unless run 021 is named:
+The pending list holds the one miss of run 021: the project's port clock
+check at the NoC port, +31.9 ps at FF against 30 ps at `_28092_`, whose
+neighbours in the column registers sit 100 ps below their clock gates. The
+listed weaknesses, with the figures of run 018 (equal to those of run 016
+at the base levels) unless run 021 is named:
 
 - The top's hold margin at FF is 3.0 ps (`u_stage.last_mark[6]_reg/SI`);
-  in run 021, 5.6 ps.
+  in run 021, 3.2 ps.
 - The top's worst signal slew (`wire3860/A`, 0.3199 ns at SS) lies 0.1 ps
-  inside the limit; in run 021, 0.2913 ns.
+  inside the limit; in run 021, 0.2914 ns. The clock pin slew at TT is
+  45.3 ps, and 48.3 ps in run 021 (limit 60).
 - The port clock check holds 2.4 ps of margin at slice 1's L2 port
   registers (-27.6 ps at SS) and 2.9 ps at the NoC register
-  `input_last_reg` (+27.1 ps at FF). In run 021 the L2 ports hold 7.2 ps
-  (-22.8 ps) and the NoC port misses (see above).
+  `input_last_reg` (+27.1 ps at FF). In run 021 the L2 ports hold 8.8 ps
+  (-21.2 ps) and the NoC port misses by 1.9 ps (see above).
 - The top holds 7,807 hold buffers, a quarter of its cells. Most sit at the
   staging macros' write data (2,483), whose clock pins lead the write data
   registers by less than the macro view's 50 ps hold time, at the NoC input
@@ -103,9 +103,9 @@ their clock gates. The listed weaknesses, with the figures of run 018
   the late free register tree (`u_addrgen` 1,176). Clocking each staging
   macro from its own column branch would remove about 2,700 of them (run
   016 record, section 4); the design is unchanged. In run 021 the top
-  holds 7,019, 1,911 of them at the staging write data, which now reaches
-  the test point registers as well as the macros (run 021 record, section
-  4).
+  holds 7,019 and 19 more from the hold stage, 1,911 of them at the staging
+  write data, which now reaches the test point registers as well as the
+  macros (run 021 record, section 4).
 - Stuck-at test coverage in one capture cycle is 97.30% at the slice and
   95.80% at the top (run 021), 0.8 points above the project's 95% bar. The
   slice's `test_mode` input is read by no cell, and the top's 118 non-scan
@@ -113,8 +113,10 @@ their clock gates. The listed weaknesses, with the figures of run 018
   launch on capture with two `clk_core` pulses, is 70.61% at the top
   (run 021 netlist) and at least 89.44% at the slice (release 1.2 netlist,
   run 022), with no bar.
-- The top's fixes after routing are found by rule since run 021, and
-  hold 8 hold buffers and 24 resized drivers there. The slice's ECO fixes
+- The top's fixes after routing are found by rule since run 021: 15
+  moved scan output buffers, 6 slice clock buffers, 10 NoC registers
+  clocked one level up, 7 copies of leaf clock buffers and 24 resized
+  drivers, then 19 hold buffers in the hold stage. The slice's ECO fixes
   still name instances of its 8-thread database and run in the older order
   of the stage (see the run 014 record), and ECO maxnum's one named fix
   (`_48646_`) does so as well.
@@ -206,7 +208,9 @@ Every stage writes a checkpoint under `build/<level>/`, and a stage reruns
 when the content of its inputs changes. The stages are synthesis, floorplan
 (with the scan flop swap), power grid, global placement, placement, scan
 stitching, clock tree, global route, detailed route with extraction,
-post-route repair with fill, the ECO fixes that `flow/LEVEL/eco.tcl` names, and GDS. The slice's views (`make views`) are written from its routed database, one corner
+post-route repair with fill, the ECO fixes that `flow/LEVEL/eco.tcl` names
+(found by rule at the top), at the top a hold repair on the routed fixes
+with the constraints read anew (`flow/rce/hold.tcl`), and GDS. The slice's views (`make views`) are written from its routed database, one corner
 per session. `TOP_VIEWS=views_placed` builds the top against views of the
 slice after its clock tree, which have the same abstract, so that the top
 can be built while the slice routes.
