@@ -279,9 +279,13 @@ removed, ``signoff run --only clocks`` passed. The ECO top gave the same
      - 30 and 20, 99.8%
      - 30 and 20, 99.8%
 
-Every margin of release 1.2 is held or bettered but the clock pin slew,
-3.0 ps worse and 11.7 ps inside its limit, and the flat port clock check,
-which misses at the NoC register ``_28092_`` by 1.9 ps at FF and stands in
+Every margin of release 1.2 is held or bettered but three. The clock pin
+slew is 3.0 ps worse and 11.7 ps inside its limit. The flat port clock check
+misses at the NoC register ``_28092_`` by 1.9 ps at FF. Flat timing misses
+setup at SS from ``scan_in[4]`` into slice 0's first scan register by
+8.8 ps in func and 12.1 ps in capture, which sign-off, timing the slice by
+its view, reads as +32.0 ps; release 1.2 met it with a stronger input
+buffer, which the rules do not give yet. Both misses stand in
 ``signoff/pending``. The column registers of the NoC port sit 100 ps below
 their gates, and ``_28092_`` and its neighbours already take their clock one
 level up the register tree.
@@ -327,7 +331,11 @@ again on the routed result, that is a stage of its own after the fixes.
 ===========
 
 The release build of this design was not run, so release 1.3 is open. On
-round 6, ``make own-checks`` ran on the base netlists (section 8); the ECO
-top's sign-off and ``make own-checks-maxnum`` are given there as far as they
-ran. Flat timing on round 3 and the trials were not repeated. The record
-check was not judged on round 6, since both runs renewed the records.
+round 6, ``make own-checks`` ran on the base netlists: four-state, scan
+shift (57,854 cycles at the top), the shift exception, both floorplan
+checks, SLVT share, chain balance, utilization and IR sum passed, stuck-at
+gave 95.80% at the top, and flat timing and port clock failed as above. The
+ECO top's sign-off of round 6 passed 29 checks and failed clocks on the same
+stale pending row; its clocks check was not run again, and ``make
+own-checks-maxnum`` was not run. The record check was not judged on round 6,
+since both runs renewed the records.

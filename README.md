@@ -33,9 +33,10 @@ repairs hold after them. Main is built from that design. Its first build
 (run 021) rebuilt the top from synthesis with the released slice and raised
 the top's stuck-at test coverage from 72.57% to 95.80%. Its sign-off passed
 every check at both top levels once a pending row that no longer applied was
-removed, and the slice's sign-off, run again, passed. The project's flat
-port clock check misses at one NoC register by 1.9 ps at FF and stands in
-`signoff/pending`. Release 1.2 remains the signed-off release until a clean
+removed, and the slice's sign-off, run again, passed. Two of the project's
+own checks miss and stand in `signoff/pending`: the flat port clock check
+at one NoC register by 1.9 ps at FF, and flat setup from `scan_in[4]` into
+slice 0 by 12.1 ps in capture. Release 1.2 remains the signed-off release until a clean
 build of this design signs off at every level.
 
 **RTL freeze** was declared at commit `5b131a2`. Since then the RTL changed
@@ -81,9 +82,12 @@ sign-off, which release 1.0 left open. Run 014 closed the top's timing, IR
 drop and electrical checks, and run 015 the port register clocks; their
 records give the causes and fixes.
 
-The pending list holds the one miss of run 021: the project's port clock
-check at the NoC port, +31.9 ps at FF against 30 ps at `_28092_`, whose
-neighbours in the column registers sit 100 ps below their clock gates. The
+The pending list holds the two misses of run 021: the project's port
+clock check at the NoC port, +31.9 ps at FF against 30 ps at `_28092_`,
+whose neighbours in the column registers sit 100 ps below their clock
+gates, and flat setup at SS from `scan_in[4]` into slice 0's first scan
+register (-8.8 ps in func, -12.1 ps in capture), which release 1.2 met with
+a stronger input buffer that no rule gives yet. The
 listed weaknesses, with the figures of run 018 (equal to those of run 016
 at the base levels) unless run 021 is named:
 
