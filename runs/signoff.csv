@@ -24,19 +24,19 @@ rce_maxnum,bench_slice_sectors_per_kcycle,1000
 rce_maxnum,bench_steady_end_ns,7441
 rce_maxnum,bench_steady_start_ns,810
 rce_maxnum,bench_stride0_lines_per_kcycle,194
-rce_maxnum,cell_area_um2,4589.32
+rce_maxnum,cell_area_um2,4592.07
 rce_maxnum,core_area_um2,89953.1
 rce_maxnum,die_area_um2,91290.5
 rce_maxnum,excepted_endpoints,14628
 rce_maxnum,exceptions,30
-rce_maxnum,hold_slack_ns,0.005551
+rce_maxnum,hold_slack_ns,0.003152
 rce_maxnum,max_delays_ns,36.111
 rce_maxnum,period_ns,1.111
-rce_maxnum,power_mw,294.245
-rce_maxnum,setup_slack_ns,0.032297
+rce_maxnum,power_mw,294.248
+rce_maxnum,setup_slack_ns,0.031473
 rce_maxnum,synth_cells,20665
 rce_maxnum,timed_endpoints,73613
-rce_maxnum,wire_length_um,351206
+rce_maxnum,wire_length_um,350857
 rce_slice,bench_lines_per_kcycle,500
 rce_slice,bench_random_lines_per_kcycle,500
 rce_slice,bench_slice_sectors_per_kcycle,1000
