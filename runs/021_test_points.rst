@@ -224,8 +224,9 @@ release 1.2). A clean ``make signoff`` runs it in the same build.
 Round 6 was signed off with ``--record`` at both top levels. At the top, 28
 checks passed, and the clocks check failed on one item only, the pending row
 of the clock pin slew, under which nothing failed any more. With the row
-removed, ``signoff run --only clocks`` passed. The ECO top gave the same
-(see section 7 for what was not run).
+removed, ``signoff run --only clocks`` passed 55 of 55 items (1,692 s). The
+ECO top's run passed 29 checks and failed clocks on the same row, and its
+clocks check was not run again.
 
 .. list-table::
    :header-rows: 1
