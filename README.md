@@ -231,9 +231,8 @@ counts as failed. The run closes with a table of step times, the total time
 and the count of passed and failed steps. A lane of its own runs
 `make maxnum-source` and `signoff run --only lock,design,bench` at both ECO
 levels. On a clean clone of commit `2863b3b`, with `HOME` unset,
-`THREADS=4` and nothing else running, the 12 steps passed in 906 s. On a
-clean clone of `f7179f4`, with two sign-off runs beside it, they passed in
-1,447 s.
+`THREADS=4` and nothing else running, the 12 steps passed in 906 s, and
+on a clean clone of `79c8a79`, the same way, in 867 s.
 
 ## Own checks
 
