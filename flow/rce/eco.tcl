@@ -50,6 +50,77 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # -----------------------------------------------------------------------------
+# Scan inputs into the slices (make check-flat-timing)
+# -----------------------------------------------------------------------------
+
+# The scan inputs stand on the west edge, and the chains that start in slice
+# 0 run from a BUFx2 port buffer over about 15 fF of wire into the slice's
+# hold buffers, which the slow edge makes slower still. Flat, setup in
+# capture from scan_in[4] missed by 12.1 ps at SS (run 021), which the top's
+# own timing does not see through the slice's view. Every scan input buffer
+# that drives a slice pin is a BUFx4f.
+foreach bterm [$block getBTerms] {
+  if {![string match "scan_in*" [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set feeds_slice 0
+    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] getName] eq "rce_slice"} { set feeds_slice 1 }
+    }
+    if {!$feeds_slice || [[$buffer getMaster] getName] eq "BUFx4f_ASAP7_75t_L"} continue
+    puts "eco: [$buffer getName] ([[$buffer getMaster] getName]) to BUFx4f for [$bterm getName]"
+    resize [$buffer getName] BUFx4f_ASAP7_75t_L
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Clock buffer copies
+# -----------------------------------------------------------------------------
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  utl::error FLW 58 "eco: no driver of [$net getName]"
+}
+
+# A copy of a clock buffer, driven from the same net and placed at the centre
+# of the sinks that move to it
+set copies 0
+proc copy_clock_driver {driver sinks} {
+  set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+
+  set parent [[$driver findITerm A] getNet]
+  set copy [odb::dbInst_create $block [$driver getMaster] "eco_clock_copy_$::copies"]
+  set net [odb::dbNet_create $block "eco_clock_copy_net_$::copies"]
+  $net setSigType CLOCK
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $net
+  set old {}
+  foreach iterm $sinks {
+    lappend old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "eco: [$copy getName] copies [$driver getName] for [llength $sinks] sinks"
+  lappend ::changed $copy
+  lappend ::touched $parent $net {*}[lsort -unique $old]
+  incr ::copies
+}
+
+# -----------------------------------------------------------------------------
 # Port register clocks against the flat mean (make check-port-clock, 30 ps)
 # -----------------------------------------------------------------------------
 
@@ -76,10 +147,13 @@ dict for {slice arrival} $slice_arrivals {
 # The NoC port registers outside the columns (beat, slot, ready and last)
 # hang on leaves of the register tree and came 50 to 65 ps after the flat
 # mean, and sign-off's port skew read 57.1 ps in capture at SS against 55.6
-# (run 021). Each takes its clock from the net above its leaf. The column
-# gates stay where they are, since their registers launch the staging
-# macros' write data, whose hold at FF broke by up to 25 ps on whole
-# columns when the gates moved up in a trial.
+# (run 021). Moved onto the net above their leaf, they still came 31.9 ps
+# after the flat mean at FF, behind a level buffer with 19 loads. They take
+# their clock from one copy of that level buffer, driven from the net above
+# it and placed at their centre, so they keep the depth of the tree on a
+# short, light net. The column gates stay where they are, since their
+# registers launch the staging macros' write data, whose hold at FF broke by
+# up to 25 ps on whole columns when the gates moved up in a trial.
 set noc_registers {}
 foreach end [find_timing_paths -from [get_ports {noc_valid noc_last noc_data[*]}] -path_delay max \
     -group_path_count 100000 -endpoint_path_count 1] {
@@ -88,12 +162,18 @@ foreach end [find_timing_paths -from [get_ports {noc_valid noc_last noc_data[*]}
 foreach end [find_timing_paths -to [get_ports noc_ready] -path_delay max -group_path_count 100] {
   dict set noc_registers [get_full_name [[[[$end path] start_path] pin] instance]] 1
 }
+set level_groups {}
 foreach name [lsort [dict keys $noc_registers]] {
   set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
   set clock [[$inst findITerm CLK] getNet]
   if {$clock eq "NULL" || ![string match *_clk_core_regs [$clock getName]]} continue
-  clock_from_parent [$inst getName]
+  set leaf [clock_driver $clock]
+  set level_buffer [clock_driver [[$leaf findITerm A] getNet]]
+  dict lappend level_groups [$level_buffer getName] [$inst findITerm CLK]
+}
+dict for {name sinks} $level_groups {
+  copy_clock_driver [$block findInst $name] $sinks
 }
 
 # -----------------------------------------------------------------------------
@@ -116,8 +196,6 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
   set sinks {}
-  set x 0
-  set y 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
@@ -128,34 +206,14 @@ foreach net [$block getNets] {
     set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
     if {![string is double -strict $slew] || $slew <= 60.0} continue
     lappend sinks $iterm
-    lassign [$iterm getAvgXY] found px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
     puts "eco: clock pin [$inst getName]/[[$iterm getMTerm] getName] [format %.1f $slew] ps on [$net getName]"
   }
   if {$driver eq "" || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} continue
-  lappend slow_leaves $driver $sinks [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  lappend slow_leaves $driver $sinks
 }
 
-set copies 0
-foreach {driver sinks x y} $slow_leaves {
-  set parent [[$driver findITerm A] getNet]
-  set copy [odb::dbInst_create $block [$driver getMaster] "eco_clock_copy_$copies"]
-  set net [odb::dbNet_create $block "eco_clock_copy_net_$copies"]
-  $net setSigType CLOCK
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect $parent
-  [$copy findITerm Y] connect $net
-  set old [[lindex $sinks 0] getNet]
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  puts "eco: [$copy getName] copies [$driver getName] for [llength $sinks] sinks"
-  lappend changed $copy
-  lappend touched $parent $old $net
-  incr copies
+foreach {driver sinks} $slow_leaves {
+  copy_clock_driver $driver $sinks
 }
 
 # -----------------------------------------------------------------------------
