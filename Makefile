@@ -243,13 +243,13 @@ top-post-route: top-route
 
 top-eco: top-post-route
 	$(call stage,rce,eco,$(BUILD)/rce/final.odb, \
-	  $(BUILD)/rce/post_route.key flow/eco.tcl $(BLOCK_VIEWS.rce) $(wildcard flow/rce/eco.tcl) flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(BUILD)/rce/post_route.key flow/eco.tcl $(BLOCK_VIEWS.rce) $(wildcard flow/rce/eco.tcl) flow/rce/droute.tcl flow/rce/sizes.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
 	  $(call openroad,rce,,flow/eco.tcl))
 
 # Hold repair of the top on its routed fixes, with the constraints read anew
 top-hold: top-eco
 	$(call stage,rce,hold,$(BUILD)/rce/hold.odb, \
-	  $(BUILD)/rce/eco.key flow/rce/hold.tcl $(BLOCK_VIEWS.rce) flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
+	  $(BUILD)/rce/eco.key flow/rce/hold.tcl flow/rce/droute.tcl flow/rce/sizes.tcl $(BLOCK_VIEWS.rce) flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
 	  $(call openroad,rce,,flow/rce/hold.tcl))
 
 top-gds: top-hold slice-gds

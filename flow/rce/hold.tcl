@@ -17,6 +17,63 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+set changed {}
+set touched {}
+set route_started 0
+proc start_route {} {
+  if {$::route_started} return
+  remove_fillers
+  global_route -start_incremental
+  set ::route_started 1
+}
+
+# -----------------------------------------------------------------------------
+# Setup endpoints under their margin
+# -----------------------------------------------------------------------------
+
+# The NoC registers outside the columns take their clock from a copy of
+# their level buffer, which brings it earlier, and the NoC input path into
+# one of them read -1.3 ps at SS in this stage (run 023). On every endpoint
+# under 10 ps at SS, the two logic cells with the longest delay on its worst
+# path take the next size up before hold is repaired. Buffers are left as
+# they are, since most of them on such paths are hold buffers.
+source flow/rce/sizes.tcl
+set resized {}
+foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 10] {
+  set cells {}
+  set previous ""
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set inst [$pin instance]
+    if {$previous ne "" && [get_property $pin direction] eq "output" && $inst ne "NULL"} {
+      set name [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      if {![string match BUF* $master] && [stronger_master $master] ne ""} {
+        lappend cells [list $name $master [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+  foreach cell [lrange [lsort -real -decreasing -index 2 $cells] 0 1] {
+    lassign $cell name master delay
+    if {[dict exists $resized $name]} continue
+    dict set resized $name [stronger_master $master]
+    puts "hold: [get_full_name [$end pin]] [format %.1f [expr {[$end slack] * 1e12}]] ps, $name $master to [stronger_master $master] ([format %.1f $delay] ps)"
+  }
+}
+dict for {name master} $resized {
+  start_route
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} { utl::error FLW 63 "hold: no instance $name" }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  lappend changed $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend touched [$iterm getNet] }
+  }
+}
+puts "hold: [dict size $resized] cells sized up for setup"
+
 # -----------------------------------------------------------------------------
 # Endpoints under their margin
 # -----------------------------------------------------------------------------
@@ -51,12 +108,7 @@ foreach {pin slack margin} $hold_ends {
   if {$slack < $margin} { lappend fixes $pin $slack $margin }
 }
 
-set changed {}
-set touched {}
-if {[llength $fixes]} {
-  remove_fillers
-  global_route -start_incremental
-}
+if {[llength $fixes]} { start_route }
 foreach {pin slack margin} $fixes {
   set setup [get_property [get_pins $pin] slack_max]
   if {![string is double -strict $setup] || $setup < 60.0} {
@@ -82,7 +134,7 @@ foreach {pin slack margin} $fixes {
     }
   }
 }
-puts "hold: [llength $changed] hold buffers"
+puts "hold: [expr {[llength $changed] - [dict size $resized]}] hold buffers"
 
 # -----------------------------------------------------------------------------
 # Incremental placement and routing
@@ -108,6 +160,7 @@ foreach net [lsort -unique $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
+source flow/rce/droute.tcl
 detailed_route \
   -output_drc      $reports/hold_drc.rpt \
   -droute_end_iter 64 \
