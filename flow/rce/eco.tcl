@@ -191,7 +191,9 @@ dict for {name sinks} $level_groups {
 # buffer in front of them instead broke hold from the staging test points
 # into the link registers by 20 ps (run 021). Hold is repaired in the next
 # stage, since the port delays of this session keep the clock arrivals from
-# before the copy.
+# before the copy. A leaf's slow sinks can lie 130 um apart along the strip,
+# and one copy at their centre then reached 113 ps at TT (run 023), so they
+# are taken west to east in groups of at most 40 um, each with its own copy.
 set slow_leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -213,8 +215,26 @@ foreach net [$block getNets] {
   lappend slow_leaves $driver $sinks
 }
 
+set group_span [ord::microns_to_dbu 40.0]
 foreach {driver sinks} $slow_leaves {
-  copy_clock_driver $driver $sinks
+  set placed {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend placed [list $iterm $x $y]
+  }
+  set group {}
+  foreach sink [lsort -integer -index 1 $placed] {
+    lassign $sink iterm x y
+    if {[llength $group]} {
+      lassign [lindex $group 0] first first_x first_y
+      if {$x - $first_x > $group_span || abs($y - $first_y) > $group_span} {
+        copy_clock_driver $driver [lmap member $group {lindex $member 0}]
+        set group {}
+      }
+    }
+    lappend group $sink
+  }
+  copy_clock_driver $driver [lmap member $group {lindex $member 0}]
 }
 
 # -----------------------------------------------------------------------------

@@ -34,12 +34,13 @@ proc start_route {} {
 # The NoC registers outside the columns take their clock from a copy of
 # their level buffer, which brings it earlier, and the NoC input path into
 # one of them read -1.3 ps at SS in this stage (run 023). On every endpoint
-# under 10 ps at SS, the two logic cells with the longest delay on its worst
-# path take the next size up before hold is repaired. Buffers are left as
-# they are, since most of them on such paths are hold buffers.
+# under 15 ps at SS, the two logic cells with the longest delay on its worst
+# path take the next size up before hold is repaired. Sign-off read 5 ps
+# less than this stage on that path. Buffers are left as they are, since
+# most of them on such paths are hold buffers.
 source flow/rce/sizes.tcl
 set resized {}
-foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 10] {
+foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 15] {
   set cells {}
   set previous ""
   foreach point [get_property $end points] {
