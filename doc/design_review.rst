@@ -19,7 +19,8 @@ that ``make model`` checks. ECO maxnum changes the max rule of the ALU lanes
 and no part of the architecture, so it adds no finding. Its levels pass the
 same bench runs and checks in the same build. Rows C1 and T1 to T5 come
 from the top's macro test points and give the states of Run 021: Top Test
-Points, the first build of that design.
+Points, the first build of that design, and of Run 023: Release 1.3 Build
+where it is named.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +165,8 @@ Points, the first build of that design.
        ``test_mode`` is 1 (rce Specification, section 7.4).
      - ``make check-stuck-at`` in ``make own-checks``, ``+test=test_points``
      - closed at the first build, top 95.80% and slice 97.30% (Run 021:
-       Top Test Points); not yet in a release build
+       Top Test Points); the slice's 97.30% again in the release build
+       (Run 023: Release 1.3 Build), whose top was not finished
    * - T1
      - A register around the shared wrapper leaves the BIST input muxes,
        the enable gating and the 64-bit comparator untested, about 90% at
@@ -182,10 +184,14 @@ Points, the first build of that design.
      - The fixes are found by query on the new database: scan output
        buffers below the strip, hold by margin, slew by net, slice clock
        balance by arrival (``flow/rce/eco.tcl``).
-     - sign-off of the top on the first new build
-     - closed, every sign-off check of both top levels passes on the
-       rebuilt top (Run 021: Top Test Points); the flat port clock check
-       misses by 1.9 ps at one NoC register and is pending
+     - sign-off of the top on the first new build and on the release
+       build
+     - open, every sign-off check of both top levels passed on the
+       rebuilt top (Run 021: Top Test Points). In the release build the
+       fix stage's route stopped with DRT-1231 on an untouched pin, and on
+       copies of its databases one clock buffer copy for sinks 130 um
+       apart broke the clock pin slew (Run 023: Release 1.3 Build). Both
+       have a rule now; the release build is open
    * - T3
      - The TAP flops and the BIST status synchronizer run on ``tck``,
        which is not a shift clock, and the shared scan scripts stitch only
@@ -211,4 +217,8 @@ Points, the first build of that design.
      - The first build renews the records with ``--record``, and the bench
        patch is rebased with the bench.
      - sign-off's record and bench checks at all four levels
-     - records renewed in Run 021; the release build is open
+     - records renewed in Run 021; lock, record and bench pass at both
+       slice levels of the release build (Run 023: Release 1.3 Build). At
+       the top the record of the worst setup fails (+0.9 ps against +32.0
+       ps recorded), so the records are renewed again before the next
+       release build

@@ -40,6 +40,14 @@ In release 1.0 (run 012) the partition gave ``SIGNOFF PASS`` and the top
 ``SIGNOFF OPEN``. Section 7 gives the ECO maxnum level, and section 8 lists
 the open items.
 
+The notes below describe release 1.2. Since then the top holds a test
+point register at each of its nine macros (rce Specification, section
+7.4), and its views will change with the next release. The partition does
+not change: in the release build of that design (run 023) its netlists, DEF
+and views, and those of the ECO partition, equal release 1.2's byte for
+byte, and both gave ``SIGNOFF PASS``. That build's top was not finished,
+so no hand-off of the new top exists yet.
+
 =========
 2. Clocks
 =========

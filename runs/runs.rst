@@ -412,6 +412,56 @@ stopped before global routing.
      - 0
      - 34,084
      - 91,291 (die)
+   * - 023
+     - rce_slice
+     - release 1.3 build of ``376ea25``, sign-off (PASS)
+     - +0.15
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 51,638
+     - 15,729 (die)
+   * - 023
+     - rce_slice
+     - release 1.3 build, ECO maxnum slice, sign-off (PASS)
+     - +1.12
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 51,837
+     - 15,729 (die)
+   * - 023
+     - rce
+     - release 1.3 build, stopped in the fix stage (DRT-1231)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 91,291 (die)
+   * - 023
+     - rce
+     - trial on copies of the release databases, route retry (FAIL: clock pin slew, record)
+     - +0.9
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 33,871
+     - 91,291 (die)
+   * - 023
+     - rce
+     - trial with grouped clock copies, fix and hold stages (flow's timing, not signed off)
+     - +7.0
+     - 0
+     - +3.1
+     - 0
+     -
+     -
+     - 91,291 (die)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
@@ -422,12 +472,12 @@ The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``016_release_1_1.rst``, ``017_eco_maxnum.rst``,
 ``018_release_1_2.rst``, ``019_stuck_at.rst`` (a measurement of the
 run 016 netlists), ``020_top_mutants_seed7.rst`` (a bench change),
-``021_test_points.rst`` and ``022_transition.rst`` (a measurement), runs
-019, 020 and 022 with no row in the table.
+``021_test_points.rst``, ``022_transition.rst`` (a measurement) and
+``023_release_1_3.rst``, runs 019, 020 and 022 with no row in the table.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
-``rce_place.png``, the routed pictures are ``rce_final.png`` (run 016, the
-same database as run 018) and ``rce_slice_final.png`` (run 012, the same
-database as runs 014 to 016 and 018),
+``rce_place.png``, the routed pictures are ``rce_final.png`` (run 023, the trial with grouped clock copies)
+and ``rce_slice_final.png`` (run 012, the same database as runs 014 to 016,
+018 and 023),
 the top of run 014 after global routing is ``rce_global_route.png``, and
 ``rce_slice_maxnum_eco.png`` shows the 854 cells that ECO maxnum added to
 the slice in run 018, one group for each ALU lane, beside the line buffer

@@ -10,7 +10,7 @@ the read-modify-write with a 16-entry in-flight table, a line buffer of four
 macros and eight ALU lanes. The block is built in ASAP7 at 900 MHz with 25
 SRAM macros, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/rce_final.png" alt="Routed top level, run 021" width="480">
+<img src="runs/rce_final.png" alt="Routed top level, run 023" width="480">
 
 Release 1.2 (tag `v1.2`) is signed off at all four levels: the slice and
 the top, and both levels of ECO maxnum, which changes the max reduction to
@@ -30,14 +30,24 @@ Since release 1.2 the top holds a test point register at each of its nine
 macros, so that scan capture sees through them (rce Specification, section
 7.4), its fixes after routing are found by rule, and a stage of its own
 repairs hold after them. Main is built from that design. Its first build
-(run 021) rebuilt the top from synthesis with the released slice and raised
-the top's stuck-at test coverage from 72.57% to 95.80%. Its sign-off passed
-every check at both top levels once a pending row that no longer applied was
-removed, and the slice's sign-off, run again, passed. Two of the project's
-own checks miss and stand in `signoff/pending`: the flat port clock check
-at one NoC register by 1.9 ps at FF, and flat setup from `scan_in[4]` into
-slice 0 by 12.1 ps in capture. Release 1.2 remains the signed-off release until a clean
-build of this design signs off at every level.
+(run 021) raised the top's stuck-at test coverage from 72.57% to 95.80%. The
+release build of commit `376ea25` (run 023), one `make signoff` in a clean
+clone with an empty build folder and the lock check applied, gave `SIGNOFF
+PASS rce_slice: 29 passed` and `SIGNOFF PASS rce_slice_maxnum: 30 passed`,
+also with `--release`, and both slices' netlists, DEF and views equal
+release 1.2's byte for byte. Its top stopped in the fix stage with DRT-1231
+on a pin that no fix had touched, so neither top level was finished and
+release 1.3 was not made. The top's detailed route now routes the net of
+such a pin again and starts over, and the hold stage first sizes up the
+slowest cells of any setup path under 15 ps. On copies of that build's
+databases the top then routed, and its sign-off passed every check at both
+top levels but the clock pin slew (113.4 ps at TT against 60, at the far
+sink of one clock buffer copy for sinks 130 um apart) and the record of the
+worst setup (+0.9 ps against the +32.0 ps recorded in run 021). The copies
+now serve groups of sinks at most 40 um wide, which brought the worst clock
+pin slew to 57.3 ps at SS in the flow's own timing, not yet at sign-off (run
+023 record, section 4). Release 1.2 remains the signed-off release until a
+clean build of this design signs off at every level.
 
 **RTL freeze** was declared at commit `5b131a2`. Since then the RTL changed
 for the reasons in the commits that changed it: the update FIFO (`7c9aa0c`,
@@ -82,53 +92,54 @@ sign-off, which release 1.0 left open. Run 014 closed the top's timing, IR
 drop and electrical checks, and run 015 the port register clocks; their
 records give the causes and fixes.
 
-The pending list holds the two misses of run 021: the project's port
-clock check at the NoC port, +31.9 ps at FF against 30 ps at `_28092_`,
-whose neighbours in the column registers sit 100 ps below their clock
-gates, and flat setup at SS from `scan_in[4]` into slice 0's first scan
-register (-8.8 ps in func, -12.1 ps in capture), which release 1.2 met with
-a stronger input buffer that no rule gives yet. The
-listed weaknesses, with the figures of run 018 (equal to those of run 016
-at the base levels) unless run 021 is named:
+The pending list is empty. The two misses of run 021, the project's port
+clock check at the NoC port and flat setup from `scan_in[4]` into slice 0,
+are met by rules of the top's fix stage since commit `376ea25` (run 023
+record, section 1). Release 1.3 is open: its release build stopped at the
+top (see above), and on copies of its databases the top misses sign-off's
+clock pin slew and record checks (run 023 record, section 4). The listed
+weaknesses, with the figures of run 018 (equal to those of run 016 at the
+base levels) and of that trial in run 023:
 
 - The top's hold margin at FF is 3.0 ps (`u_stage.last_mark[6]_reg/SI`);
-  in run 021, 3.2 ps.
+  in run 023, 3.0 ps as well. In run 023 its setup margin is 0.9 ps at SS
+  on the NoC input path into `_28095_`, against 10.3 ps in run 018.
 - The top's worst signal slew (`wire3860/A`, 0.3199 ns at SS) lies 0.1 ps
-  inside the limit; in run 021, 0.2914 ns. The clock pin slew at TT is
-  45.3 ps, and 48.3 ps in run 021 (limit 60).
+  inside the limit; in run 023, 0.3076 ns. The clock pin slew at TT is
+  45.3 ps, and 113.4 ps in run 023 (limit 60), at the far sink of one
+  clock buffer copy.
 - The port clock check holds 2.4 ps of margin at slice 1's L2 port
   registers (-27.6 ps at SS) and 2.9 ps at the NoC register
-  `input_last_reg` (+27.1 ps at FF). In run 021 the L2 ports hold 8.8 ps
-  (-21.2 ps) and the NoC port misses by 1.9 ps (see above).
+  `input_last_reg` (+27.1 ps at FF). In run 023 the thinnest margin is
+  1.7 ps at slice 3's L2 port registers (-28.3 ps at SS).
 - The top holds 7,807 hold buffers, a quarter of its cells. Most sit at the
   staging macros' write data (2,483), whose clock pins lead the write data
   registers by less than the macro view's 50 ps hold time, at the NoC input
   registers (2,000, from the minimum input delay of 0) and at registers on
   the late free register tree (`u_addrgen` 1,176). Clocking each staging
   macro from its own column branch would remove about 2,700 of them (run
-  016 record, section 4); the design is unchanged. In run 021 the top
-  holds 7,019 and 19 more from the hold stage, 1,911 of them at the staging
-  write data, which now reaches the test point registers as well as the
-  macros (run 021 record, section 4).
+  016 record, section 4); the design is unchanged. In run 023 the top
+  holds 6,845, 11 of them from the hold stage.
 - Stuck-at test coverage in one capture cycle is 97.30% at the slice and
   95.80% at the top (run 021), 0.8 points above the project's 95% bar. The
   slice's `test_mode` input is read by no cell, and the top's 118 non-scan
   flops (TAP and synchronizers) hold X in capture. Transition coverage,
-  launch on capture with two `clk_core` pulses, is 70.61% at the top
-  (run 021 netlist) and at least 89.44% at the slice (release 1.2 netlist,
-  run 022), with no bar.
-- The top's fixes after routing are found by rule since run 021: 15
-  moved scan output buffers, 6 slice clock buffers, 10 NoC registers
-  clocked one level up, 7 copies of leaf clock buffers and 24 resized
-  drivers, then 19 hold buffers in the hold stage. The slice's ECO fixes
-  still name instances of its 8-thread database and run in the older order
-  of the stage (see the run 014 record), and ECO maxnum's one named fix
-  (`_48646_`) does so as well.
+  launch on capture with two `clk_core` pulses, is at least 70.60% at the
+  top and 92.68% at the slice (run 023), with no bar.
+- The top's fixes after routing are found by rule: in run 023, 15 moved
+  scan output buffers, 8 scan input buffers made BUFx4f, 8 slice clock
+  buffers, 6 copies of clock buffers and 30 resized drivers, then 2 cells
+  sized up for setup and 11 hold buffers in the hold stage. The fix
+  stage's detailed route needed one retry after DRT-1231. The slice's ECO
+  fixes still name instances of its 8-thread database and run in the older
+  order of the stage (see the run 014 record), and ECO maxnum's one named
+  fix (`_48646_`) does so as well.
 - A second draw of mutants (`--seed 7`) leaves the slice at 27 of 30 after
   the tests of run 013. At the top the same draw gives 29 of 30 and 20 of
   20 after the `fresh_snapshot` test that run 020 added, which release 1.2
   was built without; its one survivor, an inverted clock into a line
-  buffer row's clock gate, is equivalent in a zero-delay simulation.
+  buffer row's clock gate, is equivalent in a zero-delay simulation. The
+  draw was not repeated on the RTL with test points.
 
 ## ECO maxnum
 
@@ -232,7 +243,9 @@ and the count of passed and failed steps. A lane of its own runs
 `make maxnum-source` and `signoff run --only lock,design,bench` at both ECO
 levels. On a clean clone of commit `2863b3b`, with `HOME` unset,
 `THREADS=4` and nothing else running, the 12 steps passed in 906 s, and
-on a clean clone of `79c8a79`, the same way, in 867 s.
+on a clean clone of `79c8a79`, the same way, in 867 s. On a clean clone of
+`4676628` with an empty environment, beside a layout run at 8 threads and
+the own checks, they passed in 1,316 s.
 
 ## Own checks
 
@@ -254,18 +267,21 @@ The checks are listed in the following table, with their last results.
 | `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | pass: 1.700% + 0.425% = 2.125%, and 2.657% at 1.25 times (run 018) |
 | `check-shift-exception` | the shift-mode exception matches exactly the 887 address, data and write-enable pins of the top's macros | pass on the final netlist (run 018) |
 | `check-floorplan-slice`, `check-floorplan-top` | outline, macros, pins, layers and scan chains of each level (`scripts/check_floorplan.py`) | pass at both levels (run 018) |
-| `check-stuck-at` | stuck-at test coverage in capture of both final netlists, at least 95% per level (`scripts/stuck_at.py`) | pass: slice 97.30%, top 95.80% (run 021) |
+| `check-stuck-at` | stuck-at test coverage in capture of both final netlists, at least 95% per level (`scripts/stuck_at.py`) | pass: slice 97.30%, top 95.80% (run 021); slice 97.30%, top 95.78% (run 023 trial) |
 
 `make check-stuck-at` measures the single stuck-at coverage of both final
 netlists in capture, with random patterns and z3 for the faults left
 (`scripts/stuck_at.py`), and fails under 95% test coverage at either level.
 It is part of `make own-checks` and `make own-checks-maxnum`. On the first
 build with test points it gives 97.30% at the slice and 95.80% at the top
-(run 021 record, section 3). `make check-transition` gives the
-transition-fault figure, launch on capture with two `clk_core` pulses, as
-a figure with no bar (run 022 record); `check-transition-bad` holds it to
-a known figure on a small netlist. The other own checks ran on run 018's
-netlists, and only the stuck-at and port clock checks on run 021's.
+(run 021 record, section 3). On the top of the run 023 trial every own
+check passes, with the port clock check 1.7 ps inside its limit at slice
+3's L2 port registers (run 023 record, section 4). `make check-transition`
+gives the transition-fault figure, launch on capture with two `clk_core`
+pulses, as a figure with no bar (run 022 record for the method, run 023
+record for the latest figures); `check-transition-bad` holds it to a known
+figure on a small netlist. The table's other results are those of run 018's
+netlists.
 
 `make own-checks-maxnum` runs the same checks on the ECO's netlists and
 reports, and every one passes there too (run 018 record, section 2).
