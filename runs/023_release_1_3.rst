@@ -307,8 +307,22 @@ the same single DRT-1231 retry and ended in 901 s. The hold stage sized
 the same two OR3x1 cells and added 24 hold buffers, and the flow's timing
 then read +7.0 ps of setup at SS and +3.1 ps of hold. A short timing script
 on that database read the worst clock pin slew at SS as 57.3 ps
-(``u_dist.engine_slot[2]_reg/CLK``), with no pin over 60 ps. Sign-off did
-not run on it, so these figures are the flow's, not sign-off's.
+(``u_dist.engine_slot[2]_reg/CLK``), with no pin over 60 ps.
+
+``signoff run --only parasitics,slack,clocks,electrical`` on that database
+then read::
+
+    fail setup/func/SS: -0.001328 ns (at least 0), noc_valid to _28095_/D; 1 of 12332 endpoints miss, by 0.001328 ns in all
+
+Electrical passed 31 of 31 items, and the clocks check had not ended when
+the session's time ran out. The copies now clock each of the three link
+gates separately, and one of their registers
+(``u_dist.g_link[3].link_data[138]_reg``) is the reference pin of the NoC
+input delays at sign-off. Its clock arrives later through its copy, 531.9
+ps at SS, so every NoC input path lost setup, while the flow's constraints,
+which count from the mean of the port registers, read +7.0 ps. The margin
+of the hold stage's setup rule, or the copies of the link gates, must
+change before the next release build.
 
 5. Transition coverage
 ======================

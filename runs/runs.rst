@@ -454,9 +454,9 @@ stopped before global routing.
      - 91,291 (die)
    * - 023
      - rce
-     - trial with grouped clock copies, fix and hold stages (flow's timing, not signed off)
-     - +7.0
-     - 0
+     - trial with grouped clock copies, fix and hold stages; sign-off's slack only (FAIL: setup)
+     - -1.3
+     - -1.3
      - +3.1
      - 0
      -

@@ -45,9 +45,11 @@ top levels but the clock pin slew (113.4 ps at TT against 60, at the far
 sink of one clock buffer copy for sinks 130 um apart) and the record of the
 worst setup (+0.9 ps against the +32.0 ps recorded in run 021). The copies
 now serve groups of sinks at most 40 um wide, which brought the worst clock
-pin slew to 57.3 ps at SS in the flow's own timing, not yet at sign-off (run
-023 record, section 4). Release 1.2 remains the signed-off release until a
-clean build of this design signs off at every level.
+pin slew to 57.3 ps at SS in the flow's own timing, but sign-off's slack
+then read -1.3 ps of setup on a NoC input path, since a copy moved the
+reference pin of the NoC input delays (run 023 record, section 4). Release
+1.2 remains the signed-off release until a clean build of this design signs
+off at every level.
 
 **RTL freeze** was declared at commit `5b131a2`. Since then the RTL changed
 for the reasons in the commits that changed it: the update FIFO (`7c9aa0c`,
@@ -97,7 +99,8 @@ clock check at the NoC port and flat setup from `scan_in[4]` into slice 0,
 are met by rules of the top's fix stage since commit `376ea25` (run 023
 record, section 1). Release 1.3 is open: its release build stopped at the
 top (see above), and on copies of its databases the top misses sign-off's
-clock pin slew and record checks (run 023 record, section 4). The listed
+clock pin slew and record checks, and with the grouped clock copies setup by
+1.3 ps (run 023 record, section 4). The listed
 weaknesses, with the figures of run 018 (equal to those of run 016 at the
 base levels) and of that trial in run 023:
 
