@@ -191,8 +191,9 @@ where it is named.
        fix stage's route stopped with DRT-1231 on an untouched pin, and on
        copies of its databases one clock buffer copy for sinks 130 um
        apart broke the clock pin slew (Run 023: Release 1.3 Build). Both
-       have a rule now, but with the grouped copies sign-off's setup missed
-       by 1.3 ps on a NoC input path; the release build is open
+       have a rule now, and the clock pin slew passes (50.7 ps), but with
+       the grouped copies sign-off's setup missed by 1.3 ps on a NoC input
+       path; the release build is open
    * - T3
      - The TAP flops and the BIST status synchronizer run on ``tck``,
        which is not a shift clock, and the shared scan scripts stitch only

@@ -454,7 +454,7 @@ stopped before global routing.
      - 91,291 (die)
    * - 023
      - rce
-     - trial with grouped clock copies, fix and hold stages; sign-off's slack only (FAIL: setup)
+     - trial with grouped clock copies, fix and hold stages; sign-off of slack, clocks and electrical (FAIL: setup)
      - -1.3
      - -1.3
      - +3.1

@@ -45,11 +45,11 @@ top levels but the clock pin slew (113.4 ps at TT against 60, at the far
 sink of one clock buffer copy for sinks 130 um apart) and the record of the
 worst setup (+0.9 ps against the +32.0 ps recorded in run 021). The copies
 now serve groups of sinks at most 40 um wide, which brought the worst clock
-pin slew to 57.3 ps at SS in the flow's own timing, but sign-off's slack
-then read -1.3 ps of setup on a NoC input path, since a copy moved the
-reference pin of the NoC input delays (run 023 record, section 4). Release
-1.2 remains the signed-off release until a clean build of this design signs
-off at every level.
+pin slew to 50.7 ps at TT at sign-off, but sign-off's slack then read -1.3
+ps of setup on a NoC input path, since a copy moved the reference pin of the
+NoC input delays (run 023 record, section 4). Release 1.2 remains the
+signed-off release until a clean build of this design signs off at every
+level.
 
 **RTL freeze** was declared at commit `5b131a2`. Since then the RTL changed
 for the reasons in the commits that changed it: the update FIFO (`7c9aa0c`,
