@@ -33,47 +33,86 @@ proc start_route {} {
 
 # The NoC registers outside the columns take their clock from a copy of
 # their level buffer, which brings it earlier, and the NoC input path into
-# one of them read -1.3 ps at SS in this stage (run 023). On every endpoint
-# under 15 ps at SS, the two logic cells with the longest delay on its worst
-# path take the next size up before hold is repaired. Sign-off read 5 ps
-# less than this stage on that path. Buffers are left as they are, since
-# most of them on such paths are hold buffers.
+# one of them read -0.2 ps at SS in this stage and -1.3 ps at sign-off
+# after two cells had gone one size up (run 023). Sign-off times the port
+# delays at SS alone and this session at SS and FF together, and the two
+# read 8.3 ps apart on that path. Every endpoint under 25 ps at SS
+# therefore has the logic cells of its worst path moved to SLVT, which keeps
+# their footprint and wiring, and once they all are, the two slowest take
+# the next size up. This repeats until no endpoint is left under the margin
+# or nothing is left to change. Buffers are left as they are, since most of
+# them on such paths are hold buffers.
 source flow/rce/sizes.tcl
+proc slvt_master {name} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L)$} $name -> stem]} { return "" }
+  if {[[ord::get_db] findMaster ${stem}SL] eq "NULL"} { return "" }
+  return ${stem}SL
+}
+
 set resized {}
-foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 15] {
-  set cells {}
-  set previous ""
-  foreach point [get_property $end points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    set inst [$pin instance]
-    if {$previous ne "" && [get_property $pin direction] eq "output" && $inst ne "NULL"} {
-      set name [get_full_name $inst]
-      set master [get_property $inst ref_name]
-      if {![string match BUF* $master] && [stronger_master $master] ne ""} {
-        lappend cells [list $name $master [expr {$arrival - $previous}]]
+set swapped {}
+for {set round 1} {$round <= 4} {incr round} {
+  set moves {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 25] {
+    set cells {}
+    set previous ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set inst [$pin instance]
+      if {$previous ne "" && [get_property $pin direction] eq "output" && $inst ne "NULL"} {
+        set name [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        set lib_master [[ord::get_db] findMaster $master]
+        if {$lib_master ne "NULL" && ![$lib_master isBlock] && ![regexp {^(BUF|SDF|DFF|DHL|DLL|ICG)} $master]} {
+          lappend cells [list $name $master [expr {$arrival - $previous}]]
+        }
+      }
+      set previous $arrival
+    }
+    set faster {}
+    foreach cell $cells {
+      lassign $cell name master delay
+      if {[slvt_master $master] ne ""} { dict set faster $name [slvt_master $master] }
+    }
+    if {![dict size $faster]} {
+      foreach cell [lrange [lsort -real -decreasing -index 2 $cells] 0 1] {
+        lassign $cell name master delay
+        if {[stronger_master $master] ne ""} { dict set faster $name [stronger_master $master] }
       }
     }
-    set previous $arrival
+    dict for {name master} $faster {
+      if {[dict exists $moves $name]} continue
+      dict set moves $name $master
+      puts "hold: round $round, [get_full_name [$end pin]] [format %.1f [expr {[$end slack] * 1e12}]] ps, $name to $master"
+    }
   }
-  foreach cell [lrange [lsort -real -decreasing -index 2 $cells] 0 1] {
-    lassign $cell name master delay
-    if {[dict exists $resized $name]} continue
-    dict set resized $name [stronger_master $master]
-    puts "hold: [get_full_name [$end pin]] [format %.1f [expr {[$end slack] * 1e12}]] ps, $name $master to [stronger_master $master] ([format %.1f $delay] ps)"
+  if {![dict size $moves]} break
+
+  dict for {name master} $moves {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} { utl::error FLW 63 "hold: no instance $name" }
+    set old [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {[slvt_master $old] eq $master} {
+      dict set swapped $name $master
+      continue
+    }
+    dict set resized $name $master
   }
 }
+puts [format "hold: setup wns %.1f ps at SS" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+
+# A larger cell is placed and routed again, an SLVT twin keeps both
 dict for {name master} $resized {
   start_route
   set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  if {$inst eq "NULL"} { utl::error FLW 63 "hold: no instance $name" }
-  $inst swapMaster [[ord::get_db] findMaster $master]
   lappend changed $inst
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend touched [$iterm getNet] }
   }
 }
-puts "hold: [dict size $resized] cells sized up for setup"
+puts "hold: [dict size $swapped] cells moved to SLVT and [dict size $resized] sized up for setup"
 
 # -----------------------------------------------------------------------------
 # Endpoints under their margin
@@ -141,54 +180,57 @@ puts "hold: [expr {[llength $changed] - [dict size $resized]}] hold buffers"
 # Incremental placement and routing
 # -----------------------------------------------------------------------------
 
-if {![llength $changed]} {
+if {![llength $changed] && ![dict size $swapped]} {
   write_db $level/hold.odb
   report_stage hold
   puts [format "hold: hold wns %.1f ps, nothing to repair" [expr {[sta::worst_slack_cmd min] * 1e12}]]
   exit
 }
 
-# Only the new buffers move; fill is taken out and put back around them
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst in $changed || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-foreach net [lsort -unique $touched] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
-source flow/rce/droute.tcl
-detailed_route \
-  -output_drc      $reports/hold_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-
-set unrouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+# SLVT twins alone need no placement or routing
+if {[llength $changed]} {
+  # Only the new buffers move; fill is taken out and put back around them
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst in $changed || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-}
-if {[llength $unrouted]} {
-  utl::error FLW 62 "hold: [llength [lsort -unique $unrouted]] nets of new buffers have no wire"
-}
-
-set fillers {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
+  global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
+  source flow/rce/droute.tcl
+  detailed_route \
+    -output_drc      $reports/hold_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+  set unrouted {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+    }
+  }
+  if {[llength $unrouted]} {
+    utl::error FLW 62 "hold: [llength [lsort -unique $unrouted]] nets of new buffers have no wire"
+  }
+
+  set fillers {}
+  foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  check_supplies
 }
-filler_placement $fillers
-global_connect
-check_placement -verbose
-check_supplies
 
 # -----------------------------------------------------------------------------
 # Final database
