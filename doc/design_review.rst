@@ -18,9 +18,9 @@ Run 018: Release 1.2 at the base levels, and the protocol models are those
 that ``make model`` checks. ECO maxnum changes the max rule of the ALU lanes
 and no part of the architecture, so it adds no finding. Its levels pass the
 same bench runs and checks in the same build. Rows C1 and T1 to T5 come
-from the top's macro test points and give the states of Run 021: Top Test
-Points, the first build of that design, and of Run 023: Release 1.3 Build
-where it is named.
+from the top's macro test points and give their states in Run 024: Release
+1.3, the release build of that design, and in the earlier runs that they
+name.
 
 .. list-table::
    :header-rows: 1
@@ -164,9 +164,9 @@ where it is named.
        observes the macro pins and replaces the read data while
        ``test_mode`` is 1 (rce Specification, section 7.4).
      - ``make check-stuck-at`` in ``make own-checks``, ``+test=test_points``
-     - closed at the first build, top 95.80% and slice 97.30% (Run 021:
-       Top Test Points); the slice's 97.30% again in the release build
-       (Run 023: Release 1.3 Build), whose top was not finished
+     - closed, top 95.80% and slice 97.30% in the release build (Run
+       024: Release 1.3) and at the first build (Run 021: Top Test
+       Points)
    * - T1
      - A register around the shared wrapper leaves the BIST input muxes,
        the enable gating and the 64-bit comparator untested, about 90% at
@@ -186,14 +186,15 @@ where it is named.
        balance by arrival (``flow/rce/eco.tcl``).
      - sign-off of the top on the first new build and on the release
        build
-     - open, every sign-off check of both top levels passed on the
-       rebuilt top (Run 021: Top Test Points). In the release build the
-       fix stage's route stopped with DRT-1231 on an untouched pin, and on
-       copies of its databases one clock buffer copy for sinks 130 um
-       apart broke the clock pin slew (Run 023: Release 1.3 Build). Both
-       have a rule now, and the clock pin slew passes (50.7 ps), but with
-       the grouped copies sign-off's setup missed by 1.3 ps on a NoC input
-       path; the release build is open
+     - closed, the fixes found by rule gave a top that passed every
+       sign-off check but the record (T5) at both top levels in the
+       release build (Run 024: Release 1.3). On the way the fix stage's
+       route stopped with DRT-1231 on an untouched pin, one clock buffer
+       copy for sinks 130 um apart broke the clock pin slew, and a NoC
+       input path missed setup by 1.3 ps (Run 023: Release 1.3 Build).
+       Each now has a rule: the net is routed again, slow sinks get copies
+       in groups at most 40 um wide, and the hold stage moves setup paths
+       under 25 ps to SLVT
    * - T3
      - The TAP flops and the BIST status synchronizer run on ``tck``,
        which is not a shift clock, and the shared scan scripts stitch only
@@ -219,8 +220,8 @@ where it is named.
      - The first build renews the records with ``--record``, and the bench
        patch is rebased with the bench.
      - sign-off's record and bench checks at all four levels
-     - records renewed in Run 021; lock, record and bench pass at both
-       slice levels of the release build (Run 023: Release 1.3 Build). At
-       the top the record of the worst setup fails (+0.9 ps against +32.0
-       ps recorded), so the records are renewed again before the next
-       release build
+     - open, records renewed in Run 021 and, for the top's slack, from the
+       release build of Run 024: Release 1.3. There lock and bench passed
+       at all four levels and the record at both slices, but the top's
+       worst setup read +54.6 ps against +32.0 ps, 0.4 ps outside the
+       check, since the top's layout does not repeat from build to build

@@ -42,11 +42,13 @@ the open items.
 
 The notes below describe release 1.2. Since then the top holds a test
 point register at each of its nine macros (rce Specification, section
-7.4), and its views will change with the next release. The partition does
-not change: in the release build of that design (run 023) its netlists, DEF
-and views, and those of the ECO partition, equal release 1.2's byte for
-byte, and both gave ``SIGNOFF PASS``. That build's top was not finished,
-so no hand-off of the new top exists yet.
+7.4), which a tester sees as section 4.3 gives, and its views will change
+with the next release. The partition does not change: in the release
+builds of that design (runs 023 and 024) its netlists, DEF and views, and
+those of the ECO partition, equal release 1.2's byte for byte, and both
+gave ``SIGNOFF PASS``. In run 024 both top levels passed every sign-off
+check but the record of the worst setup, so release 1.3 was not made and
+no hand-off of the new top is signed off yet.
 
 =========
 2. Clocks
@@ -223,7 +225,13 @@ The tester runs scan through the following steps.
 
 The macros are not on a chain. While ``scan_en`` is 1 their enables are
 held low, so they keep their contents through a shift. In capture they read
-and write as in function.
+and write as in function. From release 1.3 on, while test mode is on, each
+top macro's read data is replaced by its test point register, which takes
+the macro's write data, address and enable pins at every capture edge (the
+queue's only with a function push). Patterns must then take the top's
+macro read data from the chains, not from the macros. The rce Interface
+Specification, section 6.4, gives what the ports show. The slice's macros
+have no test point.
 
 4.4 Memory BIST
 ===============
@@ -581,9 +589,13 @@ the run records. Runs are named by the titles of their records.
      - Run 018: Release 1.2
    * - Stuck-at coverage
      - 97.30% at the slice and 72.57% at the top in one capture cycle;
-       no macro has a bypass or observation path in test mode, so the
-       staging macros' write and read paths are untestable in capture
-     - Run 019: Stuck-at Coverage in Capture
+       no macro has a bypass or observation path in test mode. The test
+       points of the next release raise the top to 95.80% (run 024)
+     - Run 019: Stuck-at Coverage in Capture, Run 024: Release 1.3
+   * - Release 1.3
+     - the top's worst setup missed sign-off's record check by 0.4 ps,
+       since the top's layout does not repeat from build to build
+     - Run 024: Release 1.3
    * - SRAM timing views
      - typical only, so every figure that rests on them is an estimate
      - none

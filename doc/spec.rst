@@ -1449,14 +1449,15 @@ cycle from a registered 16-bit match vector. The link split gives the top
 the long M7 route from the distributor to the slice pin. Every slice logic
 path stays within about 20 gate levels per cycle.
 
-Both levels meet every budget at sign-off (run 018, release 1.2, whose
-base figures equal those of runs 015 and 016). The slice's worst
-setup path ends at a lane's old-operand register with +0.15 ps, and its
-worst hold has +5.1 ps. The top's worst setup path, +10.3 ps, runs from
-slice 3's scan output to a distributor scan input, and its worst hold,
-+3.0 ps at FF, ends at a scan input of the staging row's line marks. The
-worst link path into a slice uses 287.2 ps of the top's 667 ps to the slice
-boundary, and the worst out of a slice 385.0 ps of the slice's 444 ps (flat,
+Both levels meet every budget at sign-off in the build of run 024, whose
+slice figures equal those of runs 015, 016 and 018 (release 1.2). The
+slice's worst setup path ends at a lane's old-operand register with +0.15
+ps, and its worst hold has +5.1 ps. The top's worst setup path, +54.6 ps,
+runs from register ``_28078_`` into a link register of slice 0, and its worst
+hold, +3.8 ps at FF, ends at a distributor engine register. The worst link
+path into a slice uses 248.4 ps of the top's 667 ps to the slice boundary
+and 71.7 ps of the slice's 444 ps after it, and the worst out of a slice
+171.0 ps of the slice's 444 ps and 365.0 ps of the top's 667 ps (flat,
 func mode at SS). The wrapper register stage of section 6.1 and the
 shift-mode exception of section 2.3 removed the BIST select path and the
 shift hold into the queue macro, which were the top's worst paths before.
@@ -1527,8 +1528,10 @@ the nets routed again at the slice (``[[goal]]``).
 ============
 
 Release 1.2 (run 018) signs the ECO off at both levels in the same build
-as the base levels. The ECO slice's worst setup is +1.12 ps at SS (the base
+as the base levels. The build of run 024 made it again on the top with
+test points, where only the record check missed (run 024 record). The ECO slice's worst setup is +1.12 ps at SS (the base
 slice's +0.15 ps) and its worst hold +5.1 ps. The worst path into the
 changed registers has +6.1 ps at SS, against +89.7 ps before the change.
 The patch adds 905 cells and removes 706 (run 017 record, section 2). At
-the top with the ECO slice, setup is +9.9 ps at SS and hold +3.0 ps at FF.
+the top with the ECO slice, setup is +54.6 ps at SS and hold +3.8 ps at FF
+in run 024 (+9.9 ps and +3.0 ps in release 1.2).

@@ -462,6 +462,56 @@ stopped before global routing.
      -
      -
      - 91,291 (die)
+   * - 024
+     - rce
+     - development build of ``86ebb1c`` on copies of run 023's databases, fix and hold stages (FAIL: levels and record, with no slice run in the copy)
+     - +33.9
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 33,889
+     - 91,291 (die)
+   * - 024
+     - rce_slice
+     - release build of ``86ebb1c``, sign-off (PASS), also ``--release``
+     - +0.15
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 51,638
+     - 15,729 (die)
+   * - 024
+     - rce_slice
+     - release build, ECO maxnum slice, sign-off (PASS), also ``--release``
+     - +1.12
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 51,837
+     - 15,729 (die)
+   * - 024
+     - rce
+     - release build, sign-off (FAIL: record of the worst setup, 0.4 ps outside)
+     - +54.6
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 34,090
+     - 91,291 (die)
+   * - 024
+     - rce
+     - release build, ECO maxnum top, sign-off (FAIL: record of the worst setup)
+     - +54.6
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 34,090
+     - 91,291 (die)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
@@ -472,10 +522,10 @@ The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``016_release_1_1.rst``, ``017_eco_maxnum.rst``,
 ``018_release_1_2.rst``, ``019_stuck_at.rst`` (a measurement of the
 run 016 netlists), ``020_top_mutants_seed7.rst`` (a bench change),
-``021_test_points.rst``, ``022_transition.rst`` (a measurement) and
-``023_release_1_3.rst``, runs 019, 020 and 022 with no row in the table.
+``021_test_points.rst``, ``022_transition.rst`` (a measurement),
+``023_release_1_3.rst`` and ``024_release_1_3.rst``, runs 019, 020 and 022 with no row in the table.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
-``rce_place.png``, the routed pictures are ``rce_final.png`` (run 023, the trial with grouped clock copies)
+``rce_place.png``, the routed pictures are ``rce_final.png`` (run 024, the release build)
 and ``rce_slice_final.png`` (run 012, the same database as runs 014 to 016,
 018 and 023),
 the top of run 014 after global routing is ``rce_global_route.png``, and

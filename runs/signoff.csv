@@ -10,11 +10,11 @@ rce,core_area_um2,89953.1
 rce,die_area_um2,91290.5
 rce,excepted_endpoints,14628
 rce,exceptions,30
-rce,hold_slack_ns,0.003152
+rce,hold_slack_ns,0.003807
 rce,max_delays_ns,36.111
 rce,period_ns,1.111
 rce,power_mw,294.023
-rce,setup_slack_ns,0.031961
+rce,setup_slack_ns,0.054602
 rce,synth_cells,20665
 rce,timed_endpoints,73613
 rce,wire_length_um,350857
@@ -29,11 +29,11 @@ rce_maxnum,core_area_um2,89953.1
 rce_maxnum,die_area_um2,91290.5
 rce_maxnum,excepted_endpoints,14628
 rce_maxnum,exceptions,30
-rce_maxnum,hold_slack_ns,0.003152
+rce_maxnum,hold_slack_ns,0.003807
 rce_maxnum,max_delays_ns,36.111
 rce_maxnum,period_ns,1.111
 rce_maxnum,power_mw,294.248
-rce_maxnum,setup_slack_ns,0.031473
+rce_maxnum,setup_slack_ns,0.054602
 rce_maxnum,synth_cells,20665
 rce_maxnum,timed_endpoints,73613
 rce_maxnum,wire_length_um,350857
