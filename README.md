@@ -254,7 +254,8 @@ levels. On a clean clone of commit `2863b3b`, with `HOME` unset,
 `THREADS=4` and nothing else running, the 12 steps passed in 906 s, and
 on a clean clone of `79c8a79`, the same way, in 867 s. On a clean clone of
 `4676628` with an empty environment, beside a layout run at 8 threads and
-the own checks, they passed in 1,316 s.
+the own checks, they passed in 1,316 s. On a clean clone of `3afb61a` with an
+empty environment and nothing else running, they passed in 947 s.
 
 ## Own checks
 
