@@ -69,31 +69,66 @@ module rce_slice_in (
   logic [3:0] read_pointer;
   logic [3:0] next_pointer;
   logic [3:0] write_pointer;
+  logic [3:0] write_next;
+  logic [3:0] write_after;
   logic [3:0] count;
   logic [3:0] count_kept;
   logic [3:0] count_popped;
 
+  // Sector order
+  // A line comes as sectors 0, 1, 2, 3 or 1, 0, 3, 2, by the staging bank
+  // of its first read. The odd sector that opens a pair is written one entry
+  // ahead and shown only with its partner, so every line leaves the FIFO in
+  // sector order. Visits to one line then meet the issue stage in one order,
+  // which the dependent slot five cycles after each issue needs.
+  logic pair_second;
+  logic pair_ahead;
+  logic input_ahead;
+  logic input_partner;
+  logic [3:0] input_count;
+
+  assign input_ahead   = input_valid && !pair_second && input_address[0];
+  assign input_partner = input_valid && pair_ahead;
+  assign input_count   = input_partner ? 4'd2 : 4'(input_valid && !input_ahead);
+
   // Both counts are formed ahead of the late head_consume
-  assign count_kept   = count + 4'(input_valid);
+  assign count_kept   = count + input_count;
   assign count_popped = count_kept - 4'd1;
+
+  assign write_after = (write_next == 4'(DEPTH - 1)) ? 4'd0 : write_next + 4'd1;
 
   always_ff @(posedge clk_core) begin
     if (reset) begin
       read_pointer  <= 4'd0;
       next_pointer  <= 4'd1;
       write_pointer <= 4'd0;
+      write_next    <= 4'd1;
+      pair_second   <= 1'b0;
+      pair_ahead    <= 1'b0;
       count         <= 4'd0;
     end else begin
       if (head_consume) begin
         read_pointer <= next_pointer;
         next_pointer <= (next_pointer == 4'(DEPTH - 1)) ? 4'd0 : next_pointer + 4'd1;
       end
+      if (input_partner) begin
+        write_pointer <= write_after;
+        write_next    <= (write_after == 4'(DEPTH - 1)) ? 4'd0 : write_after + 4'd1;
+      end else if (input_valid && !input_ahead) begin
+        write_pointer <= write_next;
+        write_next    <= write_after;
+      end
       if (input_valid) begin
-        write_pointer <= (write_pointer == 4'(DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
+        pair_second <= !pair_second;
+        pair_ahead  <= input_ahead;
       end
       count <= head_consume ? count_popped : count_kept;
     end
   end
+
+  logic [3:0] write_entry;
+
+  assign write_entry = input_ahead ? write_next : write_pointer;
 
   // FIFO storage
   logic [42:0]  entry_address [DEPTH];
@@ -112,7 +147,7 @@ module rce_slice_in (
 
     rce_clock_gate u_entry_gate (
       .clk         (clk_core),
-      .enable      (input_valid && write_pointer == 4'(j)),
+      .enable      (input_valid && write_entry == 4'(j)),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -138,7 +173,7 @@ module rce_slice_in (
   logic two_stored;
 
   assign two_stored        = count >= 4'd2;
-  assign candidate_valid   = two_stored || input_valid;
+  assign candidate_valid   = two_stored || (input_valid && !input_ahead);
   assign candidate_address = two_stored ? entry_address[next_pointer] : input_address;
 
   // Consumed update register
@@ -221,12 +256,13 @@ module rce_slice_in (
     if (reset) checks_armed <= 1'b1;
   end
 
-  // The one-hot select follows the read pointer, and only a stored head is
-  // consumed
+  // The one-hot select follows the read pointer, only a stored head is
+  // consumed, and an odd sector written ahead is followed by its even partner
   always_ff @(posedge clk_core) begin
     if (checks_armed && !reset) begin
       assert (read_select == DEPTH'(1) << read_pointer);
       assert (!head_consume || count != 4'd0);
+      assert (!input_partner || !input_address[0]);
     end
   end
 
