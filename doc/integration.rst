@@ -119,7 +119,9 @@ trst_n       10 ns                                    none               at once
 
 The constraints bound each reset pin inside the block to one cycle of its
 domain (half a ``tck`` cycle for ``trst_n``) and give it no hold relation,
-so the chip may drive it from any clock or from none. The NoC source and
+so the chip may drive it from any clock or from none. While ``trst_n``
+rises, ``tms`` must be 1 or ``tck`` stopped, as IEEE 1149.1 recommends,
+because the release is not synchronized to ``tck``. The NoC source and
 the four L2 slices are in the core reset domain and must be reset by the same
 ``rst_core_n``, so that a core reset drops every transfer in flight on both
 sides.
@@ -133,8 +135,10 @@ The following steps bring the block up at power-on.
 #. Start ``clk_core`` and ``clk_reg`` and keep both resets low for their
    minimum lengths with the clocks running.
 #. Release ``rst_reg_n`` and ``rst_core_n``. Either order works. With the
-   register reset released first, STATUS reads 0x3 until the core domain
-   leaves reset and 0x2 after it.
+   register reset released at least three ``clk_reg`` cycles first, STATUS
+   reads 0x3 until the core domain leaves reset and 0x2 after it. A read
+   accepted in the register domain's first cycle out of reset still reads
+   0x1.
 #. Wait until STATUS.core_in_reset reads 0, and write 1 to STATUS bit 1 to
    clear core_reset_seen before the first descriptor.
 
@@ -162,8 +166,8 @@ scan_out     out 8     chain outputs, chain i at bit i                unconnecte
 tck          in  1     TAP clock                                      may be stopped
 trst_n       in  1     TAP reset, active low, asynchronous            low, or high with
                                                                       the TAP idle
-tms          in  1     TAP mode select, sampled on the rising edge    any while ``trst_n``
-                                                                      is low
+tms          in  1     TAP mode select, sampled on the rising edge    1 while ``trst_n``
+                                                                      rises, otherwise any
 tdi          in  1     TAP data in, sampled on the rising edge        any
 tdo          out 1     TAP data out, changes on the falling edge      unconnected
 ============ === ===== ============================================== =====================

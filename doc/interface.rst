@@ -62,6 +62,12 @@ tck          in  1     TAP clock, 20 ns (50 MHz)
 trst_n       in  1     TAP reset, active low, asynchronous
 ============ === ===== ===================================================
 
+The function and every handshake hold at any frequency of each clock up to
+its rated one, in any ratio. A wait given in cycles of another clock, such
+as the 80 ``tck`` cycles of section 6.2 or the four ``clk_reg`` cycles in
+which a register reset lets the core drop its acknowledge (section 8.2),
+holds at the rated frequencies.
+
 2.2 NoC store stream
 ====================
 
@@ -233,9 +239,10 @@ Bit   Name            Access   Reset   Description
 ===== =============== ======== ======= =======================================
 
 Writing 1 to bit 1 clears it, and writing 0 leaves it. If a core reset is
-seen in the cycle of the clearing write, the bit stays 1. While the core is
-in reset, a STATUS read answers without a snapshot, with bit 0 at 1 and bit
-2 at 0.
+seen in the cycle of the clearing write, the bit stays 1. While
+core_in_reset is 1 the bit is set in every cycle, so a clearing write then
+has no lasting effect. While the core is in reset, a STATUS read answers
+without a snapshot, with bit 0 at 1 and bit 2 at 0.
 
 3.4 Core counters
 =================
@@ -441,12 +448,14 @@ Step Domain     Action
 ==== ========== =============================================================
 
 The host therefore gets ``reg_ack`` for a DESC7 write only after the
-descriptor is in the queue. Without resets and with room in the queue a
-DESC7 write takes about five ``clk_reg`` cycles. With the queue full it waits
-until a pop frees an entry. While the core domain is in reset the write
-waits without a request being raised, and it completes after the core leaves
-reset. A descriptor is never pushed twice between two core resets, and
-never pushed without a DESC7 write.
+descriptor is in the queue. Without resets and with room in the queue,
+``reg_ack`` for a DESC7 write comes within 6 ``clk_reg`` cycles plus 8
+``clk_core`` cycles of its acceptance, about five ``clk_reg`` cycles at the
+rated clocks. With the queue full it waits until a pop frees an entry.
+While the core domain is in reset the write waits without a request being
+raised, and it completes after the core leaves reset. A descriptor is never
+pushed twice between two core resets, and never pushed without a DESC7
+write.
 
 5.5 Core counter reads
 ======================
@@ -457,9 +466,11 @@ same kind, with the same rules for raising the request. The core captures
 PUSHED, COMPLETED, LEVEL and noc_last_error in one cycle, raises its
 acknowledge at the same edge, and holds both until the request falls. The
 register side takes ``reg_rdata`` from the snapshot in the cycle in which it
-sees the synchronized acknowledge. Because the request of a read rises only
-after the acknowledge of the previous snapshot has fallen, the snapshot is
-taken after the read is accepted, at any ratio of the two clocks. Every
+sees the synchronized acknowledge. Without resets, a snapshot read is
+acknowledged within the same time as a DESC7 write. Because the request of
+a read rises only after the acknowledge of the previous snapshot has
+fallen, the snapshot is taken after the read is accepted, at any ratio of
+the two clocks. Every
 change of the core values made before the acceptance therefore shows in the
 read. A ``noc_last`` mark on beat 0, for example, sets noc_last_error at the
 edge at which the beat transfers. While the core domain is in reset these
@@ -477,7 +488,10 @@ every result made from its updates. At that point every sector it updated
 holds its final value in L2, unless a later descriptor updates the same
 sector. Descriptors complete in push order, at most one per cycle, so a
 descriptor that finishes early waits for the ones pushed before it.
-COMPLETED counts completions and holds the id of the last one.
+COMPLETED counts completions and holds the id of the last one. A descriptor
+shows in COMPLETED and in the open count of LEVEL within 12 ``clk_core``
+cycles after L2 accepts the last writeback of it and of every descriptor
+pushed before it.
 
 ==================
 6. TAP and test
@@ -549,7 +563,8 @@ run takes at most 1,284 ``clk_core`` cycles after the start is synchronized,
 so a host that waits 80 ``tck`` cycles (1.6 us) in Run-Test/Idle can then
 load MBIST_STATUS and shift the status. A status that shows an engine done
 also shows that engine's final fail bits. To run again, the host loads
-another instruction (usually MBIST_STATUS) and then MBIST. Loading an
+another instruction (usually MBIST_STATUS) and then MBIST. If MBIST is still
+the current instruction when a core reset ends, a new run starts. Loading an
 instruction other than MBIST or MBIST_STATUS returns the memories to the
 function, and leaves the done and fail bits as they are.
 
@@ -558,8 +573,11 @@ function, and leaves the done and fail bits as they are.
 
 The host loads SCAN through the TAP, which sets test_mode. In test mode the
 reset synchronizers are bypassed, so ``rst_core_n`` and ``rst_reg_n`` drive
-their domains directly. With ``scan_en`` at 1, ``clk_core`` and ``clk_reg``
-shift at 10 ns in phase. With ``scan_en`` at 0 the clocks capture at speed.
+their domains directly. In test mode ``noc_ready`` is 0 from the first
+``clk_core`` edge that samples ``rst_core_n`` low and the L2 outputs from the
+second, and ``noc_ready`` is 1 again from the first edge that samples the
+pin high. With ``scan_en`` at 1, ``clk_core`` and ``clk_reg`` shift at
+10 ns in phase. With ``scan_en`` at 0 the clocks capture at speed.
 The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The TAP flops
 and the first stage of every synchronizer are not on a chain. Each
 ``scan_out`` bit shows the last flop of its chain in every mode. That flop
@@ -697,12 +715,15 @@ port                             logic behind it is in reset (section 8).
 Each domain has its own reset, and any one can be asserted alone, in any
 cycle of any transfer. A port never accepts a transfer while the logic behind
 it is in reset. ``noc_ready``, ``l2_n_fill_ready``, ``l2_n_rd_valid`` and
-``l2_n_wb_valid`` are 0 while the core domain is in reset, and ``reg_ack`` is
-0 while the register domain is in reset. Counting the first rising edge that
-samples the pin low as edge 1, ``noc_ready`` is 0 from the third rising
-``clk_core`` edge after ``rst_core_n`` falls, which is the edge at which the
-core domain enters reset. ``reg_ack`` is 0 from the third rising ``clk_reg``
-edge after ``rst_reg_n`` falls. The clocks named for a reset must run for its
+``l2_n_wb_valid`` are 0 from the edges below until the domain leaves reset,
+and ``reg_ack`` is 0 while the register domain is in reset. Counting the
+first rising edge that samples the pin low as edge 1, ``noc_ready`` is 0
+from the third rising ``clk_core`` edge after ``rst_core_n`` falls, which is
+the edge at which the core domain enters reset, and ``l2_n_fill_ready``,
+``l2_n_rd_valid`` and ``l2_n_wb_valid`` are 0 from the fifth, at which the
+slices' port flops take their reset. The slice logic behind them takes it
+one edge later. ``reg_ack`` is 0 from the third rising ``clk_reg`` edge
+after ``rst_reg_n`` falls. The clocks named for a reset must run for its
 whole minimum length, as the following table gives.
 
 ============ ================================= ================== ============
@@ -736,17 +757,19 @@ both handshakes, the BIST engines (done and fail bits read 0) and every
 control flop of the four slices. Memory contents and wide data registers
 (the NoC input register, line FIFO and window entries, link data, result
 data) keep their values but are no longer valid. The slices take their reset
-from one top flop, so they enter and leave reset one cycle after the rest of
-the core domain, and the top's link valid flops are 0 in every cycle in
-which a slice is in reset.
+from one top flop and register it once more inside, so their port flops
+enter and leave reset one cycle after the rest of the core domain, and
+their other logic two cycles after. The top's link valid flops are 0 in
+every cycle in which the slices' port flops are in reset.
 
 The NoC source and the L2 slices' ports to this engine are in the core
 domain and are reset by the same ``rst_core_n``, so a core reset drops every
-transfer in flight on both sides. Beats not yet accepted are discarded by the
-source, reads outstanding get no fill, and writebacks not accepted are lost.
-A sector updated by a descriptor that had not completed may hold the result
-of any prefix of its updates. The first beat after the reset is beat 0 of the
-first descriptor pushed after it.
+transfer in flight on both sides. They may end their side at any edge of the
+reset, and offer nothing from before the reset after it ends. Beats not yet
+accepted are discarded by the source, reads outstanding get no fill, and
+writebacks not accepted are lost. A sector updated by a descriptor that had
+not completed may hold the result of any prefix of its updates. The first
+beat after the reset is beat 0 of the first descriptor pushed after it.
 
 The register domain sees STATUS.core_in_reset at 1 two or three clk_reg
 edges after the pin falls, and core_reset_seen is set. A DESC7 write or a
@@ -769,7 +792,9 @@ A register reset clears the register port control (acknowledge, request
 flops, busy flags and the settle counter) and core_reset_seen. The
 descriptor words are data registers and keep their values. The core domain
 sees the descriptor or snapshot request fall, drops its acknowledge and
-carries on with every queued and open descriptor.
+carries on with every queued and open descriptor. The host is reset with
+the register port, so a register reset ends its transfer, and an access
+that it repeats after the reset is a new transfer.
 
 The request falls at the second or third clk_reg edge after the pin. The core
 drops its acknowledge within about 4.4 ns, and the synchronized acknowledge
@@ -831,9 +856,13 @@ Both resets together               The request is dropped before the core
 ============
 
 At power-on all three resets are asserted together, each for at least its
-minimum length. If the core reset ends after the register reset, STATUS
-reads 0x3 until the core leaves reset and 0x2 after it, and the host clears
-core_reset_seen before its first descriptor.
+minimum length. If the core reset ends at least three ``clk_reg`` cycles
+after the register reset, STATUS reads 0x3 until the core leaves reset and
+0x2 after it. If the two end closer together, core_reset_seen may read 0.
+A STATUS read accepted at the first ``clk_reg`` edge after the register
+domain leaves reset still returns core_reset_seen at 0, because the bit is
+set at that edge. The host clears core_reset_seen before its first
+descriptor.
 
 =======================
 9. Partition interface

@@ -301,13 +301,18 @@ that repair buffers them. At the top it keeps hold between ``clk_reg`` and
 The throughput figure is ``lines_per_kcycle``, the number of lines accepted
 from the NoC per 1,000 core cycles in the steady state of the sustained
 workload. The workload keeps the NoC source valid in every cycle, spreads
-its line addresses over the four slices and updates distinct sectors. The
-figure must be at least 500.
+its line addresses over the four slices and updates distinct sectors. Its
+L2 slices take every read and writeback in the cycle it is offered and
+return each fill 14 to 40 cycles after its read, later only while another
+fill holds the port's fill channel. The figure must be at least 500.
 
 The figure can never exceed 500. The NoC delivers at most one 512-bit beat
 per core cycle and a line is two beats, so at most one line enters every two
-cycles. A figure of 500 therefore means that ``noc_ready`` stays high in
-every cycle of the steady state.
+cycles. The figure is rounded to a whole line, so 500 allows at most one
+cycle in 1,000 without a beat. Where the owner pattern is irregular, as with
+random owners or where a descriptor's base is unrelated to the one before, a
+run of lines on one or two slices can fill the window and cost a read slot,
+so the NoC stalls for a cycle now and then and the figure stays above 499.
 
 The following table compares every stage on the path with the NoC rate.
 
@@ -884,18 +889,17 @@ A fault is injected with two plusargs:
     +sram_fault=<instance path> +sram_fault_bit=<row>,<bit>,<value>
 
 The path is the macro instance as the simulator prints it with ``%m`` (for
-example ``tb.u_dut.u_stage.u_bank0_0.u_macro``), and row, bit and value are
-decimal. That one cell of that one instance then reads as the value,
-whatever is written. The model prints ``<path>: row R bit B stuck at V`` at
-time 0 when it takes the fault, and stops with a fatal error when
-``+sram_fault_bit`` is missing, malformed or out of range. The path
-matches an instance when its levels appear in the instance's own path in the
-same order and both end at the same level, so a netlist simulation that adds
-a wrapper level still finds the instance. A level also matches with a
-``u_`` prefix, which a netlist simulation may add when it renames an
-instance. A path that matches no instance
-injects nothing and prints nothing, so a testbench must check for the
-message.
+example ``rce_tb.dut.u_stage.g_column[2].u_sram.u_macro`` for staging
+macro 2), and row, bit and value are decimal. That one cell of that one
+instance then reads as the value, whatever is written. The model prints
+``<path>: row R bit B stuck at V`` at time 0 when it takes the fault, and
+stops with a fatal error when ``+sram_fault_bit`` is missing, malformed or
+out of range. The path matches an instance when its levels appear in the
+instance's own path in the same order and both end at the same level, so a
+netlist simulation that adds a wrapper level still finds the instance. A
+level also matches with a ``u_`` prefix, which a netlist simulation may add
+when it renames an instance. A path that matches no instance injects
+nothing and prints nothing, so a testbench must check for the message.
 
 The Liberty views are typical only, so every timing figure that rests on
 them is an estimate.
