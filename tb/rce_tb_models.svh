@@ -865,13 +865,14 @@ end
 // Reset monitors
 // =============================================================================
 
-// The domains enter reset through three-flop synchronizers. noc_ready and
-// reg_ack are 0 from the third edge of their clock after the pin asserts,
-// which the check at the fourth edge sees. The L2 ports pass two more
-// flops on the way to the slices, so they are judged later. For two edges
-// after the pin releases, the domain is still in reset and nothing may be
-// taken. In test mode the domain leaves reset with the pin, so the second
-// rule is not applied there.
+// Counting the first rising edge that samples the pin low as edge 1,
+// noc_ready and reg_ack must be 0 from edge 3 of their clock, and every
+// port's l2_n_fill_ready, l2_n_rd_valid and l2_n_wb_valid from edge 5 of
+// clk_core, or from edge 2 in test mode, where rst_core_n bypasses the
+// synchronizer. A value set at one edge is seen at the next, so each output
+// is judged at every edge after its own. For two edges after the pin
+// releases, the domain is still in reset and nothing may be taken, except
+// in test mode, where the domain leaves reset with the pin.
 int core_reset_edges   = 0;
 bit reset_bypass       = 1'b0;
 int core_release_edges = 100;
@@ -879,6 +880,8 @@ int reg_reset_edges    = 0;
 int reg_release_edges  = 100;
 
 always @(posedge clk_core) begin
+  int    l2_reset_edge;
+  string when;
   if (!rst_core_n) begin
     core_reset_edges++;
     core_release_edges = 0;
@@ -886,14 +889,16 @@ always @(posedge clk_core) begin
     core_reset_edges = 0;
     if (core_release_edges < 100) core_release_edges++;
   end
+  l2_reset_edge = reset_bypass ? 2 : 5;
   if ((!rst_core_n && core_reset_edges > 3) || (rst_core_n && core_release_edges <= 2 && !reset_bypass)) begin
     if (noc_ready) fail("noc_ready is high while the core domain is in reset");
   end
-  if ((!rst_core_n && core_reset_edges > 8) || (rst_core_n && core_release_edges <= 2 && !reset_bypass)) begin
+  if ((!rst_core_n && core_reset_edges > l2_reset_edge) || (rst_core_n && core_release_edges <= 2 && !reset_bypass)) begin
+    when = rst_core_n ? "while the core domain is in reset" : $sformatf("after edge %0d of a core reset", core_reset_edges - 1);
     for (int s = 0; s < 4; s++) begin
-      if (l2_rd_valid[s])   fail($sformatf("l2_%0d_rd_valid is high while the core domain is in reset", s));
-      if (l2_wb_valid[s])   fail($sformatf("l2_%0d_wb_valid is high while the core domain is in reset", s));
-      if (!rst_core_n && l2_fill_ready[s]) fail($sformatf("l2_%0d_fill_ready is high while the core domain is in reset", s));
+      if (l2_rd_valid[s])   fail($sformatf("l2_%0d_rd_valid is high %s", s, when));
+      if (l2_wb_valid[s])   fail($sformatf("l2_%0d_wb_valid is high %s", s, when));
+      if (!rst_core_n && l2_fill_ready[s]) fail($sformatf("l2_%0d_fill_ready is high %s", s, when));
     end
   end
 end
