@@ -51,7 +51,7 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=stride0",
+      "+test=stride0,stride0_interval",
       "+test=one_slice",
       "+test=random_owner",
       "+test=back_to_back",

@@ -139,6 +139,85 @@ task automatic run_stride0();
 endtask
 
 // =============================================================================
+// stride0_interval: every update of a stride-0 line five cycles after the last
+// =============================================================================
+
+// One line updated 1200 times, with the NoC valid in every cycle, rd_ready
+// and wb_ready at 1 throughout and a fixed fill latency, so the FIFO of the
+// owning slice stays full and the result buffer has room. Successive visits
+// reach the slice in either sector order. While no writeback is held, each
+// writeback starts seven cycles after its issue, so the spacing of the
+// writebacks of a sector is that of its issues. Every update after the first
+// of its sector must issue exactly five cycles after the previous one.
+task automatic stride0_interval_round(input bit fmt, input bit op, input int latency);
+  logic [47:0] base;
+  logic [42:0] sector;
+  logic [1:0]  owner;
+  longint      last_cycle [4];
+  int          spacing_count [int];
+  int          updates [4];
+  int          pairs, cycles, late, early, spacing;
+  string       histogram;
+
+  l2_latency_min = latency;
+  l2_latency_max = latency;
+  base  = new_region(128);
+  owner = owner_slice(base[47:7]);
+  for (int s = 0; s < 4; s++) begin
+    wb_cycle[s].delete();
+    wb_sector_log[s].delete();
+  end
+  wb_record = 1'b1;
+  commit_and_push(new_descriptor(base, fmt, op, 32'd0, 1200, 32'd0, 1, 32'd0, 1, 0, 6));
+  wait_completed(epoch.size(), 40000.0);
+  wb_record = 1'b0;
+
+  updates = '{0, 0, 0, 0};
+  pairs   = 0;
+  cycles  = 0;
+  late    = 0;
+  early   = 0;
+  foreach (wb_sector_log[owner][i]) begin
+    sector = wb_sector_log[owner][i];
+    if (sector[42:2] != base[47:7]) continue;
+    if (updates[sector[1:0]] > 0) begin
+      spacing = int'(wb_cycle[owner][i] - last_cycle[sector[1:0]]);
+      if (spacing_count.exists(spacing)) spacing_count[spacing]++;
+      else spacing_count[spacing] = 1;
+      pairs++;
+      cycles += spacing;
+      if (spacing > 5) late++;
+      if (spacing < 5) early++;
+      if ((spacing > 5 && late <= 4) || (spacing < 5 && early <= 4)) begin
+        fail($sformatf("slice %0d issues update %0d of sector %h in cycle %0d, %0d cycles after the previous update to its sector",
+                       owner, updates[sector[1:0]], sector, wb_cycle[owner][i] - 7, spacing));
+      end
+    end
+    last_cycle[sector[1:0]] = wb_cycle[owner][i];
+    updates[sector[1:0]]++;
+  end
+
+  histogram = "";
+  foreach (spacing_count[gap]) histogram = {histogram, $sformatf(" %0d x %0d", gap, spacing_count[gap])};
+  note($sformatf("fmt %0d op %0d, fill latency %0d: same-sector spacings (cycles x count)%s, %0d lines per 1000 cycles",
+                 fmt, op, latency, histogram, rate_per_kcycle(pairs, cycles)));
+  for (int s = 0; s < 4; s++) begin
+    if (updates[s] != 1200) fail($sformatf("sector %h written back %0d times, expected 1200", {base[47:7], 2'(s)}, updates[s]));
+  end
+  if (late > 0) fail($sformatf("%0d of %0d updates issue more than 5 cycles after the previous update to their sector", late, pairs));
+  if (early > 0) fail($sformatf("%0d of %0d updates issue less than 5 cycles after the previous update to their sector", early, pairs));
+endtask
+
+// Each format and operation once, over the range of fill latencies
+task automatic run_stride0_interval();
+  int latency [4] = '{2, 11, 20, 30};
+  watchdog_ns = 60000.0;
+  start_up(1'b0);
+  for (int round = 0; round < 4 && error_count == 0; round++) stride0_interval_round(round[0], round[1], latency[round]);
+  final_checks(1'b0);
+endtask
+
+// =============================================================================
 // one_slice: every line owned by one slice, its retire rate
 // =============================================================================
 
@@ -1946,6 +2025,7 @@ function automatic int test_code(input string name);
     "read_ready_late": return 24;
     "fresh_snapshot":  return 25;
     "test_points":     return 26;
+    "stride0_interval": return 27;
     default:           return 0;
   endcase
 endfunction
@@ -2076,3 +2156,4 @@ initial forever begin wait (test_number == 23); run_buffer_reach();     test_fin
 initial forever begin wait (test_number == 24); run_read_ready_late();  test_finished = 1'b1; wait (test_number != 24); end
 initial forever begin wait (test_number == 25); run_fresh_snapshot();   test_finished = 1'b1; wait (test_number != 25); end
 initial forever begin wait (test_number == 26); run_test_points();      test_finished = 1'b1; wait (test_number != 26); end
+initial forever begin wait (test_number == 27); run_stride0_interval(); test_finished = 1'b1; wait (test_number != 27); end
