@@ -393,12 +393,16 @@ own-checks-bad:
 # target fails at the end if any did.
 SIGNOFF_JOBS ?= 6
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the build, after a
+# change that moves the recorded figures
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff signoff-rce_slice signoff-rce
 signoff-rce_slice: slice-gds views
-	signoff run signoff/rce_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rce_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-rce: top-gds
-	signoff run signoff/rce.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff:
 	@status=0; \

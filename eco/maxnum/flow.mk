@@ -113,11 +113,11 @@ maxnum-gds: maxnum-slice-gds maxnum-top-gds
 .PHONY: signoff-maxnum signoff-maxnum-slice signoff-maxnum-top own-checks-maxnum
 
 signoff-maxnum-slice: maxnum-slice-gds maxnum-views
-	signoff run signoff/rce_slice_maxnum.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rce_slice_maxnum.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The top's levels check reads the ECO partition's whole run
 signoff-maxnum-top: maxnum-top-gds signoff-maxnum-slice
-	signoff run signoff/rce_maxnum.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rce_maxnum.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-maxnum: signoff-maxnum-top
 
