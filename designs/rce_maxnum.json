@@ -82,7 +82,7 @@
       "+test=reset_core",
       "+test=reset_reg,reset_all",
       "+test=tap,bist,fresh_snapshot,test_points",
-      "+test=slot1_room,slot1_park,hold_reuse,read_wait,fill_room,dependent_chain,park_rows,entry_sweep,lane_vectors,maxnum_vectors,maxnum_chain +arith_file=tests/cases/arith_vectors_maxnum.hex",
+      "+test=slot1_room,slot1_park,hold_reuse,read_wait,fill_room,dependent_chain,park_rows,entry_sweep,lane_vectors,maxnum_vectors,maxnum_chain,wait_sweep,pair_rows +arith_file=tests/cases/arith_vectors_maxnum.hex",
       "+test=bist_fault +sram_fault=rce_tb.dut.u_slice2.u_linebuf.g_bank[1].u_sram.u_macro +sram_fault_bit=37,11,1 +bist_fail_bit=18",
       "+test=bist_fault +sram_fault=rce_tb.dut.u_stage.g_column[0].u_sram.u_macro;rce_tb.dut.u_stage.g_column[1].u_sram.u_macro;rce_tb.dut.u_stage.g_column[2].u_sram.u_macro;rce_tb.dut.u_stage.g_column[3].u_sram.u_macro;rce_tb.dut.u_stage.g_column[4].u_sram.u_macro;rce_tb.dut.u_stage.g_column[5].u_sram.u_macro;rce_tb.dut.u_stage.g_column[6].u_sram.u_macro;rce_tb.dut.u_stage.g_column[7].u_sram.u_macro;rce_tb.dut.u_descq.u_queue.u_macro +sram_fault_bit=0,63,0 +bist_fail_bit=0,1,2,3,4,5,6,7,8"
     ]

@@ -58,7 +58,7 @@
       "+test=wb_stall",
       "+test=reset_core,reset_reg,reset_all",
       "+test=tap,bist",
-      "+test=slot1_room,slot1_park,hold_reuse,read_wait,fill_room,dependent_chain,park_rows,entry_sweep,lane_vectors",
+      "+test=slot1_room,slot1_park,hold_reuse,read_wait,fill_room,dependent_chain,park_rows,entry_sweep,lane_vectors,wait_sweep,pair_rows",
       "+test=buffer_reach,read_ready_late",
       "+test=bist_fault +sram_fault=rce_tb.dut.u_slice2.u_linebuf.g_bank[1].u_sram.u_macro +sram_fault_bit=37,11,1 +bist_fail_bit=18",
       "+test=bist_fault +sram_fault=rce_tb.dut.u_slice0.u_linebuf.g_bank[0].u_sram.u_macro;rce_tb.dut.u_slice0.u_linebuf.g_bank[1].u_sram.u_macro;rce_tb.dut.u_slice0.u_linebuf.g_bank[2].u_sram.u_macro;rce_tb.dut.u_slice0.u_linebuf.g_bank[3].u_sram.u_macro +sram_fault_bit=0,63,0 +bist_fail_bit=9,10,11,12"

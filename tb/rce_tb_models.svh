@@ -470,6 +470,7 @@ longint          fill_last_cycle   [4];
 longint          fill_runs         [4];
 bit              fill_ready_fell   [4];
 longint          read_cycle        [logic [42:0]];
+logic [5:0]      sector_read_tag   [logic [42:0]];
 longint          wb_accept_cycle   [logic [42:0]];
 
 // One cycle of wb_ready low that the interval check is not told of, to show
@@ -586,6 +587,7 @@ task automatic l2_read(input int s, input logic [42:0] sector, input logic [5:0]
   read_sector[s][tag] = sector;
   read_due[s][tag]    = l2_hold_reads ? HELD : core_cycle + longint'(latency);
   read_cycle[sector]  = core_cycle;
+  sector_read_tag[sector] = tag;
   read_order[s][tag]  = read_count++;
   reads_open[s]++;
   slice_reads[s]++;

@@ -1136,6 +1136,22 @@ function automatic int entries_descriptor(input logic [47:0] base, input int fir
   return new_descriptor(base + (48'(first) << 27), fmt, op, 32'd128, 4, ENTRY_STRIDE, count, 32'd0, 1, 0, 6);
 endfunction
 
+// The last reads of line e of a group carry the tag {e, sector} in every
+// slice, so the line took table entry e
+task automatic check_entry_tags(input logic [47:0] base, input int entry);
+  logic [42:0] sector;
+  for (int s = 0; s < 4; s++) begin
+    for (int j = 0; j < 4; j++) begin
+      sector = group_sector(base, s, entry, j);
+      if (!sector_read_tag.exists(sector) || sector_read_tag[sector] != {4'(entry), 2'(j)}) begin
+        fail($sformatf("slice %0d: sector %h read with tag %h, so its line is not in table entry %0d", s, sector,
+                       sector_read_tag.exists(sector) ? sector_read_tag[sector] : 6'h3F, entry));
+        return;
+      end
+    end
+  end
+endtask
+
 // LEVEL while nothing moves, and PUSHED minus COMPLETED against it
 task automatic check_level(input int queued, input int open);
   logic [31:0] level, pushed, completed;
@@ -1424,10 +1440,12 @@ endtask
 // The next update of sector 1 parks and its read must wait until L2 has
 // taken the waiting writeback, and reach the read channel three cycles
 // after it at the earliest. Sector 0, whose writeback was taken, is the
-// other sector of the pair that a wrong lookup would consult.
+// other sector of the pair that a wrong lookup would consult. Its update
+// parks too and reaches the read queue first, so its read must leave while
+// the writeback of sector 1 still waits.
 task automatic run_read_wait();
   logic [47:0] base_l, base_m, base_n;
-  logic [42:0] waiting;
+  logic [42:0] waiting, partner;
   int          order [4] = '{0, 1, 2, 3};
   longint      visit_cycle, release_cycle;
   directed_start(40000.0);
@@ -1466,8 +1484,12 @@ task automatic run_read_wait();
   wait_cycles(40);
   for (int s = 0; s < 4; s++) begin
     waiting = group_sector(base_l, s, 0, 1);
+    partner = group_sector(base_l, s, 0, 0);
     if (!l2_wb_valid[s] || l2_wb_addr[s] != waiting) fail($sformatf("slice %0d: the writeback of sector %h is not the one waiting", s, waiting));
     if (read_cycle[waiting] > visit_cycle) fail($sformatf("slice %0d: sector %h read while its writeback waited for L2", s, waiting));
+    if (read_cycle[partner] <= visit_cycle) begin
+      fail($sformatf("slice %0d: sector %h not read while the writeback of sector %h waited, though its own was taken", s, partner, waiting));
+    end
   end
 
   release_cycle = core_cycle;
@@ -1480,6 +1502,107 @@ task automatic run_read_wait();
       fail($sformatf("slice %0d: sector %h read %0d cycles after its writeback was taken, expected 3 or more", s, waiting,
                      read_cycle[waiting] - wb_accept_cycle[waiting]));
     end
+  end
+  directed_finish();
+endtask
+
+// =============================================================================
+// wait_sweep: every sector of every entry waits for its own writeback
+// =============================================================================
+
+// Each round parks lines in table entries 0 to e, at least 0 to 2, while L2
+// holds their reads, and the read tags must show line P in entry e. P is
+// filled with sector q last, and L2 stops taking writebacks once the sector
+// before it is written back, so q's result waits in the writeback register.
+// The eight replays of two other lines then take every result entry, so no
+// sector of P stays readable. A second visit of P parks all four sectors in
+// slot 0. The reads of the sectors below q must leave at once, q's read must
+// wait until L2 takes its writeback, and the reads above q wait behind it.
+// Once L2 takes writebacks again, q's read must reach the read channel three
+// cycles after its writeback is accepted and the reads above it must follow
+// in the next cycles, since the writebacks of their sectors were taken
+// earlier. A sector kept busy past its writeback delays one of these reads
+// or holds its entry into the next round, where the tags then show it.
+task automatic wait_sweep_round(input int entry, input int sector);
+  logic [47:0] base;
+  logic [42:0] waiting, other;
+  int          order [4] = '{0, 1, 2, 3};
+  int          filled [4];
+  int          lines, first, second, k;
+  longint      visit_cycle, release_cycle;
+  lines  = (entry < 2) ? 3 : entry + 1;
+  first  = (entry == 0) ? 1 : 0;
+  second = (entry <= 1) ? 2 : 1;
+  k      = 0;
+  for (int j = 0; j < 4; j++) if (j != sector) filled[k++] = j;
+  filled[3] = sector;
+  base = group_region(lines);
+  commit_and_push(entries_descriptor(base, 0, lines, 1'b0, 1'b0));
+  noc_allow(8 * lines);
+  wait_more(0, 4 * lines, $sformatf("entry %0d reads", entry));
+  wait_noc_taken();
+  wait_cycles(20);
+  check_entry_tags(base, entry);
+
+  // Results of P, the last one held in the writeback register
+  for (int s = 0; s < 4; s++) begin
+    l2_wb_stop_sector[s] = group_sector(base, s, entry, filled[2]);
+    l2_wb_stop_armed[s]  = 1'b1;
+  end
+  release_entry(base, entry, filled, 1, 3);
+  wait_more(2, 3, $sformatf("entry %0d writebacks", entry));
+  wait_cycles(10);
+  release_entry(base, first, order, 1, 3);
+  release_entry(base, second, order, 13, 3);
+  wait_more(1, 8, $sformatf("entries %0d and %0d fills", first, second));
+  wait_cycles(30);
+
+  // Second visit of P
+  visit_cycle = core_cycle;
+  commit_and_push(entries_descriptor(base, entry, 1, 1'b1, 1'b1));
+  noc_allow(8);
+  wait_noc_taken();
+  wait_cycles(40);
+  for (int s = 0; s < 4; s++) begin
+    waiting = group_sector(base, s, entry, sector);
+    if (!l2_wb_valid[s] || l2_wb_addr[s] != waiting) fail($sformatf("slice %0d: the writeback of sector %h is not the one waiting", s, waiting));
+    for (int j = 0; j < 4; j++) begin
+      other = group_sector(base, s, entry, j);
+      if (j < sector && read_cycle[other] <= visit_cycle) begin
+        fail($sformatf("slice %0d: sector %h not read while the writeback of sector %h waited, though its own was taken", s, other, waiting));
+      end
+      if (j >= sector && read_cycle[other] > visit_cycle) begin
+        fail($sformatf("slice %0d: sector %h read while the writeback of sector %h waited for L2", s, other, waiting));
+      end
+    end
+  end
+
+  release_cycle = core_cycle;
+  for (int s = 0; s < 4; s++) l2_wb_hold[s] = 1'b0;
+  wait_cycles(30);
+  for (int s = 0; s < 4; s++) begin
+    waiting = group_sector(base, s, entry, sector);
+    if (read_cycle[waiting] <= release_cycle) fail($sformatf("slice %0d: no read of sector %h after its writeback was taken", s, waiting));
+    else if (read_cycle[waiting] != wb_accept_cycle[waiting] + 3) begin
+      fail($sformatf("slice %0d: sector %h read %0d cycles after its writeback was taken, expected 3", s, waiting,
+                     read_cycle[waiting] - wb_accept_cycle[waiting]));
+    end
+    for (int j = sector + 1; j < 4; j++) begin
+      other = group_sector(base, s, entry, j);
+      if (read_cycle[other] != read_cycle[group_sector(base, s, entry, j - 1)] + 1) begin
+        fail($sformatf("slice %0d: sector %h read %0d cycles after the read ahead of it, expected 1", s, other,
+                       read_cycle[other] - read_cycle[group_sector(base, s, entry, j - 1)]));
+      end
+    end
+  end
+  l2_release_all(1, 10);
+  wait_completed(epoch.size(), 20000.0);
+endtask
+
+task automatic run_wait_sweep();
+  directed_start(120000.0);
+  for (int entry = 0; entry < 16 && error_count == 0; entry++) begin
+    for (int sector = 0; sector < 4 && error_count == 0; sector++) wait_sweep_round(entry, sector);
   end
   directed_finish();
 endtask
@@ -1618,6 +1741,77 @@ task automatic run_park_rows();
     check_level(0, 3);
     l2_release_all(1, 150);
     wait_completed(epoch.size(), 20000.0);
+  end
+  directed_finish();
+endtask
+
+// =============================================================================
+// pair_rows: a slot-0 row written again while its partner's row is not
+// =============================================================================
+
+// Each round parks lines in table entries 0 to e, at least 0 to 2, in slot 0
+// while L2 holds their reads. Line P in entry e gets the fills of one sector
+// of each pair, and the eight replays of two other lines then take every
+// result entry after them, so neither sector stays readable. A second visit
+// of P in the other format and operation parks those two sectors in slot 0
+// again and the other two in slot 1. The slot-0 row of each filled sector
+// then holds the second visit's update and the row of its pair partner the
+// first visit's, so a row that took the attributes written to another row
+// replays with the wrong ones. Each entry takes three rounds, which fill
+// sectors 0 and 3, then 1 and 2, then 0 and 3 again, so that from the second
+// round on the slot-1 rows of the held sectors also sit beside partner rows
+// that hold the other format and operation.
+task automatic pair_rows_round(input int entry, input bit half);
+  logic [47:0] base;
+  int          order [4] = '{0, 1, 2, 3};
+  int          filled [2];
+  int          lines, first, second;
+  longint      reads_before [4];
+  lines  = (entry < 2) ? 3 : entry + 1;
+  first  = (entry == 0) ? 1 : 0;
+  second = (entry <= 1) ? 2 : 1;
+  filled = half ? '{1, 2} : '{0, 3};
+  base   = group_region(lines);
+  commit_and_push(entries_descriptor(base, 0, lines, half, half));
+  noc_allow(8 * lines);
+  wait_more(0, 4 * lines, $sformatf("entry %0d reads", entry));
+  wait_noc_taken();
+  wait_cycles(20);
+  check_entry_tags(base, entry);
+
+  // Replays of P, then eight more
+  for (int s = 0; s < 4; s++) begin
+    for (int i = 0; i < 2; i++) l2_release_sector(s, group_sector(base, s, entry, filled[i]), 1 + 3 * i);
+  end
+  wait_more(1, 2, $sformatf("entry %0d fills", entry));
+  release_entry(base, first, order, 1, 3);
+  release_entry(base, second, order, 13, 3);
+  wait_more(1, 8, $sformatf("entries %0d and %0d fills", first, second));
+  wait_cycles(30);
+
+  // Second visit of P
+  for (int s = 0; s < 4; s++) reads_before[s] = slice_reads[s];
+  commit_and_push(entries_descriptor(base, entry, 1, !half, !half));
+  noc_allow(8);
+  wait_noc_taken();
+  wait_cycles(30);
+  for (int s = 0; s < 4; s++) begin
+    if (slice_reads[s] != reads_before[s] + 2) begin
+      fail($sformatf("slice %0d: the second visit of the line in entry %0d read %0d sectors, expected 2", s, entry,
+                     slice_reads[s] - reads_before[s]));
+    end
+  end
+
+  l2_release_all(1, 10);
+  wait_completed(epoch.size(), 20000.0);
+endtask
+
+task automatic run_pair_rows();
+  directed_start(80000.0);
+  for (int entry = 0; entry < 16 && error_count == 0; entry++) begin
+    pair_rows_round(entry, 1'b0);
+    pair_rows_round(entry, 1'b1);
+    pair_rows_round(entry, 1'b0);
   end
   directed_finish();
 endtask
@@ -2026,6 +2220,8 @@ function automatic int test_code(input string name);
     "fresh_snapshot":  return 25;
     "test_points":     return 26;
     "stride0_interval": return 27;
+    "pair_rows":       return 28;
+    "wait_sweep":      return 29;
     default:           return 0;
   endcase
 endfunction
@@ -2157,3 +2353,5 @@ initial forever begin wait (test_number == 24); run_read_ready_late();  test_fin
 initial forever begin wait (test_number == 25); run_fresh_snapshot();   test_finished = 1'b1; wait (test_number != 25); end
 initial forever begin wait (test_number == 26); run_test_points();      test_finished = 1'b1; wait (test_number != 26); end
 initial forever begin wait (test_number == 27); run_stride0_interval(); test_finished = 1'b1; wait (test_number != 27); end
+initial forever begin wait (test_number == 28); run_pair_rows();        test_finished = 1'b1; wait (test_number != 28); end
+initial forever begin wait (test_number == 29); run_wait_sweep();       test_finished = 1'b1; wait (test_number != 29); end
