@@ -238,19 +238,6 @@ foreach {driver sinks} $slow_leaves {
 }
 
 # -----------------------------------------------------------------------------
-# Hold at the L2 fill inputs, flat
-# -----------------------------------------------------------------------------
-
-# Flat timing of run 025 read hold at SS down to -2.3 ps from l2_2_fill_data
-# into slice 2's fill holding registers. The L2 input delays take their
-# reference from a port register of slice 0, which these registers follow
-# by 85 ps at SS, and the slice views do not show it. A buffer in front of
-# each slice pin under 3 ps there adds about 20 ps to the short path.
-foreach bit {216 122 104 121 114} {
-  buffer_load "u_slice2/l2_fill_data\[$bit\]" BUFx2_ASAP7_75t_R
-}
-
-# -----------------------------------------------------------------------------
 # Signal slew at SS
 # -----------------------------------------------------------------------------
 
