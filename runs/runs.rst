@@ -512,6 +512,56 @@ stopped before global routing.
      - 0
      - 34,090
      - 91,291 (die)
+   * - 025
+     - rce_slice
+     - layout of the sector order at ``70b9064``, sign-off (PASS)
+     - +0.69
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 52,068
+     - 15,729 (die)
+   * - 025
+     - rce_slice
+     - ECO maxnum slice on the new base, sign-off (PASS)
+     - +0.60
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 52,245
+     - 15,729 (die)
+   * - 025
+     - rce
+     - layout of the sector order, sign-off (PASS); flat hold at SS -2.3 ps
+     - +15.8
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 33,609
+     - 91,291 (die)
+   * - 025
+     - rce
+     - ECO maxnum top on the new base, sign-off (PASS)
+     - +15.8
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 33,609
+     - 91,291 (die)
+   * - 025
+     - rce
+     - copy of the build with five L2 fill buffers at slice 2 (flat hold +3.1 ps), gate simulation FAIL, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - 91,291 (die)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
@@ -523,11 +573,10 @@ The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``018_release_1_2.rst``, ``019_stuck_at.rst`` (a measurement of the
 run 016 netlists), ``020_top_mutants_seed7.rst`` (a bench change),
 ``021_test_points.rst``, ``022_transition.rst`` (a measurement),
-``023_release_1_3.rst`` and ``024_release_1_3.rst``, runs 019, 020 and 022 with no row in the table.
+``023_release_1_3.rst``, ``024_release_1_3.rst`` and ``025_sector_order.rst``, runs 019, 020 and 022 with no row in the table.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
-``rce_place.png``, the routed pictures are ``rce_final.png`` (run 024, the release build)
-and ``rce_slice_final.png`` (run 012, the same database as runs 014 to 016,
-018 and 023),
+``rce_place.png``, the routed pictures are ``rce_final.png`` and ``rce_slice_final.png``
+(run 025),
 the top of run 014 after global routing is ``rce_global_route.png``, and
 ``rce_slice_maxnum_eco.png`` shows the 854 cells that ECO maxnum added to
 the slice in run 018, one group for each ALU lane, beside the line buffer
