@@ -14,8 +14,9 @@ following table gives the case, the resolution that the design carries, the
 test or run that covers it and its state. Bench runs are named by their
 ``+test=`` argument of the top-level testbench, and runs by the titles of
 their records. The bench states and figures are those of the sign-off of
-Run 018: Release 1.2 at the base levels, and the protocol models are those
-that ``make model`` checks. ECO maxnum changes the max rule of the ALU lanes
+Run 018: Release 1.2 at the base levels, except row R3, whose figures come
+from Run 025: Sector Order, and the protocol models are those that ``make
+model`` checks. ECO maxnum changes the max rule of the ALU lanes
 and no part of the architecture, so it adds no finding. Its levels pass the
 same bench runs and checks in the same build. Rows C1 and T1 to T5 come
 from the top's macro test points and give their states in Run 024: Release
@@ -48,10 +49,13 @@ name.
    * - R3
      - Stride-0 reduction. A replay takes the dependent's slot, and the
        result has left the ALU by the next one.
-     - Dependent slot reserved five cycles ahead, and an eight-entry
-       result buffer readable until reuse.
-     - ``+test=stride0``, protocol models
-     - closed, 194 lines per 1,000 cycles, models pass
+     - Every line leaves the slice's update FIFO in sector order, so an
+       update of the next visit is at the FIFO head when the same sector
+       of the visit before is in stage 5, and issues as its dependent. An
+       eight-entry result buffer stays readable until reuse.
+     - ``+test=stride0``, ``+test=stride0_interval``, protocol models
+     - closed, 202 and 200 lines per 1,000 cycles, every same-sector
+       spacing five cycles, models pass
    * - R4
      - An untagged retire of a later descriptor is counted for an earlier
        one, which completes too early.

@@ -42,13 +42,14 @@ the open items.
 
 The notes below describe release 1.2. Since then the top holds a test
 point register at each of its nine macros (rce Specification, section
-7.4), which a tester sees as section 4.3 gives, and its views will change
-with the next release. The partition does not change: in the release
-builds of that design (runs 023 and 024) its netlists, DEF and views, and
-those of the ECO partition, equal release 1.2's byte for byte, and both
-gave ``SIGNOFF PASS``. In run 024 both top levels passed every sign-off
-check but the record of the worst setup, so release 1.3 was not made and
-no hand-off of the new top is signed off yet.
+7.4), which a tester sees as section 4.3 gives, and the partition's update
+FIFO puts every line in sector order (rce Specification, section 4.1). The
+partition's ports are unchanged, but its netlist, layout and
+views are new, and so are the top's. In run 025 every level was laid out
+again and gave ``SIGNOFF PASS``, and every own check passed but the flat
+hold at SS at slice 2's L2 fill inputs, 2.3 ps short, which stands in the
+pending list (section 8). Release 1.3 is not made, so no hand-off of the
+new design is signed off yet.
 
 =========
 2. Clocks
@@ -569,9 +570,9 @@ maxnum-views``.
 8. Open items
 =============
 
-Every miss that sign-off or the project's own checks report would stand in
-the pending list of the sign-off configuration with its figure. Since run
-015 that list is empty. The following table lists the other open items of
+Every miss that sign-off or the project's own checks report stands in the
+pending list of the sign-off configuration with its figure. It holds one
+row, the flat hold at SS of run 025 given below. The following table lists the other open items of
 the run records. Runs are named by the titles of their records.
 
 .. list-table::
@@ -596,9 +597,14 @@ the run records. Runs are named by the titles of their records.
        no macro has a bypass or observation path in test mode. The test
        points of the next release raise the top to 95.80% (run 024)
      - Run 019: Stuck-at Coverage in Capture, Run 024: Release 1.3
-   * - Release 1.3
-     - the top's worst setup missed sign-off's record check by 0.4 ps,
-       since the top's layout does not repeat from build to build
+   * - Flat hold at SS
+     - -2.3 ps from ``l2_2_fill_data[216]`` into slice 2's fill holding
+       register, whose clock follows the slice 0 register that the L2 input
+       delays reference by 85 ps at SS
+     - Run 025: Sector Order
+   * - Repeatable top layout
+     - the top's clock tree stage mirrors one register differently from
+       equal inputs, so a rebuild can move the top's recorded figures
      - Run 024: Release 1.3
    * - SRAM timing views
      - typical only, so every figure that rests on them is an estimate

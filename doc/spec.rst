@@ -127,7 +127,9 @@ slice is never made up.
 A line that starts in cycle t is read in cycles t+1 to t+4 and its sectors
 are on the link in cycles t+3 to t+6. A line whose first read falls on bank
 0 leaves as sectors 0, 1, 2, 3, and one whose first read falls on bank 1 as
-1, 0, 3, 2. Sectors of different lines never interleave on one link.
+1, 0, 3, 2. Sectors of different lines never interleave on one link. The
+slice puts both orders back into sector order as it writes its update FIFO
+(section 4.1).
 
 Each slice link carries one sector per cycle (sector address, op, fmt, tag
 and 256 data bits). Every link signal is registered at the top just before it
@@ -135,9 +137,12 @@ leaves the distributor, and again inside the slice just after the pin. The
 credit loop runs from the top link register through the slice input register
 and the update FIFO, then back through the slice credit register and the top
 credit register to the counter. A line that starts in cycle t returns its
-four credits in cycles t+7 to t+10, so at one line every four cycles six
-credits are still out when the next line starts. The update FIFO therefore
-has ten entries and the top starts with ten credits per slice.
+four credits in cycles t+7 to t+10, or t+8 to t+11 when it comes as 1, 0, 3,
+2, so at one line every four cycles six credits are still out when the next
+line starts. The update FIFO therefore has ten entries and the top starts
+with ten credits per slice. A line in the second order delays the next start
+of its slice by a cycle, which brings the lines after it into sector order,
+so a stream of lines to one slice settles at one sector per cycle.
 
 A descriptor completes when its last line has been sent and every sector sent
 under its tag has retired. A sector retires when L2 accepts its writeback,
@@ -163,8 +168,9 @@ Unit            Function
 =============== ==============================================================
 rce_slice       Port registers for reset and BIST, operand select, the
                 eight ALU lanes and the slice BIST engine.
-rce_slice_in    Link input register, the 10-entry update FIFO, the register
-                of the consumed update and the credit register.
+rce_slice_in    Link input register, the 10-entry update FIFO, which puts
+                each line in sector order, the register of the consumed
+                update and the credit register.
 rce_slice_table 16-entry in-flight address table with a state per sector,
                 issue control, forwarding select and replay scheduling. Each
                 sector records which result buffer entry holds its newest
@@ -337,21 +343,32 @@ line. The ten credits per slice cover the credit loop of a line start
 for credits.
 
 The following table gives the throughput figures of the testbench, from the
-bench runs of the sign-off of run 012.
+bench runs of the sign-off of run 025.
 
-======================== ========================================= =======
-Bench run                Figure                                    Result
-======================== ========================================= =======
-``+test=workload``       lines per 1,000 cycles                    500
-``+test=random_owner``   lines per 1,000 cycles, random owners     500
-``+test=one_slice``      sectors per 1,000 cycles, every line      1,000
-                         owned by one slice
-``+test=stride0``        lines per 1,000 cycles, reductions onto   194
-                         a few lines
-======================== ========================================= =======
+============================ ===================================== =======
+Bench run                    Figure                                Result
+============================ ===================================== =======
+``+test=workload``           lines per 1,000 cycles                500
+``+test=random_owner``       lines per 1,000 cycles, random owners 500
+``+test=one_slice``          sectors per 1,000 cycles, every line  1,000
+                             owned by one slice
+``+test=stride0``            lines per 1,000 cycles, reductions    202
+                             onto a few lines
+``+test=stride0_interval``   lines per 1,000 cycles, 1,200         200
+                             reductions onto one line with L2
+                             ready in every cycle
+============================ ===================================== =======
 
-The stride-0 run is bounded near 200, because an update to a sector waits
-five cycles for the previous result of that sector (section 4.3).
+A reduction onto one line is bounded at 200 lines per 1,000 cycles. An
+update to a sector waits five cycles for the previous result of that sector
+(section 4.3), and a line has four sectors, so a slice takes four updates in
+five cycles. Every line leaves the update FIFO in sector order, so each
+update of a visit meets the dependent slot of the same sector of the visit
+before, and the bound is reached. ``+test=stride0_interval`` fails any
+same-sector spacing other than five cycles and prints its rate as a note.
+The ``+test=stride0`` figure counts NoC lines between the first and the last
+beat, and the last lines wait in the line FIFO, staging and update FIFO
+after their beats, so a short run reads a few lines above the bound.
 
 The register port limits how often descriptors arrive. Eight writes and the
 push handshake take about 100 ns, the time in which the NoC delivers about 45
@@ -372,9 +389,12 @@ is about six lines at L = 40.
 4.1 Sector state
 ================
 
-Updates enter the 10-entry update FIFO behind the link input register. An
-update leaves the FIFO when it parks or issues, and its credit is returned
-then, not when it retires. The FIFO head is matched against the 16-entry
+Updates enter the 10-entry update FIFO behind the link input register, in
+sector order. When a line comes as 1, 0, 3, 2, the odd sector that opens
+each pair is written one entry ahead and counted only when its partner
+arrives in the next cycle, so the head sees 0, 1, 2, 3. An update leaves the
+FIFO when it parks or issues, and its credit is returned then, not when it
+retires. The FIFO head is matched against the 16-entry
 table of lines in flight. Each entry holds a valid bit and the 41-bit line
 address, and each of its four sectors holds the state that the following
 table gives.
@@ -419,7 +439,10 @@ into the eight lanes. It takes the first of the following that can go.
 Every head update to the stage-5 sector is a dependent, including one that
 reached the head after the previous update issued. No ALU slot is reserved
 for it in advance. Only a slot-1 replay is known five cycles ahead, by the
-follows bit, and it goes first.
+follows bit, and it goes first. Because every line leaves the update FIFO in
+sector order (section 4.1), the updates of a visit to a line reach the head
+in the order in which the previous visit's updates leave stage 5, and each
+meets its slot.
 
 The park port takes the FIFO head when the ALU port does not, as the
 following table gives.
@@ -489,9 +512,10 @@ while the previous issue is in stages 1 to 4, takes the forwarded result
 when it issues in cycle I+5, and reads the result buffer when it issues from
 cycle I+6 on.
 
-A dependent update issues at most five cycles after the previous update to
-its sector when the result buffer has room, and its operand cycle then sees
-the previous result in the result register. The path from the result
+A dependent update that is at the FIFO head when the previous update to its
+sector reaches stage 5 issues exactly five cycles after it when the result
+buffer has room, and its operand cycle then sees the previous result in the
+result register. The path from the result
 register through the forwarding mux into the first stage register is a
 one-cycle loop that cannot be pipelined further. A slot-1 replay always
 meets its slot, because its entry is reserved. Any other dependent meets it
@@ -569,8 +593,10 @@ which an update is on the link pins.
 ================================================ ==========================
 Event                                            Cycle
 ================================================ ==========================
-Update issued or parked                          c + 2
-``lnk_credit``                                   c + 3
+Update issued or parked                          c + 2, or c + 4 for an
+                                                 odd sector that opens a
+                                                 pair
+``lnk_credit``                                   issue or park + 1
 ``l2_rd_valid`` for a miss                       c + 4
 Slot-0 replay after the fill transfer in cycle f f + 1
 Result register                                  issue + 6
@@ -1453,18 +1479,20 @@ cycle from a registered 16-bit match vector. The link split gives the top
 the long M7 route from the distributor to the slice pin. Every slice logic
 path stays within about 20 gate levels per cycle.
 
-Both levels meet every budget at sign-off in the build of run 024, whose
-slice figures equal those of runs 015, 016 and 018 (release 1.2). The
-slice's worst setup path ends at a lane's old-operand register with +0.15
-ps, and its worst hold has +5.1 ps. The top's worst setup path, +54.6 ps,
-runs from register ``_28078_`` into a link register of slice 0, and its worst
-hold, +3.8 ps at FF, ends at a distributor engine register. The worst link
-path into a slice uses 248.4 ps of the top's 667 ps to the slice boundary
-and 71.7 ps of the slice's 444 ps after it, and the worst out of a slice
-171.0 ps of the slice's 444 ps and 365.0 ps of the top's 667 ps (flat,
-func mode at SS). The wrapper register stage of section 6.1 and the
-shift-mode exception of section 2.3 removed the BIST select path and the
-shift hold into the queue macro, which were the top's worst paths before.
+Both levels meet every budget at sign-off in the build of run 025. The
+slice's worst setup path ends at a lane's old-operand register with +0.69
+ps, and its worst hold, +2.6 ps at SS, ends at its link input register. The
+top's worst setup path, +15.8 ps, runs from ``noc_valid`` into a NoC
+register, and its worst hold, +4.0 ps at FF, ends at a scan input in
+staging column 5. The worst link path into a slice uses 242.3 ps of the
+top's 667 ps to the slice boundary and 74.8 ps of the slice's 444 ps after
+it, and the worst out of a slice 177.8 ps of the slice's 444 ps and 257.8
+ps of the top's 667 ps (flat, func mode at SS). Flat timing misses hold at SS by 2.3 ps at slice 2's L2
+fill inputs, whose holding registers follow the slice 0 register that the
+L2 input delays reference by 85 ps at SS. The wrapper register stage of
+section 6.1 and the shift-mode exception of section 2.3 removed the BIST
+select path and the shift hold into the queue macro, which were the top's
+worst paths before.
 
 ==============
 11. ECO maxnum
@@ -1532,10 +1560,8 @@ the nets routed again at the slice (``[[goal]]``).
 ============
 
 Release 1.2 (run 018) signs the ECO off at both levels in the same build
-as the base levels. The build of run 024 made it again on the top with
-test points, where only the record check missed (run 024 record). The ECO slice's worst setup is +1.12 ps at SS (the base
-slice's +0.15 ps) and its worst hold +5.1 ps. The worst path into the
-changed registers has +6.1 ps at SS, against +89.7 ps before the change.
-The patch adds 905 cells and removes 706 (run 017 record, section 2). At
-the top with the ECO slice, setup is +54.6 ps at SS and hold +3.8 ps at FF
-in run 024 (+9.9 ps and +3.0 ps in release 1.2).
+as the base levels. Run 025 made it again on the new base levels with the
+sector order. The ECO slice's worst setup is +0.60 ps at SS (the base
+slice's +0.69 ps) and its worst hold +3.3 ps. The patch adds 888 cells and
+removes 711, and 2,510 nets are routed again. At the top with the ECO
+slice, setup is +15.8 ps at SS and hold +4.0 ps at FF, as at the base top.
