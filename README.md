@@ -89,9 +89,10 @@ Closed in release 1.1: the top's sign-off, which release 1.0 left open.
 Run 014 closed the top's timing, IR drop and electrical checks, and run 015
 the port register clocks; their records give the causes and fixes.
 
-The pending list is empty. Release 1.3 is not made: run 025 laid every
-level out again with the sector order, and its records in
-`runs/signoff.csv` replace those of run 024. The listed weaknesses, with
+The pending list holds one row, the flat hold at SS of the first item
+below. Release 1.3 is not made: run 025 laid every level out again with the
+sector order, and its records in `runs/signoff.csv` replace those of run
+024. The listed weaknesses, with
 the figures of run 025:
 
 - Flat timing of both netlists misses hold at SS by 2.3 ps from
@@ -193,7 +194,7 @@ through the changed logic.
 | `formal/` | Murphi models of the slice's message protocol and issue pipeline |
 | `constraints/` | SDC per level and mode, and the implementation SDC of each level |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the make fragments of the own checks |
-| `signoff/` | sign-off configuration, the specification's limits and the generated bump points; an open miss would stand in `signoff/pending` |
+| `signoff/` | sign-off configuration, the specification's limits, the generated bump points, and `signoff/pending` with the open miss |
 | `designs/` | design descriptions for the sign-off tool |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and layout pictures |
