@@ -241,10 +241,12 @@ top-post-route: top-route
 	  $(BUILD)/rce/route.key flow/post_route.tcl $(BLOCK_VIEWS.rce) flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
 	  $(call openroad,rce,,flow/post_route.tcl))
 
+# The hold stage overwrites the final database, so it starts from a copy of
+# the fixes' database and parasitics and can run again on its own
 top-eco: top-post-route
-	$(call stage,rce,eco,$(BUILD)/rce/final.odb, \
+	$(call stage,rce,eco,$(BUILD)/rce/eco.odb, \
 	  $(BUILD)/rce/post_route.key flow/eco.tcl $(BLOCK_VIEWS.rce) $(wildcard flow/rce/eco.tcl) flow/rce/droute.tcl flow/rce/sizes.tcl flow/rce.mk $(OPENROAD_COMMON) $(SDC_rce), \
-	  $(call openroad,rce,,flow/eco.tcl))
+	  $(call openroad,rce,,flow/eco.tcl) && cp $(BUILD)/rce/final.odb $(BUILD)/rce/eco.odb && cp $(BUILD)/rce/final.spef $(BUILD)/rce/eco.spef)
 
 # Hold repair of the top on its routed fixes, with the constraints read anew
 top-hold: top-eco

@@ -7,9 +7,9 @@
 # therefore repaired here, on the routed fixes, with the constraints read
 # anew and the extracted wiring of the new clock nets.
 source flow/common.tcl
-read_checkpoint_corners final
+read_checkpoint_corners eco
 set ::clock_tree_built 1
-read_spef_corners $level/final.spef
+read_spef_corners $level/eco.spef
 read_constraints
 set_propagated_clock [all_clocks]
 
@@ -123,41 +123,48 @@ puts "hold: [dict size $swapped] cells moved to SLVT and [dict size $resized] si
 # stage, which times the slices by their views. Flat, paths launched in a
 # slice came out up to 12 ps worse at FF, and paths from the input ports up
 # to 5 ps, since the port delays count from the mean clock arrival of the
-# port registers, slices included (run 021). Each endpoint below its margin
-# at FF in the flow's constraints (3 ps, 8 ps from an input port, 15 ps from
-# a slice) gets one BUFx2 in front of it, two if it lies 8 ps or more below
-# and three at 15 ps or more, where its setup slack at SS leaves 60 ps for
-# them.
-set hold_ends {}
-foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 15] {
-  set end_cell [[[$end pin] instance] cell]
-  if {$end_cell eq "NULL" || [$end_cell name] eq "rce"} continue
-  set pin "[string map {[ \\[ ] \\]} [get_full_name [[$end pin] instance]]]/[get_property [$end pin] lib_pin_name]"
-  set start_cell [[[[[$end path] start_path] pin] instance] cell]
-  set margin 3.0
-  if {[$start_cell name] eq "rce"} {
-    set margin 8.0
-  } elseif {[$start_cell name] eq "rce_slice"} {
-    set margin 15.0
+# port registers, slices included (run 021). The views carry no derates, so
+# hold at a slice input read 21 ps worse flat than here at SS and 14 ps at
+# FF (run 025, l2_2_fill_data[216]). Each endpoint below its margin at SS or
+# FF in the flow's constraints (3 ps, 8 ps from an input port, 15 ps from a
+# slice, and at a slice input 30 ps at SS and 20 ps at FF) gets one BUFx2 in
+# front of it, two if it lies 8 ps or more below and three at 15 ps or more,
+# where its setup slack at SS leaves 60 ps for them.
+set slice_input_margin {SS 30.0 FF 20.0}
+set deficits {}
+foreach corner {SS FF} {
+  foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 30] {
+    set end_cell [[[$end pin] instance] cell]
+    if {$end_cell eq "NULL" || [$end_cell name] eq "rce"} continue
+    set pin "[string map {[ \\[ ] \\]} [get_full_name [[$end pin] instance]]]/[get_property [$end pin] lib_pin_name]"
+    set start_cell [[[[[$end path] start_path] pin] instance] cell]
+    set margin 3.0
+    if {[$end_cell name] eq "rce_slice"} {
+      set margin [dict get $slice_input_margin $corner]
+    } elseif {[$start_cell name] eq "rce"} {
+      set margin 8.0
+    } elseif {[$start_cell name] eq "rce_slice"} {
+      set margin 15.0
+    }
+    set slack [expr {[$end slack] * 1e12}]
+    set deficit [expr {$margin - $slack}]
+    if {$deficit <= 0} continue
+    if {![dict exists $deficits $pin] || $deficit > [lindex [dict get $deficits $pin] 0]} {
+      dict set deficits $pin [list $deficit $corner $slack $margin]
+    }
   }
-  lappend hold_ends $pin [expr {[$end slack] * 1e12}] $margin
 }
 
-set fixes {}
-foreach {pin slack margin} $hold_ends {
-  if {$slack < $margin} { lappend fixes $pin $slack $margin }
-}
-
-if {[llength $fixes]} { start_route }
-foreach {pin slack margin} $fixes {
+if {[dict size $deficits]} { start_route }
+dict for {pin fix} $deficits {
+  lassign $fix deficit corner slack margin
   set setup [get_property [get_pins $pin] slack_max]
   if {![string is double -strict $setup] || $setup < 60.0} {
-    puts "hold: $pin ([format %.1f $slack] ps) left, setup slack [format %.1f $setup] ps"
+    puts "hold: $pin ([format %.1f $slack] ps at $corner) left, setup slack [format %.1f $setup] ps"
     continue
   }
-  set deficit [expr {$margin - $slack}]
   set count [expr {$deficit >= 15.0 ? 3 : $deficit >= 8.0 ? 2 : 1}]
-  puts "hold: $pin [format %.1f $slack] ps against $margin ps, $count buffers"
+  puts "hold: $pin [format %.1f $slack] ps at $corner against $margin ps, $count buffers"
   for {set i 0} {$i < $count} {incr i} {
     set name "hold_fix_[llength $changed]"
     insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $name -net_name ${name}_net
