@@ -326,12 +326,15 @@ module rce_l2port (
   // Invariants
   // ---------------------------------------------------------------------------
 
-  // Checked only after the first reset, since a simulation may start from
-  // any state
-  bit checks_armed = 1'b0;
+  // Checked only after a reset of eight cycles or more. A simulation may
+  // start from any state, and random synchronizer flops at the top can give
+  // a shorter reset pulse, after which the link still carries random state.
+  bit [3:0] reset_run    = 4'd0;
+  bit       checks_armed = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (reset) checks_armed <= 1'b1;
+    reset_run <= reset ? reset_run + 4'(!reset_run[3]) : 4'd0;
+    if (reset_run[3]) checks_armed <= 1'b1;
   end
 
   // A result entry is never written while its previous result waits to be sent
