@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl                  Named fixes of the partition
+# rce_slice_fixes.tcl      Named fixes of the partition in run 025
 # =============================================================================
 
 # Setup at SS after post-route repair (run 025, -9.9 ps as in run 009): every
