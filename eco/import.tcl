@@ -249,6 +249,17 @@ place_added
 # Routing
 # -----------------------------------------------------------------------------
 
+# The detailed route can find no access point at a pin that the patch leaves
+# alone (DRT-1231), and then stops. The nets of such pins are routed again
+# with the patch.
+if {[info exists ::env(ECO_ROUTE_PINS)]} {
+  foreach pin [split [string trim $::env(ECO_ROUTE_PINS)]] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 64 "import: no net at $pin" }
+    lappend touched [[$iterm getNet] getName]
+  }
+}
+
 set rerouted 0
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
