@@ -63,12 +63,8 @@ maxnum-slice-import: maxnum-slice-patch
 	  $(MAXNUM_SLICE)/patch.key eco/import.tcl eco/maxnum/flow.mk $(OPENROAD_COMMON) $(SDC_rce_slice), \
 	  env $(call level_env,rce_slice) LEVEL_DIR=$(MAXNUM_SLICE) REPORT_DIR=$(MAXNUM_SLICE)/reports \
 	    ECO_START_ODB=$(BUILD)/rce_slice/final.odb ECO_START_SPEF=$(BUILD)/rce_slice/final.spef \
-	    ECO_PATCH=$(MAXNUM_SLICE)/patch.tcl ECO_PREFIX=eco_maxnum ECO_ROUTE_PINS="$(MAXNUM_ROUTE_PINS)" \
+	    ECO_PATCH=$(MAXNUM_SLICE)/patch.tcl ECO_PREFIX=eco_maxnum \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit eco/import.tcl)
-
-# Pins of the base layout at which the patch's detailed route found no access
-# point (DRT-1231, run 026), so that their nets are routed again with it
-MAXNUM_ROUTE_PINS := g_lane\[6\].u_lane.sum_value\[7\]_reg/SE
 
 # Named fixes of what the patch broke, by the base flow's fix stage
 maxnum-slice-eco: maxnum-slice-import maxnum-run
