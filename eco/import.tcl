@@ -249,6 +249,17 @@ place_added
 # Routing
 # -----------------------------------------------------------------------------
 
+# The detailed route can find no access point at a pin that the patch leaves
+# alone (DRT-1231), and then stops. The nets of such pins are routed again
+# with the patch.
+if {[info exists ::env(ECO_ROUTE_PINS)]} {
+  foreach pin [regexp -all -inline {\S+} $::env(ECO_ROUTE_PINS)] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 64 "import: no net at $pin" }
+    lappend touched [[$iterm getNet] getName]
+  }
+}
+
 set rerouted 0
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
@@ -258,36 +269,10 @@ foreach name [lsort -unique $touched] {
 }
 puts "import: $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $reports/congestion_import.rpt
-
-# The detailed route can stop at a pin that it finds no access point for
-# (DRT-1231), also on a net that the patch leaves alone. The nets of such
-# pins lose their wires too, and the route runs again.
-for {set round 1} {1} {incr round} {
-  set route_log $reports/import_route_$round.log
-  set failed [catch {
-    tee -file $route_log {
-      detailed_route \
-        -output_drc      $reports/import_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
-    }
-  } message]
-  if {!$failed} break
-  set channel [open $route_log]
-  set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]] { set pin }]
-  close $channel
-  if {![llength $pins] || $round == 4} { utl::error FLW 65 "import: detailed route failed ($message)" }
-  global_route -start_incremental
-  foreach pin $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 64 "import: no net at $pin" }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    puts "import: [$net getName] routed again, no access point at $pin"
-    incr rerouted
-  }
-  global_route -end_incremental -congestion_report_file $reports/congestion_import.rpt
-}
+detailed_route \
+  -output_drc      $reports/import_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
 
 set fillers {}
 foreach vt {R L SL} {

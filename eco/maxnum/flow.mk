@@ -57,14 +57,30 @@ maxnum-slice-patch: maxnum-slice-synth slice-eco
 	    --tcl $(MAXNUM_SLICE)/patch.tcl --report $(MAXNUM_SLICE)/reports/patch.txt)
 
 # The patch on the routed partition: new cells placed with the others
-# locked, the nets that changed routed again
+# locked, the nets that changed routed again. The detailed route can stop at
+# a pin without an access point (DRT-1231), also on a net that the patch
+# leaves alone. The stage then runs again in a new session, with the nets
+# of the pins that the log names routed again too.
 maxnum-slice-import: maxnum-slice-patch
 	$(call stage,maxnum/rce_slice,import,$(MAXNUM_SLICE)/post_route.odb, \
 	  $(MAXNUM_SLICE)/patch.key eco/import.tcl eco/maxnum/flow.mk $(OPENROAD_COMMON) $(SDC_rce_slice), \
-	  env $(call level_env,rce_slice) LEVEL_DIR=$(MAXNUM_SLICE) REPORT_DIR=$(MAXNUM_SLICE)/reports \
-	    ECO_START_ODB=$(BUILD)/rce_slice/final.odb ECO_START_SPEF=$(BUILD)/rce_slice/final.spef \
-	    ECO_PATCH=$(MAXNUM_SLICE)/patch.tcl ECO_PREFIX=eco_maxnum \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit eco/import.tcl)
+	  pins="$(MAXNUM_ROUTE_PINS)"; \
+	  for attempt in 1 2 3 4; do \
+	    log=$(MAXNUM_SLICE)/logs/import_$$attempt.log; \
+	    echo "import attempt $$attempt with the nets at $$pins"; \
+	    env $(call level_env,rce_slice) LEVEL_DIR=$(MAXNUM_SLICE) REPORT_DIR=$(MAXNUM_SLICE)/reports \
+	      ECO_START_ODB=$(BUILD)/rce_slice/final.odb ECO_START_SPEF=$(BUILD)/rce_slice/final.spef \
+	      ECO_PATCH=$(MAXNUM_SLICE)/patch.tcl ECO_PREFIX=eco_maxnum ECO_ROUTE_PINS="$$pins" \
+	      openroad -no_init -no_splash -threads $(THREADS) -exit eco/import.tcl > $$log 2>&1 && break; \
+	    found=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log); \
+	    if [ -z "$$found" ] || [ $$attempt -eq 4 ]; then tail -n 40 $$log; exit 1; fi; \
+	    pins="$$pins $$found"; \
+	  done; \
+	  cat $$log)
+
+# Pins of the base layout without an access point for the patch's detailed
+# route, found so in run 026
+MAXNUM_ROUTE_PINS := g_lane\[6\].u_lane.sum_value\[7\]_reg/SE g_lane\[1\].u_lane.swap_small\[9\]_reg/D
 
 # Named fixes of what the patch broke, by the base flow's fix stage
 maxnum-slice-eco: maxnum-slice-import maxnum-run
