@@ -54,12 +54,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # Scan inputs into the slices (make check-flat-timing)
 # -----------------------------------------------------------------------------
 
-# The scan inputs stand on the west edge, and the chains that start in slice
-# 0 run from a BUFx2 port buffer over about 15 fF of wire into the slice's
-# hold buffers, which the slow edge makes slower still. Flat, setup in
-# capture from scan_in[4] missed by 12.1 ps at SS (run 021), which the top's
-# own timing does not see through the slice's view. Every scan input buffer
-# that drives a slice pin is a BUFx4f.
+# The scan inputs stand on the west edge beside slice 0, where no rows are,
+# so each port buffer sits in the die's south-west corner, about 90 um from
+# its pin and from the slice's pin, and the slice's hold buffers follow.
+# Flat, setup at SS from scan_in[4] missed by 12.1 ps behind a BUFx2 (run
+# 021) and from scan_in[7] by 9.1 ps behind a BUFx4f (run 026), which the
+# top's own timing does not see through the slice's view. Every scan input
+# buffer that drives a slice pin is a BUFx12f, which read +3.3 ps there,
+# where a BUFx16f, with its larger input, read -1.3 ps.
 foreach bterm [$block getBTerms] {
   if {![string match "scan_in*" [$bterm getName]]} continue
   foreach iterm [[$bterm getNet] getITerms] {
@@ -69,9 +71,9 @@ foreach bterm [$block getBTerms] {
     foreach load [[[$buffer findITerm Y] getNet] getITerms] {
       if {[[[$load getInst] getMaster] getName] eq "rce_slice"} { set feeds_slice 1 }
     }
-    if {!$feeds_slice || [[$buffer getMaster] getName] eq "BUFx4f_ASAP7_75t_L"} continue
-    puts "eco: [$buffer getName] ([[$buffer getMaster] getName]) to BUFx4f for [$bterm getName]"
-    resize [$buffer getName] BUFx4f_ASAP7_75t_L
+    if {!$feeds_slice || [[$buffer getMaster] getName] eq "BUFx12f_ASAP7_75t_L"} continue
+    puts "eco: [$buffer getName] ([[$buffer getMaster] getName]) to BUFx12f for [$bterm getName]"
+    resize [$buffer getName] BUFx12f_ASAP7_75t_L
   }
 }
 
