@@ -45,11 +45,11 @@ point register at each of its nine macros (rce Specification, section
 7.4), which a tester sees as section 4.3 gives, and the partition's update
 FIFO puts every line in sector order (rce Specification, section 4.1). The
 partition's ports are unchanged, but its netlist, layout and
-views are new, and so are the top's. In run 025 every level was laid out
+views are new, and so are the top's. In run 026 every level was laid out
 again and gave ``SIGNOFF PASS``, and every own check passed but the flat
-hold at SS at slice 2's L2 fill inputs, 2.3 ps short, which stands in the
-pending list (section 8). Release 1.3 is not made, so no hand-off of the
-new design is signed off yet.
+port clock check of the NoC registers (section 8).
+Release 1.3 is not made, so no hand-off of the new design is signed off
+yet.
 
 =========
 2. Clocks
@@ -363,7 +363,11 @@ budgets and crossings, and every partition file reads
 ``constraints/rce_slice_ports.sdc``. Both take the mean clock arrival from
 the sign-off command's SDC helper, which the chip's timer must also load.
 On-chip variation is 5% early and late. The SRAM macros have a typical view
-only and carry 10% instead.
+only and carry 10% instead. The partition's timing views carry no derates,
+so a top timed with them reads hold at a partition input about 21 ps (SS)
+and 14 ps (FF) better than flat timing (run 025). The top's hold stage
+therefore keeps 30 ps at SS and 20 ps at FF at every partition input, and a
+chip that times the partition by its views needs the same margin.
 
 The following exceptions apply.
 
@@ -571,8 +575,11 @@ maxnum-views``.
 =============
 
 Every miss that sign-off or the project's own checks report stands in the
-pending list of the sign-off configuration with its figure. It holds one
-row, the flat hold at SS of run 025 given below. The following table lists the other open items of
+pending list of the sign-off configuration with its figure. In run 026 it
+holds one row: the input registers of NoC column 5 take their clock 38.0
+ps after the flat mean arrival at SS, against the project's 30 ps, while
+sign-off's port skew, against the mean of the top's own port registers,
+reads 22.5 ps. The following table lists the other open items of
 the run records. Runs are named by the titles of their records.
 
 .. list-table::
@@ -597,11 +604,6 @@ the run records. Runs are named by the titles of their records.
        no macro has a bypass or observation path in test mode. The test
        points of the next release raise the top to 95.80% (run 024)
      - Run 019: Stuck-at Coverage in Capture, Run 024: Release 1.3
-   * - Flat hold at SS
-     - -2.3 ps from ``l2_2_fill_data[216]`` into slice 2's fill holding
-       register, whose clock follows the slice 0 register that the L2 input
-       delays reference by 85 ps at SS
-     - Run 025: Sector Order
    * - Repeatable top layout
      - the top's clock tree stage mirrors one register differently from
        equal inputs, so a rebuild can move the top's recorded figures

@@ -796,12 +796,13 @@ carries on with every queued and open descriptor. The host is reset with
 the register port, so a register reset ends its transfer, and an access
 that it repeats after the reset is a new transfer.
 
-The request falls at the second or third clk_reg edge after the pin. The core
-drops its acknowledge within about 4.4 ns, and the synchronized acknowledge
-is 0 within two more clk_reg edges, so it has settled before a reset of four
-clk_reg cycles ends. After the reset the register side waits until both
-synchronized acknowledges have been 0 for two cycles before it raises a new
-request, so a stale acknowledge is never taken for a new one.
+The request falls at the fourth clk_reg edge after the pin, when the
+synchronized reset reaches its flop. The core drops its acknowledge within
+about 4.4 ns, and the synchronized acknowledge is 0 within two more clk_reg
+edges. After the reset the register side waits until both synchronized
+acknowledges have been 0 for two cycles before it raises a new request, so
+a stale acknowledge is never taken for a new one, even after a reset of the
+minimum length.
 
 8.3 TAP reset
 =============

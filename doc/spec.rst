@@ -343,7 +343,7 @@ line. The ten credits per slice cover the credit loop of a line start
 for credits.
 
 The following table gives the throughput figures of the testbench, from the
-bench runs of the sign-off of run 025.
+bench runs of the sign-off of run 026.
 
 ============================ ===================================== =======
 Bench run                    Figure                                Result
@@ -1457,6 +1457,11 @@ Register port                  2.5 ns                  outside delay
 TAP                            10 ns                   TMS and TDI on the
                                                        rising edge, TDO on the
                                                        falling edge
+Hold at a slice input, top's   30 ps at SS, 20 ps at   the slice views carry
+flow                           FF                      no derates and read
+                                                       21 ps (SS) and 14 ps
+                                                       (FF) better than flat
+                                                       timing (run 025)
 Clock skew at port registers   30 ps from the flat     the project's own bar;
                                mean                    sign-off's for ASAP7 is
                                                        5% of the period
@@ -1479,20 +1484,19 @@ cycle from a registered 16-bit match vector. The link split gives the top
 the long M7 route from the distributor to the slice pin. Every slice logic
 path stays within about 20 gate levels per cycle.
 
-Both levels meet every budget at sign-off in the build of run 025. The
-slice's worst setup path ends at a lane's old-operand register with +0.69
-ps, and its worst hold, +2.6 ps at SS, ends at its link input register. The
-top's worst setup path, +15.8 ps, runs from ``noc_valid`` into a NoC
-register, and its worst hold, +4.0 ps at FF, ends at a scan input in
-staging column 5. The worst link path into a slice uses 242.3 ps of the
-top's 667 ps to the slice boundary and 74.8 ps of the slice's 444 ps after
-it, and the worst out of a slice 177.8 ps of the slice's 444 ps and 257.8
-ps of the top's 667 ps (flat, func mode at SS). Flat timing misses hold at SS by 2.3 ps at slice 2's L2
-fill inputs, whose holding registers follow the slice 0 register that the
-L2 input delays reference by 85 ps at SS. The wrapper register stage of
-section 6.1 and the shift-mode exception of section 2.3 removed the BIST
-select path and the shift hold into the queue macro, which were the top's
-worst paths before.
+Both levels meet every budget at sign-off in the build of run 026. The
+slice's worst setup path ends at a lane's old-operand register with +5.1
+ps, and its worst hold, +7.3 ps at FF, ends at an L2 fill holding register.
+The top's worst setup path, +5.0 ps, runs from ``noc_valid`` into a NoC
+register, and its worst hold, +4.7 ps at FF in the test modes, ends at a
+test point register of staging column 6. The worst link path into a slice
+uses 309.7 ps of the top's 667 ps to the slice boundary and 150.3 ps of the
+slice's 444 ps after it, and the worst out of a slice 340.3 ps of the
+slice's 444 ps and 194.0 ps of the top's 667 ps (flat, func mode at SS).
+Flat timing meets setup and hold in every mode at both corners. The wrapper
+register stage of section 6.1 and the shift-mode exception of section 2.3
+removed the BIST select path and the shift hold into the queue macro, which
+were the top's worst paths before.
 
 ==============
 11. ECO maxnum
@@ -1560,8 +1564,8 @@ the nets routed again at the slice (``[[goal]]``).
 ============
 
 Release 1.2 (run 018) signs the ECO off at both levels in the same build
-as the base levels. Run 025 made it again on the new base levels with the
-sector order. The ECO slice's worst setup is +0.60 ps at SS (the base
-slice's +0.69 ps) and its worst hold +3.3 ps. The patch adds 888 cells and
-removes 711, and 2,510 nets are routed again. At the top with the ECO
-slice, setup is +15.8 ps at SS and hold +4.0 ps at FF, as at the base top.
+as the base levels. Run 026 made it again on the new base levels. The ECO
+slice's worst setup is +5.5 ps at SS (the base slice's +5.1 ps) and its
+worst hold +7.4 ps at FF. The patch adds 884 cells and removes 709, and
+2,494 nets are routed again. At the top with the ECO slice, setup is +5.0
+ps at SS and hold +4.7 ps at FF, as at the base top.

@@ -562,6 +562,56 @@ stopped before global routing.
      -
      -
      - 91,291 (die)
+   * - 026
+     - rce_slice
+     - clean build of ``f5bc907``, sign-off (PASS)
+     - +5.08
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 51,612
+     - 15,729 (die)
+   * - 026
+     - rce_slice
+     - ECO maxnum slice on the new base, second detailed route after DRT-1231, sign-off (PASS)
+     - +5.46
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 51,787
+     - 15,729 (die)
+   * - 026
+     - rce
+     - clean build of ``f5bc907``, fix and hold stages (stage figures); flat setup at SS -9.1 ps from ``scan_in[7]``, sign-off stopped before mutants, drc and record
+     - +5.9
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 34,981
+     - 91,291 (die)
+   * - 026
+     - rce
+     - copy of the build with the scan input buffers of ``b20551a``, fix and hold stages again, sign-off (PASS); flat port clock +38.0 ps at SS at NoC column 5
+     - +5.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 34,981
+     - 91,291 (die)
+   * - 026
+     - rce
+     - the same copy, ECO maxnum top, sign-off (PASS)
+     - +5.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 34,981
+     - 91,291 (die)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
@@ -573,10 +623,11 @@ The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``018_release_1_2.rst``, ``019_stuck_at.rst`` (a measurement of the
 run 016 netlists), ``020_top_mutants_seed7.rst`` (a bench change),
 ``021_test_points.rst``, ``022_transition.rst`` (a measurement),
-``023_release_1_3.rst``, ``024_release_1_3.rst`` and ``025_sector_order.rst``, runs 019, 020 and 022 with no row in the table.
+``023_release_1_3.rst``, ``024_release_1_3.rst``, ``025_sector_order.rst``
+and ``026_slice_input_hold.rst``, runs 019, 020 and 022 with no row in the table.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
 ``rce_place.png``, the routed pictures are ``rce_final.png`` and ``rce_slice_final.png``
-(run 025),
+(run 026),
 the top of run 014 after global routing is ``rce_global_route.png``, and
 ``rce_slice_maxnum_eco.png`` shows the 854 cells that ECO maxnum added to
 the slice in run 018, one group for each ALU lane, beside the line buffer

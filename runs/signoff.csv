@@ -5,71 +5,71 @@ rce,bench_slice_sectors_per_kcycle,1000
 rce,bench_steady_end_ns,7441
 rce,bench_steady_start_ns,810
 rce,bench_stride0_lines_per_kcycle,202
-rce,cell_area_um2,4560.03
+rce,cell_area_um2,4665.03
 rce,core_area_um2,89953.1
 rce,die_area_um2,91290.5
 rce,excepted_endpoints,14628
 rce,exceptions,30
-rce,hold_slack_ns,0.00399
+rce,hold_slack_ns,0.004732
 rce,max_delays_ns,36.111
 rce,period_ns,1.111
-rce,power_mw,294.274
-rce,setup_slack_ns,0.01583
+rce,power_mw,294.187
+rce,setup_slack_ns,0.005045
 rce,synth_cells,20665
 rce,timed_endpoints,73613
-rce,wire_length_um,344712
+rce,wire_length_um,352145
 rce_maxnum,bench_lines_per_kcycle,500
 rce_maxnum,bench_random_lines_per_kcycle,500
 rce_maxnum,bench_slice_sectors_per_kcycle,1000
 rce_maxnum,bench_steady_end_ns,7441
 rce_maxnum,bench_steady_start_ns,810
 rce_maxnum,bench_stride0_lines_per_kcycle,202
-rce_maxnum,cell_area_um2,4560.03
+rce_maxnum,cell_area_um2,4665.03
 rce_maxnum,core_area_um2,89953.1
 rce_maxnum,die_area_um2,91290.5
 rce_maxnum,excepted_endpoints,14628
 rce_maxnum,exceptions,30
-rce_maxnum,hold_slack_ns,0.00399
+rce_maxnum,hold_slack_ns,0.004732
 rce_maxnum,max_delays_ns,36.111
 rce_maxnum,period_ns,1.111
-rce_maxnum,power_mw,294.475
-rce_maxnum,setup_slack_ns,0.01583
+rce_maxnum,power_mw,294.413
+rce_maxnum,setup_slack_ns,0.005045
 rce_maxnum,synth_cells,20665
 rce_maxnum,timed_endpoints,73613
-rce_maxnum,wire_length_um,344712
+rce_maxnum,wire_length_um,352145
 rce_slice,bench_lines_per_kcycle,500
 rce_slice,bench_random_lines_per_kcycle,500
 rce_slice,bench_slice_sectors_per_kcycle,1000
 rce_slice,bench_steady_end_ns,7441
 rce_slice,bench_steady_start_ns,810
 rce_slice,bench_stride0_lines_per_kcycle,202
-rce_slice,cell_area_um2,8327.22
+rce_slice,cell_area_um2,8290.9
 rce_slice,core_area_um2,15442.8
 rce_slice,die_area_um2,15728.7
 rce_slice,excepted_endpoints,0
 rce_slice,exceptions,10
-rce_slice,hold_slack_ns,0.002607
+rce_slice,hold_slack_ns,0.007284
 rce_slice,period_ns,1.111
-rce_slice,power_mw,51.7768
-rce_slice,setup_slack_ns,0.000693
-rce_slice,synth_cells,42397
+rce_slice,power_mw,51.6285
+rce_slice,setup_slack_ns,0.005076
+rce_slice,synth_cells,42338
 rce_slice,timed_endpoints,92420
-rce_slice,wire_length_um,375049
+rce_slice,wire_length_um,367526
 rce_slice_maxnum,bench_lines_per_kcycle,500
 rce_slice_maxnum,bench_random_lines_per_kcycle,500
 rce_slice_maxnum,bench_slice_sectors_per_kcycle,1000
 rce_slice_maxnum,bench_steady_end_ns,7441
 rce_slice_maxnum,bench_steady_start_ns,810
 rce_slice_maxnum,bench_stride0_lines_per_kcycle,202
-rce_slice_maxnum,cell_area_um2,8339.26
+rce_slice_maxnum,cell_area_um2,8302.95
 rce_slice_maxnum,core_area_um2,15442.8
 rce_slice_maxnum,die_area_um2,15728.7
 rce_slice_maxnum,excepted_endpoints,0
 rce_slice_maxnum,exceptions,10
-rce_slice_maxnum,hold_slack_ns,0.003282
+rce_slice_maxnum,hold_slack_ns,0.00737
 rce_slice_maxnum,period_ns,1.111
-rce_slice_maxnum,power_mw,51.827
-rce_slice_maxnum,setup_slack_ns,0.000602
-rce_slice_maxnum,synth_cells,42460
+rce_slice_maxnum,power_mw,51.685
+rce_slice_maxnum,setup_slack_ns,0.005461
+rce_slice_maxnum,synth_cells,42451
 rce_slice_maxnum,timed_endpoints,92420
-rce_slice_maxnum,wire_length_um,377862
+rce_slice_maxnum,wire_length_um,370413

@@ -22,135 +22,151 @@ hand-off views of all four. Release 1.1 (tag `v1.1`, run 016) signed off
 the base levels alone, and release 1.0 (tag `v1.0`, run 012) was not
 signed off at the top.
 
-Main holds two changes since release 1.2. The top has a test point
+Main holds five changes since release 1.2. The top has a test point
 register at each of its nine macros, so that scan capture sees through
 them (rce Specification, section 7.4), and its stuck-at test coverage in
 one capture cycle rose from 72.57% to 95.80% (run 024). The slice's update
 FIFO puts every line in sector order, so that each update of a visit to a
 line issues five cycles after the previous update to its sector (rce
-Specification, section 4.1, commit `f52dcd1`). Run 025 laid every level out
-again from a clean clone of that design, in one `make signoff` with
+Specification, section 4.1, commit `f52dcd1`). The top's hold stage gives
+each slice input 30 ps of hold at SS and 20 ps at FF, because the slice's
+timing views carry no derates (rce Specification, section 10, commit
+`4cb37a1`). The slice's invariants are armed only by a reset of eight
+cycles or more (commit `397b004`). The top's fixes give each scan input a
+BUFx12f port buffer (commit `b20551a`).
+
+Run 026 laid every level out again in a clean clone of commit `f5bc907`
+with an empty build folder, in one `make signoff` with
 `SIGNOFF_ARGS=--record`, which renewed `runs/signoff.csv` because the new
-layout moves the recorded figures. Every level gave `SIGNOFF PASS` in that
-build: `rce_slice: 28 passed`, `rce: 29 passed`, `rce_slice_maxnum: 29
-passed` and `rce_maxnum: 30 passed`. The two ECO levels, and the slice
-once more, were run through sign-off again in the same build after the
-bench gained the tests of commit `ff9ba7a` (the slice then gave `SIGNOFF
-PASS rce_slice: 29 passed`, its record compared), so no single
-uninterrupted `make signoff` covers all four with the final bench (run 025
-record, section 4). Every own check passed but one: flat timing of both
-netlists misses hold at SS by 2.3 ps at slice 2's L2 fill inputs, which
-stands in `signoff/pending`. The design is therefore not signed off.
+layout moves the recorded figures. Flat timing of that build missed setup
+at SS by 9.1 ps in func mode (11.8 ps in tap mode) from `scan_in[7]` into
+slice 0, which the BUFx12f port buffers mend. The top's fixes and hold
+stage then ran again on a copy of the build, and the two top levels were
+signed off again with `--record`. Every level gave `SIGNOFF PASS`:
+`rce_slice: 28 passed`, `rce_slice_maxnum: 29 passed`, `rce: 29 passed`
+and `rce_maxnum: 30 passed`. Every own check passed but one, the flat port
+clock check, which reads the input registers of NoC column 5 38.0 ps after
+the flat mean at SS against the project's 30 ps, and which stands in
+`signoff/pending`. The design is therefore not signed off.
 
 **RTL freeze** was declared at commit `5b131a2`. Since then the RTL changed
 for the reasons in the commits that changed it: the update FIFO (`7c9aa0c`,
 `27443b4`), the SRAM wrappers' own BIST control registers and
 scan-shift enable gating (`ebad694`), the top's macro test points
-(`1903e52`), and the sector order of the update FIFO (`f52dcd1`).
+(`1903e52`), the sector order of the update FIFO (`f52dcd1`), and the
+arming of the slice's invariants, which synthesis removes (`397b004`).
 
 ## Targets
 
 The table compares the specification's targets with the measured figures of
-run 025, the layout of the sector order in a clean clone, for the base
-design and for ECO maxnum beside it. Slack is sign-off's, from extracted
-parasitics with 5% OCV. The SRAM macros have a typical-only Liberty view
-(10% derate), so every figure that rests on them, and the power and IR
-drop, are estimates.
+run 026, the layout of the current design, for the base design and for ECO
+maxnum beside it. The slices come from the clean build of run 026 and the
+tops from its copy with the scan input fix. Slack is sign-off's, from
+extracted parasitics with 5% OCV. The SRAM macros have a typical-only
+Liberty view (10% derate), so every figure that rests on them, and the
+power and IR drop, are estimates.
 
-| Target | Specification | Base (run 025) | ECO maxnum (run 025) |
+| Target | Specification | Base (run 026) | ECO maxnum (run 026) |
 |---|---|---|---|
-| Setup in every mode at SS | met at 1.111 ns | slice +0.69 ps; top +15.8 ps, from `noc_valid` into a NoC register (met) | slice +0.60 ps; top +15.8 ps (met) |
-| Hold in every mode at SS and FF | met | slice +2.6 ps at SS, +3.4 ps at FF; top +4.0 ps at FF, +19.0 ps at SS, shift included (met at sign-off); flat -2.3 ps at SS into slice 2's fill holding registers (missed, `signoff/pending`) | slice +3.3 ps at SS, +3.6 ps at FF; top +4.0 ps at FF, +18.7 ps at SS (met) |
-| Clock pin slew, port skew | 60 ps at TT; sign-off's 55.6 ps, and the project's 30 ps from the flat mean | slice 56.0 ps, 19.9 ps at SS; top 49.3 ps, 28.0 ps at SS; flat, +26.6 ps at SS at slice 2's fill holding registers (met) | slice 56.0 ps, 19.9 ps at SS; top 49.3 ps, 28.0 ps at SS (met) |
+| Setup in every mode at SS | met at 1.111 ns | slice +5.1 ps; top +5.0 ps, from `noc_valid` into a NoC register (met); flat +5.1 ps (met) | slice +5.5 ps; top +5.0 ps (met) |
+| Hold in every mode at SS and FF | met | slice +8.6 ps at SS, +7.3 ps at FF; top +4.7 ps at FF in shift, capture and tap, +6.1 ps in func, +25.9 ps at SS, shift included (met); flat +3.7 ps at SS, +0.3 ps at FF (tap mode) (met) | slice +11.4 ps at SS, +7.4 ps at FF; top +4.7 ps at FF, +25.9 ps at SS (met) |
+| Clock pin slew, port skew | 60 ps at TT; sign-off's 55.6 ps, and the project's 30 ps from the flat mean | slice 49.8 ps, 23.9 ps at SS; top 56.1 ps, 24.3 ps at FF (met); flat, NoC column 5 +38.0 ps at SS (missed, `signoff/pending`), L2 ports +29.8 ps at SS (met) | slice 49.9 ps, 24.1 ps at SS; top 56.1 ps, 24.3 ps at FF (met) |
 | Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`); one slice fed alone 1,000 sectors per 1,000 cycles; 200 lines per 1,000 cycles onto one line (`+test=stride0_interval`) | the same |
 | Same-sector issue interval | at most 5 cycles | 5 cycles for every one of 4,796 updates onto one line (`+test=stride0_interval`) | the same |
-| SLVT share | at most 32% of cells | slice 1.08%, top 0.38%, 0.98% in all (`make check-slvt-share`) | slice 1.10%, top 0.38%, 1.00% in all |
-| Utilization | 56% at the start | slice 61.6% routed, die 88.9 x 176.9 um (15,729 um2, goal 15,800) | slice 61.7%, the same die |
+| SLVT share | at most 32% of cells | slice 1.59%, top 0.38%, 1.41% in all (`make check-slvt-share`) | slice 1.61%, top 0.38%, 1.43% in all |
+| Utilization | 56% at the start | slice 61.4% routed, die 88.9 x 176.9 um (15,729 um2, goal 15,800) | slice 61.4%, the same die |
 | Channels between partitions | at most 10 um | 4.95 to 5.09 um, die 382.9 x 238.4 um (91,291 um2, goal 91,800) | the same |
 | Scan chain balance | within 5% per level | slice 1,389 to 1,390 (0.07%); top 6,212 to 6,218 (0.10%) | the same |
 | Scan shift | every chain, no macro enabled | every chain at both levels on the final netlists (13,731 and 57,882 shift cycles) | every chain at both levels on the ECO netlists (13,731 and 57,882 shift cycles) |
-| Static IR drop | 3% per rail at 1.25 times peak (2.4% at peak) | slice 0.41% (share 0.6%); top 1.69% VDD, 1.64% VSS (share 1.8%); sum 2.10% at peak and 2.63% at 1.25 times (`make check-ir-sum`) | slice 0.41%, top 1.69% VDD, 1.64% VSS |
+| Static IR drop | 3% per rail at 1.25 times peak (2.4% at peak) | slice 0.48% (share 0.6%); top 1.69% VDD, 1.65% VSS (share 1.8%); sum 2.17% at peak and 2.71% at 1.25 times (`make check-ir-sum`) | slice 0.48%, top 1.69% VDD, 1.65% VSS |
 | BIST on the final netlist | fault detected | every macro passes and the injected fault fails its macro alone, on the final netlist of each level (sign-off's gatesim, 24 of 24 each) | the same, with the ECO's tests |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 19; top 29 and 20; the three survivors are equivalent (run 025 record) | slice 29 and 19; top 29 and 20 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 19; top 29 and 20; the survivors are equivalent (run 025 record) | slice 29 and 19; top 29 and 20 |
 | Coverage | 90% of lines and branches | slice 100% and 99.6%; top 99.8% and 99.6% | the same |
-| Stuck-at test coverage | the project's 95% per level, one capture cycle | slice 97.22%, top 95.76% (`make check-stuck-at`) | slice 97.23%, top 95.76% |
-| Size | about 112,000 placed cells | 241,881 in all: the top 33,609 and each slice 52,068; 112,000 was an estimate | each slice 52,245 |
-| Power | | 294.3 mW in the workload at TT (estimate) | 294.5 mW (estimate) |
+| Stuck-at test coverage | the project's 95% per level, one capture cycle | slice 97.27%, top 95.87% (`make check-stuck-at`) | slice 97.28%, top 95.87% |
+| Size | about 112,000 placed cells | 241,429 in all: the top 34,981 and each slice 51,612; 112,000 was an estimate | each slice 51,787 |
+| Power | | 294.2 mW in the workload at TT (estimate) | 294.4 mW (estimate) |
 | Macros | 25 | 25 | 25 |
 | DRC, LVS, routing | no class beyond a stock block's | pass at both levels | pass at both levels |
 
 ## Closed and open
 
-Closed with run 025: a dependent update now issues five cycles after the
-previous update to its sector in every visit of a line, whatever order the
-link gives the line's sectors. Closed in release 1.2: ECO maxnum, signed
-off at both of its levels in the same clean build as the base levels.
-Closed in release 1.1: the top's sign-off, which release 1.0 left open.
-Run 014 closed the top's timing, IR drop and electrical checks, and run 015
-the port register clocks; their records give the causes and fixes.
+Closed with run 026: flat timing of both netlists, which missed hold at SS
+by 2.3 ps at slice 2's L2 fill inputs in run 025, passes in every mode at
+both corners. Closed with run 025: a dependent update now issues five
+cycles after the previous update to its sector in every visit of a line,
+whatever order the link gives the line's sectors. Closed in release 1.2:
+ECO maxnum, signed off at both of its levels in the same clean build as
+the base levels. Closed in release 1.1: the top's sign-off, which release
+1.0 left open. Run 014 closed the top's timing, IR drop and electrical
+checks, and run 015 the port register clocks; their records give the
+causes and fixes.
 
-The pending list holds one row, the flat hold at SS of the first item
-below. Release 1.3 is not made: run 025 laid every level out again with the
-sector order, and its records in `runs/signoff.csv` replace those of run
-024. The listed weaknesses, with
-the figures of run 025:
+The pending list holds one row. The flat port clock check (`make
+check-port-clock`) reads the input registers of NoC column 5 38.0 ps
+after the flat mean clock arrival at SS, against the project's 30 ps. The
+522 NoC port registers arrive from 464.5 to 509.1 ps, and the mean of
+471.1 ps is set by the slices' registers. Sign-off's own port skew check,
+against the mean of the top's port registers, reads 22.5 ps at SS and
+passes. The cause within the column's clock branch was not traced. Release
+1.3 is not made: run 026 laid every level out again, and its records in
+`runs/signoff.csv` replace those of run 025. The listed weaknesses, with
+the figures of run 026:
 
-- Flat timing of both netlists misses hold at SS by 2.3 ps from
-  `l2_2_fill_data[216]` into slice 2's fill holding register, and by
-  0.7 ps at bit 122 (`make check-flat-timing`, in `signoff/pending`). The
-  L2 input delays take their reference from a port register of slice 0,
-  which slice 2's fill holding registers follow by 85 ps at SS, and the
-  slice views that the top is built and signed off with do not show it:
-  sign-off reads +19.0 ps of hold at SS at the top, and the slice keeps
-  +10.2 ps at that input in its own sign-off. Buffers in front of the five
-  worst pins raised the flat figure to +3.1 ps on a copy of the build, but
-  the top's gate simulation from sign-off's second random start state then
-  failed on a slice assertion (next item), so they were taken out again
-  (run 025 record, section 4).
-- The slice's assertion that the sector after one written ahead is even
-  assumes that the link carries real updates. In the top's gate simulation
-  of the netlist with those buffers, from sign-off's second random start
-  state, it failed at 3 ns, before the real reset had reached the slices.
-  The likely cause, a reset pulse from random synchronizer flops that arms
-  the slice's checks early, was not traced. The build of record passes
-  that simulation from all four start states.
-- The margins are thin: slice setup +0.69 ps and hold +2.6 ps at SS, the
-  slice's clock pin slew 56.0 of 60 ps, and the project's port clock check
-  3.4 ps inside its 30 ps at slice 2's fill holding registers at SS.
 - The top's layout does not repeat from build to build. The clock tree
   stage mirrors one register differently in two runs from equal inputs
   (run 024 record, section 3), so a rebuild can move the top's figures
-  beyond the 2% that the record check allows. Whether the later stages
-  repeat from an equal clock tree database was not tried.
-- The top holds 6,583 hold buffers from the flow's repairs and 12 from
-  the hold stage, a fifth of its cells. As in run 016, most sit at the
-  staging macros' write data, at the NoC input registers (from the minimum
-  input delay of 0) and at registers on the late free register tree. Clocking each
-  staging macro from its own column branch would remove about 2,700 of
-  them (run 016 record, section 4); the design is unchanged.
-- Stuck-at test coverage in one capture cycle is 97.22% at the slice and
-  95.76% at the top, 0.76 points above the project's 95% bar. The slice's
+  beyond the 2% that the record check allows. In run 026 the top's
+  post-route hold repair stopped at its buffer limit (RSZ-0060) after
+  1,852 buffers, five of them on `noc_valid`, and the NoC input path into
+  `_28095_` read -42.8 ps after the fixes, which the hold stage's move of
+  ten cells to SLVT brought to +5.9 ps.
+- The slice's timing views carry no derates, so the top reads hold at a
+  slice input about 21 ps (SS) and 14 ps (FF) better through them than
+  flat timing does (run 025). The top's hold stage keeps 30 ps at SS and
+  20 ps at FF there, and a chip that times the slice by its views needs
+  the same margin (rce Integration Notes, section 5.2).
+- The margins are thin: slice setup +5.1 ps at SS, top setup +5.0 ps at SS
+  and hold +4.7 ps at FF, flat hold +0.3 ps at FF in tap mode, and the
+  top's clock pin slew 56.1 of 60 ps.
+- The top holds 7,873 hold buffers, about a fifth of its cells. As in
+  run 016, most sit at the staging macros' write data, at the NoC input
+  registers (from the minimum input delay of 0) and at registers on the
+  late free register tree. Clocking each staging macro from its own column
+  branch would remove about 2,700 of them (run 016 record, section 4); the
+  design is unchanged.
+- Stuck-at test coverage in one capture cycle is 97.27% at the slice and
+  95.87% at the top, against the project's 95% bar. The slice's
   `test_mode` input is read by no cell, and the top's 118 non-scan flops
   (TAP and synchronizers) hold X in capture. Transition coverage was last
   measured in run 023 (at least 70.60% at the top, 92.68% at the slice),
-  not on the run 025 netlists.
-- The slice's fix stage follows the operand select register's output to
-  its scan successor, and the top's fixes are found by rule. The fix files
-  of release 1.2, which name netlist cells, are in `eco/release_1_2/` and
-  run at commits `6702bff` (release 1.2) and `86ebb1c` (run 024), not in
-  this build.
-- The flow's hold stage read the NoC input path into `_28095_` at +18.0 ps
-  and sign-off at +15.8 ps. Its setup rule stopped after one round with
-  that path under its 25 ps margin. Neither the difference nor why the
-  rule found nothing more to change was traced.
-- The three mutant survivors of the default draws are equivalent (run 025
-  record). The `--seed 7` draw was not run on the RTL with the sector
-  order.
+  not on the run 026 netlists.
+- The slice's fix stage has no named fix, and the top's fixes are found
+  by rule. The fix files that earlier layouts needed are outside the
+  build: those of release 1.2, which name netlist cells, in
+  `eco/release_1_2/`, run at commits `6702bff` (release 1.2) and `86ebb1c`
+  (run 024), and the operand select register's clock fix of run 025 in
+  `eco/run_025/`, run at commit `70b9064`.
+- The flow's hold stage moves the cells of a setup path under 25 ps to
+  SLVT and then sizes the two slowest up, but its sizing rule reads one
+  letter of Vt from a cell name, so it finds no stronger twin of an SLVT
+  cell. The rule therefore stops once every cell of such a path is SLVT,
+  as on the NoC input path into `_28095_` in run 026 (+5.9 ps in the
+  stage, +5.0 ps at sign-off). The rule was not changed.
+- The mutant survivors of the default draws are equivalent (run 025
+  record). The `--seed 7` draw, run outside the build on the RTL of commit
+  `397b004`, caught 27 of 30 and 19 of 20 at the slice and 28 of 30 and
+  20 of 20 at the top, above the bars. Its survivors have no new test
+  yet: at the slice a lane's `lost_wide[7]` and `lower_zero`, and
+  `l2_fill_ready` held at 1 while a fill is held, which needs a fill that
+  arrives while the slice is not ready; at the top the entry gate's enable
+  held at `input_valid`, likely equivalent, and a row gate's clock
+  inverted (run 026 record, section 5).
 - The rce Interface Specification, section 8.2, gives the register
-  request's fall at the second or third `clk_reg` edge after the pin; the
-  RTL, read by hand, drops it at the fourth. No test checks that edge, and
-  the text was not changed. The reset monitor judges `noc_ready` in test
-  mode from the third `clk_core` edge, later than section 6.3 gives.
+  request's fall at the fourth `clk_reg` edge after the pin, as a
+  simulation of the register port and its reset synchronizer outside the
+  bench showed. No bench run checks that edge. The reset monitor judges
+  `noc_ready` in test mode from the third `clk_core` edge, later than
+  section 6.3 gives.
 
 ## ECO maxnum
 
@@ -166,22 +182,22 @@ ECO levels off with `[frozen]` tables and the ECO's goals. `make signoff`
 builds and signs off the ECO levels beside the base ones and runs the own
 checks on the ECO's netlists (`make own-checks-maxnum`).
 
-Release 1.2 signs the ECO off (run 018). In run 025 the ECO levels were
-made on the new base levels with the sector order: the patch on the new
-routed slice, and the new top's netlist, placement and wiring with the ECO
-slice in its four places, whose `[frozen]` start is the new top's final
-DEF. The ECO's first build (run 017) gives the patch by lane and the paths
-through the changed logic.
+Release 1.2 signs the ECO off (run 018). In run 026 the ECO levels were
+made on the new base levels: the patch on the new routed slice, and the
+new top's netlist, placement and wiring with the ECO slice in its four
+places, whose `[frozen]` start is the new top's final DEF. The ECO's first
+build (run 017) gives the patch by lane and the paths through the changed
+logic.
 
-| Figure | ECO slice (run 025) | ECO top (run 025) |
+| Figure | ECO slice (run 026) | ECO top (run 026) |
 |---|---|---|
 | Sign-off | `SIGNOFF PASS rce_slice_maxnum: 29 passed` | `SIGNOFF PASS rce_maxnum: 30 passed`; frozen 26 of 26 against the top's final DEF, levels pass |
-| Setup, hold | +0.60 ps, +3.3 ps at SS (base +0.69 ps, +2.6 ps) | +15.8 ps, +4.0 ps at FF (base the same); IR 1.69%, power 294.5 mW |
-| Patch | 888 cells added, 711 removed, 0 resized, 0 moved, 2,510 nets routed again; no named fix | top netlist, placement and wiring as the base top's |
+| Setup, hold | +5.5 ps, +11.4 ps at SS, +7.4 ps at FF (base +5.1 ps, +8.6 ps, +7.3 ps) | +5.0 ps, +4.7 ps at FF (base the same); IR 1.69%, power 294.4 mW |
+| Patch | 884 cells added, 709 removed, 0 resized, 0 moved, 2,494 nets routed again, from the second of two detailed routes (DRT-1231 in the first); no named fix | top netlist, placement and wiring as the base top's |
 | Equivalence with the patched RTL | pass | pass |
 | Bench and gate simulation with the ECO's tests | pass, 24 of 24 | pass, 24 of 24 |
-| Mutants | 29 of 30 and 19 of 20 | 29 of 30 and 20 of 20 |
-| Own checks | every one passes on the ECO netlists but flat timing, hold at SS -2.7 ps at the same slice 2 input (`make own-checks-maxnum`, pending) | |
+| Mutants | 29 of 30 and 19 of 20 | 29 and 20 |
+| Own checks | every one passes on the ECO netlists but the flat port clock check, +37.8 ps at SS at NoC column 5 (`make own-checks-maxnum`, pending) | |
 
 ## Repository
 
@@ -199,7 +215,7 @@ through the changed logic.
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and layout pictures |
 | `scripts/` | the project's own checks |
-| `eco/` | the ECO's patch tools (`cone_patch.py`, `import.tcl`, `top_db.tcl`), in `eco/maxnum/` the patches, named fixes and make fragments of ECO maxnum, and in `eco/release_1_2/` the named fixes of release 1.2's slice and ECO slice, outside the build |
+| `eco/` | the ECO's patch tools (`cone_patch.py`, `import.tcl`, `top_db.tcl`), in `eco/maxnum/` the patches, named fixes and make fragments of ECO maxnum, and in `eco/release_1_2/` and `eco/run_025/` the named fixes of earlier layouts, outside the build |
 | `tests/cases/` | test inputs that the project writes |
 
 ## Tools
@@ -268,21 +284,21 @@ levels flat, so the project checks these itself (`make own-checks`). Each
 check has been seen to fail on its bad input (`make own-checks-bad`).
 
 The checks are listed in the following table, with their results in the
-build of run 025.
+build of run 026 with the scan input fix.
 
 | Check | Target | Result |
 |---|---|---|
 | `four-state` | Icarus, TCK idle through reset: every one-bit control output known, TAP modes and BIST selects 0 | pass, 25 signals over 72 clk_core edges |
 | `scan-shift` | Verilator, SCAN loaded through the TAP: every chain shifts as its length and parity in `scan_chains.json` say | pass at both levels, 13,731 and 57,882 shift cycles |
-| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF; the worst link path each way against the 60/40 split of the mode's `clk_core` period, as figures | fail, pending: hold -2.3 ps at SS (func and bist, -2.1 ps in capture) from `l2_2_fill_data[216]` into slice 2's fill holding register; setup +0.7 ps at SS, hold +2.7 ps at FF, shift hold +4.0 ps at FF; link into a slice 242.3 of 667 ps and 74.8 of 444 ps at func SS, link out 177.8 of 444 ps and 257.8 of 667 ps |
-| `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | pass: +26.6 ps at SS (slice 2's `g_hold[0]` registers), +15.7 ps at FF |
-| `check-slvt-share` | at most 32% per level and in total | pass: slice 1.08%, top 0.38%, 0.98% in total |
+| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF; the worst link path each way against the 60/40 split of the mode's `clk_core` period, as figures | pass: setup +5.1 ps at SS; hold +3.7 ps at SS, +1.5 ps at FF in func, +0.5 ps in capture and +0.3 ps in tap at FF, shift hold +6.1 ps at FF; link into a slice 309.7 of 667 ps and 150.3 of 444 ps at func SS, link out 340.3 of 444 ps and 194.0 of 667 ps |
+| `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | fail, pending: NoC registers +38.0 ps at SS (`u_stage.g_column[5].input_data[6]_reg`), +21.1 ps at FF; L2 port registers +29.8 ps at SS (slice 2's `g_hold[1]` registers) |
+| `check-slvt-share` | at most 32% per level and in total | pass: slice 1.59%, top 0.38%, 1.41% in total |
 | `check-chain-balance` | eight chains per level within 5% | pass: 0.07% and 0.10% |
-| `check-utilization` | the project's routability limit of 70% | pass: slice 61.6%, top cells 19.6% of the core outside the macros |
-| `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | pass: 1.686% + 0.414% = 2.101%, and 2.626% at 1.25 times |
+| `check-utilization` | the project's routability limit of 70% | pass: slice 61.4%, top cells 20.1% of the core outside the macros |
+| `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | pass: 1.691% + 0.480% = 2.171%, and 2.713% at 1.25 times |
 | `check-shift-exception` | the shift-mode exception matches exactly the 887 address, data and write-enable pins of the top's macros | pass on the final netlist, 17 of 17 macro enables held |
 | `check-floorplan-slice`, `check-floorplan-top` | outline, macros, pins, layers and scan chains of each level (`scripts/check_floorplan.py`) | pass at both levels |
-| `check-stuck-at` | stuck-at test coverage in capture of both final netlists, at least 95% per level (`scripts/stuck_at.py`) | pass: slice 97.22%, top 95.76% |
+| `check-stuck-at` | stuck-at test coverage in capture of both final netlists, at least 95% per level (`scripts/stuck_at.py`) | pass: slice 97.27%, top 95.87% |
 
 `make check-stuck-at` measures the single stuck-at coverage of both final
 netlists in capture, with random patterns and z3 for the faults left
@@ -296,7 +312,9 @@ the latest figures); `check-transition-bad` holds it to a known figure on a
 small netlist.
 
 `make own-checks-maxnum` runs the same checks on the ECO's netlists and
-reports: every one passes there too but flat timing, which misses hold at SS by 2.7 ps at the same input (run 025 record, section 4).
+reports: every one passes there too but the flat port clock check, +37.8 ps at SS
+at the same NoC registers, and flat hold reads +2.1 ps at SS and +0.1 ps
+at FF in capture (run 026 record, section 4).
 
 BIST on the final netlist is not an own check: the sign-off command runs
 every bench run, `+test=bist` and `+test=bist_fault` among them, on the final
