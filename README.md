@@ -275,7 +275,8 @@ the own checks, they passed in 1,316 s. On a clean clone of `3afb61a` with an
 empty environment and nothing else running, they passed in 947 s, and on
 a clean clone of `ff9ba7a` with an empty environment, beside a layout run
 at 8 threads, in 859 s. On a clean clone of `a0a8d4f` with an empty
-environment and nothing else running, they passed in 967 s.
+environment and nothing else running, they passed in 967 s, and on a
+clean clone of `8bb5a2f`, the same way, in 1,156 s.
 
 ## Own checks
 
