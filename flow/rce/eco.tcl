@@ -240,6 +240,99 @@ foreach {driver sinks} $slow_leaves {
 }
 
 # -----------------------------------------------------------------------------
+# NoC columns against the flat mean (make check-port-clock, 30 ps)
+# -----------------------------------------------------------------------------
+
+# The east half of the gated tree hangs below a chain of the tree builder's
+# delay buffers, and two of its leaves clock the gates of NoC columns 4 to 7,
+# whose input registers came 32 to 38 ps after the flat mean at SS (run
+# 026). Column 5 came latest, since its gate is the far sink of a BUFx8 leaf
+# placed between columns 6 and 7. The flat mean is mostly the slices'
+# registers, taken here at the latest slice pin, to which the rule above
+# brings the others, plus the slice's own mean insertion delay from its
+# views. Above a column gate whose registers come more than 20 ps after that
+# figure, the nearest buffer that is the only load of its input net (a chain
+# buffer) is skipped by the branch below it, which takes its input from the
+# chain buffer's input net. The gates stay on their leaves, so the branch
+# moves by one chain buffer, about 27 ps at SS and 17 ps at FF, and the
+# write data of those columns kept 33 ps of hold at FF in a trial. The test
+# gates and the distributor entry gate on the same leaves move too, and the
+# hold that the move breaks behind them (-19 ps at FF into a test point
+# register of column 6) is repaired in the next stage.
+proc ss_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  if {![dict exists $arrivals clk_core SS]} { return "" }
+  return [sta::time_sta_ui [dict get $arrivals clk_core SS]]
+}
+
+proc net_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend found $iterm }
+  }
+  return $found
+}
+
+sta::worst_slack_cmd max
+set views [file dirname [lindex $::env(BLOCK_SS_LIBS) 0]]
+set channel [open $views/rce_slice_SS_clock.txt]
+set slice_tree [string trim [read $channel]]
+close $channel
+set slice_pin 0.0
+foreach slice [dict keys $slice_arrivals] { set slice_pin [expr {max($slice_pin, [ss_arrival $slice/clk_core])}] }
+set slice_registers [expr {$slice_pin + $slice_tree}]
+puts [format "eco: slice registers at %.1f ps at SS" $slice_registers]
+
+# Column registers by gate
+set gate_registers {}
+foreach name [dict keys $noc_registers] {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [string match *_clk_core_regs [$net getName]]} continue
+  while {![llength [$net getBTerms]]} {
+    set driver [clock_driver $net]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      dict lappend gate_registers [$driver getName] "[$inst getName]/CLK"
+      break
+    }
+    if {![string match BUF* $master]} break
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set branches {}
+dict for {gate pins} $gate_registers {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [ss_arrival $pin]}] }
+  set late [expr {$sum / [llength $pins] - $slice_registers}]
+  puts [format "eco: %s, %d NoC registers %.1f ps after the slice registers" $gate [llength $pins] $late]
+  if {$late <= 20.0} continue
+  set branch [[$block findInst $gate] findITerm CLK]
+  while {![llength [[$branch getNet] getBTerms]]} {
+    set driver [clock_driver [$branch getNet]]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set above [[$driver findITerm A] getNet]
+    if {[llength [net_loads $above]] == 1} {
+      dict set branches [$branch getId] [list $branch $above]
+      break
+    }
+    set branch [$driver findITerm A]
+  }
+}
+
+foreach {id move} $branches {
+  lassign $move branch above
+  set old [$branch getNet]
+  $branch disconnect
+  $branch connect $above
+  puts "eco: [[$branch getInst] getName] clocked from [$above getName] instead of [$old getName]"
+  lappend changed [$branch getInst]
+  lappend touched $old $above
+}
+
+# -----------------------------------------------------------------------------
 # Signal slew at SS
 # -----------------------------------------------------------------------------
 
