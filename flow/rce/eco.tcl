@@ -130,9 +130,12 @@ proc copy_clock_driver {driver sinks} {
 # The trunks to slices 0 and 3 run about 95 um further than those to slices
 # 1 and 2, so the L2 port registers of slices 1 and 2 came about 40 ps before
 # those of slices 0 and 3 at SS, and 41 ps before the flat mean (run 021). A
-# slice whose clock pin is reached more than 8 ps before the latest one's
-# gets one BUFx12f in front of its pin buffer for every 13 ps of the
-# difference, which is what one such buffer delayed in run 015.
+# slice whose clock pin is reached more than 12 ps before the latest one's
+# gets one BUFx12f in front of its pin buffer for every 17 ps of the
+# difference, which is what one such buffer delayed in run 027. At 13 ps a
+# buffer, as in run 015, slices 1 and 2 took three each and came 7 and 10
+# ps after slice 3, and slice 2's L2 registers 30.1 ps after the flat mean
+# with the ECO maxnum netlists.
 set slice_arrivals {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rce_slice"} continue
@@ -140,7 +143,7 @@ foreach inst [$block getInsts] {
 }
 set latest [tcl::mathfunc::max {*}[dict values $slice_arrivals]]
 dict for {slice arrival} $slice_arrivals {
-  set count [expr {int(($latest - $arrival + 5.0) / 13.0)}]
+  set count [expr {int(($latest - $arrival + 5.0) / 17.0)}]
   puts "eco: $slice clock at [format %.1f $arrival] ps, [format %.1f [expr {$latest - $arrival}]] ps before the latest, $count buffers"
   for {set i 0} {$i < $count} {incr i} {
     buffer_load clkbuf_$slice/A BUFx12f_ASAP7_75t_L
