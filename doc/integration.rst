@@ -46,8 +46,8 @@ point register at each of its nine macros (rce Specification, section
 FIFO puts every line in sector order (rce Specification, section 4.1). The
 partition's ports are unchanged, but its netlist, layout and
 views are new, and so are the top's. In run 026 every level was laid out
-again and gave ``SIGNOFF PASS``, and every own check passed but the flat
-port clock check of the NoC registers (section 8).
+again, and in run 027 the top's clock fixes and hold stage ran again.
+Every level gives ``SIGNOFF PASS`` and every own check passes.
 Release 1.3 is not made, so no hand-off of the new design is signed off
 yet.
 
@@ -575,12 +575,9 @@ maxnum-views``.
 =============
 
 Every miss that sign-off or the project's own checks report stands in the
-pending list of the sign-off configuration with its figure. In run 026 it
-holds one row: the input registers of NoC column 5 take their clock 38.0
-ps after the flat mean arrival at SS, against the project's 30 ps, while
-sign-off's port skew, against the mean of the top's own port registers,
-reads 22.5 ps. The following table lists the other open items of
-the run records. Runs are named by the titles of their records.
+pending list of the sign-off configuration with its figure. After run 027
+the list is empty. The following table lists the open items of the run
+records. Runs are named by the titles of their records.
 
 .. list-table::
    :header-rows: 1
@@ -589,11 +586,17 @@ the run records. Runs are named by the titles of their records.
    * - Item
      - Figure
      - Run
+   * - Dependent slot after fills out of order
+     - after a miss whose fills L2 returns out of read order, some
+       dependent updates of a reduction onto one line issue 7 to 55 cycles
+       after the previous update to their sector instead of 5, and a
+       sector can be read again (rce Specification, section 4.2); results
+       stay correct
+     - none, a bench test outside this tree
    * - Margins
-     - the top's hold at FF +3.0 ps; its worst signal slew 0.1 ps inside
-       0.32 ns; the port clock check 2.4 ps inside 30 ps at slice 1's L2
-       port registers
-     - Run 018: Release 1.2
+     - the top's hold at FF +1.3 ps in the test modes; the port clock
+       check 3.0 ps inside 30 ps at slice 3's L2 port registers
+     - Run 027: NoC Column Clocks
    * - Hold buffers
      - 7,807 at the top, a quarter of its cells, most at the staging
        macros' write data, the NoC input registers and the late free

@@ -442,7 +442,11 @@ for it in advance. Only a slot-1 replay is known five cycles ahead, by the
 follows bit, and it goes first. Because every line leaves the update FIFO in
 sector order (section 4.1), the updates of a visit to a line reach the head
 in the order in which the previous visit's updates leave stage 5, and each
-meets its slot.
+meets its slot, as long as the previous visit issued in sector order. After
+a miss, the slot-0 and slot-1 replays issue in the order in which L2
+returns the fills. When that is not read order, the next visits find the
+stage-5 sector behind a stalled head, and some of their updates miss their
+slot and issue later as live issues.
 
 The park port takes the FIFO head when the ALU port does not, as the
 following table gives.
@@ -1484,15 +1488,14 @@ cycle from a registered 16-bit match vector. The link split gives the top
 the long M7 route from the distributor to the slice pin. Every slice logic
 path stays within about 20 gate levels per cycle.
 
-Both levels meet every budget at sign-off in the build of run 026. The
-slice's worst setup path ends at a lane's old-operand register with +5.1
-ps, and its worst hold, +7.3 ps at FF, ends at an L2 fill holding register.
-The top's worst setup path, +5.0 ps, runs from ``noc_valid`` into a NoC
-register, and its worst hold, +4.7 ps at FF in the test modes, ends at a
-test point register of staging column 6. The worst link path into a slice
+Both levels meet every budget at sign-off, the slice in the build of run
+026 and the top in run 027. The slice's worst setup path ends at a lane's
+old-operand register with +5.1 ps, and its worst hold, +7.3 ps at FF, ends
+at an L2 fill holding register. The top's worst setup path is +7.9 ps at
+SS, and its worst hold +1.3 ps at FF in the test modes. The worst link path into a slice
 uses 309.7 ps of the top's 667 ps to the slice boundary and 150.3 ps of the
 slice's 444 ps after it, and the worst out of a slice 340.3 ps of the
-slice's 444 ps and 194.0 ps of the top's 667 ps (flat, func mode at SS).
+slice's 444 ps and 194.2 ps of the top's 667 ps (flat, func mode at SS).
 Flat timing meets setup and hold in every mode at both corners. The wrapper
 register stage of section 6.1 and the shift-mode exception of section 2.3
 removed the BIST select path and the shift hold into the queue macro, which

@@ -612,6 +612,36 @@ stopped before global routing.
      - 0
      - 34,981
      - 91,291 (die)
+   * - 027
+     - rce
+     - run 026's copy with the NoC column rule of ``e29daee``, fix and hold stages again, sign-off of both top levels (PASS); flat port clock +30.1 ps at slice 2's L2 registers with the ECO netlists, own checks stopped
+     - +7.9
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 34,989
+     - 91,291 (die)
+   * - 027
+     - rce
+     - the same with the slice clock rule of ``6933b85``, fix and hold stages again, sign-off (PASS); every own check passes
+     - +7.9
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 34,989
+     - 91,291 (die)
+   * - 027
+     - rce
+     - the same, ECO maxnum top, sign-off (PASS); every own check passes
+     - +7.9
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 34,989
+     - 91,291 (die)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
@@ -623,11 +653,11 @@ The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``018_release_1_2.rst``, ``019_stuck_at.rst`` (a measurement of the
 run 016 netlists), ``020_top_mutants_seed7.rst`` (a bench change),
 ``021_test_points.rst``, ``022_transition.rst`` (a measurement),
-``023_release_1_3.rst``, ``024_release_1_3.rst``, ``025_sector_order.rst``
-and ``026_slice_input_hold.rst``, runs 019, 020 and 022 with no row in the table.
+``023_release_1_3.rst``, ``024_release_1_3.rst``, ``025_sector_order.rst``,
+``026_slice_input_hold.rst`` and ``027_noc_column_clocks.rst``, runs 019, 020 and 022 with no row in the table.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
 ``rce_place.png``, the routed pictures are ``rce_final.png`` and ``rce_slice_final.png``
-(run 026),
+(the slice of run 026, the top of run 027),
 the top of run 014 after global routing is ``rce_global_route.png``, and
 ``rce_slice_maxnum_eco.png`` shows the 854 cells that ECO maxnum added to
 the slice in run 018, one group for each ALU lane, beside the line buffer

@@ -5,38 +5,38 @@ rce,bench_slice_sectors_per_kcycle,1000
 rce,bench_steady_end_ns,7441
 rce,bench_steady_start_ns,810
 rce,bench_stride0_lines_per_kcycle,202
-rce,cell_area_um2,4665.03
+rce,cell_area_um2,4665.24
 rce,core_area_um2,89953.1
 rce,die_area_um2,91290.5
 rce,excepted_endpoints,14628
 rce,exceptions,30
-rce,hold_slack_ns,0.004732
+rce,hold_slack_ns,0.001255
 rce,max_delays_ns,36.111
 rce,period_ns,1.111
-rce,power_mw,294.187
-rce,setup_slack_ns,0.005045
+rce,power_mw,294.173
+rce,setup_slack_ns,0.00785
 rce,synth_cells,20665
 rce,timed_endpoints,73613
-rce,wire_length_um,352145
+rce,wire_length_um,352103
 rce_maxnum,bench_lines_per_kcycle,500
 rce_maxnum,bench_random_lines_per_kcycle,500
 rce_maxnum,bench_slice_sectors_per_kcycle,1000
 rce_maxnum,bench_steady_end_ns,7441
 rce_maxnum,bench_steady_start_ns,810
 rce_maxnum,bench_stride0_lines_per_kcycle,202
-rce_maxnum,cell_area_um2,4665.03
+rce_maxnum,cell_area_um2,4665.24
 rce_maxnum,core_area_um2,89953.1
 rce_maxnum,die_area_um2,91290.5
 rce_maxnum,excepted_endpoints,14628
 rce_maxnum,exceptions,30
-rce_maxnum,hold_slack_ns,0.004732
+rce_maxnum,hold_slack_ns,0.001255
 rce_maxnum,max_delays_ns,36.111
 rce_maxnum,period_ns,1.111
-rce_maxnum,power_mw,294.413
-rce_maxnum,setup_slack_ns,0.005045
+rce_maxnum,power_mw,294.399
+rce_maxnum,setup_slack_ns,0.00785
 rce_maxnum,synth_cells,20665
 rce_maxnum,timed_endpoints,73613
-rce_maxnum,wire_length_um,352145
+rce_maxnum,wire_length_um,352103
 rce_slice,bench_lines_per_kcycle,500
 rce_slice,bench_random_lines_per_kcycle,500
 rce_slice,bench_slice_sectors_per_kcycle,1000

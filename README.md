@@ -22,7 +22,7 @@ hand-off views of all four. Release 1.1 (tag `v1.1`, run 016) signed off
 the base levels alone, and release 1.0 (tag `v1.0`, run 012) was not
 signed off at the top.
 
-Main holds five changes since release 1.2. The top has a test point
+Main holds six changes since release 1.2. The top has a test point
 register at each of its nine macros, so that scan capture sees through
 them (rce Specification, section 7.4), and its stuck-at test coverage in
 one capture cycle rose from 72.57% to 95.80% (run 024). The slice's update
@@ -33,7 +33,10 @@ each slice input 30 ps of hold at SS and 20 ps at FF, because the slice's
 timing views carry no derates (rce Specification, section 10, commit
 `4cb37a1`). The slice's invariants are armed only by a reset of eight
 cycles or more (commit `397b004`). The top's fixes give each scan input a
-BUFx12f port buffer (commit `b20551a`).
+BUFx12f port buffer (commit `b20551a`), clock the NoC columns that lag
+the slices from one delay buffer higher in their chain (commit `e29daee`)
+and count 17 ps for each buffer in front of an early slice clock pin
+(commit `6933b85`).
 
 Run 026 laid every level out again in a clean clone of commit `f5bc907`
 with an empty build folder, in one `make signoff` with
@@ -42,12 +45,19 @@ layout moves the recorded figures. Flat timing of that build missed setup
 at SS by 9.1 ps in func mode (11.8 ps in tap mode) from `scan_in[7]` into
 slice 0, which the BUFx12f port buffers mend. The top's fixes and hold
 stage then ran again on a copy of the build, and the two top levels were
-signed off again with `--record`. Every level gave `SIGNOFF PASS`:
-`rce_slice: 28 passed`, `rce_slice_maxnum: 29 passed`, `rce: 29 passed`
-and `rce_maxnum: 30 passed`. Every own check passed but one, the flat port
-clock check, which reads the input registers of NoC column 5 38.0 ps after
-the flat mean at SS against the project's 30 ps, and which stands in
-`signoff/pending`. The design is therefore not signed off.
+signed off again with `--record`. Every level gave `SIGNOFF PASS`,
+and every own check passed but one, the flat port clock check, which read
+the input registers of NoC column 5 38.0 ps after the flat mean at SS
+against the project's 30 ps. Run 027 ran the top's fixes and hold stage
+again on that build with the clock rules of `e29daee` and `6933b85`, and
+signed the two top levels off again with `--record`. The design is now
+signed off: `SIGNOFF PASS` at every level, `rce_slice: 28 passed` and
+`rce_slice_maxnum: 29 passed` (run 026), `rce: 29 passed` and `rce_maxnum:
+30 passed` (run 027), and every own check passes on the netlists of both,
+the flat port clock check with 22.7 ps at the NoC registers and 27.0 ps
+at the L2 registers at SS. `signoff/pending` is empty. No single
+uninterrupted `make signoff` covers these levels, since the top's last
+stages ran on a copy of the clean build of run 026.
 
 **RTL freeze** was declared at commit `5b131a2`. Since then the RTL changed
 for the reasons in the commits that changed it: the update FIFO (`7c9aa0c`,
@@ -59,18 +69,18 @@ arming of the slice's invariants, which synthesis removes (`397b004`).
 ## Targets
 
 The table compares the specification's targets with the measured figures of
-run 026, the layout of the current design, for the base design and for ECO
-maxnum beside it. The slices come from the clean build of run 026 and the
-tops from its copy with the scan input fix. Slack is sign-off's, from
+the layout of the current design, for the base design and for ECO maxnum
+beside it. The slices come from the clean build of run 026 and the tops
+from run 027, on a copy of that build. Slack is sign-off's, from
 extracted parasitics with 5% OCV. The SRAM macros have a typical-only
 Liberty view (10% derate), so every figure that rests on them, and the
 power and IR drop, are estimates.
 
-| Target | Specification | Base (run 026) | ECO maxnum (run 026) |
+| Target | Specification | Base (runs 026 and 027) | ECO maxnum (runs 026 and 027) |
 |---|---|---|---|
-| Setup in every mode at SS | met at 1.111 ns | slice +5.1 ps; top +5.0 ps, from `noc_valid` into a NoC register (met); flat +5.1 ps (met) | slice +5.5 ps; top +5.0 ps (met) |
-| Hold in every mode at SS and FF | met | slice +8.6 ps at SS, +7.3 ps at FF; top +4.7 ps at FF in shift, capture and tap, +6.1 ps in func, +25.9 ps at SS, shift included (met); flat +3.7 ps at SS, +0.3 ps at FF (tap mode) (met) | slice +11.4 ps at SS, +7.4 ps at FF; top +4.7 ps at FF, +25.9 ps at SS (met) |
-| Clock pin slew, port skew | 60 ps at TT; sign-off's 55.6 ps, and the project's 30 ps from the flat mean | slice 49.8 ps, 23.9 ps at SS; top 56.1 ps, 24.3 ps at FF (met); flat, NoC column 5 +38.0 ps at SS (missed, `signoff/pending`), L2 ports +29.8 ps at SS (met) | slice 49.9 ps, 24.1 ps at SS; top 56.1 ps, 24.3 ps at FF (met) |
+| Setup in every mode at SS | met at 1.111 ns | slice +5.1 ps; top +7.9 ps (met); flat +5.1 ps (met) | slice +5.5 ps; top +7.9 ps (met); flat +5.5 ps (met) |
+| Hold in every mode at SS and FF | met | slice +8.6 ps at SS, +7.3 ps at FF; top +1.3 ps at FF in shift, capture and tap, +5.9 ps in func, +25.5 ps at SS, shift included (met); flat +7.5 ps at SS, +1.3 ps at FF (tap mode) (met) | slice +11.4 ps at SS, +7.4 ps at FF; top +1.3 ps at FF, +25.5 ps at SS; flat +7.0 ps at SS, +1.3 ps at FF (met) |
+| Clock pin slew, port skew | 60 ps at TT; sign-off's 55.6 ps, and the project's 30 ps from the flat mean | slice 49.8 ps, 23.9 ps at SS; top 56.1 ps, 22.9 ps (met); flat, NoC registers +22.7 ps and L2 registers +27.0 ps at SS (met) | slice 49.9 ps, 24.1 ps at SS; top 56.1 ps, 22.9 ps; flat +22.5 ps and +27.1 ps (met) |
 | Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`); one slice fed alone 1,000 sectors per 1,000 cycles; 200 lines per 1,000 cycles onto one line (`+test=stride0_interval`) | the same |
 | Same-sector issue interval | at most 5 cycles | 5 cycles for every one of 4,796 updates onto one line (`+test=stride0_interval`) | the same |
 | SLVT share | at most 32% of cells | slice 1.59%, top 0.38%, 1.41% in all (`make check-slvt-share`) | slice 1.61%, top 0.38%, 1.43% in all |
@@ -83,14 +93,17 @@ power and IR drop, are estimates.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 19; top 29 and 20; the survivors are equivalent (run 025 record) | slice 29 and 19; top 29 and 20 |
 | Coverage | 90% of lines and branches | slice 100% and 99.6%; top 99.8% and 99.6% | the same |
 | Stuck-at test coverage | the project's 95% per level, one capture cycle | slice 97.27%, top 95.87% (`make check-stuck-at`) | slice 97.28%, top 95.87% |
-| Size | about 112,000 placed cells | 241,429 in all: the top 34,981 and each slice 51,612; 112,000 was an estimate | each slice 51,787 |
+| Size | about 112,000 placed cells | 241,437 in all: the top 34,989 and each slice 51,612; 112,000 was an estimate | each slice 51,787 |
 | Power | | 294.2 mW in the workload at TT (estimate) | 294.4 mW (estimate) |
 | Macros | 25 | 25 | 25 |
 | DRC, LVS, routing | no class beyond a stock block's | pass at both levels | pass at both levels |
 
 ## Closed and open
 
-Closed with run 026: flat timing of both netlists, which missed hold at SS
+Closed with run 027: the flat port clock check, which read the NoC
+registers of column 5 38.0 ps after the flat mean in run 026 and now 22.7
+ps, with every port group within 30 ps at both corners. Closed with run
+026: flat timing of both netlists, which missed hold at SS
 by 2.3 ps at slice 2's L2 fill inputs in run 025, passes in every mode at
 both corners. Closed with run 025: a dependent update now issues five
 cycles after the previous update to its sector in every visit of a line,
@@ -101,16 +114,20 @@ the base levels. Closed in release 1.1: the top's sign-off, which release
 checks, and run 015 the port register clocks; their records give the
 causes and fixes.
 
-The pending list holds one row. The flat port clock check (`make
-check-port-clock`) reads the input registers of NoC column 5 38.0 ps
-after the flat mean clock arrival at SS, against the project's 30 ps. The
-522 NoC port registers arrive from 464.5 to 509.1 ps, and the mean of
-471.1 ps is set by the slices' registers. Sign-off's own port skew check,
-against the mean of the top's port registers, reads 22.5 ps at SS and
-passes. The cause within the column's clock branch was not traced. Release
-1.3 is not made: run 026 laid every level out again, and its records in
+The pending list is empty. Release 1.3 is not made: run 026 laid every
+level out again and run 027 the top's last stages, and their records in
 `runs/signoff.csv` replace those of run 025. The listed weaknesses, with
-the figures of run 026:
+the figures of runs 026 and 027:
+
+- After a miss whose fills L2 returns out of read order, some dependent
+  updates of a reduction onto one line miss their slot (rce Specification,
+  section 4.2). In a bench test outside this tree, which updates one line
+  300 times with the NoC valid and L2 ready in every cycle, fills returned
+  youngest first made the third updates of sectors 1 to 3 issue 7, 9 and
+  11 cycles after the second, and fills 14 to 40 cycles after their reads
+  gave spacings up to 55 cycles and a second read of one sector. Every
+  later spacing was 5 cycles and every result correct. No bench run of
+  this tree fails on such a spacing.
 
 - The top's layout does not repeat from build to build. The clock tree
   stage mirrors one register differently in two runs from equal inputs
@@ -125,10 +142,11 @@ the figures of run 026:
   flat timing does (run 025). The top's hold stage keeps 30 ps at SS and
   20 ps at FF there, and a chip that times the slice by its views needs
   the same margin (rce Integration Notes, section 5.2).
-- The margins are thin: slice setup +5.1 ps at SS, top setup +5.0 ps at SS
-  and hold +4.7 ps at FF, flat hold +0.3 ps at FF in tap mode, and the
-  top's clock pin slew 56.1 of 60 ps.
-- The top holds 7,873 hold buffers, about a fifth of its cells. As in
+- The margins are thin: slice setup +5.1 ps at SS, top hold +1.3 ps at FF
+  in the test modes at sign-off and in flat timing, the L2 port registers
+  of slice 3 27.0 ps after the flat mean against the project's 30 ps, and
+  the top's clock pin slew 56.1 of 60 ps.
+- The top holds 7,862 hold buffers, about a fifth of its cells. As in
   run 016, most sit at the staging macros' write data, at the NoC input
   registers (from the minimum input delay of 0) and at registers on the
   late free register tree. Clocking each staging macro from its own column
@@ -189,15 +207,15 @@ places, whose `[frozen]` start is the new top's final DEF. The ECO's first
 build (run 017) gives the patch by lane and the paths through the changed
 logic.
 
-| Figure | ECO slice (run 026) | ECO top (run 026) |
+| Figure | ECO slice (run 026) | ECO top (run 027) |
 |---|---|---|
 | Sign-off | `SIGNOFF PASS rce_slice_maxnum: 29 passed` | `SIGNOFF PASS rce_maxnum: 30 passed`; frozen 26 of 26 against the top's final DEF, levels pass |
-| Setup, hold | +5.5 ps, +11.4 ps at SS, +7.4 ps at FF (base +5.1 ps, +8.6 ps, +7.3 ps) | +5.0 ps, +4.7 ps at FF (base the same); IR 1.69%, power 294.4 mW |
+| Setup, hold | +5.5 ps, +11.4 ps at SS, +7.4 ps at FF (base +5.1 ps, +8.6 ps, +7.3 ps) | +7.9 ps, +1.3 ps at FF (base the same, run 027); IR 1.69%, power 294.4 mW |
 | Patch | 884 cells added, 709 removed, 0 resized, 0 moved, 2,494 nets routed again, from the second of two detailed routes (DRT-1231 in the first); no named fix | top netlist, placement and wiring as the base top's |
 | Equivalence with the patched RTL | pass | pass |
 | Bench and gate simulation with the ECO's tests | pass, 24 of 24 | pass, 24 of 24 |
 | Mutants | 29 of 30 and 19 of 20 | 29 and 20 |
-| Own checks | every one passes on the ECO netlists but the flat port clock check, +37.8 ps at SS at NoC column 5 (`make own-checks-maxnum`, pending) | |
+| Own checks | every one passes on the ECO netlists (`make own-checks-maxnum`, run 027) | |
 
 ## Repository
 
@@ -210,7 +228,7 @@ logic.
 | `formal/` | Murphi models of the slice's message protocol and issue pipeline |
 | `constraints/` | SDC per level and mode, and the implementation SDC of each level |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the make fragments of the own checks |
-| `signoff/` | sign-off configuration, the specification's limits, the generated bump points, and `signoff/pending` with the open miss |
+| `signoff/` | sign-off configuration, the specification's limits, the generated bump points, and `signoff/pending`, the list of open misses (empty) |
 | `designs/` | design descriptions for the sign-off tool |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and layout pictures |
@@ -285,15 +303,15 @@ levels flat, so the project checks these itself (`make own-checks`). Each
 check has been seen to fail on its bad input (`make own-checks-bad`).
 
 The checks are listed in the following table, with their results in the
-build of run 026 with the scan input fix.
+build of run 027 (the slices of run 026).
 
 | Check | Target | Result |
 |---|---|---|
 | `four-state` | Icarus, TCK idle through reset: every one-bit control output known, TAP modes and BIST selects 0 | pass, 25 signals over 72 clk_core edges |
 | `scan-shift` | Verilator, SCAN loaded through the TAP: every chain shifts as its length and parity in `scan_chains.json` say | pass at both levels, 13,731 and 57,882 shift cycles |
-| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF; the worst link path each way against the 60/40 split of the mode's `clk_core` period, as figures | pass: setup +5.1 ps at SS; hold +3.7 ps at SS, +1.5 ps at FF in func, +0.5 ps in capture and +0.3 ps in tap at FF, shift hold +6.1 ps at FF; link into a slice 309.7 of 667 ps and 150.3 of 444 ps at func SS, link out 340.3 of 444 ps and 194.0 of 667 ps |
-| `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | fail, pending: NoC registers +38.0 ps at SS (`u_stage.g_column[5].input_data[6]_reg`), +21.1 ps at FF; L2 port registers +29.8 ps at SS (slice 2's `g_hold[1]` registers) |
-| `check-slvt-share` | at most 32% per level and in total | pass: slice 1.59%, top 0.38%, 1.41% in total |
+| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF; the worst link path each way against the 60/40 split of the mode's `clk_core` period, as figures | pass: setup +5.1 ps at SS; hold +7.5 ps at SS, +3.4 ps at FF in func, +3.1 ps in capture and +1.3 ps in tap at FF, shift hold +5.9 ps at FF; link into a slice 309.7 of 667 ps and 150.3 of 444 ps at func SS, link out 340.3 of 444 ps and 194.2 of 667 ps |
+| `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | pass: NoC registers +22.7 ps at SS (`u_stage.g_column[2].input_data[27]_reg`), +18.8 ps at FF; L2 port registers +27.0 ps at SS (slice 3's `g_hold[1]` registers), +21.6 ps at FF |
+| `check-slvt-share` | at most 32% per level and in total | pass: slice 1.59%, top 0.37%, 1.41% in total |
 | `check-chain-balance` | eight chains per level within 5% | pass: 0.07% and 0.10% |
 | `check-utilization` | the project's routability limit of 70% | pass: slice 61.4%, top cells 20.1% of the core outside the macros |
 | `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | pass: 1.691% + 0.480% = 2.171%, and 2.713% at 1.25 times |
@@ -313,9 +331,9 @@ the latest figures); `check-transition-bad` holds it to a known figure on a
 small netlist.
 
 `make own-checks-maxnum` runs the same checks on the ECO's netlists and
-reports: every one passes there too but the flat port clock check, +37.8 ps at SS
-at the same NoC registers, and flat hold reads +2.1 ps at SS and +0.1 ps
-at FF in capture (run 026 record, section 4).
+reports: every one passes there too, the flat port clock check with +22.5
+ps at the NoC registers and +27.1 ps at the L2 registers at SS, and flat
+hold with +7.0 ps at SS and +1.3 ps at FF (run 027 record, section 4).
 
 BIST on the final netlist is not an own check: the sign-off command runs
 every bench run, `+test=bist` and `+test=bist_fault` among them, on the final
