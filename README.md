@@ -294,7 +294,9 @@ empty environment and nothing else running, they passed in 947 s, and on
 a clean clone of `ff9ba7a` with an empty environment, beside a layout run
 at 8 threads, in 859 s. On a clean clone of `a0a8d4f` with an empty
 environment and nothing else running, they passed in 967 s, and on a
-clean clone of `8bb5a2f`, the same way, in 1,156 s.
+clean clone of `8bb5a2f`, the same way, in 1,156 s, and on a clean clone
+of `fd22516` with an empty environment, beside a slice layout at 8
+threads, in 1,119 s.
 
 ## Own checks
 
