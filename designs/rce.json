@@ -16,6 +16,7 @@
     "rtl/rce_stage.sv",
     "rtl/rce_dist.sv",
     "rtl/rce_alu_lane.sv",
+    "rtl/rce_operand_select.sv",
     "rtl/rce_slice_in.sv",
     "rtl/rce_linebuf.sv",
     "rtl/rce_l2port.sv",

@@ -16,6 +16,7 @@
     "build/maxnum/src/rtl/rce_stage.sv",
     "build/maxnum/src/rtl/rce_dist.sv",
     "build/maxnum/src/rtl/rce_alu_lane.sv",
+    "build/maxnum/src/rtl/rce_operand_select.sv",
     "build/maxnum/src/rtl/rce_slice_in.sv",
     "build/maxnum/src/rtl/rce_linebuf.sv",
     "build/maxnum/src/rtl/rce_l2port.sv",

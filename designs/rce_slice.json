@@ -5,6 +5,7 @@
     "rtl/rce_sram_1r1w_128x64.sv",
     "rtl/rce_mbist.sv",
     "rtl/rce_alu_lane.sv",
+    "rtl/rce_operand_select.sv",
     "rtl/rce_slice_in.sv",
     "rtl/rce_linebuf.sv",
     "rtl/rce_l2port.sv",

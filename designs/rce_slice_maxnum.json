@@ -5,6 +5,7 @@
     "build/maxnum/src/rtl/rce_sram_1r1w_128x64.sv",
     "build/maxnum/src/rtl/rce_mbist.sv",
     "build/maxnum/src/rtl/rce_alu_lane.sv",
+    "build/maxnum/src/rtl/rce_operand_select.sv",
     "build/maxnum/src/rtl/rce_slice_in.sv",
     "build/maxnum/src/rtl/rce_linebuf.sv",
     "build/maxnum/src/rtl/rce_l2port.sv",

@@ -5,7 +5,7 @@
 # Synthesis
 rce_slice.SYNTH_BLACKBOXES   :=
 rce_slice.SYNTH_FLOP_VT      := L
-rce_slice.SYNTH_KEEP_MODULES := rce_alu_lane rce_sram_1r1w_128x64
+rce_slice.SYNTH_KEEP_MODULES := rce_alu_lane rce_operand_select rce_sram_1r1w_128x64
 
 # Floorplan
 rce_slice.CORE_WIDTH         := 87.858

@@ -30,13 +30,14 @@ module rce_l2port (
   input  logic [40:0]  read_line,
   input  logic         read_wait,
 
+  input  logic [63:0]  parked0,
+  input  logic [63:0]  parked1,
   output logic         hold_valid,
   output logic [5:0]   hold_tag,
+  output logic [3:0]   hold_pick,
   input  logic         fill_accept,
-
-  input  logic         operand_fill,
-  input  logic [2:0]   operand_buffer_index,
-  output logic [255:0] stored_value,
+  output logic [255:0] hold_values [4],
+  output logic [255:0] buffer_values [8],
 
   input  logic         meta_valid,
   input  logic [2:0]   meta_index,
@@ -116,30 +117,36 @@ module rce_l2port (
   // Fill holding register
   // ---------------------------------------------------------------------------
 
-  // The two entries are the input registers of the fill channel. An entry is
-  // full from arrival until its slot-0 replay issues, and is read once more
-  // in the operand cycle that follows, when it may already be written again.
-  logic [1:0]   hold_full;
-  logic         hold_oldest;
-  logic         hold_select;
-  logic         operand_hold;
-  logic [5:0]   hold_entry_tag  [2];
-  logic [255:0] hold_entry_data [2];
-  logic [1:0]   hold_write;
-  logic [1:0]   hold_release;
-  logic [1:0]   hold_next;
+  // The four entries are the input registers of the fill channel. An entry
+  // is full from arrival until its slot-0 replay issues, and is read once
+  // more in the operand cycle that follows, when it may already be written
+  // again.
+  logic [3:0]   hold_full;
+  logic [3:0]   hold_free;
+  logic [3:0]   hold_write_select;
+  logic [5:0]   hold_entry_tag [4];
+  logic [3:0]   hold_write;
+  logic [3:0]   hold_release;
+  logic [3:0]   hold_next;
+  logic [3:0]   hold_older [4];
 
-  assign hold_select = hold_full[0];
-  assign hold_valid  = hold_full[hold_oldest];
-  assign hold_tag    = hold_entry_tag[hold_oldest];
+  // Lowest free entry takes the next fill
+  assign hold_free = ~hold_full;
 
-  for (genvar k = 0; k < 2; k++) begin : g_hold
+  always_comb begin
+    hold_write_select = 4'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (hold_free[k]) hold_write_select = 4'd1 << k;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_hold
     logic         hold_clock;
     logic [5:0]   stored_tag;
     logic [255:0] stored_data;
 
-    assign hold_write[k]   = l2_fill_valid && l2_fill_ready && hold_select == 1'(k);
-    assign hold_release[k] = fill_accept && hold_oldest == 1'(k);
+    assign hold_write[k]   = l2_fill_valid && l2_fill_ready && hold_write_select[k];
+    assign hold_release[k] = fill_accept && hold_pick[k];
 
     rce_clock_gate u_hold_gate (
       .clk         (clk_core),
@@ -153,25 +160,101 @@ module rce_l2port (
       stored_data <= l2_fill_data;
     end
 
-    assign hold_entry_tag[k]  = stored_tag;
-    assign hold_entry_data[k] = stored_data;
+    assign hold_entry_tag[k] = stored_tag;
+    assign hold_values[k]    = stored_data;
   end
 
   assign hold_next = hold_write | (hold_full & ~hold_release);
 
+  // Arrival order, hold_older[j][k] set when entry j came before entry k
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (hold_write[k]) begin
+          hold_older[j][k] <= 1'b1;
+        end else if (hold_write[j]) begin
+          hold_older[j][k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fill pick
+  // ---------------------------------------------------------------------------
+
+  // A line with a slot-1 update parked waits until the fills of all its
+  // parked sectors are held, and then replays them in sector order. Its next
+  // visits reach the FIFO head in sector order, so each then meets its slot.
+  // A full holding register gives up its oldest fill, so a missing fill can
+  // always enter. The pick is registered and sees the parks of the cycle
+  // before.
+  logic [3:0] hold_ready;
+  logic [3:0] hold_lower;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [3:0] line_held;
+      logic [3:0] line_parked0;
+      logic [3:0] line_parked1;
+      line_parked0 = parked0[{hold_entry_tag[k][5:2], 2'd0} +: 4];
+      line_parked1 = parked1[{hold_entry_tag[k][5:2], 2'd0} +: 4];
+      line_held    = 4'd0;
+      hold_lower[k] = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        if (hold_full[j] && hold_entry_tag[j][5:2] == hold_entry_tag[k][5:2]) begin
+          line_held[hold_entry_tag[j][1:0]] = 1'b1;
+        end
+      end
+      hold_ready[k] = !(|line_parked1) || ((line_parked0 & ~line_held) == 4'd0);
+    end
+  end
+
+  function automatic logic [3:0] pick_fill(input logic [3:0] candidates);
+    logic [3:0] eligible;
+    logic [3:0] chosen;
+    logic [3:0] pool;
+    for (int k = 0; k < 4; k++) begin
+      eligible[k] = candidates[k] && hold_ready[k];
+      for (int j = 0; j < 4; j++) begin
+        if (j != k && candidates[j] && hold_entry_tag[j][5:2] == hold_entry_tag[k][5:2] &&
+            hold_entry_tag[j][1:0] < hold_entry_tag[k][1:0]) begin
+          eligible[k] = 1'b0;
+        end
+      end
+    end
+    pool = (|eligible) ? eligible : ((&hold_full) ? candidates : 4'd0);
+    for (int k = 0; k < 4; k++) begin
+      chosen[k] = pool[k];
+      for (int j = 0; j < 4; j++) begin
+        if (j != k && pool[j] && hold_older[j][k]) chosen[k] = 1'b0;
+      end
+    end
+    return chosen;
+  endfunction
+
+  logic [3:0] pick_kept;
+  logic [3:0] pick_after_release;
+
+  assign pick_kept          = pick_fill(hold_full);
+  assign pick_after_release = pick_fill(hold_full & ~hold_pick);
+
   always_ff @(posedge clk_core) begin
     if (reset) begin
-      hold_full   <= 2'b00;
-      hold_oldest <= 1'b0;
+      hold_full <= 4'd0;
+      hold_pick <= 4'd0;
     end else begin
       hold_full <= hold_next;
-      if (hold_full[hold_oldest] && !fill_accept) begin
-        hold_oldest <= hold_oldest;
-      end else if (hold_full[!hold_oldest]) begin
-        hold_oldest <= !hold_oldest;
-      end else begin
-        hold_oldest <= hold_select;
-      end
+      hold_pick <= fill_accept ? pick_after_release : pick_kept;
+    end
+  end
+
+  assign hold_valid = |hold_pick;
+
+  always_comb begin
+    hold_tag = 6'd0;
+    for (int k = 0; k < 4; k++) begin
+      hold_tag = hold_tag | (hold_pick[k] ? hold_entry_tag[k] : 6'd0);
     end
   end
 
@@ -182,10 +265,6 @@ module rce_l2port (
     end else begin
       l2_fill_ready <= !(&hold_next);
     end
-  end
-
-  always_ff @(posedge clk_core) begin
-    operand_hold <= hold_oldest;
   end
 
   // ---------------------------------------------------------------------------
@@ -240,13 +319,11 @@ module rce_l2port (
     end
 
     assign buffer_data[k]   = stored_data;
+    assign buffer_values[k] = stored_data;
     assign buffer_entry[k]  = stored_entry;
     assign buffer_sector[k] = stored_sector;
     assign buffer_tag[k]    = stored_tag;
   end
-
-  // Operand source for updates that do not take the forwarded result
-  assign stored_value = operand_fill ? hold_entry_data[operand_hold] : buffer_data[operand_buffer_index];
 
   // Writeback in allocation order
   // A result may go to the output register in the cycle it is written. The
@@ -344,10 +421,18 @@ module rce_l2port (
     end
   end
 
-  // A fill is never written into a full holding entry
+  // A fill always finds a free holding entry
   always_ff @(posedge clk_core) begin
     if (checks_armed && !reset && l2_fill_valid && l2_fill_ready) begin
-      assert (!hold_full[hold_select]);
+      assert (hold_free != 4'd0);
+    end
+  end
+
+  // The pick names one full entry
+  always_ff @(posedge clk_core) begin
+    if (checks_armed && !reset) begin
+      assert ($onehot0(hold_pick));
+      assert ((hold_pick & ~hold_full) == 4'd0);
     end
   end
 

@@ -147,7 +147,10 @@ module rce_slice #(
 
   logic        hold_valid;
   logic [5:0]  hold_tag;
+  logic [3:0]  hold_pick;
   logic        fill_accept;
+  logic [63:0] parked0;
+  logic [63:0] parked1;
   logic        read_push;
   logic [5:0]  read_push_tag;
   logic        read_queue_full;
@@ -165,9 +168,8 @@ module rce_slice #(
   logic [6:0]  linebuf_write_row;
   logic        operand_valid;
   logic        operand_forward;
-  logic        operand_fill;
   logic        operand_replay;
-  logic [2:0]  operand_buffer_index;
+  logic [2:0]  issue_buffer_index;
   logic [2:0]  operand_result_index;
   logic [3:0]  operand_entry;
   logic [1:0]  operand_sector;
@@ -184,6 +186,8 @@ module rce_slice #(
     .hold_valid           (hold_valid),
     .hold_tag             (hold_tag),
     .fill_accept          (fill_accept),
+    .parked0              (parked0),
+    .parked1              (parked1),
     .read_push            (read_push),
     .read_push_tag        (read_push_tag),
     .read_queue_full      (read_queue_full),
@@ -201,9 +205,8 @@ module rce_slice #(
     .linebuf_write_row    (linebuf_write_row),
     .operand_valid        (operand_valid),
     .operand_forward      (operand_forward),
-    .operand_fill         (operand_fill),
     .operand_replay       (operand_replay),
-    .operand_buffer_index (operand_buffer_index),
+    .issue_buffer_index   (issue_buffer_index),
     .operand_result_index (operand_result_index),
     .operand_entry        (operand_entry),
     .operand_sector       (operand_sector),
@@ -249,6 +252,8 @@ module rce_slice #(
   // Operand select and ALU lanes
   // ---------------------------------------------------------------------------
 
+  logic [255:0] hold_values [4];
+  logic [255:0] buffer_values [8];
   logic [255:0] stored_value;
   logic [255:0] old_value;
   logic [255:0] update_value;
@@ -266,6 +271,27 @@ module rce_slice #(
   assign update_tag   = operand_replay ? linebuf_tag : fifo_tag;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [31:0] lane_hold_values [4];
+    logic [31:0] lane_buffer_values [8];
+
+    for (genvar k = 0; k < 4; k++) begin : g_hold
+      assign lane_hold_values[k] = hold_values[k][32*lane +: 32];
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : g_buffer
+      assign lane_buffer_values[k] = buffer_values[k][32*lane +: 32];
+    end
+
+    rce_operand_select u_select (
+      .clk           (clk_core),
+      .issue_fill    (fill_accept),
+      .hold_pick     (hold_pick),
+      .buffer_index  (issue_buffer_index),
+      .hold_values   (lane_hold_values),
+      .buffer_values (lane_buffer_values),
+      .stored_value  (stored_value[32*lane +: 32])
+    );
+
     rce_alu_lane u_lane (
       .clk          (clk_core),
       .op_max       (update_op),
@@ -305,12 +331,14 @@ module rce_slice #(
     .read_tag             (read_tag),
     .read_line            (read_line),
     .read_wait            (read_wait),
+    .parked0              (parked0),
+    .parked1              (parked1),
     .hold_valid           (hold_valid),
     .hold_tag             (hold_tag),
+    .hold_pick            (hold_pick),
     .fill_accept          (fill_accept),
-    .operand_fill         (operand_fill),
-    .operand_buffer_index (operand_buffer_index),
-    .stored_value         (stored_value),
+    .hold_values          (hold_values),
+    .buffer_values        (buffer_values),
     .meta_valid           (operand_valid),
     .meta_index           (operand_result_index),
     .meta_entry           (operand_entry),

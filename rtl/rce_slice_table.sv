@@ -14,6 +14,8 @@ module rce_slice_table (
   input  logic         hold_valid,
   input  logic [5:0]   hold_tag,
   output logic         fill_accept,
+  output logic [63:0]  parked0,
+  output logic [63:0]  parked1,
 
   output logic         read_push,
   output logic [5:0]   read_push_tag,
@@ -35,9 +37,8 @@ module rce_slice_table (
 
   output logic         operand_valid,
   output logic         operand_forward,
-  output logic         operand_fill,
   output logic         operand_replay,
-  output logic [2:0]   operand_buffer_index,
+  output logic [2:0]   issue_buffer_index,
   output logic [2:0]   operand_result_index,
   output logic [3:0]   operand_entry,
   output logic [1:0]   operand_sector,
@@ -55,8 +56,6 @@ module rce_slice_table (
   logic [40:0] entry_line [16];
 
   // Sector state, indexed by {entry, sector}
-  logic [63:0] parked0;
-  logic [63:0] parked1;
   logic [63:0] readable;
   logic [63:0] writeback_busy;
   logic [3:0]  sequence_number [64];
@@ -198,7 +197,7 @@ module rce_slice_table (
   assign issue_any       = issue_slot1 || issue_dependent || issue_fill || issue_live;
 
   // Park port
-  // Slot 1 stays closed while the sector's fill is the oldest held one and
+  // Slot 1 stays closed while the sector's fill is the picked one and
   // no slot-1 replay is due, which covers the cycle the fill is accepted.
   // The fill's reservation count is taken from the state before this cycle.
   logic park_new;
@@ -400,14 +399,12 @@ module rce_slice_table (
       occupied         <= 4'd0;
       allocate_pointer <= 4'd0;
       operand_forward  <= 1'b0;
-      operand_fill     <= 1'b0;
       operand_replay   <= 1'b0;
     end else begin
       stage_valid      <= {stage_valid[5:1], issue_any};
       occupied         <= occupied + occupied_increment - 4'(result_release);
       allocate_pointer <= allocate_pointer + 4'(issue_any);
       operand_forward  <= issue_slot1 || issue_dependent;
-      operand_fill     <= issue_fill;
       operand_replay   <= issue_slot1 || issue_fill;
     end
   end
@@ -417,9 +414,9 @@ module rce_slice_table (
     stage_sector         <= {stage_sector[4:1], issue_sector};
     stage_follows        <= {stage_follows[4:1], issue_fill && hold_parked1};
     stage_index          <= {stage_index[5:1], allocate_pointer[2:0]};
-    operand_buffer_index <= selected_index;
   end
 
+  assign issue_buffer_index   = selected_index;
   assign operand_valid        = stage_valid[1];
   assign operand_entry        = stage_entry[1];
   assign operand_sector       = stage_sector[1];

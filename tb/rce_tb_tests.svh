@@ -1266,10 +1266,11 @@ endtask
 // and its fills come in sector order. The first two fills each take an
 // entry for the slot-0 replay and reserve one for the slot-1 replay, which
 // fills the buffer to seven, so the next fill, which would need two, waits,
-// and so does the one behind it: both holding entries stay full and
-// l2_fill_ready is 0. Once L2 takes writebacks, both updates of sectors 0
-// and 1 reach L2 before any result of sectors 2 and 3. A fill of line E
-// meanwhile waits on the fill channel, and must not enter a full entry.
+// and so does the one behind it. Two fills of line E take the other two
+// holding entries, so l2_fill_ready is 0. Once L2 takes writebacks, both
+// updates of sectors 0 and 1 reach L2 before any result of sectors 2 and
+// 3. A third fill of line E meanwhile waits on the fill channel, and must
+// not enter a full entry.
 task automatic run_slot1_room();
   logic [47:0] base_f, base_e, base_a;
   int          order [4] = '{0, 1, 2, 3};
@@ -1294,7 +1295,9 @@ task automatic run_slot1_room();
   wait_noc_taken();
   wait_cycles(30);
   release_entry(base_a, 0, order, 1, 3);
-  for (int s = 0; s < 4; s++) l2_release_sector(s, group_sector(base_e, s, 0, 0), 13);
+  for (int s = 0; s < 4; s++) begin
+    for (int j = 0; j < 3; j++) l2_release_sector(s, group_sector(base_e, s, 0, j), 13 + j);
+  end
   wait_more(1, 4, "line A fills");
   wait_cycles(60);
   for (int s = 0; s < 4; s++) begin
@@ -1614,8 +1617,9 @@ endtask
 // With L2 taking no writebacks, line F parks in slot 0 and slot 1 of every
 // sector, so its fill needs two result entries. Line D misses, and its
 // second visit reaches the FIFO head as its fills replay, so that its
-// updates issue as dependents five cycles after them. Sector 0 of F is
-// filled while D's dependents still come. A dependent then needs three
+// updates issue as dependents five cycles after them. F's four fills come
+// right after D's, so that F's sector 0 is picked while D's dependents
+// still come. A dependent then needs three
 // free entries, so the dependents stop at six entries taken and F's fill
 // gets the last two. When L2 takes writebacks again, F's slot-0 result must
 // be among the first eight, after at most the writeback register and six
@@ -1640,13 +1644,13 @@ task automatic run_fill_room();
 
     // D's fills start five cycles after its second visit is let onto the
     // NoC, which brings that visit to the head as the first fill replays.
-    // F's fill comes two cycles after D's last.
+    // F's fills follow D's last.
     noc_allow(8);
     wait_cycles(5);
     for (int s = 0; s < 4; s++) begin
       position = int'(group_sector(base_d, s, 0, 0) >> 2) & 3;
       for (int i = 0; i < 4; i++) l2_release_sector(s, group_sector(base_d, s, 0, orders[round][i]), 1 + 2 * position + i);
-      l2_release_sector(s, group_sector(base_f, s, 0, 0), 7 + 2 * position);
+      for (int i = 0; i < 4; i++) l2_release_sector(s, group_sector(base_f, s, 0, i), 5 + 2 * position + i);
     end
     wait_cycles(60);
 
@@ -1664,8 +1668,12 @@ task automatic run_fill_room();
       if (found == 0) fail($sformatf("slice %0d round %0d: the held fill's slot-0 replay is not among the first 8 results, so it took an entry after more than six", s, round));
     end
     wb_record = 1'b0;
+
+    // Reads sent from here on are not held, since a line may read again
+    l2_hold_reads = 1'b0;
     l2_release_all(1, 10);
     wait_completed(epoch.size(), 10000.0);
+    l2_hold_reads = 1'b1;
   end
   directed_finish();
 endtask
