@@ -429,6 +429,7 @@ int unsigned     l2_long_percent     = 0;
 int unsigned     l2_long_min         = 80;
 int unsigned     l2_long_max         = 200;
 bit              l2_in_order         = 1'b0;
+bit              l2_youngest_first   = 1'b0;
 bit              l2_by_descriptor    = 1'b0;
 int unsigned     l2_rd_ready_percent = 100;
 bit              l2_rd_ready_late    = 1'b0;
@@ -455,6 +456,12 @@ longint          slice_writebacks [4];
 bit              wb_record = 1'b0;
 longint          wb_cycle [4][$];
 logic [42:0]     wb_sector_log [4][$];
+
+// Reads and fills of each slice, for the fill order checks
+bit              read_record = 1'b0;
+longint          read_log_cycle [4][$];
+logic [42:0]     read_log_sector [4][$];
+logic [42:0]     fill_log_sector [4][$];
 
 // Directed tests hold reads until they release them, hold writebacks off,
 // or stop taking writebacks once a given sector has been accepted
@@ -591,15 +598,28 @@ task automatic l2_read(input int s, input logic [42:0] sector, input logic [5:0]
   read_order[s][tag]  = read_count++;
   reads_open[s]++;
   slice_reads[s]++;
+  if (read_record) begin
+    read_log_cycle[s].push_back(core_cycle);
+    read_log_sector[s].push_back(sector);
+  end
 endtask
 
-// The slice picks any due read, or the oldest when fills must stay in order
+// The slice picks any due read, the youngest due read when asked, or the
+// oldest when fills must stay in order
 task automatic l2_choose_fill(input int s);
   int     pick, start, t;
-  longint oldest;
+  longint oldest, youngest;
   pick = -1;
   if (reads_open[s] == 0) return;
-  if (l2_in_order) begin
+  if (l2_youngest_first) begin
+    youngest = 0;
+    for (t = 0; t < 64; t++) begin
+      if (read_busy[s][t] && read_due[s][t] <= core_cycle && (pick < 0 || read_order[s][t] > youngest)) begin
+        pick     = t;
+        youngest = read_order[s][t];
+      end
+    end
+  end else if (l2_in_order) begin
     oldest = 0;
     for (t = 0; t < 64; t++) begin
       if (read_busy[s][t] && (pick < 0 || read_order[s][t] < oldest)) begin
@@ -672,6 +692,9 @@ always @(posedge clk_core) begin
       end
       if (l2_rd_valid[s] && l2_rd_ready[s]) l2_read(s, l2_rd_addr[s], l2_rd_tag[s]);
       if (fill_holding[s] && l2_fill_ready[s]) begin
+        if (read_record) begin
+          fill_log_sector[s].push_back(read_sector[s][l2_fill_tag[s]]);
+        end
         read_busy[s][l2_fill_tag[s]] = 1'b0;
         reads_open[s]--;
         fill_holding[s] = 1'b0;

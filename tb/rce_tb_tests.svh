@@ -218,6 +218,165 @@ task automatic run_stride0_interval();
 endtask
 
 // =============================================================================
+// fill_order: dependents keep their slot whatever order L2 returns fills in
+// =============================================================================
+
+// The stream of stride0_interval, 300 updates of one line, with the fills of
+// the first visit out of read order. In case A the owning L2 slice holds the
+// four reads of the first visit and then returns their fills youngest first,
+// sector 3 to sector 0 in consecutive cycles; any later fill takes a fixed
+// 20 cycles. In case B every fill comes 14 to 40 cycles after its read, in
+// any order. The NoC is valid and L2 takes reads and writebacks in every
+// cycle, so a writeback follows its issue by seven cycles. The slice must
+// read each sector once, and every update after the first of its sector
+// must issue exactly five cycles after the previous one.
+task automatic fill_order_round(input bit youngest, input bit fmt, input bit op, inout int reported);
+  logic [47:0] base;
+  logic [42:0] sector;
+  logic [1:0]  owner;
+  longint      reads_before;
+  longint      last_cycle [4];
+  longint      second_read [4];
+  int          spacing_count [int];
+  int          updates [4];
+  int          reads [4];
+  int          fills, pairs, late, early, spacing;
+  realtime     start;
+  string       kind, order, histogram;
+
+  base  = new_region(128);
+  owner = owner_slice(base[47:7]);
+  for (int s = 0; s < 4; s++) begin
+    wb_cycle[s].delete();
+    wb_sector_log[s].delete();
+    read_log_cycle[s].delete();
+    read_log_sector[s].delete();
+    fill_log_sector[s].delete();
+  end
+
+  // L2 of the owning slice
+  if (youngest) begin
+    kind              = "case A, youngest first";
+    l2_latency_min    = 20;
+    l2_latency_max    = 20;
+    l2_youngest_first = 1'b1;
+    l2_hold_reads     = 1'b1;
+  end else begin
+    kind              = "case B, latency 14 to 40";
+    l2_latency_min    = 14;
+    l2_latency_max    = 40;
+    l2_youngest_first = 1'b0;
+    l2_hold_reads     = 1'b0;
+  end
+  l2_in_order  = 1'b0;
+  wb_record    = 1'b1;
+  read_record  = 1'b1;
+  reads_before = slice_reads[owner];
+  commit_and_push(new_descriptor(base, fmt, op, 32'd0, 300, 32'd0, 1, 32'd0, 1, 0, 6));
+
+  // First visit's fills, youngest first
+  if (youngest) begin
+    start = $realtime;
+    while (slice_reads[owner] < reads_before + 4 && $realtime - start < 5000.0) @(posedge clk_core);
+    if (slice_reads[owner] < reads_before + 4) begin
+      fail($sformatf("%s: slice %0d sent %0d reads of line %h, expected 4 before any fill", kind, owner,
+                     slice_reads[owner] - reads_before, base[47:7]));
+    end
+    for (int s = 0; s < 4; s++) l2_release_sector(owner, {base[47:7], 2'(s)}, 1);
+    l2_hold_reads = 1'b0;
+  end
+
+  // wait_completed gives up once any error is counted, and the rounds after
+  // a failing one must still run to completion
+  start = $realtime;
+  while (completed_seen < epoch.size() && $realtime - start < 40000.0) begin
+    poll_completed();
+    repeat (4) @(posedge clk_reg);
+  end
+  if (completed_seen < epoch.size()) fail($sformatf("%s: descriptor not completed after 40000 ns", kind));
+  wb_record         = 1'b0;
+  read_record       = 1'b0;
+  l2_youngest_first = 1'b0;
+
+  // Reads and the first visit's fill order
+  reads = '{0, 0, 0, 0};
+  foreach (read_log_sector[owner][i]) begin
+    sector = read_log_sector[owner][i];
+    if (sector[42:2] != base[47:7]) continue;
+    reads[sector[1:0]]++;
+    if (reads[sector[1:0]] == 2) second_read[sector[1:0]] = read_log_cycle[owner][i];
+  end
+  order = "";
+  fills = 0;
+  foreach (fill_log_sector[owner][i]) begin
+    sector = fill_log_sector[owner][i];
+    if (sector[42:2] != base[47:7] || fills == 4) continue;
+    order = {order, $sformatf(" %0d", sector[1:0])};
+    fills++;
+  end
+  note($sformatf("%s, fmt %0d op %0d: first visit's fills in sector order%s", kind, fmt, op, order));
+  if (youngest && order != " 3 2 1 0") fail($sformatf("%s: the first visit's fills came as%s, not 3 2 1 0", kind, order));
+
+  // Same-sector writeback spacing
+  updates = '{0, 0, 0, 0};
+  pairs   = 0;
+  late    = 0;
+  early   = 0;
+  foreach (wb_sector_log[owner][i]) begin
+    sector = wb_sector_log[owner][i];
+    if (sector[42:2] != base[47:7]) continue;
+    if (updates[sector[1:0]] > 0) begin
+      spacing = int'(wb_cycle[owner][i] - last_cycle[sector[1:0]]);
+      if (spacing_count.exists(spacing)) spacing_count[spacing]++;
+      else spacing_count[spacing] = 1;
+      pairs++;
+      if (spacing > 5) late++;
+      if (spacing < 5) early++;
+      if (spacing != 5 && reported < 4) begin
+        reported++;
+        fail($sformatf("%s: slice %0d issues update %0d of sector %h in cycle %0d, %0d cycles after the previous update to its sector",
+                       kind, owner, updates[sector[1:0]] + 1, sector, wb_cycle[owner][i] - 7, spacing));
+      end
+    end
+    last_cycle[sector[1:0]] = wb_cycle[owner][i];
+    updates[sector[1:0]]++;
+  end
+
+  histogram = "";
+  foreach (spacing_count[gap]) histogram = {histogram, $sformatf(" %0d x %0d", gap, spacing_count[gap])};
+  note($sformatf("%s, fmt %0d op %0d: same-sector spacings (cycles x count)%s, reads of the line %0d/%0d/%0d/%0d",
+                 kind, fmt, op, histogram, reads[0], reads[1], reads[2], reads[3]));
+  for (int s = 0; s < 4; s++) begin
+    if (reads[s] > 1) begin
+      fail($sformatf("%s: slice %0d reads sector %h %0d times, the second time in cycle %0d", kind, owner,
+                     {base[47:7], 2'(s)}, reads[s], second_read[s]));
+    end
+    if (reads[s] == 0) fail($sformatf("%s: slice %0d never reads sector %h", kind, owner, {base[47:7], 2'(s)}));
+    if (updates[s] != 300) fail($sformatf("%s: sector %h written back %0d times, expected 300", kind, {base[47:7], 2'(s)}, updates[s]));
+  end
+  if (late > 0) fail($sformatf("%s: %0d of %0d updates issue more than 5 cycles after the previous update to their sector", kind, late, pairs));
+  if (early > 0) fail($sformatf("%s: %0d of %0d updates issue less than 5 cycles after the previous update to their sector", kind, early, pairs));
+endtask
+
+// Each case in each format and operation. Case A stops at its first failing
+// round, since its rounds differ only in data. Case B runs all four rounds,
+// each with a fill order of its own, even after case A has failed. Only the
+// first four spacings other than five in each case are reported one by one,
+// the rest go into the histogram, so that a failing run stays below the
+// bench's limit of 20 errors.
+task automatic run_fill_order();
+  int errors, reported;
+  watchdog_ns = 60000.0;
+  start_up(1'b0);
+  errors   = error_count;
+  reported = 0;
+  for (int round = 0; round < 4 && error_count == errors; round++) fill_order_round(1'b1, round[0], round[1], reported);
+  reported = 0;
+  for (int round = 0; round < 4; round++) fill_order_round(1'b0, round[0], round[1], reported);
+  final_checks(1'b0);
+endtask
+
+// =============================================================================
 // one_slice: every line owned by one slice, its retire rate
 // =============================================================================
 
@@ -2230,6 +2389,7 @@ function automatic int test_code(input string name);
     "stride0_interval": return 27;
     "pair_rows":       return 28;
     "wait_sweep":      return 29;
+    "fill_order":      return 30;
     default:           return 0;
   endcase
 endfunction
@@ -2254,11 +2414,13 @@ task automatic bench_defaults();
   l2_special_permille = 0;
   l2_special_kinds    = 6;
   l2_hold_reads       = 1'b0;
+  l2_youngest_first   = 1'b0;
   noc_gap_percent     = 0;
   noc_paused          = 1'b0;
   noc_beat_limit      = -1;
   noc_record          = 1'b0;
   wb_record           = 1'b0;
+  read_record         = 1'b0;
   reg_gap_percent     = 30;
   reset_bypass        = 1'b0;
   watchdog_ns         = 200000.0;
@@ -2267,6 +2429,9 @@ task automatic bench_defaults();
   for (int s = 0; s < 4; s++) begin
     wb_cycle[s].delete();
     wb_sector_log[s].delete();
+    read_log_cycle[s].delete();
+    read_log_sector[s].delete();
+    fill_log_sector[s].delete();
     slice_reads[s]      = 0;
     slice_writebacks[s] = 0;
   end
@@ -2363,3 +2528,4 @@ initial forever begin wait (test_number == 26); run_test_points();      test_fin
 initial forever begin wait (test_number == 27); run_stride0_interval(); test_finished = 1'b1; wait (test_number != 27); end
 initial forever begin wait (test_number == 28); run_pair_rows();        test_finished = 1'b1; wait (test_number != 28); end
 initial forever begin wait (test_number == 29); run_wait_sweep();       test_finished = 1'b1; wait (test_number != 29); end
+initial forever begin wait (test_number == 30); run_fill_order();       test_finished = 1'b1; wait (test_number != 30); end
