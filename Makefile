@@ -161,7 +161,7 @@ slice-post-route: slice-route
 
 slice-eco: slice-post-route
 	$(call stage,rce_slice,eco,$(BUILD)/rce_slice/final.odb, \
-	  $(BUILD)/rce_slice/post_route.key flow/eco.tcl $(wildcard flow/rce_slice/eco.tcl) flow/rce_slice.mk $(OPENROAD_COMMON) $(SDC_rce_slice), \
+	  $(BUILD)/rce_slice/post_route.key flow/eco.tcl $(wildcard flow/rce_slice/eco.tcl) flow/rce/droute.tcl flow/rce_slice.mk $(OPENROAD_COMMON) $(SDC_rce_slice), \
 	  $(call openroad,rce_slice,,flow/eco.tcl))
 
 slice-gds: slice-eco

@@ -125,15 +125,17 @@ puts "hold: [dict size $swapped] cells moved to SLVT and [dict size $resized] si
 # to 5 ps, since the port delays count from the mean clock arrival of the
 # port registers, slices included (run 021). The views carry no derates, so
 # hold at a slice input read 21 ps worse flat than here at SS and 14 ps at
-# FF (run 025, l2_2_fill_data[216]). Each endpoint below its margin at SS or
-# FF in the flow's constraints (3 ps, 8 ps from an input port, 15 ps from a
-# slice, and at a slice input 30 ps at SS and 20 ps at FF) gets one BUFx2 in
-# front of it, two if it lies 8 ps or more below and three at 15 ps or more,
-# where its setup slack at SS leaves 60 ps for them.
-set slice_input_margin {SS 30.0 FF 20.0}
+# FF (run 025, l2_2_fill_data[216]). Margins of 30 and 20 ps there left
+# about 8 ps of spare, which a new layout of the slice can use up, so a slice
+# input keeps 40 ps at SS and 28 ps at FF. Each endpoint below its margin at
+# SS or FF in the flow's constraints (3 ps, 8 ps from an input port, 15 ps
+# from a slice, and those at a slice input) gets one BUFx2 in front of it,
+# two if it lies 8 ps or more below and three at 15 ps or more, where its
+# setup slack at SS leaves 60 ps for them.
+set slice_input_margin {SS 40.0 FF 28.0}
 set deficits {}
 foreach corner {SS FF} {
-  foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 30] {
+  foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 40] {
     set end_cell [[[$end pin] instance] cell]
     if {$end_cell eq "NULL" || [$end_cell name] eq "rce"} continue
     set pin "[string map {[ \\[ ] \\]} [get_full_name [[$end pin] instance]]]/[get_property [$end pin] lib_pin_name]"
