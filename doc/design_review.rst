@@ -15,7 +15,7 @@ test or run that covers it and its state. Bench runs are named by their
 ``+test=`` argument of the top-level testbench, and runs by the titles of
 their records. The bench states and figures are those of the sign-off of
 Run 018: Release 1.2 at the base levels, except row R3, whose figures come
-from Run 025: Sector Order, and the protocol models are those that ``make
+from Run 028: Fill Pick, and the protocol models are those that ``make
 model`` checks. ECO maxnum changes the max rule of the ALU lanes
 and no part of the architecture, so it adds no finding. Its levels pass the
 same bench runs and checks in the same build. Rows C1 and T1 to T5 come
@@ -49,13 +49,18 @@ name.
    * - R3
      - Stride-0 reduction. A replay takes the dependent's slot, and the
        result has left the ALU by the next one.
-     - Every line leaves the slice's update FIFO in sector order, so an
-       update of the next visit is at the FIFO head when the same sector
-       of the visit before is in stage 5, and issues as its dependent. An
-       eight-entry result buffer stays readable until reuse.
-     - ``+test=stride0``, ``+test=stride0_interval``, protocol models
-     - closed, 202 and 200 lines per 1,000 cycles, every same-sector
-       spacing five cycles, models pass
+     - Every line leaves the slice's update FIFO in sector order, and a
+       line with updates waiting replays its fills in sector order
+       whatever order L2 returns them in, so an update of the next visit
+       is at the FIFO head when the same sector of the visit before is in
+       stage 5, and issues as its dependent. An eight-entry result buffer
+       stays readable until reuse.
+     - ``+test=stride0``, ``+test=stride0_interval`` (fills in read
+       order), ``+test=fill_order`` (fills youngest first, and 14 to 40
+       cycles after their reads in any order), protocol models
+     - closed, 215 and 200 lines per 1,000 cycles, every same-sector
+       spacing five cycles in both runs and every round of
+       ``+test=fill_order``, one read per sector there, models pass
    * - R4
      - An untagged retire of a later descriptor is counted for an earlier
        one, which completes too early.
@@ -119,8 +124,8 @@ name.
        018: Release 1.2)
    * - B2
      - Slot 1 of sector A and slot 0 of sector B both want cycle t+5.
-     - As R3, with a two-entry fill holding register and
-       ``l2_fill_ready`` low while both entries are full.
+     - As R3, with a four-entry fill holding register and
+       ``l2_fill_ready`` low while all four entries are full.
      - ``+test=stride0``, protocol models
      - closed
    * - B3

@@ -393,10 +393,12 @@ The engine keeps the following rules, on which the L2 slice may rely.
   been accepted, so a read and a writeback of one sector are never
   outstanding together. L2 may therefore take the data of a read at its
   acceptance or at any time up to its fill.
-* Outside reset, ``fill_ready`` is 0 only while both entries of the fill
-  holding register are full. With one entry full it stays 1, and it is 1
-  again in the cycle after a held fill leaves its entry. A held fill leaves
-  once the result buffer has room, which needs only that L2 keeps accepting
+* Outside reset, ``fill_ready`` is 0 only while all four entries of the
+  fill holding register are full. With three or fewer full it stays 1, and
+  it is 1 again in the cycle after a held fill leaves its entry. A held fill
+  leaves once the result buffer has room and either the fills of the other
+  parked sectors of its line are held too or all four entries are full.
+  That needs only that L2 returns every fill and keeps accepting
   writebacks.
 
 5.3 Register port

@@ -163,29 +163,32 @@ becomes that of the oldest open tag and the open count falls by one.
 A slice receives sector updates and keeps at most 16 lines in flight. The
 following table lists its units.
 
-=============== ==============================================================
-Unit            Function
-=============== ==============================================================
-rce_slice       Port registers for reset and BIST, operand select, the
-                eight ALU lanes and the slice BIST engine.
-rce_slice_in    Link input register, the 10-entry update FIFO, which puts
-                each line in sector order, the register of the consumed
-                update and the credit register.
-rce_slice_table 16-entry in-flight address table with a state per sector,
-                issue control, forwarding select and replay scheduling. Each
-                sector records which result buffer entry holds its newest
-                result.
-rce_linebuf     Line buffer of four fakeregfile_128x64 (256 bits x 128
-                rows). Row {entry[3:0], sector[1:0], slot} gives two parking
-                slots per sector. The operation, format and tag of each
-                parked update are kept in flops.
-rce_alu_lane    One lane adds, or takes the maximum of, one FP32 or two BF16
-                values. Eight lanes cover a sector per cycle.
-rce_l2port      Read queue of eight entries and the read output register,
-                fill holding register of two entries, result buffer of eight
-                entries (sector address, tag, 256 bits), writeback output
-                register and retire.
-=============== ==============================================================
+================== ============================================================
+Unit               Function
+================== ============================================================
+rce_slice          Port registers for reset and BIST, the eight ALU lanes with
+                   their operand selects and the slice BIST engine.
+rce_slice_in       Link input register, the 10-entry update FIFO, which puts
+                   each line in sector order, the register of the consumed
+                   update and the credit register.
+rce_slice_table    16-entry in-flight address table with a state per sector,
+                   issue control, forwarding select and replay scheduling. Each
+                   sector records which result buffer entry holds its newest
+                   result.
+rce_linebuf        Line buffer of four fakeregfile_128x64 (256 bits x 128
+                   rows). Row {entry[3:0], sector[1:0], slot} gives two parking
+                   slots per sector. The operation, format and tag of each
+                   parked update are kept in flops.
+rce_operand_select Old value of one lane from a held fill or a result buffer
+                   entry, by one-hot selects that each lane registers in the
+                   issue cycle.
+rce_alu_lane       One lane adds, or takes the maximum of, one FP32 or two BF16
+                   values. Eight lanes cover a sector per cycle.
+rce_l2port         Read queue of eight entries and the read output register,
+                   fill holding register of four entries with its pick, result
+                   buffer of eight entries (sector address, tag, 256 bits),
+                   writeback output register and retire.
+================== ============================================================
 
 Every slice port is registered inside the slice, with input flops right
 after the pin and output flops right before it. The L2 ports of the top are
@@ -378,7 +381,7 @@ ahead (the queue holds 64).
 The limit of eight open descriptors also bounds short descriptors. A
 descriptor of n lines is open for its own 2n cycles on the NoC plus roughly
 L + 40 cycles of lead and drain, with L the L2 fill latency (the line FIFO
-and staging run ahead, and a miss takes L + 13 cycles in the slice). Eight
+and staging run ahead, and a miss takes L + 14 cycles in the slice). Eight
 open descriptors keep the NoC busy only when 14n is at least L + 40, which
 is about six lines at L = 40.
 
@@ -428,25 +431,22 @@ into the eight lanes. It takes the first of the following that can go.
    result as its old value.
 #. Dependent, when the FIFO head is an update to the stage-5 sector, the
    record has no follows bit and the result buffer has room (one free entry,
-   or three while any fill is held). It takes the forwarded result.
-#. Slot-0 replay of the oldest held fill, when the result buffer has room for
+   or three while a fill is picked). It takes the forwarded result.
+#. Slot-0 replay of the picked fill, when the result buffer has room for
    every update parked on that sector. It reserves one entry when slot 1 is
    parked, and takes the fill data as its old value.
 #. Live issue, when the head sector is readable, not in stages 1 to 5, no
-   fill is held and the result buffer has a free entry. It takes the result
-   buffer entry as its old value.
+   fill is picked and the result buffer has a free entry. It takes the
+   result buffer entry as its old value.
 
 Every head update to the stage-5 sector is a dependent, including one that
 reached the head after the previous update issued. No ALU slot is reserved
 for it in advance. Only a slot-1 replay is known five cycles ahead, by the
-follows bit, and it goes first. Because every line leaves the update FIFO in
-sector order (section 4.1), the updates of a visit to a line reach the head
-in the order in which the previous visit's updates leave stage 5, and each
-meets its slot, as long as the previous visit issued in sector order. After
-a miss, the slot-0 and slot-1 replays issue in the order in which L2
-returns the fills. When that is not read order, the next visits find the
-stage-5 sector behind a stalled head, and some of their updates miss their
-slot and issue later as live issues.
+follows bit, and it goes first. Every line leaves the update FIFO in sector
+order (section 4.1), and the fills of a line with updates waiting replay in
+sector order (below), so every visit to a line issues in sector order. The
+updates of a visit therefore reach the head in the order in which the
+previous visit's updates leave stage 5, and each meets its slot.
 
 The park port takes the FIFO head when the ALU port does not, as the
 following table gives.
@@ -460,7 +460,7 @@ Park in slot 0                    Matching entry, sector not in stages 1 to 5,
                                   not readable, slot 0 empty, room in the read
                                   queue
 Park in slot 1                    Slot 0 parked and slot 1 empty, unless the
-                                  sector's fill is the oldest held fill and no
+                                  sector's fill is the picked fill and no
                                   slot-1 replay is due
 Stall                             Any other state
 ================================= ==============================================
@@ -468,13 +468,13 @@ Stall                             Any other state
 The head therefore stalls while its sector is in stages 1 to 4, while it is
 due but a slot-1 replay goes first or the result buffer has no room, while
 both slots are parked, while the table or the read queue is full, and while
-it asks for slot 1 of a sector whose fill is the oldest held fill and no
-slot-1 replay is due. Slot 1 is closed then because that fill may be
+it asks for slot 1 of a sector whose fill is the picked fill and no slot-1
+replay is due. Slot 1 is closed then because that fill may be
 accepted in the same cycle. The acceptance reserves result entries from the
 parked bits at the start of the cycle, so an update parked into slot 1 in
 that cycle would have no entry. Slot 1 stays closed for as long as the fill
-is the oldest held one, not only in the cycle of acceptance, which keeps the
-acceptance decision off the park path. The update issues as a dependent of
+is picked, not only in the cycle of acceptance, which keeps the acceptance
+decision off the park path. The update issues as a dependent of
 the slot-0 replay instead.
 
 A park into slot 0, with a new entry or an existing one, queues a fill read
@@ -485,23 +485,37 @@ until that writeback is accepted (section 4.4), and the reads behind it wait
 as well. Only the head of the queue is looked up in the table, for its line
 address and its writeback_busy bit, so one lookup per cycle is enough.
 
-Fills are accepted strictly oldest first. Only the oldest held fill competes
-for the ALU port, and a younger fill that would fit never overtakes one that
-lacks room. While any fill is held, live issues wait and a dependent needs
-three free entries instead of one. Without this rule, a stream of updates
-that each take the last free entry could hold back a fill that needs two
-entries indefinitely. The dependent asks for the most that a fill can need,
-two entries, beside its own. Whether slot 1 of the held fill is parked is
-then not looked up on the path that consumes the FIFO head.
+The fill holding register has four entries, which keep the order in which
+their fills arrived. One of them at most is picked, and only the picked fill
+competes for the ALU port. A held fill is ready when no sector of its line
+has slot 1 parked, or when the fill of every sector of its line with slot 0
+parked is held. The pick is the oldest ready fill that has no held fill of a
+lower sector of its line beside it. While all four entries are full and no
+fill is ready, the oldest fill is picked, so that a missing fill can always
+enter. A line with updates waiting behind its parks thus replays its fills
+in sector order, however L2 ordered them. The first result of each sector can come later than with
+the fills in arrival order. A line without slot 1 parked replays each fill
+as it comes. A younger fill that
+would fit never overtakes a picked one that lacks room.
 
-A fill transferred in cycle c is written into a free holding entry at the
-end of c and can replay from c+1. A transfer goes only into an entry that is
-free at the start of its cycle. The entry that a slot-0 replay releases in
-cycle c is read once more in the operand cycle c+1, and a fill transferred
-into it in c+1 is written only at the end of that cycle. Outside reset,
-``l2_fill_ready`` is 0 exactly while both holding entries are full. It comes
-from a flop whose next value is taken from the occupancy after the current
-cycle, counting a fill transferred and an entry released in the same cycle.
+While a fill is picked, live issues wait and a dependent needs three free
+entries instead of one. Without this rule, a stream of updates that each
+take the last free entry could hold back a fill that needs two entries
+indefinitely. The dependent asks for the most that a fill can need, two
+entries, beside its own. Whether slot 1 of the picked fill is parked is then
+not looked up on the path that consumes the FIFO head.
+
+The pick is a register, computed from the registered holding entries and
+parked bits, and from whether the picked fill is accepted in the cycle. A
+fill transferred in cycle c is written into the lowest free holding entry
+at the end of c, can be picked at the end of c+1 and replays from c+2. A
+transfer goes only into an entry that is free at the start of its cycle.
+The entry that a slot-0 replay releases in cycle c is read once more in the
+operand cycle c+1, and a fill transferred into it in c+1 is written only at
+the end of that cycle. Outside reset, ``l2_fill_ready`` is 0 exactly while
+all four holding entries are full. It comes from a flop whose next value is
+taken from the occupancy after the current cycle, counting a fill
+transferred and an entry released in the same cycle.
 
 4.3 Forwarding
 ==============
@@ -516,10 +530,9 @@ while the previous issue is in stages 1 to 4, takes the forwarded result
 when it issues in cycle I+5, and reads the result buffer when it issues from
 cycle I+6 on.
 
-A dependent update that is at the FIFO head when the previous update to its
-sector reaches stage 5 issues exactly five cycles after it when the result
-buffer has room, and its operand cycle then sees the previous result in the
-result register. The path from the result
+A dependent update issues exactly five cycles after the previous update to
+its sector when the result buffer has room, and its operand cycle then sees
+the previous result in the result register. The path from the result
 register through the forwarding mux into the first stage register is a
 one-cycle loop that cannot be pipelined further. A slot-1 replay always
 meets its slot, because its entry is reserved. Any other dependent meets it
@@ -527,6 +540,15 @@ only when the room rule of section 4.2 holds. A dependent that misses the
 slot issues later as a live issue with the old value from the result buffer.
 If its entry has been allocated again by then, the update parks in slot 0
 and takes a fresh fill once L2 has accepted the writeback.
+
+The pick of section 4.2 keeps a line's replays in sector order in every case
+but three, in which a dependent of a later visit can miss its slot as
+above. All four holding entries are full of fills that are not ready, so
+the oldest is picked out of order. A sector of the line parks in slot 0 in
+the cycle in which the pick is taken, which the registered pick sees one
+cycle late. Or slot-1 replays and dependents of other lines take the ALU
+port between the line's replays, so that they span more than five cycles.
+The bench runs of section 3 and ``+test=fill_order`` meet none of them.
 
 4.4 Result buffer
 =================
@@ -601,8 +623,10 @@ Update issued or parked                          c + 2, or c + 4 for an
                                                  odd sector that opens a
                                                  pair
 ``lnk_credit``                                   issue or park + 1
-``l2_rd_valid`` for a miss                       c + 4
-Slot-0 replay after the fill transfer in cycle f f + 1
+``l2_rd_valid`` for a miss                       park + 2
+Slot-0 replay after the fill transfer in cycle f f + 2, or later while the
+                                                 fill waits for the other
+                                                 fills of its line
 Result register                                  issue + 6
 ``l2_wb_valid``                                  issue + 7
 ``lnk_retire``                                   writeback acceptance + 1
@@ -610,8 +634,9 @@ Read sent after a writeback accepted in cycle a  a + 3 or later
 Dependent issue, with room in the result buffer  previous issue + 5
 ================================================ ==========================
 
-A miss takes L + 13 cycles from the link pins to ``lnk_retire``, where L
-counts from read acceptance to fill acceptance. A hit in the result buffer
+A miss takes L + 14 cycles from the link pins to ``lnk_retire``, or L + 16
+for an odd sector that opens a pair, where L counts from read acceptance to
+fill acceptance and the fill replays at f + 2. A hit in the result buffer
 takes 10 cycles.
 
 4.7 Protocol model checking

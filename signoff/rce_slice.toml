@@ -82,6 +82,10 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
 
+[[retimed]]
+registers = ["g_lane[*].u_select.buffer_select", "u_l2port.l2_rd_addr[0]", "u_l2port.l2_rd_addr[1]"]
+reason    = "synthesis registers each lane's 3-bit result buffer index and decodes it after the flops, and keeps one copy of the sector bits that l2_rd_tag[1:0] also holds"
+
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
