@@ -2,10 +2,10 @@
 -- rce_issue.m              Slice issue pipeline, cycle by cycle
 -- =============================================================================
 
--- Sizes cut from 16 entries, 4 sectors, 8 result entries. Addresses 0 and 1
--- are the two sectors of line 0, address 2 is line 1 and address 3 is line 2,
--- so same-sector updates, both sectors of one entry, a full table and entry
--- reuse all occur.
+-- Sizes cut from 16 entries, 4 sectors, 8 result entries and 4 holding
+-- entries. Addresses 0 and 1 are the two sectors of line 0, address 2 is
+-- line 1 and address 3 is line 2, so same-sector updates, both sectors of one
+-- entry, a full table and entry reuse all occur.
 
 const
   UPDATES         : 4;
@@ -36,6 +36,7 @@ type
   sector_t  : 0..SECTORS - 1;
   result_t  : 0..RESULTS - 1;
   hold_t    : 0..HOLDS - 1;
+  pick_t    : 0..HOLDS;
   age_t     : 1..6;
   ahead_t   : 1..5;
 
@@ -84,6 +85,8 @@ type
     data   : value_t;
   end;
 
+  hold_set_t : array [hold_t] of boolean;
+
   result_r : record
     state   : state_t;
     address : address_t;
@@ -107,9 +110,12 @@ var
   pipe           : array [age_t] of stage_r;
   reservation    : array [ahead_t] of reserve_t;
 
-  -- Fill holding register
+  -- Fill holding register, age matrix and registered pick
+  -- hold_older[j][k] is set when entry j arrived before entry k, and is
+  -- undefined unless both are full. An undefined hold_pick picks nothing.
   hold           : array [hold_t] of hold_r;
-  hold_oldest    : hold_t;
+  hold_older     : array [hold_t] of array [hold_t] of boolean;
+  hold_pick      : hold_t;
 
   -- Result buffer
   result         : array [result_t] of result_r;
@@ -178,17 +184,6 @@ begin
   return n;
 end;
 
-function fill_ready() : boolean;
-begin
-  return !(hold[0].full & hold[1].full);
-end;
-
-function fill_possible(t : 0..TAGS - 1) : boolean;
-begin
-  return fill_ready() & table[tag_entry(t)].valid
-       & table[tag_entry(t)].sector[tag_sector(t)].read = READ_PENDING;
-end;
-
 function stage_is(k : age_t; e : entry_t; s : sector_t) : boolean;
 begin
   return pipe[k].valid & pipe[k].entry = e & pipe[k].sector = s;
@@ -197,6 +192,79 @@ end;
 function all_done() : boolean;
 begin
   return next_update = UPDATES + 1 & retired = UPDATES;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Fill holding register and pick
+-- -----------------------------------------------------------------------------
+
+-- The slice has four holding entries, the model two. The model's table waits
+-- for at most three fills at once, two sectors of line 0 and one sector of
+-- another line, so four entries would never all be full. With two, the
+-- register fills up, l2_fill_ready falls, and a full register gives up a
+-- fill of a line that still waits. Lines 1 and 2 have one sector each, so
+-- only the two fills of line 0 are put in sector order.
+
+-- Registered l2_fill_ready, 0 while every entry is full
+function fill_ready() : boolean;
+begin
+  return exists h : hold_t do !hold[h].full end;
+end;
+
+function fill_possible(t : 0..TAGS - 1) : boolean;
+begin
+  return fill_ready() & table[tag_entry(t)].valid
+       & table[tag_entry(t)].sector[tag_sector(t)].read = READ_PENDING;
+end;
+
+-- A line with a slot-1 update parked is ready once the fills of all its
+-- slot-0 parks are held
+function line_ready(k : hold_t) : boolean;
+var
+  e : entry_t;
+begin
+  e := hold[k].entry;
+  if forall s : sector_t do isundefined(table[e].sector[s].parked1) end then
+    return true;
+  end;
+  return forall s : sector_t do
+    isundefined(table[e].sector[s].parked0)
+    | exists j : hold_t do hold[j].full & hold[j].entry = e & hold[j].sector = s end
+  end;
+end;
+
+-- Oldest candidate among the ready lowest sectors of their lines, or among
+-- all candidates when every entry is full. HOLDS means no pick. Reads the
+-- state at the start of the cycle, so the rule calls it before any update.
+-- The full test also sees the entry that this cycle's replay releases, as
+-- the slice's does.
+function pick_fill(candidates : hold_set_t) : pick_t;
+var
+  eligible : hold_set_t;
+  pool     : hold_set_t;
+begin
+  for k : hold_t do
+    eligible[k] := candidates[k] & line_ready(k)
+                   & !exists j : hold_t do
+                        j != k & candidates[j] & hold[j].entry = hold[k].entry
+                        & hold[j].sector < hold[k].sector
+                      end;
+  end;
+
+  if exists k : hold_t do eligible[k] end then
+    pool := eligible;
+  elsif forall k : hold_t do hold[k].full end then
+    pool := candidates;
+  else
+    return HOLDS;
+  end;
+
+  for k : hold_t do
+    if pool[k] & !exists j : hold_t do j != k & pool[j] & hold_older[j][k] end then
+      return k;
+    end;
+  end;
+  return HOLDS;
 end;
 
 procedure clear_stage(var st : stage_r);
@@ -243,7 +311,8 @@ begin
     undefine hold[h];
     hold[h].full := false;
   end;
-  undefine hold_oldest;
+  undefine hold_older;
+  undefine hold_pick;
   for k : result_t do
     undefine result[k];
     result[k].state := RESULT_FREE;
@@ -277,10 +346,14 @@ var
   fe          : entry_t;
   head        : head_t;
   port        : port_t;
-  oldest_ok   : boolean;
-  ho          : hold_t;
-  oe          : entry_t;
-  os          : sector_t;
+  candidates  : hold_set_t;
+  pick_kept   : pick_t;
+  pick_after  : pick_t;
+  next_pick   : pick_t;
+  pick_ok     : boolean;
+  hp          : hold_t;
+  pe          : entry_t;
+  ps          : sector_t;
   ie          : entry_t;
   is          : sector_t;
   iid         : update_t;
@@ -330,19 +403,31 @@ begin
     end;
   end;
 
-  -- Holding entry for this cycle's fill, chosen from the registered state
-  if !hold[0].full then hf := 0; else hf := 1; end;
+  -- Holding entry for this cycle's fill, the lowest one free at the start
+  for h := HOLDS - 1 to 0 by -1 do
+    if !hold[h].full then hf := h; end;
+  end;
 
-  -- Oldest fill in the holding register
-  oldest_ok := false;
-  if !isundefined(hold_oldest) then
-    ho := hold_oldest;
-    assert hold[ho].full "oldest holding entry is empty";
-    oe := hold[ho].entry;
-    os := hold[ho].sector;
-    assert table[oe].sector[os].read = READ_HELD "held fill without a waiting sector";
-    assert !isundefined(table[oe].sector[os].parked0) "held fill without a parked update";
-    oldest_ok := occupied() + parked_count(oe, os) <= RESULTS;
+  -- Next pick, with the current one kept or released
+  for h : hold_t do
+    candidates[h] := hold[h].full;
+  end;
+  pick_kept := pick_fill(candidates);
+  if !isundefined(hold_pick) then
+    candidates[hold_pick] := false;
+  end;
+  pick_after := pick_fill(candidates);
+
+  -- Picked fill
+  pick_ok := false;
+  if !isundefined(hold_pick) then
+    hp := hold_pick;
+    assert hold[hp].full "picked holding entry is empty";
+    pe := hold[hp].entry;
+    ps := hold[hp].sector;
+    assert table[pe].sector[ps].read = READ_HELD "held fill without a waiting sector";
+    assert !isundefined(table[pe].sector[ps].parked0) "held fill without a parked update";
+    pick_ok := occupied() + parked_count(pe, ps) <= RESULTS;
   end;
 
   -- ALU port: reserved dependents, then slot-0 replays, then live issues
@@ -356,7 +441,7 @@ begin
       port := PORT_DEPENDENT;
     end;
   end;
-  if port = PORT_IDLE & oldest_ok then
+  if port = PORT_IDLE & pick_ok then
     port := PORT_SLOT0;
   end;
 
@@ -378,7 +463,7 @@ begin
     elsif !isundefined(table[he].sector[hs].parked0) then
       if !isundefined(table[he].sector[hs].parked1) then
         head := HEAD_STALL;
-      elsif PARK_GUARD & port = PORT_SLOT0 & oe = he & os = hs then
+      elsif PARK_GUARD & port = PORT_SLOT0 & pe = he & ps = hs then
         head := HEAD_STALL;
       else
         head := HEAD_PARK1;
@@ -425,14 +510,14 @@ begin
       iid := head_id;
       new_stage.source := FROM_FORWARD;
     case PORT_SLOT0:
-      ie := oe;
-      is := os;
-      iid := table[oe].sector[os].parked0;
+      ie := pe;
+      is := ps;
+      iid := table[pe].sector[ps].parked0;
       undefine table[ie].sector[is].parked0;
       table[ie].sector[is].read := READ_NONE;
-      hold[ho].full := false;
+      hold[hp].full := false;
       new_stage.source := FROM_FILL;
-      new_stage.hold := ho;
+      new_stage.hold := hp;
       if !isundefined(table[ie].sector[is].parked1) & RESERVE_AT_FILL then
         reserved := reserved + 1;
       end;
@@ -539,7 +624,9 @@ begin
 
   -- Fill transfer into a holding entry free at the start of the cycle
   if !HOLD_KEPT then
-    if !hold[0].full then hf := 0; else hf := 1; end;
+    for h := HOLDS - 1 to 0 by -1 do
+      if !hold[h].full then hf := h; end;
+    end;
   end;
   if fill > 0 then
     ie := tag_entry(fill - 1);
@@ -550,11 +637,20 @@ begin
     hold[hf].sector := is;
     hold[hf].data := memory[address_of(table[ie].line, is)];
     table[ie].sector[is].read := READ_HELD;
+    for h : hold_t do
+      if h != hf then
+        hold_older[h][hf] := true;
+        hold_older[hf][h] := false;
+      end;
+    end;
   end;
-  if isundefined(hold_oldest) then
-    if hold[0].full then hold_oldest := 0; elsif hold[1].full then hold_oldest := 1; end;
-  elsif !hold[hold_oldest].full then
-    if hold[1 - hold_oldest].full then hold_oldest := 1 - hold_oldest; else undefine hold_oldest; end;
+
+  -- Registered pick
+  if port = PORT_SLOT0 then next_pick := pick_after; else next_pick := pick_kept; end;
+  if next_pick = HOLDS then
+    undefine hold_pick;
+  else
+    hold_pick := next_pick;
   end;
 
   -- Reads held for a writeback go out once it is accepted
@@ -624,6 +720,13 @@ begin
       hold[h].full := false;
     end;
   end;
+  for j : hold_t do
+    for k : hold_t do
+      if j = k | !hold[j].full | !hold[k].full then
+        undefine hold_older[j][k];
+      end;
+    end;
+  end;
   for k : result_t do
     if result[k].state = RESULT_FREE then
       referenced := pipe[1].valid & pipe[1].source = FROM_BUFFER & pipe[1].buffer = k;
@@ -683,7 +786,7 @@ invariant "final L2 value is the last update of every sector"
 invariant "nothing left in flight when done"
   all_done() -> (forall e : entry_t do !table[e].valid end)
                 & (forall k : age_t do !pipe[k].valid end)
-                & !hold[0].full & !hold[1].full & reserved = 0;
+                & (forall h : hold_t do !hold[h].full end) & reserved = 0;
 
 liveness "every update retires"
   all_done();
@@ -705,12 +808,22 @@ cover "live issue from the result buffer"
 cover "live issue forwarded"
   pipe[1].valid & pipe[1].kind = LIVE & pipe[1].source = FROM_FORWARD;
 
-cover "both holding entries full"
-  hold[0].full & hold[1].full;
+cover "every holding entry full"
+  forall h : hold_t do hold[h].full end;
 
 cover "other holding entry filled while a released one is read"
-  pipe[1].valid & pipe[1].source = FROM_FILL
-  & !hold[pipe[1].hold].full & hold[1 - pipe[1].hold].full;
+  pipe[1].valid & pipe[1].source = FROM_FILL & !hold[pipe[1].hold].full
+  & exists h : hold_t do h != pipe[1].hold & hold[h].full end;
+
+cover "younger fill picked before an older one"
+  !isundefined(hold_pick)
+  & exists h : hold_t do h != hold_pick & hold[h].full & hold_older[h][hold_pick] end;
+
+cover "held fill of a line that waits for another fill"
+  exists h : hold_t do hold[h].full & !line_ready(h) end;
+
+cover "picked fill of a line that waits for another fill"
+  !isundefined(hold_pick) & !line_ready(hold_pick);
 
 cover "reserved dependent finds no free result entry"
   reservation[1] = FOR_HEAD & occupied() = RESULTS;

@@ -80,7 +80,7 @@ cycle_table() {
             emit("read of " sector_name(e, s) " sent")
         }
       }
-      for (h = 0; h < 2; h++) {
+      for (h = 0; h < 4; h++) {
         key = "hold[" h "]."
         if (state[key "full"] == "true" && (before[key "full"] != "true" || \
             state[key "entry"] != before[key "entry"] || state[key "sector"] != before[key "sector"]))
@@ -91,6 +91,11 @@ cycle_table() {
             state["pipe[1].index"] ", " source_text(state["pipe[1].source"])
         if (state["pipe[1].source"] == "FROM_FILL") t = t " (holding entry " state["pipe[1].hold"] ")"
         emit(t)
+      }
+      if (state["hold_pick"] != before["hold_pick"]) {
+        h = state["hold_pick"]
+        if (h == "Undefined") emit("no fill picked")
+        else emit("fill of " sector_name(state["hold[" h "].entry"], state["hold[" h "].sector"]) " in holding entry " h " picked")
       }
       if (state["reservation[5]"] == "FOR_SLOT1") emit("ALU slot five cycles ahead reserved for slot 1")
       if (state["reservation[5]"] == "FOR_HEAD")  emit("ALU slot five cycles ahead reserved for the head")
@@ -258,8 +263,9 @@ write_case() {
     echo "# The model has two table entries, two result entries and two holding"
     echo "# entries. A0 and A1 are the two sectors of one line, B0 and C0 sectors of"
     echo "# two other lines. Each cycle lists its inputs and what the slice did in"
-    echo "# it. An update that arrives in cycle c is the FIFO head in cycle c+1, and a"
-    echo "# fill transferred in cycle c can replay from cycle c+1."
+    echo "# it. An update that arrives in cycle c is the FIFO head in cycle c+1. A"
+    echo "# fill transferred in cycle c can be picked at the end of cycle c+1 and"
+    echo "# replay from cycle c+2."
     echo
     cat "$build/$2.cycles.txt"
   } > "$file"
