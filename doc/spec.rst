@@ -543,8 +543,9 @@ and takes a fresh fill once L2 has accepted the writeback.
 
 The pick of section 4.2 keeps a line's replays in sector order in every case
 but three, in which a dependent of a later visit can miss its slot as
-above. All four holding entries are full of fills that are not ready, so
-the oldest is picked out of order. A sector of the line parks in slot 0 in
+above. All four holding entries are full at the start of the cycle, the
+one whose fill replays in it included, and no fill is ready, so the oldest
+is picked out of order. A sector of the line parks in slot 0 in
 the cycle in which the pick is taken, which the registered pick sees one
 cycle late. Or slot-1 replays and dependents of other lines take the ALU
 port between the line's replays, so that they span more than five cycles.
@@ -644,7 +645,7 @@ takes 10 cycles.
 
 The slice protocol is checked with two Murphi models in ``formal/``,
 compiled with Rumur and checked on one thread. ``make model`` runs both and
-three variants of the issue model with one rule removed. It takes about two
+three variants of the issue model with one rule removed. It takes about three
 minutes and is not part of continuous integration. A run that takes longer
 than five minutes fails.
 
@@ -661,7 +662,8 @@ The issue model (``rce_issue.m``) takes one rule per clock cycle. Its inputs
 in each cycle are the arrival of the next update at the FIFO head,
 ``l2_wb_ready`` and the pending read that gets its fill. It contains the
 FIFO head, the table, the ALU as issue cycle, operand cycle and five stages,
-a reservation shift register five cycles ahead, the holding register, the
+a reservation shift register five cycles ahead, the holding register with
+its pick, the
 result buffer and the L2 memory, with the two issue ports of section 4.2.
 Every operand is read in the cycle after issue from its real source, so a
 source that is reused too early shows as a data error.
@@ -681,13 +683,20 @@ Item                            Design     Models
 Table entries                   16         2
 Sectors per entry               4          2
 Result buffer entries           8          2
-Fill holding entries            2          2
+Fill holding entries            4          2
 Updates                         unbounded  4, over two sectors of one line and
                                            one sector each of two more lines
 Update FIFO entries and credits 10         2 (message model only)
 =============================== ========== ====================================
 
-The models leave out the FIFO depth and the credits (the issue model
+The issue model has the fill pick of section 4.2 with two holding entries,
+since its table never waits for more than three fills at once and two
+entries let the register fill up and reach the fallback to the oldest
+fill. With three entries it passed with 565,438 states in 83 s. Only line 0
+has two sectors, so only its fills are put in sector order, and neither
+model checks that replays go in sector order or that a dependent meets its
+slot, which the bench run ``+test=fill_order`` checks. The models leave out
+the FIFO depth and the credits (the issue model
 chooses arrivals freely instead), the read queue and ``l2_rd_ready`` (L2
 takes a read at once), the line buffer ports, which always succeed, the
 arithmetic, op, format and descriptor tags (values are update numbers),
@@ -704,8 +713,8 @@ writeback channel, and reserves a dependent's ALU slot at issue time. The
 slice frees an entry when its result moves into the writeback output
 register, bypasses the result register to it, treats every head update at
 stage 5 as a dependent under the room rule of section 4.2, and holds live
-issues while a fill is held. A variant of the issue model with the slice's
-release rule and bypass passed with 572,811 states in 52 s and reached the
+issues while a fill is picked. Before the fill pick, a variant of the issue
+model with the slice's release rule and bypass passed with 572,811 states in 52 s and reached the
 case of a read that waits for a writeback. A variant with the slice's issue
 rules as well passed with 568,061 states in 53 s. Neither variant is among
 the checks that ``make model`` runs.
@@ -716,14 +725,14 @@ core.
 ========================== ================================== ========= ========
 Check                      Expected and found                 States    Time (s)
 ========================== ================================== ========= ========
-Message model              pass                               1,736,233 55 to 62
-Issue model                pass                               435,387   41 to 43
-Issue, RESERVE_AT_FILL off slot-1 replay due with no free     26,664    1
+Message model              pass                               1,736,233 60
+Issue model                pass                               543,298   71
+Issue, RESERVE_AT_FILL off slot-1 replay due with no free     41,473    2
                            result entry
-Issue, PARK_GUARD off      invariant "parked slot 1 has a     210       below 1
+Issue, PARK_GUARD off      invariant "parked slot 1 has a     1,510     below 1
                            fill coming or a reserved replay"
                            fails
-Issue, HOLD_KEPT off       old value is not the previous      94,815    4
+Issue, HOLD_KEPT off       old value is not the previous      158,528   7
                            update of the sector
 ========================== ================================== ========= ========
 
@@ -734,8 +743,8 @@ first shows why a fill reserves an entry for its slot-1 update, the second
 why slot 1 is closed in the cycle of acceptance, and the third why a holding
 entry takes no fill in the cycle its slot-0 replay releases it.
 
-With three result entries both models still pass (636,571 states in about
-65 s for the issue model, 1,929,999 states in 75 s for the message model).
+Before the fill pick, with three result entries both models passed
+(636,571 states in about 65 s for the issue model, 1,929,999 states in 75 s for the message model).
 With five updates the issue model takes 457 s and the message model did not
 finish its liveness check in 600 s, so both stay at four updates.
 
