@@ -663,8 +663,8 @@ in each cycle are the arrival of the next update at the FIFO head,
 ``l2_wb_ready`` and the pending read that gets its fill. It contains the
 FIFO head, the table, the ALU as issue cycle, operand cycle and five stages,
 a reservation shift register five cycles ahead, the holding register with
-its pick, the
-result buffer and the L2 memory, with the two issue ports of section 4.2.
+its pick, the result buffer and the L2 memory, with the two issue ports of
+section 4.2.
 Every operand is read in the cycle after issue from its real source, so a
 source that is reused too early shows as a data error.
 
