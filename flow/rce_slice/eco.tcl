@@ -3,9 +3,9 @@
 # =============================================================================
 
 # Each fix is found by a query on the post-route database, so that it
-# follows a new synthesis. The incremental route starts before the fixes,
-# so that it routes the nets of the cells that they add.
-begin_fixes
+# follows a new synthesis. The incremental route starts before the first
+# fix, so that it routes the nets of the cells that the fixes add. It takes
+# the fill out, so it starts only when a fix is due.
 source flow/rce/droute.tcl
 set block [ord::get_db_block]
 
@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
   dict lappend slow_gates [$net getName] [list [$inst getName] $slew]
 }
 
+if {[dict size $slow_gates]} { begin_fixes }
 dict for {net gates} $slow_gates {
   set pins {}
   set x 0.0
