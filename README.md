@@ -22,7 +22,12 @@ hand-off views of all four. Release 1.1 (tag `v1.1`, run 016) signed off
 the base levels alone, and release 1.0 (tag `v1.0`, run 012) was not
 signed off at the top.
 
-Main holds six changes since release 1.2. The top has a test point
+Main holds seven changes since release 1.2. The slice's fill holding
+register has four entries and a registered pick, which replays the fills of
+a line with updates waiting in sector order, however L2 orders them, so
+that every dependent update issues five cycles after the previous update
+to its sector also when fills return out of read order (rce
+Specification, section 4.2, commit `8160887`). The top has a test point
 register at each of its nine macros, so that scan capture sees through
 them (rce Specification, section 7.4), and its stuck-at test coverage in
 one capture cycle rose from 72.57% to 95.80% (run 024). The slice's update
@@ -63,8 +68,10 @@ stages ran on a copy of the clean build of run 026.
 for the reasons in the commits that changed it: the update FIFO (`7c9aa0c`,
 `27443b4`), the SRAM wrappers' own BIST control registers and
 scan-shift enable gating (`ebad694`), the top's macro test points
-(`1903e52`), the sector order of the update FIFO (`f52dcd1`), and the
-arming of the slice's invariants, which synthesis removes (`397b004`).
+(`1903e52`), the sector order of the update FIFO (`f52dcd1`), the
+arming of the slice's invariants, which synthesis removes (`397b004`), and
+the fill holding register with its pick and the lanes' operand selects
+(`8160887`).
 
 ## Targets
 
