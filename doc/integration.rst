@@ -43,11 +43,13 @@ the open items.
 The notes below describe release 1.2. Since then the top holds a test
 point register at each of its nine macros (rce Specification, section
 7.4), which a tester sees as section 4.3 gives, and the partition's update
-FIFO puts every line in sector order (rce Specification, section 4.1). The
-partition's ports are unchanged, but its netlist, layout and
-views are new, and so are the top's. In run 026 every level was laid out
-again, and in run 027 the top's clock fixes and hold stage ran again.
-Every level gives ``SIGNOFF PASS`` and every own check passes.
+FIFO puts every line in sector order (rce Specification, section 4.1). Its
+fill holding register has four entries, and it replays the fills of a line
+with updates waiting in sector order (rce Specification, section 4.2), so
+``l2_n_fill_ready`` falls only while four fills are held (rce Interface
+Specification, section 5.2). The partition's ports are unchanged, but its
+netlist, layout and views are new, and so are the top's. Run 028 laid every
+level out again. @@STATUS@@
 Release 1.3 is not made, so no hand-off of the new design is signed off
 yet.
 
@@ -366,7 +368,7 @@ On-chip variation is 5% early and late. The SRAM macros have a typical view
 only and carry 10% instead. The partition's timing views carry no derates,
 so a top timed with them reads hold at a partition input about 21 ps (SS)
 and 14 ps (FF) better than flat timing (run 025). The top's hold stage
-therefore keeps 30 ps at SS and 20 ps at FF at every partition input, and a
+therefore keeps 40 ps at SS and 28 ps at FF at every partition input, and a
 chip that times the partition by its views needs the same margin.
 
 The following exceptions apply.
@@ -586,13 +588,14 @@ records. Runs are named by the titles of their records.
    * - Item
      - Figure
      - Run
-   * - Dependent slot after fills out of order
-     - after a miss whose fills L2 returns out of read order, some
-       dependent updates of a reduction onto one line issue 7 to 55 cycles
-       after the previous update to their sector instead of 5, and a
-       sector can be read again (rce Specification, section 4.2); results
-       stay correct
-     - none, a bench test outside this tree
+   * - Dependent slot in three cases
+     - a dependent of a later visit to a line can still miss its slot
+       when all four holding entries are full and no fill is ready, when a
+       sector of the line parks in the cycle of the pick, or when other
+       lines' replays spread the line's replays over more than five cycles
+       (rce Specification, section 4.3); no bench run meets them, and
+       results stay correct
+     - Run 028: Fill Pick
    * - Margins
      - the top's hold at FF +1.3 ps in the test modes; the port clock
        check 3.0 ps inside 30 ps at slice 3's L2 port registers

@@ -1495,7 +1495,7 @@ Register port                  2.5 ns                  outside delay
 TAP                            10 ns                   TMS and TDI on the
                                                        rising edge, TDO on the
                                                        falling edge
-Hold at a slice input, top's   30 ps at SS, 20 ps at   the slice views carry
+Hold at a slice input, top's   40 ps at SS, 28 ps at   the slice views carry
 flow                           FF                      no derates and read
                                                        21 ps (SS) and 14 ps
                                                        (FF) better than flat

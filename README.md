@@ -34,9 +34,9 @@ one capture cycle rose from 72.57% to 95.80% (run 024). The slice's update
 FIFO puts every line in sector order, so that each update of a visit to a
 line issues five cycles after the previous update to its sector (rce
 Specification, section 4.1, commit `f52dcd1`). The top's hold stage gives
-each slice input 30 ps of hold at SS and 20 ps at FF, because the slice's
-timing views carry no derates (rce Specification, section 10, commit
-`4cb37a1`). The slice's invariants are armed only by a reset of eight
+each slice input 40 ps of hold at SS and 28 ps at FF, because the slice's
+timing views carry no derates (rce Specification, section 10, commits
+`4cb37a1` and `6f2c895`). The slice's invariants are armed only by a reset of eight
 cycles or more (commit `397b004`). The top's fixes give each scan input a
 BUFx12f port buffer (commit `b20551a`), clock the NoC columns that lag
 the slices from one delay buffer higher in their chain (commit `e29daee`)
@@ -146,8 +146,8 @@ the figures of runs 026 and 027:
   ten cells to SLVT brought to +5.9 ps.
 - The slice's timing views carry no derates, so the top reads hold at a
   slice input about 21 ps (SS) and 14 ps (FF) better through them than
-  flat timing does (run 025). The top's hold stage keeps 30 ps at SS and
-  20 ps at FF there, and a chip that times the slice by its views needs
+  flat timing does (run 025). The top's hold stage keeps 40 ps at SS and
+  28 ps at FF there, and a chip that times the slice by its views needs
   the same margin (rce Integration Notes, section 5.2).
 - The margins are thin: slice setup +5.1 ps at SS, top hold +1.3 ps at FF
   in the test modes at sign-off and in flat timing, the L2 port registers
