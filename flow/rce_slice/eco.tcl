@@ -45,3 +45,55 @@ dict for {net gates} $slow_gates {
   set count [llength $pins]
   buffer_loads $pins BUFx4f_ASAP7_75t_R [expr {$x / $count}] [expr {$y / $count}]
 }
+
+# -----------------------------------------------------------------------------
+# Line buffer clock buffers at the row ends (ir)
+# -----------------------------------------------------------------------------
+
+# The tree builder puts each line buffer macro's clock buffer, a BUFx12f,
+# next to the macro's clock pin, at the end of a row beside the macro's
+# halo. There the core grid's last via stack lies west of the buffer, so
+# the thin M1 and M2 rails carry all of its current from one side. At bank
+# 3 that read 0.63% of drop on VSS against the slice's 0.6% (run 028). A
+# clock buffer with no core strap between it and its macro moves to the
+# middle between the two last straps west of it, where both feed it.
+set strap_x {}
+set core_height [expr {[ord::dbu_to_microns [[$block getCoreArea] dy]]}]
+foreach sw [[$block findNet VSS] getSWires] {
+  foreach box [$sw getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+    if {[ord::dbu_to_microns [$box getDY]] < 0.5 * $core_height} continue
+    lappend strap_x [expr {[ord::dbu_to_microns [expr {[$box xMin] + [$box xMax]}]] / 2.0}]
+  }
+}
+set strap_x [lsort -real -unique $strap_x]
+
+set row_end_buffers {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne "fakeregfile_128x64"} continue
+  set macro_x [ord::dbu_to_microns [[$macro getBBox] xMin]]
+  set net [[$macro findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set box [$driver getBBox]
+    set x [expr {[ord::dbu_to_microns [expr {[$box xMin] + [$box xMax]}]] / 2.0}]
+    set y [ord::dbu_to_microns [$box yMin]]
+    set west {}
+    set between 0
+    foreach strap $strap_x {
+      if {$strap < $x} { lappend west $strap }
+      if {$strap > $x && $strap < $macro_x} { set between 1 }
+    }
+    if {$between || $x > $macro_x || [llength $west] < 2} continue
+    set target [expr {([lindex $west end-1] + [lindex $west end]) / 2.0 - [ord::dbu_to_microns [$box getDX]] / 2.0}]
+    lappend row_end_buffers [list [$driver getName] $target $y]
+  }
+}
+
+if {[llength $row_end_buffers]} { begin_fixes }
+foreach buffer $row_end_buffers {
+  lassign $buffer name x y
+  puts [format "eco: %s to %.2f %.2f, between the last two core straps" $name $x $y]
+  move $name $x $y
+}
