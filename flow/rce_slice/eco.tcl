@@ -51,7 +51,7 @@ dict for {net gates} $slow_gates {
 # -----------------------------------------------------------------------------
 
 # The tree builder puts each line buffer macro's clock buffer, a BUFx12f,
-# next to the macro's clock pin, at the end of a row beside the macro's
+# next to the macro's clock pins, at the end of a row beside the macro's
 # halo. There the core grid's last via stack lies west of the buffer, so
 # the thin M1 and M2 rails carry all of its current from one side. At bank
 # 3 that read 0.63% of drop on VSS against the slice's 0.6% (run 028). A
@@ -72,8 +72,13 @@ set row_end_buffers {}
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getName] ne "fakeregfile_128x64"} continue
   set macro_x [ord::dbu_to_microns [[$macro getBBox] xMin]]
-  set net [[$macro findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
+  set drivers {}
+  foreach pin {wclk rclk} {
+    foreach iterm [[[$macro findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+    }
+  }
+  foreach iterm [lsort -unique $drivers] {
     if {![$iterm isOutputSignal]} continue
     set driver [$iterm getInst]
     set box [$driver getBBox]
