@@ -346,7 +346,7 @@ line. The ten credits per slice cover the credit loop of a line start
 for credits.
 
 The following table gives the throughput figures of the testbench, from the
-bench runs of the sign-off of run 026.
+bench runs of the sign-off of run 028.
 
 ============================ ===================================== =======
 Bench run                    Figure                                Result
@@ -355,7 +355,7 @@ Bench run                    Figure                                Result
 ``+test=random_owner``       lines per 1,000 cycles, random owners 500
 ``+test=one_slice``          sectors per 1,000 cycles, every line  1,000
                              owned by one slice
-``+test=stride0``            lines per 1,000 cycles, reductions    202
+``+test=stride0``            lines per 1,000 cycles, reductions    215
                              onto a few lines
 ``+test=stride0_interval``   lines per 1,000 cycles, 1,200         200
                              reductions onto one line with L2
@@ -365,10 +365,12 @@ Bench run                    Figure                                Result
 A reduction onto one line is bounded at 200 lines per 1,000 cycles. An
 update to a sector waits five cycles for the previous result of that sector
 (section 4.3), and a line has four sectors, so a slice takes four updates in
-five cycles. Every line leaves the update FIFO in sector order, so each
-update of a visit meets the dependent slot of the same sector of the visit
-before, and the bound is reached. ``+test=stride0_interval`` fails any
-same-sector spacing other than five cycles and prints its rate as a note.
+five cycles. Every line leaves the update FIFO in sector order, and a
+line's fills replay in sector order, so each update of a visit meets the
+dependent slot of the same sector of the visit before, and the bound is
+reached. ``+test=stride0_interval``, with fills in read order, and
+``+test=fill_order``, with fills out of read order, fail any same-sector
+spacing other than five cycles and print the spacings as a note.
 The ``+test=stride0`` figure counts NoC lines between the first and the last
 beat, and the last lines wait in the line FIFO, staging and update FIFO
 after their beats, so a short run reads a few lines above the bound.
