@@ -43,26 +43,15 @@ the slices from one delay buffer higher in their chain (commit `e29daee`)
 and count 17 ps for each buffer in front of an early slice clock pin
 (commit `6933b85`).
 
-Run 026 laid every level out again in a clean clone of commit `f5bc907`
-with an empty build folder, in one `make signoff` with
-`SIGNOFF_ARGS=--record`, which renewed `runs/signoff.csv` because the new
-layout moves the recorded figures. Flat timing of that build missed setup
-at SS by 9.1 ps in func mode (11.8 ps in tap mode) from `scan_in[7]` into
-slice 0, which the BUFx12f port buffers mend. The top's fixes and hold
-stage then ran again on a copy of the build, and the two top levels were
-signed off again with `--record`. Every level gave `SIGNOFF PASS`,
-and every own check passed but one, the flat port clock check, which read
-the input registers of NoC column 5 38.0 ps after the flat mean at SS
-against the project's 30 ps. Run 027 ran the top's fixes and hold stage
-again on that build with the clock rules of `e29daee` and `6933b85`, and
-signed the two top levels off again with `--record`. The design is now
-signed off: `SIGNOFF PASS` at every level, `rce_slice: 28 passed` and
-`rce_slice_maxnum: 29 passed` (run 026), `rce: 29 passed` and `rce_maxnum:
-30 passed` (run 027), and every own check passes on the netlists of both,
-the flat port clock check with 22.7 ps at the NoC registers and 27.0 ps
-at the L2 registers at SS. `signoff/pending` is empty. No single
-uninterrupted `make signoff` covers these levels, since the top's last
-stages ran on a copy of the clean build of run 026.
+Run 028 lays every level out again on the RTL of commit `8160887`, in one
+`make signoff` with `SIGNOFF_ARGS=--record` in a clean clone with an empty
+build folder, continued in the same build after two fixes of the slice's
+fix stage (run 028 record). The slice gives `SIGNOFF PASS rce_slice: 27
+passed`. The ECO slice fails only the RTL check, which finds no partner for
+427 unnamed registers and stands in `signoff/pending`, as does the
+stitched slice's utilization of 59.5%. The top levels of this RTL are not
+yet signed off, and the figures below are those of runs 026 and 027, on
+the RTL before commit `8160887`.
 
 **RTL freeze** was declared at commit `5b131a2`. Since then the RTL changed
 for the reasons in the commits that changed it: the update FIFO (`7c9aa0c`,
@@ -121,20 +110,21 @@ the base levels. Closed in release 1.1: the top's sign-off, which release
 checks, and run 015 the port register clocks; their records give the
 causes and fixes.
 
-The pending list is empty. Release 1.3 is not made: run 026 laid every
+The pending list holds two rows, the ECO slice's RTL check and the
+stitched slice's utilization (run 028). Release 1.3 is not made: run 026 laid every
 level out again and run 027 the top's last stages, and their records in
 `runs/signoff.csv` replace those of run 025. The listed weaknesses, with
 the figures of runs 026 and 027:
 
-- After a miss whose fills L2 returns out of read order, some dependent
-  updates of a reduction onto one line miss their slot (rce Specification,
-  section 4.2). In a bench test outside this tree, which updates one line
-  300 times with the NoC valid and L2 ready in every cycle, fills returned
-  youngest first made the third updates of sectors 1 to 3 issue 7, 9 and
-  11 cycles after the second, and fills 14 to 40 cycles after their reads
-  gave spacings up to 55 cycles and a second read of one sector. Every
-  later spacing was 5 cycles and every result correct. No bench run of
-  this tree fails on such a spacing.
+- A dependent update of a later visit to a line can still miss its slot
+  in three cases that the fill pick does not cover: all four holding
+  entries full with no fill ready, a sector of the line parked in the cycle
+  of the pick, and other lines' replays that spread the line's replays over
+  more than five cycles (rce Specification, section 4.3). No bench run
+  meets them, and the protocol model does not check spacings. The
+  fallback pick also counts the entry whose fill replays in that cycle as
+  full, so it can give up a line's order one cycle early, as a variant of
+  the issue model showed.
 
 - The top's layout does not repeat from build to build. The clock tree
   stage mirrors one register differently in two runs from equal inputs
@@ -235,7 +225,7 @@ logic.
 | `formal/` | Murphi models of the slice's message protocol and issue pipeline |
 | `constraints/` | SDC per level and mode, and the implementation SDC of each level |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the make fragments of the own checks |
-| `signoff/` | sign-off configuration, the specification's limits, the generated bump points, and `signoff/pending`, the list of open misses (empty) |
+| `signoff/` | sign-off configuration, the specification's limits, the generated bump points, and `signoff/pending`, the list of open misses |
 | `designs/` | design descriptions for the sign-off tool |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and layout pictures |
