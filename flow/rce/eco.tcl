@@ -339,35 +339,27 @@ foreach {id move} $branches {
 # Signal slew at SS
 # -----------------------------------------------------------------------------
 
-# Sign-off's slew limit is 0.32 ns. The link data to slice 0, 165 um from
-# the strip's middle, and a few long nets in the strip reached 0.34 ns after
-# the post-route reroute (run 021), behind single-strength drivers, registers
-# among them. Every signal net with a pin over 0.29 ns at SS gets its driver
-# one size up in the same family and threshold.
+# The link data to slice 0, 165 um from the strip's middle, a few long nets
+# in the strip and the staging read data behind the test point gates come
+# close to the limit, behind single-strength drivers or drivers at their
+# largest size. The threshold leaves 30 ps for the reroute below, and the
+# hold stage applies the rule once more after it.
 source flow/rce/sizes.tcl
 
-set slew_fixes 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-  set driver ""
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]"]
-    if {$pin ne ""} {
-      set slew [get_property $pin slew_max]
-      if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+set slew_count 0
+foreach fix [slew_fixes 290.0] {
+  switch [lindex $fix 0] {
+    resize {
+      lassign $fix kind name master slew net
+      puts "eco: $name [[[$block findInst $name] getMaster] getName] to $master, [format %.1f $slew] ps on $net"
+      resize $name $master
     }
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    buffer {
+      lassign $fix kind pins master x y slew net
+      puts "eco: [format %.1f $slew] ps on $net, a $master for [llength $pins] far loads"
+      buffer_loads $pins $master $x $y
+    }
   }
-  if {$driver eq "" || $worst <= 290.0} continue
-  set master [[$driver getMaster] getName]
-  set stronger [stronger_master $master]
-  if {$stronger eq ""} {
-    puts "eco: [$driver getName] ($master) has no stronger size, [format %.1f $worst] ps on [$net getName]"
-    continue
-  }
-  puts "eco: [$driver getName] $master to $stronger, [format %.1f $worst] ps on [$net getName]"
-  resize [$driver getName] $stronger
-  incr slew_fixes
+  incr slew_count
 }
-puts "eco: $slew_fixes drivers strengthened for slew"
+puts "eco: $slew_count drivers strengthened or buffered for slew"

@@ -28,6 +28,44 @@ proc start_route {} {
 }
 
 # -----------------------------------------------------------------------------
+# Signal slew at SS
+# -----------------------------------------------------------------------------
+
+# The fixes' reroute can lengthen a net that the fix stage left under its
+# threshold, so the same rule runs again on the routed fixes.
+source flow/rce/sizes.tcl
+
+set slew_fixed 0
+foreach fix [slew_fixes 290.0] {
+  start_route
+  switch [lindex $fix 0] {
+    resize {
+      lassign $fix kind name master slew net
+      set inst [$block findInst $name]
+      puts "hold: $name [[$inst getMaster] getName] to $master, [format %.1f $slew] ps on $net"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    buffer {
+      lassign $fix kind pins master x y slew net
+      set name "slew_fix_$slew_fixed"
+      set objects {}
+      foreach pin $pins { lappend objects {*}[get_pins $pin] }
+      puts "hold: [format %.1f $slew] ps on $net, $name ($master) for [llength $pins] far loads"
+      insert_buffer -load_pins $objects -buffer_cell $master -buffer_name $name -net_name ${name}_net \
+        -location [list $x $y]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { utl::error FLW 64 "hold: no buffer $name" }
+    }
+  }
+  lappend changed $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend touched [$iterm getNet] }
+  }
+  incr slew_fixed
+}
+puts "hold: $slew_fixed drivers strengthened or buffered for slew"
+
+# -----------------------------------------------------------------------------
 # Setup endpoints under their margin
 # -----------------------------------------------------------------------------
 
@@ -42,7 +80,6 @@ proc start_route {} {
 # the next size up. This repeats until no endpoint is left under the margin
 # or nothing is left to change. Buffers are left as they are, since most of
 # them on such paths are hold buffers.
-source flow/rce/sizes.tcl
 proc slvt_master {name} {
   if {![regexp {^(.+_ASAP7_75t_)(R|L)$} $name -> stem]} { return "" }
   if {[[ord::get_db] findMaster ${stem}SL] eq "NULL"} { return "" }
@@ -183,7 +220,7 @@ dict for {pin fix} $deficits {
     }
   }
 }
-puts "hold: [expr {[llength $changed] - [dict size $resized]}] hold buffers"
+puts "hold: [expr {[llength $changed] - [dict size $resized] - $slew_fixed}] hold buffers"
 
 # -----------------------------------------------------------------------------
 # Incremental placement and routing
