@@ -661,7 +661,12 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margi
   utl::warn FLW 40 "hold repair stopped: $message"
 }
 detailed_placement
-optimize_mirroring
+# At the top, mirroring after the tree gave different results in two runs from
+# equal inputs at 8 threads, and every later stage follows it: the top keeps
+# the placement stage's mirroring
+if {$design ne "rce"} {
+  optimize_mirroring
+}
 check_placement -verbose
 global_connect
 check_supplies
