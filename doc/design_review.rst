@@ -229,8 +229,10 @@ name.
      - The first build renews the records with ``--record``, and the bench
        patch is rebased with the bench.
      - sign-off's record and bench checks at all four levels
-     - open, records renewed in Run 021 and, for the top's slack, from the
-       release build of Run 024: Release 1.3. There lock and bench passed
-       at all four levels and the record at both slices, but the top's
-       worst setup read +54.6 ps against +32.0 ps, 0.4 ps outside the
-       check, since the top's layout does not repeat from build to build
+     - open, records renewed at all four levels in Run 029: Top Slew and
+       Records. The top's clock tree stage, whose mirroring did not repeat
+       from equal inputs and moved the top's slack outside the check (Run
+       024: Release 1.3), no longer mirrors after its repairs and gave
+       byte-equal databases in two runs at once; a second build of the
+       same commit was not made, so whether a rebuild meets the records is
+       not shown

@@ -49,7 +49,10 @@ with updates waiting in sector order (rce Specification, section 4.2), so
 ``l2_n_fill_ready`` falls only while four fills are held (rce Interface
 Specification, section 5.2). The partition's ports are unchanged, but its
 netlist, layout and views are new, and so are the top's. Run 028 laid every
-level out again. @@STATUS@@
+level out again, and run 029 again with the top's slew rule and clock tree
+stage of commits ``a7ebf49`` and ``1274fdf``: the partition and the top
+are signed off (``SIGNOFF PASS``), while the ECO levels stay
+``SIGNOFF OPEN`` on the ECO partition's RTL check (section 8).
 Release 1.3 is not made, so no hand-off of the new design is signed off
 yet.
 
@@ -577,9 +580,11 @@ maxnum-views``.
 =============
 
 Every miss that sign-off or the project's own checks report stands in the
-pending list of the sign-off configuration with its figure. After run 027
-the list is empty. The following table lists the open items of the run
-records. Runs are named by the titles of their records.
+pending list of the sign-off configuration with its figure. After run 029
+the list holds two rows: the ECO partition's RTL check, which finds no
+partner for 427 unnamed registers, and the stitched partition's
+utilization of 59.5% against the floorplan check's 56 +- 2%. The
+following table lists the open items of the run records. Runs are named by the titles of their records.
 
 .. list-table::
    :header-rows: 1
@@ -597,23 +602,26 @@ records. Runs are named by the titles of their records.
        results stay correct
      - Run 028: Fill Pick
    * - Margins
-     - the top's hold at FF +1.3 ps in the test modes; the port clock
-       check 3.0 ps inside 30 ps at slice 3's L2 port registers
-     - Run 027: NoC Column Clocks
+     - the top's hold at FF +3.0 ps at sign-off and +2.0 ps flat; the
+       port clock check 0.4 ps inside 30 ps at the NoC register
+       ``u_stage.input_last_reg`` at FF; the partition's setup +10.0 ps
+     - Run 029: Top Slew and Records
    * - Hold buffers
-     - 7,807 at the top, a quarter of its cells, most at the staging
+     - 8,637 at the top, a quarter of its cells, most at the staging
        macros' write data, the NoC input registers and the late free
        register tree; cause and remedy in the run 016 record, section 4
-     - Run 018: Release 1.2
+     - Run 016: Release 1.1, Run 029: Top Slew and Records
    * - Stuck-at coverage
-     - 97.30% at the slice and 72.57% at the top in one capture cycle;
-       no macro has a bypass or observation path in test mode. The test
-       points of the next release raise the top to 95.80% (run 024)
-     - Run 019: Stuck-at Coverage in Capture, Run 024: Release 1.3
+     - 97.30% at the slice and 72.57% at the top of release 1.2 in one
+       capture cycle, where no macro has a bypass or observation path in
+       test mode. With the test points of the next release, 97.41% and
+       95.07% (run 029)
+     - Run 019: Stuck-at Coverage in Capture, Run 029: Top Slew and Records
    * - Repeatable top layout
-     - the top's clock tree stage mirrors one register differently from
-       equal inputs, so a rebuild can move the top's recorded figures
-     - Run 024: Release 1.3
+     - the top's clock tree stage no longer mirrors after its repairs and
+       gave byte-equal databases in two runs from equal inputs; whether
+       the later stages repeat was not tried
+     - Run 024: Release 1.3, Run 029: Top Slew and Records
    * - SRAM timing views
      - typical only, so every figure that rests on them is an estimate
      - none

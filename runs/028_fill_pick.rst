@@ -67,4 +67,18 @@ and the top's hold stage keeps 40 ps at SS and 28 ps at FF at a slice
 input, where 30 and 20 ps left about 8 ps of spare over the views'
 shortfall (commit ``6f2c895``).
 
-@@LAYOUT@@
+3. Layout
+=========
+
+Every level was laid out again on the RTL of commit ``8160887``, in one
+``make signoff`` with ``SIGNOFF_ARGS=--record`` in a clean clone with an
+empty build folder, continued in the same build after two fixes of the
+slice's fix stage. The slice gave ``SIGNOFF PASS rce_slice: 27 passed``.
+The ECO slice failed only its RTL check, which found no partner for 427
+registers with a synchronous reset that synthesis leaves unnamed, and the
+stitched slice filled 59.5% of its core against the floorplan check's 56
++- 2%. Both stand in ``signoff/pending``. The top levels were not signed
+off in this run, and the record file kept the figures of runs 026 and 027.
+Run 029 lays every level of the same RTL out again, with the top's slew
+rule and clock tree stage of commits ``a7ebf49`` and ``1274fdf``, and
+signs off the top levels.

@@ -642,6 +642,46 @@ stopped before global routing.
      - 0
      - 34,989
      - 91,291 (die)
+   * - 029
+     - rce_slice
+     - clean build of ``1274fdf`` at 8 threads, sign-off (PASS), records renewed
+     - +10.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 54,864
+     - 15,729 (die)
+   * - 029
+     - rce_slice
+     - the same build, ECO maxnum slice, sign-off (OPEN: RTL check, pending)
+     - +9.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 55,122
+     - 15,729 (die)
+   * - 029
+     - rce
+     - the same build with the slew rule of ``a7ebf49`` and no mirroring after the tree, sign-off (PASS), records renewed
+     - +36.2
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 35,727
+     - 91,291 (die)
+   * - 029
+     - rce
+     - the same, ECO maxnum top, sign-off (OPEN: levels, the ECO slice's verdict)
+     - +36.2
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 35,727
+     - 91,291 (die)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
@@ -654,10 +694,12 @@ The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 run 016 netlists), ``020_top_mutants_seed7.rst`` (a bench change),
 ``021_test_points.rst``, ``022_transition.rst`` (a measurement),
 ``023_release_1_3.rst``, ``024_release_1_3.rst``, ``025_sector_order.rst``,
-``026_slice_input_hold.rst`` and ``027_noc_column_clocks.rst``, runs 019, 020 and 022 with no row in the table.
+``026_slice_input_hold.rst``, ``027_noc_column_clocks.rst``,
+``028_fill_pick.rst`` and ``029_top_slew.rst``, runs 019, 020, 022 and 028
+with no row in the table.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
 ``rce_place.png``, the routed pictures are ``rce_final.png`` and ``rce_slice_final.png``
-(the slice of run 026, the top of run 027),
+(run 029),
 the top of run 014 after global routing is ``rce_global_route.png``, and
 ``rce_slice_maxnum_eco.png`` shows the 854 cells that ECO maxnum added to
 the slice in run 018, one group for each ALU lane, beside the line buffer

@@ -10,7 +10,7 @@ the read-modify-write with a 16-entry in-flight table, a line buffer of four
 macros and eight ALU lanes. The block is built in ASAP7 at 900 MHz with 25
 SRAM macros, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/rce_final.png" alt="Routed top level, run 025" width="480">
+<img src="runs/rce_final.png" alt="Routed top level, run 029" width="480">
 
 Release 1.2 (tag `v1.2`) is the last release, signed off at all four
 levels: the slice and the top, and both levels of ECO maxnum, which changes
@@ -22,7 +22,7 @@ hand-off views of all four. Release 1.1 (tag `v1.1`, run 016) signed off
 the base levels alone, and release 1.0 (tag `v1.0`, run 012) was not
 signed off at the top.
 
-Main holds seven changes since release 1.2. The slice's fill holding
+Main holds nine changes since release 1.2. The slice's fill holding
 register has four entries and a registered pick, which replays the fills of
 a line with updates waiting in sector order, however L2 orders them, so
 that every dependent update issues five cycles after the previous update
@@ -41,17 +41,24 @@ cycles or more (commit `397b004`). The top's fixes give each scan input a
 BUFx12f port buffer (commit `b20551a`), clock the NoC columns that lag
 the slices from one delay buffer higher in their chain (commit `e29daee`)
 and count 17 ps for each buffer in front of an early slice clock pin
-(commit `6933b85`).
+(commit `6933b85`). The top's fix and hold stages size up the driver of
+every net over 0.29 ns of slew, and give a driver at its largest size a
+BUFx4f for its loads more than 20 um away (commit `a7ebf49`). The top's
+clock tree stage mirrors no cells after its repairs, since that step gave
+different results from equal inputs; the placement stage's mirroring
+stands (commit `1274fdf`).
 
-Run 028 lays every level out again on the RTL of commit `8160887`, in one
-`make signoff` with `SIGNOFF_ARGS=--record` in a clean clone with an empty
-build folder, continued in the same build after two fixes of the slice's
-fix stage (run 028 record). The slice gives `SIGNOFF PASS rce_slice: 27
-passed`. The ECO slice fails only the RTL check, which finds no partner for
-427 unnamed registers and stands in `signoff/pending`, as does the
-stitched slice's utilization of 59.5%. The top levels of this RTL are not
-yet signed off, and the figures below are those of runs 026 and 027, on
-the RTL before commit `8160887`.
+Run 029 lays every level out again at commit `1274fdf`, at 8 threads
+into an empty build folder, and signs each level off with `--record` by
+its own target (run 029 record). The slice gives `SIGNOFF PASS rce_slice:
+28 passed` and the top `SIGNOFF PASS rce: 29 passed`. The ECO slice fails
+only the RTL check, which finds no partner for 427 unnamed registers and
+stands in `signoff/pending`, and the ECO top only the levels check, which
+reads that open verdict of the ECO slice. The stitched slice's
+utilization of 59.5% stands in `signoff/pending` too. Every own check passes on the base and the ECO netlists, the slice's
+floorplan check listing that pending row. One
+uninterrupted `make signoff` was not run on this commit, and the figures
+below are those of run 029.
 
 **RTL freeze** was declared at commit `5b131a2`. Since then the RTL changed
 for the reasons in the commits that changed it: the update FIFO (`7c9aa0c`,
@@ -66,37 +73,41 @@ the fill holding register with its pick and the lanes' operand selects
 
 The table compares the specification's targets with the measured figures of
 the layout of the current design, for the base design and for ECO maxnum
-beside it. The slices come from the clean build of run 026 and the tops
-from run 027, on a copy of that build. Slack is sign-off's, from
+beside it, all from the build of run 029. Slack is sign-off's, from
 extracted parasitics with 5% OCV. The SRAM macros have a typical-only
 Liberty view (10% derate), so every figure that rests on them, and the
 power and IR drop, are estimates.
 
-| Target | Specification | Base (runs 026 and 027) | ECO maxnum (runs 026 and 027) |
+| Target | Specification | Base (run 029) | ECO maxnum (run 029) |
 |---|---|---|---|
-| Setup in every mode at SS | met at 1.111 ns | slice +5.1 ps; top +7.9 ps (met); flat +5.1 ps (met) | slice +5.5 ps; top +7.9 ps (met); flat +5.5 ps (met) |
-| Hold in every mode at SS and FF | met | slice +8.6 ps at SS, +7.3 ps at FF; top +1.3 ps at FF in shift, capture and tap, +5.9 ps in func, +25.5 ps at SS, shift included (met); flat +7.5 ps at SS, +1.3 ps at FF (tap mode) (met) | slice +11.4 ps at SS, +7.4 ps at FF; top +1.3 ps at FF, +25.5 ps at SS; flat +7.0 ps at SS, +1.3 ps at FF (met) |
-| Clock pin slew, port skew | 60 ps at TT; sign-off's 55.6 ps, and the project's 30 ps from the flat mean | slice 49.8 ps, 23.9 ps at SS; top 56.1 ps, 22.9 ps (met); flat, NoC registers +22.7 ps and L2 registers +27.0 ps at SS (met) | slice 49.9 ps, 24.1 ps at SS; top 56.1 ps, 22.9 ps; flat +22.5 ps and +27.1 ps (met) |
-| Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`); one slice fed alone 1,000 sectors per 1,000 cycles; 200 lines per 1,000 cycles onto one line (`+test=stride0_interval`) | the same |
-| Same-sector issue interval | at most 5 cycles | 5 cycles for every one of 4,796 updates onto one line (`+test=stride0_interval`) | the same |
-| SLVT share | at most 32% of cells | slice 1.59%, top 0.38%, 1.41% in all (`make check-slvt-share`) | slice 1.61%, top 0.38%, 1.43% in all |
-| Utilization | 56% at the start | slice 61.4% routed, die 88.9 x 176.9 um (15,729 um2, goal 15,800) | slice 61.4%, the same die |
+| Setup in every mode at SS | met at 1.111 ns | slice +10.0 ps; top +36.2 ps (met); flat +18.5 ps (met) | slice +9.5 ps; top +36.2 ps (met); flat +9.5 ps (met) |
+| Hold in every mode at SS and FF | met | slice +14.9 ps at SS, +9.2 ps at FF; top +3.0 ps at FF in func, capture and tap, +3.8 ps in shift and bist, +23.2 ps at SS (met); flat +18.6 ps at SS (tap mode), +2.0 ps at FF (met) | slice +14.4 ps at SS, +9.2 ps at FF; top +3.0 ps at FF, +23.2 ps at SS; flat +20.3 ps at SS, +2.0 ps at FF (met) |
+| Clock pin slew, port skew | 60 ps at TT; sign-off's 55.6 ps, and the project's 30 ps from the flat mean | slice 54.4 ps, 21.4 ps at SS; top 43.8 ps, 31.3 ps (met); flat, NoC registers +29.6 ps at FF and L2 registers -25.9 ps at SS (met) | slice 54.4 ps, 21.4 ps at SS; top 43.8 ps, 31.3 ps; flat +29.5 ps at the NoC registers at FF and -26.0 ps at the L2 registers at SS (met) |
+| Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`); one slice fed alone 1,000 sectors per 1,000 cycles; 215 lines per 1,000 cycles onto one line (`+test=stride0`), 200 in `+test=stride0_interval` | the same |
+| Same-sector issue interval | at most 5 cycles | 5 cycles for every one of 4,796 updates onto one line in each of the four runs of `+test=stride0_interval` | the same |
+| SLVT share | at most 32% of cells | slice 0.44%, top 0.36%, 0.43% in all (`make check-slvt-share`) | slice 0.42%, top 0.36%, 0.41% in all |
+| Utilization | 56% at the start | slice 64.1% routed, 59.5% of the core in the stitched netlist against the floorplan check's 56 +- 2% (pending), die 88.9 x 176.9 um (15,729 um2, goal 15,800) | the same die |
 | Channels between partitions | at most 10 um | 4.95 to 5.09 um, die 382.9 x 238.4 um (91,291 um2, goal 91,800) | the same |
-| Scan chain balance | within 5% per level | slice 1,389 to 1,390 (0.07%); top 6,212 to 6,218 (0.10%) | the same |
-| Scan shift | every chain, no macro enabled | every chain at both levels on the final netlists (13,731 and 57,882 shift cycles) | every chain at both levels on the ECO netlists (13,731 and 57,882 shift cycles) |
-| Static IR drop | 3% per rail at 1.25 times peak (2.4% at peak) | slice 0.48% (share 0.6%); top 1.69% VDD, 1.65% VSS (share 1.8%); sum 2.17% at peak and 2.71% at 1.25 times (`make check-ir-sum`) | slice 0.48%, top 1.69% VDD, 1.65% VSS |
+| Scan chain balance | within 5% per level | slice 1,469 to 1,470 (0.07%); top 6,532 to 6,538 (0.09%) | the same |
+| Scan shift | every chain, no macro enabled | every chain at both levels on the final netlists (14,453 and 60,770 shift cycles) | every chain at both levels on the ECO netlists (14,453 and 60,770 shift cycles) |
+| Static IR drop | 3% per rail at 1.25 times peak (2.4% at peak) | slice 0.375% (share 0.6%); top 1.69% VDD, 1.64% VSS (share 1.8%); sum 2.07% at peak and 2.58% at 1.25 times (`make check-ir-sum`) | slice 0.375%, top 1.69% VDD, 1.64% VSS |
 | BIST on the final netlist | fault detected | every macro passes and the injected fault fails its macro alone, on the final netlist of each level (sign-off's gatesim, 24 of 24 each) | the same, with the ECO's tests |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 19; top 29 and 20; the survivors are equivalent (run 025 record) | slice 29 and 19; top 29 and 20 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 18; top 27 and 20; survivors without a test (section Closed and open) | slice 28 and 18; top 27 and 20 |
 | Coverage | 90% of lines and branches | slice 100% and 99.6%; top 99.8% and 99.6% | the same |
-| Stuck-at test coverage | the project's 95% per level, one capture cycle | slice 97.27%, top 95.87% (`make check-stuck-at`) | slice 97.28%, top 95.87% |
-| Size | about 112,000 placed cells | 241,437 in all: the top 34,989 and each slice 51,612; 112,000 was an estimate | each slice 51,787 |
-| Power | | 294.2 mW in the workload at TT (estimate) | 294.4 mW (estimate) |
+| Stuck-at test coverage | the project's 95% per level, one capture cycle | slice 97.41%, top 95.07% (`make check-stuck-at`) | slice 97.42%, top 95.07% |
+| Size | about 112,000 placed cells | 255,183 in all: the top 35,727 and each slice 54,864; 112,000 was an estimate | each slice 55,122 |
+| Power | | 295.0 mW in the workload at TT (estimate) | 295.3 mW (estimate) |
 | Macros | 25 | 25 | 25 |
 | DRC, LVS, routing | no class beyond a stock block's | pass at both levels | pass at both levels |
 
 ## Closed and open
 
-Closed with run 027: the flat port clock check, which read the NoC
+Closed with run 029: the top's signal slew at SS, which a build of commit
+`7d746f3` elsewhere read at 0.3241 ns on two link multiplexer inputs of
+`u_dist.bank1_read_data[23]`, is 0.2927 ns at most (`_16774_/A`), and the
+records in `runs/signoff.csv` are those of run 029 at all four levels,
+the stride-0 rate of 215 lines per 1,000 cycles of the new fill pick
+among them. Closed with run 027: the flat port clock check, which read the NoC
 registers of column 5 38.0 ps after the flat mean in run 026 and now 22.7
 ps, with every port group within 30 ps at both corners. Closed with run
 026: flat timing of both netlists, which missed hold at SS
@@ -111,10 +122,8 @@ checks, and run 015 the port register clocks; their records give the
 causes and fixes.
 
 The pending list holds two rows, the ECO slice's RTL check and the
-stitched slice's utilization (run 028). Release 1.3 is not made: run 026 laid every
-level out again and run 027 the top's last stages, and their records in
-`runs/signoff.csv` replace those of run 025. The listed weaknesses, with
-the figures of runs 026 and 027:
+stitched slice's utilization (run 028). Release 1.3 is not made. The
+listed weaknesses, with the figures of run 029:
 
 - A dependent update of a later visit to a line can still miss its slot
   in three cases that the fill pick does not cover: all four holding
@@ -126,35 +135,37 @@ the figures of runs 026 and 027:
   full, so it can give up a line's order one cycle early, as a variant of
   the issue model showed.
 
-- The top's layout does not repeat from build to build. The clock tree
-  stage mirrors one register differently in two runs from equal inputs
-  (run 024 record, section 3), so a rebuild can move the top's figures
-  beyond the 2% that the record check allows. In run 026 the top's
-  post-route hold repair stopped at its buffer limit (RSZ-0060) after
-  1,852 buffers, five of them on `noc_valid`, and the NoC input path into
-  `_28095_` read -42.8 ps after the fixes, which the hold stage's move of
-  ten cells to SLVT brought to +5.9 ps.
+- The top's clock tree stage gave byte-equal databases in two runs at
+  once from equal inputs once it stopped mirroring after its repairs (run
+  029 record, section 3). Whether the stages after it repeat from an equal
+  database was not tried, and no second build of commit `1274fdf` was
+  made, so the records' 2% on the top's setup slack (22.2 ps) rests on
+  that one pair of runs. The top's slew rule acts on every net over
+  0.29 ns at the fix and hold stages, and sign-off read 0.2927 ns at most
+  against 0.32 ns; a rebuild whose layout differs may come closer.
 - The slice's timing views carry no derates, so the top reads hold at a
   slice input about 21 ps (SS) and 14 ps (FF) better through them than
   flat timing does (run 025). The top's hold stage keeps 40 ps at SS and
   28 ps at FF there, and a chip that times the slice by its views needs
   the same margin (rce Integration Notes, section 5.2).
-- The margins are thin: slice setup +5.1 ps at SS, top hold +1.3 ps at FF
-  in the test modes at sign-off and in flat timing, the L2 port registers
-  of slice 3 27.0 ps after the flat mean against the project's 30 ps, and
-  the top's clock pin slew 56.1 of 60 ps.
-- The top holds 7,862 hold buffers, about a fifth of its cells. As in
+- The margins are thin: slice setup +10.0 ps at SS, top hold +3.0 ps at
+  FF at sign-off and +2.0 ps in flat timing, the top's NoC register
+  `u_stage.input_last_reg` 29.6 ps after the flat mean at FF against the
+  project's 30 ps, the slice's clock pin slew 54.4 of 60 ps, and the top's
+  stuck-at test coverage 95.07% against the project's 95%.
+- The top holds 8,637 hold buffers (7,009 from the flow's repairs and
+  1,628 from the hold stage), about a quarter of its cells. As in
   run 016, most sit at the staging macros' write data, at the NoC input
   registers (from the minimum input delay of 0) and at registers on the
   late free register tree. Clocking each staging macro from its own column
   branch would remove about 2,700 of them (run 016 record, section 4); the
   design is unchanged.
-- Stuck-at test coverage in one capture cycle is 97.27% at the slice and
-  95.87% at the top, against the project's 95% bar. The slice's
+- Stuck-at test coverage in one capture cycle is 97.41% at the slice and
+  95.07% at the top, against the project's 95% bar. The slice's
   `test_mode` input is read by no cell, and the top's 118 non-scan flops
   (TAP and synchronizers) hold X in capture. Transition coverage was last
   measured in run 023 (at least 70.60% at the top, 92.68% at the slice),
-  not on the run 026 netlists.
+  not on the run 029 netlists.
 - The slice's fix stage has no named fix, and the top's fixes are found
   by rule. The fix files that earlier layouts needed are outside the
   build: those of release 1.2, which name netlist cells, in
@@ -167,8 +178,16 @@ the figures of runs 026 and 027:
   cell. The rule therefore stops once every cell of such a path is SLVT,
   as on the NoC input path into `_28095_` in run 026 (+5.9 ps in the
   stage, +5.0 ps at sign-off). The rule was not changed.
-- The mutant survivors of the default draws are equivalent (run 025
-  record). The `--seed 7` draw, run outside the build on the RTL of commit
+- The default draws leave survivors with no test that catches them, and
+  none of them is proved equivalent. At the slice (28 of 30, 18 of 20):
+  a line buffer bank's `local_write` stuck at 1 (2), a bit of the hold
+  entries' tag comparison in `pick_kept` inverted (25), `issue_fill`
+  stuck at 1 in `clear_parked0` (94), and the update FIFO's write pointer
+  wrap stuck off (95), whose branch is also the one branch that no bench
+  run takes. At the top (27 of 30, 20 of 20): a constant bit of the
+  staging slot compare (6), a bit of slice 1's entry write select stuck
+  at 0 (8), and `here_busy`'s sector compare in slice 3 stuck at 0 (27).
+  The `--seed 7` draw, run outside the build on the RTL of commit
   `397b004`, caught 27 of 30 and 19 of 20 at the slice and 28 of 30 and
   20 of 20 at the top, above the bars. Its survivors have no new test
   yet: at the slice a lane's `lost_wide[7]` and `lower_zero`, and
@@ -197,22 +216,22 @@ ECO levels off with `[frozen]` tables and the ECO's goals. `make signoff`
 builds and signs off the ECO levels beside the base ones and runs the own
 checks on the ECO's netlists (`make own-checks-maxnum`).
 
-Release 1.2 signs the ECO off (run 018). In run 026 the ECO levels were
+Release 1.2 signs the ECO off (run 018). In run 029 the ECO levels were
 made on the new base levels: the patch on the new routed slice, and the
 new top's netlist, placement and wiring with the ECO slice in its four
 places, whose `[frozen]` start is the new top's final DEF. The ECO's first
 build (run 017) gives the patch by lane and the paths through the changed
 logic.
 
-| Figure | ECO slice (run 026) | ECO top (run 027) |
+| Figure | ECO slice (run 029) | ECO top (run 029) |
 |---|---|---|
-| Sign-off | `SIGNOFF PASS rce_slice_maxnum: 29 passed` | `SIGNOFF PASS rce_maxnum: 30 passed`; frozen 26 of 26 against the top's final DEF, levels pass |
-| Setup, hold | +5.5 ps, +11.4 ps at SS, +7.4 ps at FF (base +5.1 ps, +8.6 ps, +7.3 ps) | +7.9 ps, +1.3 ps at FF (base the same, run 027); IR 1.69%, power 294.4 mW |
-| Patch | 884 cells added, 709 removed, 0 resized, 0 moved, 2,494 nets routed again, from the second of two detailed routes (DRT-1231 in the first); no named fix | top netlist, placement and wiring as the base top's |
-| Equivalence with the patched RTL | pass | pass |
+| Sign-off | `SIGNOFF OPEN rce_slice_maxnum: 28 passed; open: rtl`, the pending row | `SIGNOFF OPEN rce_maxnum: 29 passed; open: levels`, which reads the ECO slice's verdict; frozen 26 of 26 against the top's final DEF |
+| Setup, hold | +9.5 ps, +14.4 ps at SS, +9.2 ps at FF (base +10.0 ps, +14.9 ps, +9.2 ps) | +36.2 ps, +3.0 ps at FF (base the same); IR 1.69%, power 295.3 mW |
+| Patch | the changed cones of `eco/cone_patch.py` on the routed base slice; no named fix | top netlist, placement and wiring as the base top's |
+| Equivalence with the patched RTL | pass; the RTL check fails on 427 unnamed registers (pending) | pass |
 | Bench and gate simulation with the ECO's tests | pass, 24 of 24 | pass, 24 of 24 |
-| Mutants | 29 of 30 and 19 of 20 | 29 and 20 |
-| Own checks | every one passes on the ECO netlists (`make own-checks-maxnum`, run 027) | |
+| Mutants | 28 of 30 and 18 of 20 | 27 and 20 |
+| Own checks | every one passes on the ECO netlists, the slice floorplan listing the pending utilization row (`make own-checks-maxnum`, run 029) | |
 
 ## Repository
 
@@ -302,21 +321,21 @@ levels flat, so the project checks these itself (`make own-checks`). Each
 check has been seen to fail on its bad input (`make own-checks-bad`).
 
 The checks are listed in the following table, with their results in the
-build of run 027 (the slices of run 026).
+build of run 029, each run as its own target.
 
 | Check | Target | Result |
 |---|---|---|
 | `four-state` | Icarus, TCK idle through reset: every one-bit control output known, TAP modes and BIST selects 0 | pass, 25 signals over 72 clk_core edges |
-| `scan-shift` | Verilator, SCAN loaded through the TAP: every chain shifts as its length and parity in `scan_chains.json` say | pass at both levels, 13,731 and 57,882 shift cycles |
-| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF; the worst link path each way against the 60/40 split of the mode's `clk_core` period, as figures | pass: setup +5.1 ps at SS; hold +7.5 ps at SS, +3.4 ps at FF in func, +3.1 ps in capture and +1.3 ps in tap at FF, shift hold +5.9 ps at FF; link into a slice 309.7 of 667 ps and 150.3 of 444 ps at func SS, link out 340.3 of 444 ps and 194.2 of 667 ps |
-| `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | pass: NoC registers +22.7 ps at SS (`u_stage.g_column[2].input_data[27]_reg`), +18.8 ps at FF; L2 port registers +27.0 ps at SS (slice 3's `g_hold[1]` registers), +21.6 ps at FF |
-| `check-slvt-share` | at most 32% per level and in total | pass: slice 1.59%, top 0.37%, 1.41% in total |
-| `check-chain-balance` | eight chains per level within 5% | pass: 0.07% and 0.10% |
-| `check-utilization` | the project's routability limit of 70% | pass: slice 61.4%, top cells 20.1% of the core outside the macros |
-| `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | pass: 1.691% + 0.480% = 2.171%, and 2.713% at 1.25 times |
+| `scan-shift` | Verilator, SCAN loaded through the TAP: every chain shifts as its length and parity in `scan_chains.json` say | pass at both levels, 14,453 and 60,770 shift cycles |
+| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF; the worst link path each way against the 60/40 split of the mode's `clk_core` period, as figures | pass: setup +18.5 ps at SS; hold +22.2 ps at SS in func, +18.6 ps in tap, +2.0 ps at FF in every mode; link into a slice 250.0 of 667 ps and 20.5 of 444 ps at func SS, link out 340.9 of 444 ps and 197.0 of 667 ps |
+| `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | pass: NoC registers -26.1 ps at SS (`u_stage.g_column[0].input_data[45]_reg`), +29.6 ps at FF (`u_stage.input_last_reg`); L2 port registers -25.9 ps at SS (slice 1's `g_hold[2]` registers), -22.2 ps at FF |
+| `check-slvt-share` | at most 32% per level and in total | pass: slice 0.44%, top 0.36%, 0.43% in total |
+| `check-chain-balance` | eight chains per level within 5% | pass: 0.07% and 0.09% |
+| `check-utilization` | the project's routability limit of 70% | pass: slice 64.1%, top cells 20.3% of the core outside the macros |
+| `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | pass: 1.692% + 0.375% = 2.067%, and 2.584% at 1.25 times |
 | `check-shift-exception` | the shift-mode exception matches exactly the 887 address, data and write-enable pins of the top's macros | pass on the final netlist, 17 of 17 macro enables held |
-| `check-floorplan-slice`, `check-floorplan-top` | outline, macros, pins, layers and scan chains of each level (`scripts/check_floorplan.py`) | pass at both levels |
-| `check-stuck-at` | stuck-at test coverage in capture of both final netlists, at least 95% per level (`scripts/stuck_at.py`) | pass: slice 97.27%, top 95.87% |
+| `check-floorplan-slice`, `check-floorplan-top` | outline, macros, pins, layers and scan chains of each level (`scripts/check_floorplan.py`) | pass at the top; at the slice every item but the utilization, 59.5% against 56 +- 2%, which is the pending row |
+| `check-stuck-at` | stuck-at test coverage in capture of both final netlists, at least 95% per level (`scripts/stuck_at.py`) | pass: slice 97.41%, top 95.07% |
 
 `make check-stuck-at` measures the single stuck-at coverage of both final
 netlists in capture, with random patterns and z3 for the faults left
@@ -330,9 +349,11 @@ the latest figures); `check-transition-bad` holds it to a known figure on a
 small netlist.
 
 `make own-checks-maxnum` runs the same checks on the ECO's netlists and
-reports: every one passes there too, the flat port clock check with +22.5
-ps at the NoC registers and +27.1 ps at the L2 registers at SS, and flat
-hold with +7.0 ps at SS and +1.3 ps at FF (run 027 record, section 4).
+reports: every one passes there too, with the pending
+utilization row listed, flat setup +9.5 ps, flat hold +20.3 ps at SS and +2.0 ps
+at FF, the flat port clock check with +29.5 ps at the NoC registers at FF
+and -26.0 ps at the L2 registers at SS, and stuck-at test coverage 97.42% at the slice and 95.07% at the top
+(run 029 record, section 4).
 
 BIST on the final netlist is not an own check: the sign-off command runs
 every bench run, `+test=bist` and `+test=bist_fault` among them, on the final
@@ -357,4 +378,4 @@ The scan shift, BIST and four-state results on the final routed netlists
 are in section 2 of the run 018 record.
 `make handoff-only` on the run 024 build, whose top levels are not signed
 off, wrote all four items in 1,632 s at 4 threads (run 024 record). It was
-not run on the run 025 build.
+not run on a later build.
