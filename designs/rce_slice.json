@@ -52,7 +52,7 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=stride0,stride0_interval,fill_order",
+      "+test=stride0,stride0_interval,fill_order,fill_park",
       "+test=one_slice",
       "+test=random_owner",
       "+test=back_to_back",

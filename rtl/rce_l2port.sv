@@ -30,8 +30,8 @@ module rce_l2port (
   input  logic [40:0]  read_line,
   input  logic         read_wait,
 
-  input  logic [63:0]  parked0,
-  input  logic [63:0]  parked1,
+  input  logic [63:0]  pick_parked0,
+  input  logic [63:0]  pick_parked1,
   output logic         hold_valid,
   output logic [5:0]   hold_tag,
   output logic [3:0]   hold_pick,
@@ -187,8 +187,10 @@ module rce_l2port (
   // parked sectors are held, and then replays them in sector order. Its next
   // visits reach the FIFO head in sector order, so each then meets its slot.
   // A full holding register gives up its oldest fill, so a missing fill can
-  // always enter. The pick is registered and sees the parks of the cycle
-  // before.
+  // always enter. The pick is registered, and it reads the parked bits with
+  // the parks of its own cycle, so a fill picked in the cycle in which its
+  // line parks a slot-1 update waits for the fills of the line's other
+  // parked sectors.
   logic [3:0] hold_ready;
   logic [3:0] hold_lower;
 
@@ -197,8 +199,8 @@ module rce_l2port (
       logic [3:0] line_held;
       logic [3:0] line_parked0;
       logic [3:0] line_parked1;
-      line_parked0 = parked0[{hold_entry_tag[k][5:2], 2'd0} +: 4];
-      line_parked1 = parked1[{hold_entry_tag[k][5:2], 2'd0} +: 4];
+      line_parked0 = pick_parked0[{hold_entry_tag[k][5:2], 2'd0} +: 4];
+      line_parked1 = pick_parked1[{hold_entry_tag[k][5:2], 2'd0} +: 4];
       line_held    = 4'd0;
       hold_lower[k] = 1'b0;
       for (int j = 0; j < 4; j++) begin

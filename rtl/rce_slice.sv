@@ -151,6 +151,8 @@ module rce_slice #(
   logic        fill_accept;
   logic [63:0] parked0;
   logic [63:0] parked1;
+  logic [63:0] pick_parked0;
+  logic [63:0] pick_parked1;
   logic        read_push;
   logic [5:0]  read_push_tag;
   logic        read_queue_full;
@@ -188,6 +190,8 @@ module rce_slice #(
     .fill_accept          (fill_accept),
     .parked0              (parked0),
     .parked1              (parked1),
+    .pick_parked0         (pick_parked0),
+    .pick_parked1         (pick_parked1),
     .read_push            (read_push),
     .read_push_tag        (read_push_tag),
     .read_queue_full      (read_queue_full),
@@ -331,8 +335,8 @@ module rce_slice #(
     .read_tag             (read_tag),
     .read_line            (read_line),
     .read_wait            (read_wait),
-    .parked0              (parked0),
-    .parked1              (parked1),
+    .pick_parked0         (pick_parked0),
+    .pick_parked1         (pick_parked1),
     .hold_valid           (hold_valid),
     .hold_tag             (hold_tag),
     .hold_pick            (hold_pick),

@@ -16,6 +16,8 @@ module rce_slice_table (
   output logic         fill_accept,
   output logic [63:0]  parked0,
   output logic [63:0]  parked1,
+  output logic [63:0]  pick_parked0,
+  output logic [63:0]  pick_parked1,
 
   output logic         read_push,
   output logic [5:0]   read_push_tag,
@@ -284,6 +286,11 @@ module rce_slice_table (
       accepted[x]      = writeback_accept && sequence_number[x] == writeback_sequence;
     end
   end
+
+  // The fill pick is registered, so it reads the parked bits together with
+  // the parks of its own cycle, as they stand when the picked fill replays
+  assign pick_parked0 = parked0 | set_parked0;
+  assign pick_parked1 = parked1 | set_parked1;
 
   always_ff @(posedge clk_core) begin
     if (reset) begin

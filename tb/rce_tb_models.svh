@@ -468,6 +468,7 @@ logic [42:0]     fill_log_sector [4][$];
 localparam longint HELD = 64'h3FFF_FFFF_FFFF_FFFF;
 
 bit              l2_hold_reads = 1'b0;
+int unsigned     l2_sector_latency [logic [42:0]];
 bit              l2_wb_hold        [4];
 bit              l2_wb_stop_armed  [4];
 logic [42:0]     l2_wb_stop_sector [4];
@@ -589,6 +590,7 @@ task automatic l2_read(input int s, input logic [42:0] sector, input logic [5:0]
   end else begin
     latency = random_range(l2_random[s], l2_latency_min, l2_latency_max);
   end
+  if (l2_sector_latency.exists(sector)) latency = l2_sector_latency[sector];
   read_busy[s][tag]   = 1'b1;
   read_data[s][tag]   = l2_read_memory(sector);
   read_sector[s][tag] = sector;

@@ -218,19 +218,31 @@ task automatic run_stride0_interval();
 endtask
 
 // =============================================================================
-// fill_order: dependents keep their slot whatever order L2 returns fills in
+// fill_order and fill_park: dependents keep their slot whatever order and
+// latency L2 returns fills in
 // =============================================================================
 
-// The stream of stride0_interval, 300 updates of one line, with the fills of
-// the first visit out of read order. In case A the owning L2 slice holds the
-// four reads of the first visit and then returns their fills youngest first,
-// sector 3 to sector 0 in consecutive cycles; any later fill takes a fixed
-// 20 cycles. In case B every fill comes 14 to 40 cycles after its read, in
-// any order. The NoC is valid and L2 takes reads and writebacks in every
-// cycle, so a writeback follows its issue by seven cycles. The slice must
-// read each sector once, and every update after the first of its sector
-// must issue exactly five cycles after the previous one.
-task automatic fill_order_round(input bit youngest, input bit fmt, input bit op, inout int reported);
+// The stream of stride0_interval, 300 updates of one line, with the NoC
+// valid in every cycle and L2 taking writebacks in every cycle, so that a
+// writeback follows its issue by seven cycles. The L2 slice that owns the
+// line returns the fills as follows:
+//   FILL_YOUNGEST  it holds the four reads of the first visit and returns
+//                  their fills youngest first, sector 3 to sector 0 in
+//                  consecutive cycles; any later fill takes a fixed 20 cycles
+//   FILL_SPREAD    every fill 14 to 40 cycles after its read, in any order
+//   FILL_IN_ORDER  every fill a fixed number of cycles after its read, in read
+//                  order, so sector 0's fill is held as the second visit
+//                  parks sector 0 in slot 1
+//   FILL_ONE_FAST  the first visit's sector 0 fill after a fixed latency and
+//                  the fills of sectors 1 to 3 given latencies
+//   FILL_HALF_RATE reads taken in about half the cycles, every fill 0 to 39
+//                  cycles after its read in the L2 model's terms, any order
+// The slice must read each sector once, and every update after the first of
+// its sector must issue exactly five cycles after the previous one.
+typedef enum int {FILL_YOUNGEST, FILL_SPREAD, FILL_IN_ORDER, FILL_ONE_FAST, FILL_HALF_RATE} fill_case_t;
+
+task automatic fill_order_round(input fill_case_t fill_case, input bit fmt, input bit op, inout int reported,
+                                input int latency [4] = '{20, 20, 20, 20});
   logic [47:0] base;
   logic [42:0] sector;
   logic [1:0]  owner;
@@ -244,8 +256,12 @@ task automatic fill_order_round(input bit youngest, input bit fmt, input bit op,
   realtime     start;
   string       kind, order, histogram;
 
+  bit          youngest;
+
+  youngest = fill_case == FILL_YOUNGEST;
   base  = new_region(128);
   owner = owner_slice(base[47:7]);
+  l2_sector_latency.delete();
   for (int s = 0; s < 4; s++) begin
     wb_cycle[s].delete();
     wb_sector_log[s].delete();
@@ -255,20 +271,42 @@ task automatic fill_order_round(input bit youngest, input bit fmt, input bit op,
   end
 
   // L2 of the owning slice
-  if (youngest) begin
-    kind              = "case A, youngest first";
-    l2_latency_min    = 20;
-    l2_latency_max    = 20;
-    l2_youngest_first = 1'b1;
-    l2_hold_reads     = 1'b1;
-  end else begin
-    kind              = "case B, latency 14 to 40";
-    l2_latency_min    = 14;
-    l2_latency_max    = 40;
-    l2_youngest_first = 1'b0;
-    l2_hold_reads     = 1'b0;
-  end
-  l2_in_order  = 1'b0;
+  l2_youngest_first   = 1'b0;
+  l2_hold_reads       = 1'b0;
+  l2_in_order         = 1'b0;
+  l2_rd_ready_percent = 100;
+  case (fill_case)
+    FILL_YOUNGEST: begin
+      kind              = "case A, youngest first";
+      l2_latency_min    = 20;
+      l2_latency_max    = 20;
+      l2_youngest_first = 1'b1;
+      l2_hold_reads     = 1'b1;
+    end
+    FILL_SPREAD: begin
+      kind              = "case B, latency 14 to 40";
+      l2_latency_min    = 14;
+      l2_latency_max    = 40;
+    end
+    FILL_IN_ORDER: begin
+      kind              = $sformatf("read order, latency %0d", latency[0]);
+      l2_latency_min    = latency[0];
+      l2_latency_max    = latency[0];
+      l2_in_order       = 1'b1;
+    end
+    FILL_ONE_FAST: begin
+      kind              = $sformatf("sector latencies %0d %0d %0d %0d", latency[0], latency[1], latency[2], latency[3]);
+      l2_latency_min    = 20;
+      l2_latency_max    = 60;
+      for (int s = 0; s < 4; s++) l2_sector_latency[{base[47:7], 2'(s)}] = latency[s];
+    end
+    default: begin
+      kind                = "half-rate reads, latency 0 to 39";
+      l2_latency_min      = 0;
+      l2_latency_max      = 39;
+      l2_rd_ready_percent = 50;
+    end
+  endcase
   wb_record    = 1'b1;
   read_record  = 1'b1;
   reads_before = slice_reads[owner];
@@ -294,9 +332,12 @@ task automatic fill_order_round(input bit youngest, input bit fmt, input bit op,
     repeat (4) @(posedge clk_reg);
   end
   if (completed_seen < epoch.size()) fail($sformatf("%s: descriptor not completed after 40000 ns", kind));
-  wb_record         = 1'b0;
-  read_record       = 1'b0;
-  l2_youngest_first = 1'b0;
+  wb_record           = 1'b0;
+  read_record         = 1'b0;
+  l2_youngest_first   = 1'b0;
+  l2_in_order         = 1'b0;
+  l2_rd_ready_percent = 100;
+  l2_sector_latency.delete();
 
   // Reads and the first visit's fill order
   reads = '{0, 0, 0, 0};
@@ -370,9 +411,42 @@ task automatic run_fill_order();
   start_up(1'b0);
   errors   = error_count;
   reported = 0;
-  for (int round = 0; round < 4 && error_count == errors; round++) fill_order_round(1'b1, round[0], round[1], reported);
+  for (int round = 0; round < 4 && error_count == errors; round++) fill_order_round(FILL_YOUNGEST, round[0], round[1], reported);
   reported = 0;
-  for (int round = 0; round < 4; round++) fill_order_round(1'b0, round[0], round[1], reported);
+  for (int round = 0; round < 4; round++) fill_order_round(FILL_SPREAD, round[0], round[1], reported);
+  final_checks(1'b0);
+endtask
+
+// Fills held as their line parks a slot-1 update. The L2 model's latency 0
+// returns a fill in the cycle after its read. Case A: every fill in the cycle
+// after its read, in read order, in each format and operation, so that
+// sector 0's fill is held as the second visit parks sector 0 in slot 1.
+// Case B: the first visit's sector 0 fill in the cycle after its read and
+// the others late; its first round returns the fills of sectors 0, 2, 1 and
+// 3 in the cycles 1, 4, 60 and 62 counted from the first read, the others
+// give sectors 1 to 3 latencies of 19 to 59. Then four rounds with reads
+// taken in about half the cycles and latencies of 0 to 39 in any order.
+task automatic run_fill_park();
+  int          reported;
+  int          latency [4];
+  int unsigned seed;
+  watchdog_ns = 60000.0;
+  start_up(1'b0);
+  seed = 32'h5eed_0043;
+  reported = 0;
+  for (int round = 0; round < 4; round++) fill_order_round(FILL_IN_ORDER, round[0], round[1], reported, '{0, 0, 0, 0});
+  reported = 0;
+  for (int round = 0; round < 4; round++) begin
+    if (round == 0) begin
+      latency = '{0, 58, 1, 58};
+    end else begin
+      latency[0] = 0;
+      for (int s = 1; s < 4; s++) latency[s] = 19 + int'(($urandom(seed + 32'(4 * round + s))) % 41);
+    end
+    fill_order_round(FILL_ONE_FAST, round[0], round[1], reported, latency);
+  end
+  reported = 0;
+  for (int round = 0; round < 4; round++) fill_order_round(FILL_HALF_RATE, round[0], round[1], reported);
   final_checks(1'b0);
 endtask
 
@@ -2390,6 +2464,7 @@ function automatic int test_code(input string name);
     "pair_rows":       return 28;
     "wait_sweep":      return 29;
     "fill_order":      return 30;
+    "fill_park":       return 31;
     default:           return 0;
   endcase
 endfunction
@@ -2529,3 +2604,4 @@ initial forever begin wait (test_number == 27); run_stride0_interval(); test_fin
 initial forever begin wait (test_number == 28); run_pair_rows();        test_finished = 1'b1; wait (test_number != 28); end
 initial forever begin wait (test_number == 29); run_wait_sweep();       test_finished = 1'b1; wait (test_number != 29); end
 initial forever begin wait (test_number == 30); run_fill_order();       test_finished = 1'b1; wait (test_number != 30); end
+initial forever begin wait (test_number == 31); run_fill_park();        test_finished = 1'b1; wait (test_number != 31); end

@@ -31,7 +31,7 @@ index 67dfed1..092eb64 100644
    // Sign-magnitude to an unsigned order in which -0 sorts below +0
    key_a = ((a & sign_bit) != 0) ? (~a & value_mask) : ((a & value_mask) | sign_bit);
 diff --git a/tb/rce_tb_models.svh b/tb/rce_tb_models.svh
-index 21a9cb3..671e761 100644
+index 9f5afbf..21d1261 100644
 --- a/tb/rce_tb_models.svh
 +++ b/tb/rce_tb_models.svh
 @@ -70,10 +70,14 @@ logic [127:0] arith_vectors [2048];
@@ -74,10 +74,10 @@ index 21a9cb3..671e761 100644
  
  // =============================================================================
 diff --git a/tb/rce_tb_tests.svh b/tb/rce_tb_tests.svh
-index 7f5dbe8..b86e556 100644
+index 60ed9ed..82ed0c1 100644
 --- a/tb/rce_tb_tests.svh
 +++ b/tb/rce_tb_tests.svh
-@@ -2064,6 +2064,69 @@ task automatic run_lane_vectors();
+@@ -2146,6 +2146,69 @@ task automatic run_lane_vectors();
    final_checks(1'b0);
  endtask
  
@@ -147,18 +147,18 @@ index 7f5dbe8..b86e556 100644
  // =============================================================================
  // buffer_reach: a revisited line served from the result buffer, every entry
  // =============================================================================
-@@ -2382,6 +2445,8 @@ function automatic int test_code(input string name);
-     "pair_rows":       return 28;
+@@ -2465,6 +2528,8 @@ function automatic int test_code(input string name);
      "wait_sweep":      return 29;
      "fill_order":      return 30;
-+    "maxnum_vectors":  return 31;
-+    "maxnum_chain":    return 32;
+     "fill_park":       return 31;
++    "maxnum_vectors":  return 32;
++    "maxnum_chain":    return 33;
      default:           return 0;
    endcase
  endfunction
-@@ -2521,3 +2586,5 @@ initial forever begin wait (test_number == 27); run_stride0_interval(); test_fin
- initial forever begin wait (test_number == 28); run_pair_rows();        test_finished = 1'b1; wait (test_number != 28); end
+@@ -2605,3 +2670,5 @@ initial forever begin wait (test_number == 28); run_pair_rows();        test_fin
  initial forever begin wait (test_number == 29); run_wait_sweep();       test_finished = 1'b1; wait (test_number != 29); end
  initial forever begin wait (test_number == 30); run_fill_order();       test_finished = 1'b1; wait (test_number != 30); end
-+initial forever begin wait (test_number == 31); run_maxnum_vectors();   test_finished = 1'b1; wait (test_number != 31); end
-+initial forever begin wait (test_number == 32); run_maxnum_chain();     test_finished = 1'b1; wait (test_number != 32); end
+ initial forever begin wait (test_number == 31); run_fill_park();        test_finished = 1'b1; wait (test_number != 31); end
++initial forever begin wait (test_number == 32); run_maxnum_vectors();   test_finished = 1'b1; wait (test_number != 32); end
++initial forever begin wait (test_number == 33); run_maxnum_chain();     test_finished = 1'b1; wait (test_number != 33); end
