@@ -31,8 +31,9 @@ foreach module $::env(SYNTH_KEEP_MODULES) {
 synth -top $top -flatten -noabc
 setundef -zero
 
-# Registers named after the signal they hold
-yosys rename -wire -suffix _reg {t:$_DFF*}
+# Registers named after the signal they hold, those with a synchronous reset
+# too, so that two syntheses of one RTL give each register the same name
+yosys rename -wire -suffix _reg {t:$_DFF*} {t:$_SDFF*} {t:$_ALDFF*}
 
 # Flops map to DFFHQNx1 alone, because its scan twin SDFHx1 replaces it later
 set seq_lib [lsearch -inline -glob $::env(SEQ_LIBS) *SEQ_${flop_vt}VT_SS*]
