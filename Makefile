@@ -278,6 +278,7 @@ FACTS_STAGE ?= scan
 
 check-floorplan-slice:
 	$(PYTHON) scripts/check_floorplan.py --pending signoff/pending \
+	  --start $(BUILD)/rce_slice/reports/global_place_facts.json \
 	  $(BUILD)/rce_slice/reports/$(FACTS_STAGE)_facts.json
 
 check-floorplan-top:
@@ -286,15 +287,17 @@ check-floorplan-top:
 
 check-floorplan: check-floorplan-slice
 
-# The floorplan check must fail on a partition with its macros turned outward,
-# and on a top with a raised slice and misplaced pins
+# The floorplan check must fail on a partition with its macros turned outward
+# and a start at 70.6%, and on a top with a raised slice and misplaced pins
 check-floorplan-bad:
-	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad_facts.json > $(BUILD)/rce_slice/reports/floorplan_bad.txt; then \
+	@if $(PYTHON) scripts/check_floorplan.py --start tests/cases/floorplan_bad_facts.json \
+	  tests/cases/floorplan_bad_facts.json > $(BUILD)/rce_slice/reports/floorplan_bad.txt; then \
 	  cat $(BUILD)/rce_slice/reports/floorplan_bad.txt; echo "check_floorplan passed a bad floorplan"; exit 1; \
 	fi
 	@cat $(BUILD)/rce_slice/reports/floorplan_bad.txt
-	@grep -q "^FAIL  *macros_west" $(BUILD)/rce_slice/reports/floorplan_bad.txt && grep -q "^FAIL  *macros_east" $(BUILD)/rce_slice/reports/floorplan_bad.txt
-	@echo "check_floorplan rejected the outward-facing macros, as it must"
+	@grep -q "^FAIL  *macros_west" $(BUILD)/rce_slice/reports/floorplan_bad.txt && grep -q "^FAIL  *macros_east" $(BUILD)/rce_slice/reports/floorplan_bad.txt && \
+	  grep -q "^FAIL  *utilization  *70.6% at the" $(BUILD)/rce_slice/reports/floorplan_bad.txt
+	@echo "check_floorplan rejected the outward-facing macros and the start at 70.6%, as it must"
 	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_top_bad_facts.json > $(BUILD)/rce_slice/reports/floorplan_top_bad.txt; then \
 	  cat $(BUILD)/rce_slice/reports/floorplan_top_bad.txt; echo "check_floorplan passed a bad top floorplan"; exit 1; \
 	fi

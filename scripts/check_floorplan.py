@@ -117,7 +117,7 @@ def check_chains(report, facts):
                 f"lengths {min(lengths)} to {max(lengths)}, spread {100 * spread:.1f}%")
 
 
-def check_slice(report, facts, settings):
+def check_slice(report, facts, settings, start):
     die = facts["die"]
     core = facts["core"]
     width = die[2] - die[0]
@@ -126,10 +126,22 @@ def check_slice(report, facts, settings):
     report.item("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
                 f"{width:.2f} x {height:.2f} um, {aspect:.3f} to 1 (target {ASPECT} +-{100 * ASPECT_TOLERANCE:.0f}%)")
 
-    utilization = facts["utilization_pct"]
-    report.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                f"{utilization:.1f}% (core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
-                f"target {UTILIZATION:g} +-{UTILIZATION_TOLERANCE:g})")
+    # The requirements give the utilization at the start, which is that of
+    # the placement before any repair; the die is held to the outline goal of
+    # the specification, and the later stages' growth to the routability
+    # limit of the sign-off figures
+    if start is None:
+        report.item("utilization", False, "no facts of the starting placement (--start)")
+    elif start.get("design") != facts["design"] or start.get("die") != facts["die"]:
+        report.item("utilization", False, f"the starting facts are of {start.get('design')} "
+                    f"with die {start.get('die')}, not of this die")
+    else:
+        utilization = start["utilization_pct"]
+        report.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                    f"{utilization:.1f}% at the {start.get('stage', '?')} stage "
+                    f"(core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
+                    f"target {UTILIZATION:g} +-{UTILIZATION_TOLERANCE:g}), "
+                    f"{facts['utilization_pct']:.1f}% at the {facts.get('stage', '?')} stage")
 
     macros = [macro for macro in facts["macros"] if macro["master"] == "fakeregfile_128x64"]
     west = [m for m in macros if abs(m["box"][0] - core[0]) <= EDGE_UM]
@@ -186,12 +198,14 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed floorplan to its targets.")
     parser.add_argument("facts", help="facts JSON written by the flow")
     parser.add_argument("--pending", help="pending list; failures listed there do not fail the run")
+    parser.add_argument("--start", help="facts of the starting placement, for the slice's utilization")
     arguments = parser.parse_args()
 
     try:
         facts = json.loads(Path(arguments.facts).read_text())
         design = facts["design"]
         settings = read_settings(design)
+        start = json.loads(Path(arguments.start).read_text()) if arguments.start else None
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL            input                  {error}")
         return 1
@@ -200,7 +214,7 @@ def main():
     report = Report(design, read_pending(arguments.pending))
     try:
         if design == "rce_slice":
-            check_slice(report, facts, settings)
+            check_slice(report, facts, settings, start)
         elif design == "rce":
             check_top(report, facts, settings)
         else:
