@@ -35,6 +35,11 @@ setundef -zero
 # too, so that two syntheses of one RTL give each register the same name
 yosys rename -wire -suffix _reg {t:$_DFF*} {t:$_SDFF*} {t:$_ALDFF*}
 
+# A register that synthesis split off another one has no signal of its own
+# (two bits of the table's head address in the slice); it is named after
+# the signals around it, which the base and ECO syntheses share
+yosys autoname {t:$_DFF*} {t:$_SDFF*} {t:$_ALDFF*} %u %u {n:$*} %i
+
 # Flops map to DFFHQNx1 alone, because its scan twin SDFHx1 replaces it later
 set seq_lib [lsearch -inline -glob $::env(SEQ_LIBS) *SEQ_${flop_vt}VT_SS*]
 dfflibmap -liberty $seq_lib -dont_use *DFFHQx4* -dont_use *DFFHQNx2* \
