@@ -102,3 +102,81 @@ foreach buffer $row_end_buffers {
   puts [format "eco: %s to %.2f %.2f, between the last two core straps" $name $x $y]
   move $name $x $y
 }
+
+# -----------------------------------------------------------------------------
+# Setup endpoints under the margin (timing)
+# -----------------------------------------------------------------------------
+
+# The post-route repair runs before the last detailed route, and that route
+# can take a path below zero: two writeback address registers read -10.9 ps
+# at SS in run 030, both launched from u_l2port.send_pointer[2]_reg, whose
+# leaf clock comes 59 ps after theirs. The logic cells of the worst path to
+# every endpoint under 10 ps move to SLVT, which keeps their footprint and
+# wiring. Once all of a path's cells are SLVT, its two slowest cells take
+# the next size up and are routed again. Buffers stay as they are.
+source flow/rce/sizes.tcl
+
+proc slvt_master {name} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L)$} $name -> stem]} { return "" }
+  if {[[ord::get_db] findMaster ${stem}SL] eq "NULL"} { return "" }
+  return ${stem}SL
+}
+
+set setup_margin_ps 10.0
+set resized {}
+for {set round 1} {$round <= 4} {incr round} {
+  set moves {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_margin_ps] {
+    set cells {}
+    set previous ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set inst [$pin instance]
+      if {$previous ne "" && [get_property $pin direction] eq "output" && $inst ne "NULL"} {
+        set name [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        set lib_master [[ord::get_db] findMaster $master]
+        if {$lib_master ne "NULL" && ![$lib_master isBlock] && ![regexp {^(BUF|SDF|DFF|DHL|DLL|ICG)} $master]} {
+          lappend cells [list $name $master [expr {$arrival - $previous}]]
+        }
+      }
+      set previous $arrival
+    }
+    set faster {}
+    foreach cell $cells {
+      lassign $cell name master delay
+      if {[slvt_master $master] ne ""} { dict set faster $name [slvt_master $master] }
+    }
+    if {![dict size $faster]} {
+      foreach cell [lrange [lsort -real -decreasing -index 2 $cells] 0 1] {
+        lassign $cell name master delay
+        if {[stronger_master $master] ne ""} { dict set faster $name [stronger_master $master] }
+      }
+    }
+    dict for {name master} $faster {
+      if {[dict exists $moves $name]} continue
+      dict set moves $name $master
+      puts "eco: round $round, [get_full_name [$end pin]] [format %.1f [expr {[$end slack] * 1e12}]] ps, $name to $master"
+    }
+  }
+  if {![dict size $moves]} break
+  dict for {name master} $moves {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} { utl::error FLW 65 "eco: no instance $name" }
+    set old [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {[slvt_master $old] ne $master} { dict set resized $name $master }
+  }
+}
+puts [format "eco: setup wns %.1f ps at SS after the Vt and size moves" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+
+# A larger cell is placed and routed again, an SLVT twin keeps both
+dict for {name master} $resized {
+  begin_fixes
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  lappend changed $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend touched [$iterm getNet] }
+  }
+}
