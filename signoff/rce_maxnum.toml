@@ -137,8 +137,8 @@ reason = "test_mode changes only when the TAP leaves Update-IR, and the host kee
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_descq.desc_ack", "u_descq.snap_ack", "u_descq.u_queue.bist_fail_reg", "u_mbist_descq.done",
-          "u_mbist_stage.done", "u_regport.desc_req", "u_regport.snap_req", "u_slice*.bist_done", "u_slice*.bist_fail",
+from   = ["u_descq.desc_ack_reg", "u_descq.snap_ack_reg", "u_descq.u_queue.bist_fail_reg", "u_mbist_descq.done_reg",
+          "u_mbist_stage.done_reg", "u_regport.desc_req_reg", "u_regport.snap_req_reg", "u_slice*.bist_done", "u_slice*.bist_fail",
           "u_stage.g_column[*].u_sram.bist_fail_reg", "u_tap.u_bist_mode.u_flop", "u_tap.u_bist_start.u_flop"]
 reason = "request, acknowledge and BIST status levels, each through a two-flop rce_sync"
 
@@ -173,7 +173,7 @@ reason = "descriptor words held while the descriptor request is up; the queue an
 scheme = "qualified"
 from   = ["u_descq.snap_completed_count[*]_reg", "u_descq.snap_completed_id[*]_reg", "u_descq.snap_noc_error_reg",
           "u_descq.snap_occupancy[*]_reg", "u_descq.snap_open_count[*]_reg", "u_descq.snap_pushed[*]_reg"]
-to     = ["reg_rdata"]
+to     = ["u_regport.reg_rdata[*]_reg"]
 reason = "status snapshot held while the snapshot acknowledge is up; the register port reads it after u_regport.u_sync_snap_ack"
 
 [[crossing]]
