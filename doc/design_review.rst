@@ -15,7 +15,7 @@ test or run that covers it and its state. Bench runs are named by their
 ``+test=`` argument of the top-level testbench, and runs by the titles of
 their records. The bench states and figures are those of the sign-off of
 Run 018: Release 1.2 at the base levels, except row R3, whose figures come
-from Run 028: Fill Pick, and the protocol models are those that ``make
+from Run 030: Fill Pick Parks, and the protocol models are those that ``make
 model`` checks. ECO maxnum changes the max rule of the ALU lanes
 and no part of the architecture, so it adds no finding. Its levels pass the
 same bench runs and checks in the same build. Rows C1 and T1 to T5 come
@@ -51,16 +51,20 @@ name.
        result has left the ALU by the next one.
      - Every line leaves the slice's update FIFO in sector order, and a
        line with updates waiting replays its fills in sector order
-       whatever order L2 returns them in, so an update of the next visit
+       whatever order and latency L2 returns them with, the parks of the
+       pick's own cycle included, so an update of the next visit
        is at the FIFO head when the same sector of the visit before is in
        stage 5, and issues as its dependent. An eight-entry result buffer
        stays readable until reuse.
      - ``+test=stride0``, ``+test=stride0_interval`` (fills in read
        order), ``+test=fill_order`` (fills youngest first, and 14 to 40
-       cycles after their reads in any order), protocol models
+       cycles after their reads in any order), ``+test=fill_park`` (fills
+       in the cycle after their reads, one sector's fill fast and the
+       others late, reads taken in half the cycles), protocol models
      - closed, 215 and 200 lines per 1,000 cycles, every same-sector
-       spacing five cycles in both runs and every round of
-       ``+test=fill_order``, one read per sector there, models pass
+       spacing five cycles in both runs and in every round of
+       ``+test=fill_order`` and ``+test=fill_park``, one read per sector
+       there, models pass
    * - R4
      - An untagged retire of a later descriptor is counted for an earlier
        one, which completes too early.

@@ -45,16 +45,16 @@ point register at each of its nine macros (rce Specification, section
 7.4), which a tester sees as section 4.3 gives, and the partition's update
 FIFO puts every line in sector order (rce Specification, section 4.1). Its
 fill holding register has four entries, and it replays the fills of a line
-with updates waiting in sector order (rce Specification, section 4.2), so
+with updates waiting in sector order, its pick reading the parks of its own
+cycle (rce Specification, section 4.2), so
 ``l2_n_fill_ready`` falls only while four fills are held (rce Interface
 Specification, section 5.2). The partition's ports are unchanged, but its
-netlist, layout and views are new, and so are the top's. Run 028 laid every
-level out again, and run 029 again with the top's slew rule and clock tree
-stage of commits ``a7ebf49`` and ``1274fdf``: the partition and the top
-are signed off (``SIGNOFF PASS``), while the ECO levels stay
-``SIGNOFF OPEN`` on the ECO partition's RTL check (section 8).
-Release 1.3 is not made, so no hand-off of the new design is signed off
-yet.
+netlist, layout and views are new, and so are the top's. Run 030 laid
+every level out again on this RTL. The partition and the ECO partition are
+signed off (``SIGNOFF PASS``). The top and the ECO top fail the port
+register clock skew at the NoC registers of staging column 3 alone, which
+stands in the pending list (section 8), so no hand-off of the new design
+is signed off yet. Release 1.3 is not made.
 
 =========
 2. Clocks
@@ -580,10 +580,10 @@ maxnum-views``.
 =============
 
 Every miss that sign-off or the project's own checks report stands in the
-pending list of the sign-off configuration with its figure. After run 029
-the list holds two rows: the ECO partition's RTL check, which finds no
-partner for 427 unnamed registers, and the stitched partition's
-utilization of 59.5% against the floorplan check's 56 +- 2%. The
+pending list of the sign-off configuration with its figure. After run 030
+the list holds one row for each top level: the 64 NoC input registers of
+staging column 3 take their clock 66.5 ps before the port registers' mean
+at SS against 55.6 ps. The
 following table lists the open items of the run records. Runs are named by the titles of their records.
 
 .. list-table::
@@ -593,19 +593,23 @@ following table lists the open items of the run records. Runs are named by the t
    * - Item
      - Figure
      - Run
-   * - Dependent slot in three cases
+   * - Dependent slot in two cases
      - a dependent of a later visit to a line can still miss its slot
-       when all four holding entries are full and no fill is ready, when a
-       sector of the line parks in the cycle of the pick, or when other
-       lines' replays spread the line's replays over more than five cycles
-       (rce Specification, section 4.3); no bench run meets them, and
-       results stay correct
-     - Run 028: Fill Pick
+       when all four holding entries are full and no fill is ready, or
+       when other lines' replays spread the line's replays over more than
+       five cycles (rce Specification, section 4.3); no bench run meets
+       them, and results stay correct
+     - Run 028: Fill Pick, Run 030: Fill Pick Parks
+   * - Port register skew at the top
+     - column 3's NoC input registers 66.5 ps before the mean at SS
+       against 55.6 ps, at both top levels (pending)
+     - Run 030: Fill Pick Parks
    * - Margins
-     - the top's hold at FF +3.0 ps at sign-off and +2.0 ps flat; the
-       port clock check 0.4 ps inside 30 ps at the NoC register
-       ``u_stage.input_last_reg`` at FF; the partition's setup +10.0 ps
-     - Run 029: Top Slew and Records
+     - the top's hold at FF +2.5 ps at sign-off (run 030), and +2.0 ps
+       flat with the port clock check 0.4 ps inside 30 ps at the NoC
+       register ``u_stage.input_last_reg`` at FF (run 029, not measured
+       on run 030); the partition's hold +6.6 ps at SS
+     - Run 029: Top Slew and Records, Run 030: Fill Pick Parks
    * - Hold buffers
      - 8,637 at the top, a quarter of its cells, most at the staging
        macros' write data, the NoC input registers and the late free

@@ -346,7 +346,7 @@ line. The ten credits per slice cover the credit loop of a line start
 for credits.
 
 The following table gives the throughput figures of the testbench, from the
-bench runs of the sign-off of run 028.
+bench runs of the sign-off of run 030.
 
 ============================ ===================================== =======
 Bench run                    Figure                                Result
@@ -368,9 +368,12 @@ update to a sector waits five cycles for the previous result of that sector
 five cycles. Every line leaves the update FIFO in sector order, and a
 line's fills replay in sector order, so each update of a visit meets the
 dependent slot of the same sector of the visit before, and the bound is
-reached. ``+test=stride0_interval``, with fills in read order, and
-``+test=fill_order``, with fills out of read order, fail any same-sector
-spacing other than five cycles and print the spacings as a note.
+reached. ``+test=stride0_interval``, with fills in read order,
+``+test=fill_order``, with fills out of read order, and ``+test=fill_park``,
+with fills in the cycle after their reads, one sector's fill fast and the
+others up to 59 cycles late, and reads taken in about half the cycles, fail
+any same-sector spacing other than five cycles or a second read of the line,
+and print the spacings as a note.
 The ``+test=stride0`` figure counts NoC lines between the first and the last
 beat, and the last lines wait in the line FIFO, staging and update FIFO
 after their beats, so a short run reads a few lines above the bound.
@@ -507,8 +510,11 @@ indefinitely. The dependent asks for the most that a fill can need, two
 entries, beside its own. Whether slot 1 of the picked fill is parked is then
 not looked up on the path that consumes the FIFO head.
 
-The pick is a register, computed from the registered holding entries and
-parked bits, and from whether the picked fill is accepted in the cycle. A
+The pick is a register, computed from the registered holding entries, from
+the parked bits together with the parks of the same cycle, and from whether
+the picked fill is accepted in the cycle. A pick taken in the cycle in which
+an update of its line parks therefore sees that park, as the parked bits
+stand when the picked fill replays. A
 fill transferred in cycle c is written into the lowest free holding entry
 at the end of c, can be picked at the end of c+1 and replays from c+2. A
 transfer goes only into an entry that is free at the start of its cycle.
@@ -544,14 +550,13 @@ If its entry has been allocated again by then, the update parks in slot 0
 and takes a fresh fill once L2 has accepted the writeback.
 
 The pick of section 4.2 keeps a line's replays in sector order in every case
-but three, in which a dependent of a later visit can miss its slot as
-above. All four holding entries are full at the start of the cycle, the
-one whose fill replays in it included, and no fill is ready, so the oldest
-is picked out of order. A sector of the line parks in slot 0 in
-the cycle in which the pick is taken, which the registered pick sees one
-cycle late. Or slot-1 replays and dependents of other lines take the ALU
+but two, in which a dependent of a later visit can miss its slot as above.
+All four holding entries are full at the start of the cycle, the one whose
+fill replays in it included, and no fill is ready, so the oldest is picked
+out of order. Or slot-1 replays and dependents of other lines take the ALU
 port between the line's replays, so that they span more than five cycles.
-The bench runs of section 3 and ``+test=fill_order`` meet none of them.
+The bench runs of section 3, ``+test=fill_order`` and ``+test=fill_park``
+meet neither.
 
 4.4 Result buffer
 =================

@@ -682,6 +682,56 @@ stopped before global routing.
      - 0
      - 35,727
      - 91,291 (die)
+   * - 030
+     - rce_slice
+     - clean build of ``12cbacf`` at 8 threads, post-route repair, stopped there
+     - -10.9
+     - -18.5
+     - +7.4
+     - 0
+     -
+     -
+     -
+   * - 030
+     - rce_slice
+     - the same build resumed at ``c575e01`` from the fix stage, sign-off (PASS), records renewed
+     - +11.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 54,661
+     - 15,729 (die)
+   * - 030
+     - rce_slice
+     - the same build, ECO maxnum slice, sign-off (PASS)
+     - +11.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 54,884
+     - 15,729 (die)
+   * - 030
+     - rce
+     - the same build, sign-off run on its own after ``7749e05`` (FAIL: port skew, pending)
+     - +11.4
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 33,808
+     - 91,291 (die)
+   * - 030
+     - rce
+     - the same, ECO maxnum top, sign-off (FAIL: port skew, pending)
+     - +10.6
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 33,808
+     - 91,291 (die)
 
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
@@ -695,11 +745,12 @@ run 016 netlists), ``020_top_mutants_seed7.rst`` (a bench change),
 ``021_test_points.rst``, ``022_transition.rst`` (a measurement),
 ``023_release_1_3.rst``, ``024_release_1_3.rst``, ``025_sector_order.rst``,
 ``026_slice_input_hold.rst``, ``027_noc_column_clocks.rst``,
-``028_fill_pick.rst`` and ``029_top_slew.rst``, runs 019, 020, 022 and 028
+``028_fill_pick.rst``, ``029_top_slew.rst`` and ``030_fill_pick_parks.rst``,
+runs 019, 020, 022 and 028
 with no row in the table.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
 ``rce_place.png``, the routed pictures are ``rce_final.png`` and ``rce_slice_final.png``
-(run 029),
+(run 030),
 the top of run 014 after global routing is ``rce_global_route.png``, and
 ``rce_slice_maxnum_eco.png`` shows the 854 cells that ECO maxnum added to
 the slice in run 018, one group for each ALU lane, beside the line buffer

@@ -10,7 +10,7 @@ the read-modify-write with a 16-entry in-flight table, a line buffer of four
 macros and eight ALU lanes. The block is built in ASAP7 at 900 MHz with 25
 SRAM macros, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
-<img src="runs/rce_final.png" alt="Routed top level, run 029" width="480">
+<img src="runs/rce_final.png" alt="Routed top level, run 030" width="480">
 
 Release 1.2 (tag `v1.2`) is the last release, signed off at all four
 levels: the slice and the top, and both levels of ECO maxnum, which changes
@@ -22,12 +22,19 @@ hand-off views of all four. Release 1.1 (tag `v1.1`, run 016) signed off
 the base levels alone, and release 1.0 (tag `v1.0`, run 012) was not
 signed off at the top.
 
-Main holds nine changes since release 1.2. The slice's fill holding
+Main holds eleven changes since release 1.2. The slice's fill holding
 register has four entries and a registered pick, which replays the fills of
-a line with updates waiting in sector order, however L2 orders them, so
-that every dependent update issues five cycles after the previous update
-to its sector also when fills return out of read order (rce
-Specification, section 4.2, commit `8160887`). The top has a test point
+a line with updates waiting in sector order, however L2 orders them and
+whatever their latency, so that every dependent update issues five cycles
+after the previous update to its sector also when fills return out of read
+order (rce Specification, section 4.2, commit `8160887`). The pick reads
+the parked bits together with the parks of its own cycle (commit
+`9558706`). Synthesis names every register, those with a synchronous reset
+and two that it splits off the table's head address included, so the base
+and ECO syntheses of the slice give each register the same name (commits
+`dd035ea` and `12cbacf`). The slice's fix stage moves the logic of every
+path under 10 ps at SS to SLVT after the last detailed route (commit
+`c575e01`). The top has a test point
 register at each of its nine macros, so that scan capture sees through
 them (rce Specification, section 7.4), and its stuck-at test coverage in
 one capture cycle rose from 72.57% to 95.80% (run 024). The slice's update
@@ -48,17 +55,29 @@ clock tree stage mirrors no cells after its repairs, since that step gave
 different results from equal inputs; the placement stage's mirroring
 stands (commit `1274fdf`).
 
-Run 029 lays every level out again at commit `1274fdf`, at 8 threads
-into an empty build folder, and signs each level off with `--record` by
-its own target (run 029 record). The slice gives `SIGNOFF PASS rce_slice:
-28 passed` and the top `SIGNOFF PASS rce: 29 passed`. The ECO slice fails
-only the RTL check, which finds no partner for 427 unnamed registers and
-stands in `signoff/pending`, and the ECO top only the levels check, which
-reads that open verdict of the ECO slice. The stitched slice's
-utilization of 59.5% stands in `signoff/pending` too. Every own check passes on the base and the ECO netlists, the slice's
-floorplan check listing that pending row. One
-uninterrupted `make signoff` was not run on this commit, and the figures
-below are those of run 029.
+Run 030 lays every level out again on the RTL of commit `9558706`, with
+the synthesis that names every register (run 030 record). A clean clone of
+commit `12cbacf` ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` into an
+empty build folder. Its slice post-route stage ended at -10.9 ps at SS, so
+the run was stopped in the slice's fix stage, and the same clone, updated
+to commit `c575e01`, ran the same command again. That run kept every stage
+whose inputs were unchanged and ran the slice's fix stage and everything
+after it anew. Its top sign-offs failed the crossings check only, on
+entries that named registers by their output nets, so after commit
+`7749e05` the two top levels were signed off again by `signoff run` with
+`--record`, and the own checks ran as their own targets. No single
+uninterrupted `make signoff` therefore covers this layout. The slice gives
+`SIGNOFF PASS rce_slice: 27 passed` and the ECO slice `SIGNOFF PASS
+rce_slice_maxnum: 28 passed`, its RTL check now proving every register.
+Their sign-offs ran before the clone could reach the lock, which they
+count as not applicable, and `--only lock` passed at both afterwards. The
+top and the ECO top fail one check, the port register clock skew: the 64
+NoC input registers of column 3 take their clock 66.5 ps before the mean
+at SS against sign-off's 55.6 ps, and both rows stand in
+`signoff/pending`. Every other check of the two top levels passes, with
+`rce: 28 passed` and `rce_maxnum: 29 passed`. Run 029 (commit `1274fdf`)
+is the last layout that signed off both top levels, on the RTL before
+commit `9558706`.
 
 **RTL freeze** was declared at commit `5b131a2`. Since then the RTL changed
 for the reasons in the commits that changed it: the update FIFO (`7c9aa0c`,
@@ -67,45 +86,56 @@ scan-shift enable gating (`ebad694`), the top's macro test points
 (`1903e52`), the sector order of the update FIFO (`f52dcd1`), the
 arming of the slice's invariants, which synthesis removes (`397b004`), and
 the fill holding register with its pick and the lanes' operand selects
-(`8160887`).
+(`8160887`), and the pick's view of the parks of its own cycle
+(`9558706`).
 
 ## Targets
 
 The table compares the specification's targets with the measured figures of
 the layout of the current design, for the base design and for ECO maxnum
-beside it, all from the build of run 029. Slack is sign-off's, from
+beside it, all from the build of run 030. Slack is sign-off's, from
 extracted parasitics with 5% OCV. The SRAM macros have a typical-only
 Liberty view (10% derate), so every figure that rests on them, and the
-power and IR drop, are estimates.
+power and IR drop, are estimates. Flat timing and the flat port clock
+check (`make checks-timing`) were not finished on run 030, so the table
+gives no flat figures.
 
-| Target | Specification | Base (run 029) | ECO maxnum (run 029) |
+| Target | Specification | Base (run 030) | ECO maxnum (run 030) |
 |---|---|---|---|
-| Setup in every mode at SS | met at 1.111 ns | slice +10.0 ps; top +36.2 ps (met); flat +18.5 ps (met) | slice +9.5 ps; top +36.2 ps (met); flat +9.5 ps (met) |
-| Hold in every mode at SS and FF | met | slice +14.9 ps at SS, +9.2 ps at FF; top +3.0 ps at FF in func, capture and tap, +3.8 ps in shift and bist, +23.2 ps at SS (met); flat +18.6 ps at SS (tap mode), +2.0 ps at FF (met) | slice +14.4 ps at SS, +9.2 ps at FF; top +3.0 ps at FF, +23.2 ps at SS; flat +20.3 ps at SS, +2.0 ps at FF (met) |
-| Clock pin slew, port skew | 60 ps at TT; sign-off's 55.6 ps, and the project's 30 ps from the flat mean | slice 54.4 ps, 21.4 ps at SS; top 43.8 ps, 31.3 ps (met); flat, NoC registers +29.6 ps at FF and L2 registers -25.9 ps at SS (met) | slice 54.4 ps, 21.4 ps at SS; top 43.8 ps, 31.3 ps; flat +29.5 ps at the NoC registers at FF and -26.0 ps at the L2 registers at SS (met) |
+| Setup in every mode at SS | met at 1.111 ns | slice +11.1 ps; top +11.4 ps (capture, `u_slice3/scan_out[3]` to a test point), +38.2 ps in func (met) | slice +11.2 ps; top +10.6 ps (met) |
+| Hold in every mode at SS and FF | met | slice +6.6 ps at SS, +8.5 ps at FF; top +2.5 ps at FF in func, capture and tap, +3.1 ps in shift and bist, +21.9 ps at SS (met) | slice +8.5 ps; top +2.5 ps at FF, +21.9 ps at SS (met) |
+| Clock pin slew, port skew | 60 ps at TT; sign-off's 55.6 ps, and the project's 30 ps from the flat mean | slice 54.4 ps, 20.1 ps at SS; top 54.6 ps, 66.5 ps at the NoC registers of column 3 (**missed**, pending) | top 54.6 ps, 66.5 ps (**missed**, pending) |
 | Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`); one slice fed alone 1,000 sectors per 1,000 cycles; 215 lines per 1,000 cycles onto one line (`+test=stride0`), 200 in `+test=stride0_interval` | the same |
-| Same-sector issue interval | at most 5 cycles | 5 cycles for every one of 4,796 updates onto one line in each of the four runs of `+test=stride0_interval` | the same |
-| SLVT share | at most 32% of cells | slice 0.44%, top 0.36%, 0.43% in all (`make check-slvt-share`) | slice 0.42%, top 0.36%, 0.41% in all |
-| Utilization | 56% at the start | slice 64.1% routed, 59.5% of the core in the stitched netlist against the floorplan check's 56 +- 2% (pending), die 88.9 x 176.9 um (15,729 um2, goal 15,800) | the same die |
+| Same-sector issue interval | at most 5 cycles | 5 cycles for every spacing of `+test=stride0_interval` (4,796 per run), `+test=fill_order` and `+test=fill_park` (1,196 per round) | the same |
+| SLVT share | at most 32% of cells | slice about 0.5% after 28 cells of the fix stage (not measured by `make check-slvt-share` on run 030) | the same |
+| Utilization | 56% at the start | slice 56.3% at global placement, 59.6% stitched, 64.0% routed; die 88.9 x 176.9 um (15,729 um2, goal 15,800) | the same die |
 | Channels between partitions | at most 10 um | 4.95 to 5.09 um, die 382.9 x 238.4 um (91,291 um2, goal 91,800) | the same |
-| Scan chain balance | within 5% per level | slice 1,469 to 1,470 (0.07%); top 6,532 to 6,538 (0.09%) | the same |
-| Scan shift | every chain, no macro enabled | every chain at both levels on the final netlists (14,453 and 60,770 shift cycles) | every chain at both levels on the ECO netlists (14,453 and 60,770 shift cycles) |
-| Static IR drop | 3% per rail at 1.25 times peak (2.4% at peak) | slice 0.375% (share 0.6%); top 1.69% VDD, 1.64% VSS (share 1.8%); sum 2.07% at peak and 2.58% at 1.25 times (`make check-ir-sum`) | slice 0.375%, top 1.69% VDD, 1.64% VSS |
+| Scan chain balance | within 5% per level | slice 1,469 to 1,470; top 6,532 to 6,538 | the same |
+| Scan shift | every chain, no macro enabled | every chain at both levels on the final netlists (14,453 and 60,770 shift cycles) | every chain at both levels on the ECO netlists |
+| Static IR drop | 3% per rail at 1.25 times peak (2.4% at peak) | slice 0.448% (share 0.6%); top 1.69% VDD, 1.62% VSS (share 1.8%) | slice 0.448%, top 1.69% VDD, 1.62% VSS |
 | BIST on the final netlist | fault detected | every macro passes and the injected fault fails its macro alone, on the final netlist of each level (sign-off's gatesim, 24 of 24 each) | the same, with the ECO's tests |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 28 and 18; top 27 and 20; survivors without a test (section Closed and open) | slice 28 and 18; top 27 and 20 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 18; top 27 and 20; survivors without a test (section Closed and open) | slice 29 and 18; top 27 and 20 |
 | Coverage | 90% of lines and branches | slice 100% and 99.6%; top 99.8% and 99.6% | the same |
-| Stuck-at test coverage | the project's 95% per level, one capture cycle | slice 97.41%, top 95.07% (`make check-stuck-at`) | slice 97.42%, top 95.07% |
-| Size | about 112,000 placed cells | 255,183 in all: the top 35,727 and each slice 54,864; 112,000 was an estimate | each slice 55,122 |
-| Power | | 295.0 mW in the workload at TT (estimate) | 295.3 mW (estimate) |
+| Stuck-at test coverage | the project's 95% per level, one capture cycle | slice 97.45%, top 95.75% (`make check-stuck-at`) | slice 97.45%, top 95.75% |
+| Size | about 112,000 placed cells | 252,452 in all: the top 33,808 and each slice 54,661; 112,000 was an estimate | each slice 54,884 |
+| Power | | 293.9 mW in the workload at TT (estimate) | 294.1 mW (estimate) |
 | Macros | 25 | 25 | 25 |
 | DRC, LVS, routing | no class beyond a stock block's | pass at both levels | pass at both levels |
 
 ## Closed and open
 
-Closed with run 029: the top's signal slew at SS, which a build of commit
+Closed with run 030: a fill picked in the cycle in which its line parks
+a slot-1 update now waits for the line's other fills, and
+`+test=fill_park` gives every same-sector spacing five cycles and one read
+per sector with fills in the cycle after their reads, with one sector's
+fill fast and the others late, and with reads taken in half the cycles.
+The ECO slice's RTL check proves all 11,832 registers equal to the RTL,
+and the slice's utilization at the start is 56.3% against 56 +- 2%
+(59.6% once stitched). Open with run 030: the top's port register clock
+skew (pending). Closed with run 029: the top's signal slew at SS, which a build of commit
 `7d746f3` elsewhere read at 0.3241 ns on two link multiplexer inputs of
 `u_dist.bank1_read_data[23]`, is 0.2927 ns at most (`_16774_/A`), and the
-records in `runs/signoff.csv` are those of run 029 at all four levels,
+records in `runs/signoff.csv` were renewed at all four levels,
 the stride-0 rate of 215 lines per 1,000 cycles of the new fill pick
 among them. Closed with run 027: the flat port clock check, which read the NoC
 registers of column 5 38.0 ps after the flat mean in run 026 and now 22.7
@@ -121,19 +151,18 @@ the base levels. Closed in release 1.1: the top's sign-off, which release
 checks, and run 015 the port register clocks; their records give the
 causes and fixes.
 
-The pending list holds two rows, the ECO slice's RTL check and the
-stitched slice's utilization (run 028). Release 1.3 is not made. The
-listed weaknesses, with the figures of run 029:
+The pending list holds the two top levels' port skew rows of run 030.
+Release 1.3 is not made. The listed weaknesses, with the figures of run
+030:
 
 - A dependent update of a later visit to a line can still miss its slot
-  in three cases that the fill pick does not cover: all four holding
-  entries full with no fill ready, a sector of the line parked in the cycle
-  of the pick, and other lines' replays that spread the line's replays over
-  more than five cycles (rce Specification, section 4.3). No bench run
-  meets them, and the protocol model does not check spacings. The
-  fallback pick also counts the entry whose fill replays in that cycle as
-  full, so it can give up a line's order one cycle early, as a variant of
-  the issue model showed.
+  in two cases that the fill pick does not cover: all four holding
+  entries full with no fill ready, and other lines' replays that spread
+  the line's replays over more than five cycles (rce Specification,
+  section 4.3). No bench run meets them, and the protocol model does not
+  check spacings. The fallback pick also counts the entry whose fill
+  replays in that cycle as full, so it can give up a line's order one
+  cycle early, as a variant of the issue model showed.
 
 - The top's clock tree stage gave byte-equal databases in two runs at
   once from equal inputs once it stopped mirroring after its repairs (run
@@ -148,24 +177,26 @@ listed weaknesses, with the figures of run 029:
   flat timing does (run 025). The top's hold stage keeps 40 ps at SS and
   28 ps at FF there, and a chip that times the slice by its views needs
   the same margin (rce Integration Notes, section 5.2).
-- The margins are thin: slice setup +10.0 ps at SS, top hold +3.0 ps at
-  FF at sign-off and +2.0 ps in flat timing, the top's NoC register
-  `u_stage.input_last_reg` 29.6 ps after the flat mean at FF against the
-  project's 30 ps, the slice's clock pin slew 54.4 of 60 ps, and the top's
-  stuck-at test coverage 95.07% against the project's 95%.
-- The top holds 8,637 hold buffers (7,009 from the flow's repairs and
-  1,628 from the hold stage), about a quarter of its cells. As in
+- The margins are thin: slice hold +6.6 ps at SS, top setup +11.4 ps in
+  capture and hold +2.5 ps at FF at sign-off, the clock pin slew 54.4 ps
+  at the slice and 54.6 ps at the top against 60 ps, and the top's stuck-at
+  test coverage 95.75% against the project's 95% (run 030). Flat timing
+  was +2.0 ps of hold at FF and the port clock check 29.6 of 30 ps in run
+  029 and was not finished on run 030.
+- The top held 8,637 hold buffers in run 029 (7,009 from the flow's
+  repairs and 1,628 from the hold stage), about a quarter of its cells;
+  in run 030 the hold stage added 257, and the total was not counted. As in
   run 016, most sit at the staging macros' write data, at the NoC input
   registers (from the minimum input delay of 0) and at registers on the
   late free register tree. Clocking each staging macro from its own column
   branch would remove about 2,700 of them (run 016 record, section 4); the
   design is unchanged.
-- Stuck-at test coverage in one capture cycle is 97.41% at the slice and
-  95.07% at the top, against the project's 95% bar. The slice's
+- Stuck-at test coverage in one capture cycle is 97.45% at the slice and
+  95.75% at the top, against the project's 95% bar. The slice's
   `test_mode` input is read by no cell, and the top's 118 non-scan flops
   (TAP and synchronizers) hold X in capture. Transition coverage was last
   measured in run 023 (at least 70.60% at the top, 92.68% at the slice),
-  not on the run 029 netlists.
+  not on the run 030 netlists.
 - The slice's fix stage has no named fix, and the top's fixes are found
   by rule. The fix files that earlier layouts needed are outside the
   build: those of release 1.2, which name netlist cells, in
@@ -179,9 +210,8 @@ listed weaknesses, with the figures of run 029:
   as on the NoC input path into `_28095_` in run 026 (+5.9 ps in the
   stage, +5.0 ps at sign-off). The rule was not changed.
 - The default draws leave survivors with no test that catches them, and
-  none of them is proved equivalent. At the slice (28 of 30, 18 of 20):
-  a line buffer bank's `local_write` stuck at 1 (2), a bit of the hold
-  entries' tag comparison in `pick_kept` inverted (25), `issue_fill`
+  none of them is proved equivalent. At the slice (29 of 30, 18 of 20):
+  a line buffer bank's `local_write` stuck at 1 (2), `issue_fill`
   stuck at 1 in `clear_parked0` (94), and the update FIFO's write pointer
   wrap stuck off (95), whose branch is also the one branch that no bench
   run takes. At the top (27 of 30, 20 of 20): a constant bit of the
@@ -216,22 +246,22 @@ ECO levels off with `[frozen]` tables and the ECO's goals. `make signoff`
 builds and signs off the ECO levels beside the base ones and runs the own
 checks on the ECO's netlists (`make own-checks-maxnum`).
 
-Release 1.2 signs the ECO off (run 018). In run 029 the ECO levels were
+Release 1.2 signs the ECO off (run 018). In run 030 the ECO levels were
 made on the new base levels: the patch on the new routed slice, and the
 new top's netlist, placement and wiring with the ECO slice in its four
 places, whose `[frozen]` start is the new top's final DEF. The ECO's first
 build (run 017) gives the patch by lane and the paths through the changed
 logic.
 
-| Figure | ECO slice (run 029) | ECO top (run 029) |
+| Figure | ECO slice (run 030) | ECO top (run 030) |
 |---|---|---|
-| Sign-off | `SIGNOFF OPEN rce_slice_maxnum: 28 passed; open: rtl`, the pending row | `SIGNOFF OPEN rce_maxnum: 29 passed; open: levels`, which reads the ECO slice's verdict; frozen 26 of 26 against the top's final DEF |
-| Setup, hold | +9.5 ps, +14.4 ps at SS, +9.2 ps at FF (base +10.0 ps, +14.9 ps, +9.2 ps) | +36.2 ps, +3.0 ps at FF (base the same); IR 1.69%, power 295.3 mW |
+| Sign-off | `SIGNOFF PASS rce_slice_maxnum: 28 passed` | `SIGNOFF FAIL rce_maxnum: 29 passed; failed: clocks`, the port skew of column 3's NoC registers, which stands in `signoff/pending`; frozen 26 of 26 against the top's final DEF |
+| Setup, hold | +11.2 ps, +8.5 ps (base +11.1 ps, +6.6 ps) | +10.6 ps, +2.5 ps at FF (base +11.4 ps, +2.5 ps); IR 1.69%, power 294.1 mW |
 | Patch | the changed cones of `eco/cone_patch.py` on the routed base slice; no named fix | top netlist, placement and wiring as the base top's |
-| Equivalence with the patched RTL | pass; the RTL check fails on 427 unnamed registers (pending) | pass |
+| Equivalence with the patched RTL | pass; the RTL check proves all 11,832 registers | pass |
 | Bench and gate simulation with the ECO's tests | pass, 24 of 24 | pass, 24 of 24 |
-| Mutants | 28 of 30 and 18 of 20 | 27 and 20 |
-| Own checks | every one passes on the ECO netlists, the slice floorplan listing the pending utilization row (`make own-checks-maxnum`, run 029) | |
+| Mutants | 29 of 30 and 18 of 20 | 27 and 20 |
+| Own checks | four-state, scan shift, shift exception, floorplans and stuck-at (97.45% and 95.75%) pass on the ECO netlists; `checks-timing` was not finished (run 030) | |
 
 ## Repository
 
@@ -293,8 +323,8 @@ can be built while the slice routes.
 `make check` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the slice flow through its clock tree with the placed views, `signoff
 run --early` on the placed slice and on the synthesized top, and the
-floorplan and scan check (`scripts/check_floorplan.py`) on the stitched slice
-and on a bad input. The function runs go beside the partition flow, and the
+floorplan and scan check (`scripts/check_floorplan.py`) on the stitched slice,
+with its utilization from the global placement, and on a bad input. The function runs go beside the partition flow, and the
 checks that need only the placed slice run beside its clock tree. Each step
 prints its result when it ends, with its time and, if it failed, the last
 lines of its log in `build/ci/`. A step whose inputs failed is not run and
@@ -312,7 +342,9 @@ at 8 threads, in 859 s. On a clean clone of `a0a8d4f` with an empty
 environment and nothing else running, they passed in 967 s, and on a
 clean clone of `8bb5a2f`, the same way, in 1,156 s, and on a clean clone
 of `fd22516` with an empty environment, beside a slice layout at 8
-threads, in 1,119 s.
+threads, in 1,119 s. On a clean clone of `12cbacf` with an empty home
+folder, beside the slice layout of run 030 at 8 threads, they passed in
+1,046 s.
 
 ## Own checks
 
@@ -321,7 +353,10 @@ levels flat, so the project checks these itself (`make own-checks`). Each
 check has been seen to fail on its bad input (`make own-checks-bad`).
 
 The checks are listed in the following table, with their results in the
-build of run 029, each run as its own target.
+build of run 030, each run as its own target. The rows of `make
+checks-timing` (flat timing, port clock, SLVT share, chain balance,
+utilization and IR sum) give run 029, since that target was not finished
+on run 030.
 
 | Check | Target | Result |
 |---|---|---|
@@ -334,8 +369,8 @@ build of run 029, each run as its own target.
 | `check-utilization` | the project's routability limit of 70% | pass: slice 64.1%, top cells 20.3% of the core outside the macros |
 | `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | pass: 1.692% + 0.375% = 2.067%, and 2.584% at 1.25 times |
 | `check-shift-exception` | the shift-mode exception matches exactly the 887 address, data and write-enable pins of the top's macros | pass on the final netlist, 17 of 17 macro enables held |
-| `check-floorplan-slice`, `check-floorplan-top` | outline, macros, pins, layers and scan chains of each level (`scripts/check_floorplan.py`) | pass at the top; at the slice every item but the utilization, 59.5% against 56 +- 2%, which is the pending row |
-| `check-stuck-at` | stuck-at test coverage in capture of both final netlists, at least 95% per level (`scripts/stuck_at.py`) | pass: slice 97.41%, top 95.07% |
+| `check-floorplan-slice`, `check-floorplan-top` | outline, macros, pins, layers and scan chains of each level, and the slice's utilization at the start, from its global placement (`scripts/check_floorplan.py`) | pass at both levels; the slice starts at 56.3% (59.6% stitched, run 030) |
+| `check-stuck-at` | stuck-at test coverage in capture of both final netlists, at least 95% per level (`scripts/stuck_at.py`) | pass: slice 97.45%, top 95.75% |
 
 `make check-stuck-at` measures the single stuck-at coverage of both final
 netlists in capture, with random patterns and z3 for the faults left
@@ -348,12 +383,10 @@ a figure with no bar (run 022 record for the method, run 023 record for
 the latest figures); `check-transition-bad` holds it to a known figure on a
 small netlist.
 
-`make own-checks-maxnum` runs the same checks on the ECO's netlists and
-reports: every one passes there too, with the pending
-utilization row listed, flat setup +9.5 ps, flat hold +20.3 ps at SS and +2.0 ps
-at FF, the flat port clock check with +29.5 ps at the NoC registers at FF
-and -26.0 ps at the L2 registers at SS, and stuck-at test coverage 97.42% at the slice and 95.07% at the top
-(run 029 record, section 4).
+`make own-checks-maxnum` runs the same checks on the ECO's netlists. On
+run 030 four-state, scan shift, the shift exception, both floorplans and
+stuck-at (97.45% at the slice and 95.75% at the top) passed there, and
+`checks-timing` was not finished (run 030 record, section 4).
 
 BIST on the final netlist is not an own check: the sign-off command runs
 every bench run, `+test=bist` and `+test=bist_fault` among them, on the final
