@@ -583,7 +583,8 @@ Every miss that sign-off or the project's own checks report stands in the
 pending list of the sign-off configuration with its figure. After run 030
 the list holds one row for each top level: the 64 NoC input registers of
 staging column 3 take their clock 66.5 ps before the port registers' mean
-at SS against 55.6 ps. The
+at SS against 55.6 ps. A third row gives the project's flat port clock
+check on the same registers (-47.5 ps at SS against 30 ps). The
 following table lists the open items of the run records. Runs are named by the titles of their records.
 
 .. list-table::
@@ -605,10 +606,7 @@ following table lists the open items of the run records. Runs are named by the t
        against 55.6 ps, at both top levels (pending)
      - Run 030: Fill Pick Parks
    * - Margins
-     - the top's hold at FF +2.5 ps at sign-off (run 030), and +2.0 ps
-       flat with the port clock check 0.4 ps inside 30 ps at the NoC
-       register ``u_stage.input_last_reg`` at FF (run 029, not measured
-       on run 030); the partition's hold +6.6 ps at SS
+     - the top's hold at FF +2.5 ps at sign-off and flat (run 030); the partition's hold +6.6 ps at SS
      - Run 029: Top Slew and Records, Run 030: Fill Pick Parks
    * - Hold buffers
      - 8,637 at the top, a quarter of its cells, most at the staging

@@ -181,18 +181,27 @@ four-state pass (25 signals over 72 edges), scan shift pass (14,453 and
 60,770 cycles), the shift exception pass (887 pins), both floorplan checks
 pass (the slice starts at 56.3%, 59.6% stitched) and stuck-at pass
 (97.45% at the slice and 95.75% at the top), on the base and on the ECO
-netlists alike (``failed own checks: none`` for each set).
+netlists alike (``failed own checks: none`` for each set). ``make
+checks-timing`` on the base netlists, once the top's sign-off had written
+its report, passed flat timing (setup +11.1 ps at SS, hold +11.0 ps at SS
+and +2.5 ps at FF), the SLVT share (0.62% and 0.37%), chain balance,
+utilization (64.0% and 19.7%) and the IR sum (2.137%, 2.671% at 1.25
+times), and failed the port clock check at the same column::
+
+    FAIL  port_clock/noc/SS          522 registers, clk_core 406.8 to 486.6 ps (spread 79.8 ps, mean 454.3 ps), worst -47.5 ps at u_stage.g_column[3].input_data[14]_reg, limit 30 ps
+
+That row stands in ``signoff/pending`` too. ``checks-timing`` was not
+run on the ECO netlists.
 
 5. Not run
 ==========
 
 - One uninterrupted ``make signoff`` from a clean checkout: this layout
   comes from a resumed run and from top sign-offs run on their own.
-- ``make checks-timing`` (flat timing, port clock, SLVT share, chain
-  balance, utilization, IR sum) on run 030, which was started after the
-  top's sign-off and not finished.
+- ``make checks-timing`` on the ECO netlists.
 - A fix of the top's port skew, and a second build.
 - ``--release``, ``make handoff-only`` and transition coverage.
 
 ``.ci/run`` on a clean clone of commit ``12cbacf`` with an empty home
-folder, beside the slice layout, passed its 12 steps in 1,046 s.
+folder, beside the slice layout, passed its 12 steps in 1,046 s, and on
+a clean clone of commit ``338bae7``, beside the own checks, in 1,049 s.

@@ -96,23 +96,22 @@ the layout of the current design, for the base design and for ECO maxnum
 beside it, all from the build of run 030. Slack is sign-off's, from
 extracted parasitics with 5% OCV. The SRAM macros have a typical-only
 Liberty view (10% derate), so every figure that rests on them, and the
-power and IR drop, are estimates. Flat timing and the flat port clock
-check (`make checks-timing`) were not finished on run 030, so the table
-gives no flat figures.
+power and IR drop, are estimates. The flat figures come from `make
+checks-timing` on the base netlists, which was not run on the ECO's.
 
 | Target | Specification | Base (run 030) | ECO maxnum (run 030) |
 |---|---|---|---|
-| Setup in every mode at SS | met at 1.111 ns | slice +11.1 ps; top +11.4 ps (capture, `u_slice3/scan_out[3]` to a test point), +38.2 ps in func (met) | slice +11.2 ps; top +10.6 ps (met) |
-| Hold in every mode at SS and FF | met | slice +6.6 ps at SS, +8.5 ps at FF; top +2.5 ps at FF in func, capture and tap, +3.1 ps in shift and bist, +21.9 ps at SS (met) | slice +8.5 ps; top +2.5 ps at FF, +21.9 ps at SS (met) |
-| Clock pin slew, port skew | 60 ps at TT; sign-off's 55.6 ps, and the project's 30 ps from the flat mean | slice 54.4 ps, 20.1 ps at SS; top 54.6 ps, 66.5 ps at the NoC registers of column 3 (**missed**, pending) | top 54.6 ps, 66.5 ps (**missed**, pending) |
+| Setup in every mode at SS | met at 1.111 ns | slice +11.1 ps; top +11.4 ps (capture, `u_slice3/scan_out[3]` to a test point), +38.2 ps in func (met); flat +11.1 ps (met) | slice +11.2 ps; top +10.6 ps (met) |
+| Hold in every mode at SS and FF | met | slice +6.6 ps at SS, +8.5 ps at FF; top +2.5 ps at FF in func, capture and tap, +3.1 ps in shift and bist, +21.9 ps at SS (met); flat +11.0 ps at SS, +2.5 ps at FF (met) | slice +8.5 ps; top +2.5 ps at FF, +21.9 ps at SS (met) |
+| Clock pin slew, port skew | 60 ps at TT; sign-off's 55.6 ps, and the project's 30 ps from the flat mean | slice 54.4 ps, 20.1 ps at SS; top 54.6 ps, 66.5 ps at the NoC registers of column 3 (**missed**, pending); flat, the same registers -47.5 ps at SS (**missed**, pending) | top 54.6 ps, 66.5 ps (**missed**, pending) |
 | Throughput | at least 500 lines per 1,000 cycles | 500 (`+test=workload`); one slice fed alone 1,000 sectors per 1,000 cycles; 215 lines per 1,000 cycles onto one line (`+test=stride0`), 200 in `+test=stride0_interval` | the same |
 | Same-sector issue interval | at most 5 cycles | 5 cycles for every spacing of `+test=stride0_interval` (4,796 per run), `+test=fill_order` and `+test=fill_park` (1,196 per round) | the same |
-| SLVT share | at most 32% of cells | slice about 0.5% after 28 cells of the fix stage (not measured by `make check-slvt-share` on run 030) | the same |
+| SLVT share | at most 32% of cells | slice 0.62%, top 0.37% (`make check-slvt-share`) | the same |
 | Utilization | 56% at the start | slice 56.3% at global placement, 59.6% stitched, 64.0% routed; die 88.9 x 176.9 um (15,729 um2, goal 15,800) | the same die |
 | Channels between partitions | at most 10 um | 4.95 to 5.09 um, die 382.9 x 238.4 um (91,291 um2, goal 91,800) | the same |
 | Scan chain balance | within 5% per level | slice 1,469 to 1,470; top 6,532 to 6,538 | the same |
 | Scan shift | every chain, no macro enabled | every chain at both levels on the final netlists (14,453 and 60,770 shift cycles) | every chain at both levels on the ECO netlists |
-| Static IR drop | 3% per rail at 1.25 times peak (2.4% at peak) | slice 0.448% (share 0.6%); top 1.69% VDD, 1.62% VSS (share 1.8%) | slice 0.448%, top 1.69% VDD, 1.62% VSS |
+| Static IR drop | 3% per rail at 1.25 times peak (2.4% at peak) | slice 0.448% (share 0.6%); top 1.69% VDD, 1.62% VSS (share 1.8%); sum 2.137% at peak and 2.671% at 1.25 times (`make check-ir-sum`) | slice 0.448%, top 1.69% VDD, 1.62% VSS |
 | BIST on the final netlist | fault detected | every macro passes and the injected fault fails its macro alone, on the final netlist of each level (sign-off's gatesim, 24 of 24 each) | the same, with the ECO's tests |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 and 18; top 27 and 20; survivors without a test (section Closed and open) | slice 29 and 18; top 27 and 20 |
 | Coverage | 90% of lines and branches | slice 100% and 99.6%; top 99.8% and 99.6% | the same |
@@ -151,7 +150,8 @@ the base levels. Closed in release 1.1: the top's sign-off, which release
 checks, and run 015 the port register clocks; their records give the
 causes and fixes.
 
-The pending list holds the two top levels' port skew rows of run 030.
+The pending list holds the two top levels' port skew rows of run 030 and
+the flat port clock check's row for the same registers.
 Release 1.3 is not made. The listed weaknesses, with the figures of run
 030:
 
@@ -180,9 +180,8 @@ Release 1.3 is not made. The listed weaknesses, with the figures of run
 - The margins are thin: slice hold +6.6 ps at SS, top setup +11.4 ps in
   capture and hold +2.5 ps at FF at sign-off, the clock pin slew 54.4 ps
   at the slice and 54.6 ps at the top against 60 ps, and the top's stuck-at
-  test coverage 95.75% against the project's 95% (run 030). Flat timing
-  was +2.0 ps of hold at FF and the port clock check 29.6 of 30 ps in run
-  029 and was not finished on run 030.
+  test coverage 95.75% against the project's 95% (run 030). Flat hold is
+  +2.5 ps at FF.
 - The top held 8,637 hold buffers in run 029 (7,009 from the flow's
   repairs and 1,628 from the hold stage), about a quarter of its cells;
   in run 030 the hold stage added 257, and the total was not counted. As in
@@ -261,7 +260,7 @@ logic.
 | Equivalence with the patched RTL | pass; the RTL check proves all 11,832 registers | pass |
 | Bench and gate simulation with the ECO's tests | pass, 24 of 24 | pass, 24 of 24 |
 | Mutants | 29 of 30 and 18 of 20 | 27 and 20 |
-| Own checks | four-state, scan shift, shift exception, floorplans and stuck-at (97.45% and 95.75%) pass on the ECO netlists; `checks-timing` was not finished (run 030) | |
+| Own checks | four-state, scan shift, shift exception, floorplans and stuck-at (97.45% and 95.75%) pass on the ECO netlists; `checks-timing` was not run there (run 030) |
 
 ## Repository
 
@@ -344,7 +343,8 @@ clean clone of `8bb5a2f`, the same way, in 1,156 s, and on a clean clone
 of `fd22516` with an empty environment, beside a slice layout at 8
 threads, in 1,119 s. On a clean clone of `12cbacf` with an empty home
 folder, beside the slice layout of run 030 at 8 threads, they passed in
-1,046 s.
+1,046 s, and on a clean clone of `338bae7` the same way, beside the own
+checks of run 030, in 1,049 s.
 
 ## Own checks
 
@@ -353,21 +353,19 @@ levels flat, so the project checks these itself (`make own-checks`). Each
 check has been seen to fail on its bad input (`make own-checks-bad`).
 
 The checks are listed in the following table, with their results in the
-build of run 030, each run as its own target. The rows of `make
-checks-timing` (flat timing, port clock, SLVT share, chain balance,
-utilization and IR sum) give run 029, since that target was not finished
-on run 030.
+build of run 030, each run as its own target (`make checks-timing` on the
+base netlists once the top's sign-off had written its report).
 
 | Check | Target | Result |
 |---|---|---|
 | `four-state` | Icarus, TCK idle through reset: every one-bit control output known, TAP modes and BIST selects 0 | pass, 25 signals over 72 clk_core edges |
 | `scan-shift` | Verilator, SCAN loaded through the TAP: every chain shifts as its length and parity in `scan_chains.json` say | pass at both levels, 14,453 and 60,770 shift cycles |
-| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF; the worst link path each way against the 60/40 split of the mode's `clk_core` period, as figures | pass: setup +18.5 ps at SS; hold +22.2 ps at SS in func, +18.6 ps in tap, +2.0 ps at FF in every mode; link into a slice 250.0 of 667 ps and 20.5 of 444 ps at func SS, link out 340.9 of 444 ps and 197.0 of 667 ps |
-| `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | pass: NoC registers -26.1 ps at SS (`u_stage.g_column[0].input_data[45]_reg`), +29.6 ps at FF (`u_stage.input_last_reg`); L2 port registers -25.9 ps at SS (slice 1's `g_hold[2]` registers), -22.2 ps at FF |
-| `check-slvt-share` | at most 32% per level and in total | pass: slice 0.44%, top 0.36%, 0.43% in total |
-| `check-chain-balance` | eight chains per level within 5% | pass: 0.07% and 0.09% |
-| `check-utilization` | the project's routability limit of 70% | pass: slice 64.1%, top cells 20.3% of the core outside the macros |
-| `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | pass: 1.692% + 0.375% = 2.067%, and 2.584% at 1.25 times |
+| `check-flat-timing` | sta, both final netlists flat, every top mode at SS and FF; the worst link path each way against the 60/40 split of the mode's `clk_core` period, as figures | pass: setup +11.1 ps at SS in every mode but shift; hold +11.0 ps at SS (tap), +2.5 ps at FF in func, capture and tap |
+| `check-port-clock` | clock arrival at the port registers within 30 ps of the flat mean | **fail** (pending): the NoC registers of staging column 3 at -47.5 ps at SS and -33.9 ps at FF (`u_stage.g_column[3].input_data[14]_reg`); every L2, register, TAP and scan group within 30 ps |
+| `check-slvt-share` | at most 32% per level and in total | pass: slice 0.62%, top 0.37% |
+| `check-chain-balance` | eight chains per level within 5% | pass at both levels |
+| `check-utilization` | the project's routability limit of 70% | pass: slice 64.0%, top cells 19.7% of the core outside the macros |
+| `check-ir-sum` | the two levels' drops sum to 2.4% at peak, 3% at 1.25 times | pass: 1.688% + 0.448% = 2.137%, and 2.671% at 1.25 times |
 | `check-shift-exception` | the shift-mode exception matches exactly the 887 address, data and write-enable pins of the top's macros | pass on the final netlist, 17 of 17 macro enables held |
 | `check-floorplan-slice`, `check-floorplan-top` | outline, macros, pins, layers and scan chains of each level, and the slice's utilization at the start, from its global placement (`scripts/check_floorplan.py`) | pass at both levels; the slice starts at 56.3% (59.6% stitched, run 030) |
 | `check-stuck-at` | stuck-at test coverage in capture of both final netlists, at least 95% per level (`scripts/stuck_at.py`) | pass: slice 97.45%, top 95.75% |
@@ -386,7 +384,7 @@ small netlist.
 `make own-checks-maxnum` runs the same checks on the ECO's netlists. On
 run 030 four-state, scan shift, the shift exception, both floorplans and
 stuck-at (97.45% at the slice and 95.75% at the top) passed there, and
-`checks-timing` was not finished (run 030 record, section 4).
+`checks-timing` was not run there (run 030 record, section 4).
 
 BIST on the final netlist is not an own check: the sign-off command runs
 every bench run, `+test=bist` and `+test=bist_fault` among them, on the final
