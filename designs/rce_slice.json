@@ -53,6 +53,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stride0,stride0_interval,fill_order,fill_park",
+      "+test=fill_fallback",
       "+test=one_slice",
       "+test=random_owner",
       "+test=back_to_back",

@@ -32,9 +32,13 @@ module rce_l2port (
 
   input  logic [63:0]  pick_parked0,
   input  logic [63:0]  pick_parked1,
+  input  logic [15:0]  pick_head,
   output logic         hold_valid,
   output logic [5:0]   hold_tag,
   output logic [3:0]   hold_pick,
+  output logic         hold_burst,
+  output logic [3:0]   hold_need,
+  output logic [2:0]   hold_count,
   input  logic         fill_accept,
   output logic [255:0] hold_values [4],
   output logic [255:0] buffer_values [8],
@@ -50,6 +54,7 @@ module rce_l2port (
   input  logic [255:0] result_data,
 
   output logic [3:0]   writeback_entry,
+  output logic         writeback_stalled,
   input  logic [40:0]  writeback_line,
   output logic         result_release,
   output logic         writeback_accept,
@@ -186,13 +191,16 @@ module rce_l2port (
   // A line with a slot-1 update parked waits until the fills of all its
   // parked sectors are held, and then replays them in sector order. Its next
   // visits reach the FIFO head in sector order, so each then meets its slot.
-  // A full holding register gives up its oldest fill, so a missing fill can
-  // always enter. The pick is registered, and it reads the parked bits with
-  // the parks of its own cycle, so a fill picked in the cycle in which its
-  // line parks a slot-1 update waits for the fills of the line's other
-  // parked sectors.
+  // The line of the FIFO head goes first. A holding register that is full
+  // with no fill ready gives up the oldest fill of another line, so a missing
+  // fill can always enter. Four fills of the head's line are all of its
+  // sectors, and then its fills are ready. The pick is registered, and it
+  // reads the parked bits with the parks of its own cycle, so a fill picked
+  // in the cycle in which its line parks a slot-1 update waits for the fills
+  // of the line's other parked sectors.
   logic [3:0] hold_ready;
-  logic [3:0] hold_lower;
+  logic [3:0] hold_head;
+  logic [3:0] line_parked1_any;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -202,13 +210,14 @@ module rce_l2port (
       line_parked0 = pick_parked0[{hold_entry_tag[k][5:2], 2'd0} +: 4];
       line_parked1 = pick_parked1[{hold_entry_tag[k][5:2], 2'd0} +: 4];
       line_held    = 4'd0;
-      hold_lower[k] = 1'b0;
       for (int j = 0; j < 4; j++) begin
         if (hold_full[j] && hold_entry_tag[j][5:2] == hold_entry_tag[k][5:2]) begin
           line_held[hold_entry_tag[j][1:0]] = 1'b1;
         end
       end
-      hold_ready[k] = !(|line_parked1) || ((line_parked0 & ~line_held) == 4'd0);
+      line_parked1_any[k] = |line_parked1;
+      hold_ready[k]       = !(|line_parked1) || ((line_parked0 & ~line_held) == 4'd0);
+      hold_head[k]        = pick_head[hold_entry_tag[k][5:2]];
     end
   end
 
@@ -225,7 +234,15 @@ module rce_l2port (
         end
       end
     end
-    pool = (|eligible) ? eligible : ((&hold_full) ? candidates : 4'd0);
+    if (|(eligible & hold_head)) begin
+      pool = eligible & hold_head;
+    end else if (|eligible) begin
+      pool = eligible;
+    end else if (&candidates) begin
+      pool = candidates & ~hold_head;
+    end else begin
+      pool = 4'd0;
+    end
     for (int k = 0; k < 4; k++) begin
       chosen[k] = pool[k];
       for (int j = 0; j < 4; j++) begin
@@ -235,20 +252,64 @@ module rce_l2port (
     return chosen;
   endfunction
 
+  // A fill of the head's line with slot 1 parked starts or continues a
+  // burst: the line's held fills replay in consecutive cycles. The burst
+  // asks for the result entries of all of them, hold_need, and for hold_count
+  // cycles of the ALU port.
+  function automatic logic [7:0] burst_of(input logic [3:0] candidates, input logic [3:0] chosen);
+    logic [3:0] need;
+    logic [2:0] count;
+    logic       burst;
+    need  = 4'd0;
+    count = 3'd0;
+    burst = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      logic [3:0] line_parked1;
+      logic [3:0] line_need;
+      logic [2:0] line_count;
+      line_parked1 = pick_parked1[{hold_entry_tag[k][5:2], 2'd0} +: 4];
+      line_need    = 4'd0;
+      line_count   = 3'd0;
+      for (int j = 0; j < 4; j++) begin
+        if (candidates[j] && hold_entry_tag[j][5:2] == hold_entry_tag[k][5:2]) begin
+          line_count = line_count + 3'd1;
+          line_need  = line_need + 4'd1 + 4'(line_parked1[hold_entry_tag[j][1:0]]);
+        end
+      end
+      if (chosen[k]) begin
+        burst = hold_head[k] && line_parked1_any[k];
+        need  = line_need;
+        count = line_count;
+      end
+    end
+    return {burst, need, count};
+  endfunction
+
   logic [3:0] pick_kept;
   logic [3:0] pick_after_release;
+  logic [7:0] burst_kept;
+  logic [7:0] burst_after_release;
 
-  assign pick_kept          = pick_fill(hold_full);
-  assign pick_after_release = pick_fill(hold_full & ~hold_pick);
+  assign pick_kept           = pick_fill(hold_full);
+  assign pick_after_release  = pick_fill(hold_full & ~hold_pick);
+  assign burst_kept          = burst_of(hold_full, pick_kept);
+  assign burst_after_release = burst_of(hold_full & ~hold_pick, pick_after_release);
 
   always_ff @(posedge clk_core) begin
     if (reset) begin
-      hold_full <= 4'd0;
-      hold_pick <= 4'd0;
+      hold_full  <= 4'd0;
+      hold_pick  <= 4'd0;
+      hold_burst <= 1'b0;
     end else begin
-      hold_full <= hold_next;
-      hold_pick <= fill_accept ? pick_after_release : pick_kept;
+      hold_full  <= hold_next;
+      hold_pick  <= fill_accept ? pick_after_release : pick_kept;
+      hold_burst <= fill_accept ? burst_after_release[7] : burst_kept[7];
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    hold_need  <= fill_accept ? burst_after_release[6:3] : burst_kept[6:3];
+    hold_count <= fill_accept ? burst_after_release[2:0] : burst_kept[2:0];
   end
 
   assign hold_valid = |hold_pick;
@@ -375,6 +436,15 @@ module rce_l2port (
     l2_wb_addr    <= {writeback_line, buffer_sector[send_pointer]};
     l2_wb_data    <= send_written ? buffer_data[send_pointer] : result_data;
     writeback_tag <= buffer_tag[send_pointer];
+  end
+
+  // L2 left the writeback register waiting in the cycle before
+  always_ff @(posedge clk_core) begin
+    if (rst_core || reset) begin
+      writeback_stalled <= 1'b0;
+    end else begin
+      writeback_stalled <= l2_wb_valid && !l2_wb_ready;
+    end
   end
 
   // Retire on acceptance

@@ -148,6 +148,10 @@ module rce_slice #(
   logic        hold_valid;
   logic [5:0]  hold_tag;
   logic [3:0]  hold_pick;
+  logic        hold_burst;
+  logic [3:0]  hold_need;
+  logic [2:0]  hold_count;
+  logic [15:0] pick_head;
   logic        fill_accept;
   logic [63:0] parked0;
   logic [63:0] parked1;
@@ -163,6 +167,7 @@ module rce_slice #(
   logic        writeback_accept;
   logic [3:0]  writeback_sequence;
   logic [3:0]  writeback_entry;
+  logic        writeback_stalled;
   logic [40:0] writeback_line;
   logic        linebuf_read_enable;
   logic [6:0]  linebuf_read_row;
@@ -187,11 +192,15 @@ module rce_slice #(
     .head_consume         (head_consume),
     .hold_valid           (hold_valid),
     .hold_tag             (hold_tag),
+    .hold_burst           (hold_burst),
+    .hold_need            (hold_need),
+    .hold_count           (hold_count),
     .fill_accept          (fill_accept),
     .parked0              (parked0),
     .parked1              (parked1),
     .pick_parked0         (pick_parked0),
     .pick_parked1         (pick_parked1),
+    .pick_head            (pick_head),
     .read_push            (read_push),
     .read_push_tag        (read_push_tag),
     .read_queue_full      (read_queue_full),
@@ -202,6 +211,7 @@ module rce_slice #(
     .writeback_accept     (writeback_accept),
     .writeback_sequence   (writeback_sequence),
     .writeback_entry      (writeback_entry),
+    .writeback_stalled    (writeback_stalled),
     .writeback_line       (writeback_line),
     .linebuf_read_enable  (linebuf_read_enable),
     .linebuf_read_row     (linebuf_read_row),
@@ -337,9 +347,13 @@ module rce_slice #(
     .read_wait            (read_wait),
     .pick_parked0         (pick_parked0),
     .pick_parked1         (pick_parked1),
+    .pick_head            (pick_head),
     .hold_valid           (hold_valid),
     .hold_tag             (hold_tag),
     .hold_pick            (hold_pick),
+    .hold_burst           (hold_burst),
+    .hold_need            (hold_need),
+    .hold_count           (hold_count),
     .fill_accept          (fill_accept),
     .hold_values          (hold_values),
     .buffer_values        (buffer_values),
@@ -352,6 +366,7 @@ module rce_slice #(
     .result_index         (result_index),
     .result_data          (lane_result),
     .writeback_entry      (writeback_entry),
+    .writeback_stalled    (writeback_stalled),
     .writeback_line       (writeback_line),
     .result_release       (result_release),
     .writeback_accept     (writeback_accept),

@@ -13,11 +13,15 @@ module rce_slice_table (
 
   input  logic         hold_valid,
   input  logic [5:0]   hold_tag,
+  input  logic         hold_burst,
+  input  logic [3:0]   hold_need,
+  input  logic [2:0]   hold_count,
   output logic         fill_accept,
   output logic [63:0]  parked0,
   output logic [63:0]  parked1,
   output logic [63:0]  pick_parked0,
   output logic [63:0]  pick_parked1,
+  output logic [15:0]  pick_head,
 
   output logic         read_push,
   output logic [5:0]   read_push_tag,
@@ -30,6 +34,7 @@ module rce_slice_table (
   input  logic         writeback_accept,
   input  logic [3:0]   writeback_sequence,
   input  logic [3:0]   writeback_entry,
+  input  logic         writeback_stalled,
   output logic [40:0]  writeback_line,
 
   output logic         linebuf_read_enable,
@@ -94,6 +99,8 @@ module rce_slice_table (
   logic slot1_due;
   logic hold_parked1;
   logic hold_room;
+  logic burst_room;
+  logic burst_port;
   logic accept_possible;
   logic dependent_room;
 
@@ -104,13 +111,24 @@ module rce_slice_table (
   assign slot1_due       = stage_valid[5] && stage_follows[5];
   assign hold_parked1    = parked1[hold_tag];
   assign hold_room       = hold_parked1 ? free_two : free_one;
-  assign accept_possible = hold_valid && hold_room && !slot1_due;
+  assign accept_possible = hold_valid && hold_room && !slot1_due && (!hold_burst || (burst_room && burst_port));
 
-  // A dependent leaves room for a held fill, so that the fill is never
-  // starved by updates that each take the last free entry. The room asked
-  // for is the largest a fill can need, which keeps the parked1 lookup of
-  // the held fill off the path to head_consume.
-  assign dependent_room = hold_valid ? free_three : free_one;
+  // A burst replay goes only when the result buffer has room for the whole
+  // burst and no slot-1 replay falls due in its remaining cycles, so the
+  // burst takes consecutive cycles of the ALU port. The head stalls on the
+  // burst's line, so no dependent comes between.
+  assign burst_room = {1'b0, occupied} + {1'b0, hold_need} <= 5'd8;
+  assign burst_port = !(hold_count >= 3'd2 && stage_valid[4] && stage_follows[4]) &&
+                      !(hold_count >= 3'd3 && stage_valid[3] && stage_follows[3]) &&
+                      !(hold_count >= 3'd4 && stage_valid[2] && stage_follows[2]);
+
+  // While L2 holds writebacks back, a dependent leaves room for a held fill,
+  // so that the fill is not starved by updates that each take the last free
+  // entry. The room asked for is the largest a fill can need, which keeps
+  // the parked1 lookup of the held fill off the path to head_consume. While
+  // L2 takes writebacks, entries come free within seven cycles of their
+  // allocation, and a dependent needs one free entry.
+  assign dependent_room = (hold_valid && writeback_stalled) ? free_three : free_one;
 
   // ---------------------------------------------------------------------------
   // Head sector state in every entry
@@ -291,6 +309,9 @@ module rce_slice_table (
   // the parks of its own cycle, as they stand when the picked fill replays
   assign pick_parked0 = parked0 | set_parked0;
   assign pick_parked1 = parked1 | set_parked1;
+
+  // The pick serves the line of the FIFO head first
+  assign pick_head = head_match;
 
   always_ff @(posedge clk_core) begin
     if (reset) begin

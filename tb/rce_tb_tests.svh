@@ -451,6 +451,181 @@ task automatic run_fill_park();
 endtask
 
 // =============================================================================
+// fill_fallback: a full holding register keeps the head's line in order
+// =============================================================================
+
+// Two lines, M and L, owned by one slice. One descriptor updates M twice and
+// the next updates L 300 times, both with stride0 0, pushed while the NoC
+// source is paused; the source is then valid in every cycle and L2 takes
+// every read and writeback in the cycle in which it is offered. Latencies are
+// the L2 model's, for which 0 returns a fill in the cycle after its read.
+// With the reads of M in cycles 0 to 3 and those of L in 8 to 11, the fills
+// of the case come back at 13, 14, 16 (M 0, 1, 3), 19, 22 (L 1, 3), 72, 75
+// (L 2, 0) and 89 (M 2), or later while l2_fill_ready is 0, so the holding
+// register fills with no line complete, and L's sector 0 comes after the
+// others. The variant returns M 1 and L 1, 0, 3 at 7, 12, 14 and 15, M 3,
+// 0, 2 at 80, 89 and 94 and L 2 at 99. Every line must read each sector
+// once, and every update after the first of its sector must issue exactly
+// five cycles after the previous one.
+task automatic fill_fallback_round(input string kind, input int latency_m [4], input int latency_l [4],
+                                   input bit fmt, input bit op, inout int reported);
+  logic [47:0] base [2];
+  logic [42:0] sector;
+  logic [1:0]  owner;
+  longint      last_cycle [2][4];
+  longint      second_read [2][4];
+  int          spacing_count [int];
+  int          updates [2][4];
+  int          reads [2][4];
+  int          expected [2];
+  int          pairs, late, early, spacing, line;
+  realtime     start;
+  string       histogram;
+
+  base[0] = new_region(128);
+  owner   = owner_slice(base[0][47:7]);
+  base[1] = new_region(128);
+  while (owner_slice(base[1][47:7]) != owner) base[1] = new_region(128);
+  expected = '{2, 300};
+  l2_sector_latency.delete();
+  for (int s = 0; s < 4; s++) begin
+    l2_sector_latency[{base[0][47:7], 2'(s)}] = latency_m[s];
+    l2_sector_latency[{base[1][47:7], 2'(s)}] = latency_l[s];
+    wb_cycle[s].delete();
+    wb_sector_log[s].delete();
+    read_log_cycle[s].delete();
+    read_log_sector[s].delete();
+    fill_log_sector[s].delete();
+  end
+  l2_youngest_first   = 1'b0;
+  l2_hold_reads       = 1'b0;
+  l2_in_order         = 1'b0;
+  l2_rd_ready_percent = 100;
+  wb_record           = 1'b1;
+  read_record         = 1'b1;
+  noc_paused          = 1'b1;
+  commit_and_push(new_descriptor(base[0], fmt, op, 32'd0, 2, 32'd0, 1, 32'd0, 1, 0, 6));
+  commit_and_push(new_descriptor(base[1], fmt, op, 32'd0, 300, 32'd0, 1, 32'd0, 1, 0, 6));
+  repeat (20) @(posedge clk_core);
+  noc_paused          = 1'b0;
+
+  start = $realtime;
+  while (completed_seen < epoch.size() && $realtime - start < 40000.0) begin
+    poll_completed();
+    repeat (4) @(posedge clk_reg);
+  end
+  if (completed_seen < epoch.size()) fail($sformatf("%s: descriptors not completed after 40000 ns", kind));
+  wb_record   = 1'b0;
+  read_record = 1'b0;
+  l2_sector_latency.delete();
+
+  // Reads of each line
+  reads = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
+  foreach (read_log_sector[owner][i]) begin
+    sector = read_log_sector[owner][i];
+    for (line = 0; line < 2; line++) begin
+      if (sector[42:2] != base[line][47:7]) continue;
+      reads[line][sector[1:0]]++;
+      if (reads[line][sector[1:0]] == 2) second_read[line][sector[1:0]] = read_log_cycle[owner][i];
+    end
+  end
+
+  // Same-sector writeback spacing
+  updates = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
+  pairs   = 0;
+  late    = 0;
+  early   = 0;
+  foreach (wb_sector_log[owner][i]) begin
+    sector = wb_sector_log[owner][i];
+    for (line = 0; line < 2; line++) begin
+      if (sector[42:2] != base[line][47:7]) continue;
+      if (updates[line][sector[1:0]] > 0) begin
+        spacing = int'(wb_cycle[owner][i] - last_cycle[line][sector[1:0]]);
+        if (spacing_count.exists(spacing)) spacing_count[spacing]++;
+        else spacing_count[spacing] = 1;
+        pairs++;
+        if (spacing > 5) late++;
+        if (spacing < 5) early++;
+        if (spacing != 5 && reported < 4) begin
+          reported++;
+          fail($sformatf("%s: slice %0d issues update %0d of sector %h in cycle %0d, %0d cycles after the previous update to its sector",
+                         kind, owner, updates[line][sector[1:0]] + 1, sector, wb_cycle[owner][i] - 7, spacing));
+        end
+      end
+      last_cycle[line][sector[1:0]] = wb_cycle[owner][i];
+      updates[line][sector[1:0]]++;
+    end
+  end
+
+  histogram = "";
+  foreach (spacing_count[gap]) histogram = {histogram, $sformatf(" %0d x %0d", gap, spacing_count[gap])};
+  note($sformatf("%s, fmt %0d op %0d: same-sector spacings (cycles x count)%s, reads of M %0d/%0d/%0d/%0d, of L %0d/%0d/%0d/%0d",
+                 kind, fmt, op, histogram, reads[0][0], reads[0][1], reads[0][2], reads[0][3],
+                 reads[1][0], reads[1][1], reads[1][2], reads[1][3]));
+  for (line = 0; line < 2; line++) begin
+    for (int s = 0; s < 4; s++) begin
+      if (reads[line][s] > 1) begin
+        fail($sformatf("%s: slice %0d reads sector %h %0d times, the second time in cycle %0d", kind, owner,
+                       {base[line][47:7], 2'(s)}, reads[line][s], second_read[line][s]));
+      end
+      if (reads[line][s] == 0) fail($sformatf("%s: slice %0d never reads sector %h", kind, owner, {base[line][47:7], 2'(s)}));
+      if (updates[line][s] != expected[line]) begin
+        fail($sformatf("%s: sector %h written back %0d times, expected %0d", kind, {base[line][47:7], 2'(s)},
+                       updates[line][s], expected[line]));
+      end
+    end
+  end
+  if (late > 0) fail($sformatf("%s: %0d of %0d updates issue more than 5 cycles after the previous update to their sector", kind, late, pairs));
+  if (early > 0) fail($sformatf("%s: %0d of %0d updates issue less than 5 cycles after the previous update to their sector", kind, early, pairs));
+endtask
+
+// The case and the variant in each format and operation, then 24 random
+// inputs of each of two kinds: every fill 1 to 60 cycles after its read,
+// or one to three sectors of each line back 2 to 18 cycles after their reads
+// and the others 50 to 100 cycles after. Only the first four spacings other
+// than five in each group are reported one by one.
+task automatic run_fill_fallback();
+  int          reported;
+  int          latency_m [4];
+  int          latency_l [4];
+  int          fast;
+  int unsigned seed;
+  watchdog_ns = 400000.0;
+  start_up(1'b0);
+  seed     = 32'h5eed_0054;
+  reported = 0;
+  for (int round = 0; round < 4; round++) begin
+    fill_fallback_round("case", '{12, 12, 86, 12}, '{66, 9, 61, 10}, round[0], round[1], reported);
+  end
+  reported = 0;
+  for (int round = 0; round < 4; round++) begin
+    fill_fallback_round("variant", '{88, 5, 91, 76}, '{5, 2, 88, 3}, round[0], round[1], reported);
+  end
+  reported = 0;
+  for (int round = 0; round < 24; round++) begin
+    for (int s = 0; s < 4; s++) begin
+      latency_m[s] = int'($urandom(seed + 32'(16 * round + s)) % 60);
+      latency_l[s] = int'($urandom(seed + 32'(16 * round + 4 + s)) % 60);
+    end
+    fill_fallback_round($sformatf("any order %0d", round), latency_m, latency_l, round[0], round[1], reported);
+  end
+  reported = 0;
+  for (int round = 0; round < 24; round++) begin
+    fast = 1 + int'($urandom(seed + 32'(1000 + 16 * round)) % 3);
+    for (int s = 0; s < 4; s++) begin
+      latency_m[s] = 49 + int'($urandom(seed + 32'(1000 + 16 * round + 1 + s)) % 51);
+      latency_l[s] = 49 + int'($urandom(seed + 32'(1000 + 16 * round + 5 + s)) % 51);
+    end
+    for (int k = 0; k < fast; k++) begin
+      latency_m[($urandom(seed + 32'(1000 + 16 * round + 9 + k))) % 4] = 1 + int'($urandom(seed + 32'(1000 + 16 * round + 12 + k)) % 17);
+      latency_l[($urandom(seed + 32'(2000 + 16 * round + 9 + k))) % 4] = 1 + int'($urandom(seed + 32'(2000 + 16 * round + 12 + k)) % 17);
+    end
+    fill_fallback_round($sformatf("early and late %0d", round), latency_m, latency_l, round[0], round[1], reported);
+  end
+  final_checks(1'b0);
+endtask
+
+// =============================================================================
 // one_slice: every line owned by one slice, its retire rate
 // =============================================================================
 
@@ -2465,6 +2640,7 @@ function automatic int test_code(input string name);
     "wait_sweep":      return 29;
     "fill_order":      return 30;
     "fill_park":       return 31;
+    "fill_fallback":   return 32;
     default:           return 0;
   endcase
 endfunction
@@ -2605,3 +2781,4 @@ initial forever begin wait (test_number == 28); run_pair_rows();        test_fin
 initial forever begin wait (test_number == 29); run_wait_sweep();       test_finished = 1'b1; wait (test_number != 29); end
 initial forever begin wait (test_number == 30); run_fill_order();       test_finished = 1'b1; wait (test_number != 30); end
 initial forever begin wait (test_number == 31); run_fill_park();        test_finished = 1'b1; wait (test_number != 31); end
+initial forever begin wait (test_number == 32); run_fill_fallback();    test_finished = 1'b1; wait (test_number != 32); end

@@ -1,8 +1,6 @@
-diff --git a/tb/rce_tb_fp.svh b/tb/rce_tb_fp.svh
-index 67dfed1..092eb64 100644
 --- a/tb/rce_tb_fp.svh
 +++ b/tb/rce_tb_fp.svh
-@@ -113,19 +113,25 @@ function automatic logic [31:0] fp_add_bits(input logic [31:0] a, input logic [3
+@@ -113,19 +113,25 @@
    return (sign_sum ? sign_bit : 32'd0) | (32'(biased) << F) | (32'(keep) & frac_mask);
  endfunction
  
@@ -30,11 +28,9 @@ index 67dfed1..092eb64 100644
  
    // Sign-magnitude to an unsigned order in which -0 sorts below +0
    key_a = ((a & sign_bit) != 0) ? (~a & value_mask) : ((a & value_mask) | sign_bit);
-diff --git a/tb/rce_tb_models.svh b/tb/rce_tb_models.svh
-index 9f5afbf..21d1261 100644
 --- a/tb/rce_tb_models.svh
 +++ b/tb/rce_tb_models.svh
-@@ -70,10 +70,14 @@ logic [127:0] arith_vectors [2048];
+@@ -70,10 +70,14 @@
  int           arith_list [4][$];
  bit           arith_loaded = 1'b0;
  
@@ -51,7 +47,7 @@ index 9f5afbf..21d1261 100644
    loaded = 0;
    for (int i = 0; i < 2048; i++) begin
      if (arith_vectors[i] != '1) begin
-@@ -81,12 +85,17 @@ task automatic load_arith_vectors();
+@@ -81,12 +85,17 @@
        arith_list[arith_vectors[i][97:96]].push_back(i);
      end
    end
@@ -73,15 +69,12 @@ index 9f5afbf..21d1261 100644
  endtask
  
  // =============================================================================
-diff --git a/tb/rce_tb_tests.svh b/tb/rce_tb_tests.svh
-index 60ed9ed..82ed0c1 100644
 --- a/tb/rce_tb_tests.svh
 +++ b/tb/rce_tb_tests.svh
-@@ -2146,6 +2146,69 @@ task automatic run_lane_vectors();
-   final_checks(1'b0);
+@@ -2322,6 +2322,69 @@
  endtask
  
-+// =============================================================================
+ // =============================================================================
 +// maxnum_vectors, maxnum_chain: the max rule of ECO maxnum
 +// =============================================================================
 +
@@ -144,21 +137,22 @@ index 60ed9ed..82ed0c1 100644
 +  final_checks(1'b0);
 +endtask
 +
- // =============================================================================
++// =============================================================================
  // buffer_reach: a revisited line served from the result buffer, every entry
  // =============================================================================
-@@ -2465,6 +2528,8 @@ function automatic int test_code(input string name);
-     "wait_sweep":      return 29;
+ 
+@@ -2641,6 +2704,8 @@
      "fill_order":      return 30;
      "fill_park":       return 31;
-+    "maxnum_vectors":  return 32;
-+    "maxnum_chain":    return 33;
+     "fill_fallback":   return 32;
++    "maxnum_vectors":  return 33;
++    "maxnum_chain":    return 34;
      default:           return 0;
    endcase
  endfunction
-@@ -2605,3 +2670,5 @@ initial forever begin wait (test_number == 28); run_pair_rows();        test_fin
- initial forever begin wait (test_number == 29); run_wait_sweep();       test_finished = 1'b1; wait (test_number != 29); end
+@@ -2782,3 +2847,5 @@
  initial forever begin wait (test_number == 30); run_fill_order();       test_finished = 1'b1; wait (test_number != 30); end
  initial forever begin wait (test_number == 31); run_fill_park();        test_finished = 1'b1; wait (test_number != 31); end
-+initial forever begin wait (test_number == 32); run_maxnum_vectors();   test_finished = 1'b1; wait (test_number != 32); end
-+initial forever begin wait (test_number == 33); run_maxnum_chain();     test_finished = 1'b1; wait (test_number != 33); end
+ initial forever begin wait (test_number == 32); run_fill_fallback();    test_finished = 1'b1; wait (test_number != 32); end
++initial forever begin wait (test_number == 33); run_maxnum_vectors();   test_finished = 1'b1; wait (test_number != 33); end
++initial forever begin wait (test_number == 34); run_maxnum_chain();     test_finished = 1'b1; wait (test_number != 34); end

@@ -306,11 +306,15 @@ foreach name [dict keys $noc_registers] {
 }
 
 set branches {}
+set early_gates {}
 dict for {gate pins} $gate_registers {
   set sum 0.0
   foreach pin $pins { set sum [expr {$sum + [ss_arrival $pin]}] }
   set late [expr {$sum / [llength $pins] - $slice_registers}]
   puts [format "eco: %s, %d NoC registers %.1f ps after the slice registers" $gate [llength $pins] $late]
+  if {$late < -20.0} {
+    dict set early_gates $gate [expr {int((-$late - 5.0) / 17.0)}]
+  }
   if {$late <= 20.0} continue
   set branch [[$block findInst $gate] findITerm CLK]
   while {![llength [[$branch getNet] getBTerms]]} {
@@ -333,6 +337,20 @@ foreach {id move} $branches {
   puts "eco: [[$branch getInst] getName] clocked from [$above getName] instead of [$old getName]"
   lappend changed [$branch getInst]
   lappend touched $old $above
+}
+
+# A column gate whose registers come more than 20 ps before the slice
+# registers takes one BUFx12f in front of its clock pin for every 17 ps of
+# the difference, as the slice pins above. Column 3's 64 input registers
+# came 60.2 ps before them at SS and 66.5 ps before the port registers'
+# mean, against sign-off's 55.6 ps (run 030); where its branch of the tree
+# loses the time was not traced. The later clock takes hold margin from the
+# gate's enable and from the paths into the column's registers, which the
+# next stage repairs.
+dict for {gate count} $early_gates {
+  for {set i 0} {$i < $count} {incr i} {
+    buffer_load $gate/CLK BUFx12f_ASAP7_75t_L
+  }
 }
 
 # -----------------------------------------------------------------------------
