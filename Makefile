@@ -352,6 +352,18 @@ top-modules:
 model:
 	formal/run.sh --build $(BUILD)/formal
 
+# The bench run +test=fill_gap, a known miss outside the sign-off bench list
+# (rce Specification, section 4.3)
+BENCH_FILES = $(shell $(PYTHON) -c "import json; d = json.load(open('designs/rce.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+.PHONY: bench-fill-gap
+bench-fill-gap:
+	@mkdir -p $(BUILD)/bench
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Itb --top-module rce_tb \
+	  -j 4 -Mdir $(BUILD)/bench/fill_gap $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(BENCH_FILES) > $(BUILD)/bench/fill_gap.log 2>&1
+	$(BUILD)/bench/fill_gap/Vrce_tb +test=fill_gap
+
 # Bump feed points of the top for the sign-off IR analysis (generated file)
 .PHONY: bumps
 bumps: top-pdn

@@ -77,8 +77,7 @@
       "+test=workload",
       "+test=stride0,stride0_interval,fill_order,fill_park",
       "+test=fill_fallback",
-      "+test=one_slice",
-      "+test=random_owner",
+      "+test=one_slice,random_owner",
       "+test=back_to_back",
       "+test=wb_stall",
       "+test=reset_core",

@@ -369,11 +369,13 @@ five cycles. Every line leaves the update FIFO in sector order, and a
 line's fills replay in sector order, so each update of a visit meets the
 dependent slot of the same sector of the visit before, and the bound is
 reached. ``+test=stride0_interval``, with fills in read order,
-``+test=fill_order``, with fills out of read order, and ``+test=fill_park``,
+``+test=fill_order``, with fills out of read order, ``+test=fill_park``,
 with fills in the cycle after their reads, one sector's fill fast and the
-others up to 59 cycles late, and reads taken in about half the cycles, fail
-any same-sector spacing other than five cycles or a second read of the line,
-and print the spacings as a note.
+others up to 59 cycles late, and reads taken in about half the cycles, and
+``+test=fill_fallback``, with a second line's fills and the line's own
+filling the holding register out of order, fail any same-sector spacing
+other than five cycles or a second read of a sector, and print the
+spacings as a note.
 The ``+test=stride0`` figure counts NoC lines between the first and the last
 beat, and the last lines wait in the line FIFO, staging and update FIFO
 after their beats, so a short run reads a few lines above the bound.
@@ -436,10 +438,13 @@ into the eight lanes. It takes the first of the following that can go.
    result as its old value.
 #. Dependent, when the FIFO head is an update to the stage-5 sector, the
    record has no follows bit and the result buffer has room (one free entry,
-   or three while a fill is picked). It takes the forwarded result.
+   or three while a fill is picked and L2 left the writeback register
+   waiting in the cycle before). It takes the forwarded result.
 #. Slot-0 replay of the picked fill, when the result buffer has room for
-   every update parked on that sector. It reserves one entry when slot 1 is
-   parked, and takes the fill data as its old value.
+   every update parked on that sector, and for a burst replay (below) room
+   for the whole burst and no slot-1 replay due in its remaining cycles. It
+   reserves one entry when slot 1 is parked, and takes the fill data as its
+   old value.
 #. Live issue, when the head sector is readable, not in stages 1 to 5, no
    fill is picked and the result buffer has a free entry. It takes the
    result buffer entry as its old value.
@@ -448,10 +453,11 @@ Every head update to the stage-5 sector is a dependent, including one that
 reached the head after the previous update issued. No ALU slot is reserved
 for it in advance. Only a slot-1 replay is known five cycles ahead, by the
 follows bit, and it goes first. Every line leaves the update FIFO in sector
-order (section 4.1), and the fills of a line with updates waiting replay in
-sector order (below), so every visit to a line issues in sector order. The
-updates of a visit therefore reach the head in the order in which the
-previous visit's updates leave stage 5, and each meets its slot.
+order (section 4.1), and the fills of the head's line with updates waiting
+replay in sector order in consecutive cycles (below), so every visit to a
+line issues in sector order within five cycles. The updates of a visit
+therefore reach the head in the order in which the previous visit's updates
+leave stage 5, and each meets its slot.
 
 The park port takes the FIFO head when the ALU port does not, as the
 following table gives.
@@ -494,21 +500,43 @@ The fill holding register has four entries, which keep the order in which
 their fills arrived. One of them at most is picked, and only the picked fill
 competes for the ALU port. A held fill is ready when no sector of its line
 has slot 1 parked, or when the fill of every sector of its line with slot 0
-parked is held. The pick is the oldest ready fill that has no held fill of a
-lower sector of its line beside it. While all four entries are full and no
-fill is ready, the oldest fill is picked, so that a missing fill can always
-enter. A line with updates waiting behind its parks thus replays its fills
-in sector order, however L2 ordered them. The first result of each sector can come later than with
-the fills in arrival order. A line without slot 1 parked replays each fill
-as it comes. A younger fill that
-would fit never overtakes a picked one that lacks room.
+parked is held. A fill is eligible when it is ready and no held fill of a
+lower sector of its line is beside it. The pick is the oldest eligible fill
+of the line that the FIFO head matches, else the oldest eligible fill. While
+all four entries are full and none is eligible, counting free the entry
+whose fill replays in the cycle, the oldest fill of another line than the
+head's is picked, so that a missing fill can always enter. Four fills of
+the head's line are all of its sectors, and are then eligible. A line with
+updates waiting behind its parks thus replays its fills in sector order,
+however L2 ordered them, and the head's line always does. The first result
+of each sector can come later than with the fills in arrival order. A line
+without slot 1 parked replays each fill as it comes. A younger fill that
+would fit never overtakes a picked one of the same priority that lacks room.
 
-While a fill is picked, live issues wait and a dependent needs three free
-entries instead of one. Without this rule, a stream of updates that each
-take the last free entry could hold back a fill that needs two entries
-indefinitely. The dependent asks for the most that a fill can need, two
-entries, beside its own. Whether slot 1 of the picked fill is parked is then
-not looked up on the path that consumes the FIFO head.
+A fill of the head's line with slot 1 parked on the line is a burst replay.
+The pick register also holds the number of the line's held fills, counting
+the picked one, and the result entries that they need, two for each sector
+with slot 1 parked and one for each other. A burst replay is accepted only
+when the result buffer has room for all of them and no slot-1 replay falls
+due in the cycles that the rest of them take, so the line's fills replay in
+consecutive cycles. Once accepted, a burst keeps these conditions, since its
+own slot-1 replays fall due five cycles after each of its replays. Only a
+dependent at the head can still come between them, and the head is then an
+update of the same line (see section 4.3).
+
+While a fill is picked, live issues wait. While a fill is picked and L2 left
+the writeback register waiting in the cycle before, a dependent needs three
+free entries instead of one. Without this rule, a stream of updates that
+each take the last free entry could hold back a fill that needs two entries
+for as long as L2 holds writebacks back. The dependent asks for the most
+that a fill can need, two entries, beside its own. Whether slot 1 of the
+picked fill is parked is then not looked up on the path that consumes the
+FIFO head. While L2 takes writebacks, every entry comes free within seven
+cycles of its allocation, and a dependent needs one free entry. In the
+stream of one line, whose visits each issue five cycles after the one
+before, a fill of another line then takes only the port cycles that the
+line leaves free: its slot-0 replay goes in a free cycle, and its slot-1
+replay five cycles later, which the line leaves free as well.
 
 The pick is a register, computed from the registered holding entries, from
 the parked bits together with the parks of the same cycle, and from whether
@@ -544,19 +572,39 @@ the previous result in the result register. The path from the result
 register through the forwarding mux into the first stage register is a
 one-cycle loop that cannot be pipelined further. A slot-1 replay always
 meets its slot, because its entry is reserved. Any other dependent meets it
-only when the room rule of section 4.2 holds. A dependent that misses the
-slot issues later as a live issue with the old value from the result buffer.
-If its entry has been allocated again by then, the update parks in slot 0
-and takes a fresh fill once L2 has accepted the writeback.
+only when the room rule of section 4.2 holds, which it always does while L2
+takes writebacks. A dependent that misses the slot issues later as a live
+issue with the old value from the result buffer. If its entry has been
+allocated again by then, the update parks in slot 0 and takes a fresh fill
+once L2 has accepted the writeback.
 
-The pick of section 4.2 keeps a line's replays in sector order in every case
-but two, in which a dependent of a later visit can miss its slot as above.
-All four holding entries are full at the start of the cycle, the one whose
-fill replays in it included, and no fill is ready, so the oldest is picked
-out of order. Or slot-1 replays and dependents of other lines take the ALU
-port between the line's replays, so that they span more than five cycles.
-The bench runs of section 3, ``+test=fill_order`` and ``+test=fill_park``
-meet neither.
+The pick of section 4.2 replays the fills of the head's line in sector order
+and in consecutive cycles, whatever order and latency L2 gives them, so
+while L2 takes writebacks every update of the line's later visits meets its
+slot and each of its sectors is read once. The fills of another line replay
+as they become ready, or one at a time out of order when a full holding
+register gives them up. Such a line's later visits reach the FIFO head only
+behind the head line's updates, and an update that reaches the head after
+the previous update to its sector has left stage 5 is a live issue, as any
+update is that the NoC order brings more than five cycles later.
+
+One case remains in which a dependent of a line's later visit misses its
+slot while L2 takes writebacks. When a line's first visit is followed by a
+gap in the NoC stream, a fill that returns within the gap replays at once,
+since no slot 1 of the line is parked yet. The second visit then issues
+that sector and parks the others in slot 1, and the third visit issues that
+sector as a dependent and waits at the next one for its fill. The fourth
+visit's first sector waits behind the third visit's others, which issue
+only after their fills' burst, and misses its slot. ``+test=fill_gap``
+(``make bench-fill-gap``), the input of ``+test=fill_fallback`` with a gap
+of 30 cycles after the first visit of the line updated 300 times and its
+sector 0 fill back in the cycle after its read, fails on this design: the
+fourth visit's sector 0 issues 31 or 33 cycles after the third's, the
+sector's entry has been allocated again by then, so it is read a second
+time, and three spacings of nine cycles follow. The run is outside the
+sign-off bench list. Holding a line's fills until all of them are back
+would avoid the case, but it would hold the fills of lines with no later
+visit as well.
 
 4.4 Result buffer
 =================

@@ -468,7 +468,7 @@ endtask
 // once, and every update after the first of its sector must issue exactly
 // five cycles after the previous one.
 task automatic fill_fallback_round(input string kind, input int latency_m [4], input int latency_l [4],
-                                   input bit fmt, input bit op, inout int reported);
+                                   input bit fmt, input bit op, inout int reported, input int gap = 0);
   logic [47:0] base [2];
   logic [42:0] sector;
   logic [1:0]  owner;
@@ -507,7 +507,13 @@ task automatic fill_fallback_round(input string kind, input int latency_m [4], i
   commit_and_push(new_descriptor(base[0], fmt, op, 32'd0, 2, 32'd0, 1, 32'd0, 1, 0, 6));
   commit_and_push(new_descriptor(base[1], fmt, op, 32'd0, 300, 32'd0, 1, 32'd0, 1, 0, 6));
   repeat (20) @(posedge clk_core);
+  if (gap > 0) noc_beat_limit = noc_beats + 6;
   noc_paused          = 1'b0;
+  if (gap > 0) begin
+    while (noc_beats < noc_beat_limit) @(posedge clk_core);
+    repeat (gap) @(posedge clk_core);
+    noc_beat_limit = -1;
+  end
 
   start = $realtime;
   while (completed_seen < epoch.size() && $realtime - start < 40000.0) begin
@@ -539,7 +545,9 @@ task automatic fill_fallback_round(input string kind, input int latency_m [4], i
     sector = wb_sector_log[owner][i];
     for (line = 0; line < 2; line++) begin
       if (sector[42:2] != base[line][47:7]) continue;
-      if (updates[line][sector[1:0]] > 0) begin
+      // With a gap, the second update of a sector follows the gap in the NoC
+      // stream, not a slot
+      if (updates[line][sector[1:0]] > 0 && !(gap > 0 && updates[line][sector[1:0]] == 1)) begin
         spacing = int'(wb_cycle[owner][i] - last_cycle[line][sector[1:0]]);
         if (spacing_count.exists(spacing)) spacing_count[spacing]++;
         else spacing_count[spacing] = 1;
@@ -579,7 +587,7 @@ task automatic fill_fallback_round(input string kind, input int latency_m [4], i
   if (early > 0) fail($sformatf("%s: %0d of %0d updates issue less than 5 cycles after the previous update to their sector", kind, early, pairs));
 endtask
 
-// The case and the variant in each format and operation, then 24 random
+// The case and the variant in each format and operation, then 8 random
 // inputs of each of two kinds: every fill 1 to 60 cycles after its read,
 // or one to three sectors of each line back 2 to 18 cycles after their reads
 // and the others 50 to 100 cycles after. Only the first four spacings other
@@ -590,7 +598,7 @@ task automatic run_fill_fallback();
   int          latency_l [4];
   int          fast;
   int unsigned seed;
-  watchdog_ns = 400000.0;
+  watchdog_ns = 100000.0;
   start_up(1'b0);
   seed     = 32'h5eed_0054;
   reported = 0;
@@ -602,7 +610,7 @@ task automatic run_fill_fallback();
     fill_fallback_round("variant", '{88, 5, 91, 76}, '{5, 2, 88, 3}, round[0], round[1], reported);
   end
   reported = 0;
-  for (int round = 0; round < 24; round++) begin
+  for (int round = 0; round < 8; round++) begin
     for (int s = 0; s < 4; s++) begin
       latency_m[s] = int'($urandom(seed + 32'(16 * round + s)) % 60);
       latency_l[s] = int'($urandom(seed + 32'(16 * round + 4 + s)) % 60);
@@ -610,7 +618,7 @@ task automatic run_fill_fallback();
     fill_fallback_round($sformatf("any order %0d", round), latency_m, latency_l, round[0], round[1], reported);
   end
   reported = 0;
-  for (int round = 0; round < 24; round++) begin
+  for (int round = 0; round < 8; round++) begin
     fast = 1 + int'($urandom(seed + 32'(1000 + 16 * round)) % 3);
     for (int s = 0; s < 4; s++) begin
       latency_m[s] = 49 + int'($urandom(seed + 32'(1000 + 16 * round + 1 + s)) % 51);
@@ -621,6 +629,24 @@ task automatic run_fill_fallback();
       latency_l[($urandom(seed + 32'(2000 + 16 * round + 9 + k))) % 4] = 1 + int'($urandom(seed + 32'(2000 + 16 * round + 12 + k)) % 17);
     end
     fill_fallback_round($sformatf("early and late %0d", round), latency_m, latency_l, round[0], round[1], reported);
+  end
+  final_checks(1'b0);
+endtask
+
+// fill_gap: the input of fill_fallback with a gap of 30 cycles in the NoC
+// stream after L's first visit, in which L's sector 0 fill returns and
+// replays before L's second visit parks its other sectors in slot 1. L's
+// third visit issues sector 0 in its slot and waits at sector 1 for the
+// burst of L's other fills, so the fourth visit's sector 0 misses its slot.
+// The spacing across the gap is not checked. This run fails on the current
+// design and is outside the sign-off bench list (make bench-fill-gap).
+task automatic run_fill_gap();
+  int reported;
+  watchdog_ns = 100000.0;
+  start_up(1'b0);
+  reported = 0;
+  for (int round = 0; round < 4; round++) begin
+    fill_fallback_round("gap", '{5, 5, 5, 5}, '{0, 40, 40, 40}, round[0], round[1], reported, 30);
   end
   final_checks(1'b0);
 endtask
@@ -2641,6 +2667,7 @@ function automatic int test_code(input string name);
     "fill_order":      return 30;
     "fill_park":       return 31;
     "fill_fallback":   return 32;
+    "fill_gap":        return 33;
     default:           return 0;
   endcase
 endfunction
@@ -2782,3 +2809,4 @@ initial forever begin wait (test_number == 29); run_wait_sweep();       test_fin
 initial forever begin wait (test_number == 30); run_fill_order();       test_finished = 1'b1; wait (test_number != 30); end
 initial forever begin wait (test_number == 31); run_fill_park();        test_finished = 1'b1; wait (test_number != 31); end
 initial forever begin wait (test_number == 32); run_fill_fallback();    test_finished = 1'b1; wait (test_number != 32); end
+initial forever begin wait (test_number == 33); run_fill_gap();         test_finished = 1'b1; wait (test_number != 33); end

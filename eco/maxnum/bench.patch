@@ -71,7 +71,7 @@
  // =============================================================================
 --- a/tb/rce_tb_tests.svh
 +++ b/tb/rce_tb_tests.svh
-@@ -2322,6 +2322,69 @@
+@@ -2348,6 +2348,69 @@
  endtask
  
  // =============================================================================
@@ -141,18 +141,18 @@
  // buffer_reach: a revisited line served from the result buffer, every entry
  // =============================================================================
  
-@@ -2641,6 +2704,8 @@
-     "fill_order":      return 30;
+@@ -2668,6 +2731,8 @@
      "fill_park":       return 31;
      "fill_fallback":   return 32;
-+    "maxnum_vectors":  return 33;
-+    "maxnum_chain":    return 34;
+     "fill_gap":        return 33;
++    "maxnum_vectors":  return 34;
++    "maxnum_chain":    return 35;
      default:           return 0;
    endcase
  endfunction
-@@ -2782,3 +2847,5 @@
- initial forever begin wait (test_number == 30); run_fill_order();       test_finished = 1'b1; wait (test_number != 30); end
+@@ -2810,3 +2875,5 @@
  initial forever begin wait (test_number == 31); run_fill_park();        test_finished = 1'b1; wait (test_number != 31); end
  initial forever begin wait (test_number == 32); run_fill_fallback();    test_finished = 1'b1; wait (test_number != 32); end
-+initial forever begin wait (test_number == 33); run_maxnum_vectors();   test_finished = 1'b1; wait (test_number != 33); end
-+initial forever begin wait (test_number == 34); run_maxnum_chain();     test_finished = 1'b1; wait (test_number != 34); end
+ initial forever begin wait (test_number == 33); run_fill_gap();         test_finished = 1'b1; wait (test_number != 33); end
++initial forever begin wait (test_number == 34); run_maxnum_vectors();   test_finished = 1'b1; wait (test_number != 34); end
++initial forever begin wait (test_number == 35); run_maxnum_chain();     test_finished = 1'b1; wait (test_number != 35); end
