@@ -180,3 +180,48 @@ dict for {name master} $resized {
     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend touched [$iterm getNet] }
   }
 }
+
+# -----------------------------------------------------------------------------
+# Hold endpoints under the margin (timing)
+# -----------------------------------------------------------------------------
+
+# The post-route repair runs before the last detailed route, and that route
+# moves hold slack as well: the L2 fill input l2_fill_data[97] into a fill
+# holding register read -3.1 ps at SS here and -3.5 ps at sign-off (run
+# 031). Each endpoint below its margin at SS or FF in the flow's constraints
+# (3 ps, and 8 ps from an input port, where sign-off read that path 0.4 ps
+# worse) gets one BUFx2 in front of it, two if it lies 8 ps or more below
+# and three at 15 ps or more, where its setup slack at SS leaves 60 ps for
+# them, as at the top's hold stage.
+set hold_deficits {}
+foreach corner {SS FF} {
+  foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 8] {
+    set end_inst [[$end pin] instance]
+    if {$end_inst eq "NULL" || [[$end_inst cell] name] eq "rce_slice"} continue
+    set pin "[string map {[ \\[ ] \\]} [get_full_name $end_inst]]/[get_property [$end pin] lib_pin_name]"
+    set start_inst [[[[$end path] start_path] pin] instance]
+    set margin 3.0
+    if {$start_inst eq "NULL" || [[$start_inst cell] name] eq "rce_slice"} { set margin 8.0 }
+    set slack [expr {[$end slack] * 1e12}]
+    set deficit [expr {$margin - $slack}]
+    if {$deficit <= 0} continue
+    if {![dict exists $hold_deficits $pin] || $deficit > [lindex [dict get $hold_deficits $pin] 0]} {
+      dict set hold_deficits $pin [list $deficit $corner $slack $margin]
+    }
+  }
+}
+dict for {pin fix} $hold_deficits {
+  lassign $fix deficit corner slack margin
+  set setup [get_property [get_pins $pin] slack_max]
+  if {![string is double -strict $setup] || $setup < 60.0} {
+    puts "eco: $pin ([format %.1f $slack] ps at $corner) left, setup slack [format %.1f $setup] ps"
+    continue
+  }
+  set count [expr {$deficit >= 15.0 ? 3 : $deficit >= 8.0 ? 2 : 1}]
+  puts "eco: $pin [format %.1f $slack] ps hold at $corner against $margin ps, $count buffers"
+  begin_fixes
+  for {set i 0} {$i < $count} {incr i} {
+    buffer_load $pin BUFx2_ASAP7_75t_R
+  }
+}
+puts "eco: [dict size $hold_deficits] hold endpoints under their margin"
