@@ -52,19 +52,26 @@ name.
      - Every line leaves the slice's update FIFO in sector order, and a
        line with updates waiting replays its fills in sector order
        whatever order and latency L2 returns them with, the parks of the
-       pick's own cycle included, so an update of the next visit
-       is at the FIFO head when the same sector of the visit before is in
+       pick's own cycle included. The line that the FIFO head waits on goes
+       first, a full holding register gives up only another line's fill,
+       and that line's fills replay in consecutive cycles once the result
+       buffer has room for all of them, so an update of the next visit is
+       at the FIFO head when the same sector of the visit before is in
        stage 5, and issues as its dependent. An eight-entry result buffer
        stays readable until reuse.
      - ``+test=stride0``, ``+test=stride0_interval`` (fills in read
        order), ``+test=fill_order`` (fills youngest first, and 14 to 40
        cycles after their reads in any order), ``+test=fill_park`` (fills
        in the cycle after their reads, one sector's fill fast and the
-       others late, reads taken in half the cycles), protocol models
-     - closed, 215 and 200 lines per 1,000 cycles, every same-sector
-       spacing five cycles in both runs and in every round of
-       ``+test=fill_order`` and ``+test=fill_park``, one read per sector
-       there, models pass
+       others late, reads taken in half the cycles),
+       ``+test=fill_fallback`` (a second line's fills and the line's own
+       filling the holding register out of order), protocol models
+     - open: 215 and 200 lines per 1,000 cycles, every same-sector
+       spacing five cycles and one read per sector in all of these;
+       ``+test=fill_gap``, with a gap in the NoC stream after the line's
+       first visit, fails (rce Specification, section 4.3); the protocol
+       models describe the pick before commit ``6f2e139`` and were not run
+       on it
    * - R4
      - An untagged retire of a later descriptor is counted for an earlier
        one, which completes too early.

@@ -594,13 +594,14 @@ following table lists the open items of the run records. Runs are named by the t
    * - Item
      - Figure
      - Run
-   * - Dependent slot in two cases
-     - a dependent of a later visit to a line can still miss its slot
-       when all four holding entries are full and no fill is ready, or
-       when other lines' replays spread the line's replays over more than
-       five cycles (rce Specification, section 4.3); no bench run meets
-       them, and results stay correct
-     - Run 028: Fill Pick, Run 030: Fill Pick Parks
+   * - Dependent slot after a gap in the NoC stream
+     - a line whose first visit is followed by a gap, in which one of its
+       fills returns and replays at once, issues its later visits over more
+       than five cycles, so the fourth visit's first sector misses its slot
+       and is read again (rce Specification, section 4.3);
+       ``+test=fill_gap`` fails on it and is outside the sign-off bench
+       list; results stay correct
+     - Run 031: Fill Fallback
    * - Port register skew at the top
      - column 3's NoC input registers 66.5 ps before the mean at SS
        against 55.6 ps, at both top levels (pending)

@@ -397,9 +397,10 @@ The engine keeps the following rules, on which the L2 slice may rely.
   fill holding register are full. With three or fewer full it stays 1, and
   it is 1 again in the cycle after a held fill leaves its entry. A held fill
   leaves once the result buffer has room and either the fills of the other
-  parked sectors of its line are held too or all four entries are full.
-  That needs only that L2 returns every fill and keeps accepting
-  writebacks.
+  parked sectors of its line are held too, or all four entries are full and
+  it is the oldest fill of a line other than the one at the head of the
+  update FIFO. Four fills of the head's line are all of its sectors. That
+  needs only that L2 returns every fill and keeps accepting writebacks.
 
 5.3 Register port
 =================

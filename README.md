@@ -22,14 +22,18 @@ hand-off views of all four. Release 1.1 (tag `v1.1`, run 016) signed off
 the base levels alone, and release 1.0 (tag `v1.0`, run 012) was not
 signed off at the top.
 
-Main holds eleven changes since release 1.2. The slice's fill holding
+Main holds twelve changes since release 1.2. The slice's fill holding
 register has four entries and a registered pick, which replays the fills of
 a line with updates waiting in sector order, however L2 orders them and
 whatever their latency, so that every dependent update issues five cycles
 after the previous update to its sector also when fills return out of read
 order (rce Specification, section 4.2, commit `8160887`). The pick reads
 the parked bits together with the parks of its own cycle (commit
-`9558706`). Synthesis names every register, those with a synchronous reset
+`9558706`). It serves the line that the FIFO head waits on first, a full
+register gives up only another line's fill, and that line's fills replay
+in consecutive cycles once the result buffer has room for all of them; a
+dependent asks for three free result entries while a fill is picked only
+when L2 held a writeback back in the cycle before (commit `6f2e139`). Synthesis names every register, those with a synchronous reset
 and two that it splits off the table's head address included, so the base
 and ECO syntheses of the slice give each register the same name (commits
 `dd035ea` and `12cbacf`). The slice's fix stage moves the logic of every
@@ -86,8 +90,9 @@ scan-shift enable gating (`ebad694`), the top's macro test points
 (`1903e52`), the sector order of the update FIFO (`f52dcd1`), the
 arming of the slice's invariants, which synthesis removes (`397b004`), and
 the fill holding register with its pick and the lanes' operand selects
-(`8160887`), and the pick's view of the parks of its own cycle
-(`9558706`).
+(`8160887`), the pick's view of the parks of its own cycle (`9558706`),
+and the pick's order for the head's line with its burst replay and the
+dependent's room rule (`6f2e139`).
 
 ## Targets
 
@@ -155,14 +160,17 @@ the flat port clock check's row for the same registers.
 Release 1.3 is not made. The listed weaknesses, with the figures of run
 030:
 
-- A dependent update of a later visit to a line can still miss its slot
-  in two cases that the fill pick does not cover: all four holding
-  entries full with no fill ready, and other lines' replays that spread
-  the line's replays over more than five cycles (rce Specification,
-  section 4.3). No bench run meets them, and the protocol model does not
-  check spacings. The fallback pick also counts the entry whose fill
-  replays in that cycle as full, so it can give up a line's order one
-  cycle early, as a variant of the issue model showed.
+- A dependent update of a later visit to a line still misses its slot
+  when a gap in the NoC stream follows the line's first visit and one of
+  its fills returns in the gap: that fill replays at once, since no slot 1
+  of the line is parked yet, so the line's later visits spread over more
+  than five cycles and the fourth visit's first sector is read a second
+  time (rce Specification, section 4.3). `+test=fill_gap` (`make
+  bench-fill-gap`) fails on it and stands outside the sign-off bench list.
+  Results stay correct. The protocol models of `formal/` describe the pick
+  before commit `6f2e139`, without the head's priority, the burst replay
+  or the dependent's new room rule, and were not run on this change; they
+  do not check spacings.
 
 - The top's clock tree stage gave byte-equal databases in two runs at
   once from equal inputs once it stopped mirroring after its repairs (run
