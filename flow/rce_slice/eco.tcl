@@ -104,6 +104,93 @@ foreach buffer $row_end_buffers {
 }
 
 # -----------------------------------------------------------------------------
+# Clock pin slew at TT (clocks, 60 ps limit)
+# -----------------------------------------------------------------------------
+
+# A leaf buffer of a fill holding register's gated tree reached its far
+# registers at 65 to 67 ps at SS, and sign-off read 60.3 ps at TT on
+# u_l2port.g_hold[1].stored_data[220]_reg (run 031). The register sinks of
+# a leaf over 60 ps at SS, about 55 ps at TT, take their clock from a copy
+# of the leaf buffer, driven from the same net and placed at their centre,
+# in groups of at most 40 um, as at the top. The copy keeps the depth of
+# the tree, so their clock moves by the wire that it saves.
+proc copy_leaf_buffer {driver sinks} {
+  set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  set parent [[$driver findITerm A] getNet]
+  set copy [odb::dbInst_create $block [$driver getMaster] "eco_clock_copy_$::clock_copies"]
+  set net [odb::dbNet_create $block "eco_clock_copy_net_$::clock_copies"]
+  $net setSigType CLOCK
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $net
+  set old {}
+  foreach iterm $sinks {
+    lappend old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "eco: [$copy getName] copies [$driver getName] for [llength $sinks] sinks"
+  lappend ::changed $copy
+  lappend ::touched $parent $net {*}[lsort -unique $old]
+  incr ::clock_copies
+}
+
+set clock_copies 0
+set slow_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match BUF* [[$inst getMaster] getName]]} continue
+    set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {![string is double -strict $slew] || $slew <= 60.0} continue
+    lappend sinks $iterm
+    puts "eco: clock pin [$inst getName]/[[$iterm getMTerm] getName] [format %.1f $slew] ps on [$net getName]"
+  }
+  if {$driver eq "" || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lappend slow_leaves $driver $sinks
+}
+
+if {[llength $slow_leaves]} { begin_fixes }
+set group_span [ord::microns_to_dbu 40.0]
+foreach {driver sinks} $slow_leaves {
+  set placed {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend placed [list $iterm $x $y]
+  }
+  set group {}
+  foreach sink [lsort -integer -index 1 $placed] {
+    lassign $sink iterm x y
+    if {[llength $group]} {
+      lassign [lindex $group 0] first first_x first_y
+      if {$x - $first_x > $group_span || abs($y - $first_y) > $group_span} {
+        copy_leaf_buffer $driver [lmap member $group {lindex $member 0}]
+        set group {}
+      }
+    }
+    lappend group $sink
+  }
+  copy_leaf_buffer $driver [lmap member $group {lindex $member 0}]
+}
+
+# -----------------------------------------------------------------------------
 # Setup endpoints under the margin (timing)
 # -----------------------------------------------------------------------------
 
