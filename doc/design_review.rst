@@ -15,7 +15,7 @@ test or run that covers it and its state. Bench runs are named by their
 ``+test=`` argument of the top-level testbench, and runs by the titles of
 their records. The bench states and figures are those of the sign-off of
 Run 018: Release 1.2 at the base levels, except row R3, whose figures come
-from Run 030: Fill Pick Parks, and the protocol models are those that ``make
+from Run 031: Fill Fallback, and the protocol models are those that ``make
 model`` checks. ECO maxnum changes the max rule of the ALU lanes
 and no part of the architecture, so it adds no finding. Its levels pass the
 same bench runs and checks in the same build. Rows C1 and T1 to T5 come

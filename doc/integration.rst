@@ -46,15 +46,16 @@ point register at each of its nine macros (rce Specification, section
 FIFO puts every line in sector order (rce Specification, section 4.1). Its
 fill holding register has four entries, and it replays the fills of a line
 with updates waiting in sector order, its pick reading the parks of its own
-cycle (rce Specification, section 4.2), so
-``l2_n_fill_ready`` falls only while four fills are held (rce Interface
-Specification, section 5.2). The partition's ports are unchanged, but its
-netlist, layout and views are new, and so are the top's. Run 030 laid
-every level out again on this RTL. The partition and the ECO partition are
-signed off (``SIGNOFF PASS``). The top and the ECO top fail the port
-register clock skew at the NoC registers of staging column 3 alone, which
-stands in the pending list (section 8), so no hand-off of the new design
-is signed off yet. Release 1.3 is not made.
+cycle and serving the line that the update FIFO's head waits on first
+(rce Specification, section 4.2), so ``l2_n_fill_ready`` falls only while
+four fills are held (rce Interface Specification, section 5.2). The
+partition's ports are unchanged, but its netlist, layout and views are
+new, and so are the top's. Run 031 laid every level out again on this RTL.
+The partition and the ECO partition fail one check, the clock pin slew at
+TT (60.3 ps against 60 ps at one register), and the top fails only the
+check that its partition is signed off; the ECO levels fail in the same way. These misses
+stand in the pending list (section 8), so no hand-off of the new design is
+signed off yet. Release 1.3 is not made.
 
 =========
 2. Clocks
@@ -99,10 +100,12 @@ The port budgets of section 5.1 count from the mean clock arrival at the
 block's own registers, not from the clock pin. The chip's registers that
 talk to the block must therefore be clocked as late as the block's
 registers. The mean arrival at the top's own ``clk_core`` registers, which
-the budgets use, is 464.9 ps after the pin at SS and 279.7 ps at FF, and at
-its ``clk_reg`` registers 437.8 ps and 269.9 ps (run 015, sign-off's
+the budgets use, is 459.7 ps after the pin at SS and 281.8 ps at FF, and at
+its ``clk_reg`` registers 396.9 ps and 242.9 ps (run 031, sign-off's
 figures). Over all registers of the flat design the ``clk_core`` mean is
-462.0 ps at SS, and every port register lies within 30 ps of it.
+444.6 ps at SS and 273.5 ps at FF (run 031, ``make check-port-clock``).
+Every port register group lies within 30 ps of it at FF, and at SS all but
+the L2 port registers of slice 1, which section 8 lists.
 
 =========
 3. Resets
@@ -580,12 +583,14 @@ maxnum-views``.
 =============
 
 Every miss that sign-off or the project's own checks report stands in the
-pending list of the sign-off configuration with its figure. After run 030
-the list holds one row for each top level: the 64 NoC input registers of
-staging column 3 take their clock 66.5 ps before the port registers' mean
-at SS against 55.6 ps. A third row gives the project's flat port clock
-check on the same registers (-47.5 ps at SS against 30 ps). The
-following table lists the open items of the run records. Runs are named by the titles of their records.
+pending list of the sign-off configuration with its figure. After run 031
+the list holds a row for each partition level, whose clock pin slew at TT
+is 60.3 ps against 60 ps at ``u_l2port.g_hold[1].stored_data[220]_reg``,
+a row for each top level, whose ``levels`` check fails because the
+partition it holds is not signed off, and a row for the project's flat
+port clock check, which reads slice 1's L2 port registers 31.3 ps before
+the flat mean at SS against 30 ps. The following table lists the open
+items of the run records. Runs are named by the titles of their records.
 
 .. list-table::
    :header-rows: 1
@@ -602,13 +607,19 @@ following table lists the open items of the run records. Runs are named by the t
        ``+test=fill_gap`` fails on it and is outside the sign-off bench
        list; results stay correct
      - Run 031: Fill Fallback
-   * - Port register skew at the top
-     - column 3's NoC input registers 66.5 ps before the mean at SS
-       against 55.6 ps, at both top levels (pending)
-     - Run 030: Fill Pick Parks
+   * - Partition clock pin slew
+     - 60.3 ps at TT against 60 ps at one fill holding register, at both
+       partition levels (pending); the fix stage's rule for slow clock
+       pins gave 49.4 ps on a copy of the partition alone
+     - Run 031: Fill Fallback
+   * - Port clocks against the flat mean
+     - slice 1's L2 port registers 31.3 ps before the flat mean at SS
+       against 30 ps (pending); the NoC registers within 20.9 ps
+     - Run 031: Fill Fallback
    * - Margins
-     - the top's hold at FF +2.5 ps at sign-off and flat (run 030); the partition's hold +6.6 ps at SS
-     - Run 029: Top Slew and Records, Run 030: Fill Pick Parks
+     - the top's hold at FF +2.5 ps at sign-off and flat; the partition's
+       hold +6.3 ps at FF; the ECO partition's setup +6.5 ps (run 031)
+     - Run 029: Top Slew and Records, Run 031: Fill Fallback
    * - Hold buffers
      - 8,637 at the top, a quarter of its cells, most at the staging
        macros' write data, the NoC input registers and the late free

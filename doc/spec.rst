@@ -346,7 +346,7 @@ line. The ten credits per slice cover the credit loop of a line start
 for credits.
 
 The following table gives the throughput figures of the testbench, from the
-bench runs of the sign-off of run 030.
+bench runs of the sign-off of run 031.
 
 ============================ ===================================== =======
 Bench run                    Figure                                Result
@@ -1412,13 +1412,25 @@ tree of its own.
 
 Equal buffer counts do not give equal trunks. The trunks of slices 1 and 2,
 nearest the clock port, are about 95 um shorter than those of slices 0 and
-3, and their registers came about 40 ps earlier at SS (run 014). The top's ECO
-stage therefore puts two BUFx12f ahead of the pin buffers of slices 1 and 2,
-one BUFx4f ahead of six of the eight NoC column clock gates (two at column
-6), and hangs the nine NoC control registers one level higher in the
-register tree. Every port register group then lies within 30 ps of the flat
-mean arrival of ``clk_core``, the budget of section 10 (27.6 ps at worst,
-run 015).
+3, and their registers came about 40 ps earlier at SS (run 014). The top's
+fix stage therefore puts one BUFx12f ahead of a slice's pin buffer for
+every 17 ps by which its pin leads the latest slice pin, gives the nine
+NoC control registers a copy of their level buffer, clocks a NoC column
+gate whose registers lag the slice registers by more than 20 ps from one
+chain buffer higher, and puts one BUFx12f ahead of the clock pin of a
+column gate that leads them by more than 20 ps for every 17 ps. In run 031
+it put two BUFx12f ahead of slices 1 and 2 and one ahead of slice 3, and
+two, two and four ahead of the gates of NoC columns 0, 1 and 3, which led
+by 43.5, 40.0 and 79.8 ps. Sign-off's port register skew of the top is
+then 17.3 ps at SS and 23.5 ps at FF against its 55.6 ps (run 031). The
+project's port clock check (``make check-port-clock``) reads the flat mean
+arrival of ``clk_core`` as 444.6 ps at SS and 273.5 ps at FF, and every
+port register group within the 30 ps budget of section 10 at FF (23.1 ps at
+worst) and at SS but one: the L2 port registers of slice 1 come 31.3 ps
+before the flat mean at SS, at the fill holding register
+``u_slice1/u_l2port.g_hold[0].stored_data[196]_reg``. The NoC registers lie
+within 20.9 ps, the L2 registers of slices 0, 2 and 3 within 28.3 ps (run
+031).
 
 The following table gives the built clock figures, each with its run.
 
@@ -1432,12 +1444,17 @@ Top, mean arrival at the slice clock pins at SS 160.8 ps            007
 Top, mean arrival at the registers at SS        about 427 ps        007
 Top, ``clk_reg`` against the core mean at SS    -7.0 ps             007
 Top, hold buffers after the clock tree          3,045               008
-Top, mean arrival at the registers at SS, final 464.9 ps            015
-Top, port registers from the flat mean at SS    27.6 ps at worst    015
+Top, mean arrival at the registers at SS, final 459.7 ps            031
+Top, port register skew at SS, sign-off         17.3 ps             031
+Flat mean arrival of ``clk_core`` at SS and FF  444.6 ps, 273.5 ps  031
+Top, port registers from the flat mean at SS    -31.3 ps at worst,  031
+                                                slice 1's L2
+                                                registers (missed)
+Top, port registers from the flat mean at FF    23.1 ps at worst    031
 =============================================== =================== =======
 
 The top's figures of runs 007 and 008 come from the flow's own reports at
-the clock tree stage, with placement parasitics, and those of run 015 from
+the clock tree stage, with placement parasitics, and those of run 031 from
 sign-off and the port clock check on the routed design.
 
 ==============

@@ -733,6 +733,67 @@ stopped before global routing.
      - 33,808
      - 91,291 (die)
 
+   * - 031
+     - rce_slice
+     - clean build of ``c5c04c4`` at 8 threads, fix stage (hold -3.1 ps); the sign-off's slack check read -3.5 ps of hold at SS, and the run was stopped
+     - +11.6
+     - 0
+     - -3.5
+     - 0
+     -
+     -
+     -
+   * - 031
+     - rce_slice
+     - the same build resumed at ``ca97400`` from the fix stage, sign-off (FAIL: clock pin slew 60.3 ps, pending), records renewed
+     - +11.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 56,571
+     - 15,729 (die)
+   * - 031
+     - rce_slice
+     - the same build, ECO maxnum slice, sign-off (FAIL: clock pin slew, pending)
+     - +6.5
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 56,841
+     - 15,729 (die)
+   * - 031
+     - rce
+     - the same build, sign-off (FAIL: levels, pending; port skew 17.3 ps)
+     - +10.8
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 35,347
+     - 91,291 (die)
+   * - 031
+     - rce
+     - the same build, ECO maxnum top, sign-off run on its own afterwards (FAIL: levels, pending)
+     - +10.9
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 35,347
+     - 91,291 (die)
+   * - 031
+     - rce_slice
+     - a copy of the slice's build, fix stage of ``e7b31a7``, sign-off without ``--record`` (all but record pass)
+     - +13.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     -
+     - 15,729 (die)
+
 The records are ``001_first_synthesis.rst``, ``002_trial_placement.rst``,
 ``003_port_flops.rst``, ``004_fill_ready.rst``, ``005_first_full_pass.rst``
 ``006_flow_fixes.rst``, ``007_clock_balance.rst``, ``008_macro_clocks.rst``,
@@ -745,12 +806,13 @@ run 016 netlists), ``020_top_mutants_seed7.rst`` (a bench change),
 ``021_test_points.rst``, ``022_transition.rst`` (a measurement),
 ``023_release_1_3.rst``, ``024_release_1_3.rst``, ``025_sector_order.rst``,
 ``026_slice_input_hold.rst``, ``027_noc_column_clocks.rst``,
-``028_fill_pick.rst``, ``029_top_slew.rst`` and ``030_fill_pick_parks.rst``,
+``028_fill_pick.rst``, ``029_top_slew.rst``, ``030_fill_pick_parks.rst``
+and ``031_fill_fallback.rst``,
 runs 019, 020, 022 and 028
 with no row in the table.
 The placed pictures of run 004 are ``rce_slice_place.png`` and
 ``rce_place.png``, the routed pictures are ``rce_final.png`` and ``rce_slice_final.png``
-(run 030),
+(run 031),
 the top of run 014 after global routing is ``rce_global_route.png``, and
 ``rce_slice_maxnum_eco.png`` shows the 854 cells that ECO maxnum added to
 the slice in run 018, one group for each ALU lane, beside the line buffer
