@@ -232,7 +232,11 @@ shift exception, both floorplan checks, the SLVT share (2.91% and 0.40%)
 and stuck-at (97.11% and 95.96%) passed, flat timing passed (setup +6.5 ps
 at SS, hold +2.5 ps at FF), and the port clock check failed at the same
 group (-31.4 ps). Its utilization and IR rows for the ECO top failed, since
-the ECO top's sign-off report did not exist yet when they ran.
+the ECO top's sign-off report did not exist yet when they ran. ``make
+checks-timing`` with the ECO's settings, run again once that report was
+written, passed them (utilization 65.3% and 20.2%, IR sum 2.098% and
+2.622% at 1.25 times), with the same flat timing, SLVT share and chain
+balance, and failed the port clock check alone (-31.4 ps).
 
 5. Not run
 ==========

@@ -424,7 +424,10 @@ flat timing, the SLVT share and stuck-at (97.11% at the slice and 95.96%
 at the top) passed there, and the port clock check failed as on the base
 netlists. Its utilization and IR rows for the ECO top failed in that
 run, since the ECO top's sign-off, run on its own, had not written its
-report yet (run 031 record, section 4).
+report yet; `make checks-timing` with the ECO's settings, run again once
+the report was there, passed them (utilization 65.3% and 20.2%, IR sum
+2.098%, 2.622% at 1.25 times) and failed the port clock check alone
+(run 031 record, section 4).
 
 BIST on the final netlist is not an own check: the sign-off command runs
 every bench run, `+test=bist` and `+test=bist_fault` among them, on the final
