@@ -253,4 +253,5 @@ balance, and failed the port clock check alone (-31.4 ps).
 ``.ci/run`` on a clean clone of commit ``c5c04c4`` with an empty home
 folder, beside this layout, passed its 12 steps in 967 s, and on a clean
 clone of commit ``7177c1a``, beside the top's layout and the slice's
-sign-off, in 1,588 s.
+sign-off, in 1,588 s, and on a clean clone of commit ``e5a7cc8``, beside
+the last of the ECO's timing checks, in 1,071 s.

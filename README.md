@@ -382,7 +382,9 @@ folder, beside the slice layout of run 030 at 8 threads, they passed in
 checks of run 030, in 1,049 s. On a clean clone of `c5c04c4` with an empty
 home folder, beside the layout of run 031 at 8 threads, they passed in
 967 s, and on a clean clone of `7177c1a` the same way, beside that
-layout's top and the slice's sign-off, in 1,588 s.
+layout's top and the slice's sign-off, in 1,588 s, and on a clean clone
+of `e5a7cc8` the same way, beside the last of the ECO's timing checks,
+in 1,071 s.
 
 ## Own checks
 
